@@ -1,0 +1,188 @@
+=============================
+Aldan-SCP interface
+=============================
+
+This is what the block shows at its ports and registers. Formats and formulas
+of the data path are in the plan (doc/plan.rst).
+
+Ports
+=====
+
+Every input is taken as driven by sky130_fd_sc_hd__buf_4 and every output drives
+20 fF. The supplies are vccd1 and vssd1.
+
+====== ========================== ====== ========= ==================================================
+Edge   Port                       Width  Dir       Timing and meaning
+====== ========================== ====== ========= ==================================================
+West   lane_clk0..3               1      in        80 MHz, recovered by the lane receiver
+West   lane_data0..3              24     in        sample pair, earlier sample in 11:0; 0.5 ns min,
+                                                   5.0 ns max after lane_clkN at the pin
+West   lane_valid0..3             1      in        as lane_data; low stores a zero pair
+West   lane_marker0..3            1      in        as lane_data; marks the turn's first pair
+West   lane_rst_n0..3             1      in        asynchronous, active low, lane N alone
+East   dac_data                   28     out       DAC pair, earlier sample in 13:0; 5.0 ns max,
+                                                   1.0 ns hold, against dac_fclk at its pin
+East   dac_fclk                   1      out       forwarded clock, core_clk not inverted
+North  reg_req                    1      in        asynchronous, four-phase request
+North  reg_write                  1      in        1 for a write; stable while reg_req is high
+North  reg_addr                   10     in        word address; stable while reg_req is high
+North  reg_wdata                  32     in        write data; stable while reg_req is high
+North  reg_ack                    1      out       four-phase acknowledge
+North  reg_rdata                  32     out       read data, valid while reg_ack is high
+North  rev_sync                   1      in        one-cycle pulse on core_clk, once per turn;
+                                                   0 ns min, 6.0 ns max
+South  core_clk                   1      in        80 MHz in func, 25 MHz in shift and capture
+South  core_rst_n                 1      in        asynchronous, active low, whole block
+South  test_mode                  1      in        1 in shift and capture
+South  scan_en                    1      in        1 in shift
+South  scan_in                    8      in        chain inputs, shift mode
+South  scan_out                   8      out       chain outputs, shift mode
+====== ========================== ====== ========= ==================================================
+
+Lane ports
+----------
+
+A lane word carries two 12-bit two's complement samples, the earlier in bits 11:0
+and the later in bits 23:12. The lane source marks the first pair of every turn
+with lane_marker, launched on the same sample-clock edge as rev_sync. The receiver
+presents a pair at the lane port 0 to 2 core cycles after the source launched it.
+A word with lane_valid low is stored as a zero pair and never shifts the pairs after
+it. In PRBS mode a valid word carries 24 consecutive bits of the PRBS-15 sequence,
+the earliest in bit 0.
+
+DAC port
+--------
+
+dac_data carries two 14-bit two's complement samples, the earlier in bits 13:0.
+A word launched on a core_clk edge is captured by the DAC on the next rising edge
+of dac_fclk. The block delivers two samples every core cycle without a gap.
+
+The latency from the core_clk edge on which the source launches a pair to the
+core_clk edge on which dac_data shows it is 22 cycles plus the lane's trim in
+samples (half a cycle a sample). It is the same after every reset and at any lane
+phase within the receive window.
+
+Register port
+=============
+
+The port has no clock. A transfer is a four-phase handshake:
+
+1. The host sets reg_write, reg_addr and, for a write, reg_wdata, then raises
+   reg_req. These stay stable until the host sees reg_ack high.
+2. The block synchronizes reg_req into core_clk, performs the access, loads
+   reg_rdata (the read value, or for a write the value written), and raises reg_ack
+   one core cycle or more after reg_rdata changed. reg_rdata then stays stable
+   until reg_req falls.
+3. The host takes reg_rdata, then lowers reg_req.
+4. The block lowers reg_ack. The host raises reg_req again only after it sees
+   reg_ack low.
+
+Because reg_rdata changes at least one core cycle (12.5 ns) before reg_ack rises,
+and each output has at most 10 ns from its register to its pin, the data is valid
+at the pins before the acknowledgement is. A register access takes 3 to 5 core
+cycles from reg_req to reg_ack, and longer for a memory access that waits behind
+the data path (at most 24 cycles). A host that waits for reg_ack is always right.
+
+During core_rst_n, reg_ack is held low and reg_rdata at zero, and no transfer is
+accepted. A reg_req that is high when the reset ends is a new transfer and is
+served once; a write is therefore performed again if it had already been done
+before the reset. A transfer whose reg_req rises in the first core cycle after the
+reset ends is served normally. A lane reset does not affect the port.
+
+Register map
+============
+
+Addresses are word addresses. An unlisted address reads 0 and ignores writes.
+RO registers ignore writes. Bits not listed read 0.
+
+======= ===================== ==== ============= ===============================================
+Address Name                  Type Reset         Fields
+======= ===================== ==== ============= ===============================================
+0x000   ID                    RO   0x414C_4401   block identifier
+0x001   CONTROL               RW   0             3:0 lane_enable, 7:4 lane_negate,
+                                                 8 notch_enable, 9 lms_enable,
+                                                 10 tracker_enable, 11 gain_run,
+                                                 12 dac_enable
+0x002   STATUS                RO   0             3:0 released (live), 7:4 slip (sticky),
+                                                 11:8 fifo_error (sticky), 15:12 prbs_locked
+                                                 (live), 16 notch_filled (live),
+                                                 17 eq_loading (live)
+0x003   STATUS_CLEAR          WO   -             writing 1 to a bit of 11:4 clears that
+                                                 sticky bit of STATUS
+0x004   PRBS_CONTROL          RW   0             3:0 prbs_enable, one a lane
+0x008+N LANE_TRIM N (N 0..3)  RW   0             8:0 trim in samples, 0 to 511
+0x00C+N PRBS_ERRORS N         RO   0             15:0 errored words, saturating
+0x010   NOTCH_DELAY           RW   0xFA00        15:0 delay D, 6 fraction bits (1000.0)
+0x011   NOTCH_K               RW   0             15:0 K, k = K / 65536
+0x012   TRACKER_CONTROL       RW   0             2:0 window w, 7:4 step, 15:8 limit
+0x013   TRACKER_OFFSET        RO   0             15:0 offset, two's complement, sign
+                                                 extended to 31:16
+0x014   NOTCH_DELAY_APPLIED   RO   0xFA00        15:0 delay in use, from the last turn start
+0x020   EQ_SET                RW   0             5:0 set; a write loads the set
+0x021   LMS_CONTROL           RW   0x0000_0003   3:0 decimation d (3 to 10), 11:8 step,
+                                                 19:16 main_tap
+0x030   GAIN_CONTROL          RW   0             9:0 last_step, 25:16 turns_per_step
+0x031   GAIN_FIXED            RW   0x40          7:0 gain g with gain_run clear
+0x032   GAIN_STATUS           RO   0x0040_0000   9:0 step index, 23:16 gain in use
+0x040   COEF_ADDRESS          RW   0             8:0 coefficient SRAM word
+0x041   COEF_DATA             RW   -             access to the word at COEF_ADDRESS;
+                                                 then COEF_ADDRESS advances by 1 (mod 512)
+0x042   GAIN_ADDRESS          RW   0             9:0 gain SRAM word
+0x043   GAIN_DATA             RW   -             7:0 access to the word at GAIN_ADDRESS;
+                                                 then GAIN_ADDRESS advances by 1 (mod 1024)
+======= ===================== ==== ============= ===============================================
+
+A decimation below 3 acts as 3, and above 10 as 10. A main_tap at or above EQ_TAPS
+trims every tap. A delay whose integer part lies outside 64 to 1020 after the
+tracker's offset is not supported. A new NOTCH_DELAY, or a new tracker offset,
+applies from the next turn start. A new NOTCH_K, CONTROL or LANE_TRIM applies within
+4 core cycles of the acknowledgement, at a pair boundary; the exact pair is not
+specified. The host changes PRBS_CONTROL and LANE_TRIM only while the lane is
+disabled in CONTROL.
+
+Shared resources
+================
+
+Where two requests can meet on one memory or register, the outcome is as follows.
+
+Coefficient SRAM
+----------------
+
+================================== =============================================================
+Meeting                            Outcome
+================================== =============================================================
+Host write and LMS write-back      Write-back goes first and the host write waits, so the host
+in the same cycle                  write is the later one. Its word stays until the next
+                                   write-back of that word.
+Host write to a word of the        The SRAM changes; the taps do not, until the set is loaded
+active set                         again. The next LMS write-back overwrites the word with the
+                                   tap.
+Host read and set loading          Set loading goes first and the host read waits.
+Host write while a set loads       Waits until loading ends; loading reads the words as they
+                                   stood before the write.
+Host read of the word being        Returns the word being written (forwarded).
+written in the same cycle
+Set load while LMS is enabled      No LMS update is made from the EQ_SET write until the new taps
+                                   are in use; the write-back then writes the new taps.
+================================== =============================================================
+
+Gain SRAM
+---------
+
+================================== =============================================================
+Meeting                            Outcome
+================================== =============================================================
+Host read and schedule read        The schedule read goes first and the host read waits.
+Host write and schedule read of    The schedule gets the word being written (forwarded).
+the same word in one cycle
+Host write to the step in use      The gain in use does not change until the next step reads the
+                                   table.
+================================== =============================================================
+
+Registers
+---------
+
+A write to STATUS_CLEAR in the same cycle as a new sticky event leaves the bit set.
+An EQ_SET write during a load starts the new load when the current one ends; only
+the last set written is loaded. A register access during core_rst_n is not accepted;
+an access after the reset sees the reset values.

@@ -1,0 +1,532 @@
+=========================
+Aldan-SCP block plan
+=========================
+
+Aldan-SCP is the digital core of the stochastic-cooling front-end chip. Four
+pickup tanks arrive on four lanes, each sampled at 160 MS/s with 12 bits and
+carried as two samples per 80 MHz lane clock. The block aligns the lanes to the
+revolution, trims each in delay, sums them, removes the revolution harmonics
+with a one-turn recursive notch, equalizes, scales by a gain schedule and drives
+two 14-bit DAC samples per 80 MHz core cycle. The latency from a lane to the DAC
+is fixed, so the kick meets the beam at the kicker.
+
+This document is the specification. What is seen at the ports and registers is
+given in the interface specification (doc/interface.rst), and the review of the
+plan in doc/design_review.rst.
+
+Level, kit and corners
+======================
+
+The block is one flat level, ``aldan_scp``, in sky130hd cells with seven SRAMs
+from the kit's macro set. There are no hardened partitions, so flat timing is the
+sign-off timing.
+
+=============== ======== =================================
+Corner          Role     Use
+=============== ======== =================================
+ss_100C_1v60    slow     setup and hold, both modes
+tt_025C_1v80    typical  power, IR drop, clock slew
+ff_n40C_1v95    fast     hold, both modes
+=============== ======== =================================
+
+The SRAMs have a typical Liberty view only. We derate them by 10% at every
+corner, and every figure that depends on them is an estimate.
+
+Data path
+=========
+
+Every unit runs on ``core_clk`` at two samples per cycle, except the lane write
+sides. A pair always carries the earlier sample in the low half.
+
+.. code-block:: text
+
+   lane_data0..3 -> lane_unit x4 -> tank_combiner -> notch_filter -> equalizer -> gain_schedule -> dac_output -> dac_data
+                    (elastic buffer,                 (delay line,    (taps,        (schedule     (round,
+                     deskew, PRBS,                    interpolator,   LMS trim)     SRAM)         saturate)
+                     trim SRAM)                       feedback)          ^               ^
+                                                          ^--- delay_tracker -----------'
+   register_port (four-phase, no clock) -> control and status registers, coefficient and gain SRAMs
+
+Number formats
+--------------
+
+All samples are two's complement integers. The symbols below are used in the rest
+of this document and in the reference model.
+
+========== ======= ============================== ==============================
+Signal     Bits    Range                          Meaning
+========== ======= ============================== ==============================
+s          12      -2048 to 2047                  lane sample
+x          14      -8192 to 8191                  combiner output
+v          16      stored, held to -16384..16383  notch line state
+y          16      -32768 to 32767                notch output, equalizer input
+c          16      Q2.14                          equalizer tap
+z          16      -32768 to 32767                equalizer output
+g          8       unsigned Q2.6                  gain
+d          14      -8192 to 8191                  DAC sample
+k          16      unsigned, k = K / 65536        notch feedback coefficient
+========== ======= ============================== ==============================
+
+In the formulas, ``a >> n`` is an arithmetic shift right (rounding towards minus
+infinity), ``round_n(a) = (a + 2^(n-1)) >> n`` and ``sat_b(a)`` limits ``a`` to the
+range of a ``b``-bit signed number.
+
+Lane unit
+---------
+
+Each lane has a capture register on its own clock, an 8-entry elastic buffer with
+Gray pointers, marker alignment, a PRBS-15 checker, and an integer delay trim of
+0 to 511 samples in a 256x32 SRAM.
+
+Once a lane is aligned, its write side writes one entry on every lane clock.
+A lane word with ``lane_valid`` low is stored as a zero pair with no marker, so a
+gap in the source never moves the later pairs. ``lane_marker`` counts only with
+``lane_valid`` high. Each entry holds the pair (24 bits) and the marker bit.
+
+The trim delays the lane by T samples, 0 to 511, from LANE_TRIM. The output
+pair m is ``(s[2m - T], s[2m + 1 - T])``, where ``s`` is the lane's sample stream as
+it leaves the elastic buffer. An odd T takes the later sample of one word and the
+earlier sample of the next. The delay line holds 256 words of two samples. Its read
+address must stay at least one word behind its write address, so the longest
+settings use an extra word register behind the SRAM read, and the shortest
+forward the word being written. A trim change takes effect on the next cycle; the
+samples around the change come from the line as it stands.
+
+The line's output is held at zero until 256 words have been written since the
+lane's core-side reset ended. The line is written on every cycle, with zeros while
+the lane is not released.
+
+The PRBS-15 checker follows the sequence of the polynomial x^15 + x^14 + 1, the
+15-bit entry in the table of primitive polynomials in section 2 of *LFSR in
+built-in self-test*. Bit ``i`` of the sequence is ``b[i] = b[i-14] xor b[i-15]``, a
+Fibonacci register as described in *Linear Feedback Shift Register-Based Test
+Pattern Generators: A Comparative Study*. A lane word in PRBS mode carries 24
+consecutive bits, the earliest in bit 0. Words with ``lane_valid`` low are skipped.
+The checker seeds itself from the received bits until 16 consecutive valid words
+have matched their prediction, and is then locked. Once locked it predicts from its
+own state, so that a single wrong bit costs exactly one errored word, and it counts
+each valid word with at least one wrong bit, saturating at 65,535. Clearing the
+lane's enable bit in PRBS_CONTROL unlocks the checker and clears its count. The
+checker runs on the lane clock, and its lock and count reach the registers through
+synchronizers.
+
+Combiner
+--------
+
+``x = sat_14( sum over lanes N of e_N * (n_N ? -p_N : p_N) )`` for each of the two
+samples of a pair, where ``e_N`` and ``n_N`` are the lane's enable and negate bits
+in CONTROL and ``p_N`` is the lane's trimmed sample. Saturation is needed only when
+three or more lanes are negated at -2048. The combiner takes 2 cycles.
+
+Notch
+-----
+
+The notch removes the revolution harmonics with
+
+.. code-block:: text
+
+   y[n] = x[n] - vi[n]
+   v[n] = sat_15( vi[n] + round_16( (65536 - K) * y[n] ) )
+   vi[n] = round_14( h_-1 * v[n-N+1] + h_0 * v[n-N] + h_1 * v[n-N-1] + h_2 * v[n-N-2] )
+
+so that ``v[n] = (1 - k) x[n] + k vi[n]`` and ``y = x - vi``, with ``H = (1 - z^-N) /
+(1 - k z^-N)`` at integer delays. Storing v = (1-k)w rather than w keeps the line
+within one bit more than x; the plain form has a gain of 1/(1-k) at every
+harmonic. ``sat_15`` holds v to -16384..16383 in its 16-bit field. The
+interpolator's taps have magnitudes that sum to at most 1.25, so
+``|vi| <= 20480`` and ``|y| <= 8192 + 20480 = 28672``; y therefore needs two bits
+more than x and never saturates.
+
+The delay is ``D = N + mu`` samples, held as a 16-bit number with 6 fraction bits
+(N = D[15:6], m = D[5:0], mu = m / 64). The taps are a cubic Hermite
+(Catmull-Rom) interpolator, computed from m in Q2.14 as
+
+.. code-block:: text
+
+   m2 = m * m,  m3 = m2 * m
+   h_-1 = round_5( -m3 + 128 m2 - 4096 m )
+   h_0  = round_5( 3 m3 - 320 m2 + 524288 )
+   h_1  = round_5( -3 m3 + 256 m2 + 4096 m )
+   h_2  = round_5( m3 - 64 m2 )
+
+At m = 32 (half a sample) they are -1024, 9216, 9216 and -1024, that is -1/16,
+9/16, 9/16 and -1/16. At m = 0 they are 0, 16384, 0 and 0, a plain delay of N.
+
+The effective N must lie in 64 to 1020. The line holds 512 words of two v
+samples, 1,024 samples, and the oldest sample the interpolator needs is
+``v[n-N-2]``. The host writes D to NOTCH_DELAY; the applied delay is the written
+delay plus the tracker's offset, and it changes only at a turn start (below).
+
+With the notch disabled (CONTROL.notch_enable = 0) or before its line is filled,
+vi is taken as 0, so ``y = x`` and ``v = round_16((65536 - K) x)``. The line is
+filled once all 512 words have been written since the core reset ended, which
+takes 512 cycles. The SRAM is never reset, so this keeps stale words from
+recirculating after a reset. The line is written on every cycle.
+
+The notch's forward path takes 1 cycle: vi is computed ahead from the line, and
+only the subtraction lies between x and y. Every read from the line is
+registered in the rising-edge flop that follows the SRAM, with no logic between.
+
+Delay tracker
+-------------
+
+The tracker trims the notch's fractional delay by extremum seeking on the residual
+at the revolution harmonics. It sums ``|y|`` over both samples of every pair
+leaving the notch, in windows of W = 2^w turns (TRACKER_CONTROL.window = w, 0 to 7).
+Its cycle, counted in turns from the turn start after tracker_enable is set, is:
+
+============ ==================================== =======================
+Turn         Applied delay                        Measured
+============ ==================================== =======================
+0            written delay + offset + step        no
+1 .. W       written delay + offset + step        into S_A
+W + 1        written delay + offset - step        no
+W+2 .. 2W+1  written delay + offset - step        into S_B
+2W + 2       written delay + offset - step        no
+============ ==================================== =======================
+
+At the end of turn 2W+2 the offset moves by +step if S_A < S_B and by -step if
+S_B < S_A, and is then held to -limit..+limit. The cycle then starts again. The
+sums saturate at 2^40 - 1. With the tracker disabled, the applied delay is the
+written delay plus the offset, which keeps its last value, and the cycle restarts
+when it is enabled again. A core reset clears the offset. Turns without a turn
+start (missing rev_sync) do not count.
+
+Equalizer and LMS trim
+----------------------
+
+The equalizer is an EQ_TAPS-tap FIR at two samples a cycle, with EQ_TAPS = 8:
+
+.. code-block:: text
+
+   z[n] = sat_16( round_14( sum over j = 0 .. EQ_TAPS-1 of c_j * y[n-j] ) )
+
+It takes 5 cycles. Its taps are registers. After a core reset c_0 = 16384 (unity)
+and the other taps are 0, so the equalizer passes y unchanged.
+
+The coefficient SRAM holds 64 sets. Set S, tap j lies in word ``8 S + j / 2``,
+bits 15:0 for even j and 31:16 for odd j, so a set has room for 16 taps whatever
+EQ_TAPS is. Writing EQ_SET loads that set into the taps: the loader reads the
+set's words and switches all taps at once at a pair boundary, within 16 cycles of
+the write; the exact pair is not specified.
+
+The LMS trim is a decimated sign-sign update towards minimum output power. Every
+2^d pairs (LMS_CONTROL.decimation = d, 3 to 10), counted from 0 at each turn start
+as pairs leave the equalizer, and with CONTROL.lms_enable set, the pair p that
+leaves the equalizer gives
+
+.. code-block:: text
+
+   c_j <- sat_16( c_j - step * sgn(z[2p]) * sgn(y[2p - j]) )   for every j except the main tap
+
+where ``z[2p]`` and ``y[2p]`` are the earlier samples of the pair, sgn is -1, 0 or
++1, step is LMS_CONTROL.step (0 to 15) and the main tap is LMS_CONTROL.main_tap.
+The new taps are used from the pair that enters the equalizer 8 cycles after
+pair p entered it (pair p + 8). After each update the taps are written back to
+the active set's words in the SRAM, so that a later load of that set finds them.
+
+Gain schedule
+-------------
+
+The gain unit multiplies each sample by g: ``w = z * g``. The DAC output unit
+then rounds and saturates: ``d = sat_14( round_6(w) )``. With CONTROL.gain_run
+clear, g is GAIN_FIXED (64, unity, after reset). With gain_run set, the turns are
+counted from 0 at the first turn start seen with gain_run set, and turn t uses
+
+.. code-block:: text
+
+   g = table[ (t / (turns_per_step + 1)) mod (last_step + 1) ]     (integer division)
+
+from the gain SRAM. A gain change applies exactly from the turn-start pair. The
+gain stage takes 3 cycles and the DAC register 1.
+
+Turn starts
+-----------
+
+Every turn-related action is tied to the turn-start pair, the pair that the lanes
+read R cycles after ``rev_sync`` (see Fixed latency). At each unit the turn-start
+pair is the one that is on the unit's input in the cycle that rev_sync, delayed by
+the fixed pipeline up to that unit, marks. When the lanes are aligned, this is
+the marked pair. A rev_sync pulse is one core cycle wide. Two rev_sync pulses
+must be at least 64 cycles apart.
+
+DAC output
+----------
+
+``dac_data[13:0]`` is the earlier sample and ``dac_data[27:14]`` the later one, both
+two's complement. ``dac_data`` is all zero while CONTROL.dac_enable is clear.
+``dac_fclk`` is core_clk through a clock buffer placed at the east edge, not
+inverted. The DAC captures on its rising edge the word launched on the previous
+core_clk edge.
+
+Fixed latency
+=============
+
+An ordinary asynchronous FIFO moves its latency by a cycle with the lane phase.
+We release the elastic buffers from a core-side reference instead.
+
+The timing system launches ``rev_sync`` on the same sample-clock edge, E0, on
+which the lane sources launch the marked pair. rev_sync arrives within 6 ns, so
+it is registered at E0 + 1. The marked pair reaches the lane port 0 to 2 cycles
+after E0, phase and drift included (the receive window).
+
+Each lane is aligned by a handshake:
+
+1. After a rev_sync seen by the core side, the core arms the lane through a
+   synchronizer. The arm is raised late enough in the turn that the lane can only
+   see it after that turn's marker has passed its write side.
+2. The lane acknowledges through a synchronizer, and writes the next marked pair
+   into entry 0, then one entry on every lane clock.
+3. At the next rev_sync, if the acknowledgement has arrived, the core releases the
+   lane: it reads entry 0 into the elastic read register at E0 + 7 (R = 6 cycles
+   after rev_sync is registered), and then one entry every cycle.
+
+Both sides therefore start on the same turn whatever the order in which their
+resets ended. The marked pair is written by E0 + 4 at the latest, two cycles
+before it is read. At every later rev_sync the core checks that the entry it reads
+at E0 + 7 carries the marker. A lane that fails is flagged (STATUS.slip), its
+release and arm are dropped, and it is aligned again by the same handshake. A lane
+that is not released sends zeros.
+
+The Gray pointers drive the fill-level status. A synchronized pointer lags by two
+to three updates, so the read side flags an error (STATUS.fifo_error) only when it
+sees the write pointer behind its read pointer, and the write side only when it sees
+more than 10 unread entries, which a true occupancy of at most 8 plus the lag
+cannot give. No flag fires inside the normal occupancy of 3 to 6 entries.
+
+Latency budget
+--------------
+
+The latency is counted from E0 to the core_clk edge on which dac_data shows the
+pair. At minimum trim:
+
+======================================= =======
+Stage                                   Cycles
+======================================= =======
+Receive window and elastic release      6
+Elastic read register                   1
+Trim delay line at trim 0               3
+Combiner                                2
+Notch forward path                      1
+Equalizer (8 taps)                      5
+Gain                                    3
+DAC register                            1
+Total (limit 24)                        22
+======================================= =======
+
+A trim of T samples adds T samples, exactly. The latency does not depend on the
+lane phase, on drift within the receive window, or on the order or timing of
+resets, because both ends of the elastic buffer are started from one rev_sync.
+The port-referenced latency, counted from the first core_clk edge at or after the
+lane_clk edge that presents the pair at the lane port, is 20 to 22 cycles.
+
+Elastic-buffer occupancy
+------------------------
+
+Entry 0 is written 3 to 4 lane cycles after E0 (capture, then write) and read at
+E0 + 7, so 3 or 4 entries are unread when the read starts. Drift moves this
+within the receive window, by at most 2 more, so the occupancy stays between 3
+and 6 of the 8 entries. The 8 entries leave 2 spare at the top.
+
+Clocks
+======
+
+=========== ============================== ================= =================================
+Clock       Source                         Period            Reaches
+=========== ============================== ================= =================================
+core_clk    south edge pin                 12.5 ns, 40 ns    everything but the lane write sides
+                                           in shift
+lane_clk0-3 west edge pins                 12.5 ns           capture and elastic write side
+dac_fclk    core_clk through a buffer      as core_clk       the DAC
+=========== ============================== ================= =================================
+
+The lane clocks have the frequency of core_clk but an unknown, drifting phase,
+so they are asynchronous to core_clk and to each other. Every crossing is one of:
+a Gray pointer or handshake bit through a two-flop synchronizer (``sync_cell``),
+elastic-buffer words whose read follows from the lane's synchronized
+acknowledgement, a reset through its synchronizer (``reset_sync``), the PRBS count
+as a Gray code through synchronizers, or a static control that the host changes
+only with the lane idle (trim and PRBS enable are read on the core side; the PRBS
+enable also reaches the lane side through a synchronizer).
+
+In shift mode every flop runs on core_clk at 40 ns through a test clock mux
+(``clock_mux``) at the root of each lane tree.
+
+Resets
+======
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a ``reset_sync`` in each clock domain that it reaches.
+
+=========== =================================== ===========================
+Reset       Clears                              Minimum low time
+=========== =================================== ===========================
+core_rst_n  the whole block, lane write sides   50 ns
+            included, registers to their reset
+            values
+lane_rst_nN lane N on both sides of its         50 ns
+            elastic buffer; the rest runs on
+=========== =================================== ===========================
+
+50 ns is four core cycles: every synchronizer stage and the release flops see at
+least three clock edges while the reset is low, which clears both handshake
+directions whatever the lane phase. A reset asserted for less is not supported.
+
+During core_rst_n, dac_data is zero, reg_ack is low and no register access is
+accepted. After it, every register has its reset value, the lanes align at the
+second rev_sync after the reset ends, the notch line fills in 512 cycles and the
+trims in 256, and the DAC follows the lanes at the fixed latency. A register
+access whose request rises in the first core cycle after the reset ends is served
+normally.
+
+During lane_rst_nN, lane N sends zeros to the combiner, its STATUS bits read as
+released 0, and the other lanes and the pipeline run on. After it, the lane aligns
+again through the handshake at the same fixed latency as before. The registers are
+not touched by a lane reset.
+
+Modes
+=====
+
+============ ========= ======= ========================================================
+Mode         test_mode scan_en Use
+============ ========= ======= ========================================================
+func         0         0       normal operation
+shift        1         1       scan shift at 25 MHz, every flop on core_clk
+capture      1         0       scan capture pulses at 25 MHz, every flop on core_clk
+============ ========= ======= ========================================================
+
+With test_mode set, the lane clock muxes select core_clk and the reset
+synchronizers pass their port resets straight through. There are eight chains,
+scan_in[7:0] to scan_out[7:0], stitched by location after placement, about 850
+flops each. Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on
+scan_en (``clock_gate``). A lock-up latch is placed wherever a chain passes from one
+clock tree to another, and no chain ends on a synchronizer's first stage.
+Capture mode is timed by its own constraint file, because in it the core side and
+the lane sides share core_clk and the paths between them become ordinary
+synchronous paths.
+
+Memories
+========
+
+================================ ======================================= =====================================
+Instance                         Macro                                   Use
+================================ ======================================= =====================================
+u_lane0..3/u_trim/u_ram          sky130_sram_1kbyte_1rw1r_32x256_8       trim line, 256 words of two samples
+u_notch/u_line/u_ram             sky130_sram_2kbyte_1rw1r_32x512_8       notch line, 512 words of two v
+u_eq/u_coef/u_ram                sky130_sram_2kbyte_1rw1r_32x512_8       equalizer sets, two taps a word
+u_gain/u_table/u_ram             sky130_sram_1kbyte_1rw1r_8x1024_8       gain schedule, 1,024 steps
+================================ ======================================= =====================================
+
+Each macro sits behind a wrapper (``sram_256x32``, ``sram_512x32``,
+``sram_1024x8``). Port 0 writes and port 1 reads. The macros give read data after
+the falling edge, so every read is registered in the next rising-edge flop with no
+logic in between. A read and a write of one address in one cycle give undefined
+data. The delay lines keep their read a word behind their write. The two
+host-writable memories forward the written word on a collision, as the interface
+specification states.
+
+Units and files
+===============
+
+=========================== ================ ====================================================
+Instance                    Module           Work
+=========================== ================ ====================================================
+u_lane0..3                  lane_unit        capture, elastic buffer, alignment, PRBS, trim
+u_combiner                  tank_combiner    enable, negate and sum of the four lanes
+u_notch                     notch_filter     delay line, interpolator, feedback
+u_tracker                   delay_tracker    delay offset from the residual
+u_eq                        equalizer        FIR, tap registers, set loading; holds u_lms
+u_eq/u_lms                  lms_trim         decimated sign-sign update
+u_gain                      gain_schedule    schedule and multiply
+u_dac                       dac_output       round, saturate, DAC register, dac_fclk
+u_regs                      register_port    four-phase port, registers, memory access
+=========================== ================ ====================================================
+
+The RTL is SystemVerilog, one module per file under rtl/, pipelined for
+12.5 ns at ss_100C_1v60. Multipliers take two pipeline stages, and no stage holds
+more than one 32-bit carry-propagate adder.
+
+Floorplan
+=========
+
+The outline is 2:1, long side east-west. Utilization (standard cells, taps and
+macros over the core) starts at 46% on the first placed database with scan
+flops in. The seven macros take 1.535 mm². With about 0.5 mm² of cells the core is
+about (1.535 + 0.5) / 0.46 = 4.4 mm², so about 2.97 by 1.49 mm. The outline is
+recomputed from each synthesis until RTL freeze and then fixed.
+
+.. code-block:: text
+
+                 north: register port, rev_sync
+   +----+-------------------+----------------+-----+--------------+
+   |    | lane 0,1 core side| notch line RAM | reg | gain RAM     |
+   | L  | [trim0]  [trim1]  |                |     |              |
+   | a  |  central channel  | notch   equalizer   gain  tracker   | D
+   | n  | [trim3]  [trim2]  | combiner                            | A
+   | e  | lane 3,2 core side|        [ eq coef RAM ]       DAC reg| C
+   +----+-------------------+-------+-------------------+---------+
+                 south: core_clk, core_rst_n, scan and test pins
+
+The west strip, about 200 um wide, holds the lane capture flops, the elastic
+storage and the four lane trees, with each lane's pins at the middle of its
+quarter of the west edge. The trim SRAMs form a 2x2 block on the core side of the
+strip with a channel of at least 60 um between them, each turned so that its write
+port faces its lane and its read port faces the channel. The other three SRAMs sit
+against the north and south edges east of the trims, with at least 40 um to the
+core edge where a port faces it. The data path runs east along the middle band to
+the DAC register at the east edge. The free area is about six times the logic, so
+the placement density keeps each unit compact along the data flow.
+
+Clock trees and power
+=====================
+
+core_clk enters at the middle of the south edge and runs on a planned trunk to the
+middle of the core, then through a balanced tree. The DAC register and the
+dac_fclk buffer hang on one east branch, so they share the tree up to the same
+point. Each lane tree stays in the west strip. Targets: skew at most 0.6 ns and
+insertion delay at most 3.5 ns on core_clk, 0.5 ns and 3.0 ns on each lane
+clock, over every sink including SRAM clock pins.
+
+The grid uses met1 rails, met4 straps north-south and met5 straps east-west, with
+a met4 and met5 ring whose north and south sides carry the vccd1 and vssd1 pins.
+met5 straps cross the SRAMs and join their met4 supply pins. Static IR drop is at
+most 3% per rail, with each SRAM counted at 5 mW. Signals use met1 to met4.
+
+Timing budgets
+==============
+
+============================== ==========================================================
+Item                           Budget
+============================== ==========================================================
+func                           12.5 ns on every clock, 0.4 ns setup and 0.05 ns hold
+                               uncertainty, 5% derate early and late, 10% on the SRAMs
+shift, capture                 40 ns on core_clk, same uncertainty and derates
+Lane inputs                    0.5 ns min, 5.0 ns max against the lane's own clock at the pin
+rev_sync                       0 ns min, 6.0 ns max on core_clk
+dac_data                       5.0 ns max, 1.0 ns hold, against dac_fclk at its pin
+Gray pointers, handshake bits  10 ns max delay, hold false path; bit-to-bit spread at most 1 ns
+Elastic words and markers      10 ns max delay from storage to the core-side read register
+Register port, resets          10 ns max delay, hold false path
+SRAM read                      half a cycle from the falling edge, registered at once
+SRAM address and mask pins     buffer at each pin; the macros' 0.04 ns slew limit is met
+                               by no cell at ss and is judged at tt
+============================== ==========================================================
+
+The DAC window: dac_fclk follows core_clk by the east-edge buffer, so a word
+launched at core_clk edge n is captured at dac_fclk edge n+1. The 5.0 ns output
+delay leaves 12.5 - 5.0 - 0.4 = 7.1 ns, less the clock-to-output and the wire to
+the pin. The 1.0 ns hold asks the data to change no sooner than 1.0 ns after
+dac_fclk, which the DAC register's clock-to-output and the pin buffer give at ss
+and which needs about 1 ns of padding at ff.
+
+The elastic words: the storage is written at least two lane cycles before it is
+read, so a 10 ns bound from storage to the read register leaves more than a cycle
+of margin at any phase.
+
+Verification
+============
+
+The bit-exact Python model in model/ follows this document and the interface
+specification, and gives the expected values of the testbench. The self-checking
+testbench (tb/) is written from the specification. Its runs and the check for each
+review finding are listed in doc/design_review.rst and tb/README.rst.

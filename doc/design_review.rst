@@ -1,0 +1,147 @@
+=============
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in it.
+They worked concrete cases through it and reported only faults they could show.
+Each row gives the failing case, its severity, the fix now in the plan, and the
+test or run that covers it. Rows R1 to R9 come from the first reading of the plan,
+S1 to S4 from a second one. Test names are the testbench runs (tb/README.rst).
+
+First reading
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A turn of 500 pairs is 4 entries modulo 8. If the core reset ends one
+       cycle after a rev_sync is sampled while the lane still takes that turn's
+       marker, the core reads 4 entries off, a turn later, and the lane stays
+       misaligned. A lane reset alone, a late receiver or missing syncs do the same.
+     - high
+     - Each lane is aligned by an arm and acknowledge handshake through
+       synchronizers: the lane writes its next marked pair into entry 0 and the
+       core releases it at the next rev_sync plus R. A lane that slips is flagged and
+       aligned again.
+     - Runs ``resets`` and ``latency``: every reset alone and all together, released
+       at every cycle offset across the marker window, a late lane, missing syncs;
+       latency_spread_cycles must be 0
+   * - R2
+     - The notch state w = x + k w(n-N) has a gain of 1/(1-k) at the harmonics. A
+       full-scale harmonic at k = 0.9 gives 81,920, which overflows 16 bits for any
+       k above 0.75.
+     - high
+     - The line stores v = (1-k) w, so v = (1-k) x + k vi and y = x - vi. The
+       response is unchanged and v stays within one bit of x.
+     - Run ``notch_max_k``: K = 65535 with a full-scale harmonic and a DC offset,
+       bit for bit against the model
+   * - R3
+     - The read must stay a word behind the write, so a 256-word line gives offsets
+       of 1 to 255 words and trims up to 509 samples only.
+     - medium
+     - An extra word register behind the read for the longest trims and forwarding
+       of the written word at the shortest give 0 to 511.
+     - Run ``trims``: trims 0, 1, 510 and 511 against the model
+   * - R4
+     - The SRAMs are not reset. Stale words in the notch line recirculate for about
+       170 turns at k = 0.9375, and in four-state simulation the DAC never becomes
+       known.
+     - medium
+     - Each delay line holds its output at zero until it has been written over its
+       whole length since reset.
+     - The four-state reset check; run ``resets`` with a reset in mid-traffic
+       against the expected output
+   * - R5
+     - The elastic-buffer words were neither qualified nor bounded. Reading on a
+       rev_sync schedule left the crossing unclassed, and the 4 x 208 storage bits
+       had no timing bound.
+     - medium
+     - The read follows the lane's synchronized acknowledgement, and storage to
+       read register has a 10 ns maximum delay with a hold false path.
+     - Sign-off crossings and constrained checks; run ``latency`` sweeping the lane
+       phase over the receive window
+   * - R6
+     - A synchronized pointer lags two to three updates, so at 6 unread words the
+       lane would count 8 (full) and at 3 the core would count 0 (empty).
+     - medium
+     - The fill-level flags allow for the lag: the read side flags only a write
+       pointer behind its own, and the write side only more than 10 unread words.
+     - Runs ``latency`` and ``resets`` at both ends of the receive window with
+       drift: STATUS.fifo_error must stay clear
+   * - R7
+     - Printing only the worst latency let a run with 22 and 23 pass, and the
+       reference edge was not named.
+     - medium
+     - latency_cycles counts from the launch edge, latency_spread_cycles is the worst
+       minus the best of a run, and the port-referenced figure is printed beside them.
+     - The specification's latency goals on both figures; README table
+   * - R8
+     - The SRAMs' 0.04 ns slew limit on address and mask pins is met by no cell at
+       ss (a buf_16 gives 0.046 ns into the pin alone), which stops repair and fails
+       the slew check.
+     - medium
+     - A buffer beside each pin, a run-time copy of the view without the limit for
+       repair, a maximum transition in the constraints, and the pins listed as
+       macro pins with that reason, judged at tt.
+     - Sign-off electrical and sdc checks
+   * - R9
+     - The free area was stated as three times the logic. It is about six times
+       (2.96 mm² free for about 0.5 mm² of cells).
+     - low
+     - Corrected, and the placement density keeps the units compact.
+     - Floorplan record in runs/
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The interpolator sits inside the loop. At half a sample its taps are -1/16,
+       9/16, 9/16, -1/16, whose magnitudes sum to 1.25. With k = 0, a previous turn
+       of +8188, -8192, -8192, +8188 and x = +8188, vi = -10239 and y = 18427, which
+       wraps in a 15-bit y and changes the kick's sign. A model of the same widths
+       wraps alike.
+     - high
+     - y is two bits wider than x (16 bits) and never saturates; v is held to one
+       bit more than x by saturation before it enters the line.
+     - Run ``notch_half_sample`` and the model's own test of the case
+   * - S2
+     - The host takes reg_rdata when reg_ack rises. With both loaded on one edge,
+       reg_ack can reach its pin at 2 ns and a data bit at 9 ns, both inside the
+       10 ns bound, and the host latches a stale bit.
+     - medium
+     - reg_rdata is loaded at least one core cycle before reg_ack rises and held
+       until reg_req falls, so the 10 ns bound keeps the order at the pins.
+     - Host model in every run checks that reg_rdata is stable a cycle before
+       reg_ack rises and until reg_req falls
+   * - S3
+     - The effect of a low lane_valid was not defined. Taken as a write enable, it
+       skips an entry, every later pair leaves a cycle early until the marker check
+       flags a slip, and realignment costs a turn of zeros.
+     - medium
+     - An aligned lane writes one entry on every lane clock and stores a zero pair
+       when lane_valid is low.
+     - Run ``lane_valid``
+   * - S4
+     - Scan capture (test_mode 1, scan_en 0) was timed in neither mode. In capture
+       the core-side arm flop and the lane-side synchronizer share core_clk through
+       different trees, so a fast path can race on the capture pulse.
+     - medium
+     - A capture mode at 40 ns with every flop on core_clk is timed for setup and
+       hold, and hold is repaired on paths between the core and lane trees.
+     - Capture-mode timing (constraints/capture.sdc)

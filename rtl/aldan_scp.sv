@@ -58,7 +58,7 @@ module aldan_scp (
   );
 
   // turn starts along the pipeline
-  logic             rev_q;
+  logic                 rev_q;
   logic [TURN_AT_DAC:0] turn_pipe;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -69,11 +69,13 @@ module aldan_scp (
     end
   end
 
+  assign turn_pipe[0] = rev_q;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn_pipe <= '0;
+      turn_pipe[TURN_AT_DAC:1] <= '0;
     end else begin
-      turn_pipe <= {turn_pipe[TURN_AT_DAC-1:0], rev_q};
+      turn_pipe[TURN_AT_DAC:1] <= turn_pipe[TURN_AT_DAC-1:0];
     end
   end
 

@@ -116,7 +116,7 @@ Combiner
 ``x = sat_14( sum over lanes N of e_N * (n_N ? -p_N : p_N) )`` for each of the two
 samples of a pair, where ``e_N`` and ``n_N`` are the lane's enable and negate bits
 in CONTROL and ``p_N`` is the lane's trimmed sample. Saturation is needed only when
-three or more lanes are negated at -2048. The combiner takes 2 cycles.
+all four lanes are negated at -2048. The combiner takes 2 cycles.
 
 Notch
 -----

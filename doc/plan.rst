@@ -156,6 +156,11 @@ The effective N must lie in 64 to 1020. The line holds 512 words of two v
 samples, 1,024 samples, and the oldest sample the interpolator needs is
 ``v[n-N-2]``. The host writes D to NOTCH_DELAY; the applied delay is the written
 delay plus the tracker's offset, and it changes only at a turn start (below).
+The line has one read port, and the words for the next pairs are read ahead
+into a small window. Every move the tracker can make, and a host change of N
+by -10 to +2 samples, is exact from the turn start. A larger host change leaves
+up to 8 pairs after the turn start with an undefined vi, which then recirculates
+at k above 0, so the host makes large changes with the notch disabled.
 
 With the notch disabled (CONTROL.notch_enable = 0) or before its line is filled,
 vi is taken as 0, so ``y = x`` and ``v = round_16((65536 - K) x)``. The line is

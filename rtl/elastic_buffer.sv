@@ -1,0 +1,270 @@
+// Eight-entry elastic buffer from one lane clock to core_clk, started from the turn
+// start so that its latency never depends on the lane phase. After a rev_pulse the
+// core arms the lane, the lane answers and puts its next marked pair into entry 0, and
+// at the next turn start the core reads entry 0 at E0 + 7 and one entry a cycle after.
+// Every later turn start must find the marker in the entry read at E0 + 7, or the lane
+// is dropped and armed again.
+module elastic_buffer (
+  input  logic        lane_clk,
+  input  logic        lane_rst_n,
+  input  logic [23:0] word_pair,
+  input  logic        word_valid,
+  input  logic        word_marker,
+
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        rev_pulse,
+  output logic [23:0] line_pair,
+  output logic        released,
+  output logic        slip_event,
+  output logic        fifo_error_event
+);
+
+  import aldan_pkg::*;
+
+  function automatic logic [3:0] pointer_from_gray(input logic [3:0] gray);
+    logic [3:0] binary;
+    binary[3] = gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // crossings
+  logic       arm;
+  logic       arm_lane;
+  logic       ack;
+  logic       ack_core;
+  logic [3:0] write_gray;
+  logic [3:0] write_gray_core;
+  logic [3:0] read_gray;
+  logic [3:0] read_gray_lane;
+  logic       overflow_toggle;
+  logic       overflow_toggle_core;
+
+  sync_cell u_arm_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_rst_n),
+    .d     (arm),
+    .q     (arm_lane)
+  );
+
+  sync_cell u_ack_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (ack),
+    .q     (ack_core)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : gen_pointer_sync
+    sync_cell u_write_sync (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .d     (write_gray[i]),
+      .q     (write_gray_core[i])
+    );
+
+    sync_cell u_read_sync (
+      .clk   (lane_clk),
+      .rst_n (lane_rst_n),
+      .d     (read_gray[i]),
+      .q     (read_gray_lane[i])
+    );
+  end
+
+  sync_cell u_overflow_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (overflow_toggle),
+    .q     (overflow_toggle_core)
+  );
+
+  // lane side: entry contents
+  logic [24:0] entry [8];
+  logic [3:0]  write_pointer;
+  logic [3:0]  next_write_pointer;
+  logic        running;
+  logic [23:0] stored_pair;
+  logic        stored_marker;
+
+  assign stored_pair = word_valid ? word_pair : '0;
+  assign stored_marker = word_valid & word_marker;
+  assign next_write_pointer = write_pointer + 4'd1;
+
+  always_ff @(posedge lane_clk) begin
+    if (arm_lane) begin
+      entry[write_pointer[2:0]] <= {stored_marker, stored_pair};
+    end
+  end
+
+  // lane side: handshake and write pointer
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      ack <= 1'b0;
+      running <= 1'b0;
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else begin
+      ack <= arm_lane;
+      if (!arm_lane) begin
+        running <= 1'b0;
+        write_pointer <= '0;
+        write_gray <= '0;
+      end else if (running || stored_marker) begin
+        running <= 1'b1;
+        write_pointer <= next_write_pointer;
+        write_gray <= next_write_pointer ^ (next_write_pointer >> 1);
+      end
+    end
+  end
+
+  // lane side: fill level
+  logic [3:0] unread_lane;
+  logic       overflow_seen;
+  logic       overflow_seen_q;
+
+  assign unread_lane = write_pointer - pointer_from_gray(read_gray_lane);
+  assign overflow_seen = running && (unread_lane > 4'd10);
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      overflow_seen_q <= 1'b0;
+      overflow_toggle <= 1'b0;
+    end else begin
+      overflow_seen_q <= overflow_seen;
+      if (overflow_seen && !overflow_seen_q) begin
+        overflow_toggle <= !overflow_toggle;
+      end
+    end
+  end
+
+  // core side: turn-start slots
+  // The read register takes the turn-start pair three cycles before the lane's pair
+  // register, which holds it while turn_pipe[TURN_AT_COMBINER] is high (E0 + 7).
+  localparam int START_SLOT = TURN_AT_COMBINER - 4;
+  localparam int CHECK_SLOT = START_SLOT + 1;
+
+  logic [CHECK_SLOT:1] turn_delay;
+  logic                start_slot;
+  logic                check_slot;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      turn_delay <= '0;
+    end else begin
+      turn_delay <= {turn_delay[CHECK_SLOT-1:1], rev_pulse};
+    end
+  end
+
+  assign start_slot = turn_delay[START_SLOT];
+  assign check_slot = turn_delay[CHECK_SLOT];
+
+  // core side: read control
+  logic        reading;
+  logic [3:0]  read_pointer;
+  logic [3:0]  next_read_pointer;
+  logic [23:0] read_pair;
+  logic        read_marker;
+  logic        underflow_seen;
+  logic        read_start;
+  logic        read_enable;
+  logic        turn_check;
+  logic        aligned;
+  logic        release_abort;
+  logic        slip;
+  logic        read_stop;
+
+  assign underflow_seen = (pointer_from_gray(write_gray_core) - read_pointer) >= 4'd8;
+  assign next_read_pointer = read_pointer + 4'd1;
+
+  assign read_start = start_slot && arm && !reading;
+  assign read_enable = (reading || read_start) && ack_core;
+
+  // The first read is only a trial: the lane is released one cycle later if entry 0
+  // held the marker, and otherwise dropped without a slip event. The trial also needs
+  // the write pointer past entry 0, so that a marker left there by an earlier alignment
+  // cannot release the lane.
+  assign turn_check = check_slot && reading;
+  assign aligned = read_marker && !underflow_seen;
+  assign release_abort = turn_check && !released && !aligned;
+  assign slip = turn_check && released && !read_marker;
+  assign read_stop = release_abort || slip;
+
+  // We arm from the check slot until the next turn start, once the acknowledgement of
+  // an earlier alignment has dropped. The lane then sees the arm only after this
+  // turn's marker has passed its write side.
+  logic arm_window;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      arm_window <= 1'b0;
+    end else if (rev_pulse) begin
+      arm_window <= 1'b0;
+    end else if (check_slot) begin
+      arm_window <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      arm <= 1'b0;
+      reading <= 1'b0;
+      released <= 1'b0;
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (read_stop) begin
+      arm <= 1'b0;
+      reading <= 1'b0;
+      released <= 1'b0;
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else begin
+      if ((check_slot || arm_window) && !arm && !ack_core && !reading) begin
+        arm <= 1'b1;
+      end
+      if (read_enable) begin
+        reading <= 1'b1;
+        read_pointer <= next_read_pointer;
+        read_gray <= next_read_pointer ^ (next_read_pointer >> 1);
+      end
+      if (turn_check && aligned) begin
+        released <= 1'b1;
+      end
+    end
+  end
+
+  // core side: read register
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_marker <= 1'b0;
+      read_pair <= '0;
+    end else if (read_enable) begin
+      {read_marker, read_pair} <= entry[read_pointer[2:0]];
+    end else begin
+      read_marker <= 1'b0;
+      read_pair <= '0;
+    end
+  end
+
+  assign line_pair = (released || (turn_check && aligned)) ? read_pair : '0;
+
+  // core side: events
+  logic overflow_toggle_seen;
+  logic underflow_seen_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      overflow_toggle_seen <= 1'b0;
+      underflow_seen_q <= 1'b0;
+      slip_event <= 1'b0;
+      fifo_error_event <= 1'b0;
+    end else begin
+      overflow_toggle_seen <= overflow_toggle_core;
+      underflow_seen_q <= underflow_seen;
+      slip_event <= slip;
+      fifo_error_event <= released && ((underflow_seen && !underflow_seen_q) || (overflow_toggle_core != overflow_toggle_seen));
+    end
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+// 256x32 SRAM, port 0 writes and port 1 reads
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] unused_port0_data;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 #(
+    .VERBOSE (0)
+  ) u_ram (
+    .clk0   (clk),
+    .csb0   (!write_enable),
+    .web0   (1'b0),
+    .wmask0 (4'b1111),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (unused_port0_data),
+    .clk1   (clk),
+    .csb1   (!read_enable),
+    .addr1  (read_address),
+    .dout1  (read_data)
+  );
+
+endmodule

@@ -291,7 +291,8 @@ resets ended. The marked pair is written by E0 + 4 at the latest, two cycles
 before it is read. At every later rev_sync the core checks that the entry it reads
 at E0 + 7 carries the marker. A lane that fails is flagged (STATUS.slip), its
 release and arm are dropped, and it is aligned again by the same handshake. A lane
-that is not released sends zeros.
+that is not released writes zeros into its trim line, so its output falls to
+zero once the trim delay has passed.
 
 The Gray pointers drive the fill-level status. A synchronized pointer lags by two
 to three updates, so the read side flags an error (STATUS.fifo_error) only when it

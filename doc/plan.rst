@@ -200,7 +200,9 @@ start (missing rev_sync) do not count.
 Equalizer and LMS trim
 ----------------------
 
-The equalizer is an EQ_TAPS-tap FIR at two samples a cycle, with EQ_TAPS = 8:
+The equalizer is an EQ_TAPS-tap FIR at two samples a cycle. EQ_TAPS was planned
+at 8 and set to 7 after the first synthesis, which brings the placed cell count
+nearest the planned 37,000 (runs/README.rst gives the counts):
 
 .. code-block:: text
 
@@ -314,7 +316,7 @@ Elastic read register                   1
 Trim delay line at trim 0               3
 Combiner                                2
 Notch forward path                      1
-Equalizer (8 taps)                      5
+Equalizer (7 taps)                      5
 Gain                                    3
 DAC register                            1
 Total (limit 24)                        22

@@ -1,7 +1,7 @@
 package aldan_pkg;
 
   // equalizer size, set after the first synthesis
-  localparam int EQ_TAPS = 8;
+  localparam int EQ_TAPS = 7;
 
   // where the turn-start pair sits, in cycles after rev_sync is registered
   localparam int TURN_AT_COMBINER = 9;

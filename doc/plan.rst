@@ -405,8 +405,8 @@ capture      1         0       scan capture pulses at 25 MHz, every flop on core
 
 With test_mode set, the lane clock muxes select core_clk and the reset
 synchronizers pass their port resets straight through. There are eight chains,
-scan_in[7:0] to scan_out[7:0], stitched by location after placement, about 850
-flops each. Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on
+scan_in[7:0] to scan_out[7:0], stitched by location after placement, about 720
+flops each (5,728 registers at EQ_TAPS 7). Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on
 scan_en (``clock_gate``). A lock-up latch is placed wherever a chain passes from one
 clock tree to another, and no chain ends on a synchronizer's first stage.
 Capture mode is timed by its own constraint file, because in it the core side and

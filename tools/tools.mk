@@ -1,0 +1,93 @@
+# Tool commands and the synthesis and equivalence stages, included by the Makefile
+
+THREADS ?= 4
+export TMPDIR := /tmp
+
+SYNTH    := gatesyn
+PNR      := laypnr -threads $(THREADS) -no_splash -exit
+OPENROAD := openroad -threads $(THREADS) -no_splash -exit
+PYTHON   := python3
+EQCHECK  := eqcheck
+SIM      := poppy sim
+
+# synthesis
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/aldan_scp.v
+SYNTH_SDC     := $(SYNTH_DIR)/aldan_scp.sdc
+SYNTH_INPUTS  := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELL_LIBERTY) $(SRAM_LIBERTY) \
+  $(TECH_LEF) $(CELL_LEF) $(SRAM_KIT_LEFS) $(SRAM_MODELS)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(SRAM_LIBERTY)
+	$(call content_stamp,$(SYNTH_INPUTS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@rm -rf $(SYNTH_DIR)/stages
+	@echo "synthesis: $(DESIGN)"
+	@start=$$(date +%s); \
+	SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) RTL='$(RTL)' SYNTH_SDC_SOURCE=$(FUNC_SDC) \
+	  CELL_LIBERTY=$(CELL_LIBERTY) SRAM_LIBERTY='$(SRAM_LIBERTY)' TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  SRAM_KIT_LEFS='$(SRAM_KIT_LEFS)' SRAM_MODELS='$(SRAM_MODELS)' \
+	  $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synthesis $$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/time.txt
+	@grep -E 'FLOW-040|ERROR' $(SYNTH_DIR)/synth.log || true
+	@cp $(FUNC_SDC) $(SYNTH_SDC)
+
+$(SYNTH_SDC): $(SYNTH_NETLIST)
+
+# Equivalence of the stitched placement netlist with the RTL. The checker refuses
+# paths through links and inputs in its working folder, so the job runs in the
+# real folder with copies of its inputs one folder below.
+EQ_DIR    := build/eqcheck
+EQ_INPUTS := $(RTL) $(SCAN_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/drop_ports.py tools/tools.mk \
+  $(CELL_LIBERTY) $(SRAM_LIBERTY) $(SRAM_MODELS)
+
+$(EQ_DIR)/inputs.sha256: FORCE | $(SCAN_NETLIST) $(SYNTH_NETLIST)
+	$(call content_stamp,$(EQ_INPUTS))
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
+	@rm -rf $(EQ_DIR)/in $@ && mkdir -p $(EQ_DIR)/in
+	@echo "equivalence: reference from the RTL"
+	@$(SYNTH) ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBERTY) $(SRAM_LIBERTY)) \
+	  $(addprefix -v ,$(SRAM_MODELS)) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
+	  -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	@$(PYTHON) tools/drop_ports.py $(SCAN_NETLIST) $(EQ_DIR)/in/$(DESIGN).v scan_out
+	@cp $(CELL_LIBERTY) $(SRAM_LIBERTY) $(EQ_DIR)/in/
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+	@echo "equivalence: $(SCAN_NETLIST) against the RTL"
+	@cd $$(realpath $(EQ_DIR)) && start=$$(date +%s); \
+	if $(EQCHECK) --config job.yaml > run.log 2>&1; then \
+	  echo "equivalence $$(( $$(date +%s) - start )) s" > time.txt; tail -n 1 run.log; \
+	else \
+	  status=$$?; tail -n 15 run.log; echo "equivalence: exit $$status, not proved"; exit 1; \
+	fi
+	@touch $@
+
+# Cells and area by unit, from a run that keeps the units apart
+SYNTH_UNITS := lane_unit tank_combiner notch_filter delay_tracker equalizer gain_schedule dac_output register_port
+
+$(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	@echo "synthesis: units kept apart"
+	@SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL='$(RTL)' SYNTH_SDC_SOURCE=$(FUNC_SDC) SYNTH_UNITS='$(SYNTH_UNITS)' \
+	  CELL_LIBERTY=$(CELL_LIBERTY) SRAM_LIBERTY='$(SRAM_LIBERTY)' TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  SRAM_KIT_LEFS='$(SRAM_KIT_LEFS)' SRAM_MODELS='$(SRAM_MODELS)' \
+	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@awk '/^=== /{unit = ($$2 == "design") ? "total" : $$2} / cells$$/{printf "%-16s %7d cells %12.1f um2\n", unit, $$1, $$2}' $@
+
+# Four-state check that no control output is unknown after reset
+XCHECK_DIR    := build/xcheck
+XCHECK_INPUTS := $(RTL) tb/xcheck_tb.sv $(SRAM_MODELS) $(KIT_CELLS)/verilog/primitives.v \
+  $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v tools/tools.mk
+
+$(XCHECK_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(XCHECK_INPUTS))
+
+$(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "four-state reset check"
+	@$(SIM) --threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= $(RTL) $(SRAM_MODELS) $(KIT_CELLS)/verilog/primitives.v \
+	  $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v tb/xcheck_tb.sv --top xcheck_tb > $(XCHECK_DIR)/run.log 2>&1 \
+	  || { tail -n 20 $(XCHECK_DIR)/run.log; exit 1; }
+	@grep -x 'XCHECK PASS' $(XCHECK_DIR)/run.log
+	@touch $@

@@ -1,0 +1,149 @@
+# Aldan-SCP: synthesis, layout to detailed placement, equivalence and sign-off
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+DESIGN := aldan_scp
+export PDK_ROOT ?= /opt/pdk
+CONFIG := signoff/$(DESIGN).toml
+
+# kit
+KIT_CELLS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_SRAMS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+TECH_LEF     := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF     := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef
+CELL_LIBERTY := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_KIT_LEFS := $(SRAM_MACROS:%=$(KIT_SRAMS)/lef/%.lef)
+SRAM_MODELS  := $(SRAM_MACROS:%=$(KIT_SRAMS)/verilog/%.v)
+
+# The SRAMs' 0.04 ns limit on address and mask pins stops repair at the slow
+# corner, so synthesis and layout read run-time copies of their views without it.
+SRAM_LIBERTY := $(SRAM_MACROS:%=build/kit/%_TT_1p8V_25C.lib)
+
+# sources
+RTL       := rtl/aldan_pkg.sv $(filter-out rtl/aldan_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC  := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+CAPTURE_SDC := constraints/capture.sdc
+
+# layout results that later stages read
+LAYOUT_DIR   := build/layout
+SCAN_NETLIST := $(LAYOUT_DIR)/3_place.v
+PLACED_DEF   := $(LAYOUT_DIR)/4_detail.def
+
+# Content stamps: a stage depends on a stamp of its inputs, which is rewritten
+# only when their content changes, so a new date alone redoes nothing.
+# $(call content_stamp,FILES) is the recipe of a stamp that depends on FORCE.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth synth-units equivalence xcheck early bench capture-timing model scan-sim ci signoff clean FORCE
+FORCE:
+
+all: synth
+
+include tools/tools.mk
+include flow/layout.mk
+include scripts/scan.mk
+
+synth: $(SYNTH_NETLIST)
+equivalence: $(EQ_DIR)/pass
+synth-units: $(SYNTH_DIR)/units/cells.txt
+xcheck: $(XCHECK_DIR)/pass
+
+$(SCAN_NETLIST): $(LAYOUT_DIR)/3_place.odb
+$(PLACED_DEF): $(LAYOUT_DIR)/4_detail.odb
+
+# run-time SRAM views
+build/kit/%_TT_1p8V_25C.lib: $(KIT_SRAMS)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
+
+# Sign-off checks before routing, each into a folder of its own. The command
+# refuses a folder that holds other files, so stamps lie beside them.
+SIGNOFF_INPUTS := $(CONFIG) signoff/$(DESIGN).limits.toml signoff/pending design.json $(FUNC_SDC) $(SHIFT_SDC)
+STAMPS := build/signoff/stamps
+
+$(STAMPS)/early.sha256: FORCE | $(PLACED_DEF)
+	$(call content_stamp,$(SIGNOFF_INPUTS) $(PLACED_DEF))
+
+$(STAMPS)/early.pass: $(STAMPS)/early.sha256
+	@rm -f $@
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
+	@touch $@
+
+early: $(STAMPS)/early.pass
+
+BENCH_CHECKS := lock,design,bench,mutants
+
+$(STAMPS)/bench.sha256: FORCE
+	$(call content_stamp,$(SIGNOFF_INPUTS) $(RTL) $(wildcard tb/*.sv tb/pending) \
+	  $(shell find tests/cases -type f 2>/dev/null | sort))
+
+$(STAMPS)/bench.pass: $(STAMPS)/bench.sha256
+	@rm -f $@
+	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
+	@touch $@
+
+bench: $(STAMPS)/bench.pass
+
+# Capture mode is timed by our own script, since the specification's limits have
+# no clock for it: $(call capture_timing,DEF,FOLDER,SPEF folder or nothing).
+define capture_timing
+	@mkdir -p $(2)
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  CORNER=$$corner DEF=$(1) SDC=$(CAPTURE_SDC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    SRAM_KIT_LEFS='$(SRAM_KIT_LEFS)' SRAM_LIBERTY='$(SRAM_LIBERTY)' KIT_CELLS=$(KIT_CELLS) \
+	    $(if $(3),SPEF=$(3)/$$corner.spef) REPORT=$(2)/$$corner.txt \
+	    $(OPENROAD) signoff/capture_timing.tcl > $(2)/$$corner.log 2>&1 || { tail -n 20 $(2)/$$corner.log; exit 1; }; \
+	  grep '^capture' $(2)/$$corner.log; \
+	done
+endef
+
+$(STAMPS)/capture.sha256: FORCE | $(PLACED_DEF)
+	$(call content_stamp,$(CAPTURE_SDC) signoff/capture_timing.tcl $(PLACED_DEF))
+
+$(STAMPS)/capture.pass: $(STAMPS)/capture.sha256 | $(SRAM_LIBERTY)
+	@rm -f $@
+	$(call capture_timing,$(PLACED_DEF),build/signoff/capture)
+	@touch $@
+
+capture-timing: $(STAMPS)/capture.pass
+
+# reference model: its own tests, and the committed cases against a fresh run
+model:
+	$(PYTHON) -m pytest -q model
+	$(PYTHON) model/make_cases.py --check
+
+# CI: every step runs, and the last line counts them
+CI_STEPS := model synth xcheck place check-floorplan equivalence scan-sim early capture-timing bench
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The whole sign-off, after routing, and capture mode on its parasitics. It runs
+# outside CI and needs the routed layout.
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LIBERTY)
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(call capture_timing,$(FINAL_DEF),build/signoff/capture_final,$(SIGNOFF_OUT)/parasitics)
+
+clean:
+	rm -rf build/kit build/synth build/layout $(EQ_DIR) build/xcheck build/signoff build/scan

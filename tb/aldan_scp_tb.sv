@@ -1,0 +1,2275 @@
+// Self-checking top-level testbench of aldan_scp
+module aldan_scp_tb;
+
+  import aldan_tb_pkg::*;
+  import aldan_pkg::EQ_TAPS;
+
+  localparam int  HISTORY    = 1024;
+  localparam int  LATENCY    = 22;
+  localparam int  NONE       = -1;
+  localparam int  FAR        = 32'h7fff_ffff;
+  localparam int  MAX_PAIRS  = 16384;
+  localparam int  MAX_LINES  = 4096;
+  localparam int  TAG_PERIOD = 63;
+  localparam real START_NS   = 20.0;
+
+  // run settings
+  real   period;
+  int    period_ps;
+  string test_name;
+  bit    settings_ready;
+  real   watchdog_ns;
+
+  // ports
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic [3:0]  lane_clk;
+  logic [23:0] lane_data [4];
+  logic [3:0]  lane_valid;
+  logic [3:0]  lane_marker;
+  logic [3:0]  lane_rst_n;
+  logic        rev_sync;
+  logic        reg_req;
+  logic        reg_write;
+  logic [9:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic [27:0] dac_data;
+  logic        dac_fclk;
+
+  aldan_scp dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .lane_clk0    (lane_clk[0]),
+    .lane_clk1    (lane_clk[1]),
+    .lane_clk2    (lane_clk[2]),
+    .lane_clk3    (lane_clk[3]),
+    .lane_data0   (lane_data[0]),
+    .lane_data1   (lane_data[1]),
+    .lane_data2   (lane_data[2]),
+    .lane_data3   (lane_data[3]),
+    .lane_valid0  (lane_valid[0]),
+    .lane_valid1  (lane_valid[1]),
+    .lane_valid2  (lane_valid[2]),
+    .lane_valid3  (lane_valid[3]),
+    .lane_marker0 (lane_marker[0]),
+    .lane_marker1 (lane_marker[1]),
+    .lane_marker2 (lane_marker[2]),
+    .lane_marker3 (lane_marker[3]),
+    .lane_rst_n0  (lane_rst_n[0]),
+    .lane_rst_n1  (lane_rst_n[1]),
+    .lane_rst_n2  (lane_rst_n[2]),
+    .lane_rst_n3  (lane_rst_n[3]),
+    .rev_sync     (rev_sync),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .dac_data     (dac_data),
+    .dac_fclk     (dac_fclk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // results
+
+  int  error_count;
+  int  latency_count;
+  int  latency_worst;
+  int  latency_best;
+  int  port_latency_worst;
+  int  port_latency_best;
+  int  samples_expected;
+  int  samples_delivered;
+  real power_from_ns;
+  real power_to_ns;
+  bit  throughput_measured;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    end
+    if (error_count == 300) begin
+      $display("ERROR too many errors, stopping");
+      finish_run();
+    end
+  endfunction
+
+  function automatic void progress(string step);
+    $display("%0.1f ns, cycle %0d: %s", $realtime, cycle, step);
+  endfunction
+
+  function automatic void note_latency(int latency, int port_latency);
+    latency_count++;
+    if (latency > latency_worst) latency_worst = latency;
+    if (latency < latency_best) latency_best = latency;
+    if (port_latency > port_latency_worst) port_latency_worst = port_latency;
+    if (port_latency < port_latency_best) port_latency_best = port_latency;
+  endfunction
+
+  function automatic void finish_run();
+    if (throughput_measured) begin
+      $display("FIGURE dac_samples_per_cycle %0.4f", 2.0 * real'(samples_delivered) / real'(samples_expected));
+      $display("FIGURE power_from_ns %0.1f", power_from_ns);
+      $display("FIGURE power_to_ns %0.1f", power_to_ns);
+    end
+    if (latency_count > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_worst);
+      $display("FIGURE latency_spread_cycles %0d", latency_worst - latency_best);
+      $display("FIGURE port_latency_cycles %0d", port_latency_worst);
+      $display("FIGURE port_latency_best_cycles %0d", port_latency_best);
+      $display("latency measured on %0d lane words", latency_count);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  initial begin : watchdog
+    #1;
+    wait (settings_ready);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // core clock
+
+  int cycle;
+
+  function automatic real edge_time(int index);
+    return START_NS + real'(index) * period;
+  endfunction
+
+  initial begin : core_clock
+    core_clk = 1'b0;
+    cycle = -1;
+    #1;
+    wait (settings_ready);
+    forever begin
+      #(edge_time(cycle + 1) - $realtime);
+      cycle = cycle + 1;
+      core_clk = 1'b1;
+      #(period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until_cycle(int index);
+    while (cycle < index) @(posedge core_clk);
+  endtask
+
+  // waits #0 at the least, see the defaults
+  task automatic wait_until_time(real time_ns);
+    #((time_ns > $realtime) ? time_ns - $realtime : 0.0);
+  endtask
+
+  // dac_fclk follows core_clk
+  initial begin : dac_clock_check
+    #1;
+    wait (settings_ready);
+    forever begin
+      @(posedge core_clk);
+      #(period / 4.0);
+      if (dac_fclk !== 1'b1) fail("dac_fclk is not high in the high phase of core_clk");
+      @(negedge core_clk);
+      #(period / 4.0);
+      if (dac_fclk !== 1'b0) fail("dac_fclk is not low in the low phase of core_clk");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // lane clocks and receivers
+
+  // Each lane presents the pair launched on core edge i at lane edge i, lane_offset_ps after the
+  // launch edge. The offset stays within the receive window (0 to 2 core cycles) and drifts by at
+  // most 60 ps a cycle, so every lane period is within 0.5% of core_clk.
+  int  lane_offset_ps [4];
+  int  lane_target_ps [4];
+  int  lane_rate_ps [4];
+  int  lane_dwell [4];
+  bit  lane_wander [4];
+  bit  lane_stopped [4];
+  int  port_delay [4][HISTORY];
+
+  function automatic void drift(int lane);
+    int choice;
+    if (lane_offset_ps[lane] < lane_target_ps[lane]) begin
+      lane_offset_ps[lane] = lane_offset_ps[lane] + lane_rate_ps[lane];
+      if (lane_offset_ps[lane] > lane_target_ps[lane]) lane_offset_ps[lane] = lane_target_ps[lane];
+    end else if (lane_offset_ps[lane] > lane_target_ps[lane]) begin
+      lane_offset_ps[lane] = lane_offset_ps[lane] - lane_rate_ps[lane];
+      if (lane_offset_ps[lane] < lane_target_ps[lane]) lane_offset_ps[lane] = lane_target_ps[lane];
+    end else if (lane_wander[lane]) begin
+      if (lane_dwell[lane] > 0) begin
+        lane_dwell[lane]--;
+      end else begin
+        choice = $urandom_range(0, 9);
+        if (choice < 3) lane_target_ps[lane] = 0;
+        else if (choice < 6) lane_target_ps[lane] = 2 * period_ps;
+        else lane_target_ps[lane] = $urandom_range(0, 2 * period_ps);
+        lane_rate_ps[lane] = $urandom_range(5, 60);
+        lane_dwell[lane] = $urandom_range(0, 150);
+      end
+    end
+  endfunction
+
+  function automatic void steer_lane(int lane, int target_ps, int rate_ps);
+    lane_wander[lane] = 1'b0;
+    lane_target_ps[lane] = target_ps;
+    lane_rate_ps[lane] = rate_ps;
+  endfunction
+
+  function automatic void random_phases();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_offset_ps[lane] = $urandom_range(0, 2 * period_ps);
+      lane_target_ps[lane] = lane_offset_ps[lane];
+      lane_wander[lane] = 1'b1;
+      lane_dwell[lane] = 0;
+    end
+  endfunction
+
+  // launch history, filled two cycles ahead of each launch edge
+  logic [23:0] launch_data [4][HISTORY];
+  logic        launch_valid [4][HISTORY];
+  logic        launch_marker [4][HISTORY];
+  logic        launch_rev [HISTORY];
+  logic        launch_turn [HISTORY];
+  int          launch_turn_number [HISTORY];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    initial begin : receiver
+      real rise;
+      int  slot;
+      lane_clk[lane] = 1'b0;
+      #1;
+      wait (settings_ready);
+      for (int index = 0; ; index++) begin
+        rise = edge_time(index) + real'(lane_offset_ps[lane]) / 1000.0;
+        if (rise > $realtime) begin
+          #(rise - $realtime);
+          slot = index % HISTORY;
+          port_delay[lane][slot] = (lane_offset_ps[lane] + period_ps - 1) / period_ps;
+          if (!lane_stopped[lane]) lane_clk[lane] = 1'b1;
+          #(0.5 + real'($urandom_range(0, 4500)) / 1000.0);
+          lane_data[lane] = launch_data[lane][slot];
+          lane_valid[lane] = launch_valid[lane][slot];
+          lane_marker[lane] = launch_marker[lane][slot];
+          #(rise + period / 2.0 - $realtime);
+          lane_clk[lane] = 1'b0;
+        end
+        drift(lane);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // lane sources and rev_sync
+
+  typedef enum int {
+    SOURCE_RANDOM,
+    SOURCE_QUIET,
+    SOURCE_CASE,
+    SOURCE_TAG,
+    SOURCE_SAMPLES,
+    SOURCE_PRBS
+  } source_mode_t;
+
+  source_mode_t source_mode;
+  bit           turns_on;
+  int           turn_length;
+  int           turn_position;
+  int           turns_launched;
+  int           last_turn_launch;
+  int           rev_skip;
+  int           marked_invalid [4];
+  int           valid_low_permille [4];
+  int           stray_marker_permille;
+  logic [14:0]  prbs_history [4];
+  logic [23:0]  prbs_flips [8];
+  int           prbs_flip_next [4];
+  int           prbs_flip_count [4];
+  bit           prbs_flip_every;
+  int           prbs_flipped_words [4];
+  int           sample_range;
+  int           tag_since;
+
+  logic [103:0] case_stream [MAX_PAIRS];
+  logic [27:0]  case_expect [MAX_PAIRS];
+  int           case_count;
+  int           case_position;
+  int           case_start;
+
+  // Lane N carries a 6-bit count in its own 3-bit field of each sample, so the DAC word of the
+  // unity path is the sum of the lanes' tags and every lane's latency can be read from it.
+  function automatic logic [23:0] tag_word(int lane, int index);
+    logic [5:0]  count;
+    logic [11:0] low;
+    logic [11:0] high;
+    count = 6'(((index + 11 * lane) % TAG_PERIOD) + 1);
+    low = 12'(count[2:0]) << (3 * lane);
+    high = 12'(count[5:3]) << (3 * lane);
+    return {high, low};
+  endfunction
+
+  function automatic logic [23:0] random_pair(int range);
+    logic [11:0] low;
+    logic [11:0] high;
+    low = 12'($urandom_range(0, 2 * range) - range);
+    high = 12'($urandom_range(0, 2 * range) - range);
+    return {high, low};
+  endfunction
+
+  function automatic void fill_launch(int index);
+    int          slot;
+    bit          turn;
+    logic [25:0] entry;
+    slot = index % HISTORY;
+    turn = 1'b0;
+
+    if (source_mode == SOURCE_CASE) begin
+      if (case_position < case_count) begin
+        if (case_position == 0) case_start = index;
+        for (int lane = 0; lane < 4; lane++) begin
+          entry = case_stream[case_position][26 * lane +: 26];
+          launch_marker[lane][slot] = entry[25];
+          launch_valid[lane][slot] = entry[24];
+          launch_data[lane][slot] = entry[23:0];
+          if (entry[25]) turn = 1'b1;
+        end
+        case_position++;
+      end else begin
+        for (int lane = 0; lane < 4; lane++) begin
+          launch_marker[lane][slot] = 1'b0;
+          launch_valid[lane][slot] = 1'b1;
+          launch_data[lane][slot] = '0;
+        end
+      end
+      launch_rev[slot] = turn;
+    end else begin
+      if (turns_on) begin
+        turn = (turn_position == 0);
+        turn_position = (turn_position + 1) % turn_length;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        launch_marker[lane][slot] = turn;
+        launch_valid[lane][slot] = 1'b1;
+        case (source_mode)
+          SOURCE_RANDOM: begin
+            launch_data[lane][slot] = 24'($urandom);
+            launch_valid[lane][slot] = ($urandom_range(0, 3) != 0);
+            launch_marker[lane][slot] = ($urandom_range(0, 31) == 0);
+          end
+          SOURCE_QUIET: begin
+            launch_data[lane][slot] = 24'($urandom);
+            launch_valid[lane][slot] = ($urandom_range(0, 3) != 0);
+            launch_marker[lane][slot] = 1'b0;
+          end
+          SOURCE_TAG: begin
+            launch_data[lane][slot] = tag_word(lane, index);
+          end
+          SOURCE_SAMPLES: begin
+            launch_data[lane][slot] = random_pair(sample_range);
+          end
+          SOURCE_PRBS: begin
+            launch_marker[lane][slot] = 1'b0;
+            launch_valid[lane][slot] = ($urandom_range(0, 999) >= valid_low_permille[lane]);
+            if (launch_valid[lane][slot]) begin
+              launch_data[lane][slot] = prbs_word(prbs_history[lane]);
+              if (prbs_flip_every) begin
+                launch_data[lane][slot] ^= 24'(1) << $urandom_range(0, 23);
+                prbs_flipped_words[lane]++;
+              end else if (prbs_flip_next[lane] < prbs_flip_count[lane]) begin
+                launch_data[lane][slot] ^= prbs_flips[prbs_flip_next[lane]];
+                if (prbs_flips[prbs_flip_next[lane]] != '0) prbs_flipped_words[lane]++;
+                prbs_flip_next[lane]++;
+              end
+            end else begin
+              launch_data[lane][slot] = 24'($urandom);
+            end
+          end
+          default: begin
+            launch_data[lane][slot] = '0;
+          end
+        endcase
+
+        // lane faults
+        if (source_mode == SOURCE_TAG || source_mode == SOURCE_SAMPLES) begin
+          if (turn && marked_invalid[lane] > 0) begin
+            launch_valid[lane][slot] = 1'b0;
+            launch_data[lane][slot] = 24'($urandom);
+            marked_invalid[lane]--;
+          end
+          if (!turn && $urandom_range(0, 999) < valid_low_permille[lane]) begin
+            launch_valid[lane][slot] = 1'b0;
+            launch_data[lane][slot] = 24'($urandom);
+            launch_marker[lane][slot] = ($urandom_range(0, 999) < stray_marker_permille);
+          end
+        end
+      end
+      if (source_mode == SOURCE_RANDOM) begin
+        launch_rev[slot] = ($urandom_range(0, 63) == 0);
+      end else begin
+        launch_rev[slot] = turn && (rev_skip == 0);
+        if (turn && rev_skip > 0) rev_skip--;
+      end
+    end
+
+    if (turn) begin
+      turns_launched++;
+      last_turn_launch = index;
+    end
+    launch_turn[slot] = turn;
+    launch_turn_number[slot] = turns_launched - 1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    fill_launch(cycle + 2);
+  end
+
+  // rev_sync meets 0 to 6 ns of input delay on core_clk. The 0 ns end is taken as 1 ps: a
+  // non-blocking assignment from a timed process on the clock edge reaches the design's flops on
+  // that same edge in the simulator.
+  initial begin : rev_driver
+    logic value;
+    rev_sync = 1'b0;
+    #1;
+    wait (settings_ready);
+    forever begin
+      @(posedge core_clk);
+      value = launch_rev[cycle % HISTORY];
+      #(real'($urandom_range(0, 5) == 0 ? 1 : $urandom_range(1, 6000)) / 1000.0);
+      rev_sync = value;
+    end
+  end
+
+  function automatic void start_turns(int length);
+    turn_length = length;
+    turn_position = 0;
+    turns_on = 1'b1;
+  endfunction
+
+  function automatic int next_turn_launch();
+    return last_turn_launch + turn_length;
+  endfunction
+
+  // next turn start at least `ahead` cycles away
+  function automatic int turn_launch_after(int ahead);
+    int launch;
+    launch = next_turn_launch();
+    while (launch < cycle + ahead) launch += turn_length;
+    return launch;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // resets
+
+  int  core_reset_release_cycle;
+  real core_reset_release_ns;
+
+  // ---------------------------------------------------------------------------
+  // register host
+
+  int          host_delay_ns;
+  logic [31:0] register_value [1024];
+  logic [31:0] coef_image [512];
+  logic [7:0]  gain_image [1024];
+  int          last_ack_cycle;
+  int          ack_timeouts;
+
+  // a gain table write took effect somewhere between its request and its acknowledge
+  typedef struct {
+    int         entry;
+    logic [7:0] value;
+    int         first;
+    int         last;
+  } gain_write_t;
+
+  gain_write_t gain_writes [$];
+
+  function automatic void reset_register_model();
+    for (int address = 0; address < 1024; address++) begin
+      register_value[address] = register_reset(10'(address));
+    end
+  endfunction
+
+  // The host runs as one process that serves the queue below, so that the simulator does not
+  // copy the handshake into every caller.
+  typedef struct {
+    bit          write;
+    logic [9:0]  address;
+    logic [31:0] data;
+    int          serial;
+  } request_t;
+
+  request_t    request_queue [$];
+  int          request_serial;
+  int          request_done;
+  int          request_taken;
+  logic [31:0] reply_result;
+  bit          reply_acknowledged;
+  int          reply_request_cycle;
+
+  task automatic host_transfer(input bit write, input logic [9:0] address, input logic [31:0] data,
+                               output logic [31:0] result, output bit acknowledged);
+    int serial;
+    serial = request_serial + 1;
+    request_serial = serial;
+    request_queue.push_back('{write: write, address: address, data: data, serial: serial});
+    wait (request_done == serial);
+    result = reply_result;
+    acknowledged = reply_acknowledged;
+  endtask
+
+  // Four-phase transfers with random delays at each phase. The host takes reg_rdata on the
+  // rising edge of reg_ack.
+  initial begin : host
+    request_t request;
+    int       edges;
+    #1;
+    wait (settings_ready);
+    forever begin
+      wait (request_taken != request_serial);
+      request = request_queue.pop_front();
+      request_taken = request.serial;
+      #(real'($urandom_range(0, host_delay_ns * 1000)) / 1000.0);
+      reg_write = request.write;
+      reg_addr = request.address;
+      reg_wdata = request.write ? request.data : 32'($urandom);
+      #(real'($urandom_range(0, host_delay_ns * 1000)) / 1000.0);
+      reg_req = 1'b1;
+      reply_request_cycle = cycle;
+
+      edges = 0;
+      while (reg_ack !== 1'b1 && edges <= 60) begin
+        @(posedge core_clk or posedge reg_ack);
+        if (core_clk && core_rst_n) edges++;
+      end
+      if (reg_ack === 1'b1) begin
+        reply_result = reg_rdata;
+        reply_acknowledged = 1'b1;
+        last_ack_cycle = cycle;
+      end else begin
+        reply_result = '0;
+        reply_acknowledged = 1'b0;
+        fail($sformatf("no reg_ack for %s of address %03h", request.write ? "write" : "read", request.address));
+        ack_timeouts++;
+      end
+
+      #(real'($urandom_range(0, host_delay_ns * 1000)) / 1000.0);
+      reg_req = 1'b0;
+      edges = 0;
+      while (reg_ack !== 1'b0 && edges <= 20) begin
+        @(posedge core_clk or negedge reg_ack);
+        if (core_clk) edges++;
+      end
+      if (reg_ack !== 1'b0) fail($sformatf("reg_ack stays high after reg_req fell (address %03h)", request.address));
+      reg_write = 1'($urandom_range(0, 1));
+      reg_addr = 10'($urandom);
+      request_done = request.serial;
+    end
+  end
+
+  function automatic void model_write(logic [9:0] address, logic [31:0] data);
+    register_kind_t kind;
+    kind = register_kind(address);
+    if (kind == REG_RW) begin
+      register_value[address] = data & register_mask(address);
+    end else if (address == ADDR_COEF_DATA) begin
+      coef_image[register_value[ADDR_COEF_ADDRESS]] = data;
+      register_value[ADDR_COEF_ADDRESS] = (register_value[ADDR_COEF_ADDRESS] + 1) % 512;
+    end else if (address == ADDR_GAIN_DATA) begin
+      gain_image[register_value[ADDR_GAIN_ADDRESS]] = data[7:0];
+      gain_writes.push_back('{entry: int'(register_value[ADDR_GAIN_ADDRESS]), value: data[7:0],
+                              first: reply_request_cycle, last: last_ack_cycle});
+      register_value[ADDR_GAIN_ADDRESS] = (register_value[ADDR_GAIN_ADDRESS] + 1) % 1024;
+    end
+  endfunction
+
+  task automatic reg_write_word(logic [9:0] address, logic [31:0] data);
+    logic [31:0] result;
+    bit          acknowledged;
+    host_transfer(1'b1, address, data, result, acknowledged);
+    if (!acknowledged) return;
+    model_write(address, data);
+    // the block returns the value written; we accept the port value or the stored bits
+    if (register_kind(address) == REG_RW && result !== data && result !== (data & register_mask(address))) begin
+      fail($sformatf("write of %08h to %03h returned %08h", data, address, result));
+    end
+  endtask
+
+  task automatic reg_read_word(logic [9:0] address, output logic [31:0] result);
+    bit acknowledged;
+    host_transfer(1'b0, address, '0, result, acknowledged);
+    if (address == ADDR_COEF_DATA) begin
+      register_value[ADDR_COEF_ADDRESS] = (register_value[ADDR_COEF_ADDRESS] + 1) % 512;
+    end else if (address == ADDR_GAIN_DATA) begin
+      register_value[ADDR_GAIN_ADDRESS] = (register_value[ADDR_GAIN_ADDRESS] + 1) % 1024;
+    end
+  endtask
+
+  task automatic reg_expect(logic [9:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] result;
+    reg_read_word(address, result);
+    if ((result & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: address %03h reads %08h, expected %08h (mask %08h)", what, address, result, expected, mask));
+    end
+  endtask
+
+  // read against the register model
+  task automatic reg_expect_model(logic [9:0] address, string what);
+    reg_expect(address, register_value[address], '1, what);
+  endtask
+
+  // register port protocol
+  real rdata_changed_ns;
+  int  request_edges;
+  bit  request_disturbed;
+  int  access_count;
+  bit  port_checks;
+
+  always @(reg_rdata) begin
+    rdata_changed_ns = $realtime;
+    if (port_checks && $realtime > 1.0 && reg_ack === 1'b1 && reg_req === 1'b1 && core_rst_n === 1'b1) begin
+      fail("reg_rdata changed while reg_ack was high and reg_req had not fallen");
+    end
+  end
+
+  // the reset synchronizer holds the port for two edges after core_rst_n rises, so the access
+  // time of a request raised that early is not bounded
+  always @(posedge reg_req) begin
+    request_edges = 0;
+    request_disturbed = !core_rst_n || ($realtime < core_reset_release_ns + 3.0 * period);
+  end
+
+  always @(negedge core_rst_n) request_disturbed = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (reg_req === 1'b1 && reg_ack !== 1'b1) request_edges++;
+  end
+
+  always @(posedge reg_ack) begin
+    if (port_checks && $realtime > 1.0) begin
+      access_count++;
+      if (reg_req !== 1'b1) fail("reg_ack rose while reg_req was low");
+      if (core_rst_n !== 1'b1) fail("reg_ack rose during core_rst_n");
+      if ($realtime - rdata_changed_ns < period - 0.001) begin
+        fail($sformatf("reg_rdata changed %0.3f ns before reg_ack rose, less than a core cycle",
+                       $realtime - rdata_changed_ns));
+      end
+      if (!request_disturbed) begin
+        if (register_kind(reg_addr) == REG_MEMORY) begin
+          if (request_edges < 3 || request_edges > 24) begin
+            fail($sformatf("memory access to %03h took %0d core cycles", reg_addr, request_edges));
+          end
+        end else if (request_edges < 3 || request_edges > 5) begin
+          fail($sformatf("register access to %03h took %0d core cycles", reg_addr, request_edges));
+        end
+      end
+    end
+  end
+
+  always @(negedge reg_ack) begin
+    if (port_checks && $realtime > 1.0 && reg_req === 1'b1 && core_rst_n === 1'b1) fail("reg_ack fell while reg_req was high");
+  end
+
+  // ---------------------------------------------------------------------------
+  // DAC checks
+
+  typedef enum int {DAC_OFF, DAC_CASE, DAC_TAG, DAC_MODEL} dac_mode_t;
+
+  dac_mode_t   dac_mode;
+  logic [27:0] dac_history [HISTORY];
+  int          dac_zero_from;
+  int          dac_zero_to;
+
+  always @(negedge core_clk) begin
+    if (settings_ready && $realtime > 1.0 && cycle >= 0) begin
+      dac_history[cycle % HISTORY] = dac_data;
+      if (core_rst_n === 1'b0) begin
+        if (dac_data !== '0) fail($sformatf("dac_data %07h during core_rst_n", dac_data));
+        if (reg_ack !== 1'b0) fail("reg_ack high during core_rst_n");
+        if (reg_rdata !== '0) fail($sformatf("reg_rdata %08h during core_rst_n", reg_rdata));
+      end
+      if (cycle >= dac_zero_from && cycle <= dac_zero_to && dac_data !== '0) begin
+        fail($sformatf("dac_data %07h where it must be zero", dac_data));
+      end
+      if (dac_mode != DAC_OFF && $isunknown(dac_data)) begin
+        fail("dac_data is unknown");
+      end else begin
+        case (dac_mode)
+          DAC_CASE:  check_case(cycle);
+          DAC_TAG:   check_tags(cycle);
+          DAC_MODEL: check_model(cycle);
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // Model cases. Latency is found by matching a pair and its two neighbours at one delay.
+  int case_mismatches;
+  int case_first_active;
+
+  function automatic void check_case(int now);
+    int index;
+    int pair;
+    int hits;
+    int found;
+    index = now - LATENCY - case_start;
+    if (case_start == NONE || index < 0 || index >= case_count) return;
+
+    if (index >= case_first_active) begin
+      samples_expected += 2;
+      if (dac_data[13:0] === case_expect[index][13:0]) samples_delivered++;
+      if (dac_data[27:14] === case_expect[index][27:14]) samples_delivered++;
+    end
+    if (dac_data !== case_expect[index]) begin
+      case_mismatches++;
+      if (case_mismatches <= 10) begin
+        fail($sformatf("pair %0d: dac_data %07h, expected %07h", index, dac_data, case_expect[index]));
+      end
+    end
+
+    pair = now - case_start - 27;
+    if (pair >= 1 && pair < case_count - 1) begin
+      hits = 0;
+      found = NONE;
+      for (int latency = 18; latency <= 26; latency++) begin
+        if (dac_history[(case_start + pair + latency - 1) % HISTORY] === case_expect[pair - 1] &&
+            dac_history[(case_start + pair + latency) % HISTORY] === case_expect[pair] &&
+            dac_history[(case_start + pair + latency + 1) % HISTORY] === case_expect[pair + 1]) begin
+          hits++;
+          found = latency;
+        end
+      end
+      if (hits == 1) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          note_latency(found, found - port_delay[lane][(case_start + pair) % HISTORY]);
+        end
+      end
+    end
+  endfunction
+
+  // tagged lanes
+  bit tag_active [4];
+  bit tag_enabled [4];
+  int tag_quiet_from [4];
+  int tag_zero_from [4];
+  int tag_zero_to [4];
+  int tag_recover_by [4];
+  int tag_ignore_from [4];
+  int tag_ignore_to [4];
+  int tag_trim [4];
+  int tag_words;
+
+  function automatic void tag_reset_state();
+    for (int lane = 0; lane < 4; lane++) begin
+      tag_active[lane] = 1'b0;
+      tag_quiet_from[lane] = 0;
+      tag_zero_from[lane] = FAR;
+      tag_zero_to[lane] = FAR;
+      tag_recover_by[lane] = NONE;
+      tag_ignore_from[lane] = FAR;
+      tag_ignore_to[lane] = FAR;
+      tag_trim[lane] = 0;
+    end
+  endfunction
+
+  // lane goes quiet from `from`, must stay zero over [zero_from, zero_to] and be back by `back_by`
+  function automatic void tag_disturb(int lane, int from, int zero_from, int zero_to, int back_by);
+    tag_quiet_from[lane] = from;
+    tag_zero_from[lane] = zero_from;
+    tag_zero_to[lane] = zero_to;
+    if (tag_enabled[lane]) tag_recover_by[lane] = back_by;
+  endfunction
+
+  function automatic void check_tags(int now);
+    logic [13:0] low;
+    logic [13:0] high;
+    int          count;
+    int          latency;
+    int          expected_latency;
+    int          slot;
+    low = dac_data[13:0];
+    high = dac_data[27:14];
+    if (now < tag_since + 64) return;
+
+    if (low[13:12] != {2{low[11]}} || high[13:12] != {2{high[11]}}) begin
+      fail($sformatf("dac_data %07h is not a sum of lane tags", dac_data));
+      return;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      count = int'({high[3 * lane +: 3], low[3 * lane +: 3]});
+      expected_latency = LATENCY + tag_trim[lane] / 2;
+      slot = (now - expected_latency) % HISTORY;
+      if (now >= tag_ignore_from[lane] && now <= tag_ignore_to[lane]) begin
+        tag_active[lane] = 1'b0;
+        continue;
+      end
+
+      if (tag_recover_by[lane] != NONE && now > tag_recover_by[lane] && !tag_active[lane]) begin
+        fail($sformatf("lane %0d did not come back to the DAC by cycle %0d", lane, tag_recover_by[lane]));
+        tag_recover_by[lane] = NONE;
+      end
+
+      if (count != 0) begin
+        latency = (now - count + 1 + 11 * lane) % TAG_PERIOD;
+        if (latency < 0) latency += TAG_PERIOD;
+        if (tag_trim[lane] == 0) note_latency(latency, latency - port_delay[lane][(now - latency) % HISTORY]);
+        tag_words++;
+        if (latency != expected_latency % TAG_PERIOD) begin
+          fail($sformatf("lane %0d at trim %0d: a word reached the DAC after %0d cycles (modulo %0d), expected %0d",
+                         lane, tag_trim[lane], latency, TAG_PERIOD, expected_latency));
+        end
+        if (now >= tag_zero_from[lane] && now <= tag_zero_to[lane]) begin
+          fail($sformatf("lane %0d shows data at the DAC while it must send zeros", lane));
+        end
+        if (!tag_enabled[lane] && now > tag_zero_from[lane]) begin
+          fail($sformatf("lane %0d shows data while it is disabled in CONTROL", lane));
+        end
+        if (!launch_valid[lane][slot]) begin
+          fail($sformatf("lane %0d word with lane_valid low was not stored as a zero pair", lane));
+        end
+        // back after falling silent: the disturbance is over
+        if (!tag_active[lane]) begin
+          tag_active[lane] = 1'b1;
+          tag_recover_by[lane] = NONE;
+          tag_quiet_from[lane] = FAR;
+        end
+      end else if (launch_valid[lane][slot] && tag_active[lane]) begin
+        if (now >= tag_quiet_from[lane]) begin
+          tag_active[lane] = 1'b0;
+        end else begin
+          fail($sformatf("lane %0d dropped out of the DAC word (launch cycle %0d)", lane, now - expected_latency));
+          tag_active[lane] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // lane 0 through the equalizer and gain
+  int  model_taps [16];
+  int  model_taps_next [16];
+  int  model_taps_middle [16];
+  bit  model_taps_pending;
+  bit  model_taps_has_middle;
+  int  model_taps_deadline;
+  int  model_gain;
+  int  model_gain_next;
+  bit  model_gain_pending;
+  int  model_gain_deadline;
+  bit  model_schedule;
+  int  model_turn_zero;
+  int  model_turns_per_step;
+  int  model_last_step;
+  int  model_candidates [$];
+  int  model_words;
+
+  function automatic int model_sample(int index);
+    int slot;
+    slot = (index / 2) % HISTORY;
+    if (index % 2 == 0) return signed12(launch_data[0][slot][11:0]);
+    return signed12(launch_data[0][slot][23:12]);
+  endfunction
+
+  function automatic logic [13:0] model_output(int index, int taps [16], int gain);
+    longint sum;
+    longint z;
+    sum = 0;
+    for (int tap = 0; tap < EQ_TAPS; tap++) sum += longint'(taps[tap]) * longint'(model_sample(index - tap));
+    z = saturate(round_shift(sum, 14), 16);
+    return 14'(saturate(round_shift(z * gain, 6), 14));
+  endfunction
+
+  function automatic logic [27:0] model_word(int launch, int taps [16], int gain);
+    return {model_output(2 * launch + 1, taps, gain), model_output(2 * launch, taps, gain)};
+  endfunction
+
+  // Gain values that the turn of `launch` may use: the table entry as it stood before the
+  // previous turn start, and every value written to it between then and this turn's start at the
+  // gain stage. Before turn 0 the gain may be GAIN_FIXED or the first step.
+  function automatic void schedule_candidates(int launch);
+    int turn;
+    int entry;
+    int window_from;
+    int window_to;
+    turn = launch_turn_number[launch % HISTORY] - model_turn_zero;
+    entry = (turn < 0) ? 0 : (turn / (model_turns_per_step + 1)) % (model_last_step + 1);
+    window_from = launch - turn_length - 8;
+    window_to = launch + 22;
+    model_candidates.delete();
+    if (turn < 0) model_candidates.push_back(model_gain);
+    model_candidates.push_back(int'(gain_image_at(entry, window_from)));
+    foreach (gain_writes[position]) begin
+      if (gain_writes[position].entry == entry && gain_writes[position].last >= window_from &&
+          gain_writes[position].first <= window_to) begin
+        model_candidates.push_back(int'(gain_writes[position].value));
+      end
+    end
+  endfunction
+
+  logic [7:0] gain_before_writes [1024];
+
+  function automatic logic [7:0] gain_image_at(int entry, int at_cycle);
+    logic [7:0] value;
+    value = gain_before_writes[entry];
+    foreach (gain_writes[position]) begin
+      if (gain_writes[position].entry == entry && gain_writes[position].last < at_cycle) begin
+        value = gain_writes[position].value;
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic void check_model(int now);
+    int          launch;
+    int          kept [$];
+    bit          with_current;
+    bit          with_middle;
+    bit          with_next;
+    logic [27:0] expected;
+    launch = now - LATENCY;
+
+    if (model_schedule && launch_turn[launch % HISTORY]) begin
+      schedule_candidates(launch);
+    end
+    if (!model_schedule) begin
+      model_candidates.delete();
+      model_candidates.push_back(model_gain);
+      if (model_gain_pending) model_candidates.push_back(model_gain_next);
+    end
+
+    with_current = 1'b0;
+    with_middle = 1'b0;
+    with_next = 1'b0;
+    foreach (model_candidates[position]) begin
+      if (dac_data === model_word(launch, model_taps, model_candidates[position])) begin
+        with_current = 1'b1;
+        kept.push_back(model_candidates[position]);
+      end
+    end
+    if (!with_current && model_taps_pending && model_taps_has_middle) begin
+      foreach (model_candidates[position]) begin
+        if (dac_data === model_word(launch, model_taps_middle, model_candidates[position])) begin
+          with_middle = 1'b1;
+          kept.push_back(model_candidates[position]);
+        end
+      end
+    end
+    if (!with_current && !with_middle && model_taps_pending) begin
+      foreach (model_candidates[position]) begin
+        if (dac_data === model_word(launch, model_taps_next, model_candidates[position])) begin
+          with_next = 1'b1;
+          kept.push_back(model_candidates[position]);
+        end
+      end
+    end
+    model_words++;
+
+    if (!with_current && !with_middle && !with_next) begin
+      expected = model_word(launch, model_taps, model_candidates[0]);
+      fail($sformatf("dac_data %07h for launch %0d, expected %07h (taps %0d %0d %0d, gain %0d of %0d candidates)",
+                     dac_data, launch, expected, model_taps[0], model_taps[1], model_taps[2],
+                     model_candidates[0], model_candidates.size()));
+      return;
+    end
+    if (with_middle) begin
+      model_taps = model_taps_middle;
+      model_taps_has_middle = 1'b0;
+    end else if (with_next) begin
+      model_taps = model_taps_next;
+      model_taps_pending = 1'b0;
+      model_taps_has_middle = 1'b0;
+    end
+    if (model_schedule) begin
+      model_candidates = kept;
+    end else if (model_gain_pending && kept.size() == 1 && kept[0] == model_gain_next) begin
+      model_gain = model_gain_next;
+      model_gain_pending = 1'b0;
+    end
+
+    if (model_taps_pending && now > model_taps_deadline) begin
+      fail("equalizer taps did not change within 16 cycles of the EQ_SET write");
+      model_taps_pending = 1'b0;
+    end
+    if (model_gain_pending && now > model_gain_deadline) begin
+      fail("GAIN_FIXED did not apply within 4 cycles of the write");
+      model_gain_pending = 1'b0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // case files
+
+  logic [41:0] case_writes [MAX_LINES];
+  logic [41:0] case_reads [MAX_LINES];
+  logic [31:0] case_count_word [1];
+  bit          case_has_reads;
+
+  // lines that hold a value
+  function automatic int count_lines(string path);
+    int    file;
+    int    lines;
+    string text;
+    file = $fopen(path, "r");
+    if (file == 0) return NONE;
+    lines = 0;
+    while (!$feof(file)) begin
+      text = "";
+      void'($fgets(text, file));
+      if (text.len() > 0 && text[0] != "\n" && text[0] != "/" && text[0] != "\r") lines++;
+    end
+    $fclose(file);
+    return lines;
+  endfunction
+
+  function automatic bit load_case(string name);
+    string folder;
+    int    lines;
+    folder = {"tests/cases/", name, "/"};
+
+    lines = count_lines({folder, "count.hex"});
+    if (lines != 1) begin
+      fail($sformatf("case %s: count.hex is missing or not one line", name));
+      return 1'b0;
+    end
+    $readmemh({folder, "count.hex"}, case_count_word);
+    case_count = int'(case_count_word[0]);
+    if (case_count < 1 || case_count > MAX_PAIRS) begin
+      fail($sformatf("case %s: %0d pairs is outside 1 to %0d", name, case_count, MAX_PAIRS));
+      return 1'b0;
+    end
+
+    if (count_lines({folder, "stream.hex"}) != case_count || count_lines({folder, "expect.hex"}) != case_count) begin
+      fail($sformatf("case %s: stream.hex or expect.hex does not hold %0d lines", name, case_count));
+      return 1'b0;
+    end
+    $readmemh({folder, "stream.hex"}, case_stream, 0, case_count - 1);
+    $readmemh({folder, "expect.hex"}, case_expect, 0, case_count - 1);
+
+    lines = count_lines({folder, "regs.hex"});
+    if (lines < 1 || lines > MAX_LINES) begin
+      fail($sformatf("case %s: regs.hex is missing or too long", name));
+      return 1'b0;
+    end
+    $readmemh({folder, "regs.hex"}, case_writes, 0, lines - 1);
+    if (case_writes[lines - 1] !== '1) begin
+      fail($sformatf("case %s: regs.hex does not end with fffffffffff", name));
+      return 1'b0;
+    end
+
+    lines = count_lines({folder, "reads.hex"});
+    case_has_reads = (lines != NONE);
+    if (case_has_reads) begin
+      if (lines < 1 || lines > MAX_LINES) begin
+        fail($sformatf("case %s: reads.hex is too long", name));
+        return 1'b0;
+      end
+      $readmemh({folder, "reads.hex"}, case_reads, 0, lines - 1);
+      if (case_reads[lines - 1] !== '1) begin
+        fail($sformatf("case %s: reads.hex does not end with fffffffffff", name));
+        return 1'b0;
+      end
+    end
+
+    case_first_active = case_count;
+    for (int index = case_count - 1; index >= 0; index--) begin
+      if (case_expect[index] != '0) case_first_active = index;
+    end
+    $display("case %s: %0d pairs, first nonzero output at pair %0d", name, case_count, case_first_active);
+    return 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // common sequences
+
+  // random start, then every reset at once
+  task automatic random_start();
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hF;
+    source_mode = SOURCE_RANDOM;
+    random_phases();
+    wait_cycles($urandom_range(20, 80));
+    for (int count = 0; count < 6; count++) begin
+      reg_req = 1'($urandom_range(0, 1));
+      reg_write = 1'($urandom_range(0, 1));
+      reg_addr = 10'($urandom);
+      reg_wdata = $urandom;
+      scan_in = 8'($urandom);
+      wait_cycles($urandom_range(1, 6));
+    end
+    full_reset(50.0 + real'($urandom_range(0, 80000)) / 1000.0);
+  endtask
+
+  // core and lane resets together
+  task automatic full_reset(real length_ns);
+    real assert_time;
+    #(real'($urandom_range(0, 12000)) / 1000.0);
+    reg_req = 1'b0;
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'h0;
+    assert_time = $realtime;
+    wait_until_time(assert_time + length_ns);
+    core_rst_n = 1'b1;
+    core_reset_release_ns = $realtime;
+    core_reset_release_cycle = cycle;
+    #(real'($urandom_range(0, 10000)) / 1000.0);
+    lane_rst_n = 4'hF;
+    reset_register_model();
+    port_checks = 1'b1;
+    wait_until_time(core_reset_release_ns + 3.0 * period);
+  endtask
+
+  task automatic apply_case_writes();
+    logic [9:0]  address;
+    logic [31:0] data;
+    for (int line = 0; line < MAX_LINES; line++) begin
+      if (case_writes[line] === '1) break;
+      address = case_writes[line][41:32];
+      data = case_writes[line][31:0];
+      reg_write_word(address, data);
+    end
+  endtask
+
+  task automatic check_case_reads();
+    logic [31:0] result;
+    for (int line = 0; line < MAX_LINES; line++) begin
+      if (case_reads[line] === '1) break;
+      reg_read_word(case_reads[line][41:32], result);
+      if (result !== case_reads[line][31:0]) begin
+        fail($sformatf("read of %03h after the stream gave %08h, the model expects %08h",
+                       case_reads[line][41:32], result, case_reads[line][31:0]));
+      end
+    end
+  endtask
+
+  // unity path: notch off, reset taps, gain 64, trims 0
+  function automatic logic [31:0] unity_control(logic [3:0] lanes);
+    return 32'(lanes) | (32'd1 << CONTROL_DAC);
+  endfunction
+
+  task automatic configure_unity(logic [3:0] lanes);
+    for (int lane = 0; lane < 4; lane++) reg_write_word(ADDR_LANE_TRIM + 10'(lane), 0);
+    reg_write_word(ADDR_GAIN_FIXED, 64);
+    reg_write_word(ADDR_CONTROL, unity_control(lanes));
+    for (int lane = 0; lane < 4; lane++) tag_enabled[lane] = lanes[lane];
+  endtask
+
+  // a lane being disabled may fall silent from the write on, and is zero once the change has
+  // reached the DAC; a lane being enabled must show up soon after the acknowledgement
+  task automatic set_lanes_enabled(logic [3:0] lanes);
+    int issued;
+    issued = cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (tag_enabled[lane] && !lanes[lane]) tag_disturb(lane, issued, FAR, FAR, NONE);
+    end
+    reg_write_word(ADDR_CONTROL, unity_control(lanes));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (tag_enabled[lane] && !lanes[lane]) begin
+        tag_enabled[lane] = 1'b0;
+        tag_disturb(lane, issued, last_ack_cycle + 20, FAR, NONE);
+      end else if (!tag_enabled[lane] && lanes[lane]) begin
+        tag_enabled[lane] = 1'b1;
+        tag_zero_from[lane] = FAR;
+        tag_recover_by[lane] = last_ack_cycle + 24;
+      end
+    end
+  endtask
+
+  task automatic set_trims(int trims [4]);
+    set_lanes_enabled(4'h0);
+    wait_cycles(30);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write_word(ADDR_LANE_TRIM + 10'(lane), trims[lane]);
+      tag_trim[lane] = trims[lane];
+    end
+    set_lanes_enabled(4'hF);
+    wait_lanes_active(4'hF, 60, $sformatf("trims %0d %0d %0d %0d", trims[0], trims[1], trims[2], trims[3]));
+    wait_cycles(2 * turn_length);
+  endtask
+
+  task automatic wait_lanes_active(logic [3:0] lanes, int limit, string what);
+    int deadline;
+    deadline = cycle + limit;
+    while (cycle < deadline) begin
+      @(posedge core_clk);
+      if ((!lanes[0] || tag_active[0]) && (!lanes[1] || tag_active[1]) &&
+          (!lanes[2] || tag_active[2]) && (!lanes[3] || tag_active[3])) return;
+    end
+    fail($sformatf("%s: lanes %b not all at the DAC after %0d cycles", what, lanes, limit));
+  endtask
+
+  task automatic check_status_clean(logic [3:0] released, string what);
+    logic [31:0] status;
+    reg_read_word(ADDR_STATUS, status);
+    if (status[3:0] !== released) fail($sformatf("%s: STATUS.released %b, expected %b", what, status[3:0], released));
+    if (status[7:4] !== 4'h0) fail($sformatf("%s: STATUS.slip %b", what, status[7:4]));
+    if (status[11:8] !== 4'h0) fail($sformatf("%s: STATUS.fifo_error %b", what, status[11:8]));
+  endtask
+
+  // reads between reset events
+  task automatic register_traffic(int cycles);
+    int          stop;
+    logic [9:0]  address;
+    logic [9:0]  choices [5];
+    choices = '{ADDR_ID, ADDR_CONTROL, ADDR_GAIN_FIXED, ADDR_LMS_CONTROL, ADDR_NOTCH_DELAY};
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      address = choices[$urandom_range(0, 4)];
+      reg_expect_model(address, "register traffic");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // runs
+
+  task automatic run_case(string name, bit workload);
+    if (!load_case(name)) return;
+    random_start();
+    source_mode = SOURCE_QUIET;
+    dac_zero_from = cycle + 4;
+    dac_zero_to = FAR;
+    apply_case_writes();
+    wait_until_cycle(core_reset_release_cycle + 600);
+    wait_cycles(600);
+
+    case_start = NONE;
+    case_position = 0;
+    dac_mode = DAC_CASE;
+    source_mode = SOURCE_CASE;
+    wait (case_start != NONE);
+    dac_zero_to = case_start + LATENCY - 1;
+    if (workload) begin
+      throughput_measured = 1'b1;
+      power_from_ns = edge_time(case_start + case_first_active);
+      power_to_ns = edge_time(case_start + case_count - 1 + LATENCY) + period;
+    end
+    wait_until_cycle(case_start + case_count + LATENCY + 2);
+    dac_mode = DAC_OFF;
+    if (case_mismatches > 0) fail($sformatf("%0d of %0d pairs differ from the model", case_mismatches, case_count));
+    if (case_has_reads) check_case_reads();
+  endtask
+
+  task automatic run_latency();
+    int trim_choices [4];
+    random_start();
+    source_mode = SOURCE_TAG;
+    tag_since = cycle;
+    start_turns(100);
+    configure_unity(4'hF);
+    tag_reset_state();
+    for (int lane = 0; lane < 4; lane++) tag_recover_by[lane] = core_reset_release_cycle + 256 + 3 * turn_length + 40;
+    dac_mode = DAC_TAG;
+
+    // both ends of the window, then drift
+    progress("both ends of the receive window, then drift");
+    steer_lane(0, 0, 60);
+    steer_lane(1, 2 * period_ps, 60);
+    steer_lane(2, period_ps, 60);
+    steer_lane(3, period_ps / 2, 60);
+    wait_lanes_active(4'hF, 800, "first alignment");
+    wait_cycles(3 * turn_length);
+    check_status_clean(4'hF, "lanes at both ends of the window");
+
+    steer_lane(0, 2 * period_ps, 50);
+    steer_lane(1, 0, 50);
+    steer_lane(2, 0, 50);
+    steer_lane(3, 2 * period_ps, 30);
+    wait_cycles(550);
+    steer_lane(2, 2 * period_ps, 50);
+    steer_lane(3, 0, 50);
+    wait_cycles(550);
+    check_status_clean(4'hF, "after drift across the window");
+
+    // one lane at a time
+    progress("one lane at a time");
+    for (int lane = 0; lane < 4; lane++) begin
+      set_lanes_enabled(4'(1 << lane));
+      wait_cycles(2 * turn_length);
+    end
+    set_lanes_enabled(4'hF);
+    wait_cycles(turn_length);
+    wait_lanes_active(4'hF, 100, "all lanes enabled again");
+
+    // Even trims add whole pairs, and are changed with the lanes disabled. Every lane takes 2, 4,
+    // 510 and a random trim, so that the read step of its line (one word less than the trim) is
+    // seen at all zeros, all ones and near its end.
+    progress("trims");
+    trim_choices = '{2, 4, 510, 2 * $urandom_range(3, 254)};
+    for (int round = 0; round < 4; round++) begin
+      set_trims('{trim_choices[round], trim_choices[(round + 1) % 4], trim_choices[(round + 2) % 4],
+                  trim_choices[(round + 3) % 4]});
+    end
+    set_trims('{0, 0, 0, 0});
+
+    // every kind of reset
+    progress("every kind of reset");
+    for (int lane = 0; lane < 4; lane++) lane_wander[lane] = 1'b1;
+    latency_core_reset();
+    for (int lane = 0; lane < 4; lane++) latency_lane_reset(4'(1 << lane));
+    latency_all_resets();
+    check_status_clean(4'hF, "end of the latency run");
+    if (tag_words < 5000) fail($sformatf("only %0d lane words were measured", tag_words));
+  endtask
+
+  task automatic latency_core_reset();
+    wait_cycles($urandom_range(0, turn_length));
+    core_reset_event(4'hF, 1'b1, $realtime + 50.0 + period * real'($urandom_range(0, 999)) / 1000.0, 50.0, 0);
+    wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "after core reset");
+    wait_cycles(2 * turn_length);
+  endtask
+
+  task automatic latency_lane_reset(logic [3:0] lanes);
+    wait_cycles($urandom_range(0, turn_length));
+    lane_reset_event(lanes, $realtime + 50.0 + period * real'($urandom_range(0, 999)) / 1000.0, 50.0, 1'b1);
+    wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "after lane reset");
+    wait_cycles(turn_length);
+  endtask
+
+  task automatic latency_all_resets();
+    real release_time;
+    wait_cycles($urandom_range(0, turn_length));
+    release_time = $realtime + 50.0 + period * real'($urandom_range(0, 999)) / 1000.0;
+    fork
+      core_reset_event(4'hF, 1'b1, release_time, 50.0, 0);
+      lane_reset_event(4'hF, release_time, 50.0, 1'b0);
+    join
+    wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "after all resets");
+    wait_cycles(2 * turn_length);
+  endtask
+
+  // core reset of `length_ns` ending at `release_time`. After it the unity configuration is
+  // written again: with `first_cycle`, by a transfer whose reg_req rises in the first core cycle
+  // after the release; otherwise by a transfer raised `straddle` cycles before the reset, so that
+  // reg_req is high across it.
+  task automatic core_reset_event(logic [3:0] lanes, bit first_cycle, real release_time, real length_ns, int straddle);
+    int  assert_cycle;
+    int  release_cycle;
+    int  back_by;
+    bit  request_across;
+    real assert_time;
+    assert_time = release_time - length_ns;
+
+    if (!first_cycle) begin
+      wait_until_time(assert_time - real'(straddle) * period);
+      fork
+        reg_write_word(ADDR_CONTROL, unity_control(lanes));
+      join_none
+    end
+
+    wait_until_time(assert_time);
+    core_rst_n = 1'b0;
+    assert_cycle = cycle;
+    for (int lane = 0; lane < 4; lane++) tag_disturb(lane, assert_cycle, assert_cycle + 1, FAR, NONE);
+    dac_zero_from = assert_cycle + 1;
+    dac_zero_to = FAR;
+
+    wait_until_time(release_time);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    core_reset_release_cycle = cycle;
+    core_reset_release_ns = $realtime;
+    request_across = (reg_req === 1'b1);
+    reset_register_model();
+    back_by = release_cycle + 256 + 3 * turn_length + 40 + turn_length * rev_skip;
+
+    if (first_cycle) begin
+      wait (request_done == request_serial);
+      #(real'($urandom_range(0, int'(period * 1000.0) - 1)) / 1000.0);
+      host_delay_ns = 0;
+      reg_write_word(ADDR_CONTROL, unity_control(lanes));
+      host_delay_ns = 6;
+    end else begin
+      wait (request_done == request_serial);
+      if (request_across) begin
+        model_write(ADDR_CONTROL, unity_control(lanes));
+      end else begin
+        reg_write_word(ADDR_CONTROL, unity_control(lanes));
+      end
+    end
+    dac_zero_to = last_ack_cycle;
+    reg_expect_model(ADDR_CONTROL, "CONTROL after core reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      tag_enabled[lane] = lanes[lane];
+      tag_disturb(lane, assert_cycle, assert_cycle + 1, release_cycle + 250, back_by);
+    end
+  endtask
+
+  // lane resets of `length_ns` ending at `release_time`, with a read in the first core cycle after
+  task automatic lane_reset_event(logic [3:0] lanes, real release_time, real length_ns, bit access_after);
+    int assert_cycle;
+    int release_cycle;
+    wait_until_time(release_time - length_ns);
+    assert_cycle = cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane]) begin
+        lane_rst_n[lane] = 1'b0;
+        tag_disturb(lane, assert_cycle, assert_cycle + 20, FAR, NONE);
+      end
+    end
+    wait_until_time(release_time);
+    release_cycle = cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane]) begin
+        lane_rst_n[lane] = 1'b1;
+        tag_disturb(lane, assert_cycle, assert_cycle + 20, release_cycle + 250,
+                    release_cycle + 256 + 3 * turn_length + 40 + turn_length * rev_skip);
+      end
+    end
+    if (access_after) begin
+      wait (request_done == request_serial);
+      host_delay_ns = 0;
+      reg_expect_model(ADDR_CONTROL, "read in the first cycle after a lane reset");
+      host_delay_ns = 6;
+    end
+  endtask
+
+  task automatic run_resets();
+    int  marker;
+    real release_time;
+    int  lane;
+    random_start();
+    host_delay_ns = 6;
+    source_mode = SOURCE_TAG;
+    tag_since = cycle;
+    start_turns(100);
+    configure_unity(4'hF);
+    tag_reset_state();
+    for (int index = 0; index < 4; index++) tag_recover_by[index] = core_reset_release_cycle + 256 + 3 * turn_length + 40;
+    dac_mode = DAC_TAG;
+    wait_lanes_active(4'hF, 800, "first alignment");
+
+    // each reset alone, then all together
+    progress("each reset alone, then all together");
+    register_traffic(30);
+    core_reset_event(4'hF, 1'b1, $realtime + 50.0 + 2.0 * period + 0.3, 50.0, 0);
+    wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "core reset alone");
+    check_status_clean(4'hF, "core reset alone");
+    for (int index = 0; index < 4; index++) begin
+      register_traffic($urandom_range(10, 90));
+      lane_reset_event(4'(1 << index), $realtime + 50.0 + 2.0 * period + 0.7, 50.0, 1'b1);
+      wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "lane reset alone");
+      check_status_clean(4'hF, "lane reset alone");
+    end
+    register_traffic(40);
+    release_time = $realtime + 50.0 + 2.0 * period + 0.1;
+    fork
+      core_reset_event(4'hF, 1'b1, release_time, 50.0, 0);
+      lane_reset_event(4'hF, release_time, 50.0, 1'b0);
+    join
+    wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "all resets together");
+    check_status_clean(4'hF, "all resets together");
+
+    // releases across the marker window
+    progress("releases across the marker window");
+    for (int offset = -6; offset <= 10; offset++) begin
+      lane = (offset + 6) % 4;
+      marker = turn_launch_after(20);
+      release_time = edge_time(marker + offset) + period * real'($urandom_range(0, 999)) / 1000.0;
+      lane_reset_event(4'(1 << lane), release_time, 50.0, 1'b0);
+      wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, $sformatf("lane %0d released %0d cycles from a marker", lane, offset));
+    end
+    for (int offset = -6; offset <= 10; offset++) begin
+      marker = turn_launch_after(20);
+      release_time = edge_time(marker + offset) + period * real'($urandom_range(0, 999)) / 1000.0;
+      core_reset_event(4'hF, offset % 2 == 0, release_time, 50.0, $urandom_range(0, 4));
+      wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, $sformatf("core released %0d cycles from a marker", offset));
+    end
+    check_status_clean(4'hF, "releases across the marker window");
+
+    // lane resets during the alignment handshake
+    progress("lane resets during the alignment handshake");
+    for (int offset = 0; offset < 16; offset++) begin
+      lane = offset % 4;
+      marker = turn_launch_after(4);
+      lane_reset_event(4'(1 << lane), edge_time(marker) - 2.0 * period, 50.0, 1'b0);
+      marker = turn_launch_after(2);
+      release_time = edge_time(marker + offset) + 50.0 + period * real'($urandom_range(0, 999)) / 1000.0;
+      lane_reset_event(4'(1 << lane), release_time, 50.0, 1'b0);
+      wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, $sformatf("lane %0d reset %0d cycles into its handshake", lane, offset));
+    end
+
+    // core resets during register transfers
+    progress("core resets during register transfers");
+    for (int offset = 0; offset < 8; offset++) begin
+      resets_during_transfer(offset);
+    end
+    check_status_clean(4'hF, "resets in handshakes and transfers");
+
+    progress("late lane");
+    resets_late_lane();
+    progress("missing rev_sync");
+    resets_missing_sync();
+
+    // random resets
+    progress("random resets");
+    for (int count = 0; count < 8; count++) begin
+      wait_cycles($urandom_range(0, 2 * turn_length));
+      release_time = $realtime + 50.0 + real'($urandom_range(0, 150000)) / 1000.0;
+      case ($urandom_range(0, 2))
+        0: core_reset_event(4'hF, 1'($urandom_range(0, 1)), release_time,
+                            50.0 + real'($urandom_range(0, 40000)) / 1000.0, $urandom_range(0, 4));
+        1: lane_reset_event(4'($urandom_range(1, 15)), release_time, 50.0 + real'($urandom_range(0, 40000)) / 1000.0, 1'b1);
+        default: fork
+          core_reset_event(4'hF, 1'b1, release_time, 50.0, 0);
+          lane_reset_event(4'hF, release_time, 50.0, 1'b0);
+        join
+      endcase
+      wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "random reset");
+    end
+    wait_cycles(turn_length);
+    check_status_clean(4'hF, "end of the resets run");
+    if (tag_words < 20000) fail($sformatf("only %0d lane words were measured", tag_words));
+  endtask
+
+  // a COEF_DATA write whose reg_req is high when the core reset hits
+  task automatic resets_during_transfer(int offset);
+    real         assert_time;
+    bit          request_across;
+    assert_time = edge_time(cycle + 4) + 0.4;
+    fork
+      begin
+        wait_until_time(assert_time - real'(offset) * period);
+        reg_write_word(ADDR_COEF_DATA, 32'($urandom));
+      end
+      begin
+        wait_until_time(assert_time);
+        core_rst_n = 1'b0;
+        for (int lane = 0; lane < 4; lane++) tag_disturb(lane, cycle, cycle + 1, FAR, NONE);
+        dac_zero_from = cycle + 1;
+        dac_zero_to = FAR;
+        wait_until_time(assert_time + 50.0);
+        core_rst_n = 1'b1;
+        core_reset_release_cycle = cycle;
+        core_reset_release_ns = $realtime;
+        request_across = (reg_req === 1'b1);
+        reset_register_model();
+      end
+    join
+    // the transfer is served once after the reset if reg_req was still high when it ended
+    reg_expect(ADDR_COEF_ADDRESS, request_across ? 32'd1 : 32'd0, '1,
+               $sformatf("COEF_ADDRESS after a reset %0d cycles into a transfer", offset));
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF));
+    dac_zero_to = last_ack_cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      tag_disturb(lane, core_reset_release_cycle - 8, core_reset_release_cycle, core_reset_release_cycle + 250,
+                  core_reset_release_cycle + 256 + 3 * turn_length + 40);
+    end
+    wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "reset during a transfer");
+  endtask
+
+  // a receiver that locks late: lane 2 clock stopped and reset held while the others align
+  task automatic resets_late_lane();
+    logic [31:0] status;
+    int          release_cycle;
+    lane_rst_n[2] = 1'b0;
+    tag_disturb(2, cycle, cycle + 20, FAR, NONE);
+    wait_cycles(2);
+    lane_stopped[2] = 1'b1;
+    core_reset_event(4'hF, 1'b1, $realtime + 110.0, 50.0, 0);
+    tag_disturb(2, cycle, cycle + 1, FAR, NONE);
+    wait_lanes_active(4'hB, 256 + 4 * turn_length + 60, "other lanes while lane 2 is late");
+    reg_read_word(ADDR_STATUS, status);
+    if (status[3:0] !== 4'hB) fail($sformatf("STATUS.released %b while lane 2 is held in reset", status[3:0]));
+
+    // start the lane clock at a new phase while the lane is still in reset, then release it
+    lane_offset_ps[2] = $urandom_range(0, 2 * period_ps);
+    lane_target_ps[2] = lane_offset_ps[2];
+    lane_wander[2] = 1'b1;
+    lane_stopped[2] = 1'b0;
+    wait_cycles(3 * turn_length / 2);
+    lane_rst_n[2] = 1'b1;
+    release_cycle = cycle;
+    tag_disturb(2, release_cycle, release_cycle, release_cycle + 250, release_cycle + 256 + 3 * turn_length + 40);
+    wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "late lane");
+    check_status_clean(4'hF, "late lane");
+  endtask
+
+  // missing rev_sync pulses while running and during realignment
+  task automatic resets_missing_sync();
+    rev_skip = 1;
+    wait_cycles(3 * turn_length);
+    rev_skip = 2;
+    wait_cycles(4 * turn_length);
+    check_status_clean(4'hF, "missing rev_sync while aligned");
+    lane_reset_event(4'h1, $realtime + 110.0, 50.0, 1'b0);
+    rev_skip = 1;
+    tag_recover_by[0] += turn_length;
+    wait_lanes_active(4'hF, 256 + 5 * turn_length + 60, "missing rev_sync during realignment");
+    core_reset_event(4'hF, 1'b1, $realtime + 110.0, 50.0, 0);
+    rev_skip = 2;
+    for (int lane = 0; lane < 4; lane++) tag_recover_by[lane] += 2 * turn_length;
+    wait_lanes_active(4'hF, 256 + 6 * turn_length + 60, "missing rev_sync after core reset");
+    check_status_clean(4'hF, "missing rev_sync");
+  endtask
+
+  // lane_valid low words, and a marked word with lane_valid low, which costs that lane a slip
+  task automatic run_lane_valid();
+    random_start();
+    source_mode = SOURCE_TAG;
+    tag_since = cycle;
+    start_turns(100);
+    configure_unity(4'hF);
+    tag_reset_state();
+    for (int lane = 0; lane < 4; lane++) tag_recover_by[lane] = core_reset_release_cycle + 256 + 3 * turn_length + 40;
+    dac_mode = DAC_TAG;
+    wait_lanes_active(4'hF, 800, "first alignment");
+
+    for (int lane = 0; lane < 4; lane++) valid_low_permille[lane] = 100 + 50 * lane;
+    stray_marker_permille = 300;
+    wait_cycles(8 * turn_length);
+    check_status_clean(4'hF, "lane_valid low words");
+
+    // slips and stopped lane clocks
+    for (int lane = 0; lane < 4; lane++) begin
+      progress($sformatf("slip on lane %0d", lane));
+      lane_slip(lane);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      progress($sformatf("lane %0d clock stopped", lane));
+      lane_clock_stop(lane);
+    end
+
+    wait_cycles(8 * turn_length);
+    for (int lane = 0; lane < 4; lane++) valid_low_permille[lane] = 0;
+    wait_cycles(turn_length);
+    check_status_clean(4'hF, "end of the lane_valid run");
+    if (tag_words < 5000) fail($sformatf("only %0d lane words were measured", tag_words));
+  endtask
+
+  // Capture mode at 40 ns: the lane clock muxes select core_clk, so the lane clocks are held low
+  // and the lanes present their words after the core_clk edge. Resets are left out, because in
+  // this mode the tester holds them.
+  task automatic run_capture();
+    test_mode = 1'b1;
+    for (int lane = 0; lane < 4; lane++) lane_stopped[lane] = 1'b1;
+    random_start();
+    for (int lane = 0; lane < 4; lane++) steer_lane(lane, 0, 2 * period_ps);
+    source_mode = SOURCE_TAG;
+    tag_since = cycle;
+    start_turns(100);
+    configure_unity(4'hF);
+    tag_reset_state();
+    for (int lane = 0; lane < 4; lane++) tag_recover_by[lane] = core_reset_release_cycle + 256 + 3 * turn_length + 40;
+    dac_mode = DAC_TAG;
+    wait_lanes_active(4'hF, 800, "first alignment in capture mode");
+    wait_cycles(6 * turn_length);
+    check_status_clean(4'hF, "end of the capture run");
+    if (tag_words < 2000) fail($sformatf("only %0d lane words were measured", tag_words));
+  endtask
+
+  // A slip, flagged, realigned through the handshake and cleared by STATUS_CLEAR. The pairs still
+  // between the elastic buffer and the lane output when the slip is found may be lost with it.
+  task automatic lane_slip(int lane);
+    logic [31:0] status;
+    logic [3:0]  flag;
+    int          marker;
+    flag = 4'(1 << lane);
+    marker = turn_launch_after(4);
+    marked_invalid[lane] = 1;
+    tag_disturb(lane, marker + LATENCY - 3, marker + LATENCY + 3, marker + LATENCY + turn_length - 2,
+                marker + LATENCY + 3 * turn_length + 30);
+    wait_until_cycle(marker);
+    wait_cycles(LATENCY + 20);
+    reg_read_word(ADDR_STATUS, status);
+    if (status[7:4] !== flag) fail($sformatf("STATUS.slip %b after lane %0d lost its marker", status[7:4], lane));
+    wait_lanes_active(4'hF, 4 * turn_length + 60, "realignment after a slip");
+    reg_read_word(ADDR_STATUS, status);
+    if (status[7:4] !== flag) fail($sformatf("STATUS.slip %b is not sticky", status[7:4]));
+    reg_write_word(ADDR_STATUS_CLEAR, 32'h0000_0FFF & ~(32'(flag) << 4));
+    reg_read_word(ADDR_STATUS, status);
+    if (status[7:4] !== flag) fail($sformatf("STATUS_CLEAR of other bits cleared lane %0d's slip", lane));
+    reg_write_word(ADDR_STATUS_CLEAR, 32'(flag) << 4);
+    check_status_clean(4'hF, "after STATUS_CLEAR of a slip");
+  endtask
+
+  // A receiver that loses lock for 20 cycles: the read side passes the stopped write pointer and
+  // flags STATUS.fifo_error, the lane sends whatever the buffer holds until it has slipped, and it
+  // is realigned. 20 is not a multiple of 8, so the words come back misplaced.
+  task automatic lane_clock_stop(int lane);
+    logic [31:0] status;
+    logic [3:0]  flag;
+    int          stop;
+    flag = 4'(1 << lane);
+    stop = cycle;
+    tag_ignore_from[lane] = stop;
+    tag_ignore_to[lane] = stop + 20 + turn_length + 40;
+    tag_recover_by[lane] = stop + 5 * turn_length + 60;
+    lane_stopped[lane] = 1'b1;
+    wait_cycles(20);
+    lane_stopped[lane] = 1'b0;
+    wait_until_cycle(tag_ignore_to[lane] + 1);
+    wait_lanes_active(4'hF, 4 * turn_length + 60, "realignment after a stopped lane clock");
+    reg_read_word(ADDR_STATUS, status);
+    if (status[11:8] !== flag) fail($sformatf("STATUS.fifo_error %b after lane %0d's clock stopped", status[11:8], lane));
+    if ((status[7:4] & ~flag) !== 4'h0) fail($sformatf("STATUS.slip %b after lane %0d's clock stopped", status[7:4], lane));
+    reg_write_word(ADDR_STATUS_CLEAR, (32'(flag) << 8) | (32'(flag) << 4));
+    check_status_clean(4'hF, "after STATUS_CLEAR of a FIFO error");
+  endtask
+
+  // PRBS-15 checkers: lock, one count per errored word, skipped lane_valid low words, clearing
+  task automatic run_prbs();
+    logic [31:0] count;
+    int          expected [4];
+    int          previous;
+    random_start();
+    source_mode = SOURCE_QUIET;
+    dac_zero_from = cycle;
+    dac_zero_to = FAR;
+    reg_write_word(ADDR_CONTROL, 0);
+    reg_write_word(ADDR_PRBS_CONTROL, 32'hF);
+    wait_cycles(200);
+    reg_expect(ADDR_STATUS, 0, 32'h0000_F000, "no lock on random words");
+
+    for (int lane = 0; lane < 4; lane++) begin
+      prbs_history[lane] = 15'($urandom_range(1, 32767));
+      valid_low_permille[lane] = 150;
+    end
+    source_mode = SOURCE_PRBS;
+    wait_cycles(60);
+    reg_expect(ADDR_STATUS, 32'h0000_F000, 32'h0000_F000, "lock on PRBS-15");
+    for (int lane = 0; lane < 4; lane++) reg_expect(ADDR_PRBS_ERRORS + 10'(lane), 0, '1, "no errors after lock");
+
+    progress("error counting");
+    // Consecutive valid words of lane N take the first 2N + 1 masks below, so the lanes count
+    // 1, 3, 4 and 5 errored words: single bits at either end of a word, twelve bits in one word,
+    // and errors in back-to-back words. lane_valid low words fall between them.
+    prbs_flips = '{24'h000001, 24'h800000, 24'h0F0F0F, 24'h0, 24'h000001, 24'h000001, 24'h0, 24'h400000};
+    prbs_flips[0] = 24'h000001 << $urandom_range(0, 23);
+    prbs_flips[4] = 24'h000001 << $urandom_range(0, 23);
+    for (int lane = 0; lane < 4; lane++) begin
+      prbs_flipped_words[lane] = 0;
+      prbs_flip_next[lane] = 0;
+      prbs_flip_count[lane] = 2 * lane + 1;
+    end
+    expected = '{1, 3, 4, 5};
+    wait (prbs_flip_next[0] == 1 && prbs_flip_next[1] == 3 && prbs_flip_next[2] == 5 && prbs_flip_next[3] == 7);
+    wait_cycles(20);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (prbs_flipped_words[lane] != expected[lane]) fail("bench did not inject the planned errors");
+      reg_expect(ADDR_PRBS_ERRORS + 10'(lane), expected[lane], '1, $sformatf("errored words on lane %0d", lane));
+    end
+    reg_expect(ADDR_STATUS, 32'h0000_F000, 32'h0000_F000, "lock kept through errors");
+
+    progress("clearing by the enable bit");
+    // clearing by the enable bit
+    reg_write_word(ADDR_PRBS_CONTROL, 32'hB);
+    wait_cycles(10);
+    reg_expect(ADDR_STATUS, 32'h0000_B000, 32'h0000_F000, "lane 2 unlocked by its enable bit");
+    reg_expect(ADDR_PRBS_ERRORS + 10'd2, 0, '1, "lane 2 count cleared by its enable bit");
+    reg_expect(ADDR_PRBS_ERRORS + 10'd1, expected[1], '1, "lane 1 count kept");
+    reg_write_word(ADDR_PRBS_CONTROL, 32'hF);
+    wait_cycles(60);
+    reg_expect(ADDR_STATUS, 32'h0000_F000, 32'h0000_F000, "lane 2 locked again");
+    prbs_flips[0] = 24'h000100;
+    prbs_flip_next[2] = 0;
+    prbs_flip_count[2] = 1;
+    wait (prbs_flip_next[2] == 1);
+    wait_cycles(20);
+    reg_expect(ADDR_PRBS_ERRORS + 10'd2, 1, '1, "lane 2 counts again");
+
+    progress("saturation");
+    // saturation, with counts that never go back
+    for (int lane = 0; lane < 4; lane++) valid_low_permille[lane] = 0;
+    prbs_flip_every = 1'b1;
+    previous = 0;
+    for (int step = 0; step < 20; step++) begin
+      wait_cycles(3500);
+      reg_read_word(ADDR_PRBS_ERRORS + 10'd3, count);
+      if (count < previous || count > 65535) fail($sformatf("PRBS_ERRORS 3 read %0d after %0d", count, previous));
+      previous = count;
+    end
+    wait (prbs_flipped_words[0] > 65600 && prbs_flipped_words[1] > 65600);
+    prbs_flip_every = 1'b0;
+    wait_cycles(20);
+    for (int lane = 0; lane < 4; lane++) reg_expect(ADDR_PRBS_ERRORS + 10'(lane), 65535, '1, "saturated count");
+    reg_write_word(ADDR_PRBS_CONTROL, 32'h0);
+    wait_cycles(10);
+    reg_expect(ADDR_STATUS, 0, 32'h0000_F000, "all unlocked");
+    for (int lane = 0; lane < 4; lane++) reg_expect(ADDR_PRBS_ERRORS + 10'(lane), 0, '1, "counts cleared");
+  endtask
+
+  // register map, memories and collisions on the coefficient and gain memories
+  task automatic run_regs();
+    logic [31:0] result;
+    logic [31:0] data;
+    logic [9:0]  address;
+    logic [9:0]  unlisted [8];
+    logic [9:0]  read_write [16];
+    int          marker;
+    host_delay_ns = 25;
+    random_start();
+    source_mode = SOURCE_QUIET;
+
+    // reset values; STATUS first, before the notch line fills
+    reg_expect(ADDR_STATUS, 0, '1, "STATUS after reset");
+    for (int index = 0; index < 1024; index++) begin
+      address = 10'(index);
+      if (register_kind(address) == REG_RW || register_kind(address) == REG_RO) begin
+        if (address != ADDR_STATUS) reg_expect(address, register_reset(address), '1, "reset value");
+      end
+    end
+    wait_until_cycle(core_reset_release_cycle + 600);
+    reg_expect(ADDR_STATUS, 32'h0001_0000, '1, "STATUS once the notch line is filled");
+
+    // read and write
+    read_write = '{ADDR_CONTROL, ADDR_PRBS_CONTROL, ADDR_LANE_TRIM, ADDR_LANE_TRIM + 10'd1, ADDR_LANE_TRIM + 10'd2,
+                   ADDR_LANE_TRIM + 10'd3, ADDR_NOTCH_DELAY, ADDR_NOTCH_K, ADDR_TRACKER_CONTROL, ADDR_EQ_SET,
+                   ADDR_LMS_CONTROL, ADDR_GAIN_CONTROL, ADDR_GAIN_FIXED, ADDR_COEF_ADDRESS, ADDR_GAIN_ADDRESS,
+                   ADDR_CONTROL};
+    foreach (read_write[index]) begin
+      address = read_write[index];
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        case (pattern)
+          0: data = '1;
+          1: data = '0;
+          default: data = $urandom;
+        endcase
+        if (address == ADDR_NOTCH_DELAY) data = {data[31:16], 10'($urandom_range(64, 1020)), data[5:0]};
+        if (address == ADDR_LMS_CONTROL) data = {data[31:4], 4'($urandom_range(3, 10))};
+        if (address == ADDR_CONTROL) data = data & ~32'hF0F;
+        reg_write_word(address, data);
+        reg_expect_model(address, "read back");
+      end
+    end
+    reg_write_word(ADDR_CONTROL, 0);
+    reg_write_word(ADDR_NOTCH_DELAY, 32'hFA00);
+    reg_write_word(ADDR_LMS_CONTROL, 3);
+    reg_write_word(ADDR_TRACKER_CONTROL, 0);
+    reg_write_word(ADDR_GAIN_FIXED, 64);
+    reg_write_word(ADDR_GAIN_CONTROL, 0);
+    for (int lane = 0; lane < 4; lane++) reg_write_word(ADDR_LANE_TRIM + 10'(lane), 0);
+    reg_write_word(ADDR_PRBS_CONTROL, 0);
+    reg_write_word(ADDR_NOTCH_K, 0);
+    for (int index = 0; index < 1024; index++) begin
+      address = 10'(index);
+      if (register_kind(address) == REG_RO) begin
+        reg_write_word(address, $urandom);
+        reg_expect(address, address == ADDR_STATUS ? 32'h0001_0000 : register_reset(address), '1, "read-only register after a write");
+      end
+    end
+    unlisted = '{10'h005, 10'h007, 10'h015, 10'h01F, 10'h022, 10'h033, 10'h044, 10'h3FF};
+    foreach (unlisted[index]) begin
+      reg_write_word(unlisted[index], $urandom);
+      reg_expect(unlisted[index], 0, '1, "unlisted address");
+    end
+
+    // memories
+    regs_memories();
+
+    // the EQ_SET writes above loaded unknown words, so set 0 is made unity and loaded
+    write_coef_words(0, '{tap_pair(16384, 0), 0, 0, 0, 0, 0, 0, 0});
+    reg_write_word(ADDR_EQ_SET, 0);
+    wait_cycles(40);
+
+    // lane 0 against the bench model
+    progress("data path with lane 0 alone");
+    host_delay_ns = 12;
+    source_mode = SOURCE_SAMPLES;
+    sample_range = 2047;
+    random_phases();
+    start_turns(100);
+    reg_write_word(ADDR_NOTCH_DELAY, {16'h0, 10'd200, 6'd0});
+    reg_expect(ADDR_NOTCH_DELAY_APPLIED, 32'hFA00, '1, "NOTCH_DELAY_APPLIED before a turn start");
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1));
+    marker = turn_launch_after(0);
+    wait_until_cycle(marker + 30);
+    reg_expect(ADDR_NOTCH_DELAY_APPLIED, {16'h0, 10'd200, 6'd0}, '1, "NOTCH_DELAY_APPLIED after a turn start");
+    wait_until_cycle(core_reset_release_cycle + 600 + 2 * turn_length + 256);
+    for (int count = 0; count < 40; count++) begin
+      reg_read_word(ADDR_STATUS, result);
+      if (result[0]) break;
+    end
+    if (!result[0]) fail("lane 0 was never released");
+    wait_cycles(40);
+    for (int tap = 0; tap < 16; tap++) model_taps[tap] = (tap == 0) ? 16384 : 0;
+    model_gain = 64;
+    dac_mode = DAC_MODEL;
+    wait_cycles(turn_length);
+
+    progress("fixed gain");
+    regs_fixed_gain();
+    progress("coefficient memory");
+    regs_coefficients();
+    progress("gain schedule");
+    regs_schedule();
+    dac_mode = DAC_OFF;
+    if (model_words < 3000) fail($sformatf("only %0d DAC words were checked against the bench model", model_words));
+  endtask
+
+  task automatic write_coef_words(int first, logic [31:0] words [$]);
+    reg_write_word(ADDR_COEF_ADDRESS, first);
+    foreach (words[index]) reg_write_word(ADDR_COEF_DATA, words[index]);
+  endtask
+
+  task automatic regs_memories();
+    logic [31:0] words [$];
+    int          start;
+    words.delete();
+    for (int index = 0; index < 6; index++) words.push_back($urandom);
+    write_coef_words(509, words);
+    reg_expect(ADDR_COEF_ADDRESS, 3, '1, "COEF_ADDRESS after wrapping");
+    reg_write_word(ADDR_COEF_ADDRESS, 509);
+    for (int index = 0; index < 6; index++) reg_expect(ADDR_COEF_DATA, words[index], '1, "coefficient word");
+    reg_expect(ADDR_COEF_ADDRESS, 3, '1, "COEF_ADDRESS after reads");
+
+    reg_write_word(ADDR_GAIN_ADDRESS, 1021);
+    for (int index = 0; index < 6; index++) reg_write_word(ADDR_GAIN_DATA, $urandom);
+    reg_expect_model(ADDR_GAIN_ADDRESS, "GAIN_ADDRESS after wrapping");
+    reg_write_word(ADDR_GAIN_ADDRESS, 1021);
+    for (int index = 0; index < 6; index++) begin
+      start = (1021 + index) % 1024;
+      reg_expect(ADDR_GAIN_DATA, 32'(gain_image[start]), '1, "gain word");
+    end
+    start = $urandom_range(0, 400);
+    reg_write_word(ADDR_GAIN_ADDRESS, start);
+    for (int index = 0; index < 24; index++) reg_write_word(ADDR_GAIN_DATA, $urandom);
+    reg_write_word(ADDR_GAIN_ADDRESS, start);
+    for (int index = 0; index < 24; index++) reg_expect(ADDR_GAIN_DATA, 32'(gain_image[start + index]), '1, "gain word");
+  endtask
+
+  task automatic regs_fixed_gain();
+    int gain;
+    for (int count = 0; count < 4; count++) begin
+      gain = $urandom_range(16, 255);
+      model_gain_next = gain;
+      model_gain_pending = 1'b1;
+      model_gain_deadline = cycle + 80;
+      reg_write_word(ADDR_GAIN_FIXED, gain);
+      model_gain_deadline = last_ack_cycle + 4 + 4 + 1 + 2;
+      wait_cycles(turn_length / 2);
+      if (model_gain_pending) fail("GAIN_FIXED never reached the DAC");
+    end
+    reg_write_word(ADDR_GAIN_FIXED, 64);
+    model_gain_next = 64;
+    model_gain_pending = 1'b1;
+    model_gain_deadline = last_ack_cycle + 11;
+    wait_cycles(40);
+  endtask
+
+  // taps of a coefficient set
+  function automatic void taps_of_set(int set, output int taps [16]);
+    logic [31:0] word;
+    for (int tap = 0; tap < 16; tap++) begin
+      word = coef_image[8 * set + tap / 2];
+      taps[tap] = (tap % 2 == 0) ? int'($signed(word[15:0])) : int'($signed(word[31:16]));
+      if (tap >= EQ_TAPS) taps[tap] = 0;
+    end
+  endfunction
+
+  // The taps fill the first (EQ_TAPS + 1) / 2 words of a set. With an odd EQ_TAPS the upper half
+  // of the last word holds no tap, and a write-back may leave anything there.
+  function automatic logic [31:0] tap_word_mask(int word);
+    if (EQ_TAPS % 2 == 1 && word == EQ_TAPS / 2) return 32'h0000_FFFF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic logic [31:0] tap_pair(int even, int odd);
+    return {16'(odd), 16'(even)};
+  endfunction
+
+  task automatic load_set(int set);
+    int taps [16];
+    taps_of_set(set, taps);
+    model_taps_next = taps;
+    model_taps_pending = 1'b1;
+    model_taps_deadline = cycle + 200;
+    reg_write_word(ADDR_EQ_SET, set);
+    model_taps_deadline = last_ack_cycle + 16 + 9 + 2;
+  endtask
+
+  task automatic regs_coefficients();
+    logic [31:0] words [$];
+    logic [31:0] written [8];
+    int          stop;
+    int          word;
+
+    // sets 1 to 3
+    words = '{tap_pair(8192, 4096), tap_pair(-2048, 1024), tap_pair(0, -512), tap_pair(256, 0),
+              0, 0, 0, 0,
+              tap_pair(16384, 0), 0, 0, 0, 0, 0, 0, 0,
+              tap_pair(4096, 2048), tap_pair(0, 0), tap_pair(0, 3000), tap_pair(0, 0), 0, 0, 0, 0};
+    write_coef_words(8, words);
+
+    // set loading goes first and host reads wait for it
+    load_set(1);
+    reg_write_word(ADDR_COEF_ADDRESS, 16);
+    for (int index = 0; index < 8; index++) reg_expect(ADDR_COEF_DATA, coef_image[16 + index], '1, "read during a set load");
+    wait_cycles(60);
+    if (model_taps_pending) fail("set 1 never reached the DAC");
+
+    // a host write while set 3 loads waits, and the load takes the words as they stood
+    load_set(3);
+    reg_write_word(ADDR_COEF_ADDRESS, 24);
+    reg_write_word(ADDR_COEF_DATA, tap_pair(12288, -4096));
+    wait_cycles(60);
+    if (model_taps_pending) fail("set 3 never reached the DAC");
+    reg_write_word(ADDR_COEF_ADDRESS, 24);
+    reg_expect(ADDR_COEF_DATA, tap_pair(12288, -4096), '1, "host write made during a set load");
+
+    // an EQ_SET write during a load: the second set follows once the first load ends
+    load_set(1);
+    model_taps_middle = model_taps_next;
+    model_taps_has_middle = 1'b1;
+    load_set(3);
+    model_taps_deadline = last_ack_cycle + 16 + 16 + 9 + 2;
+    wait_cycles(80);
+    if (model_taps_pending) fail("the second of two EQ_SET writes never reached the DAC");
+
+    // LMS write-back against host writes: step 0 keeps the taps, so the DAC must not move
+    load_set(2);
+    wait_cycles(60);
+    reg_write_word(ADDR_LMS_CONTROL, 32'h0000_0003);
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1) | (32'd1 << CONTROL_LMS));
+    stop = cycle + 6 * turn_length;
+    while (cycle < stop) begin
+      word = ($urandom_range(0, 1) == 0) ? $urandom_range(16, 16 + (EQ_TAPS - 1) / 2) : $urandom_range(24, 31);
+      reg_write_word(ADDR_COEF_ADDRESS, word);
+      reg_write_word(ADDR_COEF_DATA, $urandom);
+    end
+    for (int index = 0; index < 8; index++) written[index] = coef_image[24 + index];
+
+    // once written back, the active words read as the taps, also when a read meets a write-back
+    wait_cycles(turn_length);
+    stop = cycle + 2 * turn_length;
+    while (cycle < stop) begin
+      reg_write_word(ADDR_COEF_ADDRESS, 16);
+      for (int index = 0; index < (EQ_TAPS + 1) / 2; index++) begin
+        reg_expect(ADDR_COEF_DATA, index == 0 ? tap_pair(16384, 0) : 32'h0, tap_word_mask(index), "active set after LMS write-back");
+      end
+    end
+    reg_write_word(ADDR_COEF_ADDRESS, 24);
+    for (int index = 0; index < 8; index++) reg_expect(ADDR_COEF_DATA, written[index], '1, "inactive set keeps host words");
+
+    // set load with LMS on: the write-back then writes the new taps
+    load_set(1);
+    wait_cycles(2 * turn_length);
+    if (model_taps_pending) fail("set 1 never reached the DAC with LMS on");
+    reg_write_word(ADDR_COEF_ADDRESS, 8);
+    for (int index = 0; index < (EQ_TAPS + 1) / 2; index++) begin
+      reg_expect(ADDR_COEF_DATA, coef_image[8 + index], tap_word_mask(index), "new set after write-back");
+    end
+    reg_write_word(ADDR_COEF_ADDRESS, 16);
+    reg_expect(ADDR_COEF_DATA, tap_pair(16384, 0), '1, "old set after the load");
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1));
+    for (int index = 16; index < 24; index++) begin
+      if (index - 16 < (EQ_TAPS + 1) / 2) coef_image[index] = (index == 16) ? tap_pair(16384, 0) : 32'h0;
+    end
+    load_set(2);
+    wait_cycles(60);
+  endtask
+
+  // gain schedule with host writes and reads racing the schedule reads
+  task automatic regs_schedule();
+    logic [31:0] result;
+    int          marker;
+    int          stop;
+    int          entry;
+    int          turn;
+    reg_write_word(ADDR_GAIN_ADDRESS, 0);
+    for (int index = 0; index < 3; index++) reg_write_word(ADDR_GAIN_DATA, $urandom_range(24, 200));
+    reg_write_word(ADDR_GAIN_CONTROL, {6'h0, 10'd1, 6'h0, 10'd2});
+    for (int index = 0; index < 1024; index++) gain_before_writes[index] = gain_image[index];
+    gain_writes.delete();
+    model_turns_per_step = 1;
+    model_last_step = 2;
+
+    // gain_run is set mid-turn, so that the next turn start is turn 0
+    marker = turn_launch_after(0);
+    wait_until_cycle(marker + 30);
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1) | (32'd1 << CONTROL_GAIN));
+    model_turn_zero = turns_launched;
+    if (next_turn_launch() < last_ack_cycle + 10) fail("bench: gain_run write too close to a turn start");
+    model_schedule = 1'b1;
+    schedule_candidates(cycle - LATENCY);
+
+    stop = cycle + 14 * turn_length;
+    while (cycle < stop) begin
+      entry = $urandom_range(0, 2);
+      case ($urandom_range(0, 2))
+        0: begin
+          reg_write_word(ADDR_GAIN_ADDRESS, entry);
+          reg_write_word(ADDR_GAIN_DATA, $urandom_range(24, 200));
+        end
+        1: begin
+          reg_write_word(ADDR_GAIN_ADDRESS, entry);
+          reg_expect(ADDR_GAIN_DATA, 32'(gain_image[entry]), '1, "gain read beside the schedule");
+        end
+        default: begin
+          // step of the turn at the gain stage
+          wait_until_cycle(last_turn_launch + 45);
+          reg_read_word(ADDR_GAIN_STATUS, result);
+          turn = launch_turn_number[(last_ack_cycle - 20) % HISTORY] - model_turn_zero;
+          if (turn >= 0 && result[9:0] !== 10'((turn / 2) % 3)) begin
+            fail($sformatf("GAIN_STATUS step %0d in turn %0d", result[9:0], turn));
+          end
+        end
+      endcase
+    end
+    dac_mode = DAC_OFF;
+    model_schedule = 1'b0;
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // main
+
+  // Defaults are set here and not in the main process. The simulator carries a constant assigned
+  // in a process past waits that lie only inside if branches, so a counter zeroed in the main
+  // process would read as zero at the end of the run.
+  initial begin : defaults
+    settings_ready = 1'b0;
+    error_count = 0;
+    latency_count = 0;
+    latency_worst = 0;
+    latency_best = FAR;
+    port_latency_worst = 0;
+    port_latency_best = FAR;
+    samples_expected = 0;
+    samples_delivered = 0;
+    throughput_measured = 1'b0;
+    case_mismatches = 0;
+    case_start = NONE;
+    case_count = 0;
+    case_position = 0;
+    dac_mode = DAC_OFF;
+    dac_zero_from = FAR;
+    dac_zero_to = FAR;
+    source_mode = SOURCE_RANDOM;
+    turns_on = 1'b0;
+    turn_length = 100;
+    turn_position = 0;
+    turns_launched = 0;
+    last_turn_launch = 0;
+    rev_skip = 0;
+    stray_marker_permille = 0;
+    prbs_flip_every = 1'b0;
+    sample_range = 2047;
+    tag_since = FAR;
+    tag_words = 0;
+    host_delay_ns = 6;
+    request_serial = 0;
+    request_done = 0;
+    request_taken = 0;
+    last_ack_cycle = 0;
+    ack_timeouts = 0;
+    access_count = 0;
+    port_checks = 1'b0;
+    core_reset_release_ns = 0.0;
+    rdata_changed_ns = 0.0;
+    request_edges = 0;
+    request_disturbed = 1'b1;
+    model_taps_pending = 1'b0;
+    model_taps_has_middle = 1'b0;
+    model_gain_pending = 1'b0;
+    model_schedule = 1'b0;
+    model_words = 0;
+    model_turn_zero = 0;
+    gain_writes.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_offset_ps[lane] = 0;
+      lane_target_ps[lane] = 0;
+      lane_rate_ps[lane] = 0;
+      lane_dwell[lane] = 0;
+      lane_wander[lane] = 1'b0;
+      lane_stopped[lane] = 1'b0;
+      marked_invalid[lane] = 0;
+      valid_low_permille[lane] = 0;
+      prbs_history[lane] = 15'h1;
+      prbs_flip_next[lane] = 0;
+      prbs_flip_count[lane] = 0;
+      prbs_flipped_words[lane] = 0;
+      tag_enabled[lane] = 1'b0;
+      lane_data[lane] = 24'($urandom);
+      for (int slot = 0; slot < HISTORY; slot++) begin
+        launch_data[lane][slot] = '0;
+        launch_valid[lane][slot] = 1'b0;
+        launch_marker[lane][slot] = 1'b0;
+        port_delay[lane][slot] = 0;
+      end
+    end
+    for (int slot = 0; slot < HISTORY; slot++) begin
+      launch_rev[slot] = 1'b0;
+      launch_turn[slot] = 1'b0;
+      launch_turn_number[slot] = 0;
+      dac_history[slot] = '0;
+    end
+    for (int index = 0; index < 512; index++) begin
+      coef_image[index] = '0;
+    end
+    for (int index = 0; index < 1024; index++) begin
+      gain_image[index] = '0;
+      gain_before_writes[index] = '0;
+    end
+    tag_reset_state();
+    reset_register_model();
+
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'($urandom);
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hF;
+    lane_valid = 4'($urandom);
+    lane_marker = 4'h0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+
+  end
+
+  initial begin : main
+    if (!$value$plusargs("period_ns=%f", period)) period = 12.5;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (test_name == "capture") period = 40.0;
+    period_ps = int'(period * 1000.0);
+    case (test_name)
+      "workload", "notch_max_k", "notch_half_sample", "trims", "eq_lms", "gain_tracker": watchdog_ns = 400_000.0;
+      "resets":   watchdog_ns = 2_000_000.0;
+      "prbs":     watchdog_ns = 1_500_000.0;
+      default:    watchdog_ns = 600_000.0;
+    endcase
+    $display("run %s, core_clk period %0.3f ns", test_name, period);
+    #1;
+    settings_ready = 1'b1;
+
+    case (test_name)
+      "workload":   run_case("workload", 1'b1);
+      "latency":    run_latency();
+      "resets":     run_resets();
+      "regs":       run_regs();
+      "prbs":       run_prbs();
+      "lane_valid": run_lane_valid();
+      "capture":    run_capture();
+      "notch_max_k", "notch_half_sample", "trims", "eq_lms", "gain_tracker": run_case(test_name, 1'b0);
+      default:      fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    if (ack_timeouts > 0) fail($sformatf("%0d register transfers got no acknowledge", ack_timeouts));
+    $display("%0d register transfers, %0d core cycles", access_count, cycle);
+    finish_run();
+  end
+
+endmodule

@@ -1,10 +1,66 @@
 # Design repair, detailed placement and the placement figures
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(LAYOUT_DIR)/3_place.odb
+set block [ord::get_db_block]
 read_sdc $::env(FUNC_SDC)
 set_wire_rc -signal -layers {met3 met2}
 set_wire_rc -clock -layers {met3 met4}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The SRAMs' address and mask pins carry a 0.04 ns transition limit that no
+# cell meets at ss, so each switching pin gets a buffer of its own placed just
+# outside the macro's halo. The pins are judged at tt, where a short buf_8 net
+# meets it.
+set pin_buffer_count 0
+foreach inst [$block getInsts] {
+  if {![string match "*u_ram" [$inst getName]]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![regexp {^(addr[01]|wmask0)\[} $pin_name]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver_master ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set driver_master [[[$driver getInst] getMaster] getName]
+      }
+    }
+    if {[string match "*__conb_*" $driver_master]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [ord::microns_to_dbu 14]
+    set to_west [expr {$pin_x - [$macro_box xMin]}]
+    set to_east [expr {[$macro_box xMax] - $pin_x}]
+    set to_south [expr {$pin_y - [$macro_box yMin]}]
+    set to_north [expr {[$macro_box yMax] - $pin_y}]
+    set nearest [lindex [lsort -integer [list $to_west $to_east $to_south $to_north]] 0]
+    if {$nearest == $to_west} {
+      set pin_x [expr {[$macro_box xMin] - $gap}]
+    } elseif {$nearest == $to_east} {
+      set pin_x [expr {[$macro_box xMax] + $gap}]
+    } elseif {$nearest == $to_south} {
+      set pin_y [expr {[$macro_box yMin] - $gap}]
+    } else {
+      set pin_y [expr {[$macro_box yMax] + $gap}]
+    }
+    regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$pin_name" "_" buffer_name
+    insert_buffer -load_pins [get_pins "[$inst getName]/$pin_name"] -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name sram_pin_$buffer_name -net_name sram_pin_$buffer_name
+    incr pin_buffer_count
+  }
+}
+puts "SRAM pin buffers: $pin_buffer_count"
 
 # scan_en is held by case analysis in this mode but switches in shift mode,
 # so its port net is buffered too

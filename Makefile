@@ -44,7 +44,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units equivalence xcheck early bench capture-timing model scan-sim ci signoff clean FORCE
+.PHONY: all synth synth-units equivalence xcheck early bench capture-timing model scan-sim sram-slew ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -144,6 +144,19 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LIBERTY)
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(call capture_timing,$(FINAL_DEF),build/signoff/capture_final,$(SIGNOFF_OUT)/parasitics)
+
+# SRAM address and mask pins at tt, against the macros' own 0.04 ns limit:
+# $(call sram_slew,DEF,REPORT,SPEF or nothing)
+define sram_slew
+	@mkdir -p $(dir $(2))
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_KIT_LEFS='$(SRAM_KIT_LEFS)' SRAM_LIBERTY='$(SRAM_LIBERTY)' \
+	  KIT_CELLS=$(KIT_CELLS) DEF=$(1) SDC=$(FUNC_SDC) REPORT=$(2) $(if $(3),SPEF=$(3)) \
+	  $(OPENROAD) scripts/sram_pin_slew.tcl > $(basename $(2)).log 2>&1 || { tail -n 5 $(basename $(2)).log; exit 1; }
+	@grep '^sram pin slew' $(basename $(2)).log
+endef
+
+sram-slew: $(PLACED_DEF) | $(SRAM_LIBERTY)
+	$(call sram_slew,$(PLACED_DEF),build/signoff/sram_slew/placed.txt)
 
 clean:
 	rm -rf build/kit build/synth build/layout $(EQ_DIR) build/xcheck build/signoff build/scan

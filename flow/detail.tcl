@@ -9,8 +9,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The SRAMs' address and mask pins carry a 0.04 ns transition limit that no
 # cell meets at ss, so each switching pin gets a buffer of its own placed just
-# outside the macro's halo. The pins are judged at tt, where a short buf_8 net
-# meets it.
+# outside the macro's halo. The pins are judged at tt, where a buf_12 a few
+# microns away comes close to it.
 set pin_buffer_count 0
 foreach inst [$block getInsts] {
   if {![string match "*u_ram" [$inst getName]]} {
@@ -54,10 +54,20 @@ foreach inst [$block getInsts] {
       set pin_y [expr {[$macro_box yMax] + $gap}]
     }
     regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$pin_name" "_" buffer_name
-    insert_buffer -load_pins [get_pins "[$inst getName]/$pin_name"] -buffer_cell sky130_fd_sc_hd__buf_8 \
+    set buffer [insert_buffer -load_pins [get_pins "[$inst getName]/$pin_name"] -buffer_cell sky130_fd_sc_hd__buf_12 \
       -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-      -buffer_name sram_pin_$buffer_name -net_name sram_pin_$buffer_name
+      -buffer_name sram_pin_$buffer_name -net_name sram_pin_$buffer_name]
     incr pin_buffer_count
+
+    # The trims' write pins face the lane regions, which hold out other cells,
+    # so a buffer that lands in one joins it rather than being pushed away.
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$pin_x >= [$box xMin] && $pin_x <= [$box xMax] && $pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
+          $region addInst [sta::sta_to_db_inst $buffer]
+        }
+      }
+    }
   }
 }
 puts "SRAM pin buffers: $pin_buffer_count"

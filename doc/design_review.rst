@@ -6,7 +6,7 @@ The plan was read against the requirements by readers who had no part in it.
 They worked concrete cases through it and reported only faults they could show.
 Each row gives the failing case, its severity, the fix now in the plan, and the
 test or run that covers it. Rows R1 to R9 come from the first reading of the plan,
-S1 to S4 from a second one. Test names are the testbench runs (tb/README.rst).
+S1 to S4 from a second one, and S5 from the testbench. Test names are the testbench runs (tb/README.rst).
 
 First reading
 =============
@@ -145,3 +145,17 @@ Second reading
      - A capture mode at 40 ns with every flop on core_clk is timed for setup and
        hold, and hold is repaired on paths between the core and lane trees.
      - Capture-mode timing (constraints/capture.sdc)
+   * - S5
+     - The line's single read port serves exactly one word a cycle, so the
+       read-ahead lead that covers a shorter delay is used up and is won back only
+       by a longer one. From a reset, N by +2, 0, +1 and -10 samples is exact, but a
+       further -3 samples gives 7 pairs a wrong vi, which recirculates (16 of 1,911
+       DAC words differ). The plan had stated the -10 to +2 window without the
+       history.
+     - medium
+     - No fix in the RTL: the host sets the delay once for the ring and the tracker
+       trims it, which stays inside the lead. The plan now states the rule with the
+       history, and the host makes a series of shortening changes with the notch
+       disabled.
+     - Run ``notch_max_k`` inside the rule; ``make notch-history`` shows the case
+       outside it and stays a listed miss

@@ -156,11 +156,18 @@ The effective N must lie in 64 to 1020. The line holds 512 words of two v
 samples, 1,024 samples, and the oldest sample the interpolator needs is
 ``v[n-N-2]``. The host writes D to NOTCH_DELAY; the applied delay is the written
 delay plus the tracker's offset, and it changes only at a turn start (below).
-The line has one read port, and the words for the next pairs are read ahead
-into a small window. Every move the tracker can make, and a host change of N
-by -10 to +2 samples, is exact from the turn start. A larger host change leaves
-up to 8 pairs after the turn start with an undefined vi, which then recirculates
-at k above 0, so the host makes large changes with the notch disabled.
+The line has one read port, which serves one word a cycle, and the words for
+the next pairs are read ahead into an eight-word cache. After a reset the read
+leads the newest word it needs by five words. A move to a shorter delay uses up
+that lead at one word for two samples, and nothing wins it back but a move to a
+longer delay, which restores it to at most five words. So a change is exact from
+the turn start when it shortens the delay by no more than the lead left, or
+lengthens it by no more than 2 samples. Every move the tracker can make around
+a fixed written delay stays inside. For example, from a reset, -10 samples is
+exact, but a further -3 samples after it is not. A change outside leaves up to 8
+pairs after the turn start with an undefined vi, which then recirculates at k
+above 0, so the host makes large changes, or a series of shortening ones, with
+the notch disabled.
 
 With the notch disabled (CONTROL.notch_enable = 0) or before its line is filled,
 vi is taken as 0, so ``y = x`` and ``v = round_16((65536 - K) x)``. The line is

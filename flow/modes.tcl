@@ -22,6 +22,23 @@ foreach {mode sdc} $timing_modes {
   read_sdc -mode $mode $sdc
 }
 
+# wires estimated from placement, as extracted at each corner
+source $::env(FLOW_DIR)/wire_rc.tcl
+foreach {mode sdc} $timing_modes {
+  apply_wire_rc ss -corner ${mode}_ss
+  apply_wire_rc ff -corner ${mode}_ff
+}
+
+# A slew limit below the constraints' own, in every mode, for the repairs ahead
+# of detailed routing. Extraction read some slews a quarter above their
+# estimate from the routes.
+proc tighten_slew_limit {slew} {
+  foreach {mode sdc} $::timing_modes {
+    set_mode $mode
+    set_max_transition $slew [current_design]
+  }
+}
+
 # Slack of every scene, printed and added to the stage's report
 proc report_scenes {stage report_file} {
   set lines [list "$stage: slack by scene, ns" \
@@ -38,4 +55,21 @@ proc report_scenes {stage report_file} {
     puts $report $line
   }
   close $report
+}
+
+# Extracted wires at both corners, slow wires against the slow cells and fast
+# wires against the fast cells, written as PREFIX_ss.spef and PREFIX_ff.spef
+proc extract_corners {prefix} {
+  extract_parasitics -ext_model_file $::env(SLOW_RC_RULES)
+  write_spef ${prefix}_ss.spef
+  extract_parasitics -ext_model_file $::env(FAST_RC_RULES)
+  write_spef ${prefix}_ff.spef
+  read_corner_parasitics $prefix
+}
+
+proc read_corner_parasitics {prefix} {
+  foreach scene [get_scenes] {
+    set name [$scene name]
+    read_spef -corner $name ${prefix}_[lindex [split $name _] end].spef
+  }
 }

@@ -122,3 +122,9 @@ scheme = "other"
 from = ["core_rst_n", "lane_rst_n*"]
 modes = ["shift"]
 reason = "test_mode passes the port resets around their synchronizers, and they do not change while the chains shift"
+
+# coverage
+[[coverage.exclude]]
+module = "tank_combiner"
+text = ["end else if (total[half] < X_MIN) begin"]
+reason = "each term is a 12-bit sample, at least -2048, or a negated one, at least -2047, so four terms never sum below -8192, which is X_MIN"

@@ -190,10 +190,10 @@ module aldan_scp_tb;
     wait (settings_ready);
     forever begin
       @(posedge core_clk);
-      #(period / 4.0);
+      #1.0;
       if (dac_fclk !== 1'b1) fail("dac_fclk is not high in the high phase of core_clk");
       @(negedge core_clk);
-      #(period / 4.0);
+      #1.0;
       if (dac_fclk !== 1'b0) fail("dac_fclk is not low in the low phase of core_clk");
     end
   end
@@ -210,6 +210,8 @@ module aldan_scp_tb;
   int  lane_dwell [4];
   bit  lane_wander [4];
   bit  lane_stopped [4];
+  bit  lanes_in_step;
+  int  lane_extra_edges [4];
   int  port_delay [4][HISTORY];
 
   function automatic void drift(int lane);
@@ -271,12 +273,21 @@ module aldan_scp_tb;
           slot = index % HISTORY;
           port_delay[lane][slot] = (lane_offset_ps[lane] + period_ps - 1) / period_ps;
           if (!lane_stopped[lane]) lane_clk[lane] = 1'b1;
-          #(0.5 + real'($urandom_range(0, 4500)) / 1000.0);
+          #(lanes_in_step ? 1.0 : 0.5 + real'($urandom_range(0, 4500)) / 1000.0);
           lane_data[lane] = launch_data[lane][slot];
           lane_valid[lane] = launch_valid[lane][slot];
           lane_marker[lane] = launch_marker[lane][slot];
           #(rise + period / 2.0 - $realtime);
           lane_clk[lane] = 1'b0;
+
+          // receiver fault, one more edge in the low phase
+          if (lane_extra_edges[lane] > 0) begin
+            #(period / 8.0);
+            lane_clk[lane] = 1'b1;
+            #(period / 8.0);
+            lane_clk[lane] = 1'b0;
+            lane_extra_edges[lane]--;
+          end
         end
         drift(lane);
       end
@@ -292,6 +303,7 @@ module aldan_scp_tb;
     SOURCE_CASE,
     SOURCE_TAG,
     SOURCE_SAMPLES,
+    SOURCE_PATTERN,
     SOURCE_PRBS
   } source_mode_t;
 
@@ -312,6 +324,15 @@ module aldan_scp_tb;
   bit           prbs_flip_every;
   int           prbs_flipped_words [4];
   int           sample_range;
+  bit           samples_quiet;
+  bit           samples_same;
+  bit           samples_alternate;
+  bit           turn_ranges_on;
+  int           turn_range_base;
+  int           turn_range [64];
+  int           pattern_start;
+  int           pattern_pairs;
+  logic [11:0]  pattern [2048];
   int           tag_since;
 
   logic [103:0] case_stream [MAX_PAIRS];
@@ -329,6 +350,23 @@ module aldan_scp_tb;
     count = 6'(((index + 11 * lane) % TAG_PERIOD) + 1);
     low = 12'(count[2:0]) << (3 * lane);
     high = 12'(count[5:3]) << (3 * lane);
+    return {high, low};
+  endfunction
+
+  // sample range of the turn being launched, where the run sets one for each turn
+  function automatic int turn_sample_range(bit marked);
+    int turn;
+    turn = turns_launched + int'(marked) - 1 - turn_range_base;
+    if (turn_ranges_on && turn >= 0 && turn < 64) return turn_range[turn];
+    return sample_range;
+  endfunction
+
+  // a positive earlier and a negative later sample, so that the samples alternate in sign
+  function automatic logic [23:0] alternating_pair(int range);
+    logic [11:0] low;
+    logic [11:0] high;
+    low = 12'($urandom_range(1, range));
+    high = 12'(-$urandom_range(1, range));
     return {high, low};
   endfunction
 
@@ -389,7 +427,17 @@ module aldan_scp_tb;
             launch_data[lane][slot] = tag_word(lane, index);
           end
           SOURCE_SAMPLES: begin
-            launch_data[lane][slot] = random_pair(sample_range);
+            if (samples_quiet) launch_data[lane][slot] = '0;
+            else if (samples_same && lane > 0) launch_data[lane][slot] = launch_data[0][slot];
+            else if (samples_alternate) launch_data[lane][slot] = alternating_pair(turn_sample_range(turn));
+            else launch_data[lane][slot] = random_pair(turn_sample_range(turn));
+          end
+          SOURCE_PATTERN: begin
+            if (index >= pattern_start && index < pattern_start + pattern_pairs) begin
+              launch_data[lane][slot] = {pattern[2 * (index - pattern_start) + 1], pattern[2 * (index - pattern_start)]};
+            end else begin
+              launch_data[lane][slot] = '0;
+            end
           end
           SOURCE_PRBS: begin
             launch_marker[lane][slot] = 1'b0;
@@ -458,8 +506,10 @@ module aldan_scp_tb;
     forever begin
       @(posedge core_clk);
       value = launch_rev[cycle % HISTORY];
-      #(real'($urandom_range(0, 5) == 0 ? 1 : $urandom_range(1, 6000)) / 1000.0);
-      rev_sync = value;
+      if (value !== rev_sync) begin
+        #(real'($urandom_range(0, 5) == 0 ? 1 : $urandom_range(1, 6000)) / 1000.0);
+        rev_sync = value;
+      end
     end
   end
 
@@ -696,7 +746,7 @@ module aldan_scp_tb;
   // ---------------------------------------------------------------------------
   // DAC checks
 
-  typedef enum int {DAC_OFF, DAC_CASE, DAC_TAG, DAC_MODEL} dac_mode_t;
+  typedef enum int {DAC_OFF, DAC_CASE, DAC_TAG, DAC_MODEL, DAC_PATH} dac_mode_t;
 
   dac_mode_t   dac_mode;
   logic [27:0] dac_history [HISTORY];
@@ -721,6 +771,7 @@ module aldan_scp_tb;
           DAC_CASE:  check_case(cycle);
           DAC_TAG:   check_tags(cycle);
           DAC_MODEL: check_model(cycle);
+          DAC_PATH:  check_path(cycle);
           default: ;
         endcase
       end
@@ -1017,6 +1068,378 @@ module aldan_scp_tb;
     if (model_gain_pending && now > model_gain_deadline) begin
       fail("GAIN_FIXED did not apply within 4 cycles of the write");
       model_gain_pending = 1'b0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // data path model
+
+  // The path from the lane words to dac_data as the plan gives it, for released lanes at trim 0,
+  // a filled notch line and a fixed gain, checked on every DAC word. The notch, the pair count
+  // and the tracker have one state. Around a set load the taps have several, one for each cycle
+  // in which the EQ_SET write and the switch may fall, and every DAC word keeps those that give it.
+  // Pair L enters the equalizer in cycle L + 13 and leaves it in cycle L + 18.
+  localparam int HYPOTHESES = 256;
+  localparam int LINE       = 4096;
+  localparam longint SUM_LIMIT = (64'sd1 <<< 40) - 1;
+
+  bit [3:0] path_lanes;
+  bit [3:0] path_negate;
+  bit       path_notch;
+  int       path_k;
+  int       path_k_next;
+  int       path_k_from;
+  int       path_delay;
+  int       path_gain;
+  bit       path_lms;
+  int       path_decimation;
+  int       path_step;
+  int       path_main_tap;
+  int       path_from;
+  int       path_skip_from;
+  int       path_skip_to;
+  int       path_v [LINE];
+  int       path_y [16];
+  int       path_pair_count;
+  int       path_words;
+  int       path_mismatches;
+  int       path_first_mismatch;
+  int       path_last_mismatch;
+  int       path_new_taps [16];
+
+  // how often each limit was reached, and how many LMS updates moved a tap
+  int       line_high;
+  int       line_low;
+  int       eq_high;
+  int       eq_low;
+  int       dac_high;
+  int       dac_low;
+  int       tap_high;
+  int       tap_low;
+  int       lms_moves;
+
+  int       hyp_count;
+  int       hyp_taps [HYPOTHESES][16];
+  int       hyp_before [HYPOTHESES][16];
+  int       hyp_pending_at [HYPOTHESES][4];
+  int       hyp_pending [HYPOTHESES][4][16];
+  int       hyp_write [HYPOTHESES];
+  int       hyp_switch [HYPOTHESES];
+  int       hyp_late [HYPOTHESES];
+
+  // tracker state, kept at the turn starts
+  bit       trk_enabled;
+  int       trk_enable_from;
+  int       trk_disable_from;
+  int       trk_written;
+  int       trk_written_next;
+  int       trk_written_from;
+  int       trk_window;
+  int       trk_step;
+  int       trk_limit;
+  int       trk_position;
+  int       trk_offset;
+  int       trk_applied;
+  longint   trk_sum_a;
+  longint   trk_sum_b;
+  int       trk_moves;
+  int       trk_clamps;
+
+  task automatic path_reset(logic [3:0] lanes, int gain);
+    path_lanes = lanes;
+    path_negate = 4'h0;
+    path_notch = 1'b0;
+    path_k = 0;
+    path_k_from = NONE;
+    path_delay = 32'hFA00;
+    path_gain = gain;
+    path_lms = 1'b0;
+    path_decimation = 3;
+    path_step = 0;
+    path_main_tap = 0;
+    path_skip_from = NONE;
+    path_skip_to = NONE;
+    path_pair_count = 0;
+    path_words = 0;
+    path_mismatches = 0;
+    foreach (path_v[index]) path_v[index] = 0;
+    foreach (path_y[index]) path_y[index] = 0;
+    line_high = 0;
+    line_low = 0;
+    eq_high = 0;
+    eq_low = 0;
+    dac_high = 0;
+    dac_low = 0;
+    tap_high = 0;
+    tap_low = 0;
+    lms_moves = 0;
+    hyp_count = 1;
+    for (int tap = 0; tap < 16; tap++) hyp_taps[0][tap] = (tap == 0) ? 16384 : 0;
+    for (int slot = 0; slot < 4; slot++) hyp_pending_at[0][slot] = NONE;
+    hyp_write[0] = NONE;
+    hyp_switch[0] = NONE;
+    hyp_late[0] = 0;
+    trk_enabled = 1'b0;
+    trk_enable_from = NONE;
+    trk_disable_from = NONE;
+    trk_written = 32'hFA00;
+    trk_written_from = NONE;
+    trk_window = 0;
+    trk_step = 0;
+    trk_limit = 0;
+    trk_position = NONE;
+    trk_offset = 0;
+    trk_applied = 32'hFA00;
+    trk_sum_a = 0;
+    trk_sum_b = 0;
+    trk_moves = 0;
+    trk_clamps = 0;
+  endtask
+
+  function automatic int sign_of(longint value);
+    return (value > 0) ? 1 : ((value < 0) ? -1 : 0);
+  endfunction
+
+  // interpolator taps h_-1, h_0, h_1, h_2 for a delay fraction of m / 64, in Q2.14
+  function automatic void interpolator_taps(int m, output longint taps [4]);
+    longint m2;
+    longint m3;
+    m2 = longint'(m) * m;
+    m3 = m2 * m;
+    taps[0] = round_shift(-m3 + 128 * m2 - 4096 * m, 5);
+    taps[1] = round_shift(3 * m3 - 320 * m2 + 524288, 5);
+    taps[2] = round_shift(-3 * m3 + 256 * m2 + 4096 * m, 5);
+    taps[3] = round_shift(m3 - 64 * m2, 5);
+  endfunction
+
+  function automatic int path_x(int launch, int half);
+    int slot;
+    int total;
+    int sample;
+    slot = launch % HISTORY;
+    total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (path_lanes[lane] && launch_valid[lane][slot]) begin
+        sample = signed12(launch_data[lane][slot][12 * half +: 12]);
+        total += path_negate[lane] ? -sample : sample;
+      end
+    end
+    return int'(saturate(total, 14));
+  endfunction
+
+  // tracker cycle at a turn start, as the table of the plan gives it
+  function automatic void tracker_turn_start(int launch);
+    int previous;
+    if (trk_written_from != NONE && launch >= trk_written_from) begin
+      trk_written = trk_written_next;
+      trk_written_from = NONE;
+    end
+    if (trk_enable_from != NONE && launch >= trk_enable_from) begin
+      trk_enabled = 1'b1;
+      trk_enable_from = NONE;
+    end
+    if (trk_disable_from != NONE && launch >= trk_disable_from) begin
+      trk_enabled = 1'b0;
+      trk_disable_from = NONE;
+    end
+
+    if (!trk_enabled) begin
+      trk_position = NONE;
+      trk_applied = (trk_written + trk_offset) & 32'hFFFF;
+      return;
+    end
+    if (trk_position == NONE) begin
+      trk_position = 0;
+      trk_sum_a = 0;
+      trk_sum_b = 0;
+    end else if (trk_position == 2 * (1 << trk_window) + 2) begin
+      previous = trk_offset;
+      if (trk_sum_a < trk_sum_b) trk_offset += trk_step;
+      else if (trk_sum_b < trk_sum_a) trk_offset -= trk_step;
+      if (trk_offset > trk_limit) trk_offset = trk_limit;
+      if (trk_offset < -trk_limit) trk_offset = -trk_limit;
+      if (trk_sum_a != trk_sum_b) trk_moves++;
+      if (trk_sum_a != trk_sum_b && trk_offset - previous != trk_step && previous - trk_offset != trk_step) trk_clamps++;
+      trk_position = 0;
+      trk_sum_a = 0;
+      trk_sum_b = 0;
+    end else begin
+      trk_position++;
+    end
+    trk_applied = (trk_written + trk_offset + ((trk_position <= (1 << trk_window)) ? trk_step : -trk_step)) & 32'hFFFF;
+  endfunction
+
+  function automatic void tracker_measure(int y);
+    int magnitude;
+    if (!trk_enabled || trk_position == NONE) return;
+    magnitude = (y < 0) ? -y : y;
+    if (trk_position >= 1 && trk_position <= (1 << trk_window)) begin
+      trk_sum_a += magnitude;
+      if (trk_sum_a > SUM_LIMIT) trk_sum_a = SUM_LIMIT;
+    end else if (trk_position >= (1 << trk_window) + 2 && trk_position <= 2 * (1 << trk_window) + 1) begin
+      trk_sum_b += magnitude;
+      if (trk_sum_b > SUM_LIMIT) trk_sum_b = SUM_LIMIT;
+    end
+  endfunction
+
+  function automatic int dac_of(int z, int gain);
+    longint rounded;
+    rounded = round_shift(longint'(z) * gain, 6);
+    if (hyp_count == 1 && rounded > 8191) dac_high++;
+    if (hyp_count == 1 && rounded < -8192) dac_low++;
+    return int'(saturate(rounded, 14));
+  endfunction
+
+  // A cycle from the EQ_SET write until the new taps are in use, in which no update is made.
+  // With `late` the switch cycle itself counts as well.
+  function automatic bit path_loading(int h, int at_cycle);
+    return hyp_write[h] != NONE && at_cycle >= hyp_write[h] && at_cycle < hyp_switch[h] + hyp_late[h];
+  endfunction
+
+  // one pair through the equalizer, LMS and DAC for hypothesis `h`
+  function automatic logic [27:0] path_word(int h, int launch);
+    longint sum;
+    longint value;
+    int     z [2];
+    int     d [2];
+    int     period_log;
+    int     slot;
+    bit     moved;
+
+    // the new set from the switch cycle on
+    if (hyp_switch[h] == launch + 13) begin
+      hyp_before[h] = hyp_taps[h];
+      hyp_taps[h] = path_new_taps;
+    end
+
+    // updates from the pair eight earlier, unless they land between the write and the switch
+    for (int pending = 0; pending < 4; pending++) begin
+      if (hyp_pending_at[h][pending] == launch && path_loading(h, launch + 13)) begin
+        hyp_pending_at[h][pending] = NONE;
+      end
+      if (hyp_pending_at[h][pending] == launch) begin
+        for (int tap = 0; tap < EQ_TAPS; tap++) begin
+          value = longint'(hyp_taps[h][tap]) - hyp_pending[h][pending][tap];
+          if (hyp_count == 1 && value > 32767) tap_high++;
+          if (hyp_count == 1 && value < -32768) tap_low++;
+          hyp_taps[h][tap] = int'(saturate(value, 16));
+        end
+        hyp_pending_at[h][pending] = NONE;
+      end
+    end
+    for (int half = 0; half < 2; half++) begin
+      sum = 0;
+      for (int tap = 0; tap < EQ_TAPS; tap++) begin
+        sum += longint'(hyp_taps[h][tap]) * path_y[(2 * launch + half - tap) & 15];
+      end
+      value = round_shift(sum, 14);
+      if (hyp_count == 1 && value > 32767) eq_high++;
+      if (hyp_count == 1 && value < -32768) eq_low++;
+      z[half] = int'(saturate(value, 16));
+      d[half] = dac_of(z[half], path_gain);
+    end
+
+    // sign-sign update from the earlier sample, every 2^d pairs of the turn
+    period_log = (path_decimation < 3) ? 3 : ((path_decimation > 10) ? 10 : path_decimation);
+    if (path_lms && (path_pair_count % (1 << period_log)) == 0 && !path_loading(h, launch + 18)) begin
+      slot = NONE;
+      for (int pending = 0; pending < 4; pending++) if (hyp_pending_at[h][pending] == NONE) slot = pending;
+      if (slot == NONE) begin
+        fail("bench: more than four LMS updates in flight");
+      end else begin
+        moved = 1'b0;
+        for (int tap = 0; tap < 16; tap++) begin
+          hyp_pending[h][slot][tap] = (tap == path_main_tap || tap >= EQ_TAPS) ? 0 :
+            path_step * sign_of(z[0]) * sign_of(path_y[(2 * launch - tap) & 15]);
+          if (hyp_pending[h][slot][tap] != 0) moved = 1'b1;
+        end
+        hyp_pending_at[h][slot] = launch + 8;
+        if (moved && hyp_count == 1) lms_moves++;
+      end
+    end
+    return {14'(d[1]), 14'(d[0])};
+  endfunction
+
+  function automatic void check_path(int now);
+    int          launch;
+    int          slot;
+    int          n;
+    int          x;
+    int          whole;
+    int          y;
+    longint      taps [4];
+    longint      vi;
+    longint      state;
+    int          kept;
+    logic [27:0] word;
+    logic [27:0] first_word;
+    bit          skip;
+    launch = now - LATENCY;
+    if (launch < path_from) return;
+    slot = launch % HISTORY;
+
+    if (path_k_from != NONE && launch >= path_k_from) begin
+      path_k = path_k_next;
+      path_k_from = NONE;
+    end
+    if (launch_rev[slot]) begin
+      path_pair_count = 0;
+      tracker_turn_start(launch);
+      path_delay = trk_applied;
+    end
+
+    // notch
+    whole = (path_delay >> 6) & 1023;
+    interpolator_taps(path_delay & 63, taps);
+    for (int half = 0; half < 2; half++) begin
+      n = 2 * launch + half;
+      x = path_x(launch, half);
+      vi = 0;
+      if (path_notch) begin
+        vi = round_shift(taps[0] * path_v[(n - whole + 1) & (LINE - 1)] + taps[1] * path_v[(n - whole) & (LINE - 1)] +
+                         taps[2] * path_v[(n - whole - 1) & (LINE - 1)] + taps[3] * path_v[(n - whole - 2) & (LINE - 1)], 14);
+      end
+      y = x - int'(vi);
+      state = vi + round_shift(longint'(65536 - path_k) * y, 16);
+      if (state > 16383) line_high++;
+      if (state < -16384) line_low++;
+      path_v[n & (LINE - 1)] = int'(saturate(state, 15));
+      path_y[n & 15] = y;
+      tracker_measure(y);
+    end
+
+    // equalizer, LMS, gain and DAC for every view of the taps
+    skip = path_skip_from != NONE && launch >= path_skip_from && launch <= path_skip_to;
+    kept = 0;
+    for (int h = 0; h < hyp_count; h++) begin
+      word = path_word(h, launch);
+      if (h == 0) first_word = word;
+      if (word === dac_data && !skip) begin
+        if (kept != h) begin
+          hyp_taps[kept] = hyp_taps[h];
+          hyp_before[kept] = hyp_before[h];
+          hyp_pending_at[kept] = hyp_pending_at[h];
+          hyp_pending[kept] = hyp_pending[h];
+          hyp_write[kept] = hyp_write[h];
+          hyp_switch[kept] = hyp_switch[h];
+          hyp_late[kept] = hyp_late[h];
+        end
+        kept++;
+      end
+    end
+    path_pair_count++;
+    if (skip) return;
+    path_words++;
+    if (kept > 0) begin
+      hyp_count = kept;
+    end else begin
+      path_mismatches++;
+      if (path_mismatches == 1) path_first_mismatch = launch;
+      path_last_mismatch = launch;
+      if (path_mismatches <= 10) begin
+        fail($sformatf("launch %0d: dac_data %07h, the model gives %07h (%0d views of the taps)",
+                       launch, dac_data, first_word, hyp_count));
+      end
     end
   endfunction
 
@@ -1651,10 +2074,22 @@ module aldan_scp_tb;
       progress($sformatf("lane %0d clock stopped", lane));
       lane_clock_stop(lane);
     end
+    // at the late end of the receive window the occupancy is at its lowest
+    for (int lane = 0; lane < 4; lane++) steer_lane(lane, 2 * period_ps, 60);
+    wait_cycles(2 * period_ps / 60 + 20);
+    for (int lane = 0; lane < 4; lane++) begin
+      progress($sformatf("lane %0d clock runs ahead", lane));
+      lane_clock_ahead(lane, 6);
+    end
+    for (int lane = 0; lane < 4; lane++) lane_wander[lane] = 1'b1;
 
     wait_cycles(8 * turn_length);
     for (int lane = 0; lane < 4; lane++) valid_low_permille[lane] = 0;
     wait_cycles(turn_length);
+    check_status_clean(4'hF, "lane_valid low words at the end");
+
+    progress("STATUS_CLEAR against a slip");
+    status_clear_race();
     check_status_clean(4'hF, "end of the lane_valid run");
     if (tag_words < 5000) fail($sformatf("only %0d lane words were measured", tag_words));
   endtask
@@ -1729,11 +2164,96 @@ module aldan_scp_tb;
     check_status_clean(4'hF, "after STATUS_CLEAR of a FIFO error");
   endtask
 
+  // A receiver that gains `edges` words on the read side, never a multiple of 8. With at least 3
+  // entries unread and a lag of at least 2, six more let the write side see at least 11, which
+  // is more than 10, so it must flag STATUS.fifo_error. The lane then slips at the next turn
+  // start and is realigned.
+  task automatic lane_clock_ahead(int lane, int edges);
+    logic [31:0] status;
+    logic [3:0]  flag;
+    int          start;
+    flag = 4'(1 << lane);
+    start = cycle;
+    tag_ignore_from[lane] = start;
+    tag_ignore_to[lane] = start + edges + turn_length + 40;
+    tag_recover_by[lane] = start + 5 * turn_length + 60;
+    lane_extra_edges[lane] = edges;
+    wait (lane_extra_edges[lane] == 0);
+    wait_until_cycle(tag_ignore_to[lane] + 1);
+    wait_lanes_active(4'hF, 4 * turn_length + 60, "realignment after a lane clock ran ahead");
+    reg_read_word(ADDR_STATUS, status);
+    if (status[11:8] !== flag) fail($sformatf("STATUS.fifo_error %b after lane %0d gained %0d words", status[11:8], lane, edges));
+    if ((status[7:4] & ~flag) !== 4'h0) fail($sformatf("STATUS.slip %b after lane %0d gained %0d words", status[7:4], lane, edges));
+    reg_write_word(ADDR_STATUS_CLEAR, (32'(flag) << 8) | (32'(flag) << 4));
+    check_status_clean(4'hF, "after STATUS_CLEAR of a lane that ran ahead");
+  endtask
+
+  // A slip on `lane`, with a STATUS read or a STATUS_CLEAR of its bit whose reg_req rises 1 ns after
+  // edge marker + offset. Returns the slip bit as the read saw it, or as it stands after the clear.
+  task automatic slip_with_access(int lane, int offset, bit clear, output bit slip_bit);
+    logic [31:0] status;
+    logic [3:0]  flag;
+    int          marker;
+    flag = 4'(1 << lane);
+    while (next_turn_launch() < cycle + 10) @(posedge core_clk);
+    marker = next_turn_launch();
+    marked_invalid[lane] = 1;
+    tag_disturb(lane, marker + LATENCY - 3, marker + LATENCY + 3, marker + LATENCY + turn_length - 2,
+                marker + LATENCY + 3 * turn_length + 30);
+    wait (request_done == request_serial);
+    wait_until_cycle(marker + offset);
+    #1.0;
+    if (clear) begin
+      reg_write_word(ADDR_STATUS_CLEAR, 32'(flag) << 4);
+      wait_until_cycle(marker + 40);
+    end
+    reg_read_word(ADDR_STATUS, status);
+    slip_bit = status[4 + lane];
+
+    wait_until_cycle(marker + LATENCY + 10);
+    wait_lanes_active(4'hF, 4 * turn_length + 60, "realignment after a slip");
+    reg_read_word(ADDR_STATUS, status);
+    if (status[4 + lane] !== (clear ? slip_bit : 1'b1)) begin
+      fail($sformatf("STATUS.slip of lane %0d reads %b after the slip", lane, status[4 + lane]));
+    end
+    reg_write_word(ADDR_STATUS_CLEAR, 32'(flag) << 4);
+    check_status_clean(4'hF, "after STATUS_CLEAR of a slip");
+  endtask
+
+  // A read at offset o sees the slip once it has reached STATUS, so the first such offset, seen_from,
+  // is the first cycle in which a clear finds the bit set. A clear one cycle earlier meets the slip
+  // in the same cycle and must leave the bit set, as must any earlier clear, and a clear at
+  // seen_from or later removes it. Reads and writes take the same number of cycles to reach the
+  // register.
+  task automatic status_clear_race();
+    int seen_from;
+    bit slip_bit;
+    seen_from = NONE;
+    host_delay_ns = 0;
+    for (int offset = 2; offset <= 14; offset++) begin
+      slip_with_access(offset % 4, offset, 1'b0, slip_bit);
+      if (slip_bit && seen_from == NONE) seen_from = offset;
+      if (!slip_bit && seen_from != NONE) fail($sformatf("a STATUS read %0d cycles after the marker missed a slip seen earlier", offset));
+    end
+    if (seen_from == NONE || seen_from == 2) begin
+      fail($sformatf("the slip reached STATUS outside the offsets swept (from %0d)", seen_from));
+    end else begin
+      for (int offset = seen_from - 2; offset <= seen_from + 1; offset++) begin
+        slip_with_access(offset % 4, offset, 1'b1, slip_bit);
+        if (slip_bit !== (offset < seen_from)) begin
+          fail($sformatf("STATUS_CLEAR %0d cycles after the marker, the slip first read at %0d: bit %b",
+                         offset, seen_from, slip_bit));
+        end
+      end
+      $display("slip first read %0d cycles after its marker", seen_from);
+    end
+    host_delay_ns = 6;
+  endtask
+
   // PRBS-15 checkers: lock, one count per errored word, skipped lane_valid low words, clearing
   task automatic run_prbs();
     logic [31:0] count;
     int          expected [4];
-    int          previous;
     random_start();
     source_mode = SOURCE_QUIET;
     dac_zero_from = cycle;
@@ -1790,18 +2310,29 @@ module aldan_scp_tb;
     wait_cycles(20);
     reg_expect(ADDR_PRBS_ERRORS + 10'd2, 1, '1, "lane 2 counts again");
 
+    // Saturation, with counts that never go back. Every valid word is errored, one a lane cycle,
+    // so the count needs 65,535 cycles. The lane clocks are brought onto core_clk's edges with a
+    // fixed data delay, which saves the simulator most of its time steps. Lane words skipped by
+    // the jump count as errors too.
     progress("saturation");
-    // saturation, with counts that never go back
-    for (int lane = 0; lane < 4; lane++) valid_low_permille[lane] = 0;
-    prbs_flip_every = 1'b1;
-    previous = 0;
-    for (int step = 0; step < 20; step++) begin
-      wait_cycles(3500);
-      reg_read_word(ADDR_PRBS_ERRORS + 10'd3, count);
-      if (count < previous || count > 65535) fail($sformatf("PRBS_ERRORS 3 read %0d after %0d", count, previous));
-      previous = count;
+    for (int lane = 0; lane < 4; lane++) begin
+      valid_low_permille[lane] = 0;
+      steer_lane(lane, 0, 2 * period_ps);
     end
-    wait (prbs_flipped_words[0] > 65600 && prbs_flipped_words[1] > 65600);
+    lanes_in_step = 1'b1;
+    prbs_flip_every = 1'b1;
+    for (int lane = 0; lane < 4; lane++) expected[lane] = 0;
+    for (int step = 0; step < 24; step++) begin
+      wait_cycles(2750);
+      reg_read_word(ADDR_PRBS_ERRORS + 10'(step % 4), count);
+      if (count < expected[step % 4] || count > 65535) begin
+        fail($sformatf("PRBS_ERRORS %0d read %0d after %0d", step % 4, count, expected[step % 4]));
+      end
+      expected[step % 4] = count;
+    end
+    wait (prbs_flipped_words[0] > 65600 && prbs_flipped_words[1] > 65600 && prbs_flipped_words[2] > 65600 &&
+          prbs_flipped_words[3] > 65600);
+    lanes_in_step = 1'b0;
     prbs_flip_every = 1'b0;
     wait_cycles(20);
     for (int lane = 0; lane < 4; lane++) reg_expect(ADDR_PRBS_ERRORS + 10'(lane), 65535, '1, "saturated count");
@@ -2134,6 +2665,424 @@ module aldan_scp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // runs against the data path model
+
+  // Every reset, turns of `length` cycles and zeros on every lane until the lanes are released and
+  // the notch line is filled. The model then takes over from a path that holds only zeros.
+  task automatic path_start(int length, logic [3:0] lanes, int gain);
+    logic [31:0] status;
+    dac_mode = DAC_OFF;
+    dac_zero_from = FAR;
+    dac_zero_to = FAR;
+    source_mode = SOURCE_SAMPLES;
+    sample_range = 2047;
+    samples_quiet = 1'b1;
+    samples_same = 1'b0;
+    samples_alternate = 1'b0;
+    turn_ranges_on = 1'b0;
+    rev_skip = 0;
+    start_turns(length);
+    wait (request_done == request_serial);
+    full_reset(50.0);
+    reg_write_word(ADDR_GAIN_FIXED, gain);
+    reg_write_word(ADDR_CONTROL, unity_control(lanes));
+    wait_until_cycle(core_reset_release_cycle + 600);
+    for (int count = 0; count < 40; count++) begin
+      reg_read_word(ADDR_STATUS, status);
+      if (status[3:0] === 4'hF && status[16] === 1'b1) break;
+    end
+    if (status[3:0] !== 4'hF || status[16] !== 1'b1) fail($sformatf("STATUS %08h: lanes not released or notch line not filled", status));
+    path_reset(lanes, gain);
+    path_from = cycle + 3;
+    dac_mode = DAC_PATH;
+    wait_cycles(30);
+    samples_quiet = 1'b0;
+  endtask
+
+  // Zeros from every lane around a register write, so that the pair at which it applies cannot be
+  // seen. The path holds only zeros from 40 cycles before the write to `settle` cycles after it.
+  task automatic quiet_begin();
+    samples_quiet = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  task automatic quiet_end(int settle);
+    wait_cycles(settle);
+    samples_quiet = 1'b0;
+  endtask
+
+  // waits for the middle of a turn, so that a write applies from the next turn start
+  task automatic wait_mid_turn();
+    while (cycle < last_turn_launch + 30 || next_turn_launch() < cycle + 40) @(posedge core_clk);
+  endtask
+
+  // NOTCH_DELAY applies from the next turn start
+  task automatic write_delay(int delay);
+    wait_mid_turn();
+    reg_write_word(ADDR_NOTCH_DELAY, delay);
+    if (next_turn_launch() < last_ack_cycle + 4) fail("bench: NOTCH_DELAY written too close to a turn start");
+    trk_written_next = delay;
+    trk_written_from = next_turn_launch();
+  endtask
+
+  // a new turn length from the next turn start on, set early in a turn so that no turn is short
+  task automatic set_turn_length(int length);
+    while (turn_position < 5 || turn_position > 50) @(posedge core_clk);
+    turn_length = length;
+  endtask
+
+  function automatic logic [31:0] lms_word(int decimation, int step, int main_tap);
+    return 32'(decimation) | (32'(step) << 8) | (32'(main_tap) << 16);
+  endfunction
+
+  task automatic write_set(int set, int taps [16]);
+    logic [31:0] words [$];
+    words.delete();
+    for (int word = 0; word < 8; word++) begin
+      words.push_back(tap_pair(2 * word < EQ_TAPS ? taps[2 * word] : 0, 2 * word + 1 < EQ_TAPS ? taps[2 * word + 1] : 0));
+    end
+    write_coef_words(8 * set, words);
+  endtask
+
+  task automatic expect_set(int set, int taps [16], string what);
+    reg_write_word(ADDR_COEF_ADDRESS, 8 * set);
+    for (int word = 0; word < (EQ_TAPS + 1) / 2; word++) begin
+      reg_expect(ADDR_COEF_DATA, tap_pair(taps[2 * word], 2 * word + 1 < EQ_TAPS ? taps[2 * word + 1] : 0),
+                 tap_word_mask(word), what);
+    end
+  endtask
+
+  // LMS with nonzero steps against the model, with taps driven into sat_16 both ways, the
+  // equalizer and the DAC saturating, a decimation above 10, a main tap past EQ_TAPS, and a set
+  // load with LMS on, where no update may be made from the EQ_SET write until the new taps are in
+  // use.
+  task automatic run_lms();
+    int taps [16];
+    int next_taps [16];
+    int turn_start;
+    int decision;
+    int request;
+    path_start(100, 4'h1, 20);
+    progress("LMS against the model");
+
+    // With samples of alternating sign and S = c_0 - c_1 + c_2 - ... above 0, sgn(z) = sgn(y[n]),
+    // so every update raises the odd taps and lowers the even ones, c_1 and c_2 into the limits.
+    taps = '{32767, 32700, -32700, -32000, 0, -32000, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    next_taps = '{8192, 4096, -4096, 2048, 0, -1024, 700, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    write_set(5, taps);
+    write_set(6, next_taps);
+    quiet_begin();
+    reg_write_word(ADDR_EQ_SET, 5);
+    for (int tap = 0; tap < 16; tap++) hyp_taps[0][tap] = (tap < EQ_TAPS) ? taps[tap] : 0;
+    quiet_end(40);
+
+    // taps beside the limits
+    quiet_begin();
+    samples_alternate = 1'b1;
+    reg_write_word(ADDR_LMS_CONTROL, lms_word(3, 15, 0));
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1) | (32'd1 << CONTROL_LMS));
+    path_decimation = 3;
+    path_step = 15;
+    path_main_tap = 0;
+    path_lms = 1'b1;
+    quiet_end(30);
+    wait_cycles(3 * turn_length);
+
+    // equalizer and DAC limits, all four lanes with one random sample
+    quiet_begin();
+    samples_alternate = 1'b0;
+    samples_same = 1'b1;
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF) | (32'd1 << CONTROL_LMS));
+    path_lanes = 4'hF;
+    quiet_end(10);
+    wait_cycles(2 * turn_length);
+
+    // A decimation of 12 acts as 10, and main tap 15 trims every tap. In turns of 600 pairs only
+    // the turn-start pair updates, where a decimation of 9 would also take pair 512.
+    quiet_begin();
+    reg_write_word(ADDR_LMS_CONTROL, lms_word(12, 7, 15));
+    path_decimation = 12;
+    path_step = 7;
+    path_main_tap = 15;
+    quiet_end(30);
+    set_turn_length(600);
+    wait_cycles(2 * turn_length);
+    set_turn_length(100);
+    wait_cycles(turn_length);
+
+    // Set 6 loaded with LMS on, at d = 3. reg_req rises 2 cycles before an update pair leaves the
+    // equalizer, so that pair leaves after the write or lands after it and must be lost, and the
+    // next one leaves while the load may still run. Every write cycle from reg_req to reg_ack and
+    // every switch cycle up to 16 after the write is a view of the taps.
+    progress("set load with LMS on");
+    quiet_begin();
+    samples_same = 1'b0;
+    reg_write_word(ADDR_LMS_CONTROL, lms_word(3, 9, 2));
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1) | (32'd1 << CONTROL_LMS));
+    path_lanes = 4'h1;
+    path_decimation = 3;
+    path_step = 9;
+    path_main_tap = 2;
+    quiet_end(30);
+    wait_cycles(turn_length);
+    wait (request_done == request_serial);
+    decision = NONE;
+    while (decision == NONE) begin
+      turn_start = last_turn_launch;
+      for (int pair = 0; pair < turn_length; pair += 8) begin
+        if (decision == NONE && turn_start + pair + 16 >= cycle + 4 && pair > 24 && pair + 50 < turn_length) decision = turn_start + pair;
+      end
+      if (decision == NONE) wait_until_cycle(turn_start + turn_length + 3);
+    end
+    request = decision + 18 - 2;
+    wait_until_cycle(request);
+    #1.0;
+    host_delay_ns = 0;
+    reg_write_word(ADDR_EQ_SET, 6);
+    host_delay_ns = 6;
+    if (last_ack_cycle > request + 5) fail("bench: the EQ_SET write took more than 5 cycles");
+    if (hyp_count != 1) fail("bench: the taps were not settled before the set load");
+    taps_of_set(6, path_new_taps);
+    hyp_count = 0;
+    for (int write = request; write <= last_ack_cycle; write++) begin
+      for (int switch_cycle = write; switch_cycle <= write + 16; switch_cycle++) begin
+        for (int late = 0; late <= 1; late++) begin
+          if (hyp_count > 0) begin
+            hyp_taps[hyp_count] = hyp_taps[0];
+            hyp_pending_at[hyp_count] = hyp_pending_at[0];
+            hyp_pending[hyp_count] = hyp_pending[0];
+          end
+          hyp_write[hyp_count] = write;
+          hyp_switch[hyp_count] = switch_cycle;
+          hyp_late[hyp_count] = late;
+          if (hyp_count < HYPOTHESES - 1) hyp_count++;
+        end
+      end
+    end
+    if (hyp_count == HYPOTHESES - 1) fail("bench: more views of the taps than the model holds");
+    wait_cycles(2 * turn_length);
+
+    // LMS off, then the write-back read back
+    // The active set holds the taps in use and set 5 those of its last update.
+    quiet_begin();
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1));
+    path_lms = 1'b0;
+    quiet_end(30);
+    for (int h = 1; h < hyp_count; h++) begin
+      if (hyp_taps[h] != hyp_taps[0] || hyp_before[h] != hyp_before[0]) fail("bench: the DAC words left the taps open after the set load");
+    end
+    dac_mode = DAC_OFF;
+    for (int tap = 0; tap < 16; tap++) taps[tap] = hyp_taps[0][tap];
+    expect_set(6, taps, "set 6 after the LMS write-back");
+    for (int tap = 0; tap < 16; tap++) taps[tap] = hyp_before[0][tap];
+    expect_set(5, taps, "set 5 as its last write-back left it");
+
+    $display("LMS: %0d DAC words, %0d tap moves, tap limits %0d and %0d, equalizer limits %0d and %0d, DAC limits %0d and %0d",
+             path_words, lms_moves, tap_high, tap_low, eq_high, eq_low, dac_high, dac_low);
+    if (path_mismatches > 0) fail($sformatf("%0d of %0d DAC words differ from the model, launches %0d to %0d", path_mismatches, path_words,
+                                              path_first_mismatch, path_last_mismatch));
+    if (tap_high == 0 || tap_low == 0) fail("the LMS run did not drive a tap to both limits of sat_16");
+    if (eq_high == 0 || eq_low == 0) fail("the LMS run did not saturate the equalizer both ways");
+    if (dac_high == 0 || dac_low == 0) fail("the LMS run did not saturate the DAC both ways");
+  endtask
+
+  // The delay tracker with the notch off, so that y is the lane input and the bench sets which of
+  // S_A and S_B is larger. NOTCH_DELAY_APPLIED and TRACKER_OFFSET are read in every turn, the
+  // offset is driven into both limits, a missing rev_sync holds the cycle, and a disabled
+  // tracker keeps its offset.
+  task automatic tracker_turns(int count, int skip_at);
+    logic [31:0] result;
+    int          marker;
+    for (int turn = 0; turn < count; turn++) begin
+      marker = turn_launch_after(0);
+      wait_until_cycle(marker + 40);
+      if (turn == skip_at) rev_skip = 1;
+      reg_read_word(ADDR_NOTCH_DELAY_APPLIED, result);
+      if (result !== 32'(trk_applied)) begin
+        fail($sformatf("NOTCH_DELAY_APPLIED %04h in the turn from launch %0d, the tracker's cycle gives %04h (position %0d, offset %0d)",
+                       result, marker, trk_applied, trk_position, trk_offset));
+      end
+      reg_read_word(ADDR_TRACKER_OFFSET, result);
+      if (result !== 32'(trk_offset)) begin
+        fail($sformatf("TRACKER_OFFSET %08h in the turn from launch %0d, expected %0d (position %0d)", result, marker, trk_offset, trk_position));
+      end
+    end
+  endtask
+
+  task automatic tracker_enable(bit enable);
+    wait_mid_turn();
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1) | (32'(enable) << 10));
+    if (next_turn_launch() < last_ack_cycle + 4) fail("bench: tracker_enable written too close to a turn start");
+    if (enable) trk_enable_from = next_turn_launch();
+    else trk_disable_from = next_turn_launch();
+    turn_range_base = turns_launched;
+  endtask
+
+  task automatic run_tracker();
+    int          written;
+    logic [31:0] result;
+    int          low_a [7];
+    int          low_b [5];
+    path_start(100, 4'h1, 64);
+    progress("delay tracker");
+    written = {10'd303, 6'd24};
+    write_delay(written);
+    reg_write_word(ADDR_TRACKER_CONTROL, 32'h0000_0531);
+    trk_window = 1;
+    trk_step = 3;
+    trk_limit = 5;
+
+    // W = 2 and S_B below S_A twice, so the offset goes to -3 and stops at -5
+    low_a = '{1000, 2047, 2047, 1000, 200, 200, 1000};
+    for (int turn = 0; turn < 64; turn++) turn_range[turn] = (turn < 14) ? low_a[turn % 7] : 1000;
+    tracker_enable(1'b1);
+    turn_ranges_on = 1'b1;
+    tracker_turns(15, NONE);
+    if (trk_offset != -5) fail($sformatf("bench: the tracker's offset is %0d after two cycles, not -5", trk_offset));
+
+    // disabled, the offset stays and the cycle stops
+    tracker_enable(1'b0);
+    tracker_turns(3, NONE);
+
+    // W = 1 and S_A below S_B four times, to -2, 1, 4 and 5, with one rev_sync missing in the
+    // second cycle, then equal sums of zero that leave the offset alone
+    reg_write_word(ADDR_TRACKER_CONTROL, 32'h0000_0530);
+    trk_window = 0;
+    low_b = '{1000, 200, 1000, 2047, 1000};
+    for (int turn = 0; turn < 64; turn++) begin
+      if (turn < 6) turn_range[turn] = low_b[turn % 5];
+      else if (turn == 6 || turn == 7) turn_range[turn] = 200;
+      else if (turn < 21) turn_range[turn] = low_b[(turn - 1) % 5];
+      else turn_range[turn] = ((turn - 1) % 5 == 1 || (turn - 1) % 5 == 3) ? 0 : 1000;
+    end
+    tracker_enable(1'b1);
+    tracker_turns(28, 6);
+    if (trk_offset != 5 || trk_clamps < 2) fail($sformatf("bench: the tracker's offset is %0d with %0d clamps, not 5 with two", trk_offset, trk_clamps));
+    turn_ranges_on = 1'b0;
+
+    // unlisted addresses read 0 while the registers beside them hold values with many bits set
+    for (int index = 0; index < 128; index++) begin
+      if (register_kind(10'(index)) == REG_NONE) reg_expect(10'(index), 0, '1, "unlisted address beside set registers");
+    end
+    dac_mode = DAC_OFF;
+    $display("tracker: %0d DAC words, %0d moves, %0d clamped", path_words, trk_moves, trk_clamps);
+    if (path_mismatches > 0) fail($sformatf("%0d of %0d DAC words differ from the model, launches %0d to %0d", path_mismatches, path_words,
+                                              path_first_mismatch, path_last_mismatch));
+  endtask
+
+  // Signs of the interpolator kernel at fraction m convolved with itself `turns` times, reversed,
+  // as lane samples of 2047 or -2048. They drive the recirculated state furthest.
+  function automatic int recirculation_pattern(int m, int turns, int first, bit negative);
+    real    kernel [1024];
+    real    next [1024];
+    longint taps [4];
+    int     length;
+    interpolator_taps(m, taps);
+    foreach (kernel[index]) kernel[index] = 0.0;
+    kernel[0] = 1.0;
+    length = 1;
+    for (int turn = 0; turn < turns; turn++) begin
+      foreach (next[index]) next[index] = 0.0;
+      for (int index = 0; index < length; index++) begin
+        for (int tap = 0; tap < 4; tap++) next[index + tap] += kernel[index] * real'(taps[tap]) / 16384.0;
+      end
+      length += 3;
+      kernel = next;
+    end
+    for (int index = 0; index < length; index++) begin
+      pattern[first + index] = ((kernel[length - 1 - index] >= 0.0) != negative) ? 12'sd2047 : -12'sd2048;
+    end
+    return length;
+  endfunction
+
+  // The notch against the model, first with small delay changes that are exact from the turn
+  // start and random input, then with a pattern that K = 65535 recirculates at N = 512 and m = 4
+  // until v meets sat_15 both ways. With history set, a -3 step follows the -10 step instead,
+  // which the read-ahead of the line cannot cover (run notch_delay_history, a listed miss).
+  task automatic run_notch_path(bit history);
+    int delays [5];
+    int length;
+    int disabled;
+    path_start(100, 4'hF, 64);
+    sample_range = 500;
+    progress("notch against the model");
+
+    // delay and K set with the notch off and the lanes quiet, then the notch on over a line of zeros
+    quiet_begin();
+    write_delay({10'd180, 6'd20});
+    reg_write_word(ADDR_NOTCH_K, 49152);
+    path_k = 49152;
+    wait_cycles(2 * turn_length);
+    reg_expect(ADDR_NOTCH_DELAY_APPLIED, {10'd180, 6'd20}, '1, "NOTCH_DELAY_APPLIED before the notch is enabled");
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF) | 32'h100);
+    path_notch = 1'b1;
+    quiet_end(10);
+    wait_cycles(3 * turn_length);
+
+    // N by +2, 0, +1 and -10 samples, each exact from its turn start
+    delays = '{{10'd182, 6'd20}, {10'd182, 6'd45}, {10'd183, 6'd45}, {10'd173, 6'd45}, {10'd170, 6'd45}};
+    foreach (delays[index]) begin
+      if (index == 4 && !history) break;
+      write_delay(delays[index]);
+      wait_cycles(turn_length);
+      reg_expect(ADDR_NOTCH_DELAY_APPLIED, delays[index], '1, "NOTCH_DELAY_APPLIED after a turn start");
+      wait_cycles(turn_length);
+    end
+    if (history) begin
+      if (path_mismatches > 0) fail($sformatf("%0d of %0d DAC words differ from the model, launches %0d to %0d", path_mismatches, path_words,
+                                                path_first_mismatch, path_last_mismatch));
+      return;
+    end
+
+    // The notch off over quiet lanes, then N = 512. The words around the switch are not judged,
+    // and the line holds zeros again before the notch comes back.
+    progress("notch recirculation to sat_15");
+    quiet_begin();
+    disabled = cycle;
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF));
+    path_notch = 1'b0;
+    path_skip_from = disabled - 20;
+    path_skip_to = last_ack_cycle + 6;
+    reg_write_word(ADDR_NOTCH_K, 0);
+    path_k = 0;
+    reg_write_word(ADDR_GAIN_FIXED, 16);
+    path_gain = 16;
+    write_delay({10'd512, 6'd4});
+    wait_until_cycle(disabled + 320);
+    wait_cycles(turn_length);
+    reg_expect(ADDR_NOTCH_DELAY_APPLIED, {10'd512, 6'd4}, '1, "NOTCH_DELAY_APPLIED for the recirculation");
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF) | 32'h100);
+    path_notch = 1'b1;
+    wait_cycles(10);
+
+    // one pass of the pattern and its negative at K = 0, then K = 65535 once the pass is through
+    foreach (pattern[index]) pattern[index] = '0;
+    length = recirculation_pattern(4, 42, 10, 1'b0);
+    void'(recirculation_pattern(4, 42, 266, 1'b1));
+    if (266 + length > 500) fail("bench: the recirculation pattern does not fit the line");
+    pattern_pairs = 256;
+    pattern_start = cycle + 20;
+    source_mode = SOURCE_PATTERN;
+    samples_quiet = 1'b0;
+    wait (request_done == request_serial);
+    wait_until_cycle(pattern_start + 238);
+    #1.0;
+    host_delay_ns = 0;
+    reg_write_word(ADDR_NOTCH_K, 65535);
+    host_delay_ns = 6;
+    if (last_ack_cycle > pattern_start + 245) fail("bench: NOTCH_K written too late");
+    path_k_next = 65535;
+    path_k_from = pattern_start + 230;
+    wait_until_cycle(pattern_start + 46 * 256);
+    dac_mode = DAC_OFF;
+    source_mode = SOURCE_SAMPLES;
+    $display("notch: %0d DAC words, sat_15 reached %0d and %0d times", path_words, line_high, line_low);
+    if (path_mismatches > 0) fail($sformatf("%0d of %0d DAC words differ from the model, launches %0d to %0d", path_mismatches, path_words,
+                                              path_first_mismatch, path_last_mismatch));
+    if (line_high == 0 || line_low == 0) fail("the recirculation did not reach both limits of sat_15");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   // Defaults are set here and not in the main process. The simulator carries a constant assigned
@@ -2167,6 +3116,13 @@ module aldan_scp_tb;
     stray_marker_permille = 0;
     prbs_flip_every = 1'b0;
     sample_range = 2047;
+    samples_quiet = 1'b0;
+    samples_same = 1'b0;
+    samples_alternate = 1'b0;
+    turn_ranges_on = 1'b0;
+    turn_range_base = 0;
+    pattern_start = FAR;
+    pattern_pairs = 0;
     tag_since = FAR;
     tag_words = 0;
     host_delay_ns = 6;
@@ -2195,6 +3151,7 @@ module aldan_scp_tb;
       lane_dwell[lane] = 0;
       lane_wander[lane] = 1'b0;
       lane_stopped[lane] = 1'b0;
+      lane_extra_edges[lane] = 0;
       marked_invalid[lane] = 0;
       valid_low_permille[lane] = 0;
       prbs_history[lane] = 15'h1;
@@ -2225,6 +3182,7 @@ module aldan_scp_tb;
     end
     tag_reset_state();
     reset_register_model();
+    lanes_in_step = 1'b0;
 
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -2246,7 +3204,8 @@ module aldan_scp_tb;
     if (test_name == "capture") period = 40.0;
     period_ps = int'(period * 1000.0);
     case (test_name)
-      "workload", "notch_max_k", "notch_half_sample", "trims", "eq_lms", "gain_tracker": watchdog_ns = 400_000.0;
+      "workload", "notch_half_sample", "trims": watchdog_ns = 400_000.0;
+      "notch_max_k", "notch_delay_history", "eq_lms", "gain_tracker": watchdog_ns = 800_000.0;
       "resets":   watchdog_ns = 2_000_000.0;
       "prbs":     watchdog_ns = 1_500_000.0;
       default:    watchdog_ns = 600_000.0;
@@ -2263,7 +3222,23 @@ module aldan_scp_tb;
       "prbs":       run_prbs();
       "lane_valid": run_lane_valid();
       "capture":    run_capture();
-      "notch_max_k", "notch_half_sample", "trims", "eq_lms", "gain_tracker": run_case(test_name, 1'b0);
+      "notch_max_k": begin
+        run_case(test_name, 1'b0);
+        run_notch_path(1'b0);
+      end
+      "notch_delay_history": begin
+        run_case("notch_max_k", 1'b0);
+        run_notch_path(1'b1);
+      end
+      "eq_lms": begin
+        run_case(test_name, 1'b0);
+        run_lms();
+      end
+      "gain_tracker": begin
+        run_case(test_name, 1'b0);
+        run_tracker();
+      end
+      "notch_half_sample", "trims": run_case(test_name, 1'b0);
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -154,7 +154,7 @@ def main():
     table_width, table_height = sizes[table]
     middle = (y0 + y1) / 2
 
-    west_x = snap_up(x0 + strip, SITE_WIDTH)
+    west_x = snap_up(x0 + strip + setting("TRIM_SEAM"), SITE_WIDTH)
     east_x = snap_up(west_x + trim_width + channel, SITE_WIDTH)
     lower_top = snap_down(middle - channel / 2, grid, grid_offset)
     upper_top = snap_up(lower_top + channel + trim_height, grid, grid_offset)

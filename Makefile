@@ -44,7 +44,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units equivalence xcheck early bench capture-timing model scan-sim sram-slew notch-history ci signoff clean FORCE
+.PHONY: all synth synth-units equivalence xcheck early bench capture-timing model scan-sim sram-slew notch-history signoff-run capture-final sram-slew-final ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -52,6 +52,7 @@ all: synth
 include tools/tools.mk
 include flow/layout.mk
 include scripts/scan.mk
+include flow/backend.mk
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_DIR)/pass
@@ -141,9 +142,31 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LIBERTY)
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+# signoff records its main figures in runs/signoff.csv with RECORD=--record
+RECORD ?=
+
+signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LIBERTY)
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD)
+
+capture-final: signoff-run
 	$(call capture_timing,$(FINAL_DEF),build/signoff/capture_final,$(SIGNOFF_OUT)/parasitics)
+
+sram-slew-final: signoff-run
+	$(call sram_slew,$(FINAL_DEF),build/signoff/sram_slew/final.txt,$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef)
+
+# The whole sign-off and our own scripts; every step runs, and the last line
+# counts them.
+SIGNOFF_STEPS := signoff-run capture-final sram-slew-final layout-checks scan-sim xcheck notch-history
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The notch's delay history run: a -3 sample change right after a -10 change,
 # which the line's read-ahead cannot cover. It is a listed miss, so it runs

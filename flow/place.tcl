@@ -43,6 +43,85 @@ foreach lane {0 1 2 3} {
   puts "region lane_write_$lane: $members($lane) clocked cells"
 }
 
+# The logic around each lane's write side joins its region too: a cell whose
+# loads all lie in one lane's region, or at least half of whose inputs come
+# from it. Left outside, it piled up at the strip's edge, where hundreds of wires
+# cross into the region and global routing overflowed.
+array unset region_of
+foreach lane {0 1 2 3} {
+  foreach inst [$region($lane) getRegionInsts] {
+    set region_of([$inst getName]) $lane
+  }
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[info exists region_of([$inst getName])] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+
+    # fan-out rule
+    set load_lanes {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        set name [[$load getInst] getName]
+        if {[info exists region_of($name)]} {
+          lappend load_lanes $region_of($name)
+        } else {
+          lappend load_lanes none
+        }
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        lappend load_lanes none
+      }
+    }
+    set load_lanes [lsort -unique $load_lanes]
+    set lane none
+    if {[llength $load_lanes] == 1} {
+      set lane $load_lanes
+    }
+
+    # fan-in rule
+    if {$lane eq "none"} {
+      set sources {}
+      set inputs 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        incr inputs
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && [info exists region_of([[$driver getInst] getName])]} {
+            lappend sources $region_of([[$driver getInst] getName])
+          }
+        }
+      }
+      foreach candidate {0 1 2 3} {
+        set count [llength [lsearch -all -exact $sources $candidate]]
+        if {$inputs > 0 && 2 * $count >= $inputs} {
+          set lane $candidate
+        }
+      }
+    }
+
+    if {$lane ne "none"} {
+      $region($lane) addInst $inst
+      set region_of([$inst getName]) $lane
+      incr added
+    }
+  }
+  puts "lane regions, pass $pass: $added cells joined"
+  if {$added == 0} {
+    break
+  }
+}
+
 # The DAC register and the dac_fclk buffer sit at the east edge, by the pins.
 set dac_width [ord::microns_to_dbu 100]
 set dac_height [ord::microns_to_dbu 200]

@@ -38,15 +38,18 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [-1.0, 12.0]
 
-# SRAMs
+# SRAMs, with the run-time LEF copies that carry antenna gate areas on their inputs
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/layout/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # SRAM address and mask pins
 [[timing.macro_pin]]

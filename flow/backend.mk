@@ -1,0 +1,131 @@
+# Clock trees, routing, fill, GDS and our own layout figures, after detailed placement
+
+FAST_CELL_LIBERTY ?= $(LAYOUT_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SHIFT_SDC         ?= constraints/shift.sdc
+CAPTURE_SDC       ?= constraints/capture.sdc
+
+# clock trees, times in ns
+CLOCK_TRUNK_CELL   := sky130_fd_sc_hd__clkbuf_16
+CLOCK_TRUNK_STAGES := 1
+CLOCK_TRUNK_LAYERS := met3-met4
+CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
+CLOCK_MAX_SKEW     := 0.3
+CLOCK_TREE_OPTIONS := -max_slew 0.2
+
+# timing repair ahead of detailed routing, ns
+SETUP_MARGIN   := 0.1
+HOLD_MARGIN    := 0.1
+ROUTE_MAX_SLEW := 0.4
+
+# routing, with antenna margins in percent after global and after detailed route
+ROUTING_ADJUSTMENTS   := met1 0.15 met2 0.2 met3 0 met4 0
+ANTENNA_MARGIN        := 30
+ROUTED_ANTENNA_MARGIN := 10
+
+# extraction and GDS
+RC_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SLOW_RC_RULES := $(RC_RULES).max.calibre
+FAST_RC_RULES := $(RC_RULES).min.calibre
+CELL_GDS      := $(LAYOUT_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS      := $(LAYOUT_SRAMS:%=$(LAYOUT_KIT)/sky130_sram_macros/gds/%.gds)
+GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+# our own figures: the placed utilization against the floorplan's, in points
+UTILIZATION_TOLERANCE := 2
+
+BACKEND_SETTINGS := CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_PIN_BUFFER \
+  CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
+  ROUTED_ANTENNA_MARGIN SLOW_RC_RULES FAST_RC_RULES
+BACKEND_ENV = SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FAST_CELL_LIBERTY=$(FAST_CELL_LIBERTY) \
+  $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))')
+BACKEND_SOURCES := $(FLOW_DIR)/backend.mk $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/scan_enable.tcl
+MODE_SOURCES    := $(FLOW_DIR)/modes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+FINAL           := $(LAYOUT_DIR)/final
+
+# Runs one of our own checks, keeps its whole log and prints its own lines:
+# $(call layout_check,NAME,COMMAND)
+define layout_check
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@echo "layout check: $(1)"
+	@status=0; $(2) > $(LAYOUT_DIR)/reports/$(1).log 2>&1 || status=$$?; \
+	grep -v -e '^\[' -e 'NOWIREEXTENSIONATPIN' -e '^ *$$' $(LAYOUT_DIR)/reports/$(1).log || true; \
+	exit $$status
+endef
+
+.PHONY: cts route final gds layout-picture layout-checks clock-trees gray-crossings utilization
+
+cts: $(LAYOUT_DIR)/6_repair.odb
+route: $(LAYOUT_DIR)/8_route.odb
+final: $(FINAL).odb
+gds: $(FINAL).gds
+layout-picture: runs/layout.png
+layout-checks: clock-trees gray-crossings utilization
+
+# clock trees, then timing repair against them
+$(LAYOUT_DIR)/stamps/5_tree: FORCE | $(LAYOUT_DIR)/4_detail.odb
+	$(call content_stamp,$(LAYOUT_DIR)/4_detail.odb $(FUNC_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/netlist_query.tcl \
+	  $(BACKEND_SOURCES))
+
+$(LAYOUT_DIR)/5_tree.odb: $(LAYOUT_DIR)/stamps/5_tree
+	$(call layout_stage,5_tree,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/cts.tcl)
+
+$(LAYOUT_DIR)/stamps/6_repair: FORCE | $(LAYOUT_DIR)/5_tree.odb
+	$(call content_stamp,$(LAYOUT_DIR)/5_tree.odb $(FLOW_DIR)/cts_repair.tcl $(MODE_SOURCES) $(BACKEND_SOURCES))
+
+$(LAYOUT_DIR)/6_repair.odb: $(LAYOUT_DIR)/stamps/6_repair
+	$(call layout_stage,6_repair,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/cts_repair.tcl)
+
+# global and detailed routes
+$(LAYOUT_DIR)/stamps/7_groute: FORCE | $(LAYOUT_DIR)/6_repair.odb
+	$(call content_stamp,$(LAYOUT_DIR)/6_repair.odb $(FLOW_DIR)/global_route.tcl $(MODE_SOURCES) $(BACKEND_SOURCES))
+
+$(LAYOUT_DIR)/7_groute.odb: $(LAYOUT_DIR)/stamps/7_groute
+	$(call layout_stage,7_groute,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/global_route.tcl)
+
+$(LAYOUT_DIR)/stamps/8_route: FORCE | $(LAYOUT_DIR)/7_groute.odb
+	$(call content_stamp,$(LAYOUT_DIR)/7_groute.odb $(LAYOUT_DIR)/7_groute.guide $(FLOW_DIR)/detail_route.tcl \
+	  $(MODE_SOURCES) $(BACKEND_SOURCES))
+
+$(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/stamps/8_route
+	$(call layout_stage,8_route,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/detail_route.tcl)
+
+# fill, the final database, DEF, netlist and parasitics
+$(LAYOUT_DIR)/stamps/final: FORCE | $(LAYOUT_DIR)/8_route.odb
+	$(call content_stamp,$(LAYOUT_DIR)/8_route.odb $(FLOW_DIR)/finish.tcl $(SLOW_RC_RULES) $(FAST_RC_RULES) \
+	  $(MODE_SOURCES) $(BACKEND_SOURCES))
+
+$(FINAL).odb: $(LAYOUT_DIR)/stamps/final
+	$(call layout_stage,9_final,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/finish.tcl)
+
+$(FINAL).def $(FINAL).v $(FINAL)_ss.spef $(FINAL)_ff.spef: $(FINAL).odb
+
+# GDS, streamed from the DEF with the cells' and SRAMs' own GDS
+$(LAYOUT_DIR)/stamps/gds: FORCE | $(FINAL).def
+	$(call content_stamp,$(FINAL).def $(FLOW_DIR)/gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) \
+	  $(SRAM_GDS) $(GDS_LAYER_MAP))
+
+$(FINAL).gds: $(LAYOUT_DIR)/stamps/gds
+	$(call layout_stage,gds,$(PYTHON) $(FLOW_DIR)/gds.py --def $(FINAL).def --map $(GDS_LAYER_MAP) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS)) \
+	  --output $@)
+
+$(LAYOUT_DIR)/stamps/layout_picture: FORCE | $(FINAL).def
+	$(call content_stamp,$(FINAL).def $(FLOW_DIR)/layout_picture.tcl)
+
+runs/layout.png: $(LAYOUT_DIR)/stamps/layout_picture
+	$(call layout_stage,layout_picture,QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) $(FLOW_DIR)/layout_picture.tcl)
+
+# our own figures beside the sign-off command, from the routed DEF and its parasitics
+CHECK_ENV = $(LAYOUT_ENV) CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL)_ss.spef
+
+clock-trees: $(FINAL).odb
+	$(call layout_check,clock_trees,$(CHECK_ENV) $(OPENROAD) scripts/clock_tree.tcl)
+
+gray-crossings: $(FINAL).odb
+	$(call layout_check,gray_crossings,$(CHECK_ENV) $(OPENROAD) scripts/gray_crossings.tcl)
+
+utilization: $(FINAL).odb
+	$(call layout_check,utilization,$(PYTHON) scripts/utilization.py --placed $(LAYOUT_DIR)/4_detail.def \
+	  --final $(FINAL).def --target $(CORE_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)))

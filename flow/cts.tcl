@@ -1,0 +1,232 @@
+# Clock trees: a planned core_clk trunk, the DAC branch and balanced trees
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(LAYOUT_DIR)/4_detail.odb
+read_sdc $::env(FUNC_SDC)
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+source $::env(FLOW_DIR)/wire_rc.tcl
+apply_wire_rc ss
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# One tie cell fed the reset synchronizers of every lane across the die, which
+# left a slew of 1 ns at the far ones, so each load gets a tie cell of its own.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+
+# The synchronizers of a Gray-coded bus stand together beside the registers
+# that drive them, so that every bit crosses a short wire of about the same
+# length. Placement had put some first stages by their readers, up to 1 mm from
+# the source, and the PRBS count's bits then spread by 2 ns. Gathered by the
+# readers, they still spread by 1.3 ns.
+source $::env(FLOW_DIR)/netlist_query.tcl
+array unset bus_flops
+array unset bus_sources
+foreach first [$block getInsts] {
+  set name [$first getName]
+  if {![string match *.first_stage* $name] || ![regsub {\\?\[[0-9]+\\?\]} $name {[*]} bus]} {
+    continue
+  }
+  set source [net_source [[$first findITerm D] getNet]]
+  if {[lindex $source 0] ne "flop"} {
+    error "$name: its input comes from no register"
+  }
+  lappend bus_sources($bus) [[$block findInst [lindex $source 1]] getLocation]
+  set second ""
+  foreach load [[[$first findITerm Q] getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "D"} {
+      set second [$load getInst]
+    }
+  }
+  lappend bus_flops($bus) $first $second
+}
+foreach bus [lsort [array names bus_flops]] {
+  set xs [lsort -integer [lmap place $bus_sources($bus) {lindex $place 0}]]
+  set ys [lsort -integer [lmap place $bus_sources($bus) {lindex $place 1}]]
+  set middle [expr {[llength $xs] / 2}]
+  foreach flop $bus_flops($bus) {
+    if {$flop ne ""} {
+      $flop setLocation [lindex $xs $middle] [lindex $ys $middle]
+      $flop setPlacementStatus PLACED
+    }
+  }
+  puts "synchronizers of $bus: [llength $bus_sources($bus)] bits at\
+    [ord::dbu_to_microns [lindex $xs $middle]] [ord::dbu_to_microns [lindex $ys $middle]]"
+}
+
+# core_clk trunk, from the south pin straight up to the middle of the core. The
+# tree builder puts its own root buffer at the pin, so the trunk's buffers
+# stand at even steps above it, the last one in the middle.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set trunk_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set trunk_bottom [ord::dbu_to_microns [$core yMin]]
+set trunk_top [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set trunk_stages $::env(CLOCK_TRUNK_STAGES)
+set trunk_cell $::env(CLOCK_TRUNK_CELL)
+set trunk_net [$block findNet core_clk]
+set trunk_buffers {}
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+  set y [expr {$trunk_bottom + ($trunk_top - $trunk_bottom) * $stage / $trunk_stages}]
+  set buffer [insert_buffer -net [$trunk_net getName] -buffer_cell $trunk_cell -location [list $trunk_x $y] \
+    -buffer_name core_clk_trunk -net_name core_clk_trunk]
+  set trunk_net [[$buffer findITerm X] getNet]
+  $buffer rename core_clk_trunk_buffer_$stage
+  $trunk_net rename core_clk_trunk_$stage
+  lappend trunk_buffers $buffer
+}
+
+# The DAC register and the dac_fclk buffer share one branch buffer, so that the
+# forwarded clock and the data leave the tree at the same point.
+set dac_loads {}
+set dac_x 0.0
+set dac_y 0.0
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal] && [string match u_dac.* [[$iterm getInst] getName]]} {
+    lappend dac_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] found x y
+    set dac_x [expr {$dac_x + [ord::dbu_to_microns $x]}]
+    set dac_y [expr {$dac_y + [ord::dbu_to_microns $y]}]
+  }
+}
+if {[llength $dac_loads] == 0} {
+  error "no DAC register or dac_fclk buffer on core_clk"
+}
+set dac_location [list [expr {$dac_x / [llength $dac_loads]}] [expr {$dac_y / [llength $dac_loads]}]]
+set dac_branch [insert_buffer -net [$trunk_net getName] -load_pins $dac_loads -buffer_cell $trunk_cell \
+  -location $dac_location -buffer_name core_clk_dac -net_name core_clk_dac]
+$dac_branch rename core_clk_dac_buffer
+[[$dac_branch findITerm X] getNet] rename core_clk_dac
+puts "DAC branch: [llength $dac_loads] loads at $dac_location"
+
+# The SRAM clock pins and the core_clk inputs of the lane clock muxes leave
+# core_clk until its tree is built. The builder gave the SRAMs a tree of their
+# own, 0.45 ns ahead of the registers, and took the lane trees into the core
+# tree through the muxes, which drew its root 550 um west of the middle and made
+# the lane trees deeper than they need be.
+set sram_clocks {}
+set mux_clocks {}
+foreach iterm [$trunk_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    lappend sram_clocks $iterm
+  } elseif {[regexp {__mux2_} [$master getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+    lappend mux_clocks $iterm
+  }
+}
+foreach iterm [concat $sram_clocks $mux_clocks] {
+  $iterm disconnect
+}
+
+# The placement regions kept each lane's write side in its quarter of the west
+# strip. The tree builder keeps its buffers out of them, which put every lane
+# tree's buffers on the strip's east edge, so the regions go now.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# The trunk is placed by hand, so legalize it and keep it where it is.
+detailed_placement
+foreach buffer [concat $trunk_buffers [list $dac_branch]] {
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+}
+
+# The clock wrappers' cells keep the kit cells that the RTL names. The repairs
+# had resized two of the PRBS clock gates.
+foreach inst [$block getInsts] {
+  if {[regexp {\.u_(cell|mux)$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $trunk_cell \
+  -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_OPTIONS)
+report_cts
+
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf of
+# core_clk that no gate stops and that is not on the DAC branch, fed from the
+# net ahead of that leaf, so that it matches the leaf's delay. Hung on the leaf
+# itself, a far pin slowed the leaf's registers.
+proc ungated_core_clock {inst} {
+  while {[regexp {__clkbuf_} [[$inst getMaster] getName]] && [$inst getName] ne "core_clk_dac_buffer"} {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getName] eq "core_clk"} {
+      return 1
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || ![ungated_core_clock $inst]} {
+    continue
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK"} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+foreach iterm $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  $iterm connect [[$nearest findITerm A] getNet]
+  lassign [$nearest getLocation] leaf_x leaf_y
+  set location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]]
+  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(CLOCK_PIN_BUFFER) -location $location \
+    -buffer_name clock_pin -net_name clock_pin
+  puts "$pin_name: $::env(CLOCK_PIN_BUFFER) beside [$nearest getName],\
+    [format %.0f [ord::dbu_to_microns $nearest_distance]] um away"
+}
+
+# The lane clock muxes take core_clk from the trunk's end through a west branch
+# of two buffers, one in the middle and one at the west strip. In shift and
+# capture mode the lane registers then see core_clk at about the core
+# registers' time. Hung on leaves of the core tree, they came 2 ns after them,
+# and hold repair put that much delay on the crossings from the core side,
+# which spread the read pointers' bits by over 1 ns.
+set mux_pins {}
+foreach iterm $mux_clocks {
+  [$iterm getInst] setDoNotTouch 0
+  $iterm connect $trunk_net
+  lappend mux_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+set strip_x [expr {[ord::dbu_to_microns [$core xMin]] + $::env(WEST_STRIP) - $::env(MACRO_HALO)}]
+set strip_buffer [insert_buffer -load_pins $mux_pins -buffer_cell $trunk_cell -location [list $strip_x $trunk_top] \
+  -buffer_name core_clk_west -net_name core_clk_west]
+$strip_buffer rename core_clk_west_buffer_2
+[[$strip_buffer findITerm X] getNet] rename core_clk_west_2
+set middle_buffer [insert_buffer -load_pins [get_pins core_clk_west_buffer_2/A] -buffer_cell $trunk_cell \
+  -location [list $trunk_x $trunk_top] -buffer_name core_clk_west -net_name core_clk_west]
+$middle_buffer rename core_clk_west_buffer_1
+[[$middle_buffer findITerm X] getNet] rename core_clk_west_1
+foreach inst [list $middle_buffer $strip_buffer {*}[lmap iterm $mux_clocks {$iterm getInst}]] {
+  $inst setDoNotTouch 1
+}
+detailed_placement
+
+write_db $::env(LAYOUT_DIR)/5_tree.odb
+write_def $::env(LAYOUT_DIR)/5_tree.def

@@ -1,0 +1,48 @@
+# Slew and load repair on the extracted wires, fill, and the final database,
+# DEF, netlist and parasitics
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(LAYOUT_DIR)/8_route.odb
+file mkdir $::env(LAYOUT_DIR)/reports
+set report_file $::env(LAYOUT_DIR)/reports/9_final.txt
+file delete $report_file
+
+# A few slews came out just over the limit once extracted. The cells that
+# drive them are sized or buffered, and the router joins what changed. The
+# nets of scan_en, which every mode holds constant, go first with scan_en free.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_spef $::env(LAYOUT_DIR)/8_route_ss.spef
+source $::env(FLOW_DIR)/scan_enable.tcl
+source $::env(FLOW_DIR)/modes.tcl
+read_corner_parasitics $::env(LAYOUT_DIR)/8_route
+repair_design -case_ports
+detailed_placement
+set route_log $::env(LAYOUT_DIR)/reports/9_detail_route.log
+tee -file $route_log [list detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+set channel [open $route_log]
+set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
+close $channel
+set antenna_violations [check_antennas -report_file $::env(LAYOUT_DIR)/reports/9_antenna.txt]
+set report [open $report_file w]
+puts $report "router violations [lindex $counts end]"
+puts $report "antenna violations $antenna_violations"
+close $report
+
+# Plain fill cells only: decap cells placed after routing can come too close to
+# the wires.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+set final $::env(LAYOUT_DIR)/final
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_*} $final.v
+
+extract_corners $final
+report_scenes "final, extracted" $report_file
+report_checks -scenes func_ss -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -scenes func_ff -path_delay min -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -53,6 +53,7 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/scan.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_DIR)/pass
@@ -148,10 +149,10 @@ RECORD ?=
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LIBERTY)
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD)
 
-capture-final: signoff-run
+capture-final:
 	$(call capture_timing,$(FINAL_DEF),build/signoff/capture_final,$(SIGNOFF_OUT)/parasitics)
 
-sram-slew-final: signoff-run
+sram-slew-final: | $(SRAM_LIBERTY)
 	$(call sram_slew,$(FINAL_DEF),build/signoff/sram_slew/final.txt,$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef)
 
 # The whole sign-off and our own scripts; every step runs, and the last line

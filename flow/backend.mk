@@ -21,7 +21,7 @@ ROUTE_MAX_SLEW := 0.4
 # routing, with antenna margins in percent after global and after detailed route
 ROUTING_ADJUSTMENTS   := met1 0.15 met2 0.2 met3 0 met4 0
 ANTENNA_MARGIN        := 30
-ROUTED_ANTENNA_MARGIN := 10
+ROUTED_ANTENNA_MARGIN := 50
 
 # extraction and GDS
 RC_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A

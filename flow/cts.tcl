@@ -13,7 +13,7 @@ set core [$block getCoreArea]
 
 # One tie cell fed the reset synchronizers of every lane across the die, which
 # left a slew of 1 ns at the far ones, so each load gets a tie cell of its own.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 

@@ -72,12 +72,15 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM pin buffers: $pin_buffer_count"
 
+# a buffer between every signal port and the logic behind it
+buffer_ports -inputs -outputs
+
 # scan_en is held by case analysis in this mode but switches in shift mode,
 # so its port net is buffered too
 estimate_parasitics -placement
 repair_design -case_ports
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -9,7 +9,7 @@ file delete $report_file
 # A few slews came out just over the limit once extracted. The cells that
 # drive them are sized or buffered, and the router joins what changed. The
 # nets of scan_en, which every mode holds constant, go first with scan_en free.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 read_spef $::env(LAYOUT_DIR)/8_route_ss.spef
@@ -20,6 +20,12 @@ repair_design -case_ports
 detailed_placement
 set route_log $::env(LAYOUT_DIR)/reports/9_detail_route.log
 tee -file $route_log [list detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+
+# The nets rerouted here lose the antenna cure of the routing stage, so they
+# are mended again and the router joins the mends.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ROUTED_ANTENNA_MARGIN)
+tee -append -file $route_log [list detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
 set channel [open $route_log]
 set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]

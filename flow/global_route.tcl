@@ -37,7 +37,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 set route_log $::env(LAYOUT_DIR)/reports/7_global_route.log
 set congestion_file $::env(LAYOUT_DIR)/reports/7_congestion.rpt
 tee -file $route_log [list global_route -congestion_report_file $congestion_file -verbose]

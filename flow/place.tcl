@@ -157,8 +157,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "region dac_output: $dac_cells cells"
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 beside some cells break npc.2 (seen at sign-off DRC)
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # The free area is about six times the logic, so a density well above the
 # utilization keeps each unit together along the data flow. Nets are weighted

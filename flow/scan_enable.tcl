@@ -13,7 +13,19 @@ set scan_nets [list [[$block findBTerm scan_en] getNet]]
 for {set index 0} {$index < [llength $scan_nets]} {incr index} {
   foreach iterm [[lindex $scan_nets $index] getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+
+    # Follow every one-input cell: the tree holds hold-repair delay cells as
+    # well as buffers, and a walk that stopped at them left far leaves unrepaired.
+    set inputs 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        incr inputs
+      }
+    }
+    if {$inputs != 1} {
       continue
     }
     foreach output [$inst getITerms] {

@@ -52,7 +52,7 @@ Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff`` from the final layout.
-They are taken from the routed layout of commit COMMIT, and they must be made
+They are taken from the routed layout of commit 6d8d0bf, and they must be made
 again after any change to it.
 
 =============== ================================ ==============================================
@@ -152,7 +152,7 @@ marked pair, as the plan's section *Fixed latency* describes, and it is one
 core cycle wide. Its window is counted from core_clk at the registers, which is
 later than the core_clk pin by the insertion delay above. A rev_sync
 that changes with core_clk at the pin therefore misses hold, by 2.9 ns at ss and
-1.1 ns at ff in the models of commit COMMIT. The timing system must launch it
+1.1 ns at ff in the models of commit 6d8d0bf. The timing system must launch it
 late enough, or from a copy of core_clk that is delayed as much as the block's
 tree. The models carry the check against the pin, so timing the top with them
 shows whether it is met.
@@ -195,7 +195,7 @@ the 5% early and late derate of the constraints, which makes them optimistic.
 A derate of 0.95 and 1.05 on the instance at the top makes them pessimistic
 instead, because the model has no common clock path to credit. We compared the DAC
 checks at the pins, with the budgets of the constraints, in the routed layout
-of commit COMMIT (slack in ns):
+of commit 6d8d0bf (slack in ns):
 
 ================================ ============ ============ ====================
 Check                            Flat layout  Model        Model, 5% derate

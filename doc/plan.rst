@@ -470,6 +470,11 @@ flops in. The seven macros take 1.535 mm². With about 0.5 mm² of cells the cor
 about (1.535 + 0.5) / 0.46 = 4.4 mm², so about 2.97 by 1.49 mm. The outline is
 recomputed from each synthesis until RTL freeze and then fixed.
 
+The RTL is now frozen with EQ_TAPS = 7, and the outline is fixed at 2955.96 by
+1496.00 um (4.422 mm²) with a core of 2916.40 by 1457.92 um, which the placed
+database fills to 46.5%. Later RTL changes need a reason from a report, a review or
+a failing test.
+
 .. code-block:: text
 
                  north: register port, rev_sync

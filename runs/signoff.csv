@@ -6,17 +6,17 @@ aldan_scp,bench_port_latency_best_cycles,20
 aldan_scp,bench_port_latency_cycles,22
 aldan_scp,bench_power_from_ns,22457.5
 aldan_scp,bench_power_to_ns,78982.5
-aldan_scp,cell_area_um2,568211
+aldan_scp,cell_area_um2,566102
 aldan_scp,core_area_um2,4.25188e+06
 aldan_scp,die_area_um2,4.42212e+06
-aldan_scp,excepted_endpoints,5112
+aldan_scp,excepted_endpoints,4962
 aldan_scp,exceptions,26
-aldan_scp,hold_slack_ns,0.050522
+aldan_scp,hold_slack_ns,0.104082
 aldan_scp,latency_run_spread_cycles,0
 aldan_scp,max_delays_ns,10
 aldan_scp,period_ns,12.5
-aldan_scp,power_mw,115.277
-aldan_scp,setup_slack_ns,0.196692
+aldan_scp,power_mw,114.391
+aldan_scp,setup_slack_ns,0.356646
 aldan_scp,synth_cells,33720
-aldan_scp,timed_endpoints,27850
-aldan_scp,wire_length_um,2.71145e+06
+aldan_scp,timed_endpoints,27775
+aldan_scp,wire_length_um,2.67014e+06

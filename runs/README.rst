@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slack is at ss_100C_1v60 in func mode;
+"ideal" rows have no clock tree, and the sign-off rows give sign-off's own worst
+slack over both modes and all three corners. Every figure that depends on the
+SRAMs' typical-only Liberty (derated by 10%) is an estimate. The records explain
+cause and fix.
+
+===== ============================== =================== ========= ========= ========= ========== ============ ========================
+Run   Change                         Stage reached       WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC          Area
+===== ============================== =================== ========= ========= ========= ========== ============ ========================
+01    first synthesis, 8 taps        detailed placement  (ideal)                                               39,929 placed cells
+01    EQ_TAPS 7                      detailed placement  -1.599    -8.879    -0.258               46.61%, 37,998 cells
+02    scan ports bounded in func     detailed placement  +0.519    0         -0.249               46.61%, 37,998 cells
+04    SRAM pin buffers               global route        (not timed)                   1,102                    46.65%
+04    seam and wider lane regions    global route        +0.709    0         +0.069    0                        46.52%, 36,759 cells
+03    first full sign-off (6d8d0bf)  GDS, sign-off       +0.197    0         +0.051    0          3 (npc.2)    die 4.42 mm²
+05    sign-off fixes (e394651)       GDS, sign-off       +0.357    0         +0.104    0          0            die 4.42 mm²
+===== ============================== =================== ========= ========= ========= ========== ============ ========================
+
+Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
+r04_route_congestion.rst, r05_second_signoff.rst. runs/signoff.csv holds the
+figures that the sign-off command recorded on its last full run. layout.png is the
+routed layout and placement.png the placed one, both from the flow's own picture
+steps.

@@ -89,7 +89,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -327,6 +327,7 @@ module aldan_scp_tb;
   bit           samples_quiet;
   bit           samples_same;
   bit           samples_alternate;
+  int           sample_level;
   bit           turn_ranges_on;
   int           turn_range_base;
   int           turn_range [64];
@@ -428,6 +429,7 @@ module aldan_scp_tb;
           end
           SOURCE_SAMPLES: begin
             if (samples_quiet) launch_data[lane][slot] = '0;
+            else if (sample_level != 0) launch_data[lane][slot] = {12'(sample_level), 12'(sample_level)};
             else if (samples_same && lane > 0) launch_data[lane][slot] = launch_data[0][slot];
             else if (samples_alternate) launch_data[lane][slot] = alternating_pair(turn_sample_range(turn));
             else launch_data[lane][slot] = random_pair(turn_sample_range(turn));
@@ -746,7 +748,7 @@ module aldan_scp_tb;
   // ---------------------------------------------------------------------------
   // DAC checks
 
-  typedef enum int {DAC_OFF, DAC_CASE, DAC_TAG, DAC_MODEL, DAC_PATH} dac_mode_t;
+  typedef enum int {DAC_OFF, DAC_CASE, DAC_TAG, DAC_MODEL, DAC_PATH, DAC_LEVEL} dac_mode_t;
 
   dac_mode_t   dac_mode;
   logic [27:0] dac_history [HISTORY];
@@ -772,6 +774,7 @@ module aldan_scp_tb;
           DAC_TAG:   check_tags(cycle);
           DAC_MODEL: check_model(cycle);
           DAC_PATH:  check_path(cycle);
+          DAC_LEVEL: check_level(cycle);
           default: ;
         endcase
       end
@@ -1439,6 +1442,49 @@ module aldan_scp_tb;
       if (path_mismatches <= 10) begin
         fail($sformatf("launch %0d: dac_data %07h, the model gives %07h (%0d views of the taps)",
                        launch, dac_data, first_word, hyp_count));
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // one level on every lane
+
+  // With the same positive y in every sample and z above 0, every LMS update lowers each trimmed
+  // tap by the step, so the trimmed taps share one value, -step * level_count, which only falls.
+  int level_y;
+  int level_step;
+  int level_from;
+  int level_count;
+  int level_words;
+  int level_mismatches;
+
+  // DAC sample with c_0 = 16384 as the main tap and every other tap at -step * count
+  function automatic int level_output(int count);
+    longint z;
+    z = saturate(round_shift(longint'(level_y) * (16384 - longint'(EQ_TAPS - 1) * level_step * count), 14), 16);
+    return int'(saturate(round_shift(z * 64, 6), 14));
+  endfunction
+
+  function automatic void check_level(int now);
+    int early;
+    int late;
+    bit found;
+    if (now < level_from) return;
+    level_words++;
+    early = int'($signed(dac_data[13:0]));
+    late = int'($signed(dac_data[27:14]));
+    found = 1'b0;
+    for (int count = level_count; count <= level_count + 3; count++) begin
+      if (!found && early == level_output(count) && late == level_output(count)) begin
+        found = 1'b1;
+        level_count = count;
+      end
+    end
+    if (!found) begin
+      level_mismatches++;
+      if (level_mismatches <= 10) begin
+        fail($sformatf("dac_data %07h (%0d, %0d) is no output of equal trimmed taps at or below %0d",
+                       dac_data, early, late, -level_step * level_count));
       end
     end
   endfunction
@@ -2886,6 +2932,73 @@ module aldan_scp_tb;
     if (dac_high == 0 || dac_low == 0) fail("the LMS run did not saturate the DAC both ways");
   endtask
 
+  // Loads of the active set with LMS on, while every lane carries one level. A load issued after an
+  // update must find that update's taps in the set, and one issued before it drops the update, so
+  // either way the trimmed taps stay equal. The EQ_SET writes move one cycle further into the turn
+  // each time, through three periods of the updates.
+  task automatic lms_active_loads();
+    int          taps [16];
+    logic [31:0] status;
+    progress("loads of the active set with LMS on");
+    dac_mode = DAC_OFF;
+    source_mode = SOURCE_SAMPLES;
+    samples_quiet = 1'b1;
+    samples_same = 1'b0;
+    samples_alternate = 1'b0;
+    turn_ranges_on = 1'b0;
+    rev_skip = 0;
+    start_turns(100);
+    wait (request_done == request_serial);
+    full_reset(50.0);
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF));
+
+    // set 9 with the reset taps as the active set
+    for (int tap = 0; tap < 16; tap++) taps[tap] = (tap == 0) ? 16384 : 0;
+    write_set(9, taps);
+    reg_write_word(ADDR_EQ_SET, 9);
+    wait_until_cycle(core_reset_release_cycle + 600);
+    for (int count = 0; count < 40; count++) begin
+      reg_read_word(ADDR_STATUS, status);
+      if (status[3:0] === 4'hF) break;
+    end
+    if (status[3:0] !== 4'hF) fail($sformatf("STATUS %08h: lanes not released", status));
+
+    // the level first, then LMS, so that every update sees y > 0 on every tap
+    sample_level = 2000;
+    level_y = 4 * sample_level;
+    level_step = 6;
+    level_count = 0;
+    level_words = 0;
+    level_mismatches = 0;
+    samples_quiet = 1'b0;
+    level_from = cycle + 2 + LATENCY + 8;
+    dac_mode = DAC_LEVEL;
+    wait_cycles(40);
+    reg_write_word(ADDR_LMS_CONTROL, lms_word(3, level_step, 0));
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF) | (32'd1 << CONTROL_LMS));
+    wait_cycles(2 * turn_length);
+
+    for (int load = 0; load < 24; load++) begin
+      wait_until_cycle(turn_launch_after(10) + 30 + load);
+      reg_write_word(ADDR_EQ_SET, 9);
+    end
+    wait_cycles(turn_length);
+
+    // LMS off, then the write-back read back
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF));
+    wait_cycles(40);
+    dac_mode = DAC_OFF;
+    for (int tap = 0; tap < 16; tap++) taps[tap] = (tap == 0) ? 16384 : ((tap < EQ_TAPS) ? -level_step * level_count : 0);
+    expect_set(9, taps, "set 9 after loads of the active set");
+    sample_level = 0;
+
+    $display("active set loads: %0d DAC words, trimmed taps at %0d after %0d steps", level_words,
+             -level_step * level_count, level_count);
+    if (level_mismatches > 0) fail($sformatf("%0d of %0d DAC words do not come from equal trimmed taps", level_mismatches, level_words));
+    if (level_count < 100) fail($sformatf("the trimmed taps moved only %0d steps", level_count));
+    if (level_output(level_count) <= 0) fail("bench: z fell to 0, where the taps need not move together");
+  endtask
+
   // The delay tracker with the notch off, so that y is the lane input and the bench sets which of
   // S_A and S_B is larger. NOTCH_DELAY_APPLIED and TRACKER_OFFSET are read in every turn, the
   // offset is driven into both limits, a missing rev_sync holds the cycle, and a disabled
@@ -3119,6 +3232,7 @@ module aldan_scp_tb;
     samples_quiet = 1'b0;
     samples_same = 1'b0;
     samples_alternate = 1'b0;
+    sample_level = 0;
     turn_ranges_on = 1'b0;
     turn_range_base = 0;
     pattern_start = FAR;
@@ -3233,6 +3347,7 @@ module aldan_scp_tb;
       "eq_lms": begin
         run_case(test_name, 1'b0);
         run_lms();
+        lms_active_loads();
       end
       "gain_tracker": begin
         run_case(test_name, 1'b0);

@@ -66,9 +66,17 @@ set_false_path -hold -from [get_pins u_lane*.u_elastic.entry*/CLK] -to $elastic_
 
 # PRBS enable into the lane side, and the lock flag and Gray-coded error count back
 # to core_clk, each bit through its own synchronizer.
-set prbs_sync [get_pins "u_lane*.u_prbs_enable_sync.first_stage*/D u_lane*.u_prbs_locked_sync.first_stage*/D u_lane*.gen_prbs_count_sync*.u_sync.first_stage*/D"]
+set prbs_sync [get_pins "u_lane*.u_prbs_enable_sync.first_stage*/D u_lane*.u_prbs_locked_sync.first_stage*/D"]
 set_max_delay 10.0 -ignore_clock_latency -to $prbs_sync
 set_false_path -hold -to $prbs_sync
+
+# The count's sixteen bits may arrive at most 1.0 ns apart. The bound of 2.0 ns
+# includes the first stage's setup time of about 0.6 ns at ss, so each bit
+# reaches its synchronizer within about 1.4 ns of its launching clock pin, and
+# none can arrive sooner than a clock-to-output of about 0.5 ns.
+set prbs_count_sync [get_pins u_lane*.gen_prbs_count_sync*.u_sync.first_stage*/D]
+set_max_delay 2.0 -ignore_clock_latency -to $prbs_count_sync
+set_false_path -hold -to $prbs_count_sync
 
 # Register port: reg_req goes through a synchronizer, and the command is taken only
 # once the synchronized request is high, so it has been stable for two cycles.

@@ -472,8 +472,9 @@ recomputed from each synthesis until RTL freeze and then fixed.
 
 The RTL is now frozen with EQ_TAPS = 7, and the outline is fixed at 2955.96 by
 1496.00 um (4.422 mm²) with a core of 2916.40 by 1457.92 um, which the placed
-database fills to 46.5%. Later RTL changes need a reason from a report, a review or
-a failing test.
+database fills to 46.5%. The flow takes that core as a setting (FIXED_CORE) rather
+than from the netlist's area, so a new synthesis keeps the outline. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 .. code-block:: text
 
@@ -527,6 +528,7 @@ Scan ports, shift              scan_in and scan_en 1.0 ns min, 12.0 ns max; scan
                                1.0 ns hold; all on core_clk at the mean register arrival
 dac_data                       5.0 ns max, 1.0 ns hold, against dac_fclk at its pin
 Gray pointers, handshake bits  10 ns max delay, hold false path; bit-to-bit spread at most 1 ns
+PRBS error count               2.0 ns max delay to the first stage, its setup time included
 Elastic words and markers      10 ns max delay from storage to the core-side read register
 Register port, resets          10 ns max delay, hold false path
 SRAM read                      half a cycle from the falling edge, registered at once
@@ -544,6 +546,15 @@ and which needs about 1 ns of padding at ff.
 The elastic words: the storage is written at least two lane cycles before it is
 read, so a 10 ns bound from storage to the read register leaves more than a cycle
 of margin at any phase.
+
+The PRBS error count: its sixteen Gray-coded bits cross from each lane clock to
+core_clk, and the lane's count registers lay up to 250 um apart, which spread the
+bits by up to 1.6 ns. The count registers are therefore placed beside their
+synchronizers, and a 2.0 ns bound holds every bit. The first stage's setup time at
+ss (about 0.6 ns) is inside that bound, so each bit reaches its synchronizer no
+later than about 1.4 ns after its lane clock edge and no sooner than a
+clock-to-output of about 0.5 ns. The own Gray-crossing script measures the spread
+on the routed layout.
 
 Verification
 ============

@@ -10,8 +10,14 @@ CLOCK_TRUNK_STAGES := 1
 CLOCK_TRUNK_LAYERS := met3-met4
 CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
+CLOCK_WEST_STAGES  := 5
 CLOCK_MAX_SKEW     := 0.3
-CLOCK_TREE_OPTIONS := -max_slew 0.2
+# The clock pins' slew is judged at tt against 150 ps. Built for 0.2 ns at ss,
+# a long lane 0 leaf read 151 ps at tt once routed. An aim of 0.15 ns for the
+# whole tree raised core_clk's insertion delay from 3.05 to 4.15 ns, and a pin
+# limit of 0.2 ns (an aim of 0.16 ns) to 3.56 ns. A pin limit of 0.23 ns aims
+# at 0.184 ns.
+CLOCK_TREE_OPTIONS := -max_slew 0.2 -max_sink_slew 0.23
 
 # timing repair ahead of detailed routing, ns
 SETUP_MARGIN   := 0.1
@@ -22,6 +28,11 @@ ROUTE_MAX_SLEW := 0.4
 ROUTING_ADJUSTMENTS   := met1 0.15 met2 0.2 met3 0 met4 0
 ANTENNA_MARGIN        := 30
 ROUTED_ANTENNA_MARGIN := 50
+
+# last repairs on the routed database, against the constraints' slew limit (ns)
+SIGNOFF_MAX_SLEW := 0.5
+ECO_SETUP_MARGIN := 0.05
+ECO_ROUNDS       := 4
 
 # extraction and GDS
 RC_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -35,8 +46,9 @@ GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 UTILIZATION_TOLERANCE := 2
 
 BACKEND_SETTINGS := CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_PIN_BUFFER \
+  CLOCK_WEST_STAGES \
   CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
-  ROUTED_ANTENNA_MARGIN SLOW_RC_RULES FAST_RC_RULES
+  ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW ECO_SETUP_MARGIN ECO_ROUNDS SLOW_RC_RULES FAST_RC_RULES
 BACKEND_ENV = SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FAST_CELL_LIBERTY=$(FAST_CELL_LIBERTY) \
   $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))')
 BACKEND_SOURCES := $(FLOW_DIR)/backend.mk $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/scan_enable.tcl
@@ -90,13 +102,22 @@ $(LAYOUT_DIR)/stamps/8_route: FORCE | $(LAYOUT_DIR)/7_groute.odb
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/stamps/8_route
 	$(call layout_stage,8_route,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/detail_route.tcl)
 
-# fill, the final database, DEF, netlist and parasitics
-$(LAYOUT_DIR)/stamps/final: FORCE | $(LAYOUT_DIR)/8_route.odb
+# slew repair on the extracted wires and antenna repair
+$(LAYOUT_DIR)/stamps/9_finish: FORCE | $(LAYOUT_DIR)/8_route.odb
 	$(call content_stamp,$(LAYOUT_DIR)/8_route.odb $(FLOW_DIR)/finish.tcl $(SLOW_RC_RULES) $(FAST_RC_RULES) \
 	  $(MODE_SOURCES) $(BACKEND_SOURCES))
 
+$(LAYOUT_DIR)/9_finish.odb: $(LAYOUT_DIR)/stamps/9_finish
+	$(call layout_stage,9_finish,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/finish.tcl)
+
+# the last repairs on the routed database, fill, and the final database, DEF,
+# netlist and parasitics
+$(LAYOUT_DIR)/stamps/final: FORCE | $(LAYOUT_DIR)/9_finish.odb
+	$(call content_stamp,$(LAYOUT_DIR)/9_finish.odb $(FLOW_DIR)/eco.tcl $(SLOW_RC_RULES) $(FAST_RC_RULES) \
+	  $(MODE_SOURCES) $(BACKEND_SOURCES))
+
 $(FINAL).odb: $(LAYOUT_DIR)/stamps/final
-	$(call layout_stage,9_final,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/finish.tcl)
+	$(call layout_stage,10_eco,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/eco.tcl)
 
 $(FINAL).def $(FINAL).v $(FINAL)_ss.spef $(FINAL)_ff.spef: $(FINAL).odb
 

@@ -25,6 +25,7 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 source $::env(FLOW_DIR)/netlist_query.tcl
 array unset bus_flops
 array unset bus_sources
+array unset bus_launch
 foreach first [$block getInsts] {
   set name [$first getName]
   if {![string match *.first_stage* $name] || ![regsub {\\?\[[0-9]+\\?\]} $name {[*]} bus]} {
@@ -35,6 +36,7 @@ foreach first [$block getInsts] {
     error "$name: its input comes from no register"
   }
   lappend bus_sources($bus) [[$block findInst [lindex $source 1]] getLocation]
+  lappend bus_launch($bus) [$block findInst [lindex $source 1]]
   set second ""
   foreach load [[[$first findITerm Q] getNet] getITerms] {
     if {[[$load getMTerm] getName] eq "D"} {
@@ -43,11 +45,18 @@ foreach first [$block getInsts] {
   }
   lappend bus_flops($bus) $first $second
 }
+# The PRBS counts' own registers lay up to 250 um apart in their lane, so
+# they join their synchronizers. The pointers' registers feed the buffers' own
+# logic as well and stay where they are.
 foreach bus [lsort [array names bus_flops]] {
   set xs [lsort -integer [lmap place $bus_sources($bus) {lindex $place 0}]]
   set ys [lsort -integer [lmap place $bus_sources($bus) {lindex $place 1}]]
   set middle [expr {[llength $xs] / 2}]
-  foreach flop $bus_flops($bus) {
+  set gathered $bus_flops($bus)
+  if {[string match *prbs_count* $bus]} {
+    lappend gathered {*}$bus_launch($bus)
+  }
+  foreach flop $gathered {
     if {$flop ne ""} {
       $flop setLocation [lindex $xs $middle] [lindex $ys $middle]
       $flop setPlacementStatus PLACED
@@ -202,12 +211,14 @@ foreach iterm $sram_clocks {
     [format %.0f [ord::dbu_to_microns $nearest_distance]] um away"
 }
 
-# The lane clock muxes take core_clk from the trunk's end through a west branch
-# of two buffers, one in the middle and one at the west strip. In shift and
-# capture mode the lane registers then see core_clk at about the core
-# registers' time. Hung on leaves of the core tree, they came 2 ns after them,
-# and hold repair put that much delay on the crossings from the core side,
-# which spread the read pointers' bits by over 1 ns.
+# The lane clock muxes take core_clk from the trunk's end through a west branch,
+# a chain of buffers in the middle and one at the west strip. In shift and
+# capture mode the lane registers then see core_clk at about the core registers'
+# time. Hung on leaves of the core tree, they came 2 ns after them, and hold
+# repair put that much delay on the crossings from the core side. With one
+# buffer in the middle they came 0.43 ns before them at ff, more than the PRBS
+# counts' bound leaves for hold buffers. The trims' channel lies between, so
+# the chain stays in the middle.
 set mux_pins {}
 foreach iterm $mux_clocks {
   [$iterm getInst] setDoNotTouch 0
@@ -215,15 +226,19 @@ foreach iterm $mux_clocks {
   lappend mux_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 set strip_x [expr {[ord::dbu_to_microns [$core xMin]] + $::env(WEST_STRIP) - $::env(MACRO_HALO)}]
-set strip_buffer [insert_buffer -load_pins $mux_pins -buffer_cell $trunk_cell -location [list $strip_x $trunk_top] \
-  -buffer_name core_clk_west -net_name core_clk_west]
-$strip_buffer rename core_clk_west_buffer_2
-[[$strip_buffer findITerm X] getNet] rename core_clk_west_2
-set middle_buffer [insert_buffer -load_pins [get_pins core_clk_west_buffer_2/A] -buffer_cell $trunk_cell \
-  -location [list $trunk_x $trunk_top] -buffer_name core_clk_west -net_name core_clk_west]
-$middle_buffer rename core_clk_west_buffer_1
-[[$middle_buffer findITerm X] getNet] rename core_clk_west_1
-foreach inst [list $middle_buffer $strip_buffer {*}[lmap iterm $mux_clocks {$iterm getInst}]] {
+set west_stages $::env(CLOCK_WEST_STAGES)
+set west_buffers {}
+set loads $mux_pins
+for {set stage $west_stages} {$stage >= 1} {incr stage -1} {
+  set x [expr {$stage == $west_stages ? $strip_x : $trunk_x - 10 * $stage}]
+  set buffer [insert_buffer -load_pins $loads -buffer_cell $trunk_cell -location [list $x $trunk_top] \
+    -buffer_name core_clk_west -net_name core_clk_west]
+  $buffer rename core_clk_west_buffer_$stage
+  [[$buffer findITerm X] getNet] rename core_clk_west_$stage
+  lappend west_buffers $buffer
+  set loads [get_pins core_clk_west_buffer_$stage/A]
+}
+foreach inst [list {*}$west_buffers {*}[lmap iterm $mux_clocks {$iterm getInst}]] {
   $inst setDoNotTouch 1
 }
 detailed_placement

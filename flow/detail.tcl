@@ -75,6 +75,20 @@ puts "SRAM pin buffers: $pin_buffer_count"
 # a buffer between every signal port and the logic behind it
 buffer_ports -inputs -outputs
 
+# The forwarded clock's port gets a buf_1 like any output, and the repairs pass
+# over clock nets, so its buffer is sized here (0.70 ns at the pin with buf_1).
+set fclk_buffer ""
+foreach iterm [[[$block findBTerm dac_fclk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set fclk_buffer [$iterm getInst]
+  }
+}
+if {$fclk_buffer eq ""} {
+  error "no buffer drives dac_fclk"
+}
+$fclk_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+$fclk_buffer setDoNotTouch 1
+
 # scan_en is held by case analysis in this mode but switches in shift mode,
 # so its port net is buffered too
 estimate_parasitics -placement
@@ -84,6 +98,16 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Later repairs had sized some pin buffers down to clkbuf_1 and moved others up
+# to 80 um from their pins, and the pins' slew on the routed layout rose to five
+# times that of placement. The buffers keep their size and place from here on.
+foreach inst [$block getInsts] {
+  if {[string match sram_pin_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # figures, counted as the sign-off report counts them
 set block [ord::get_db_block]

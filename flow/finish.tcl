@@ -1,9 +1,8 @@
-# Slew and load repair on the extracted wires, fill, and the final database,
-# DEF, netlist and parasitics
+# Slew and load repair on the extracted wires, then antenna repair
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(LAYOUT_DIR)/8_route.odb
 file mkdir $::env(LAYOUT_DIR)/reports
-set report_file $::env(LAYOUT_DIR)/reports/9_final.txt
+set report_file $::env(LAYOUT_DIR)/reports/9_finish.txt
 file delete $report_file
 
 # A few slews came out just over the limit once extracted. The cells that
@@ -13,6 +12,10 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 read_spef $::env(LAYOUT_DIR)/8_route_ss.spef
+
+# Repaired to the limit itself, the scan_en branches read up to 0.7 ns once
+# rerouted and extracted, so they are held to the tighter routing limit.
+set_max_transition $::env(ROUTE_MAX_SLEW) [current_design]
 source $::env(FLOW_DIR)/scan_enable.tcl
 source $::env(FLOW_DIR)/modes.tcl
 read_corner_parasitics $::env(LAYOUT_DIR)/8_route
@@ -36,19 +39,12 @@ puts $report "router violations [lindex $counts end]"
 puts $report "antenna violations $antenna_violations"
 close $report
 
-# Plain fill cells only: decap cells placed after routing can come too close to
-# the wires.
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
+set finish $::env(LAYOUT_DIR)/9_finish
+write_db $finish.odb
+write_def $finish.def
 
-set final $::env(LAYOUT_DIR)/final
-write_db $final.odb
-write_def $final.def
-write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_*} $final.v
-
-extract_corners $final
-report_scenes "final, extracted" $report_file
+extract_corners $finish
+report_scenes "finished, extracted" $report_file
 report_checks -scenes func_ss -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -scenes func_ff -path_delay min -group_path_count 3 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -130,10 +130,17 @@ def main():
         taps = max(core_area - blocked, 0.0) / (ROW_HEIGHT * tap_pitch)
         core_area = (cell_area + macro_area + taps * tap_area) / utilization
 
-    # 2:1 core on whole rows and sites
+    # 2:1 core on whole rows and sites, until the outline is fixed at RTL freeze
     aspect = setting("CORE_ASPECT_RATIO")
     core_height = round(math.sqrt(core_area * aspect) / ROW_HEIGHT) * ROW_HEIGHT
     core_width = round(core_area / core_height / SITE_WIDTH) * SITE_WIDTH
+    fixed_core = os.environ.get("FIXED_CORE", "").split()
+    if fixed_core:
+        core_width, core_height = (float(size) for size in fixed_core)
+        if abs(core_width / SITE_WIDTH - round(core_width / SITE_WIDTH)) > 1e-6 or \
+                abs(core_height / ROW_HEIGHT - round(core_height / ROW_HEIGHT)) > 1e-6:
+            sys.exit(f"floorplan.py: fixed core {core_width} x {core_height} is not on whole sites and rows")
+        taps = max(core_width * core_height - blocked, 0.0) / (ROW_HEIGHT * tap_pitch)
     margin_x = round(setting("CORE_MARGIN") / SITE_WIDTH) * SITE_WIDTH
     margin_y = round(setting("CORE_MARGIN") / ROW_HEIGHT) * ROW_HEIGHT
     x0, y0 = margin_x, margin_y

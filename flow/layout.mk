@@ -9,6 +9,7 @@ LAYOUT_KIT    := $(PDK_ROOT)/sky130A/libs.ref
 LAYOUT_SRAMS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 TECH_LEF      ?= $(LAYOUT_KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF      ?= $(LAYOUT_KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+LAYOUT_CELL_LEF := $(LAYOUT_DIR)/lef/sky130_fd_sc_hd.lef
 CELL_LIBERTY  ?= $(LAYOUT_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIBERTY  ?= $(LAYOUT_SRAMS:%=$(LAYOUT_KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
 SRAM_LEFS     := $(LAYOUT_SRAMS:%=$(LAYOUT_DIR)/lef/%.lef)
@@ -16,6 +17,8 @@ SRAM_LEFS     := $(LAYOUT_SRAMS:%=$(LAYOUT_DIR)/lef/%.lef)
 # outline and macros
 CORE_UTILIZATION  := 46
 CORE_ASPECT_RATIO := 0.5
+# The core fixed at RTL freeze (width and height in um), from the figures above
+FIXED_CORE        := 2916.40 1457.92
 CORE_MARGIN       := 20
 WEST_STRIP        := 200
 # Routing room between the lane strip and the trims' write pins, where the lane
@@ -45,13 +48,13 @@ PDN_STRAP_PITCH  := 56
 PLACE_DENSITY := 0.55
 SCAN_CHAINS   := 8
 
-LAYOUT_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN WEST_STRIP TRIM_SEAM TRIM_CHANNEL EDGE_KEEPOUT \
+LAYOUT_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO FIXED_CORE CORE_MARGIN WEST_STRIP TRIM_SEAM TRIM_CHANNEL EDGE_KEEPOUT \
   MACRO_GAP MACRO_HALO SRAM_ROW_GRID SRAM_ROW_OFFSET TAP_DISTANCE PIN_PITCH_TRACKS MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_STRAP_PITCH \
   PLACE_DENSITY SCAN_CHAINS
 LAYOUT_ENV = DESIGN=aldan_scp FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-  FUNC_SDC=$(FUNC_SDC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIBERTY=$(CELL_LIBERTY) \
-  SRAM_LEFS='$(SRAM_LEFS)' SRAM_LIBERTY='$(SRAM_LIBERTY)' $(foreach name,$(LAYOUT_SETTINGS),$(name)=$($(name)))
+  FUNC_SDC=$(FUNC_SDC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) CELL_LIBERTY=$(CELL_LIBERTY) \
+  SRAM_LEFS='$(SRAM_LEFS)' SRAM_LIBERTY='$(SRAM_LIBERTY)' $(foreach name,$(LAYOUT_SETTINGS),$(name)='$($(name))')
 
 # Runs a stage with its log and run time: $(call layout_stage,NAME,COMMAND)
 define layout_stage
@@ -79,7 +82,16 @@ $(LAYOUT_DIR)/lef/%.lef: $(LAYOUT_KIT)/sky130_sram_macros/lef/%.lef
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-$(LAYOUT_DIR)/stamps/plan: FORCE | $(SYNTH_NETLIST) $(SRAM_LEFS)
+# The kit's cell LEF gives the antenna diode's pin a gate area besides its
+# diffusion. Counted so, the router's check passed nets that sign-off's count,
+# without that gate area, found over the limit. The run-time copy drops it.
+$(LAYOUT_CELL_LEF): $(CELL_LEF)
+	@mkdir -p $(@D)
+	awk '/^MACRO /{cell=$$2} cell == "sky130_fd_sc_hd__diode_2" && /ANTENNAGATEAREA/ {dropped++; next} {print} \
+	  END {if (dropped != 1) {print "diode gate areas dropped: " dropped > "/dev/stderr"; exit 1}}' $< > $@.tmp
+	mv $@.tmp $@
+
+$(LAYOUT_DIR)/stamps/plan: FORCE | $(SYNTH_NETLIST) $(SRAM_LEFS) $(LAYOUT_CELL_LEF)
 	$(call content_stamp,$(SYNTH_NETLIST) $(SRAM_LEFS) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/layout.mk)
 
 $(LAYOUT_DIR)/plan.tcl: $(LAYOUT_DIR)/stamps/plan
@@ -88,7 +100,7 @@ $(LAYOUT_DIR)/plan.tcl: $(LAYOUT_DIR)/stamps/plan
 	  $(SRAM_LEFS:%=--lef %) --output $@
 
 $(LAYOUT_DIR)/stamps/1_floorplan: FORCE | $(LAYOUT_DIR)/plan.tcl $(SRAM_LIBERTY)
-	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_DIR)/plan.tcl $(SRAM_LIBERTY) $(FLOW_DIR)/floorplan.tcl \
+	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_DIR)/plan.tcl $(SRAM_LIBERTY) $(LAYOUT_CELL_LEF) $(FLOW_DIR)/floorplan.tcl \
 	  $(FLOW_DIR)/libraries.tcl)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/stamps/1_floorplan

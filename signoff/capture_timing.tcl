@@ -15,17 +15,24 @@ foreach liberty $::env(SRAM_LIBERTY) {
 }
 read_def $::env(DEF)
 
+# A routed layout comes with the sign-off run's parasitics and is judged on setup
+# and hold. Its trees are built, and the parasitics are read ahead of the
+# constraints, whose port budgets count from the registers' mean clock arrival.
+# Read the other way round, the budgets counted from the pin and rev_sync showed
+# a hold miss of 2.3 ns.
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  read_spef $::env(SPEF)
+}
 if {[catch {read_sdc $::env(SDC)} message]} {
   puts "capture $corner: the constraints do not read: $message"
   exit 1
 }
 
-# A routed layout comes with the sign-off run's parasitics and is judged on setup
-# and hold. A placed one has ideal clocks and no hold repair yet, so its wires are
+# A placed layout has ideal clocks and no hold repair yet, so its wires are
 # estimated and only setup is judged.
 if {[info exists ::env(SPEF)]} {
   set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF)
   set judged {max min}
 } else {
   set_wire_rc -signal -layer met2

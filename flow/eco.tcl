@@ -1,0 +1,172 @@
+# Last repairs on the routed database, each round judged on freshly extracted
+# wires: setup, slews over the limit, scan_en's nets included, and antenna faults
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(LAYOUT_DIR)/9_finish.odb
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+set block [ord::get_db_block]
+file mkdir $::env(LAYOUT_DIR)/reports
+set report_file $::env(LAYOUT_DIR)/reports/10_eco.txt
+file delete $report_file
+set route_log $::env(LAYOUT_DIR)/reports/10_detail_route.log
+file delete $route_log
+
+# scan_en is held by case analysis in every mode, yet sign-off judges the slew
+# of its nets, so the checks here run with it free.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+
+proc note {line} {
+  puts $line
+  set report [open $::env(LAYOUT_DIR)/reports/10_eco.txt a]
+  puts $report $line
+  close $report
+}
+
+# Pins over a slew limit, on the slow wires
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+proc route_changes {} {
+  tee -append -file $::env(LAYOUT_DIR)/reports/10_detail_route.log [list detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+}
+
+# Only new and resized cells move in legalization; the rest keep their place
+# and their wires.
+proc place_changes {before} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc masters {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+# Extracted slews read about 5% under sign-off's, and rerouting adds more, so a
+# round judges against 90% of the limit and repairs to the routing limit.
+set check_slew [expr {0.9 * $::env(SIGNOFF_MAX_SLEW)}]
+proc extract_slow {} {
+  extract_parasitics -ext_model_file $::env(SLOW_RC_RULES)
+  write_spef $::env(LAYOUT_DIR)/10_eco_ss.spef
+  read_spef $::env(LAYOUT_DIR)/10_eco_ss.spef
+}
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  extract_slow
+  set pins [slew_violators $check_slew]
+  set antenna_count [check_antennas]
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  note [format "round %d: %d pins over %s ns, %d antenna violations, setup slack %.3f ns" $round \
+    [llength $pins] $check_slew $antenna_count $setup_slack]
+  if {[llength $pins] == 0 && $antenna_count == 0 && $setup_slack >= 0} {
+    break
+  }
+  set before [masters]
+
+  # Setup is repaired on the extracted wires, with scan_en held again so that
+  # no scan path counts.
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    place_changes $before
+    route_changes
+    unset_case_analysis [get_ports scan_en]
+    continue
+  }
+  unset_case_analysis [get_ports scan_en]
+
+  if {[llength $pins]} {
+    # The nets at the violating pins alone are repaired, every other net held
+    # as it is, since the PRBS counts' spread grew when all nets were open.
+    set repair_nets {}
+    foreach name $pins {
+      set pin [get_pins -quiet [regsub -all {[][*?]} $name {\\&}]]
+      if {[llength $pin]} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+      } else {
+        set net [[$block findBTerm $name] getNet]
+      }
+      if {$net ne "NULL"} {
+        dict set repair_nets [$net getName] $net
+      }
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $repair_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    set_max_transition $::env(ROUTE_MAX_SLEW) [current_design]
+    repair_design
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    place_changes $before
+    route_changes
+  }
+
+  if {$antenna_count} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ROUTED_ANTENNA_MARGIN)
+    route_changes
+  }
+}
+if {$round > $::env(ECO_ROUNDS)} {
+  extract_slow
+  set pins [slew_violators $check_slew]
+  set_case_analysis 0 [get_ports scan_en]
+  note [format "after %d rounds: %d pins over %s ns, %d antenna violations, setup slack %.3f ns" \
+    $::env(ECO_ROUNDS) [llength $pins] $check_slew [check_antennas] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+check_antennas -report_file $::env(LAYOUT_DIR)/reports/10_antenna.txt
+if {[file exists $route_log]} {
+  set channel [open $route_log]
+  set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
+  close $channel
+  note "router violations [lindex $counts end]"
+}
+
+# Plain fill cells only: decap cells placed after routing can come too close to
+# the wires.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+set final $::env(LAYOUT_DIR)/final
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_*} $final.v
+
+source $::env(FLOW_DIR)/modes.tcl
+extract_corners $final
+report_scenes "final, extracted" $report_file
+report_checks -scenes func_ss -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -scenes func_ff -path_delay min -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators

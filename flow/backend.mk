@@ -16,7 +16,10 @@ CLOCK_MAX_SKEW     := 0.3
 # a long lane 0 leaf read 151 ps at tt once routed. An aim of 0.15 ns for the
 # whole tree raised core_clk's insertion delay from 3.05 to 4.15 ns, and a pin
 # limit of 0.2 ns (an aim of 0.16 ns) to 3.56 ns. A pin limit of 0.23 ns aims
-# at 0.184 ns.
+# at 0.184 ns. The builder also joined two registers 400 um apart along the
+# trims' channel under one clkbuf_4, which read 228 ps at tt. Leaves bounded to
+# 100 or 250 um raised the insertion delay to 3.99 or 3.67 ns, so the ECO stage
+# sizes up such a leaf's buffer instead.
 CLOCK_TREE_OPTIONS := -max_slew 0.2 -max_sink_slew 0.23
 
 # timing repair ahead of detailed routing, ns
@@ -24,13 +27,17 @@ SETUP_MARGIN   := 0.1
 HOLD_MARGIN    := 0.1
 ROUTE_MAX_SLEW := 0.4
 
-# routing, with antenna margins in percent after global and after detailed route
-ROUTING_ADJUSTMENTS   := met1 0.15 met2 0.2 met3 0 met4 0
+# routing, with antenna margins in percent after global and after detailed route.
+# One gcell in the equalizer (1656, 566 um) overflowed by a track or two on the
+# vertical layers in several runs while the average use stayed at 17%, so met2
+# keeps more of its tracks than met1.
+ROUTING_ADJUSTMENTS   := met1 0.15 met2 0.1 met3 0 met4 0
 ANTENNA_MARGIN        := 30
 ROUTED_ANTENNA_MARGIN := 50
 
 # last repairs on the routed database, against the constraints' slew limit (ns)
 SIGNOFF_MAX_SLEW := 0.5
+CLOCK_PIN_SLEW   := 0.2
 ECO_SETUP_MARGIN := 0.05
 ECO_ROUNDS       := 4
 
@@ -48,7 +55,7 @@ UTILIZATION_TOLERANCE := 2
 BACKEND_SETTINGS := CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_PIN_BUFFER \
   CLOCK_WEST_STAGES \
   CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
-  ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW ECO_SETUP_MARGIN ECO_ROUNDS SLOW_RC_RULES FAST_RC_RULES
+  ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_MARGIN ECO_ROUNDS SLOW_RC_RULES FAST_RC_RULES
 BACKEND_ENV = SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FAST_CELL_LIBERTY=$(FAST_CELL_LIBERTY) \
   $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))')
 BACKEND_SOURCES := $(FLOW_DIR)/backend.mk $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/scan_enable.tcl

@@ -1,5 +1,6 @@
 # Last repairs on the routed database, each round judged on freshly extracted
-# wires: setup, slews over the limit, scan_en's nets included, and antenna faults
+# wires: setup, slews over the limit, scan_en's nets included, clock-pin slews
+# and antenna faults
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(LAYOUT_DIR)/9_finish.odb
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
@@ -35,6 +36,35 @@ proc slew_violators {limit} {
     }
   }
   return $pins
+}
+
+# Clock buffers whose register or SRAM clock pins are over a slew limit. The
+# limit is set on the clock paths for the query alone.
+proc slow_clock_drivers {limit} {
+  set_max_transition $limit -clock_path [all_clocks]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_max_transition $::env(SIGNOFF_MAX_SLEW) -clock_path [all_clocks]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [regsub -all {[][*?]} [lindex $line 0] {\\&}]]
+    if {![llength $pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [[$iterm getMTerm] getName] ni {CLK GATE_N clk0 clk1}} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
 }
 
 proc route_changes {} {
@@ -81,12 +111,14 @@ proc extract_slow {} {
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract_slow
   set pins [slew_violators $check_slew]
+  set clock_drivers [slow_clock_drivers $::env(CLOCK_PIN_SLEW)]
   set antenna_count [check_antennas]
   set_case_analysis 0 [get_ports scan_en]
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  note [format "round %d: %d pins over %s ns, %d antenna violations, setup slack %.3f ns" $round \
-    [llength $pins] $check_slew $antenna_count $setup_slack]
-  if {[llength $pins] == 0 && $antenna_count == 0 && $setup_slack >= 0} {
+  note [format "round %d: %d pins over %s ns, %d clock buffers with pins over %s ns, %d antenna violations,\
+    setup slack %.3f ns" $round [llength $pins] $check_slew [llength $clock_drivers] $::env(CLOCK_PIN_SLEW) \
+    $antenna_count $setup_slack]
+  if {[llength $pins] == 0 && [llength $clock_drivers] == 0 && $antenna_count == 0 && $setup_slack >= 0} {
     break
   }
   set before [masters]
@@ -133,6 +165,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     route_changes
   }
 
+  # Sign-off judges the clock pins' slew at tt against 150 ps, which was about
+  # 0.21 ns at ss on this layout. A leaf that the builder drew 400 um long read
+  # 228 ps there. The buffers that drive such pins go up a size.
+  set sized 0
+  foreach inst $clock_drivers {
+    if {[regexp {^(.*__clkbuf_)(\d+)$} [[$inst getMaster] getName] -> prefix size] && $size < 16} {
+      $inst swapMaster [[ord::get_db] findMaster $prefix[expr {$size == 1 ? 2 : $size * 2}]]
+      incr sized
+    }
+  }
+  if {$sized} {
+    note "round $round: $sized clock buffers sized up"
+    place_changes $before
+    route_changes
+    set before [masters]
+  }
+
   if {$antenna_count} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ROUTED_ANTENNA_MARGIN)
     route_changes
@@ -141,9 +190,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 if {$round > $::env(ECO_ROUNDS)} {
   extract_slow
   set pins [slew_violators $check_slew]
+  set clock_drivers [slow_clock_drivers $::env(CLOCK_PIN_SLEW)]
   set_case_analysis 0 [get_ports scan_en]
-  note [format "after %d rounds: %d pins over %s ns, %d antenna violations, setup slack %.3f ns" \
-    $::env(ECO_ROUNDS) [llength $pins] $check_slew [check_antennas] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  note [format "after %d rounds: %d pins over %s ns, %d clock buffers with pins over %s ns, %d antenna violations,\
+    setup slack %.3f ns" $::env(ECO_ROUNDS) [llength $pins] $check_slew [llength $clock_drivers] \
+    $::env(CLOCK_PIN_SLEW) [check_antennas] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 check_antennas -report_file $::env(LAYOUT_DIR)/reports/10_antenna.txt
 if {[file exists $route_log]} {

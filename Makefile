@@ -181,7 +181,9 @@ notch-history: | $(SRAM_LIBERTY)
 	  -Itb -Irtl $(KIT_CELLS)/verilog/primitives.v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v $(SRAM_MODELS) \
 	  $(RTL) tb/aldan_tb_pkg.sv tb/aldan_scp_tb.sv > $(HISTORY_DIR)/build.log 2>&1 || { tail -n 20 $(HISTORY_DIR)/build.log; exit 1; }
 	$(HISTORY_DIR)/obj/bench +test=notch_delay_history +period_ns=12.5 > $(HISTORY_DIR)/run.log 2>&1; \
-	  status=$$?; grep -E 'ERROR|BENCH' $(HISTORY_DIR)/run.log | tail -n 4; exit $$status
+	  status=$$?; grep -E 'ERROR|BENCH' $(HISTORY_DIR)/run.log | tail -n 4; \
+	  test $$status -eq 0 && ! grep -q 'BENCH FAIL' $(HISTORY_DIR)/run.log && \
+	  grep -E '^BENCH (PASS|FAIL)' $(HISTORY_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 # SRAM address and mask pins at tt, against the macros' own 0.04 ns limit:
 # $(call sram_slew,DEF,REPORT,SPEF or nothing)

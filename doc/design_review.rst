@@ -143,7 +143,9 @@ Second reading
        different trees, so a fast path can race on the capture pulse.
      - medium
      - A capture mode at 40 ns with every flop on core_clk is timed for setup and
-       hold, and hold is repaired on paths between the core and lane trees.
+       hold, and hold is repaired on paths between the core and lane trees. On the
+       routed layout of run r06 hold meets by 0.083 ns at ff and setup by 3.556 ns
+       at ss.
      - Capture-mode timing (constraints/capture.sdc)
    * - S5
      - The line's single read port serves exactly one word a cycle, so the

@@ -18,10 +18,13 @@ Run   Change                         Stage reached       WNS (ns)  TNS (ns)  Hol
 04    seam and wider lane regions    global route        +0.709    0         +0.069    0                        46.52%, 36,759 cells
 03    first full sign-off (6d8d0bf)  GDS, sign-off       +0.197    0         +0.051    0          3 (npc.2)    die 4.42 mm²
 05    sign-off fixes (e394651)       GDS, sign-off       +0.357    0         +0.104    0          0            die 4.42 mm²
+06    ECO stage, clean clone         GDS, sign-off       +0.320    0         +0.069    0          0            die 4.42 mm², 37,077 cells
+      (f562d9c)
 ===== ============================== =================== ========= ========= ========= ========== ============ ========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
-r04_route_congestion.rst, r05_second_signoff.rst. runs/signoff.csv holds the
-figures that the sign-off command recorded on its last full run. layout.png is the
-routed layout and placement.png the placed one, both from the flow's own picture
+r04_route_congestion.rst, r05_second_signoff.rst, r06_clean_signoff.rst.
+runs/signoff.csv holds the figures that the sign-off command recorded on its last
+full run (r06). layout.png is the
+routed layout and placement.png the placed one of run r06, both from the flow's own picture
 steps.

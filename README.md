@@ -18,52 +18,63 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` (run r05, on commit
-e394651 and the RTL of that commit) gave SIGNOFF FAIL with three checks open:
-antenna (five met4 nets), electrical (29 scan-enable pins over the 0.5 ns
-transition at ss) and clocks (8 clock pins at 151.3 ps against 150 ps at tt). All
-other checks passed, among them slack in both modes at every corner, equivalence,
-the rtl check, gate-level simulation, coverage, mutants, crossings, power, IR drop,
-routing, DRC and LVS. Of our own scripts, capture-mode hold, the PRBS count
-crossings and the SRAM pin slew at tt miss. Every open item, with its figure, stands in
-[signoff/pending](signoff/pending). The next work is a scripted ECO on the routed
-database for the slews and antennas.
+The sign-off command gives **SIGNOFF PASS** (29 checks passed) on commit f562d9c,
+from `make signoff` in a fresh clone with an empty build folder (run r06, 29
+minutes on 8 threads). Both modes were judged at ss, tt and ff with extracted
+parasitics, together with equivalence, gate-level simulation, coverage, mutants,
+crossings, power, IR drop, routing, antennas, DRC and LVS. Of the seven steps of
+`make signoff`, the sign-off run, capture-mode timing, the clock-tree, Gray-crossing
+and utilization scripts, the scan shift simulation and the four-state reset check
+pass. Two listed misses fail, and both stand in [signoff/pending](signoff/pending).
+The SRAM address and mask pins read up to 0.0416 ns at tt against the macros' own
+0.04 ns (9 of 120 pins). The notch's delay-history run gives 16 DAC words that
+differ from the model (review row S5).
 
-**RTL freeze.** The RTL is frozen at this commit's rtl/ with EQ_TAPS = 7. The die
-outline is fixed from 46% utilization and a 2:1 aspect at 2955.96 by 1496.00 um
-(4.422 mm²), with a core of 2916.40 by 1457.92 um. Later RTL changes need a reason
-from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen with EQ_TAPS = 7. The die outline is fixed from
+46% utilization and a 2:1 aspect at 2955.96 by 1496.00 um (4.422 mm²), with a core
+of 2916.40 by 1457.92 um, which the flow takes as a setting. Later RTL changes need
+a reason from a report, a review or a failing test.
 
-Known weaknesses: the notch's read-ahead does not cover a series of shortening
-delay changes (review row S5, a listed miss), the SRAM address pins exceed the
-macros' own 0.04 ns limit at tt by a few picoseconds, capture mode is timed by our
-own script because the specification's limits have no clock for it, and four
-mutants survive (tb/README.rst).
+Known weaknesses:
+
+* The notch's read-ahead does not cover a series of shortening delay changes
+  (review row S5, a listed miss).
+* The SRAM pins are over their own slew limit at tt by up to 1.6 ps.
+* Capture mode is timed by our own script, because the specification's limits
+  have no clock for it.
+* Three mutants survive where the specification leaves the behaviour open or
+  no port shows it (tb/README.rst).
+* The equivalence check rests on random cycles for 1,226 of 17,626 compare points.
+* Sign-off's DRC does not check density.
+* Every SRAM timing and power figure is an estimate, because the views are typical
+  only.
 
 ## Targets and results
 
-Figures from run r05 (commit e394651) unless noted. Those that depend on the
-SRAM timing or power views, which are typical-only, are estimates.
+Figures from run r06 (commit f562d9c). Those that depend on the SRAM timing or power
+views, which are typical-only, are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, 3 failed | sign-off, r05 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off, r06 |
 | DAC throughput | 2 samples a cycle | 2.0 | bench, workload run |
 | Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | bench, every latency run |
 | Latency spread over resets and lane phases | 0 | 0 | bench, every latency run |
-| Setup, func and shift, ss/tt/ff with 5% OCV | met | +0.357 ns worst over modes and corners | sign-off, r05 |
-| Hold, func and shift, ss and ff | met | +0.104 ns worst over modes and corners | sign-off, r05 |
-| Capture mode at 40 ns | met | setup +2.007 ns; hold -2.265 ns from rev_sync (open) | own script, r05 |
-| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | pointers 2.48 ns, 0.28 ns; PRBS counts spread up to 1.63 ns (open) | own script, r05 |
-| core_clk skew, insertion | 0.6 ns, 3.5 ns | 0.359 ns, 3.052 ns | own script, r05 |
-| Lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.182 ns, 1.977 ns | own script, r05 |
-| Utilization, first placed database | 46% | 46.52% | flow report, r04 |
+| Setup, func and shift, ss/tt/ff with 5% OCV | met | +0.320 ns worst over modes and corners | sign-off, r06 |
+| Hold, func and shift, ss/tt/ff | met | +0.069 ns worst over modes and corners | sign-off, r06 |
+| Capture mode at 40 ns, ss and ff | met | setup +3.556 ns, hold +0.083 ns | own script, r06 |
+| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 3.33 ns, spread at most 0.32 ns | own script, r06 |
+| core_clk skew, insertion | 0.6 ns, 3.5 ns | 0.358 ns, 3.446 ns | own script, r06 |
+| Lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.169 ns, 2.220 ns | own script, r06 |
+| Clock-pin slew at tt | 150 ps | 131.7 ps | sign-off clocks, r06 |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.0416 ns, 9 of 120 pins over (open) | own script, r06 |
+| Utilization, placed database | 46% | 46.56% | flow report, r06 |
 | Outline | 2:1, long side east-west | 2955.96 by 1496.00 um | final DEF |
-| Static IR drop, SRAMs at 5 mW | at most 3% | passed (estimate) | sign-off ir, r05 |
-| Power, workload | | 114.4 mW (estimate) | sign-off power, r05 |
-| Cells | planned 37,000 | 33,720 synthesized, 36,759 placed | sign-off size, flow report |
-| Coverage, lines and branches | 90% | 99% and 99% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
+| Static IR drop, SRAMs at 5 mW | at most 3% | 0.96% (estimate) | sign-off ir, r06 |
+| Power, workload | | 114.5 mW (estimate) | sign-off power, r06 |
+| Cells | planned 37,000 | 33,738 synthesized, 37,077 placed | sign-off size, flow report |
+| Coverage, lines and branches | 90% | 98.98% and 98.61% | sign-off coverage, r06 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants, r06 |
 | Signal layers | met1 to met4 | met1 to met4 | sign-off routing |
 
 ## Building

@@ -87,9 +87,11 @@ It runs the reference model's tests, synthesis, the four-state reset check,
 the layout to detailed placement, the floorplan check, the equivalence of the
 placed netlist with the RTL, the scan shift simulation, early sign-off on the
 placed layout, capture-mode timing and the sign-off bench, mutant and coverage
-checks. `make signoff` continues through the clock trees, routing and GDS and
-runs the whole sign-off in both modes with the project's own scripts. Each stage
-is redone only when the content of its inputs changes.
+checks. `make signoff` continues through the clock trees, routing, the last
+repairs on the routed database (flow/eco.tcl) and GDS, and runs the whole sign-off
+in both modes with the project's own scripts. `make handoff` writes the views for
+the chip's integration (doc/integration.rst). Each stage is redone only when the
+content of its inputs changes.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, four-state

@@ -106,7 +106,8 @@ Address Name                  Type Reset         Fields
 0x002   STATUS                RO   0             3:0 released (live), 7:4 slip (sticky),
                                                  11:8 fifo_error (sticky), 15:12 prbs_locked
                                                  (live), 16 notch_filled (live),
-                                                 17 eq_loading (live)
+                                                 17 eq_loading (live),
+                                                 18 notch_delay_held (live)
 0x003   STATUS_CLEAR          WO   -             writing 1 to a bit of 11:4 clears that
                                                  sticky bit of STATUS
 0x004   PRBS_CONTROL          RW   0             3:0 prbs_enable, one a lane
@@ -135,7 +136,10 @@ Address Name                  Type Reset         Fields
 A decimation below 3 acts as 3, and above 10 as 10. A main_tap at or above EQ_TAPS
 trims every tap. A delay whose integer part lies outside 64 to 1020 after the
 tracker's offset is not supported. A new NOTCH_DELAY, or a new tracker offset,
-applies from the next turn start. A new NOTCH_K, CONTROL or LANE_TRIM applies within
+applies from the next turn start, as far as the notch line's read lead allows
+(the plan's Notch section, Read lead): STATUS.notch_delay_held is 1 while the
+delay in use (NOTCH_DELAY_APPLIED) differs from the one requested at the last
+turn start. A turn start with the notch disabled applies any request in full. A new NOTCH_K, CONTROL or LANE_TRIM applies within
 4 core cycles of the acknowledgement, at a pair boundary; the exact pair is not
 specified. The host changes PRBS_CONTROL and LANE_TRIM only while the lane is
 disabled in CONTROL.

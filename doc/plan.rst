@@ -154,23 +154,58 @@ At m = 32 (half a sample) they are -1024, 9216, 9216 and -1024, that is -1/16,
 
 The effective N must lie in 64 to 1020. The line holds 512 words of two v
 samples, 1,024 samples, and the oldest sample the interpolator needs is
-``v[n-N-2]``. The host writes D to NOTCH_DELAY; the applied delay is the written
-delay plus the tracker's offset, and it changes only at a turn start (below).
-The line has one read port, which serves one word a cycle, and the words for
-the next pairs are read ahead into an eight-word cache. After a reset the read
-leads the newest word it needs by five words. A move to a shorter delay uses up
-that lead at one word for two samples, and nothing wins it back but a move to a
-longer delay, which restores it to at most five words. So a change is exact from
-the turn start when it shortens the delay by no more than the lead left, or
-lengthens it by no more than 2 samples. Every move the tracker can make around
-a fixed written delay stays inside. For example, from a reset, -10 samples is
-exact, but a further -3 samples after it is not. A change outside leaves up to 8
-pairs after the turn start with an undefined vi, which then recirculates at k
-above 0, so the host makes large changes, or a series of shortening ones, with
-the notch disabled.
+``v[n-N-2]``. The host writes D to NOTCH_DELAY. The requested delay R is the
+written delay plus the tracker's offset and step; the applied delay A changes
+only at a turn start, and is R or R held as below.
 
-With the notch disabled (CONTROL.notch_enable = 0) or before its line is filled,
-vi is taken as 0, so ``y = x`` and ``v = round_16((65536 - K) x)``. The line is
+Read lead
+~~~~~~~~~
+
+The line has one read port, which serves one word a cycle, and the words for
+the next pairs are read ahead into an eight-word cache. The read leads the
+newest word that the interpolator needs by a lead L of 0 to 5 words. Let
+``c = ceil(N / 2)`` be the word offset of the applied integer delay N. While the
+read moves one word a cycle, L stays as it is; a turn start that takes c to c'
+makes it ``L + c' - c``. A shorter delay uses up the lead, a longer one wins it
+back, and the read holds it to at most 5 by reading a word again. After a core
+reset L is 5. So that no pair ever meets a word that is not in the cache, each
+turn start treats R (integer part N_R, ``c_R = ceil(N_R / 2)``) as follows.
+
+Notch active at the turn start (CONTROL.notch_enable = 1 and the line filled):
+  The range that the lead covers is ``c - L <= c' <= c + 6 - L``; the long side
+  has one word more than the lead leaves, which the read pipeline still holds.
+  If c_R lies in it, A = R. If R is shorter, A is the shortest delay in range,
+  ``N' = 2 (c - L) - 1`` with fraction 0. If R is longer, A is the longest,
+  ``N' = 2 (c + 6 - L)`` with fraction 63. The lead becomes
+  ``min(5, L + c' - c)``.
+
+Notch not active at the turn start (disabled, or the line not yet filled):
+  A = R, and the read starts again at a lead of 5 words. The cache then still
+  holds words of the old read, so vi is taken as 0 for the first 8 pairs of that
+  turn (its turn-start pair and the 7 after it), whether or not the notch is
+  enabled during them.
+
+STATUS.notch_delay_held (bit 18, live) is 1 while the delay applied at the last
+turn start differs from the one requested there, and NOTCH_DELAY_APPLIED gives
+A. A held change is therefore seen by the host, and it keeps being requested:
+each turn start moves A as far towards R as the lead allows: a longer delay
+gains at least one word a turn start, and a shorter one waits at L = 0. The
+host restores the lead by keeping the notch disabled over one turn start, at
+which R then applies in full. Every
+sequence of register writes thus gives a defined vi for every pair, which the
+reference model computes.
+
+For example, from a reset (N = 1000, L = 5), a change of -10 samples is
+applied exactly (N = 990, L = 0). A further -3 samples (N_R = 987) is held to
+989.0, the shortest delay with c' = 495, and notch_delay_held reads 1 until the
+request is back in range. With a fixed written delay applied at a lead of 5, the
+tracker's moves span under 8.5 samples (limit 255 and step 15, in 1/64
+sample), so at most 10 values of N and 6 of c, and each turn start moves N by at
+most 1; they therefore stay inside.
+
+With the notch disabled (CONTROL.notch_enable = 0), before its line is filled,
+and in the first 8 pairs of a turn that started with the notch not active, vi
+is taken as 0, so ``y = x`` and ``v = round_16((65536 - K) x)``. The line is
 filled once all 512 words have been written since the core reset ended, which
 takes 512 cycles. The SRAM is never reset, so this keeps stale words from
 recirculating after a reset. The line is written on every cycle.

@@ -6,7 +6,10 @@ The plan was read against the requirements by readers who had no part in it.
 They worked concrete cases through it and reported only faults they could show.
 Each row gives the failing case, its severity, the fix now in the plan, and the
 test or run that covers it. Rows R1 to R9 come from the first reading of the plan,
-S1 to S4 from a second one, and S5 from the testbench. Test names are the testbench runs (tb/README.rst).
+S1 to S4 from a second one, and S5 from the testbench. Rows N1 to N8 come from a
+reading of the notch's new read control (the plan, Notch, Read lead) by a reader who
+had only the requirements, the plan and the interface specification, before its RTL
+was written. Test names are the testbench runs (tb/README.rst).
 
 First reading
 =============
@@ -155,9 +158,86 @@ Second reading
        DAC words differ). The plan had stated the -10 to +2 window without the
        history.
      - medium
-     - No fix in the RTL: the host sets the delay once for the ring and the tracker
-       trims it, which stays inside the lead. The plan now states the rule with the
-       history, and the host makes a series of shortening changes with the notch
-       disabled.
-     - Run ``notch_max_k`` inside the rule; ``make notch-history`` shows the case
-       outside it and stays a listed miss
+     - A programming rule does not serve a production block, so the read control
+       was redesigned (rows N1 to N8). Every change applies exactly at its turn
+       start; one that the lead cannot cover restarts the read, the turn's first 8
+       pairs get vi = 0 and STATUS.notch_restart is set.
+     - Runs ``notch_delay_history`` (the -10 then -3 case) and
+       ``notch_delay_random``, word by word against the model
+
+Notch read control
+==================
+
+The first version of the new read control held a change that the lead could not
+cover to the nearest delay in range and showed it in a status bit. The reading
+below found that this left the loop longer than a turn for good, and the plan now
+restarts the read instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - From N = 990 and L = 0, with 987 requested and the notch disabled, an enable
+       that lands at the pair before the turn start or at it gives a held 989.0 or
+       a full 987 with 8 zero pairs, and the words differ for every later turn. The
+       plan did not say which cycle's enable decides.
+     - high
+     - The turn-start pair's view of the enable decides. An enable that lands within
+       4 cycles of a turn-start pair may be seen either way, and both outcomes are
+       defined.
+     - Run ``notch_delay_random`` (enable changes kept apart from turn starts, and
+       one at each side of a turn start)
+   * - N2
+     - NOTCH_DELAY = 1020.0 with the offset at +255 requests 1023.98, which needs
+       v[n-1025] from a line of 1,024 samples, and a 16-bit sum such as 0xFFC0 + 255
+       wraps.
+     - high
+     - R is formed without wrap-around and held to 64.0 to 1020 + 63/64.
+     - Run ``notch_delay_random`` (writes at both ends)
+   * - N3
+     - A request of 987 held at 989.0 stays there while the notch is active, since
+       L = 0 never grows back, so the loop stays two samples longer than a turn.
+     - high
+     - A change outside the lead applies in full and restarts the read, with vi = 0
+       for 8 pairs and notch_restart set.
+     - Run ``notch_delay_history``
+   * - N4
+     - With held delays, the tracker compares 989.30 with a held 989.00, not a
+       symmetric pair, or random-walks where both are held.
+     - medium
+     - Nothing is held now, so the tracker's table holds as written.
+     - Run ``gain_tracker``
+   * - N5
+     - The tracker argument needed L = 5 when the written delay was applied, and a
+       smaller limit written while the offset is larger moves N by more than 1.
+     - low
+     - The plan states both conditions, and such a move restarts the read.
+     - Reasoning in the plan
+   * - N6
+     - On the long side, c' = c + 6 - L needs a word one older than eight words
+       ahead of the read, and the re-read that caps L at 5 must not evict it.
+     - medium
+     - The cache is indexed by address, and the RTL's cycle timing keeps that word.
+       A unit test takes every L and every change from -7 to +7 words against the
+       model.
+     - Run ``notch_delay_random`` and the notch's unit test
+   * - N7
+     - A bit labelled live but latched at turn starts, with no update cycle, lets a
+       host read a mismatched STATUS and NOTCH_DELAY_APPLIED across a turn start.
+     - low
+     - notch_restart is sticky. NOTCH_DELAY_APPLIED carries the delay and the lead,
+       both updated in the cycle in which the turn-start pair leaves the notch.
+     - Run ``notch_delay_random``
+   * - N8
+     - The host could not see the lead, and the interface said "disabled" where the
+       plan said "not active" and left out the 8 pairs.
+     - low
+     - NOTCH_DELAY_APPLIED 18:16 gives the lead, and the interface states the
+       restart and its 8 pairs.
+     - Run ``notch_delay_random``

@@ -107,9 +107,9 @@ Address Name                  Type Reset         Fields
                                                  11:8 fifo_error (sticky), 15:12 prbs_locked
                                                  (live), 16 notch_filled (live),
                                                  17 eq_loading (live),
-                                                 18 notch_delay_held (live)
-0x003   STATUS_CLEAR          WO   -             writing 1 to a bit of 11:4 clears that
-                                                 sticky bit of STATUS
+                                                 18 notch_restart (sticky)
+0x003   STATUS_CLEAR          WO   -             writing 1 to a bit of 11:4 or to bit 18
+                                                 clears that sticky bit of STATUS
 0x004   PRBS_CONTROL          RW   0             3:0 prbs_enable, one a lane
 0x008+N LANE_TRIM N (N 0..3)  RW   0             8:0 trim in samples, 0 to 511
 0x00C+N PRBS_ERRORS N         RO   0             15:0 errored words, saturating
@@ -118,7 +118,8 @@ Address Name                  Type Reset         Fields
 0x012   TRACKER_CONTROL       RW   0             2:0 window w, 7:4 step, 15:8 limit
 0x013   TRACKER_OFFSET        RO   0             15:0 offset, two's complement, sign
                                                  extended to 31:16
-0x014   NOTCH_DELAY_APPLIED   RO   0xFA00        15:0 delay in use, from the last turn start
+0x014   NOTCH_DELAY_APPLIED   RO   0x0005_FA00   15:0 delay in use, 18:16 line read lead
+                                                 in words, both from the last turn start
 0x020   EQ_SET                RW   0             5:0 set; a write loads the set
 0x021   LMS_CONTROL           RW   0x0000_0003   3:0 decimation d (3 to 10), 11:8 step,
                                                  19:16 main_tap
@@ -134,14 +135,15 @@ Address Name                  Type Reset         Fields
 ======= ===================== ==== ============= ===============================================
 
 A decimation below 3 acts as 3, and above 10 as 10. A main_tap at or above EQ_TAPS
-trims every tap. A delay whose integer part lies outside 64 to 1020 after the
-tracker's offset is not supported. A new NOTCH_DELAY, or a new tracker offset,
-applies from the next turn start, as far as the notch line's read lead allows
-(the plan's Notch section, Read lead): STATUS.notch_delay_held is 1 while the
-delay in use (NOTCH_DELAY_APPLIED) differs from the one requested at the last
-turn start. A turn start with the notch disabled applies any request in full. A new NOTCH_K, CONTROL or LANE_TRIM applies within
-4 core cycles of the acknowledgement, at a pair boundary; the exact pair is not
-specified. The host changes PRBS_CONTROL and LANE_TRIM only while the lane is
+trims every tap. The delay requested at a turn start, NOTCH_DELAY plus the
+tracker's offset, is held to 64.0 to 1020 + 63/64. A new NOTCH_DELAY, or a new
+tracker offset, applies exactly from the next turn start. A change that the
+notch line's read lead cannot cover (the plan, Notch, Read lead), or any turn
+start with the notch disabled, restarts the line's read, and the first 8 pairs
+of that turn then pass without suppression (vi = 0). A restart with the notch
+enabled sets STATUS.notch_restart. A new NOTCH_K, CONTROL or LANE_TRIM applies
+within 4 core cycles of the acknowledgement, at a pair boundary; the exact pair
+is not specified. The host changes PRBS_CONTROL and LANE_TRIM only while the lane is
 disabled in CONTROL.
 
 Shared resources

@@ -152,60 +152,61 @@ The delay is ``D = N + mu`` samples, held as a 16-bit number with 6 fraction bit
 At m = 32 (half a sample) they are -1024, 9216, 9216 and -1024, that is -1/16,
 9/16, 9/16 and -1/16. At m = 0 they are 0, 16384, 0 and 0, a plain delay of N.
 
-The effective N must lie in 64 to 1020. The line holds 512 words of two v
-samples, 1,024 samples, and the oldest sample the interpolator needs is
-``v[n-N-2]``. The host writes D to NOTCH_DELAY. The requested delay R is the
-written delay plus the tracker's offset and step; the applied delay A changes
-only at a turn start, and is R or R held as below.
+The line holds 512 words of two v samples, 1,024 samples, and the oldest
+sample the interpolator needs is ``v[n-N-2]``. The host writes D to
+NOTCH_DELAY. The requested delay R is the written delay plus the tracker's
+offset and step, formed without wrap-around and held to 64.0 to 1020 + 63/64
+(N 64 to 1020), so that no write can ask for a sample that the line does not
+hold. The applied delay changes only at a turn start, to R.
 
 Read lead
 ~~~~~~~~~
 
 The line has one read port, which serves one word a cycle, and the words for
-the next pairs are read ahead into an eight-word cache. The read leads the
-newest word that the interpolator needs by a lead L of 0 to 5 words. Let
-``c = ceil(N / 2)`` be the word offset of the applied integer delay N. While the
-read moves one word a cycle, L stays as it is; a turn start that takes c to c'
-makes it ``L + c' - c``. A shorter delay uses up the lead, a longer one wins it
-back, and the read holds it to at most 5 by reading a word again. After a core
-reset L is 5. So that no pair ever meets a word that is not in the cache, each
-turn start treats R (integer part N_R, ``c_R = ceil(N_R / 2)``) as follows.
+the next pairs are read ahead into a cache of eight words indexed by address.
+The read leads the newest word that the interpolator needs by a lead L of 0 to
+5 words. Let ``c = ceil(N / 2)`` be the word offset of the applied integer delay
+N. While the read moves one word a cycle, L stays as it is, and a turn start
+that takes c to c' makes it ``L + c' - c``. A shorter delay uses up the lead and
+a longer one wins it back. After a core reset L is 5.
 
-Notch active at the turn start (CONTROL.notch_enable = 1 and the line filled):
-  The range that the lead covers is ``c - L <= c' <= c + 6 - L``; the long side
-  has one word more than the lead leaves, which the read pipeline still holds.
-  If c_R lies in it, A = R. If R is shorter, A is the shortest delay in range,
-  ``N' = 2 (c - L) - 1`` with fraction 0. If R is longer, A is the longest,
-  ``N' = 2 (c + 6 - L)`` with fraction 63. The lead becomes
-  ``min(5, L + c' - c)``.
+A turn start is exact when the notch is active there (CONTROL.notch_enable = 1
+and the line filled, as seen by the pair that starts the turn) and
+``c - L <= c' <= c + 6 - L``. The long side has one word more than the lead,
+because the read caps L at 5 by reading one word again, and the word that pair
+then needs is still in its cache slot. The lead becomes ``min(5, L + c' - c)``.
 
-Notch not active at the turn start (disabled, or the line not yet filled):
-  A = R, and the read starts again at a lead of 5 words. The cache then still
-  holds words of the old read, so vi is taken as 0 for the first 8 pairs of that
-  turn (its turn-start pair and the 7 after it), whether or not the notch is
-  enabled during them.
+Every other turn start restarts the read: a change outside that range, and
+every turn start with the notch not active. The read then starts again at a
+lead of 5 words, and the cache still holds words of the old read, so vi is taken
+as 0 for the first 8 pairs of that turn (its turn-start pair and the 7 after
+it), whatever the notch's enable does during them. A restart with the notch
+active sets STATUS.notch_restart (bit 18, sticky, cleared through STATUS_CLEAR).
+NOTCH_DELAY_APPLIED gives the applied delay in 15:0 and the lead after the last
+turn start in 18:16, both updated in the cycle in which the turn-start pair
+leaves the notch. So every change applies exactly at its turn start and the
+loop stays one turn long. A change outside the lead costs 8 pairs of the
+notch's suppression, which the host sees, and the host avoids it by making
+large changes, or a series of shorter ones, with the notch disabled over a turn
+start.
 
-STATUS.notch_delay_held (bit 18, live) is 1 while the delay applied at the last
-turn start differs from the one requested there, and NOTCH_DELAY_APPLIED gives
-A. A held change is therefore seen by the host, and it keeps being requested:
-each turn start moves A as far towards R as the lead allows: a longer delay
-gains at least one word a turn start, and a shorter one waits at L = 0. The
-host restores the lead by keeping the notch disabled over one turn start, at
-which R then applies in full. Every
-sequence of register writes thus gives a defined vi for every pair, which the
-reference model computes.
+For example, from a reset (N = 1000, c = 500, L = 5), a change of -10 samples is
+exact (N = 990, c = 495, L = 0). A further -3 samples (N = 987, c = 494) lies
+outside, so the read restarts, the turn's first 8 pairs get vi = 0, and
+notch_restart is set; L is then 5 again. With a fixed written delay and an
+unchanged tracker limit, the tracker's moves stay inside once the written delay
+has been applied with L = 5. They span under 8.5 samples (limit 255 and step 15,
+in 1/64 sample), so at most 10 values of N and 6 of c, and each turn start moves
+N by at most 1. A smaller limit written while the offset is larger moves the
+offset at once and can restart the read.
 
-For example, from a reset (N = 1000, L = 5), a change of -10 samples is
-applied exactly (N = 990, L = 0). A further -3 samples (N_R = 987) is held to
-989.0, the shortest delay with c' = 495, and notch_delay_held reads 1 until the
-request is back in range. With a fixed written delay applied at a lead of 5, the
-tracker's moves span under 8.5 samples (limit 255 and step 15, in 1/64
-sample), so at most 10 values of N and 6 of c, and each turn start moves N by at
-most 1; they therefore stay inside.
+A CONTROL write lands at a pair that is not specified (the interface, Registers).
+An enable or disable that lands within 4 cycles of a turn-start pair may
+therefore be seen by that turn start or not, and both outcomes are defined.
 
 With the notch disabled (CONTROL.notch_enable = 0), before its line is filled,
-and in the first 8 pairs of a turn that started with the notch not active, vi
-is taken as 0, so ``y = x`` and ``v = round_16((65536 - K) x)``. The line is
+and in the first 8 pairs of a turn whose turn start restarted the read, vi is
+taken as 0, so ``y = x`` and ``v = round_16((65536 - K) x)``. The line is
 filled once all 512 words have been written since the core reset ended, which
 takes 512 cycles. The SRAM is never reset, so this keeps stale words from
 recirculating after a reset. The line is written on every cycle.

@@ -44,7 +44,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units equivalence xcheck early bench capture-timing model scan-sim sram-slew notch-history signoff-run capture-final sram-slew-final ci signoff clean FORCE
+.PHONY: all synth synth-units equivalence xcheck early bench model scan-sim sram-slew notch-history signoff-run sram-slew-final ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -70,7 +70,8 @@ build/kit/%_TT_1p8V_25C.lib: $(KIT_SRAMS)/lib/%_TT_1p8V_25C.lib
 
 # Sign-off checks before routing, each into a folder of its own. The command
 # refuses a folder that holds other files, so stamps lie beside them.
-SIGNOFF_INPUTS := $(CONFIG) signoff/$(DESIGN).limits.toml signoff/pending design.json $(FUNC_SDC) $(SHIFT_SDC)
+SIGNOFF_INPUTS := $(CONFIG) signoff/$(DESIGN).limits.toml signoff/pending design.json $(FUNC_SDC) $(SHIFT_SDC) \
+  $(CAPTURE_SDC)
 STAMPS := build/signoff/stamps
 
 $(STAMPS)/early.sha256: FORCE | $(PLACED_DEF)
@@ -96,36 +97,13 @@ $(STAMPS)/bench.pass: $(STAMPS)/bench.sha256
 
 bench: $(STAMPS)/bench.pass
 
-# Capture mode is timed by our own script, since the specification's limits have
-# no clock for it: $(call capture_timing,DEF,FOLDER,SPEF folder or nothing).
-define capture_timing
-	@mkdir -p $(2)
-	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  CORNER=$$corner DEF=$(1) SDC=$(CAPTURE_SDC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	    SRAM_KIT_LEFS='$(SRAM_KIT_LEFS)' SRAM_LIBERTY='$(SRAM_LIBERTY)' KIT_CELLS=$(KIT_CELLS) \
-	    $(if $(3),SPEF=$(3)/$$corner.spef) REPORT=$(2)/$$corner.txt \
-	    $(OPENROAD) signoff/capture_timing.tcl > $(2)/$$corner.log 2>&1 || { tail -n 20 $(2)/$$corner.log; exit 1; }; \
-	  grep '^capture' $(2)/$$corner.log; \
-	done
-endef
-
-$(STAMPS)/capture.sha256: FORCE | $(PLACED_DEF)
-	$(call content_stamp,$(CAPTURE_SDC) signoff/capture_timing.tcl $(PLACED_DEF))
-
-$(STAMPS)/capture.pass: $(STAMPS)/capture.sha256 | $(SRAM_LIBERTY)
-	@rm -f $@
-	$(call capture_timing,$(PLACED_DEF),build/signoff/capture)
-	@touch $@
-
-capture-timing: $(STAMPS)/capture.pass
-
 # reference model: its own tests, and the committed cases against a fresh run
 model:
 	$(PYTHON) -m pytest -q model
 	$(PYTHON) model/make_cases.py --check
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := model synth xcheck place check-floorplan equivalence scan-sim early capture-timing bench
+CI_STEPS := model synth xcheck place check-floorplan equivalence scan-sim early bench
 
 ci:
 	@passed=0; failed=0; \
@@ -137,8 +115,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off, after routing, and capture mode on its parasitics. It runs
-# outside CI and needs the routed layout.
+# The whole sign-off of the three modes, after routing. It runs outside CI and
+# needs the routed layout.
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 SIGNOFF_OUT := build/signoff/$(DESIGN)
@@ -149,15 +127,12 @@ RECORD ?=
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LIBERTY)
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD)
 
-capture-final:
-	$(call capture_timing,$(FINAL_DEF),build/signoff/capture_final,$(SIGNOFF_OUT)/parasitics)
-
 sram-slew-final: | $(SRAM_LIBERTY)
 	$(call sram_slew,$(FINAL_DEF),build/signoff/sram_slew/final.txt,$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef)
 
 # The whole sign-off and our own scripts; every step runs, and the last line
 # counts them.
-SIGNOFF_STEPS := signoff-run capture-final sram-slew-final layout-checks scan-sim xcheck notch-history
+SIGNOFF_STEPS := signoff-run sram-slew-final layout-checks scan-sim xcheck notch-history
 
 signoff:
 	@passed=0; failed=0; \

@@ -149,7 +149,7 @@ Second reading
        hold, and hold is repaired on paths between the core and lane trees. On the
        routed layout of run r06 hold meets by 0.083 ns at ff and setup by 3.556 ns
        at ss.
-     - Capture-mode timing (constraints/capture.sdc)
+     - Sign-off, capture mode (constraints/capture.sdc) at ss, tt and ff
    * - S5
      - The line's single read port serves exactly one word a cycle, so the
        read-ahead lead that covers a shorter delay is used up and is won back only

@@ -37,6 +37,13 @@ modes = ["func"]
 period_ns = 12.5
 uncertainty_ns = [0.05, 0.4]
 
+# Scan capture pulses at the shift rate, with functional paths live
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
+
 # West edge lanes, against each lane clock at its pin
 [[timing.port]]
 name = ["lane_data*", "lane_valid*", "lane_marker*"]
@@ -47,7 +54,7 @@ against = "pin"
 # East edge DAC bus, against the forwarded dac_fclk
 [[timing.port]]
 name = ["dac_data"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 output_ns = [-1.0, 5.0]
 against = "pin"
 
@@ -90,3 +97,9 @@ max = 0
 figure = "latency_run_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 2955.96 by 1496.00 um, from 46% utilization at 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 4422000
+max = 4422200

@@ -6,8 +6,6 @@ synth = "build/synth/aldan_scp.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
-# The specification's limits give no clock for capture mode, so capture is timed
-# by signoff/capture_timing.tcl on constraints/capture.sdc.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -16,26 +14,30 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Shift keeps the functional inputs' budgets on core_clk, and the scan ports get
-# those of the plan's timing budgets.
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Test modes keep the functional inputs' budgets on core_clk, and the scan ports
+# get those of the plan's timing budgets.
 [[timing.port]]
 name = ["lane_data*", "lane_valid*", "lane_marker*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.5, 5.0]
 
 [[timing.port]]
 name = ["rev_sync"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["scan_in", "scan_en"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [1.0, 12.0]
 
 [[timing.port]]
 name = ["scan_out"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [-1.0, 12.0]
 
 # SRAMs, with the run-time LEF copies that carry antenna gate areas on their inputs
@@ -123,7 +125,7 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "lane_rst_n*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test_mode passes the port resets around their synchronizers, and they do not change while the chains shift"
 
 # coverage

@@ -40,8 +40,6 @@ Known weaknesses:
 * The notch's read-ahead does not cover a series of shortening delay changes
   (review row S5, a listed miss).
 * The SRAM pins are over their own slew limit at tt by up to 1.6 ps.
-* Capture mode is timed by our own script, because the specification's limits
-  have no clock for it.
 * Three mutants survive where the specification leaves the behaviour open or
   no port shows it (tb/README.rst).
 * The equivalence check rests on random cycles for 1,226 of 17,626 compare points.
@@ -62,7 +60,7 @@ views, which are typical-only, are estimates.
 | Latency spread over resets and lane phases | 0 | 0 | bench, every latency run |
 | Setup, func and shift, ss/tt/ff with 5% OCV | met | +0.320 ns worst over modes and corners | sign-off, r06 |
 | Hold, func and shift, ss/tt/ff | met | +0.069 ns worst over modes and corners | sign-off, r06 |
-| Capture mode at 40 ns, ss and ff | met | setup +3.556 ns, hold +0.083 ns | own script, r06 |
+| Capture mode at 40 ns, ss, tt and ff | met | setup +3.556 ns, hold +0.083 ns | sign-off, head layout of r06 |
 | Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 3.33 ns, spread at most 0.32 ns | own script, r06 |
 | core_clk skew, insertion | 0.6 ns, 3.5 ns | 0.358 ns, 3.446 ns | own script, r06 |
 | Lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.169 ns, 2.220 ns | own script, r06 |

@@ -147,8 +147,14 @@ runs/layout.png: $(LAYOUT_DIR)/stamps/layout_picture
 # our own figures beside the sign-off command, from the routed DEF and its parasitics
 CHECK_ENV = $(LAYOUT_ENV) CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL)_ss.spef
 
+# clock trees in each mode: func against the specification's limits, and shift and
+# capture, where the lane trees hang on core_clk, for their figures
 clock-trees: $(FINAL).odb
 	$(call layout_check,clock_trees,$(CHECK_ENV) $(OPENROAD) scripts/clock_tree.tcl)
+	$(call layout_check,clock_trees_shift,$(CHECK_ENV) CHECK_MODE=shift CHECK_SDC=$(SHIFT_SDC) \
+	  $(OPENROAD) scripts/clock_tree.tcl)
+	$(call layout_check,clock_trees_capture,$(CHECK_ENV) CHECK_MODE=capture CHECK_SDC=$(CAPTURE_SDC) \
+	  $(OPENROAD) scripts/clock_tree.tcl)
 
 gray-crossings: $(FINAL).odb
 	$(call layout_check,gray_crossings,$(CHECK_ENV) $(OPENROAD) scripts/gray_crossings.tcl)

@@ -1,4 +1,5 @@
-# The routed layout with its extracted parasitics, at ss in func mode
+# The routed layout with its extracted parasitics, at ss in func mode, or in the
+# mode whose constraints CHECK_SDC names
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) {
@@ -10,6 +11,10 @@ foreach liberty $::env(SRAM_LIBERTY) {
 }
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+if {[info exists ::env(CHECK_SDC)]} {
+  read_sdc $::env(CHECK_SDC)
+} else {
+  read_sdc $::env(FUNC_SDC)
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)

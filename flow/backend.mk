@@ -8,7 +8,10 @@ CAPTURE_SDC       ?= constraints/capture.sdc
 CLOCK_TRUNK_CELL   := sky130_fd_sc_hd__clkbuf_16
 CLOCK_TRUNK_STAGES := 1
 CLOCK_TRUNK_LAYERS := met3-met4
-CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# With clkbuf_4 in the list, the builder used it for single-load repeaters near
+# the trunk (0.45 ns each at ss) and for leaves of 8 registers, and core_clk took
+# 9 levels and 3.45 ns. Without it the same depth costs 3.22 ns.
+CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
 CLOCK_WEST_STAGES  := 5
 CLOCK_MAX_SKEW     := 0.3

@@ -50,6 +50,33 @@ A word with lane_valid low is stored as a zero pair and never shifts the pairs a
 it. In PRBS mode a valid word carries 24 consecutive bits of the PRBS-15 sequence,
 the earliest in bit 0.
 
+Lane resets and bring-up
+------------------------
+
+lane_rst_nN resets lane N on both sides of its elastic buffer while the rest of the
+block runs on. After a lane reset or a core reset the lane is aligned by the
+handshake of the plan (Fixed latency). The core side arms the lane 8 cycles after
+the first turn start that it sees, which is the first whose rev_sync is launched on
+the first core_clk edge after the end of a lane reset or on the second after the end
+of a core reset, or later. The lane then aligns to the first marked pair that meets
+both of these conditions:
+
+* it belongs to a later turn than the one in which the lane was armed,
+* the receiver launches it with the third lane_clkN edge after the reset ends, or
+  a later one.
+
+The lane is released in that pair's turn, and the marked pair is its first pair to
+reach the DAC, at the fixed latency, once the trim line has filled (256 cycles after
+the reset). With a lane clock that runs through the reset, this is the turn of the
+second rev_sync that the core side sees.
+
+A recovered lane clock usually starts only after the reset has ended. The lane's
+write side leaves reset on the second lane_clkN edge, so the first two edges take
+no part in the alignment. For example, take a lane that is already armed and whose
+clock starts shortly before the marked pair of turn n. If that pair comes with the
+first or second lane_clkN edge, it is missed and the lane is released in turn n + 1.
+If it comes with the third or fourth edge, the lane is released in turn n.
+
 DAC port
 --------
 
@@ -178,10 +205,18 @@ Meeting                            Outcome
 ================================== =============================================================
 Host read and schedule read        The schedule read goes first and the host read waits.
 Host write and schedule read of    The schedule gets the word being written (forwarded).
-the same word in one cycle
+the same word on one edge
 Host write to the step in use      The gain in use does not change until the next step reads the
                                    table.
 ================================== =============================================================
+
+A GAIN_DATA write never waits. Counting the first core_clk edge at which reg_req is
+high as edge 1, the word is written on edge 5 and reg_ack rises on edge 7, so the
+write lands two edges before the one that raises reg_ack. At every turn start the
+schedule reads the word of that turn's step on edge E0 + 3, where E0 is the edge on
+which rev_sync is launched (the block registers it on E0 + 1). A write that lands on
+E0 + 3 or earlier is used by that turn, the one on E0 + 3 through the forward. A
+write that lands on E0 + 4 or later is used from the step's next read.
 
 Registers
 ---------

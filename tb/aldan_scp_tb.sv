@@ -549,12 +549,14 @@ module aldan_scp_tb;
   int          last_ack_cycle;
   int          ack_timeouts;
 
-  // a gain table write took effect somewhere between its request and its acknowledge
+  // A gain table write lands somewhere between its request and its acknowledge (first, last),
+  // and by the interface on the edge two cycles before the one that raised reg_ack (landed).
   typedef struct {
     int         entry;
     logic [7:0] value;
     int         first;
     int         last;
+    int         landed;
   } gain_write_t;
 
   gain_write_t gain_writes [$];
@@ -653,7 +655,7 @@ module aldan_scp_tb;
     end else if (address == ADDR_GAIN_DATA) begin
       gain_image[register_value[ADDR_GAIN_ADDRESS]] = data[7:0];
       gain_writes.push_back('{entry: int'(register_value[ADDR_GAIN_ADDRESS]), value: data[7:0],
-                              first: reply_request_cycle, last: last_ack_cycle});
+                              first: reply_request_cycle, last: last_ack_cycle, landed: last_ack_cycle - 2});
       register_value[ADDR_GAIN_ADDRESS] = (register_value[ADDR_GAIN_ADDRESS] + 1) % 1024;
     end
   endfunction
@@ -939,6 +941,7 @@ module aldan_scp_tb;
   int  model_turns_per_step;
   int  model_last_step;
   int  model_candidates [$];
+  bit  schedule_exact;
   int  model_words;
 
   function automatic int model_sample(int index);
@@ -963,7 +966,9 @@ module aldan_scp_tb;
 
   // Gain values that the turn of `launch` may use: the table entry as it stood before the
   // previous turn start, and every value written to it between then and this turn's start at the
-  // gain stage. Before turn 0 the gain may be GAIN_FIXED or the first step.
+  // gain stage. Before turn 0 the gain may be GAIN_FIXED or the first step. With schedule_exact
+  // the turn takes the entry as it stands after the writes that landed up to its read on edge
+  // launch + 3, and GAIN_FIXED before turn 0.
   function automatic void schedule_candidates(int launch);
     int turn;
     int entry;
@@ -974,6 +979,10 @@ module aldan_scp_tb;
     window_from = launch - turn_length - 8;
     window_to = launch + 22;
     model_candidates.delete();
+    if (schedule_exact) begin
+      model_candidates.push_back((turn < 0) ? model_gain : int'(gain_landed_by(entry, launch + 3)));
+      return;
+    end
     if (turn < 0) model_candidates.push_back(model_gain);
     model_candidates.push_back(int'(gain_image_at(entry, window_from)));
     foreach (gain_writes[position]) begin
@@ -985,6 +994,17 @@ module aldan_scp_tb;
   endfunction
 
   logic [7:0] gain_before_writes [1024];
+
+  function automatic logic [7:0] gain_landed_by(int entry, int edge_index);
+    logic [7:0] value;
+    value = gain_before_writes[entry];
+    foreach (gain_writes[position]) begin
+      if (gain_writes[position].entry == entry && gain_writes[position].landed <= edge_index) begin
+        value = gain_writes[position].value;
+      end
+    end
+    return value;
+  endfunction
 
   function automatic logic [7:0] gain_image_at(int entry, int at_cycle);
     logic [7:0] value;
@@ -1989,6 +2009,8 @@ module aldan_scp_tb;
 
     progress("late lane");
     resets_late_lane();
+    progress("lane clocks that start after the reset");
+    resets_clock_after_reset();
     progress("missing rev_sync");
     resets_missing_sync();
 
@@ -2074,6 +2096,67 @@ module aldan_scp_tb;
     tag_disturb(2, release_cycle, release_cycle, release_cycle + 250, release_cycle + 256 + 3 * turn_length + 40);
     wait_lanes_active(4'hF, 256 + 4 * turn_length + 60, "late lane");
     check_status_clean(4'hF, "late lane");
+  endtask
+
+  // Receivers whose clocks start only after the lane resets have ended. Lane N's first edge comes
+  // `lead` edges before the edge that launches a marked pair, with leads 0 to 3 rotated over the
+  // lanes. A marker launched with the first or second edge is missed, and the lane aligns one
+  // turn later.
+  task automatic resets_clock_after_reset();
+    logic [31:0] status;
+    logic [3:0]  expected;
+    int          release_cycle;
+    int          marker;
+    int          lead [4];
+    int          aligned_at [4];
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_rst_n[lane] = 1'b0;
+        tag_disturb(lane, cycle, cycle + 20, FAR, NONE);
+      end
+      wait_cycles(2);
+      for (int lane = 0; lane < 4; lane++) lane_stopped[lane] = 1'b1;
+      wait_cycles(4);
+      lane_rst_n = 4'hF;
+      release_cycle = cycle;
+
+      // new phases, held while the clocks are stopped
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_offset_ps[lane] = $urandom_range(0, 2 * period_ps);
+        steer_lane(lane, lane_offset_ps[lane], 0);
+      end
+
+      // the trim lines fill while the clocks are stopped
+      marker = turn_launch_after(300);
+      expected = 4'h0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lead[lane] = (lane + round) % 4;
+        aligned_at[lane] = (lead[lane] >= 2) ? marker : marker + turn_length;
+        if (lead[lane] >= 2) expected[lane] = 1'b1;
+        tag_disturb(lane, release_cycle, release_cycle + 20, aligned_at[lane] + LATENCY - 1, aligned_at[lane] + LATENCY);
+      end
+
+      // the edge that launches pair i comes at edge_time(i) plus the lane's offset
+      for (int lane = 0; lane < 4; lane++) begin
+        fork
+          automatic int index = lane;
+          begin
+            wait_until_time(edge_time(marker - lead[index]) + real'(lane_offset_ps[index]) / 1000.0 - period / 4.0);
+            lane_stopped[index] = 1'b0;
+          end
+        join_none
+      end
+
+      wait_until_cycle(marker + 30);
+      reg_read_word(ADDR_STATUS, status);
+      if (status[3:0] !== expected) begin
+        fail($sformatf("lane clocks started %0d %0d %0d %0d edges before a marker: STATUS.released %b in its turn, expected %b",
+                       lead[0], lead[1], lead[2], lead[3], status[3:0], expected));
+      end
+      wait_until_cycle(marker + turn_length + 30);
+      check_status_clean(4'hF, "lane clocks started after the reset");
+      for (int lane = 0; lane < 4; lane++) lane_wander[lane] = 1'b1;
+    end
   endtask
 
   // missing rev_sync pulses while running and during realignment
@@ -2492,6 +2575,9 @@ module aldan_scp_tb;
     regs_coefficients();
     progress("gain schedule");
     regs_schedule();
+    progress("gain schedule against host writes of the word it reads");
+    wait_cycles(40);
+    regs_schedule_forward();
     dac_mode = DAC_OFF;
     if (model_words < 3000) fail($sformatf("only %0d DAC words were checked against the bench model", model_words));
   endtask
@@ -2707,6 +2793,73 @@ module aldan_scp_tb;
     end
     dac_mode = DAC_OFF;
     model_schedule = 1'b0;
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1));
+  endtask
+
+  // GAIN_DATA writes aimed at the edges around the schedule's read of their word. With one step a
+  // turn over words 0 and 1, the word of a turn's step is read on edge E0 + 3 of its marked pair.
+  // Each write lands on one edge from E0 + 1 to E0 + 5, so the turn must take the new word up to
+  // E0 + 3 (E0 + 3 itself by the forward) and the old one after it.
+  task automatic regs_schedule_forward();
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+    int         marker;
+    int         number;
+    int         land;
+    int         word;
+    reg_write_word(ADDR_GAIN_ADDRESS, 0);
+    reg_write_word(ADDR_GAIN_DATA, 80);
+    reg_write_word(ADDR_GAIN_DATA, 48);
+    reg_write_word(ADDR_GAIN_CONTROL, {6'h0, 10'd0, 6'h0, 10'd1});
+    for (int index = 0; index < 1024; index++) gain_before_writes[index] = gain_image[index];
+    gain_writes.delete();
+    model_turns_per_step = 0;
+    model_last_step = 1;
+    wait_cycles(40);
+    dac_mode = DAC_MODEL;
+
+    marker = turn_launch_after(0);
+    wait_until_cycle(marker + 30);
+    reg_write_word(ADDR_CONTROL, unity_control(4'h1) | (32'd1 << CONTROL_GAIN));
+    model_turn_zero = turns_launched;
+    if (next_turn_launch() < last_ack_cycle + 10) fail("bench: gain_run write too close to a turn start");
+    model_schedule = 1'b1;
+    schedule_exact = 1'b1;
+    schedule_candidates(cycle - LATENCY);
+
+    for (int trial = 0; trial < 10; trial++) begin
+      word = trial % 2;
+      land = trial / 2 + 1;
+
+      // the next turn of this word's step with room for the address write
+      marker = next_turn_launch();
+      number = turns_launched;
+      while (marker < cycle + 40 || (number - model_turn_zero) % 2 != word) begin
+        marker += turn_length;
+        number++;
+      end
+      reg_write_word(ADDR_GAIN_ADDRESS, word);
+      old_value = gain_image[word];
+      new_value = 8'($urandom_range(24, 200));
+      if (new_value == old_value) new_value = old_value + 8'd1;
+
+      // reg_req rises in the cycle before the edge that samples it, five edges before the landing
+      wait_until_time(edge_time(marker + land - 5) + 2.0);
+      host_delay_ns = 0;
+      reg_write_word(ADDR_GAIN_DATA, new_value);
+      host_delay_ns = 12;
+      if (last_ack_cycle != marker + land + 2) begin
+        fail($sformatf("GAIN_DATA write raised at cycle %0d acknowledged at %0d, expected %0d",
+                       marker + land - 5, last_ack_cycle, marker + land + 2));
+      end
+
+      wait_until_cycle(marker + 40);
+      reg_expect(ADDR_GAIN_STATUS, {8'h0, (land <= 3) ? new_value : old_value, 6'h0, 10'(word)}, '1,
+                 $sformatf("gain in use with word %0d written on edge E0 + %0d", word, land));
+    end
+    dac_mode = DAC_OFF;
+    model_schedule = 1'b0;
+    schedule_exact = 1'b0;
     reg_write_word(ADDR_CONTROL, unity_control(4'h1));
   endtask
 
@@ -3255,6 +3408,7 @@ module aldan_scp_tb;
     model_taps_has_middle = 1'b0;
     model_gain_pending = 1'b0;
     model_schedule = 1'b0;
+    schedule_exact = 1'b0;
     model_words = 0;
     model_turn_zero = 0;
     gain_writes.delete();

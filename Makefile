@@ -44,7 +44,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units equivalence xcheck early bench capture-timing model scan-sim sram-slew notch-history signoff-run capture-final sram-slew-final ci signoff clean FORCE
+.PHONY: all synth synth-units equivalence xcheck early bench capture-timing model scan-sim sram-slew notch-history elastic-proof signoff-run capture-final sram-slew-final ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -184,6 +184,13 @@ notch-history: | $(SRAM_LIBERTY)
 	  status=$$?; grep -E 'ERROR|BENCH' $(HISTORY_DIR)/run.log | tail -n 4; \
 	  test $$status -eq 0 && ! grep -q 'BENCH FAIL' $(HISTORY_DIR)/run.log && \
 	  grep -E '^BENCH (PASS|FAIL)' $(HISTORY_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# The overflow synchronizer's surviving mutant proved to change no output of the elastic
+# buffer, in both readings of an inverted q. The same proof must find the two visible
+# changes that follow it.
+elastic-proof:
+	$(PYTHON) tools/elastic_proof.py --work build/proof overflow_sync_output:equivalent \
+	  overflow_sync_register:equivalent overflow_limit:different ack_sync_output:different
 
 # SRAM address and mask pins at tt, against the macros' own 0.04 ns limit:
 # $(call sram_slew,DEF,REPORT,SPEF or nothing)

@@ -2099,15 +2099,15 @@ module aldan_scp_tb;
   endtask
 
   // Receivers whose clocks start only after the lane resets have ended. Lane N's first edge comes
-  // `lead` edges before the edge that launches a marked pair, with leads 0 to 3 rotated over the
-  // lanes. A marker launched with the first or second edge is missed, and the lane aligns one
+  // early_edges[N] edges before the edge that launches a marked pair, with 0 to 3 rotated over
+  // the lanes. A marker launched with the first or second edge is missed, and the lane aligns one
   // turn later.
   task automatic resets_clock_after_reset();
     logic [31:0] status;
     logic [3:0]  expected;
     int          release_cycle;
     int          marker;
-    int          lead [4];
+    int          early_edges [4];
     int          aligned_at [4];
     for (int round = 0; round < 4; round++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -2130,9 +2130,9 @@ module aldan_scp_tb;
       marker = turn_launch_after(300);
       expected = 4'h0;
       for (int lane = 0; lane < 4; lane++) begin
-        lead[lane] = (lane + round) % 4;
-        aligned_at[lane] = (lead[lane] >= 2) ? marker : marker + turn_length;
-        if (lead[lane] >= 2) expected[lane] = 1'b1;
+        early_edges[lane] = (lane + round) % 4;
+        aligned_at[lane] = (early_edges[lane] >= 2) ? marker : marker + turn_length;
+        if (early_edges[lane] >= 2) expected[lane] = 1'b1;
         tag_disturb(lane, release_cycle, release_cycle + 20, aligned_at[lane] + LATENCY - 1, aligned_at[lane] + LATENCY);
       end
 
@@ -2141,7 +2141,7 @@ module aldan_scp_tb;
         fork
           automatic int index = lane;
           begin
-            wait_until_time(edge_time(marker - lead[index]) + real'(lane_offset_ps[index]) / 1000.0 - period / 4.0);
+            wait_until_time(edge_time(marker - early_edges[index]) + real'(lane_offset_ps[index]) / 1000.0 - period / 4.0);
             lane_stopped[index] = 1'b0;
           end
         join_none
@@ -2151,7 +2151,7 @@ module aldan_scp_tb;
       reg_read_word(ADDR_STATUS, status);
       if (status[3:0] !== expected) begin
         fail($sformatf("lane clocks started %0d %0d %0d %0d edges before a marker: STATUS.released %b in its turn, expected %b",
-                       lead[0], lead[1], lead[2], lead[3], status[3:0], expected));
+                       early_edges[0], early_edges[1], early_edges[2], early_edges[3], status[3:0], expected));
       end
       wait_until_cycle(marker + turn_length + 30);
       check_status_clean(4'hF, "lane clocks started after the reset");

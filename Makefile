@@ -44,7 +44,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units equivalence xcheck early bench model scan-sim sram-slew notch-history signoff-run sram-slew-final ci signoff clean FORCE
+.PHONY: all synth synth-units equivalence xcheck early bench model scan-sim sram-slew notch-history elastic-proof signoff-run sram-slew-final ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -103,7 +103,7 @@ model:
 	$(PYTHON) model/make_cases.py --check
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := model synth xcheck place check-floorplan equivalence scan-sim early bench
+CI_STEPS := model synth xcheck elastic-proof place check-floorplan equivalence scan-sim early bench
 
 ci:
 	@passed=0; failed=0; \
@@ -159,6 +159,13 @@ notch-history: | $(SRAM_LIBERTY)
 	  status=$$?; grep -E 'ERROR|BENCH' $(HISTORY_DIR)/run.log | tail -n 4; \
 	  test $$status -eq 0 && ! grep -q 'BENCH FAIL' $(HISTORY_DIR)/run.log && \
 	  grep -E '^BENCH (PASS|FAIL)' $(HISTORY_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# The overflow synchronizer's surviving mutant proved to change no output of the elastic
+# buffer, in both readings of an inverted q. The same proof must find the two visible
+# changes that follow it.
+elastic-proof:
+	$(PYTHON) scripts/elastic_proof.py --work build/proof overflow_sync_output:equivalent \
+	  overflow_sync_register:equivalent overflow_limit:different ack_sync_output:different
 
 # SRAM address and mask pins at tt, against the macros' own 0.04 ns limit:
 # $(call sram_slew,DEF,REPORT,SPEF or nothing)

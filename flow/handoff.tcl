@@ -1,12 +1,25 @@
 # Hand-off views of the routed block, one step a session (HANDOFF_STEP)
 
+proc read_corner {liberty} {
+  read_liberty $liberty
+  foreach sram $::env(SRAM_LIBERTY) {
+    read_liberty $sram
+  }
+  read_db $::env(LAYOUT_DB)
+}
+
 switch $::env(HANDOFF_STEP) {
   abstract {
+    # Pins and antenna figures as the writer gives them. Its obstructions close
+    # the pins as well, so scripts/abstract_lef.py writes them anew.
     read_db $::env(LAYOUT_DB)
-
-    # Every layer in use is closed over the whole outline, so the top routes
-    # across the block on none of them and joins it at its pins alone.
     write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+  }
+
+  netlists {
+    read_db $::env(LAYOUT_DB)
+    write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(OUTPUT)
+    write_verilog -include_pwr_gnd $::env(POWER_OUTPUT)
   }
 
   parasitics {
@@ -15,15 +28,21 @@ switch $::env(HANDOFF_STEP) {
     write_spef $::env(OUTPUT)
   }
 
+  constraints {
+    # The mode's constraints as timing reads them on this layout, so that the
+    # reference pins of the budgets at the mean clock arrival are named.
+    read_corner $::env(CORNER_LIBERTY)
+    set ::clock_tree_built 1
+    read_sdc $::env(MODE_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+    write_sdc -no_timestamp $::env(OUTPUT)
+  }
+
   model {
     # One corner a session, since with several loaded a model can take the slow
     # corner's clock-to-output and hide hold misses at the top.
-    read_liberty $::env(CORNER_LIBERTY)
-    foreach liberty $::env(SRAM_LIBERTY) {
-      read_liberty $liberty
-    }
-    read_db $::env(LAYOUT_DB)
-
+    read_corner $::env(CORNER_LIBERTY)
     set ::clock_tree_built 1
     read_sdc $::env(MODEL_SDC)
     set_propagated_clock [all_clocks]
@@ -42,9 +61,9 @@ switch $::env(HANDOFF_STEP) {
     if {$master eq "NULL"} {
       error "readback: no macro $::env(DESIGN) in $::env(ABSTRACT_LEF)"
     }
-    puts [format "abstract %s: %.2f by %.2f um, %d pins" [$master getName] \
+    puts [format "abstract %s: %.2f by %.2f um, %d pins, %d obstructions" [$master getName] \
       [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] \
-      [llength [$master getMTerms]]]
+      [llength [$master getMTerms]] [llength [$master getObstructions]]]
 
     # models
     foreach liberty $::env(MODELS) {

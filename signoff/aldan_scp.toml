@@ -131,3 +131,37 @@ reason = "test_mode passes the port resets around their synchronizers, and they 
 module = "tank_combiner"
 text = ["end else if (total[half] < X_MIN) begin"]
 reason = "each term is a 12-bit sample, at least -2048, or a negated one, at least -2047, so four terms never sum below -8192, which is X_MIN"
+
+# hand-off views: the committed abstract and models are copies of the ones that
+# make handoff builds from the routed layout
+[[rebuilt]]
+committed = "views/aldan_scp.lef"
+built = "build/handoff/aldan_scp.lef"
+
+[[rebuilt]]
+committed = "views/aldan_scp_*.lib"
+built = "build/handoff/aldan_scp_*.lib"
+
+# Each check of the hand-off views refuses a damaged copy of its view.
+[[fault]]
+name = "handoff_pin_moved"
+build = "python3 scripts/damage_view.py lef-pin build/handoff/aldan_scp.lef build/handoff/aldan_scp.lef"
+command = "make handoff-check-abstract"
+says = "pin core_clk off its DEF position"
+needs = ["build/layout/final.def"]
+release = true
+
+[[fault]]
+name = "handoff_label_removed"
+build = "python3 scripts/damage_view.py gds-label build/handoff/aldan_scp.gds build/handoff/aldan_scp.gds"
+command = "make handoff-check-layout"
+says = "no label dac_fclk on met3"
+needs = ["build/handoff/aldan_scp.gds", "build/layout/final.def"]
+release = true
+
+[[fault]]
+name = "handoff_arc_changed"
+build = "python3 scripts/damage_view.py liberty-arc build/handoff/aldan_scp_ss_100C_1v60.lib build/handoff/aldan_scp_ss_100C_1v60.lib"
+command = "make handoff-check-model"
+says = "setup of rev_sync to core_clk (rise)"
+release = true

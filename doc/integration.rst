@@ -3,170 +3,363 @@ Aldan-SCP integration
 =========================
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
-sky130hd layout with seven SRAM macros, routed on met1 to met4, with its own
-power grid inside a met4 and met5 ring. The chip places it as a macro and joins
-it on all four edges. Its function, clocks and budgets are set out in *Aldan-SCP
-block plan*, and its ports and registers in *Aldan-SCP interface*.
+sky130hd layout of about 37,000 cells and seven SRAM macros, routed on met1 to
+met4, with its own grid inside a met4 and met5 ring. The chip places it as a macro
+and joins it on all four edges. Its function, clocks and budgets are set out in the
+plan (*Aldan-SCP block plan*), and its ports and registers in the interface
+specification (*Aldan-SCP interface*).
+
+Unless a table names another run, the figures come from ``make handoff`` on the
+routed layout of run r06 (commit f562d9c). The flow and the RTL have not changed
+since, and the layout in the build gives run r06's clock and slack figures again.
+The layout will be redone, so every table that a build gives is printed by
+``make integration-figures`` in the form used here, together with the files it was
+read from. Sign-off figures are taken from run record 06 (*Run 06: ECO stage and
+sign-off from a clean clone*), since no whole sign-off report lies in the build that
+made these notes.
+
+Views
+=====
+
+``make handoff`` builds the views into ``build/handoff`` from the final layout, in
+under three minutes on four threads, and checks them. ``make handoff-commit``
+copies the abstract and the three timing models into ``views/``, where they are
+committed. The sign-off configuration holds those copies equal to the ones just
+built, so they are never edited by hand. The GDS, netlists, parasitics and
+constraints are built, never committed.
+
+=================== ================================== ==============================================
+View                File                               Made from
+=================== ================================== ==============================================
+Layout              ``aldan_scp.gds``                  the flow's GDS, with the cells' and SRAMs' own
+                                                       layouts and the pin shapes on the drawing
+                                                       datatype as well
+Abstract            ``aldan_scp.lef``                  the layout tool's abstract, with obstructions
+                                                       written anew (see below)
+Timing models       ``aldan_scp_<corner>.lib``         ``write_timing_model``, one corner a session,
+                                                       func mode
+Netlist             ``aldan_scp.v``                    ``write_verilog`` without tap and fill cells
+Netlist, supplies   ``aldan_scp_pg.v``                 ``write_verilog -include_pwr_gnd``, every cell
+Parasitics          ``aldan_scp_<corner>.spef``        the flow's extraction at ss (max rules) and ff
+                                                       (min rules), and one with the kit's nominal
+                                                       rules for tt
+Constraints         ``aldan_scp_<mode>.sdc``           func, shift and capture as timing reads them on
+                                                       the layout (``write_sdc``)
+=================== ================================== ==============================================
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The constraint files
+are written out by the timing tool from the block's own constraints, so that the
+budgets referred to the mean clock arrival name the register pin they are counted
+from and no longer need the sign-off installation that the source files call. The
+SPEF files name the nets of the netlist, and a top reads them with
+``read_spef -path`` and the block's instance name.
+
+``make handoff`` ends with these checks, and ``make handoff-faults`` shows each one
+refusing a damaged copy of its view (a pin moved by 0.1 um, the label of dac_fclk
+removed, 50 ps added to one setup arc). The same three faults are listed for the
+release run of the sign-off command.
+
+============ ========================================================== ===================
+Check        Compares                                                   Tolerance
+============ ========================================================== ===================
+files        every view present and not empty, the same ports in both   exact
+             netlists, the abstract and the models, supplies in each
+abstract     size, and each pin's name, direction, layer, edge and      0.005 um
+             rectangle against the final DEF, the supplies on met5 and
+             the obstructions described below
+layout       top cell name, a label of every port on its layer's label  0.005 um
+             datatype at the DEF position with pin and drawing shapes
+             under it, and each SRAM master placed and not empty
+model        setup and hold of every clocked input, clock-to-output of  5 ps or 1%, the
+             dac_data and dac_fclk, and the insertion delays, against a larger
+             timing session of its own on the same DEF, parasitics and
+             constraints
+============ ========================================================== ===================
 
 Outline and pins
 ================
 
 The outline is 2955.96 by 1496.00 um, with its origin at the lower-left corner.
-Signal pins touch the outline. Those on the north and south edges are met2
-rectangles of 0.14 by 0.49 um, and those on the east and west edges are met3
-rectangles of 0.80 by 0.30 um. The spans below are pin centres, in um along the
-edge, from the final DEF.
+Every signal pin touches the outline. The centres below are along the edge.
 
-====== ================================================== ====== ====================
-Edge   Ports                                              Layer  Span
-====== ================================================== ====== ====================
-West   lane 3 (lane_clk3, lane_data3, lane_valid3,        met3   y 149.94 to 223.38
-       lane_marker3, lane_rst_n3)
-West   lane 2                                             met3   y 523.94 to 597.38
-West   lane 1                                             met3   y 897.94 to 971.38
-West   lane 0                                             met3   y 1271.94 to 1345.38
-East   dac_data[27:0], dac_fclk (at y 747.66)             met3   y 709.58 to 785.74
-North  rev_sync, reg_req, reg_write, reg_ack, reg_addr,   met2   x 2181.09 to 2322.77
-       reg_wdata, reg_rdata
-South  core_rst_n, test_mode, scan_en, scan_in,           met2   x 1438.65 to 1511.33
-       core_clk (at x 1477.75), scan_out
-====== ================================================== ====== ====================
+=============== ===== ===== ==== =========== ====================
+Group           Edge  Layer Pins Size (um)   Centres (um)
+=============== ===== ===== ==== =========== ====================
+lane 0          west  met3  28   0.80 x 0.30 y 1271.94 to 1345.38
+lane 1          west  met3  28   0.80 x 0.30 y 897.94 to 971.38
+lane 2          west  met3  28   0.80 x 0.30 y 523.94 to 597.38
+lane 3          west  met3  28   0.80 x 0.30 y 149.94 to 223.38
+DAC             east  met3  29   0.80 x 0.30 y 709.58 to 785.74
+register port   north met2  77   0.14 x 0.49 x 2182.93 to 2322.77
+rev_sync        north met2  1    0.14 x 0.49 x 2181.09 to 2181.09
+clock and reset south met2  2    0.14 x 0.49 x 1438.65 to 1477.75
+test            south met2  18   0.14 x 0.49 x 1440.49 to 1511.33
+=============== ===== ===== ==== =========== ====================
 
-Supplies
---------
+========= ===== ================= ====================
+Clock pin Layer Centre (um)       Capacitance, ss (fF)
+========= ===== ================= ====================
+core_clk  met2  (1477.75, 0.24)   10.5
+lane_clk0 met3  (0.40, 1312.74)   10.2
+lane_clk1 met3  (0.40, 938.74)    10.1
+lane_clk2 met3  (0.40, 564.74)    10.2
+lane_clk3 met3  (0.40, 190.74)    10.3
+dac_fclk  met3  (2955.56, 747.66) output
+========= ===== ================= ====================
+
+The other inputs load the top as follows in the ss model. The lane data inputs are
+the heaviest, mostly through the wire from the pin to the port buffer.
+
+=============== ==== ================
+Group           Pins Capacitance (fF)
+=============== ==== ================
+lane 0          27   7.2 to 55.6
+lane 1          27   15.5 to 48.7
+lane 2          27   15.3 to 46.6
+lane 3          27   15.0 to 45.2
+register port   44   3.9 to 9.4
+rev_sync        1    4.9
+clock and reset 1    7.0
+test            10   3.8 to 12.1
+=============== ==== ================
+
+Supplies and the ring
+=====================
 
 The supply pins are the north and south sides of the met5 ring, each 5 um wide.
+vssd1 is the outer ring and vccd1 the inner one. The block's static drop is counted
+with the grid fed at these pins.
 
-====== ====== ===================== ======================
-Pin    Use    Centre lines, y (um)  Extent, x (um)
-====== ====== ===================== ======================
-vccd1  power  14.54 and 1481.46     12.78 to 2943.18
-vssd1  ground 7.54 and 1488.46      5.78 to 2950.18
-====== ====== ===================== ======================
+===== ====== ===== ================== ================
+Pin   Use    Layer Centre line y (um) Extent x (um)
+===== ====== ===== ================== ================
+vccd1 power  met5  1481.46, 14.54     12.78 to 2943.18
+vssd1 ground met5  1488.46, 7.54      5.78 to 2950.18
+===== ====== ===== ================== ================
 
-The abstract closes every layer from li1 to met5 over the whole outline, so the
-top routes nothing across the block. Its grid must reach the supply pins on met5
-at the north and south sides.
-
-Views
-=====
-
-``make handoff`` writes the views into ``build/handoff`` from the final layout.
-They are taken from the routed layout of commit 6d8d0bf, and they must be made
-again after any change to it.
-
-=============== ================================ ==============================================
-View            File                             Made from
-=============== ================================ ==============================================
-Layout          ``aldan_scp.gds``                the final GDS, as streamed by the flow
-Abstract        ``aldan_scp.lef``                ``write_abstract_lef -bloat_occupied_layers``
-                                                 on the final database
-Timing models   ``aldan_scp_<corner>.lib``       ``write_timing_model``, one corner a session
-Netlist         ``aldan_scp.v``                  the final netlist
-Parasitics      ``aldan_scp_<corner>.spef``      the flow's extraction at ss (max rules) and ff
-                                                 (min rules), and an extraction with the kit's
-                                                 nominal rules for tt
-Constraints     ``aldan_scp_func.sdc``,          the constraints of func and shift mode
-                ``aldan_scp_shift.sdc``
-=============== ================================ ==============================================
-
-The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each timing model
-is written in a session of its own, with the cells of that corner, the SRAMs'
-typical view and the parasitics of that corner, in func mode. We load one corner
-a session because with several corners loaded a model can take the slow corner's
-clock-to-output, which would hide hold misses at the top. The constraints are
-the functional ones without ``set_driving_cell``, since the top drives the ports
-with its own cells. Clocks are propagated through the trees, so the models carry
-the insertion delays, and every check is referred to the clock at the pin.
-
-The netlist leaves out tap and fill cells and has no supply ports, so it serves
-timing and simulation. The GDS holds every cell. The SPEF files name the nets of
-that netlist, and a top reads them with ``read_spef -path`` and the instance
-name of the block.
-
-The target ends by reading the abstract and the three models back in a fresh
-session, and by checking that every view exists and is not empty and that the
-pins of the abstract and of each model are exactly the netlist's ports, with the
-same directions, plus the two supplies.
+The abstract obstructs li1, met1 and met4 over the whole outline. On met2 and met3
+it leaves each pin open with a border of the layer's minimum spacing (0.14 um on
+met2, 0.3 um on met3), so that a top wire can land on the pin from outside the
+outline. Only the pin's own wire lies inside that border, because the block's DRC
+keeps every other shape a spacing away. On met5 the abstract leaves open the supply
+pins and the strips that lead from a pin straight to the outline without passing
+another block shape. These are the ends of each ring side, out to the west and east
+edges, and the strips between the outer vssd1 sides and the north and south edges.
+The top therefore joins vccd1 end-on from the west or east edge, on the ring side's
+own centre line, and vssd1 from those ends or from outside the north and south
+edges. The top routes nothing across the block.
 
 Clocks
 ======
 
 core_clk reaches everything but the lane write sides, and each lane_clkN its own
 lane's capture and elastic-buffer write side. dac_fclk is core_clk through one
-buffer at the east edge, not inverted. The lane clocks are asynchronous to
-core_clk and to each other. The periods are in the plan's section *Clocks*.
+buffer at the east edge, not inverted. The lane clocks are asynchronous to core_clk
+and to each other.
 
-The models give these insertion delays, in ns, from an ideal edge at the pin to
-the registers and to the dac_fclk pin:
+The chip must balance its own clock tree against these insertion delays, from an
+edge at the block's pin to the clock pins of the flops, latches and SRAMs. They are
+the models' own clock tree figures, without the 5% derate.
 
-=============================== ============== ============== ==============
-Path                            ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
-=============================== ============== ============== ==============
-core_clk to its registers       3.2 to 3.8     1.8 to 2.1     1.2 to 1.4
-core_clk to dac_fclk            3.9            2.1            1.4
-lane_clk0..3 to their registers 1.6 to 2.3     0.9 to 1.2     0.6 to 0.8
-=============================== ============== ============== ==============
+========= ===== ============ ============ ============
+Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+========= ===== ============ ============ ============
+core_clk  4518  3.01 to 3.37 1.68 to 1.87 1.11 to 1.24
+lane_clk0 307   1.94 to 2.06 1.04 to 1.11 0.69 to 0.74
+lane_clk1 307   1.80 to 1.87 0.94 to 1.01 0.62 to 0.67
+lane_clk2 307   1.58 to 1.66 0.85 to 0.90 0.56 to 0.60
+lane_clk3 307   1.98 to 2.15 1.07 to 1.17 0.71 to 0.78
+dac_fclk  port  3.82         2.12         1.42
+========= ===== ============ ============ ============
+
+With the block's 5% early and late derate the extremes widen as follows. The
+clock-tree script of run r06, which also counts the buf_4 that the constraints put
+on the port (0.08 ns at ss), gives 3.446 ns for core_clk's latest register against
+the 3.5 ns target.
+
+========= ============ ============ ============
+Clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+========= ============ ============ ============
+core_clk  2.86 to 3.54 1.59 to 1.96 1.06 to 1.30
+lane_clk0 1.84 to 2.16 0.98 to 1.16 0.65 to 0.78
+lane_clk1 1.71 to 1.97 0.90 to 1.06 0.59 to 0.70
+lane_clk2 1.50 to 1.74 0.80 to 0.94 0.53 to 0.63
+lane_clk3 1.88 to 2.25 1.02 to 1.23 0.67 to 0.82
+dac_fclk  3.63 to 4.01 2.01 to 2.23 1.35 to 1.49
+========= ============ ============ ============
+
+Three things follow for the chip. The lane receivers send each lane's clock with its
+data, so the lane budgets hold at the block's pins whatever the chip's own tree
+does, as long as the chip routes each lane's clock and data with matched delay.
+rev_sync is counted from core_clk at the block's registers, so the timing system
+must launch it from a copy of core_clk that is delayed as much as the block's tree,
+or the hold figure below is missed. dac_fclk leaves the block together with
+dac_data, and the chip must route the two to the DAC with matched delay.
 
 Timing at the boundary
 ======================
 
-The budgets of every port are given in the interface specification, section
-*Ports*, and in the plan's section *Timing budgets*. They fall into these kinds:
+Budgets by mode
+---------------
 
-================== ========================================== ===================================
-Interface          Ports                                      Timed against
-================== ========================================== ===================================
-Lanes              lane_dataN, lane_validN, lane_markerN      lane_clkN at the pin
-Revolution         rev_sync                                   core_clk at the registers
-DAC                dac_data                                   dac_fclk at its pin
-Register port      reg_req, reg_write, reg_addr, reg_wdata,   no clock, a bound on delay and no
-                   reg_ack, reg_rdata                         hold check
-Resets             core_rst_n, lane_rst_nN                    no clock, a bound on delay and no
-                                                              hold check
-Scan               scan_in, scan_en, scan_out                 core_clk at the registers,
-                                                              in shift mode
-================== ========================================== ===================================
+The budgets come from the block's constraints of each mode and from the sign-off
+configuration. Every input is taken as driven by sky130_fd_sc_hd__buf_4 and every
+output as driving 20 fF. Clocks have 0.4 ns setup and 0.05 ns hold uncertainty and
+a 5% early and late derate, the SRAMs 10%.
 
-Every input is taken as driven by sky130_fd_sc_hd__buf_4 and every output as
-driving 20 fF. A heavier load or a weaker driver at the top uses up slack that
-the layout counted on.
+=========================== ============================== ================================ ================================
+Ports                       func (12.5 ns, every clock)    shift (40 ns, core_clk only)     capture (40 ns, core_clk only)
+=========================== ============================== ================================ ================================
+lane_dataN, lane_validN,    0.5 min, 5.0 max, lane_clkN at 0.5 min, 5.0 max, core_clk at    as shift
+lane_markerN                the pin                        the mean register arrival
+rev_sync                    0 min, 6.0 max, core_clk at    as func                          as func
+                            the mean register arrival
+dac_data                    5.0 max, 1.0 hold, dac_fclk    as func                          as func
+                            at its pin
+reg_req, reg_write,         10 ns max delay, no hold check as func                          as func
+reg_addr, reg_wdata
+reg_ack, reg_rdata          10 ns max delay from the flop, as func                          as func
+                            no hold check
+core_rst_n, lane_rst_nN     10 ns max delay, no hold check as func                          as func
+scan_in                     10 ns max delay, no hold check 1.0 min, 12.0 max, core_clk at   as shift
+                                                           the mean register arrival
+scan_out                    10 ns max delay from the flop, 12.0 max, 1.0 hold, core_clk at  as shift
+                            no hold check                  the mean register arrival
+scan_en                     held 0                         held 1, and timed as scan_in     held 0
+test_mode                   held 0                         held 1                           held 1
+=========================== ============================== ================================ ================================
 
-What the top must provide
-=========================
+The register pins that stand for the mean arrival of core_clk are named in the
+written constraint files. In run r06's layout they are
+``u_eq.group_sum[0][2][5]$_DFF_P_/CLK`` in func mode and
+``u_dac.dac_data[0]$_DFF_PP0_/CLK`` in shift and capture mode, and a top prefixes
+them with the block's instance name.
 
-DAC clock and data
+Reading the timing models
+-------------------------
+
+Each model holds setup and hold checks from every clocked input to its clock,
+referred to the clock's edge at the block's pin. They carry the block's 5% derate
+but not its clock uncertainty, which the top applies as its own. Clock-to-output
+arcs run from core_clk to each dac_data bit (rising_edge) and from core_clk to
+dac_fclk (combinational), and the clock pins carry their minimum and maximum clock
+tree paths. A top therefore times the DAC port by creating a clock on the block's
+dac_fclk pin, generated from core_clk with a division of 1, and checking dac_data
+against it at the DAC. The output arcs and the clock tree paths come out of the
+model writer without the derate, so the top must put a cell delay derate of 0.95
+early and 1.05 late on the block's instance, and no check derate, because the setup
+and hold arcs already carry theirs. The model has no common clock path to credit, so
+the DAC check at the top is then pessimistic by the derate of the tree that dac_data
+and dac_fclk share. The checks of ``make handoff`` compare exactly these readings
+with the block's own timing, and found the models within 9 ps everywhere.
+
+The worst setup and hold times at the pins, in ns and without the uncertainty, are
+these. A negative setup time means the data may arrive after the clock edge at the
+pin.
+
+========== ============ ============ ============
+Inputs     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+========== ============ ============ ============
+lane 0     0.74 / 0.35  0.28 / 0.23  0.15 / 0.15
+lane 1     1.96 / 0.31  0.87 / 0.21  0.54 / 0.13
+lane 2     1.69 / 0.17  0.82 / 0.14  0.52 / 0.09
+lane 3     0.89 / 0.21  0.37 / 0.17  0.22 / 0.11
+rev_sync   -1.86 / 2.73 -1.10 / 1.53 -0.76 / 1.02
+========== ============ ============ ============
+
+At the DAC pins, dac_fclk and dac_data arrive as follows after core_clk at its pin,
+derated, with the slack against the 5.0 ns and 1.0 ns budget counted without
+common-path credit.
+
+============ ============ ============= =========== ==========
+Corner       dac_fclk     dac_data      Setup slack Hold slack
+============ ============ ============= =========== ==========
+ss_100C_1v60 3.63 to 4.01 8.63 to 10.29 +0.45       +3.56
+tt_025C_1v80 2.01 to 2.23 4.58 to 5.46  +3.65       +1.30
+ff_n40C_1v95 1.35 to 1.49 3.05 to 3.65  +4.79       +0.52
+============ ============ ============= =========== ==========
+
+Asynchronous ports
 ------------------
 
-The DAC budget holds at the pins of the block. dac_fclk must therefore be routed
-to the DAC together with dac_data, on the same layers and with matched lengths,
-so that the DAC sees the same relation. Any skew that the routing adds between
-dac_fclk and a dac_data bit comes out of the slack that the block leaves at its
-pins (see *Caveats*).
+The register port, the resets and the scan ports in func mode have no clocked
+budget, only a bound on delay. A model cannot carry such a bound. The writer gives
+these ports setup arcs against core_clk or a lane clock, and their outputs
+rising_edge arcs from the core_clk pin that count the tree's insertion delay. The
+block's own constraints use none of these arcs, and neither should the top. It
+sets the bounds as the block's constraints do, and keeps its own part of each path
+within what is left of the 10 ns.
 
-rev_sync
---------
+================================================= ============ ============ ============
+Ports, worst internal delay (ns)                  ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+================================================= ============ ============ ============
+register port inputs to their first flop          2.74         1.39         0.87
+reg_ack and reg_rdata from their flop's clock pin 2.61         1.34         0.86
+resets to the farthest pin they reach             3.96         2.13         1.41
+scan_in in func mode                              2.70         1.43         0.92
+scan_out in func mode                             6.94         3.63         2.32
+================================================= ============ ============ ============
 
-rev_sync is launched by the timing system on the same edge as the lane sources'
-marked pair, as the plan's section *Fixed latency* describes, and it is one
-core cycle wide. Its window is counted from core_clk at the registers, which is
-later than the core_clk pin by the insertion delay above. A rev_sync
-that changes with core_clk at the pin therefore misses hold, by 2.9 ns at ss and
-1.1 ns at ff in the models of commit 6d8d0bf. The timing system must launch it
-late enough, or from a copy of core_clk that is delayed as much as the block's
-tree. The models carry the check against the pin, so timing the top with them
-shows whether it is met.
+reg_rdata changes a core cycle (12.5 ns) or more before reg_ack rises. At the pins
+the data is therefore valid at least 9.5 ns before the acknowledge at ss, which is
+12.5 ns less the 2.61 ns of reg_rdata and the 0.36 ns of core_clk skew, with no
+delay counted for reg_ack. The chip's wiring to the host may skew the two by less
+than that. The host must hold reg_write, reg_addr and reg_wdata stable from before
+it raises reg_req, as the interface specification requires.
 
-Resets
-------
+Latency
+=======
 
-core_rst_n and each lane_rst_nN are asserted asynchronously and must stay low
-for at least 50 ns, four core cycles. The block releases them through its own
-synchronizers, so the top needs no release timing. A lane reset leaves the rest
-of the block running.
+The latency from the core_clk edge on which a lane source launches a pair to the
+core_clk edge on which dac_data shows it is 22 core cycles at minimum trim, against
+the limit of 24. It was the same on every lane word of the bench's latency and
+resets runs, so the spread over resets and lane phases is 0 cycles. Counted from the
+first core_clk edge at or after the lane_clk edge that presents the pair at the pin,
+it is 20 to 22 cycles, depending on the lane phase within the receive window. These
+figures come from the bench check of the sign-off command on the RTL of this
+checkout (``make bench``, 19 of 19 bench items passed) and agree with run r06. A
+trim of T samples adds T samples.
 
-Scan
-----
+Gray crossings
+==============
+
+Every Gray pointer and count crosses between a lane clock and core_clk through a
+two-flop synchronizer on each bit. The delay runs from the launching register's
+clock pin to the first stage, and the spread adds each launching register's own
+clock arrival. The limits are 10 ns and 1.0 ns (``make gray-crossings`` at ss in
+func mode, on this layout).
+
+======= ============= ==== ============== =========== ======
+Lane    Bus           Bits Max delay (ns) Spread (ns) Result
+======= ============= ==== ============== =========== ======
+u_lane0 write pointer 4    1.016          0.209       pass
+u_lane0 read pointer  4    2.584          0.159       pass
+u_lane0 PRBS count    16   1.002          0.262       pass
+u_lane1 write pointer 4    0.880          0.061       pass
+u_lane1 read pointer  4    2.570          0.148       pass
+u_lane1 PRBS count    16   0.987          0.212       pass
+u_lane2 write pointer 4    0.868          0.084       pass
+u_lane2 read pointer  4    2.691          0.265       pass
+u_lane2 PRBS count    16   0.963          0.208       pass
+u_lane3 write pointer 4    0.857          0.075       pass
+u_lane3 read pointer  4    3.327          0.078       pass
+u_lane3 PRBS count    16   1.071          0.316       pass
+======= ============= ==== ============== =========== ======
+
+Power and IR drop
+=================
+
+The power estimate is 114.5 mW at tt_025C_1v80 (sign-off power, run r06). Its
+workload is the bench's workload case from 22.46 to 78.98 us of simulated time, in
+which all four lanes carry a beam signal with noise at their own delays, the trims
+line them up, and the notch, delay tracker, LMS trim and gain schedule all run. The
+static drop is 17.3 mV, 0.96% of 1.80 V, on the worse rail (sign-off ir, run r06),
+with each SRAM counted at 5 mW. The drops of the block and of the chip add, and the
+chip's budget is 3% per rail, so the chip's grid may drop at most 2.04% (36.7 mV)
+from its supply to the block's pins.
+
+Scan and test mode
+==================
 
 =========== ========= ======= ====================================================
 Mode        test_mode scan_en Use
@@ -176,48 +369,82 @@ shift       1         1       scan shift, core_clk at 25 MHz
 capture     1         0       capture pulses, core_clk at 25 MHz
 =========== ========= ======= ====================================================
 
-There are eight chains, from scan_in[7:0] to scan_out[7:0]. With test_mode set,
-core_clk clocks every flop and the port resets bypass their synchronizers, so
-the tester must hold the resets still while the chains shift. test_mode is
-static within a mode. Capture mode is timed inside the block by its own
-constraints and is not among the hand-off views.
+There are eight chains of 716 flops, from scan_in[0] to scan_out[0] up to
+scan_in[7] to scan_out[7]. A flush takes 716 shift cycles, and the scan shift
+simulation of run r06 passed 1,496 cycles through every chain without a wrong bit.
+With test_mode set, core_clk clocks every flop through the lane clock muxes, so the
+lane clocks are not needed, and the port resets pass around their synchronizers.
+The tester must hold the resets still while the chains shift and around a capture
+pulse. test_mode and scan_en are static within a mode. The flow's last report on
+this layout gives these slacks in ns.
 
-Caveats
-=======
+========== ========= ========
+Scene      Setup WNS Hold WNS
+========== ========= ========
+func_ss    0.201     0.251
+func_ff    1.495     0.071
+shift_ss   3.629     0.392
+shift_ff   7.690     0.090
+capture_ss 3.629     0.392
+capture_ff 7.690     0.090
+========== ========= ========
 
-The SRAMs have a typical Liberty view only, which the block derates by 10% at
-every corner. Every figure that rests on an SRAM path is an estimate, in the
-models as in the sign-off timing of the block.
+The timing models cover func mode only. A top times shift and capture with the
+netlist, the parasitics and the written constraints of that mode.
 
-The models' input checks agree with flat timing of the routed block. Their
-output arcs (dac_data, dac_fclk, reg_ack, reg_rdata, scan_out) come out without
-the 5% early and late derate of the constraints, which makes them optimistic.
-A derate of 0.95 and 1.05 on the instance at the top makes them pessimistic
-instead, because the model has no common clock path to credit. We compared the DAC
-checks at the pins, with the budgets of the constraints, in the routed layout
-of commit 6d8d0bf (slack in ns):
+Rules for the host
+==================
 
-================================ ============ ============ ====================
-Check                            Flat layout  Model        Model, 5% derate
-================================ ============ ============ ====================
-dac_data setup at ss_100C_1v60   0.85         1.18         0.49
-dac_data hold at ff_n40C_1v95    0.63         0.73         0.50
-================================ ============ ============ ====================
+These rules come from the interface specification and the plan. A host that keeps
+them gets a defined output for every sequence of writes.
 
-We advise the derate at the top, or flat timing with the netlist and parasitics
-where the margin is tight.
+=============================================== ==============================================
+Rule                                            Why
+=============================================== ==============================================
+Hold reg_write, reg_addr and reg_wdata stable   the block takes the command only once the
+while reg_req is high, raise reg_req again only synchronized request is seen, and a transfer
+after reg_ack is low, and wait for reg_ack      takes 3 to 24 core cycles
+Keep core_rst_n and lane_rst_nN low for at      every synchronizer and handshake must see
+least 50 ns                                     three clock edges
+Send rev_sync as a single core cycle pulse,     the lanes align and turn starts are counted
+at least 64 cycles apart                        on it
+Change PRBS_CONTROL and LANE_TRIM only while    both are static controls, taken without a
+the lane is disabled in CONTROL                 handshake
+Keep NOTCH_DELAY's integer part, with the       the delay line holds 1,024 samples
+tracker's offset, within 64 to 1020
+Expect a delay change to be held to the read    the line has one read port (the plan, Notch,
+lead, which STATUS bit 18 (notch_delay_held)    Read lead)
+and NOTCH_DELAY_APPLIED show
+Disable the notch over one turn start to apply  the read then starts again at a lead of 5
+a held delay in full                            words
+=============================================== ==============================================
 
-The models do not carry the delay bounds of the asynchronous ports (register
-port, resets, and the scan ports in func mode), so the top sets them as the
-block's constraints do. In the models the outputs of the register port are timed
-from the core_clk pin. The insertion delay then counts against their bound,
-which the block's constraints measure without clock latency.
+A new NOTCH_DELAY or tracker offset applies at the next turn start, as far as the
+line's read lead allows. The read leads the newest word the interpolator needs by
+0 to 5 words, and a turn start moves the applied delay only within the range that
+the lead covers. A request outside it is held to the nearest delay in range, and
+STATUS.notch_delay_held reads 1 until the request is back in range. Each later turn
+start moves the delay further towards the request, a longer delay by at least one
+word, while a shorter one waits at a lead of 0. For example, from a reset (N = 1000,
+a lead of 5) a change of -10 samples applies exactly and uses up the lead, and a
+further -3 samples is held to 989.0. A turn start with the notch disabled applies
+any request in full and restores the lead, and vi is taken as 0 for the first 8
+pairs of that turn.
 
-The models are for func mode. Shift mode is timed with the netlist, the
-parasitics and the shift constraints.
+Estimates and what is unchecked
+===============================
 
-The constraint files take the reference pin of their core_clk budgets (rev_sync,
-and in shift mode the scan and lane ports) from ``at_mean_arrival``, a procedure
-that the sign-off installation provides. Where it is not at hand, those lines
-need a register clock pin at the tree's mean arrival, or the insertion delay
-above as a fixed latency.
+The SRAMs have a typical Liberty view only, which the block derates by 10% at every
+corner. The sign-off slack of every path through an SRAM, the power and the static
+drop are therefore estimates. The models' port figures reach no SRAM pin, but the
+clock trees load the SRAM clock pins with the typical view's capacitance, so the
+insertion delays rest on it too.
+
+Some things are not checked by ``make handoff``. The models are compared with the
+block at zero input slew and at the constraints' 20 fF load only, and their slew
+and load tables are taken as the writer gives them. The bounds of the asynchronous
+ports are not in the models at all. No chip-level DRC or LVS has been run with the
+abstract or the GDS, and the tt parasitics come from our own extraction with the
+kit's nominal rules, which sign-off does not read. The sign-off command's check of
+the committed views against the built ones passed on this build, but its release
+run, which plants the three view faults, has not been run.

@@ -16,7 +16,7 @@ CLOCKS = ["core_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3", "dac_f
 GROUPS = [
     ("lane 0", r"lane_[a-z_]+0(\[\d+\])?"), ("lane 1", r"lane_[a-z_]+1(\[\d+\])?"),
     ("lane 2", r"lane_[a-z_]+2(\[\d+\])?"), ("lane 3", r"lane_[a-z_]+3(\[\d+\])?"),
-    ("DAC", r"dac_\w+(\[\d+\])?"), ("register port", r"reg_\w+(\[\d+\])?"), ("revolution", r"rev_sync"),
+    ("DAC", r"dac_\w+(\[\d+\])?"), ("register port", r"reg_\w+(\[\d+\])?"), ("rev_sync", r"rev_sync"),
     ("clock and reset", r"core_(clk|rst_n)"), ("test", r"(test_mode|scan_\w+)(\[\d+\])?"),
 ]
 WANTED = [

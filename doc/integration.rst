@@ -389,8 +389,11 @@ capture_ss 3.629     0.392
 capture_ff 7.690     0.090
 ========== ========= ========
 
-The timing models cover func mode only. A top times shift and capture with the
-netlist, the parasitics and the written constraints of that mode.
+The flow reports the same worst paths in shift and capture. Run r06's own capture
+script, which reads the parasitics ahead of the constraints, gave +0.448 ns of hold
+at ss and +0.083 ns at ff in capture mode. The timing models cover func mode only.
+A top times shift and capture with the netlist, the parasitics and the written
+constraints of that mode.
 
 Rules for the host
 ==================

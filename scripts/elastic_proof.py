@@ -79,7 +79,7 @@ def prepare(work, name):
         if content.count(text) != 1:
             raise RuntimeError(f"{name}: {text.strip()!r} occurs {content.count(text)} times in {file_name}")
         path.write_text(content.replace(text, replacement))
-    shutil.copy(ROOT / "tools" / "elastic_miter.ys", work / "elastic_miter.ys")
+    shutil.copy(ROOT / "scripts" / "elastic_miter.ys", work / "elastic_miter.ys")
 
 
 def prove(work):

@@ -6,6 +6,8 @@ from pathlib import Path
 # register map
 ID = 0x000
 CONTROL = 0x001
+STATUS = 0x002
+STATUS_CLEAR = 0x003
 LANE_TRIM = 0x008
 NOTCH_DELAY = 0x010
 NOTCH_K = 0x011
@@ -30,6 +32,19 @@ WORDS_PER_SET = 8
 LMS_TAP_DELAY = 8
 MIN_TURN_PAIRS = 64
 TRACKER_SUM_LIMIT = (1 << 40) - 1
+
+# notch delay and line read
+DELAY_RESET = 0xFA00
+DELAY_MIN = 64 << 6
+DELAY_MAX = 1020 << 6 | 63
+LEAD_MAX = 5
+LEAD_LONG_EXTRA = 1
+RESTART_PAIRS = 8
+
+# STATUS bits
+STATUS_RELEASED = 0xF
+STATUS_NOTCH_FILLED = 1 << 16
+STATUS_NOTCH_RESTART = 1 << 18
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "aldan_pkg.sv"
 
@@ -127,6 +142,23 @@ def tracker_move(offset, sum_a, sum_b, step, limit):
     return max(-limit, min(limit, offset))
 
 
+def requested_delay(written, offset):
+    """R from NOTCH_DELAY and the tracker's offset with its step, held to what the line holds."""
+    return max(DELAY_MIN, min(DELAY_MAX, written + offset))
+
+
+def word_offset(delay):
+    return ((delay >> 6) + 1) // 2
+
+
+def read_lead(lead, old_delay, new_delay, active):
+    """Lead after a turn start, and whether that turn start restarts the read."""
+    change = word_offset(new_delay) - word_offset(old_delay)
+    if active and -lead <= change <= LEAD_MAX + LEAD_LONG_EXTRA - lead:
+        return min(LEAD_MAX, lead + change), False
+    return LEAD_MAX, True
+
+
 def dac_sample(z, gain):
     return saturate(round_bits(z * gain, 6), 14)
 
@@ -150,7 +182,7 @@ class AldanModel:
         # registers at reset
         self.control = 0
         self.lane_trim = [0] * LANES
-        self.notch_delay = 0xFA00
+        self.notch_delay = DELAY_RESET
         self.notch_k = 0
         self.tracker_control = 0
         self.eq_set = 0
@@ -171,7 +203,13 @@ class AldanModel:
         self.tracker_position = None
         self.sum_a = 0
         self.sum_b = 0
-        self.delay_applied = 0xFA00
+        self.delay_applied = DELAY_RESET
+        self.lead = LEAD_MAX
+        self.notch_restart = 0
+        self.restart_pairs_left = 0
+
+        # every stream starts after the notch line has filled
+        self.line_filled = True
 
         self.gain_turn = None
         self.gain_step = 0
@@ -197,6 +235,9 @@ class AldanModel:
             "dac_saturated": 0,
             "tracker_moves": 0,
             "tracker_clamped": 0,
+            "delay_clamped": 0,
+            "notch_restarts": 0,
+            "notch_restarts_inactive": 0,
         }
 
     # control fields
@@ -274,6 +315,9 @@ class AldanModel:
         data &= 0xFFFFFFFF
         if address == CONTROL:
             self.control = data & 0x1FFF
+        elif address == STATUS_CLEAR:
+            if data & STATUS_NOTCH_RESTART:
+                self.notch_restart = 0
         elif LANE_TRIM <= address < LANE_TRIM + LANES:
             self.lane_trim[address - LANE_TRIM] = data & 0x1FF
         elif address == NOTCH_DELAY:
@@ -309,6 +353,8 @@ class AldanModel:
             return BLOCK_ID
         if address == CONTROL:
             return self.control
+        if address == STATUS:
+            return self.status
         if LANE_TRIM <= address < LANE_TRIM + LANES:
             return self.lane_trim[address - LANE_TRIM]
         if address == NOTCH_DELAY:
@@ -320,7 +366,7 @@ class AldanModel:
         if address == TRACKER_OFFSET:
             return self.tracker_offset & 0xFFFFFFFF
         if address == NOTCH_DELAY_APPLIED:
-            return self.delay_applied
+            return self.lead << 16 | self.delay_applied
         if address == EQ_SET:
             return self.eq_set
         if address == LMS_CONTROL:
@@ -344,6 +390,16 @@ class AldanModel:
             self.gain_address = (self.gain_address + 1) % GAIN_WORDS
             return word
         raise ModelError(f"read of 0x{address:03x} is not modelled")
+
+    @property
+    def status(self):
+        # lanes released at the second turn start, no slip, FIFO error or PRBS lock, no load running
+        value = STATUS_RELEASED if self.turns >= 2 else 0
+        if self.line_filled:
+            value |= STATUS_NOTCH_FILLED
+        if self.notch_restart:
+            value |= STATUS_NOTCH_RESTART
+        return value
 
     def _memory_word(self, memory, address, name):
         word = memory[address]
@@ -389,11 +445,13 @@ class AldanModel:
             else:
                 self.tracker_position += 1
             direction, _ = tracker_phase(self.tracker_position, window)
-            delay = self.notch_delay + self.tracker_offset + direction * step
+            offset = self.tracker_offset + direction * step
         else:
             self.tracker_position = None
-            delay = self.notch_delay + self.tracker_offset
-        self.delay_applied = delay & 0xFFFF
+            offset = self.tracker_offset
+        self._apply_delay(requested_delay(self.notch_delay, offset))
+        if self.notch_delay + offset != self.delay_applied:
+            self.events["delay_clamped"] += 1
 
         if self.gain_run:
             if self.gain_turn is None:
@@ -406,6 +464,17 @@ class AldanModel:
             self.gain_step = step_index
         else:
             self.gain_turn = None
+
+    def _apply_delay(self, delay):
+        active = bool(self.notch_enable) and self.line_filled
+        self.lead, restart = read_lead(self.lead, self.delay_applied, delay, active)
+        self.delay_applied = delay
+        self.restart_pairs_left = RESTART_PAIRS if restart else 0
+        if restart and active:
+            self.notch_restart = 1
+            self.events["notch_restarts"] += 1
+        elif restart:
+            self.events["notch_restarts_inactive"] += 1
 
     def _tracker_decide(self):
         previous = self.tracker_offset
@@ -450,11 +519,12 @@ class AldanModel:
             earlier, later = unpack_lane(data) if valid and released else (0, 0)
             self.lane_samples[lane] += [earlier, later]
 
-        if self.notch_enable:
-            integer_delay = self.delay_applied >> 6
-            if not 64 <= integer_delay <= 1020:
-                raise ModelError(f"pair {self.pairs}: notch delay 0x{self.delay_applied:04x} out of range")
-            taps = notch_taps(self.delay_applied & 0x3F)
+        # the first pairs after a restart read no line
+        reading = self.notch_enable and self.line_filled and not self.restart_pairs_left
+        if self.restart_pairs_left:
+            self.restart_pairs_left -= 1
+        integer_delay = self.delay_applied >> 6
+        taps = notch_taps(self.delay_applied & 0x3F)
 
         for half in range(2):
             n = 2 * self.pairs + half
@@ -472,7 +542,7 @@ class AldanModel:
                 self.events["combiner_saturated"] += 1
 
             # notch
-            if self.notch_enable:
+            if reading:
                 line = [self._history(self.v_samples, n - integer_delay + offset) for offset in (1, 0, -1, -2)]
                 vi = interpolate(taps, line)
             else:

@@ -165,6 +165,9 @@ def notch_max_k(eq_taps):
     case.write(model.NOTCH_DELAY, period * 64)
     case.write(model.NOTCH_K, 65535)
     case.write(model.CONTROL, control(negate=0xF, notch=1))
+
+    # the stream's first turn start takes N from 1000 to 400 and restarts the read
+    case.reads = [model.NOTCH_DELAY_APPLIED, model.STATUS]
     return case
 
 

@@ -157,6 +157,156 @@ def test_notch_off_passes_x():
     assert dac_pair(expected[150]) == (1234, 0)
 
 
+# notch delay and read lead
+
+def delay(whole, fraction=0):
+    return whole << 6 | fraction
+
+
+def test_requested_delay_held_at_both_ends_without_wrap():
+    assert model.requested_delay(delay(1020), 255) == delay(1020, 63)
+    assert model.requested_delay(0xFFC0, 255) == delay(1020, 63)
+    assert model.requested_delay(0xFFFF, 0) == delay(1020, 63)
+    assert model.requested_delay(delay(64), -1) == delay(64)
+    assert model.requested_delay(0, -255) == delay(64)
+    assert model.requested_delay(delay(500, 7), -15) == delay(499, 56)
+
+
+def test_word_offset_rounds_up():
+    assert model.word_offset(delay(1000)) == 500
+    assert model.word_offset(delay(987, 63)) == 494
+    assert model.word_offset(delay(64)) == 32
+
+
+def test_plan_example_lead():
+    lead, restart = model.read_lead(5, delay(1000), delay(990), True)
+    assert (lead, restart) == (0, False)
+    assert model.read_lead(lead, delay(990), delay(987), True) == (5, True)
+
+
+@pytest.mark.parametrize("lead", range(6))
+def test_lead_range_ends(lead):
+    start = delay(600)
+    c = model.word_offset(start)
+    for change in range(-8, 9):
+        new = delay(2 * (c + change))
+        exact = -lead <= change <= 6 - lead
+        after = min(5, lead + change) if exact else 5
+        assert model.read_lead(lead, start, new, True) == (after, not exact), change
+
+
+def test_turn_start_without_notch_restarts():
+    assert model.read_lead(3, delay(600), delay(600), False) == (5, True)
+    assert model.read_lead(5, delay(600), delay(601), False) == (5, True)
+
+
+def random_turns(turns, seed, pairs_per_turn=TURN):
+    rng = __import__("random").Random(seed)
+    words = []
+    for pair in range(turns * pairs_per_turn):
+        marker = int(pair % pairs_per_turn == 0)
+        words.append([(marker, 1, lane_word(rng.randint(-300, 300), rng.randint(-300, 300)))
+                      for _ in range(model.LANES)])
+    return words
+
+
+def run_turns(aldan, words, first_turn, turns):
+    for pair in range(first_turn * TURN, (first_turn + turns) * TURN):
+        aldan.step(words[pair])
+
+
+def turn_passes_x(aldan, turn, pairs):
+    first = 2 * turn * TURN
+    return [aldan.y_samples[n] == aldan.x_samples[n] for n in range(first, first + 2 * pairs)]
+
+
+def test_plan_example_through_the_model():
+    words = random_turns(40, 2001)
+    aldan = block([(model.NOTCH_K, 32768), (model.CONTROL, 0x110F)])
+    assert aldan.read(model.NOTCH_DELAY_APPLIED) == 0x0005FA00
+    run_turns(aldan, words, 0, 20)
+    assert aldan.read(model.STATUS) == 0x1000F
+
+    # -10 samples is exact and uses up the lead
+    aldan.write(model.NOTCH_DELAY, delay(990))
+    run_turns(aldan, words, 20, 1)
+    assert aldan.read(model.NOTCH_DELAY_APPLIED) == 0x0000F780
+    assert aldan.read(model.STATUS) & model.STATUS_NOTCH_RESTART == 0
+    assert not any(turn_passes_x(aldan, 20, 8))
+
+    # a further -3 restarts the read, and the turn's first 8 pairs pass x
+    aldan.write(model.NOTCH_DELAY, delay(987))
+    run_turns(aldan, words, 21, 1)
+    assert aldan.read(model.NOTCH_DELAY_APPLIED) == 0x0005F6C0
+    assert aldan.read(model.STATUS) == 0x5000F
+    assert all(turn_passes_x(aldan, 21, 8))
+    assert not any(turn_passes_x(aldan, 21, 9)[16:])
+
+    aldan.write(model.STATUS_CLEAR, 1 << 18)
+    assert aldan.read(model.STATUS) == 0x1000F
+
+    # with L = 5 again, -3 more is exact
+    aldan.write(model.NOTCH_DELAY, delay(984))
+    run_turns(aldan, words, 22, 1)
+    assert aldan.read(model.NOTCH_DELAY_APPLIED) == 0x0003F600
+    assert aldan.read(model.STATUS) == 0x1000F
+    assert aldan.events["notch_restarts"] == 1
+
+
+def test_status_clear_leaves_other_bits_and_needs_bit_18():
+    aldan = model.AldanModel(8)
+    aldan.notch_restart = 1
+    aldan.write(model.STATUS_CLEAR, 0xFF0)
+    assert aldan.read(model.STATUS) & model.STATUS_NOTCH_RESTART
+    aldan.write(model.STATUS_CLEAR, 1 << 18)
+    assert not aldan.read(model.STATUS) & model.STATUS_NOTCH_RESTART
+
+
+def test_disabled_turn_start_restarts_without_status():
+    words = random_turns(30, 2002)
+    aldan = block([(model.NOTCH_K, 16384), (model.CONTROL, 0x110F)])
+    run_turns(aldan, words, 0, 20)
+    aldan.write(model.NOTCH_DELAY, delay(900))
+    aldan.write(model.CONTROL, 0x100F)
+    run_turns(aldan, words, 20, 1)
+    assert aldan.read(model.NOTCH_DELAY_APPLIED) == 0x0005E100
+    assert aldan.notch_restart == 0
+
+    # an enable in the turn's first pairs still reads no line before pair 8
+    for pair in range(21 * TURN, 21 * TURN + 3):
+        aldan.step(words[pair])
+    aldan.write(model.CONTROL, 0x110F)
+    for pair in range(21 * TURN + 3, 22 * TURN):
+        aldan.step(words[pair])
+    assert all(turn_passes_x(aldan, 21, 8))
+    assert not any(turn_passes_x(aldan, 21, 9)[16:])
+    assert aldan.notch_restart == 0
+
+
+def test_restart_before_the_line_fills_sets_no_status():
+    words = random_turns(3, 2003)
+    aldan = block([(model.NOTCH_DELAY, delay(100)), (model.CONTROL, 0x110F)])
+    aldan.line_filled = False
+    run_turns(aldan, words, 0, 1)
+    assert aldan.lead == 5 and aldan.restart_pairs_left == 0
+    assert aldan.read(model.STATUS) & model.STATUS_NOTCH_RESTART == 0
+    assert all(turn_passes_x(aldan, 0, TURN))
+
+
+def test_tracker_step_held_at_the_top_of_the_line():
+    words = random_turns(12, 2004)
+    aldan = block([
+        (model.NOTCH_DELAY, delay(1020, 60)),
+        (model.TRACKER_CONTROL, 0 | 15 << 4 | 40 << 8),
+        (model.CONTROL, 0x150F),
+    ])
+    run_turns(aldan, words, 0, 1)
+    assert aldan.delay_applied == delay(1020, 63)
+    run_turns(aldan, words, 1, 2)
+    assert aldan.delay_applied == delay(1020, 45)
+    assert aldan.events["delay_clamped"] == 2
+
+
 # trim
 
 def test_trim_of_one_sample_takes_later_half_of_previous_word():

@@ -99,8 +99,8 @@
       "+test=prbs",
       "+test=lane_valid",
       "+test=capture",
-      "+test=notch_max_k",
-      "+test=notch_half_sample",
+      "+test=notch_delay_history",
+      "+test=notch_delay_random",
       "+test=trims",
       "+test=eq_lms",
       "+test=gain_tracker"

@@ -1078,21 +1078,20 @@ module aldan_scp_tb;
   // data path model
 
   // The path from the lane words to dac_data as the plan gives it, for released lanes at trim 0,
-  // a filled notch line and a fixed gain, checked on every DAC word. The notch, the pair count
-  // and the tracker have one state. Around a set load the taps have several, one for each cycle
-  // in which the EQ_SET write and the switch may fall, and every DAC word keeps those that give it.
-  // Pair L enters the equalizer in cycle L + 13 and leaves it in cycle L + 18.
+  // a filled notch line and a fixed gain, checked on every DAC word. The pair count and the
+  // tracker have one state. Around a set load the taps have several, one for each cycle in which
+  // the EQ_SET write and the switch may fall, and every DAC word keeps those that give it. The
+  // notch has views in the same way (see below). Pair L enters the notch in cycle L + 12 and the
+  // equalizer in cycle L + 13, and leaves the equalizer in cycle L + 18.
   localparam int HYPOTHESES = 256;
   localparam int LINE       = 4096;
   localparam longint SUM_LIMIT = (64'sd1 <<< 40) - 1;
 
   bit [3:0] path_lanes;
   bit [3:0] path_negate;
-  bit       path_notch;
   int       path_k;
   int       path_k_next;
   int       path_k_from;
-  int       path_delay;
   int       path_gain;
   bit       path_lms;
   int       path_decimation;
@@ -1101,7 +1100,6 @@ module aldan_scp_tb;
   int       path_from;
   int       path_skip_from;
   int       path_skip_to;
-  int       path_v [LINE];
   int       path_y [16];
   int       path_pair_count;
   int       path_words;
@@ -1130,31 +1128,262 @@ module aldan_scp_tb;
   int       hyp_switch [HYPOTHESES];
   int       hyp_late [HYPOTHESES];
 
+  // NOTCH_DELAY writes, each with the launch of the turn start that takes it
+  typedef struct {
+    int delay;
+    int from;
+  } delay_write_t;
+
+  delay_write_t delay_writes [$];
+
   // tracker state, kept at the turn starts
   bit       trk_enabled;
   int       trk_enable_from;
   int       trk_disable_from;
   int       trk_written;
-  int       trk_written_next;
-  int       trk_written_from;
   int       trk_window;
   int       trk_step;
   int       trk_limit;
   int       trk_position;
   int       trk_offset;
+  int       trk_term;
   int       trk_applied;
   longint   trk_sum_a;
   longint   trk_sum_b;
   int       trk_moves;
   int       trk_clamps;
 
+  // The notch has one view for each pair at which a notch_enable change may have landed, and where
+  // that pair lies within 4 of a turn-start pair, one more in which the turn start takes the other
+  // value. A view holds the line, the enable, the applied delay, the read lead, the pairs left
+  // with vi = 0 and notch_restart. A DAC word, or a read of NOTCH_DELAY_APPLIED or STATUS, drops
+  // the views that disagree with it, and views that have become equal are joined.
+  localparam int VIEWS       = 32;
+  localparam int NOTCH_CYCLE = 12;
+  localparam int LINE_READ   = 1100;
+
+  int       view_count;
+  int       view_v [VIEWS][LINE];
+  int       view_y [VIEWS][16];
+  bit       view_enabled [VIEWS];
+  bit       view_enable_next [VIEWS];
+  int       view_enable_from [VIEWS];
+  int       view_switch [VIEWS];
+  int       view_turn_at [VIEWS];
+  bit       view_turn_enable [VIEWS];
+  int       view_delay [VIEWS];
+  int       view_lead [VIEWS];
+  int       view_zero_pairs [VIEWS];
+  bit       view_restart [VIEWS];
+  bit       view_seen [VIEWS];
+  int       view_join_at;
+  int       view_splits;
+  int       view_drops;
+  bit       view_warned;
+
+  // turn starts of the first view while it is the only one
+  int       notch_turn_starts;
+  int       notch_exact [NOTCH_LEAD_MAX + 1][2];
+  int       notch_restarts_short;
+  int       notch_restarts_long;
+  int       notch_restarts_idle;
+  int       notch_held_low;
+  int       notch_held_high;
+
+  function automatic void views_reset();
+    view_count = 1;
+    for (int index = 0; index < LINE; index++) view_v[0][index] = 0;
+    for (int index = 0; index < 16; index++) view_y[0][index] = 0;
+    view_enabled[0] = 1'b0;
+    view_enable_from[0] = NONE;
+    view_switch[0] = NONE;
+    view_turn_at[0] = NONE;
+    view_delay[0] = NOTCH_DELAY_RESET;
+    view_lead[0] = NOTCH_LEAD_MAX;
+    view_zero_pairs[0] = 0;
+    view_restart[0] = 1'b0;
+    view_seen[0] = 1'b0;
+    view_join_at = NONE;
+    view_splits = 0;
+    view_drops = 0;
+    view_warned = 1'b0;
+    notch_turn_starts = 0;
+    foreach (notch_exact[lead, side]) notch_exact[lead][side] = 0;
+    notch_restarts_short = 0;
+    notch_restarts_long = 0;
+    notch_restarts_idle = 0;
+    notch_held_low = 0;
+    notch_held_high = 0;
+  endfunction
+
+  function automatic void view_copy(int from, int to);
+    for (int index = 0; index < LINE; index++) view_v[to][index] = view_v[from][index];
+    for (int index = 0; index < 16; index++) view_y[to][index] = view_y[from][index];
+    view_enabled[to] = view_enabled[from];
+    view_enable_next[to] = view_enable_next[from];
+    view_enable_from[to] = view_enable_from[from];
+    view_switch[to] = view_switch[from];
+    view_turn_at[to] = view_turn_at[from];
+    view_turn_enable[to] = view_turn_enable[from];
+    view_delay[to] = view_delay[from];
+    view_lead[to] = view_lead[from];
+    view_zero_pairs[to] = view_zero_pairs[from];
+    view_restart[to] = view_restart[from];
+    view_seen[to] = view_seen[from];
+  endfunction
+
+  // The enable as the RTL sees it changes at once in every view, for a change that the lanes and
+  // the line keep out of sight.
+  function automatic void views_force_enable(bit enable);
+    for (int view = 0; view < view_count; view++) begin
+      view_enabled[view] = enable;
+      view_enable_from[view] = NONE;
+    end
+  endfunction
+
+  // A notch_enable change seen from pair `first` to pair `last`: every view splits into one for
+  // each pair.
+  function automatic void views_split_enable(bit enable, int first, int last);
+    int count;
+    int pairs;
+    int into;
+    int near;
+    int doubled;
+    count = view_count;
+    pairs = last - first + 1;
+    near = NONE;
+    if (last_turn_launch >= first - 4 && last_turn_launch <= last + 4) near = last_turn_launch;
+    if (next_turn_launch() >= first - 4 && next_turn_launch() <= last + 4) near = next_turn_launch();
+    doubled = 0;
+    if (near != NONE) begin
+      for (int pair = first; pair <= last; pair++) if (pair >= near - 4 && pair <= near + 4) doubled++;
+    end
+    if (count * (pairs + doubled) > VIEWS) begin
+      fail($sformatf("bench: %0d notch views for an enable change, more than %0d", count * (pairs + doubled), VIEWS));
+      return;
+    end
+    for (int view = 0; view < count; view++) begin
+      if (view_enable_from[view] != NONE) fail("bench: a notch_enable change while another one is still open");
+    end
+    for (int index = 1; index < pairs; index++) begin
+      for (int view = 0; view < count; view++) view_copy(view, index * count + view);
+    end
+    for (int index = 0; index < pairs; index++) begin
+      for (int view = 0; view < count; view++) begin
+        into = index * count + view;
+        view_enable_next[into] = enable;
+        view_enable_from[into] = first + index;
+        view_switch[into] = first + index;
+      end
+    end
+    view_count = count * pairs;
+
+    // the turn start nearby may take either value
+    for (int index = 0; index < count * pairs; index++) begin
+      if (near != NONE && view_switch[index] >= near - 4 && view_switch[index] <= near + 4) begin
+        view_copy(index, view_count);
+        view_turn_at[view_count] = near;
+        view_turn_enable[view_count] = (view_switch[index] <= near) ? !enable : enable;
+        view_count++;
+      end
+    end
+    view_join_at = last + 2;
+    view_splits++;
+  endfunction
+
+  function automatic bit views_equal(int first, int second, int n);
+    if (view_turn_at[first] != NONE || view_turn_at[second] != NONE) return 1'b0;
+    if (view_enabled[first] != view_enabled[second] || view_enable_from[first] != view_enable_from[second] ||
+        view_delay[first] != view_delay[second] || view_lead[first] != view_lead[second] ||
+        view_zero_pairs[first] != view_zero_pairs[second] || view_restart[first] != view_restart[second]) return 1'b0;
+    if (view_enable_from[first] != NONE && view_enable_next[first] != view_enable_next[second]) return 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      if (view_y[first][index] != view_y[second][index]) return 1'b0;
+    end
+    for (int back = 0; back < LINE_READ; back++) begin
+      if (view_v[first][(n - back) & (LINE - 1)] != view_v[second][(n - back) & (LINE - 1)]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // joins equal views; `n` is the latest sample in the line
+  function automatic void views_join(int n);
+    for (int first = 0; first < view_count; first++) begin
+      for (int second = view_count - 1; second > first; second--) begin
+        if (views_equal(first, second, n)) begin
+          view_count--;
+          if (second != view_count) view_copy(view_count, second);
+        end
+      end
+    end
+  endfunction
+
+  // the line read at a turn start, as the plan's Read lead gives it
+  function automatic void view_turn_start(int view, int launch);
+    int  request;
+    int  change;
+    bit  active;
+    bit  exact;
+    bit  counted;
+    request = trk_applied;
+    change = word_offset(request) - word_offset(view_delay[view]);
+    active = (view_turn_at[view] == launch) ? view_turn_enable[view] : view_enabled[view];
+    view_turn_at[view] = NONE;
+    exact = active && change >= -view_lead[view] && change <= NOTCH_LEAD_MAX + 1 - view_lead[view];
+    counted = (view == 0 && view_count == 1);
+    if (counted) begin
+      notch_turn_starts++;
+      if (request != trk_written + trk_term && request == NOTCH_DELAY_MIN) notch_held_low++;
+      if (request != trk_written + trk_term && request == NOTCH_DELAY_MAX) notch_held_high++;
+      if (exact && change != 0) notch_exact[view_lead[view]][change > 0]++;
+      if (!exact && !active) notch_restarts_idle++;
+      if (!exact && active && change < 0) notch_restarts_short++;
+      if (!exact && active && change > 0) notch_restarts_long++;
+    end
+    if (view_switch[view] != NONE) begin
+      view_seen[view] = (active == view_enable_next[view]);
+      view_switch[view] = NONE;
+    end
+    if (exact) begin
+      view_lead[view] = (view_lead[view] + change > NOTCH_LEAD_MAX) ? NOTCH_LEAD_MAX : view_lead[view] + change;
+      view_zero_pairs[view] = 0;
+    end else begin
+      view_lead[view] = NOTCH_LEAD_MAX;
+      view_zero_pairs[view] = NOTCH_RESTART_PAIRS;
+      if (active) view_restart[view] = 1'b1;
+    end
+    view_delay[view] = request;
+  endfunction
+
+  // NOTCH_DELAY_APPLIED of a view
+  function automatic logic [31:0] view_applied(int view);
+    return (32'(view_lead[view]) << APPLIED_LEAD) | 32'(view_delay[view]);
+  endfunction
+
+  // keeps the views that a read of NOTCH_DELAY_APPLIED or STATUS agrees with; false if none does
+  function automatic bit views_read(logic [9:0] address, logic [31:0] value);
+    int kept;
+    bit agrees;
+    kept = 0;
+    for (int view = 0; view < view_count; view++) begin
+      if (address == ADDR_NOTCH_DELAY_APPLIED) agrees = (value === view_applied(view));
+      else agrees = (value[STATUS_NOTCH_RESTART] === view_restart[view]);
+      if (agrees) begin
+        if (kept != view) view_copy(view, kept);
+        kept++;
+      end
+    end
+    if (kept == 0) return 1'b0;
+    view_drops += view_count - kept;
+    view_count = kept;
+    return 1'b1;
+  endfunction
+
   task automatic path_reset(logic [3:0] lanes, int gain);
     path_lanes = lanes;
     path_negate = 4'h0;
-    path_notch = 1'b0;
     path_k = 0;
     path_k_from = NONE;
-    path_delay = 32'hFA00;
     path_gain = gain;
     path_lms = 1'b0;
     path_decimation = 3;
@@ -1165,8 +1394,8 @@ module aldan_scp_tb;
     path_pair_count = 0;
     path_words = 0;
     path_mismatches = 0;
-    foreach (path_v[index]) path_v[index] = 0;
     foreach (path_y[index]) path_y[index] = 0;
+    views_reset();
     line_high = 0;
     line_low = 0;
     eq_high = 0;
@@ -1185,14 +1414,15 @@ module aldan_scp_tb;
     trk_enabled = 1'b0;
     trk_enable_from = NONE;
     trk_disable_from = NONE;
-    trk_written = 32'hFA00;
-    trk_written_from = NONE;
+    trk_written = NOTCH_DELAY_RESET;
+    delay_writes.delete();
     trk_window = 0;
     trk_step = 0;
     trk_limit = 0;
     trk_position = NONE;
     trk_offset = 0;
-    trk_applied = 32'hFA00;
+    trk_term = 0;
+    trk_applied = NOTCH_DELAY_RESET;
     trk_sum_a = 0;
     trk_sum_b = 0;
     trk_moves = 0;
@@ -1233,9 +1463,9 @@ module aldan_scp_tb;
   // tracker cycle at a turn start, as the table of the plan gives it
   function automatic void tracker_turn_start(int launch);
     int previous;
-    if (trk_written_from != NONE && launch >= trk_written_from) begin
-      trk_written = trk_written_next;
-      trk_written_from = NONE;
+    while (delay_writes.size() > 0 && launch >= delay_writes[0].from) begin
+      trk_written = delay_writes[0].delay;
+      void'(delay_writes.pop_front());
     end
     if (trk_enable_from != NONE && launch >= trk_enable_from) begin
       trk_enabled = 1'b1;
@@ -1248,7 +1478,8 @@ module aldan_scp_tb;
 
     if (!trk_enabled) begin
       trk_position = NONE;
-      trk_applied = (trk_written + trk_offset) & 32'hFFFF;
+      trk_term = trk_offset;
+      trk_applied = notch_request(trk_written, trk_term);
       return;
     end
     if (trk_position == NONE) begin
@@ -1269,7 +1500,8 @@ module aldan_scp_tb;
     end else begin
       trk_position++;
     end
-    trk_applied = (trk_written + trk_offset + ((trk_position <= (1 << trk_window)) ? trk_step : -trk_step)) & 32'hFFFF;
+    trk_term = trk_offset + ((trk_position <= (1 << trk_window)) ? trk_step : -trk_step);
+    trk_applied = notch_request(trk_written, trk_term);
   endfunction
 
   function automatic void tracker_measure(int y);
@@ -1367,12 +1599,13 @@ module aldan_scp_tb;
     int          launch;
     int          slot;
     int          n;
-    int          x;
+    int          x [2];
     int          whole;
     int          y;
     longint      taps [4];
     longint      vi;
     longint      state;
+    bit          reading;
     int          kept;
     logic [27:0] word;
     logic [27:0] first_word;
@@ -1388,60 +1621,102 @@ module aldan_scp_tb;
     if (launch_rev[slot]) begin
       path_pair_count = 0;
       tracker_turn_start(launch);
-      path_delay = trk_applied;
     end
 
-    // notch
-    whole = (path_delay >> 6) & 1023;
-    interpolator_taps(path_delay & 63, taps);
+    // notch, in every view
+    for (int half = 0; half < 2; half++) x[half] = path_x(launch, half);
+    for (int view = 0; view < view_count; view++) begin
+      if (view_enable_from[view] != NONE && launch >= view_enable_from[view]) begin
+        view_enabled[view] = view_enable_next[view];
+        view_enable_from[view] = NONE;
+      end
+      if (launch_rev[slot]) view_turn_start(view, launch);
+      reading = view_enabled[view] && view_zero_pairs[view] == 0;
+      if (view_zero_pairs[view] > 0) view_zero_pairs[view]--;
+      whole = view_delay[view] >> 6;
+      interpolator_taps(view_delay[view] & 63, taps);
+      for (int half = 0; half < 2; half++) begin
+        n = 2 * launch + half;
+        vi = 0;
+        if (reading) begin
+          vi = round_shift(taps[0] * view_v[view][(n - whole + 1) & (LINE - 1)] + taps[1] * view_v[view][(n - whole) & (LINE - 1)] +
+                           taps[2] * view_v[view][(n - whole - 1) & (LINE - 1)] + taps[3] * view_v[view][(n - whole - 2) & (LINE - 1)], 14);
+        end
+        y = x[half] - int'(vi);
+        state = vi + round_shift(longint'(65536 - path_k) * y, 16);
+        if (view == 0 && state > 16383) line_high++;
+        if (view == 0 && state < -16384) line_low++;
+        view_v[view][n & (LINE - 1)] = int'(saturate(state, 15));
+        view_y[view][n & 15] = y;
+      end
+    end
     for (int half = 0; half < 2; half++) begin
       n = 2 * launch + half;
-      x = path_x(launch, half);
-      vi = 0;
-      if (path_notch) begin
-        vi = round_shift(taps[0] * path_v[(n - whole + 1) & (LINE - 1)] + taps[1] * path_v[(n - whole) & (LINE - 1)] +
-                         taps[2] * path_v[(n - whole - 1) & (LINE - 1)] + taps[3] * path_v[(n - whole - 2) & (LINE - 1)], 14);
+      if (trk_enabled && trk_position != NONE && !view_warned) begin
+        for (int view = 1; view < view_count; view++) begin
+          if (view_y[view][n & 15] != view_y[0][n & 15]) begin
+            fail("bench: the tracker measures while the notch views differ");
+            view_warned = 1'b1;
+            break;
+          end
+        end
       end
-      y = x - int'(vi);
-      state = vi + round_shift(longint'(65536 - path_k) * y, 16);
-      if (state > 16383) line_high++;
-      if (state < -16384) line_low++;
-      path_v[n & (LINE - 1)] = int'(saturate(state, 15));
-      path_y[n & 15] = y;
-      tracker_measure(y);
+      tracker_measure(view_y[0][n & 15]);
     end
 
-    // equalizer, LMS, gain and DAC for every view of the taps
+    // equalizer, LMS, gain and DAC for every view of the taps, or of the notch
     skip = path_skip_from != NONE && launch >= path_skip_from && launch <= path_skip_to;
     kept = 0;
-    for (int h = 0; h < hyp_count; h++) begin
-      word = path_word(h, launch);
-      if (h == 0) first_word = word;
-      if (word === dac_data && !skip) begin
-        if (kept != h) begin
-          hyp_taps[kept] = hyp_taps[h];
-          hyp_before[kept] = hyp_before[h];
-          hyp_pending_at[kept] = hyp_pending_at[h];
-          hyp_pending[kept] = hyp_pending[h];
-          hyp_write[kept] = hyp_write[h];
-          hyp_switch[kept] = hyp_switch[h];
-          hyp_late[kept] = hyp_late[h];
+    if (view_count == 1) begin
+      path_y = view_y[0];
+      for (int h = 0; h < hyp_count; h++) begin
+        word = path_word(h, launch);
+        if (h == 0) first_word = word;
+        if (word === dac_data && !skip) begin
+          if (kept != h) begin
+            hyp_taps[kept] = hyp_taps[h];
+            hyp_before[kept] = hyp_before[h];
+            hyp_pending_at[kept] = hyp_pending_at[h];
+            hyp_pending[kept] = hyp_pending[h];
+            hyp_write[kept] = hyp_write[h];
+            hyp_switch[kept] = hyp_switch[h];
+            hyp_late[kept] = hyp_late[h];
+          end
+          kept++;
         end
-        kept++;
       end
+      if (kept > 0) hyp_count = kept;
+    end else begin
+      if ((hyp_count != 1 || path_lms) && !view_warned) begin
+        fail("bench: notch views with LMS on or with several views of the taps");
+        view_warned = 1'b1;
+      end
+      for (int view = 0; view < view_count; view++) begin
+        path_y = view_y[view];
+        word = path_word(0, launch);
+        if (view == 0) first_word = word;
+        if (word === dac_data || skip) begin
+          if (kept != view) view_copy(view, kept);
+          kept++;
+        end
+      end
+      if (kept > 0 && !skip) begin
+        view_drops += view_count - kept;
+        view_count = kept;
+      end
+      path_y = view_y[0];
     end
+    if (view_count > 1 && (launch_rev[slot] || launch == view_join_at)) views_join(2 * launch + 1);
     path_pair_count++;
     if (skip) return;
     path_words++;
-    if (kept > 0) begin
-      hyp_count = kept;
-    end else begin
+    if (kept == 0) begin
       path_mismatches++;
       if (path_mismatches == 1) path_first_mismatch = launch;
       path_last_mismatch = launch;
       if (path_mismatches <= 10) begin
-        fail($sformatf("launch %0d: dac_data %07h, the model gives %07h (%0d views of the taps)",
-                       launch, dac_data, first_word, hyp_count));
+        fail($sformatf("launch %0d: dac_data %07h, the model gives %07h (%0d views of the taps, %0d of the notch)",
+                       launch, dac_data, first_word, hyp_count, view_count));
       end
     end
   endfunction
@@ -2469,11 +2744,11 @@ module aldan_scp_tb;
     random_phases();
     start_turns(100);
     reg_write_word(ADDR_NOTCH_DELAY, {16'h0, 10'd200, 6'd0});
-    reg_expect(ADDR_NOTCH_DELAY_APPLIED, 32'hFA00, '1, "NOTCH_DELAY_APPLIED before a turn start");
+    reg_expect(ADDR_NOTCH_DELAY_APPLIED, register_reset(ADDR_NOTCH_DELAY_APPLIED), '1, "NOTCH_DELAY_APPLIED before a turn start");
     reg_write_word(ADDR_CONTROL, unity_control(4'h1));
     marker = turn_launch_after(0);
     wait_until_cycle(marker + 30);
-    reg_expect(ADDR_NOTCH_DELAY_APPLIED, {16'h0, 10'd200, 6'd0}, '1, "NOTCH_DELAY_APPLIED after a turn start");
+    reg_expect(ADDR_NOTCH_DELAY_APPLIED, {13'h0, 3'(NOTCH_LEAD_MAX), 10'd200, 6'd0}, '1, "NOTCH_DELAY_APPLIED after a turn start");
     wait_until_cycle(core_reset_release_cycle + 600 + 2 * turn_length + 256);
     for (int count = 0; count < 40; count++) begin
       reg_read_word(ADDR_STATUS, result);
@@ -2767,8 +3042,33 @@ module aldan_scp_tb;
     wait_mid_turn();
     reg_write_word(ADDR_NOTCH_DELAY, delay);
     if (next_turn_launch() < last_ack_cycle + 4) fail("bench: NOTCH_DELAY written too close to a turn start");
-    trk_written_next = delay;
-    trk_written_from = next_turn_launch();
+    delay_writes.push_back('{delay: delay, from: next_turn_launch()});
+  endtask
+
+  // NOTCH_DELAY_APPLIED and STATUS.notch_restart against the notch's views, which they narrow. The
+  // two change in the cycle in which a turn-start pair leaves the notch, so they are read well
+  // inside a turn, once the model has passed its turn start.
+  task automatic check_notch_registers(string what);
+    logic [31:0] result;
+    int          upcoming;
+    upcoming = next_turn_launch();
+    if (cycle < last_turn_launch + 30 || upcoming < cycle + 25) fail($sformatf("bench: %s read too close to a turn start", what));
+    reg_read_word(ADDR_NOTCH_DELAY_APPLIED, result);
+    if (!views_read(ADDR_NOTCH_DELAY_APPLIED, result)) begin
+      fail($sformatf("%s: NOTCH_DELAY_APPLIED %08h, the model gives %08h (delay and lead, %0d views)", what, result,
+                     view_applied(0), view_count));
+    end
+    reg_read_word(ADDR_STATUS, result);
+    if (!views_read(ADDR_STATUS, result)) begin
+      fail($sformatf("%s: STATUS %08h, notch_restart is %0d in the model (%0d views)", what, result, view_restart[0], view_count));
+    end
+    if (last_ack_cycle > upcoming + NOTCH_CYCLE) fail($sformatf("bench: %s read across a turn start", what));
+  endtask
+
+  task automatic clear_notch_restart();
+    if (cycle < last_turn_launch + 30 || next_turn_launch() < cycle + 20) fail("bench: notch_restart cleared too close to a turn start");
+    reg_write_word(ADDR_STATUS_CLEAR, 32'(1) << STATUS_NOTCH_RESTART);
+    for (int view = 0; view < view_count; view++) view_restart[view] = 1'b0;
   endtask
 
   // a new turn length from the next turn start on, set early in a turn so that no turn is short
@@ -3011,9 +3311,9 @@ module aldan_scp_tb;
       wait_until_cycle(marker + 40);
       if (turn == skip_at) rev_skip = 1;
       reg_read_word(ADDR_NOTCH_DELAY_APPLIED, result);
-      if (result !== 32'(trk_applied)) begin
-        fail($sformatf("NOTCH_DELAY_APPLIED %04h in the turn from launch %0d, the tracker's cycle gives %04h (position %0d, offset %0d)",
-                       result, marker, trk_applied, trk_position, trk_offset));
+      if (result !== {13'h0, 3'(view_lead[0]), 16'(trk_applied)}) begin
+        fail($sformatf("NOTCH_DELAY_APPLIED %08h in the turn from launch %0d, the tracker's cycle gives %04h with lead %0d (position %0d, offset %0d)",
+                       result, marker, trk_applied, view_lead[0], trk_position, trk_offset));
       end
       reg_read_word(ADDR_TRACKER_OFFSET, result);
       if (result !== 32'(trk_offset)) begin
@@ -3110,10 +3410,11 @@ module aldan_scp_tb;
 
   // The notch against the model, first with small delay changes that are exact from the turn
   // start and random input, then with a pattern that K = 65535 recirculates at N = 512 and m = 4
-  // until v meets sat_15 both ways. With history set, a -3 step follows the -10 step instead,
-  // which the read-ahead of the line cannot cover (run notch_delay_history, a listed miss).
+  // until v meets sat_15 both ways. With history set, a -3 step follows the -10 step, which the
+  // lead left cannot cover, so the read restarts and notch_restart is set and cleared.
   task automatic run_notch_path(bit history);
     int delays [5];
+    int leads [5];
     int length;
     int disabled;
     path_start(100, 4'hF, 64);
@@ -3126,25 +3427,35 @@ module aldan_scp_tb;
     reg_write_word(ADDR_NOTCH_K, 49152);
     path_k = 49152;
     wait_cycles(2 * turn_length);
-    reg_expect(ADDR_NOTCH_DELAY_APPLIED, {10'd180, 6'd20}, '1, "NOTCH_DELAY_APPLIED before the notch is enabled");
-    reg_write_word(ADDR_CONTROL, unity_control(4'hF) | 32'h100);
-    path_notch = 1'b1;
+    reg_expect(ADDR_NOTCH_DELAY_APPLIED, {13'h0, 3'(NOTCH_LEAD_MAX), 10'd180, 6'd20}, '1, "NOTCH_DELAY_APPLIED before the notch is enabled");
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF) | (32'd1 << CONTROL_NOTCH));
+    views_force_enable(1'b1);
     quiet_end(10);
     wait_cycles(3 * turn_length);
 
-    // N by +2, 0, +1 and -10 samples, each exact from its turn start
+    // N by +2, 0, +1 and -10 samples, each exact from its turn start and the last with no lead
+    // left. With history, a further -3 samples restarts the read.
     delays = '{{10'd182, 6'd20}, {10'd182, 6'd45}, {10'd183, 6'd45}, {10'd173, 6'd45}, {10'd170, 6'd45}};
+    leads = '{5, 5, 5, 0, 5};
     foreach (delays[index]) begin
       if (index == 4 && !history) break;
       write_delay(delays[index]);
       wait_cycles(turn_length);
-      reg_expect(ADDR_NOTCH_DELAY_APPLIED, delays[index], '1, "NOTCH_DELAY_APPLIED after a turn start");
+      check_notch_registers("notch registers after a turn start");
+      if (view_applied(0) !== {13'h0, 3'(leads[index]), 16'(delays[index])} || view_restart[0] !== (index == 4)) begin
+        fail($sformatf("bench: the model gives %08h and notch_restart %0d after delay step %0d", view_applied(0), view_restart[0], index));
+      end
       wait_cycles(turn_length);
     end
     if (history) begin
-      if (path_mismatches > 0) fail($sformatf("%0d of %0d DAC words differ from the model, launches %0d to %0d", path_mismatches, path_words,
-                                                path_first_mismatch, path_last_mismatch));
-      return;
+      wait_mid_turn();
+      reg_write_word(ADDR_STATUS_CLEAR, ~(32'd1 << STATUS_NOTCH_RESTART));
+      check_notch_registers("STATUS_CLEAR without bit 18");
+      wait_mid_turn();
+      clear_notch_restart();
+      check_notch_registers("STATUS_CLEAR of notch_restart");
+      if (path_mismatches > 0) fail($sformatf("%0d of %0d DAC words differ from the model after the delay steps, launches %0d to %0d",
+                                              path_mismatches, path_words, path_first_mismatch, path_last_mismatch));
     end
 
     // The notch off over quiet lanes, then N = 512. The words around the switch are not judged,
@@ -3153,7 +3464,7 @@ module aldan_scp_tb;
     quiet_begin();
     disabled = cycle;
     reg_write_word(ADDR_CONTROL, unity_control(4'hF));
-    path_notch = 1'b0;
+    views_force_enable(1'b0);
     path_skip_from = disabled - 20;
     path_skip_to = last_ack_cycle + 6;
     reg_write_word(ADDR_NOTCH_K, 0);
@@ -3163,9 +3474,9 @@ module aldan_scp_tb;
     write_delay({10'd512, 6'd4});
     wait_until_cycle(disabled + 320);
     wait_cycles(turn_length);
-    reg_expect(ADDR_NOTCH_DELAY_APPLIED, {10'd512, 6'd4}, '1, "NOTCH_DELAY_APPLIED for the recirculation");
-    reg_write_word(ADDR_CONTROL, unity_control(4'hF) | 32'h100);
-    path_notch = 1'b1;
+    reg_expect(ADDR_NOTCH_DELAY_APPLIED, {13'h0, 3'(NOTCH_LEAD_MAX), 10'd512, 6'd4}, '1, "NOTCH_DELAY_APPLIED for the recirculation");
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF) | (32'd1 << CONTROL_NOTCH));
+    views_force_enable(1'b1);
     wait_cycles(10);
 
     // one pass of the pattern and its negative at K = 0, then K = 65535 once the pass is through
@@ -3193,6 +3504,321 @@ module aldan_scp_tb;
     if (path_mismatches > 0) fail($sformatf("%0d of %0d DAC words differ from the model, launches %0d to %0d", path_mismatches, path_words,
                                               path_first_mismatch, path_last_mismatch));
     if (line_high == 0 || line_low == 0) fail("the recirculation did not reach both limits of sat_15");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // notch delay changes at random
+
+  typedef enum int {
+    CHANGE_SAME,
+    CHANGE_DOWN,
+    CHANGE_UP,
+    CHANGE_SHORT_IN,
+    CHANGE_LONG_IN,
+    CHANGE_SHORT_EDGE,
+    CHANGE_LONG_EDGE,
+    CHANGE_SHORT_OUT,
+    CHANGE_LONG_OUT,
+    CHANGE_FAR,
+    CHANGE_LOW,
+    CHANGE_HIGH
+  } change_t;
+
+  typedef enum int {PLACE_MID, PLACE_BEFORE, PLACE_AFTER} place_t;
+
+  int notch_writes [3];
+  int either_seen [4];
+  int either_unseen [4];
+
+  // Applied delay and lead of the first view after the turn start of `launch`, with the tracker's
+  // term as it stands. Where the model has already passed that turn start, its own state.
+  function automatic void expected_notch(int launch, output int delay, output int lead);
+    int written;
+    int change;
+    delay = view_delay[0];
+    lead = view_lead[0];
+    if (cycle - LATENCY >= launch) return;
+    written = trk_written;
+    foreach (delay_writes[index]) if (delay_writes[index].from <= launch) written = delay_writes[index].delay;
+    delay = notch_request(written, trk_term);
+    change = word_offset(delay) - word_offset(view_delay[0]);
+    if (view_enabled[0] && change >= -lead && change <= NOTCH_LEAD_MAX + 1 - lead) begin
+      lead = (lead + change > NOTCH_LEAD_MAX) ? NOTCH_LEAD_MAX : lead + change;
+    end else begin
+      lead = NOTCH_LEAD_MAX;
+    end
+  endfunction
+
+  // a written delay that makes a change of the given kind from `delay` at lead `lead`
+  function automatic int random_delay(change_t change, int delay, int lead);
+    int target;
+    int whole;
+    int written;
+    target = word_offset(delay);
+    case (change)
+      CHANGE_DOWN:       target -= 1;
+      CHANGE_UP:         target += 1;
+      CHANGE_SHORT_IN:   if (lead > 0) target -= $urandom_range(1, lead);
+      CHANGE_LONG_IN:    target += $urandom_range(1, NOTCH_LEAD_MAX + 1 - lead);
+      CHANGE_SHORT_EDGE: target -= lead;
+      CHANGE_LONG_EDGE:  target += NOTCH_LEAD_MAX + 1 - lead;
+      CHANGE_SHORT_OUT:  target -= lead + $urandom_range(1, 3);
+      CHANGE_LONG_OUT:   target += NOTCH_LEAD_MAX + 1 - lead + $urandom_range(1, 3);
+      CHANGE_FAR:        target = $urandom_range(40, 500);
+      CHANGE_LOW:        return ($urandom_range(0, 2) == 0) ? NOTCH_DELAY_MIN : $urandom_range(0, NOTCH_DELAY_MIN - 1);
+      CHANGE_HIGH:       return ($urandom_range(0, 2) == 0) ? NOTCH_DELAY_MAX : $urandom_range(NOTCH_DELAY_MAX + 1, 32'hFFFF);
+      default: ;
+    endcase
+    whole = 2 * target - $urandom_range(0, 1);
+    if (whole < 64) whole = 64;
+    if (whole > 1020) whole = 1020;
+    written = ((whole << 6) | $urandom_range(0, 63)) - trk_term;
+    if (written < 0) written = 0;
+    if (written > 32'hFFFF) written = 32'hFFFF;
+    return written;
+  endfunction
+
+  // One turn: a NOTCH_DELAY write of the given kind for the next turn start, requested just after
+  // this turn's turn-start pair has left the notch, placed in the middle of the turn, or
+  // acknowledged in the 9 cycles before the next turn start. The notch registers are read in every
+  // turn, and notch_restart is cleared now and then. The register accesses of the run have few
+  // call sites, because the simulator keeps a trigger for every wait of every inlined access.
+  task automatic random_turn(change_t change, place_t place, bit write, bit tracker);
+    int          marker;
+    int          target;
+    int          delay;
+    int          lead;
+    int          written;
+    logic [31:0] result;
+    marker = turn_launch_after(1);
+    wait_until_cycle(marker);
+    for (int slot = 0; slot < 3; slot++) begin
+      if (slot == 1) begin
+        wait_until_cycle(marker + 30);
+        check_notch_registers($sformatf("notch registers in the turn from launch %0d", marker));
+        if (tracker) begin
+          reg_read_word(ADDR_TRACKER_OFFSET, result);
+          if (result !== 32'(trk_offset)) fail($sformatf("TRACKER_OFFSET %08h in the turn from launch %0d, expected %0d", result, marker, trk_offset));
+        end
+        if (view_restart[0] && $urandom_range(0, 2) != 0) clear_notch_restart();
+        continue;
+      end
+      if (!write || (slot == 0) != (place == PLACE_AFTER)) continue;
+
+      if (slot == 0) begin
+        target = marker + turn_length;
+        expected_notch(marker, delay, lead);
+      end else begin
+        wait_mid_turn();
+        target = next_turn_launch();
+        expected_notch(target, delay, lead);
+      end
+      written = random_delay(change, delay, lead);
+      if (place == PLACE_AFTER) wait_until_cycle(marker + NOTCH_CYCLE + 3 + $urandom_range(0, 2));
+      if (place == PLACE_BEFORE) wait_until_cycle(target - 9 + $urandom_range(0, 2));
+      if (place != PLACE_MID) host_delay_ns = 0;
+      reg_write_word(ADDR_NOTCH_DELAY, written);
+      host_delay_ns = 6;
+      if (last_ack_cycle >= target) fail("bench: NOTCH_DELAY acknowledged after the turn start that must take it");
+      delay_writes.push_back('{delay: written, from: target});
+      notch_writes[place]++;
+    end
+  endtask
+
+  // CONTROL with one bit changed
+  function automatic logic [31:0] control_with(int bit_index, bit value);
+    logic [31:0] word;
+    word = register_value[ADDR_CONTROL];
+    word[bit_index] = value;
+    return word;
+  endfunction
+
+  // a new notch_enable, which every pair from the request on may see first
+  task automatic notch_enable_write(bit enable);
+    reg_write_word(ADDR_CONTROL, control_with(CONTROL_NOTCH, enable));
+    views_split_enable(enable, reply_request_cycle - NOTCH_CYCLE - 1, last_ack_cycle + 4 - NOTCH_CYCLE + 1);
+  endtask
+
+  // An enable change in the middle of a turn, at least 8 pairs from every turn-start pair
+  task automatic notch_enable_mid(bit enable);
+    wait_mid_turn();
+    notch_enable_write(enable);
+    if (view_enable_from[0] < last_turn_launch + 8 || view_enable_from[view_count - 1] > next_turn_launch() - 8) begin
+      fail("bench: a notch_enable change within 8 pairs of a turn start");
+    end
+  endtask
+
+  // An enable change that lands on side `side` (0 before, 1 after) of a turn-start pair within a
+  // few cycles, after a change of the given kind written for that turn start. Both outcomes are
+  // defined, and the DAC words and the reads in the next turn tell which one the RTL took.
+  task automatic notch_enable_either(bit enable, bit side, change_t change);
+    int    marker;
+    int    delay;
+    int    lead;
+    int    episode;
+    string outcome;
+    wait_mid_turn();
+    marker = next_turn_launch();
+    expected_notch(marker, delay, lead);
+    reg_write_word(ADDR_NOTCH_DELAY, random_delay(change, delay, view_lead[0]));
+    delay_writes.push_back('{delay: int'(register_value[ADDR_NOTCH_DELAY]), from: marker});
+    wait_until_cycle(marker + NOTCH_CYCLE + (side ? -1 : -7));
+    host_delay_ns = 0;
+    notch_enable_write(enable);
+    host_delay_ns = 6;
+    wait_until_cycle(marker + turn_length + 30);
+    check_notch_registers($sformatf("notch registers after an enable change at the turn start of launch %0d", marker));
+    episode = 2 * int'(enable) + int'(side);
+    if (view_count == 1 && view_seen[0]) either_seen[episode]++;
+    else if (view_count == 1) either_unseen[episode]++;
+    outcome = "not told apart";
+    if (view_count == 1) outcome = view_seen[0] ? "seen by that turn start" : "seen after it";
+    $display("notch_enable %0d on side %0d of the turn start at launch %0d: %s", enable, side, marker, outcome);
+  endtask
+
+  typedef enum int {STEP_TURN, STEP_RANDOM, STEP_MID, STEP_EITHER, STEP_TRACKER} step_kind_t;
+
+  typedef struct {
+    step_kind_t kind;
+    change_t    change;
+    place_t     place;
+    bit         write;
+    bit         enable;
+    bit         side;
+  } notch_step_t;
+
+  function automatic notch_step_t turn_step(change_t change, place_t place, bit write);
+    return '{kind: STEP_TURN, change: change, place: place, write: write, enable: 1'b0, side: 1'b0};
+  endfunction
+
+  function automatic notch_step_t other_step(step_kind_t kind, bit enable, bit side, change_t change);
+    return '{kind: kind, change: change, place: PLACE_MID, write: 1'b0, enable: enable, side: side};
+  endfunction
+
+  task automatic run_notch_random();
+    notch_step_t steps [$];
+    change_t     walk [$];
+    bit          tracker;
+    int          count;
+    path_start(100, 4'hF, 64);
+    sample_range = 300;
+    progress("notch delay changes at random");
+    foreach (notch_writes[index]) notch_writes[index] = 0;
+    foreach (either_seen[index]) either_seen[index] = 0;
+    foreach (either_unseen[index]) either_unseen[index] = 0;
+    tracker = 1'b0;
+
+    // delay and K with the notch off and the lanes quiet, then the notch on over a line of zeros
+    quiet_begin();
+    write_delay({10'($urandom_range(500, 700)), 6'($urandom)});
+    reg_write_word(ADDR_NOTCH_K, 52000);
+    path_k = 52000;
+    reg_write_word(ADDR_TRACKER_CONTROL, 32'h0000_3CF0);
+    trk_window = 0;
+    trk_step = 15;
+    trk_limit = 60;
+    wait_cycles(2 * turn_length);
+    wait_mid_turn();
+    reg_write_word(ADDR_CONTROL, unity_control(4'hF) | (32'd1 << CONTROL_NOTCH));
+    views_force_enable(1'b1);
+    quiet_end(10);
+
+    // A walk of single words down and up that changes at every lead on both sides, then the ends
+    // of the lead's range, restarts on both sides and the ends of the line, each in one of the
+    // three places. Then random kinds in random places, some turns without a write.
+    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+    walk = '{CHANGE_FAR, CHANGE_DOWN, CHANGE_UP, CHANGE_UP, CHANGE_DOWN, CHANGE_DOWN, CHANGE_UP, CHANGE_DOWN,
+             CHANGE_DOWN, CHANGE_UP, CHANGE_DOWN, CHANGE_DOWN, CHANGE_UP, CHANGE_DOWN, CHANGE_DOWN, CHANGE_UP,
+             CHANGE_DOWN, CHANGE_SHORT_OUT, CHANGE_SHORT_EDGE, CHANGE_LONG_EDGE, CHANGE_LONG_OUT, CHANGE_SHORT_IN,
+             CHANGE_LONG_EDGE, CHANGE_SHORT_EDGE, CHANGE_LONG_OUT, CHANGE_HIGH, CHANGE_HIGH, CHANGE_SHORT_IN,
+             CHANGE_LONG_IN, CHANGE_LOW, CHANGE_LOW, CHANGE_LONG_IN, CHANGE_SAME, CHANGE_SHORT_OUT};
+    foreach (walk[index]) steps.push_back(turn_step(walk[index], place_t'(index % 3), 1'b1));
+    repeat (10) steps.push_back(other_step(STEP_RANDOM, 1'b0, 1'b0, CHANGE_SAME));
+
+    // the tracker on, with the written delay at each end and in the middle
+    steps.push_back(other_step(STEP_TRACKER, 1'b1, 1'b0, CHANGE_SAME));
+    for (int turn = 0; turn < 18; turn++) begin
+      case (turn)
+        0:       steps.push_back(turn_step(CHANGE_HIGH, PLACE_MID, 1'b1));
+        6:       steps.push_back(turn_step(CHANGE_LOW, PLACE_BEFORE, 1'b1));
+        12:      steps.push_back(turn_step(CHANGE_FAR, PLACE_AFTER, 1'b1));
+        default: steps.push_back(other_step(STEP_RANDOM, 1'b0, 1'b0, CHANGE_SAME));
+      endcase
+    end
+    steps.push_back(other_step(STEP_TRACKER, 1'b0, 1'b0, CHANGE_SAME));
+    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+
+    // the notch off and on in the middle of turns, changes while it is off, then enable and
+    // disable changes on both sides of a turn start
+    steps.push_back(other_step(STEP_MID, 1'b0, 1'b0, CHANGE_SAME));
+    steps.push_back(turn_step(CHANGE_SHORT_IN, PLACE_MID, 1'b1));
+    steps.push_back(turn_step(CHANGE_FAR, PLACE_BEFORE, 1'b1));
+    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+    steps.push_back(other_step(STEP_MID, 1'b1, 1'b0, CHANGE_SAME));
+    steps.push_back(turn_step(CHANGE_SHORT_IN, PLACE_MID, 1'b1));
+    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+    steps.push_back(other_step(STEP_MID, 1'b0, 1'b0, CHANGE_SAME));
+    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+    steps.push_back(other_step(STEP_EITHER, 1'b1, 1'b0, CHANGE_SHORT_IN));
+    steps.push_back(other_step(STEP_EITHER, 1'b0, 1'b1, CHANGE_DOWN));
+    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+    steps.push_back(other_step(STEP_EITHER, 1'b1, 1'b1, CHANGE_LONG_IN));
+    steps.push_back(other_step(STEP_EITHER, 1'b0, 1'b0, CHANGE_LONG_OUT));
+    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+    steps.push_back(other_step(STEP_MID, 1'b1, 1'b0, CHANGE_SAME));
+    for (int turn = 0; turn < 3; turn++) steps.push_back(other_step(STEP_RANDOM, 1'b0, 1'b0, CHANGE_SAME));
+    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+
+    foreach (steps[index]) begin
+      if (index == 1) progress("lead walk and random changes");
+      case (steps[index].kind)
+        STEP_TURN:   random_turn(steps[index].change, steps[index].place, steps[index].write, tracker);
+        STEP_RANDOM: random_turn(change_t'($urandom_range(0, 11)), place_t'($urandom_range(0, 2)), $urandom_range(0, 3) != 0, tracker);
+        STEP_MID:    notch_enable_mid(steps[index].enable);
+        STEP_EITHER: notch_enable_either(steps[index].enable, steps[index].side, steps[index].change);
+        STEP_TRACKER: begin
+          progress(steps[index].enable ? "tracker on" : "tracker off");
+          wait_mid_turn();
+          reg_write_word(ADDR_CONTROL, control_with(CONTROL_TRACKER, steps[index].enable));
+          if (steps[index].enable) trk_enable_from = next_turn_launch();
+          else trk_disable_from = next_turn_launch();
+          tracker = steps[index].enable;
+        end
+        default: ;
+      endcase
+    end
+    wait_mid_turn();
+    clear_notch_restart();
+    check_notch_registers("notch registers at the end");
+    dac_mode = DAC_OFF;
+
+    count = 0;
+    for (int lead = 0; lead <= NOTCH_LEAD_MAX; lead++) count += notch_exact[lead][0] + notch_exact[lead][1];
+    $display("notch random: %0d DAC words, %0d turn starts, %0d exact changes, restarts %0d short, %0d long, %0d with the notch off",
+             path_words, notch_turn_starts, count, notch_restarts_short, notch_restarts_long, notch_restarts_idle);
+    for (int lead = 0; lead <= NOTCH_LEAD_MAX; lead++) begin
+      $display("notch random: lead %0d, %0d exact changes shorter and %0d longer", lead, notch_exact[lead][0], notch_exact[lead][1]);
+    end
+    $display("notch random: held at 64.0 %0d and at 1020.98 %0d times, writes mid-turn %0d, before %0d, after %0d; %0d views split, %0d dropped",
+             notch_held_low, notch_held_high, notch_writes[PLACE_MID], notch_writes[PLACE_BEFORE], notch_writes[PLACE_AFTER],
+             view_splits, view_drops);
+    $display("notch random: tracker moved %0d times, %0d clamped", trk_moves, trk_clamps);
+    $display("notch random: enable changes at a turn start, taken by it %0d %0d %0d %0d, after it %0d %0d %0d %0d (disable and enable, before and after)",
+             either_seen[0], either_seen[1], either_seen[2], either_seen[3], either_unseen[0], either_unseen[1], either_unseen[2],
+             either_unseen[3]);
+    if (path_mismatches > 0) fail($sformatf("%0d of %0d DAC words differ from the model, launches %0d to %0d", path_mismatches, path_words,
+                                              path_first_mismatch, path_last_mismatch));
+
+    // what the run is for
+    for (int lead = 0; lead <= NOTCH_LEAD_MAX; lead++) begin
+      if (lead > 0 && notch_exact[lead][0] == 0) fail($sformatf("bench: no exact shorter change at lead %0d", lead));
+      if (notch_exact[lead][1] == 0) fail($sformatf("bench: no exact longer change at lead %0d", lead));
+    end
+    if (notch_restarts_short == 0 || notch_restarts_long == 0 || notch_restarts_idle == 0) fail("bench: a kind of restart was not reached");
+    if (notch_held_low == 0 || notch_held_high == 0) fail("bench: the requested delay was not held at both ends");
+    if (trk_moves == 0) fail("bench: the tracker never moved");
+    if (view_splits < 7) fail("bench: fewer notch_enable changes than planned");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3319,7 +3945,7 @@ module aldan_scp_tb;
     period_ps = int'(period * 1000.0);
     case (test_name)
       "workload", "notch_half_sample", "trims": watchdog_ns = 400_000.0;
-      "notch_max_k", "notch_delay_history", "eq_lms", "gain_tracker": watchdog_ns = 800_000.0;
+      "notch_max_k", "notch_delay_history", "eq_lms", "gain_tracker", "notch_delay_random": watchdog_ns = 800_000.0;
       "resets":   watchdog_ns = 2_000_000.0;
       "prbs":     watchdog_ns = 1_500_000.0;
       default:    watchdog_ns = 600_000.0;
@@ -3343,6 +3969,10 @@ module aldan_scp_tb;
       "notch_delay_history": begin
         run_case("notch_max_k", 1'b0);
         run_notch_path(1'b1);
+      end
+      "notch_delay_random": begin
+        run_case("notch_half_sample", 1'b0);
+        run_notch_random();
       end
       "eq_lms": begin
         run_case(test_name, 1'b0);

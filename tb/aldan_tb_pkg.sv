@@ -25,9 +25,22 @@ package aldan_tb_pkg;
   localparam logic [9:0] ADDR_GAIN_DATA           = 10'h043;
 
   // CONTROL fields
-  localparam int CONTROL_LMS  = 9;
-  localparam int CONTROL_GAIN = 11;
-  localparam int CONTROL_DAC  = 12;
+  localparam int CONTROL_NOTCH   = 8;
+  localparam int CONTROL_LMS     = 9;
+  localparam int CONTROL_TRACKER = 10;
+  localparam int CONTROL_GAIN    = 11;
+  localparam int CONTROL_DAC     = 12;
+
+  // STATUS and NOTCH_DELAY_APPLIED fields
+  localparam int STATUS_NOTCH_RESTART = 18;
+  localparam int APPLIED_LEAD         = 16;
+
+  // notch delay and line read
+  localparam int NOTCH_DELAY_RESET   = 32'hFA00;
+  localparam int NOTCH_DELAY_MIN     = 64 << 6;
+  localparam int NOTCH_DELAY_MAX     = (1020 << 6) | 63;
+  localparam int NOTCH_LEAD_MAX      = 5;
+  localparam int NOTCH_RESTART_PAIRS = 8;
 
   localparam logic [31:0] BLOCK_ID = 32'h414C_4401;
 
@@ -59,7 +72,7 @@ package aldan_tb_pkg;
     case (address)
       ADDR_ID:                  return BLOCK_ID;
       ADDR_NOTCH_DELAY:         return 32'h0000_FA00;
-      ADDR_NOTCH_DELAY_APPLIED: return 32'h0000_FA00;
+      ADDR_NOTCH_DELAY_APPLIED: return 32'h0005_FA00;
       ADDR_LMS_CONTROL:         return 32'h0000_0003;
       ADDR_GAIN_FIXED:          return 32'h0000_0040;
       ADDR_GAIN_STATUS:         return 32'h0040_0000;
@@ -99,6 +112,20 @@ package aldan_tb_pkg;
     if (value > top) return top;
     if (value < -top - 1) return -top - 1;
     return value;
+  endfunction
+
+  // R, held to what the line holds, from the written delay and the tracker's offset and step
+  function automatic int notch_request(int written, int offset);
+    int request;
+    request = written + offset;
+    if (request < NOTCH_DELAY_MIN) return NOTCH_DELAY_MIN;
+    if (request > NOTCH_DELAY_MAX) return NOTCH_DELAY_MAX;
+    return request;
+  endfunction
+
+  // word offset c = ceil(N / 2) of a delay
+  function automatic int word_offset(int delay);
+    return ((delay >> 6) + 1) / 2;
   endfunction
 
   function automatic int signed12(logic [11:0] value);

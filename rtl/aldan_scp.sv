@@ -115,6 +115,8 @@ module aldan_scp (
   logic        eq_loading;
   logic [15:0] tracker_offset;
   logic [15:0] delay_applied;
+  logic [2:0]  notch_lead;
+  logic        notch_restart;
   logic [9:0]  gain_step_index;
   logic [7:0]  gain_in_use;
 
@@ -249,7 +251,9 @@ module aldan_scp (
     .k             (notch_k),
     .y_pair        (y_pair),
     .filled        (notch_filled),
-    .delay_applied (delay_applied)
+    .delay_applied (delay_applied),
+    .lead_applied  (notch_lead),
+    .restarted     (notch_restart)
   );
 
   delay_tracker u_tracker (
@@ -367,6 +371,8 @@ module aldan_scp (
     .eq_loading          (eq_loading),
     .tracker_offset      (tracker_offset),
     .delay_applied       (delay_applied),
+    .notch_lead          (notch_lead),
+    .notch_restart       (notch_restart),
     .gain_step_index     (gain_step_index),
     .gain_in_use         (gain_in_use),
     .coef_req            (coef_req),

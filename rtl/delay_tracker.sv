@@ -211,6 +211,23 @@ module delay_tracker (
     end
   end
 
-  assign delay_target = delay_written + 16'(offset_next) + 16'(dither);
+  // The request is summed without wrap-around and held to 64.0 .. 1020 + 63/64, so
+  // that the line always holds the oldest sample the interpolator needs.
+  localparam logic signed [17:0] DELAY_LOW = 18'sh0_1000;
+  localparam logic signed [17:0] DELAY_HIGH = 18'sh0_FF3F;
+
+  logic signed [17:0] delay_sum;
+
+  assign delay_sum = signed'({2'b00, delay_written}) + 18'(offset_next) + 18'(dither);
+
+  always_comb begin
+    if (delay_sum < DELAY_LOW) begin
+      delay_target = DELAY_LOW[15:0];
+    end else if (delay_sum > DELAY_HIGH) begin
+      delay_target = DELAY_HIGH[15:0];
+    end else begin
+      delay_target = delay_sum[15:0];
+    end
+  end
 
 endmodule

@@ -1,8 +1,9 @@
 // One-turn recursive notch. The forward path is y = x - vi, and the line state v is
 // written to u_line on every cycle. The interpolator reads the line ahead into an
-// eight-word cache indexed by address, so that vi is ready when its pair arrives. The
-// delay taken at rev_pulse switches stage by stage, and the turn-start pair is the
-// first pair computed with it.
+// eight-word cache indexed by address, so that vi is ready when its pair arrives,
+// and the delay taken at rev_pulse switches stage by stage from the turn-start pair.
+// A turn start that the read lead cannot cover, or one with the notch not active,
+// restarts the read and zeroes vi for the first eight pairs of the turn.
 module notch_filter (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,12 +15,15 @@ module notch_filter (
   input  logic [15:0] k,
   output logic [31:0] y_pair,
   output logic        filled,
-  output logic [15:0] delay_applied
+  output logic [15:0] delay_applied,
+  output logic [2:0]  lead_applied,
+  output logic        restarted
 );
 
   localparam logic [15:0] DELAY_RESET = 16'hFA00;
   localparam logic [9:0]  WHOLE_RESET = DELAY_RESET[15:6];
   localparam logic [8:0]  READ_AHEAD = 9'd5;
+  localparam logic [3:0]  RESTART_PAIRS = 4'd8;
 
   // The pair on x in cycle p is written to the line in cycle p + 3 and its reads leave
   // in cycle p - 6, so its newest word lies ceil(N/2) - 10 words behind the write
@@ -33,25 +37,17 @@ module notch_filter (
 
   // delay for the coming turn
   logic [15:0] delay_next;
-  logic [8:1]  turn_ahead;
+  logic [9:1]  turn_ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_next <= DELAY_RESET;
       turn_ahead <= '0;
     end else begin
-      turn_ahead <= {turn_ahead[7:1], rev_pulse};
+      turn_ahead <= {turn_ahead[8:1], rev_pulse};
       if (rev_pulse) begin
         delay_next <= delay_target;
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delay_applied <= DELAY_RESET;
-    end else if (turn_in) begin
-      delay_applied <= delay_next;
     end
   end
 
@@ -104,10 +100,40 @@ module notch_filter (
   logic [8:0] newest_next;
   logic [8:0] read_step;
   logic [8:0] read_lead;
+  logic       read_restart;
 
   assign newest_next = write_address + 9'd1 - read_lag;
   assign read_step = read_address + 9'd1;
   assign read_lead = read_step - newest_next;
+
+  // The turn-start pair, on x in cycle p, takes enable and filled into its vi in
+  // cycle p - 1, but a restart has to begin with the read of cycle p - 5 so that the
+  // zeroed pairs cover every word it skips. We therefore take enable in cycle p - 6,
+  // where a change within 4 pairs of the turn start may be seen either way, and
+  // filled as it will be five cycles later.
+  logic active_ahead;
+  logic turn_active;
+  logic turn_restart;
+
+  assign active_ahead = enable && (filled || write_address >= 9'd507);
+  assign read_restart = read_lead > READ_AHEAD || (turn_ahead[5] && !active_ahead);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_active <= 1'b0;
+      turn_restart <= 1'b0;
+    end else begin
+      if (turn_ahead[4]) begin
+        turn_restart <= read_lead > READ_AHEAD + 9'd1;
+      end
+      if (turn_ahead[5]) begin
+        turn_active <= active_ahead;
+        if (!active_ahead) begin
+          turn_restart <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,15 +145,16 @@ module notch_filter (
       if (write_address == 9'd511) begin
         filled <= 1'b1;
       end
-      // The read leads the newest word needed by at most five words (five when
-      // settled) and moves one word a cycle. A turn start may move that word forward
-      // by up to the lead, or back by up to six less the lead. A larger change
-      // restarts the read at the top, and up to seven pairs then get a wrong vi.
-      // With a fixed written delay the tracker's moves always stay inside.
-      if (read_lead <= READ_AHEAD) begin
-        read_address <= read_step;
-      end else begin
+      // The read leads the newest word needed by L = 0 to 5 words and moves one
+      // word a cycle, so a turn start that moves the newest word by c' - c words
+      // leaves a lead of L + c' - c. The read carries on from -L to 5 - L. At 6 - L
+      // it reads the last word again, which keeps the oldest word of the turn-start
+      // pair in the slot that the next word would have taken. A larger move, or a
+      // turn start with the notch not active, restarts the read at a lead of 5.
+      if (read_restart) begin
         read_address <= newest_next + READ_AHEAD;
+      end else begin
+        read_address <= read_step;
       end
     end
   end
@@ -205,7 +232,34 @@ module notch_filter (
     end
   end
 
-  // vi, zero until the line is filled
+  // The words that a restart skips are missing from the cache for up to the first
+  // eight pairs of the turn, so vi is zeroed for all eight.
+  logic [3:0] zero_pairs;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_pairs <= '0;
+    end else if (turn_ahead[9] && turn_restart) begin
+      zero_pairs <= RESTART_PAIRS;
+    end else if (zero_pairs != '0) begin
+      zero_pairs <= zero_pairs - 4'd1;
+    end
+  end
+
+  // applied delay and lead as the turn-start pair leaves
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_applied <= DELAY_RESET;
+      lead_applied <= READ_AHEAD[2:0];
+    end else if (turn_in) begin
+      delay_applied <= delay_next;
+      lead_applied <= read_lead[2:0];
+    end
+  end
+
+  assign restarted = turn_in && turn_restart && turn_active;
+
+  // vi, zero until the line is filled and after a restart
   logic signed [15:0] vi [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -214,7 +268,7 @@ module notch_filter (
       vi[1] <= 16'sd0;
     end else begin
       for (int half = 0; half < 2; half++) begin
-        if (enable && filled) begin
+        if (enable && filled && zero_pairs == '0) begin
           vi[half] <= interpolated[half][29:14];
         end else begin
           vi[half] <= 16'sd0;

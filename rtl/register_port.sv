@@ -47,6 +47,8 @@ module register_port (
   input  logic             eq_loading,
   input  logic [15:0]      tracker_offset,
   input  logic [15:0]      delay_applied,
+  input  logic [2:0]       notch_lead,
+  input  logic             notch_restart,
   input  logic [9:0]       gain_step_index,
   input  logic [7:0]       gain_in_use,
 
@@ -204,7 +206,9 @@ module register_port (
   // control registers
   logic [3:0] slip_sticky;
   logic [3:0] fifo_error_sticky;
+  logic       restart_sticky;
   logic [7:0] status_clear;
+  logic       restart_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,14 +297,17 @@ module register_port (
 
   // sticky status
   assign status_clear = (register_write && command_address == ADDR_STATUS_CLEAR) ? command_data[11:4] : 8'h00;
+  assign restart_clear = register_write && command_address == ADDR_STATUS_CLEAR && command_data[18];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_sticky <= '0;
       fifo_error_sticky <= '0;
+      restart_sticky <= 1'b0;
     end else begin
       slip_sticky <= (slip_sticky & ~status_clear[3:0]) | lane_slip;
       fifo_error_sticky <= (fifo_error_sticky & ~status_clear[7:4]) | lane_fifo_error;
+      restart_sticky <= (restart_sticky & !restart_clear) | notch_restart;
     end
   end
 
@@ -312,7 +319,7 @@ module register_port (
     case (command_address)
       ADDR_ID: read_value = aldan_pkg::BLOCK_ID;
       ADDR_CONTROL: read_value[12:0] = {dac_enable, gain_run, tracker_enable, lms_enable, notch_enable, lane_negate, lane_enable};
-      ADDR_STATUS: read_value[17:0] = {eq_loading, notch_filled, prbs_locked, fifo_error_sticky, slip_sticky, lane_released};
+      ADDR_STATUS: read_value[18:0] = {restart_sticky, eq_loading, notch_filled, prbs_locked, fifo_error_sticky, slip_sticky, lane_released};
       ADDR_PRBS_CONTROL: read_value[3:0] = prbs_enable;
       ADDR_LANE_TRIM0: read_value[8:0] = lane_trim[0];
       ADDR_LANE_TRIM1: read_value[8:0] = lane_trim[1];
@@ -326,7 +333,7 @@ module register_port (
       ADDR_NOTCH_K: read_value[15:0] = notch_k;
       ADDR_TRACKER_CONTROL: read_value[15:0] = {tracker_limit, tracker_step, 1'b0, tracker_window};
       ADDR_TRACKER_OFFSET: read_value = {{16{tracker_offset[15]}}, tracker_offset};
-      ADDR_NOTCH_DELAY_APPLIED: read_value[15:0] = delay_applied;
+      ADDR_NOTCH_DELAY_APPLIED: read_value[18:0] = {notch_lead, delay_applied};
       ADDR_EQ_SET: read_value[5:0] = eq_set;
       ADDR_LMS_CONTROL: read_value[19:0] = {lms_main_tap, 4'h0, lms_step, 4'h0, lms_decimation};
       ADDR_GAIN_CONTROL: read_value[25:0] = {gain_turns_per_step, 6'h00, gain_last_step};

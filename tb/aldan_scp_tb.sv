@@ -1195,7 +1195,7 @@ module aldan_scp_tb;
   int       view_lead [VIEWS];
   int       view_zero_pairs [VIEWS];
   bit       view_restart [VIEWS];
-  bit       view_seen [VIEWS];
+  int       view_seen [VIEWS];
   int       view_join_at;
   int       view_splits;
   int       view_drops;
@@ -1222,7 +1222,7 @@ module aldan_scp_tb;
     view_lead[0] = NOTCH_LEAD_MAX;
     view_zero_pairs[0] = 0;
     view_restart[0] = 1'b0;
-    view_seen[0] = 1'b0;
+    view_seen[0] = NONE;
     view_join_at = NONE;
     view_splits = 0;
     view_drops = 0;
@@ -1331,6 +1331,7 @@ module aldan_scp_tb;
     for (int first = 0; first < view_count; first++) begin
       for (int second = view_count - 1; second > first; second--) begin
         if (views_equal(first, second, n)) begin
+          if (view_seen[first] != view_seen[second]) view_seen[first] = NONE;
           view_count--;
           if (second != view_count) view_copy(view_count, second);
         end
@@ -1361,7 +1362,7 @@ module aldan_scp_tb;
       if (!exact && active && change > 0) notch_restarts_long++;
     end
     if (view_switch[view] != NONE) begin
-      view_seen[view] = (active == view_enable_next[view]);
+      view_seen[view] = int'(active == view_enable_next[view]);
       view_switch[view] = NONE;
     end
     if (exact) begin
@@ -3680,8 +3681,8 @@ module aldan_scp_tb;
   typedef enum int {PLACE_MID, PLACE_BEFORE, PLACE_AFTER} place_t;
 
   int notch_writes [3];
-  int either_seen [4];
-  int either_unseen [4];
+  int either_seen [2];
+  int either_unseen [2];
 
   // Applied delay and lead of the first view after the turn start of `launch`, with the tracker's
   // term as it stands. Where the model has already passed that turn start, its own state.
@@ -3801,32 +3802,39 @@ module aldan_scp_tb;
     end
   endtask
 
-  // An enable change that lands on side `side` (0 before, 1 after) of a turn-start pair within a
-  // few cycles, after a change of the given kind written for that turn start. Both outcomes are
+  // An enable change requested `offset` cycles after the launch of a turn-start pair, which reaches
+  // the notch 12 cycles after its launch, following a change of the given kind written for that
+  // turn start. Where the change lands within 4 pairs of the turn-start pair, both outcomes are
   // defined, and the DAC words and the reads in the next turn tell which one the RTL took.
-  task automatic notch_enable_either(bit enable, bit side, change_t change);
+  // The views must be split before the model reaches that turn start, 22 cycles after its launch,
+  // or the model would take the turn start one way only and count the next one as the outcome.
+  task automatic notch_enable_at(bit enable, int offset, change_t change);
     int    marker;
     int    delay;
+    int    delay_before;
     int    lead;
-    int    episode;
     string outcome;
     wait_mid_turn();
     marker = next_turn_launch();
     expected_notch(marker, delay, lead);
+    delay_before = view_delay[0];
     reg_write_word(ADDR_NOTCH_DELAY, random_delay(change, delay, view_lead[0]));
     delay_writes.push_back('{delay: int'(register_value[ADDR_NOTCH_DELAY]), from: marker});
-    wait_until_cycle(marker + NOTCH_CYCLE + (side ? -1 : -7));
+    clear_notch_restart();
+    wait_until_cycle(marker + offset);
     host_delay_ns = 0;
     notch_enable_write(enable);
     host_delay_ns = 6;
+    if (cycle - LATENCY >= marker) fail($sformatf("bench: enable change split the views after the model passed launch %0d", marker));
     wait_until_cycle(marker + turn_length + 30);
     check_notch_registers($sformatf("notch registers after an enable change at the turn start of launch %0d", marker));
-    episode = 2 * int'(enable) + int'(side);
-    if (view_count == 1 && view_seen[0]) either_seen[episode]++;
-    else if (view_count == 1) either_unseen[episode]++;
     outcome = "not told apart";
-    if (view_count == 1) outcome = view_seen[0] ? "seen by that turn start" : "seen after it";
-    $display("notch_enable %0d on side %0d of the turn start at launch %0d: %s", enable, side, marker, outcome);
+    if (view_count == 1 && view_seen[0] == 1) outcome = "taken by that turn start";
+    if (view_count == 1 && view_seen[0] == 0) outcome = "taken after it";
+    if (view_count == 1 && view_seen[0] == 1) either_seen[enable]++;
+    if (view_count == 1 && view_seen[0] == 0) either_unseen[enable]++;
+    $display("notch_enable %0d requested %0d cycles after the launch of turn start %0d, delay %04h to %04h: %s (NOTCH_DELAY_APPLIED %08h, notch_restart %0d)",
+             enable, offset, marker, delay_before, view_delay[0], outcome, view_applied(0), view_restart[0]);
   endtask
 
   typedef enum int {STEP_TURN, STEP_RANDOM, STEP_MID, STEP_EITHER, STEP_TRACKER} step_kind_t;
@@ -3837,15 +3845,15 @@ module aldan_scp_tb;
     place_t     place;
     bit         write;
     bit         enable;
-    bit         side;
+    int         offset;
   } notch_step_t;
 
   function automatic notch_step_t turn_step(change_t change, place_t place, bit write);
-    return '{kind: STEP_TURN, change: change, place: place, write: write, enable: 1'b0, side: 1'b0};
+    return '{kind: STEP_TURN, change: change, place: place, write: write, enable: 1'b0, offset: 0};
   endfunction
 
-  function automatic notch_step_t other_step(step_kind_t kind, bit enable, bit side, change_t change);
-    return '{kind: kind, change: change, place: PLACE_MID, write: 1'b0, enable: enable, side: side};
+  function automatic notch_step_t other_step(step_kind_t kind, bit enable, int offset, change_t change);
+    return '{kind: kind, change: change, place: PLACE_MID, write: 1'b0, enable: enable, offset: offset};
   endfunction
 
   task automatic run_notch_random();
@@ -3853,6 +3861,7 @@ module aldan_scp_tb;
     change_t     walk [$];
     bit          tracker;
     int          count;
+    int          planned;
     path_start(100, 4'hF, 64);
     sample_range = 300;
     progress("notch delay changes at random");
@@ -3902,8 +3911,9 @@ module aldan_scp_tb;
     steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
     steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
 
-    // the notch off and on in the middle of turns, changes while it is off, then enable and
-    // disable changes on both sides of a turn start
+    // The notch off and on in the middle of turns and changes while it is off. Then enable and
+    // disable changes requested at every cycle from 1 before to 12 after the launch of a
+    // turn-start pair, which land from 14 pairs before that pair to 13 after it.
     steps.push_back(other_step(STEP_MID, 1'b0, 1'b0, CHANGE_SAME));
     steps.push_back(turn_step(CHANGE_SHORT_IN, PLACE_MID, 1'b1));
     steps.push_back(turn_step(CHANGE_FAR, PLACE_BEFORE, 1'b1));
@@ -3913,15 +3923,16 @@ module aldan_scp_tb;
     steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
     steps.push_back(other_step(STEP_MID, 1'b0, 1'b0, CHANGE_SAME));
     steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
-    steps.push_back(other_step(STEP_EITHER, 1'b1, 1'b0, CHANGE_SHORT_IN));
-    steps.push_back(other_step(STEP_EITHER, 1'b0, 1'b1, CHANGE_DOWN));
-    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
-    steps.push_back(other_step(STEP_EITHER, 1'b1, 1'b1, CHANGE_LONG_IN));
-    steps.push_back(other_step(STEP_EITHER, 1'b0, 1'b0, CHANGE_LONG_OUT));
-    steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+    for (int offset = -1; offset <= 12; offset++) begin
+      steps.push_back(other_step(STEP_EITHER, 1'b1, offset, (offset % 2 != 0) ? CHANGE_LONG_IN : CHANGE_SHORT_IN));
+      steps.push_back(other_step(STEP_EITHER, 1'b0, 11 - offset, (offset % 2 != 0) ? CHANGE_DOWN : CHANGE_LONG_OUT));
+    end
     steps.push_back(other_step(STEP_MID, 1'b1, 1'b0, CHANGE_SAME));
     for (int turn = 0; turn < 3; turn++) steps.push_back(other_step(STEP_RANDOM, 1'b0, 1'b0, CHANGE_SAME));
     steps.push_back(turn_step(CHANGE_SAME, PLACE_MID, 1'b0));
+
+    planned = 0;
+    foreach (steps[index]) if (steps[index].kind inside {STEP_MID, STEP_EITHER}) planned++;
 
     foreach (steps[index]) begin
       if (index == 1) progress("lead walk and random changes");
@@ -3929,7 +3940,7 @@ module aldan_scp_tb;
         STEP_TURN:   random_turn(steps[index].change, steps[index].place, steps[index].write, tracker);
         STEP_RANDOM: random_turn(change_t'($urandom_range(0, 11)), place_t'($urandom_range(0, 2)), $urandom_range(0, 3) != 0, tracker);
         STEP_MID:    notch_enable_mid(steps[index].enable);
-        STEP_EITHER: notch_enable_either(steps[index].enable, steps[index].side, steps[index].change);
+        STEP_EITHER: notch_enable_at(steps[index].enable, steps[index].offset, steps[index].change);
         STEP_TRACKER: begin
           progress(steps[index].enable ? "tracker on" : "tracker off");
           wait_mid_turn();
@@ -3957,9 +3968,8 @@ module aldan_scp_tb;
              notch_held_low, notch_held_high, notch_writes[PLACE_MID], notch_writes[PLACE_BEFORE], notch_writes[PLACE_AFTER],
              view_splits, view_drops);
     $display("notch random: tracker moved %0d times, %0d clamped", trk_moves, trk_clamps);
-    $display("notch random: enable changes at a turn start, taken by it %0d %0d %0d %0d, after it %0d %0d %0d %0d (disable and enable, before and after)",
-             either_seen[0], either_seen[1], either_seen[2], either_seen[3], either_unseen[0], either_unseen[1], either_unseen[2],
-             either_unseen[3]);
+    $display("notch random: enable changes at a turn start, taken by it %0d, after it %0d; disable changes, taken by it %0d, after it %0d",
+             either_seen[1], either_unseen[1], either_seen[0], either_unseen[0]);
     if (path_mismatches > 0) fail($sformatf("%0d of %0d DAC words differ from the model, launches %0d to %0d", path_mismatches, path_words,
                                               path_first_mismatch, path_last_mismatch));
 
@@ -3971,7 +3981,10 @@ module aldan_scp_tb;
     if (notch_restarts_short == 0 || notch_restarts_long == 0 || notch_restarts_idle == 0) fail("bench: a kind of restart was not reached");
     if (notch_held_low == 0 || notch_held_high == 0) fail("bench: the requested delay was not held at both ends");
     if (trk_moves == 0) fail("bench: the tracker never moved");
-    if (view_splits < 7) fail("bench: fewer notch_enable changes than planned");
+    if (view_splits != planned) fail($sformatf("bench: %0d notch_enable changes split the views, %0d planned", view_splits, planned));
+    if (either_seen[0] + either_seen[1] == 0 || either_unseen[0] + either_unseen[1] == 0) begin
+      fail("bench: no enable change was taken by its turn start, or none after it");
+    end
   endtask
 
   // ---------------------------------------------------------------------------

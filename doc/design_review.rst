@@ -192,7 +192,8 @@ restarts the read instead.
        4 cycles of a turn-start pair may be seen either way, and both outcomes are
        defined.
      - Run ``notch_delay_random`` (enable changes kept apart from turn starts, and
-       one at each side of a turn start)
+       changes requested at every cycle from 1 before to 12 after the launch of a
+       turn-start pair)
    * - N2
      - NOTCH_DELAY = 1020.0 with the offset at +255 requests 1023.98, which needs
        v[n-1025] from a line of 1,024 samples, and a 16-bit sum such as 0xFFC0 + 255

@@ -28,7 +28,10 @@ and utilization scripts, the scan shift simulation and the four-state reset chec
 pass. Two listed misses fail, and both stand in [signoff/pending](signoff/pending).
 The SRAM address and mask pins read up to 0.0416 ns at tt against the macros' own
 0.04 ns (9 of 120 pins). The notch's delay-history run gives 16 DAC words that
-differ from the model (review row S5).
+differ from the model (review row S5). The notch's read control has since been
+redesigned for that row: a change that the read lead cannot cover restarts the
+read, and notch_delay_history is now one of the sign-off bench runs and passes
+(tb/README.rst, Results), so `make signoff` no longer has a step of its own for it.
 
 **RTL freeze.** The RTL is frozen with EQ_TAPS = 7. The die outline is fixed from
 46% utilization and a 2:1 aspect at 2955.96 by 1496.00 um (4.422 mm²), with a core
@@ -37,8 +40,9 @@ a reason from a report, a review or a failing test.
 
 Known weaknesses:
 
-* The notch's read-ahead does not cover a series of shortening delay changes
-  (review row S5, a listed miss).
+* A notch delay change that the read lead cannot cover costs the turn's first 8
+  pairs their suppression and sets STATUS.notch_restart (review row S5). The host
+  avoids it by making large changes with the notch disabled over a turn start.
 * The SRAM pins are over their own slew limit at tt by up to 1.6 ps.
 * Three mutants survive where the specification leaves the behaviour open or
   no port shows it (tb/README.rst).

@@ -23,7 +23,12 @@ CLOCK_MAX_SKEW     := 0.3
 # trims' channel under one clkbuf_4, which read 228 ps at tt. Leaves bounded to
 # 100 or 250 um raised the insertion delay to 3.99 or 3.67 ns, so the ECO stage
 # sizes up such a leaf's buffer instead.
-CLOCK_TREE_OPTIONS := -max_slew 0.2 -max_sink_slew 0.23
+# On the placement of the notch's read control the tree took 9 to 10 levels and
+# 3.76 ns once routed. With sink clustering on, the registers are gathered into
+# clusters of up to 64 within 250 um before the balanced tree is drawn, and the
+# trunk's last buffer then drives four branches at once: 8 levels and 3.20 ns.
+CLOCK_TREE_OPTIONS := -max_slew 0.2 -max_sink_slew 0.23 -sink_clustering_enable -sink_clustering_size 64 \
+  -sink_clustering_max_diameter 250
 
 # timing repair ahead of detailed routing, ns
 SETUP_MARGIN   := 0.1
@@ -33,8 +38,9 @@ ROUTE_MAX_SLEW := 0.4
 # routing, with antenna margins in percent after global and after detailed route.
 # One gcell in the equalizer (1656, 566 um) overflowed by a track or two on the
 # vertical layers in several runs while the average use stayed at 17%, so met2
-# keeps more of its tracks than met1.
-ROUTING_ADJUSTMENTS   := met1 0.15 met2 0.1 met3 0 met4 0
+# keeps more of its tracks than met1. With the clustered clock tree one met2 edge
+# at (2135, 1080 um) was one track over at 0.1.
+ROUTING_ADJUSTMENTS   := met1 0.15 met2 0.05 met3 0 met4 0
 ANTENNA_MARGIN        := 30
 ROUTED_ANTENNA_MARGIN := 50
 

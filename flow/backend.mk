@@ -26,7 +26,7 @@ CLOCK_MAX_SKEW     := 0.3
 # On the placement of the notch's read control the tree took 9 to 10 levels and
 # 3.76 ns once routed. With sink clustering on, the registers are gathered into
 # clusters of up to 64 within 250 um before the balanced tree is drawn, and the
-# trunk's last buffer then drives four branches at once: 8 levels and 3.20 ns.
+# trunk's last buffer drives two of the tree's branches itself: 8 levels, 3.20 ns.
 CLOCK_TREE_OPTIONS := -max_slew 0.2 -max_sink_slew 0.23 -sink_clustering_enable -sink_clustering_size 64 \
   -sink_clustering_max_diameter 250
 

@@ -1,0 +1,108 @@
+=========================================
+Run 09: core_clk insertion on the notch RTL
+=========================================
+
+The first full sign-off of commit a5f296b, which brought the notch's new read
+control (eleven more registers and a new placement), failed three of our own
+steps and one sign-off check. This record covers the clock tree and the slew
+miss. The SRAM pin slew has its own record (run 07).
+
+Failing lines
+=============
+
+.. code-block:: text
+
+   clock             sinks    min ns   mean ns    max ns    skew   limit  result
+   core_clk           4529     3.437     3.634     3.758   0.322 0.6/3.5  FAIL
+
+   FAIL  electrical   25 of 28 items passed
+        fail slew/func/ss_100C_1v60: 4 pins over; worst u_lane3.u_clock_mux.u_mux/S 0.5294 ns
+        (at most 0.5), load_slew39964/X 0.5293 ns (at most 0.5)
+
+The same four pins failed in shift and capture mode.
+
+Slew on test_mode's nets
+========================
+
+The four pins hang on one branch of test_mode. Every mode holds test_mode by
+case analysis, so the ECO stage's own slew query never listed them, while
+sign-off judges every net's slew whatever its constant. The ECO stage already
+freed scan_en for the same reason. It now frees test_mode too and holds both
+again for setup (commit 0acfaba). On the same routed database the first round
+found the 4 pins over 0.45 ns and repaired them.
+
+Clock tree
+==========
+
+On the new placement the builder drew core_clk with 9 to 10 levels. The path to
+the latest register (u_notch.cache[19]) has eleven cells, and two of them are
+single-load repeaters on a few microns of wire (0.53 ns together at ss):
+
+.. code-block:: text
+
+   Fanout   Cap   Delay    Time   Description
+        1  0.109  0.338   0.390   clkbuf_0_core_clk/X (clkbuf_16)
+        3  0.150  0.455   0.845   core_clk_trunk_buffer_1/X (clkbuf_16)
+        2  0.138  0.460   1.305   clkbuf_1_1_0_core_clk_trunk_1/X (clkbuf_16)
+        2  0.102  0.504   1.809   clkbuf_2_3_0_core_clk_trunk_1/X (clkbuf_8)
+        1  0.005  0.315   2.125   clkbuf_3_4_0_core_clk_trunk_1/X (clkbuf_8)
+        1  0.010  0.214   2.338   clkbuf_4_4_0_core_clk_trunk_1/X (clkbuf_8)
+        2  0.073  0.296   2.634   clkbuf_5_7_0_core_clk_trunk_1/X (clkbuf_16)
+        4  0.141  0.412   3.046   clkbuf_6_14_0_core_clk_trunk_1/X (clkbuf_16)
+        8  0.147  0.466   3.512   clkbuf_7_19__f_core_clk_trunk_1/X (clkbuf_16)
+       28  0.113  0.431   3.943   clkbuf_leaf_174_core_clk_trunk_1/X (clkbuf_16)
+
+The equalizer's two clock gates drive only 128 and 112 registers and sat at
+2.53 ns, so they were not what set the depth. With the gates' own delay left out
+of the balance (-no_insertion_delay) the ungated registers still came at 3.42 ns
+at the earliest. The depth comes from the balanced tree over 227 leaves, one
+binary level for each halving.
+
+Trials at the tree stage, on the placed database of a5f296b, with the builder's
+own figures (3 s each):
+
+========================================================== ========= ============== ========
+Trial                                                      Depth     Latency (ns)   Leaves
+========================================================== ========= ============== ========
+as a5f296b                                                 9 to 10   3.78 to 3.84   227
+-delay_buffer_derate 0, or -balance_levels                 unchanged
+-no_insertion_delay                                        8 to 13   3.42 to 5.04   330
+-distance_between_buffers 400 to 1000 with branch points   9 to 13   3.78 to 4.31
+sink clustering, 20 within 80 um                           11 to 13  4.69 to 4.79   465
+sink clustering, 40 within 120 um                          8 to 9    3.49 to 3.56   390
+sink clustering, 50 or 64 within 200 um                    8 to 9    3.41 to 3.46   230
+sink clustering, 64 within 250 um                          8 to 9    3.16 to 3.33   364
+sink clustering, 64 within 350 um, or 80 within 300 um     9 to 11   3.59 to 3.68
+========================================================== ========= ============== ========
+
+With sink clustering on, the registers are first gathered into clusters and the
+balanced tree is drawn over the clusters. The tree's first level is left out, so
+the trunk's last buffer drives two of its branches itself, and the path below the
+trunk has six cells where it had eight.
+The figures move by a level between neighbouring settings, so the result depends
+on how the clusters fall on this placement. We took 64 within 250 um, the best
+of the trials, and record that the choice rests on this placement.
+
+The new tree's first global route left one met2 edge a track over at
+(2135, 1080 um), at 17% average use, so met2's adjustment went from 0.1 to 0.05.
+
+Result
+======
+
+The trial layout (commit 4cf5e76 settings, routed with the ECO stage):
+
+=================================== ================= =================== ===========
+Figure                              a5f296b layout    clustered tree      Limit
+=================================== ================= =================== ===========
+core_clk insertion, own script      3.758 ns          3.200 ns            3.5 ns
+core_clk skew, own script           0.322 ns          0.352 ns            0.6 ns
+lane clocks, insertion              at most 2.245 ns  at most 2.230 ns    3.0 ns
+lane clocks, skew                   at most 0.151 ns  at most 0.210 ns    0.5 ns
+flow setup slack, func ss           +0.340 ns         +0.245 ns           0
+flow hold slack, ff                 +0.080 ns         +0.073 ns           0
+=================================== ================= =================== ===========
+
+The margin of 0.30 ns is less than the 0.56 ns that the builder moved the delay
+by between the r08 trial and this placement, so a later change of placement can
+take it over the limit again. The final run's record gives the signed-off
+layout's figures.

@@ -165,4 +165,5 @@ sram-slew: $(PLACED_DEF) | $(SRAM_LIBERTY)
 	$(call sram_slew,$(PLACED_DEF),build/signoff/sram_slew/placed.txt)
 
 clean:
-	rm -rf build/kit build/synth build/layout $(EQ_DIR) build/xcheck build/signoff build/scan
+	rm -rf build/kit build/synth build/layout $(EQ_DIR) build/xcheck build/signoff build/scan build/handoff build/proof \
+	  build/bench_run

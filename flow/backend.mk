@@ -8,7 +8,10 @@ CAPTURE_SDC       ?= constraints/capture.sdc
 CLOCK_TRUNK_CELL   := sky130_fd_sc_hd__clkbuf_16
 CLOCK_TRUNK_STAGES := 1
 CLOCK_TRUNK_LAYERS := met3-met4
-CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# With clkbuf_4 in the list, the builder used it for single-load repeaters near
+# the trunk (0.45 ns each at ss) and for leaves of 8 registers, and core_clk took
+# 9 levels and 3.45 ns. Without it the same depth costs 3.22 ns.
+CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
 CLOCK_WEST_STAGES  := 5
 CLOCK_MAX_SKEW     := 0.3
@@ -147,8 +150,14 @@ runs/layout.png: $(LAYOUT_DIR)/stamps/layout_picture
 # our own figures beside the sign-off command, from the routed DEF and its parasitics
 CHECK_ENV = $(LAYOUT_ENV) CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL)_ss.spef
 
+# clock trees in each mode: func against the specification's limits, and shift and
+# capture, where the lane trees hang on core_clk, for their figures
 clock-trees: $(FINAL).odb
 	$(call layout_check,clock_trees,$(CHECK_ENV) $(OPENROAD) scripts/clock_tree.tcl)
+	$(call layout_check,clock_trees_shift,$(CHECK_ENV) CHECK_MODE=shift CHECK_SDC=$(SHIFT_SDC) \
+	  $(OPENROAD) scripts/clock_tree.tcl)
+	$(call layout_check,clock_trees_capture,$(CHECK_ENV) CHECK_MODE=capture CHECK_SDC=$(CAPTURE_SDC) \
+	  $(OPENROAD) scripts/clock_tree.tcl)
 
 gray-crossings: $(FINAL).odb
 	$(call layout_check,gray_crossings,$(CHECK_ENV) $(OPENROAD) scripts/gray_crossings.tcl)

@@ -6,8 +6,6 @@ synth = "build/synth/aldan_scp.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
-# The specification's limits give no clock for capture mode, so capture is timed
-# by signoff/capture_timing.tcl on constraints/capture.sdc.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -16,26 +14,30 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Shift keeps the functional inputs' budgets on core_clk, and the scan ports get
-# those of the plan's timing budgets.
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Test modes keep the functional inputs' budgets on core_clk, and the scan ports
+# get those of the plan's timing budgets.
 [[timing.port]]
 name = ["lane_data*", "lane_valid*", "lane_marker*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.5, 5.0]
 
 [[timing.port]]
 name = ["rev_sync"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["scan_in", "scan_en"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [1.0, 12.0]
 
 [[timing.port]]
 name = ["scan_out"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [-1.0, 12.0]
 
 # SRAMs, with the run-time LEF copies that carry antenna gate areas on their inputs
@@ -123,7 +125,7 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "lane_rst_n*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test_mode passes the port resets around their synchronizers, and they do not change while the chains shift"
 
 # coverage
@@ -131,3 +133,37 @@ reason = "test_mode passes the port resets around their synchronizers, and they 
 module = "tank_combiner"
 text = ["end else if (total[half] < X_MIN) begin"]
 reason = "each term is a 12-bit sample, at least -2048, or a negated one, at least -2047, so four terms never sum below -8192, which is X_MIN"
+
+# hand-off views: the committed abstract and models are copies of the ones that
+# make handoff builds from the routed layout
+[[rebuilt]]
+committed = "views/aldan_scp.lef"
+built = "build/handoff/aldan_scp.lef"
+
+[[rebuilt]]
+committed = "views/aldan_scp_*.lib"
+built = "build/handoff/aldan_scp_*.lib"
+
+# Each check of the hand-off views refuses a damaged copy of its view.
+[[fault]]
+name = "handoff_pin_moved"
+build = "python3 scripts/damage_view.py lef-pin build/handoff/aldan_scp.lef build/handoff/aldan_scp.lef"
+command = "make handoff-check-abstract"
+says = "pin core_clk off its DEF position"
+needs = ["build/layout/final.def"]
+release = true
+
+[[fault]]
+name = "handoff_label_removed"
+build = "python3 scripts/damage_view.py gds-label build/handoff/aldan_scp.gds build/handoff/aldan_scp.gds"
+command = "make handoff-check-layout"
+says = "no label dac_fclk on met3"
+needs = ["build/handoff/aldan_scp.gds", "build/layout/final.def"]
+release = true
+
+[[fault]]
+name = "handoff_arc_changed"
+build = "python3 scripts/damage_view.py liberty-arc build/handoff/aldan_scp_ss_100C_1v60.lib build/handoff/aldan_scp_ss_100C_1v60.lib"
+command = "make handoff-check-model"
+says = "setup of rev_sync to core_clk (rise)"
+release = true

@@ -7,10 +7,31 @@ set_wire_rc -signal -layers {met3 met2}
 set_wire_rc -clock -layers {met3 met4}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The SRAMs' address and mask pins carry a 0.04 ns transition limit that no
-# cell meets at ss, so each switching pin gets a buffer of its own placed just
-# outside the macro's halo. The pins are judged at tt, where a buf_12 a few
-# microns away comes close to it.
+# The SRAMs' address and mask pins carry a 0.04 ns transition limit (10-90%),
+# about 0.030 ns in the cells' 20-80% terms, which we judge at tt. A buf_12 14 um
+# out gave 0.0416 ns, its own edge into 11 fF. Each switching pin is now driven
+# by a clkinv_8 just outside the halo, whose edge is 0.028 ns into the same load
+# with a sharp input, fed by a bufinv_16 that keeps that input sharp whatever
+# the slew of the net behind it. The pair keeps the pin's polarity.
+set pin_stage_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+set pin_feed_master [[ord::get_db] findMaster sky130_fd_sc_hd__bufinv_16]
+set row_height [$pin_stage_master getHeight]
+set gap [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 1}]]
+
+proc place_in_region {block inst x y} {
+  # The trims' write pins face the lane regions, which hold out other cells,
+  # so a cell that lands in one joins it rather than being pushed away.
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        $region addInst $inst
+      }
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set pin_buffer_count 0
 foreach inst [$block getInsts] {
   if {![string match "*u_ram" [$inst getName]]} {
@@ -35,39 +56,50 @@ foreach inst [$block getInsts] {
     if {[string match "*__conb_*" $driver_master]} {
       continue
     }
+
+    # the pin stage at the halo's edge facing the pin, its feed one cell further out
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set gap [ord::microns_to_dbu 14]
+    set stage_width [$pin_stage_master getWidth]
+    set feed_width [$pin_feed_master getWidth]
     set to_west [expr {$pin_x - [$macro_box xMin]}]
     set to_east [expr {[$macro_box xMax] - $pin_x}]
     set to_south [expr {$pin_y - [$macro_box yMin]}]
     set to_north [expr {[$macro_box yMax] - $pin_y}]
     set nearest [lindex [lsort -integer [list $to_west $to_east $to_south $to_north]] 0]
+    set stage_y [expr {$pin_y - $row_height / 2}]
+    set feed_y $stage_y
+    set stage_x [expr {$pin_x - $stage_width / 2}]
+    set feed_x [expr {$pin_x - $feed_width / 2}]
     if {$nearest == $to_west} {
-      set pin_x [expr {[$macro_box xMin] - $gap}]
+      set stage_x [expr {[$macro_box xMin] - $gap - $stage_width}]
+      set feed_x [expr {$stage_x - $feed_width}]
     } elseif {$nearest == $to_east} {
-      set pin_x [expr {[$macro_box xMax] + $gap}]
+      set stage_x [expr {[$macro_box xMax] + $gap}]
+      set feed_x [expr {$stage_x + $stage_width}]
     } elseif {$nearest == $to_south} {
-      set pin_y [expr {[$macro_box yMin] - $gap}]
+      set stage_y [expr {[$macro_box yMin] - $gap - $row_height}]
+      set feed_y [expr {$stage_y - $row_height}]
     } else {
-      set pin_y [expr {[$macro_box yMax] + $gap}]
+      set stage_y [expr {[$macro_box yMax] + $gap}]
+      set feed_y [expr {$stage_y + $row_height}]
     }
-    regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$pin_name" "_" buffer_name
-    set buffer [insert_buffer -load_pins [get_pins "[$inst getName]/$pin_name"] -buffer_cell sky130_fd_sc_hd__buf_12 \
-      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-      -buffer_name sram_pin_$buffer_name -net_name sram_pin_$buffer_name]
-    incr pin_buffer_count
 
-    # The trims' write pins face the lane regions, which hold out other cells,
-    # so a buffer that lands in one joins it rather than being pushed away.
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if {$pin_x >= [$box xMin] && $pin_x <= [$box xMax] && $pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
-          $region addInst [sta::sta_to_db_inst $buffer]
-        }
-      }
-    }
+    regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$pin_name" "_" name
+    set stage [odb::dbInst_create $block $pin_stage_master sram_pin_$name]
+    set feed [odb::dbInst_create $block $pin_feed_master sram_pin_${name}_feed]
+    set stage_net [odb::dbNet_create $block sram_pin_$name]
+    set feed_net [odb::dbNet_create $block sram_pin_${name}_feed]
+    $iterm disconnect
+    $iterm connect $stage_net
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $feed_net
+    [$stage findITerm A] connect $feed_net
+    [$stage findITerm Y] connect $stage_net
+    place_in_region $block $stage $stage_x $stage_y
+    place_in_region $block $feed $feed_x $feed_y
+    incr pin_buffer_count
   }
 }
 puts "SRAM pin buffers: $pin_buffer_count"

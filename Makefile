@@ -44,7 +44,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units equivalence xcheck early bench model scan-sim sram-slew notch-history elastic-proof signoff-run sram-slew-final ci signoff clean FORCE
+.PHONY: all synth synth-units equivalence xcheck early bench model scan-sim sram-slew sram-drivers notch-history elastic-proof signoff-run sram-slew-final ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -179,6 +179,19 @@ endef
 
 sram-slew: $(PLACED_DEF) | $(SRAM_LIBERTY)
 	$(call sram_slew,$(PLACED_DEF),build/signoff/sram_slew/placed.txt)
+
+# Output transition of the candidate pin drivers into an SRAM address pin (6.89 fF)
+# alone and with the median and longest stubs of the routed buf_12 layout at tt
+# (2.11 and 4.35 fF of wire), from the cells' tt and ss tables
+SRAM_PIN_LOADS   := pin=0.00689 median=0.00900 longest=0.01124
+SRAM_PIN_DRIVERS := buf_8 buf_12 buf_16 clkbuf_8 clkbuf_16 bufbuf_16 inv_8 inv_12 inv_16 clkinv_8 clkinv_16 \
+  bufinv_8 bufinv_16
+
+sram-drivers:
+	@mkdir -p build/signoff/sram_slew
+	$(PYTHON) scripts/pin_driver_table.py --liberty tt=$(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --liberty ss=$(CELL_LIBERTY) $(SRAM_PIN_LOADS:%=--load %) --pre-driver sky130_fd_sc_hd__bufinv_16 \
+	  --pre-driver sky130_fd_sc_hd__inv_8 $(SRAM_PIN_DRIVERS:%=sky130_fd_sc_hd__%) | tee build/signoff/sram_slew/drivers.txt
 
 clean:
 	rm -rf build/kit build/synth build/layout $(EQ_DIR) build/xcheck build/signoff build/scan

@@ -1,6 +1,6 @@
 # Last repairs on the routed database, each round judged on freshly extracted
-# wires: setup, slews over the limit, scan_en's nets included, clock-pin slews
-# and antenna faults
+# wires: setup, slews over the limit, the nets of scan_en and test_mode included,
+# clock-pin slews and antenna faults
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(LAYOUT_DIR)/9_finish.odb
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
@@ -11,11 +11,14 @@ file delete $report_file
 set route_log $::env(LAYOUT_DIR)/reports/10_detail_route.log
 file delete $route_log
 
-# scan_en is held by case analysis in every mode, yet sign-off judges the slew
-# of its nets, so the checks here run with it free.
+# scan_en and test_mode are held by case analysis in every mode, yet sign-off
+# judges the slew of their nets, so the checks here run with them free. With
+# test_mode held, a layout of commit a5f296b left its branch to the lane clock
+# muxes' select pins at 0.529 ns at ss, which no repair had seen.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 proc note {line} {
@@ -113,7 +116,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set pins [slew_violators $check_slew]
   set clock_drivers [slow_clock_drivers $::env(CLOCK_PIN_SLEW)]
   set antenna_count [check_antennas]
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $test_ports
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   note [format "round %d: %d pins over %s ns, %d clock buffers with pins over %s ns, %d antenna violations,\
     setup slack %.3f ns" $round [llength $pins] $check_slew [llength $clock_drivers] $::env(CLOCK_PIN_SLEW) \
@@ -123,16 +126,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   set before [masters]
 
-  # Setup is repaired on the extracted wires, with scan_en held again so that
-  # no scan path counts.
+  # Setup is repaired on the extracted wires, with both ports held again as
+  # the functional constraints hold them.
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     place_changes $before
     route_changes
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis $test_ports
     continue
   }
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis $test_ports
 
   if {[llength $pins]} {
     # The nets at the violating pins alone are repaired, every other net held
@@ -191,7 +194,7 @@ if {$round > $::env(ECO_ROUNDS)} {
   extract_slow
   set pins [slew_violators $check_slew]
   set clock_drivers [slow_clock_drivers $::env(CLOCK_PIN_SLEW)]
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $test_ports
   note [format "after %d rounds: %d pins over %s ns, %d clock buffers with pins over %s ns, %d antenna violations,\
     setup slack %.3f ns" $::env(ECO_ROUNDS) [llength $pins] $check_slew [llength $clock_drivers] \
     $::env(CLOCK_PIN_SLEW) [check_antennas] [sta::time_sta_ui [sta::worst_slack_cmd max]]]

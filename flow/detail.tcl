@@ -89,8 +89,10 @@ foreach inst [$block getInsts] {
     regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$pin_name" "_" name
     set stage [odb::dbInst_create $block $pin_stage_master sram_pin_$name]
     set feed [odb::dbInst_create $block $pin_feed_master sram_pin_${name}_feed]
-    set stage_net [odb::dbNet_create $block sram_pin_$name]
-    set feed_net [odb::dbNet_create $block sram_pin_${name}_feed]
+    # Nets named as their cells would make the parasitics' nodes (net:1) read
+    # as cell pins, and their wires would be dropped.
+    set stage_net [odb::dbNet_create $block sram_pin_net_$name]
+    set feed_net [odb::dbNet_create $block sram_pin_net_${name}_feed]
     $iterm disconnect
     $iterm connect $stage_net
     [$feed findITerm A] connect $net

@@ -443,6 +443,14 @@ drop are therefore estimates. The models' port figures reach no SRAM pin, but th
 clock trees load the SRAM clock pins with the typical view's capacitance, so the
 insertion delays rest on it too.
 
+The SRAM views are characterized for input slews from 0.00125 to 0.04 ns, and
+their setup, hold and clock-to-output tables are flat across that range. The
+address and mask pins stay inside it (0.0328 ns at worst at tt, run r07). The
+clock pins see up to 0.150 ns at tt, the data inputs 0.175 ns and the chip selects
+0.141 ns, so the timer takes the view's figures well outside the slews they were
+characterized for. The SRAM input and output timing is an estimate on that count
+as well.
+
 Some things are not checked by ``make handoff``. The models are compared with the
 block at zero input slew and at the constraints' 20 fF load only, and their slew
 and load tables are taken as the writer gives them. The bounds of the asynchronous

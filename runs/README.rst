@@ -20,10 +20,14 @@ Run   Change                         Stage reached       WNS (ns)  TNS (ns)  Hol
 05    sign-off fixes (e394651)       GDS, sign-off       +0.357    0         +0.104    0          0            die 4.42 mm²
 06    ECO stage, clean clone         GDS, sign-off       +0.320    0         +0.069    0          0            die 4.42 mm², 37,077 cells
       (f562d9c)
+07    SRAM pin inverter pairs,       GDS, sign-off       +0.252    0         +0.089    0          0            die 4.42 mm², 37,803 cells
+      test_mode in the ECO stage
+      (3081d22)
 ===== ============================== =================== ========= ========= ========= ========== ============ ========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
-r04_route_congestion.rst, r05_second_signoff.rst, r06_clean_signoff.rst.
+r04_route_congestion.rst, r05_second_signoff.rst, r06_clean_signoff.rst,
+r07_sram_pin_slew.rst.
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
 full run (r06). layout.png is the
 routed layout and placement.png the placed one of run r06, both from the flow's own picture

@@ -56,7 +56,7 @@ lef = "build/layout/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 # SRAM address and mask pins
 [[timing.macro_pin]]
 name = ["*.u_ram/addr0", "*.u_ram/addr1", "*.u_ram/wmask0"]
-reason = "the SRAM view's 0.04 ns transition limit is met by no cell at ss; a buffer drives each pin, and the pins are held to the SDC's limit"
+reason = "the SRAM view's 0.04 ns transition limit (10-90%) is met at ss by no buffer and by no inverter that a kit cell can drive, except into the bare pin: into the pin and the longest routed stub (11.2 fF) a buf_12 gives 0.066 ns and the strongest pair, a bufinv_16 into a clkinv_16, 0.044 ns (run r07). A clkinv_8 fed by a bufinv_16 drives each pin, the pins are held to the SDC's limit, and our own script judges them at tt against the view's limit"
 
 # scan
 [[inserted]]

@@ -25,10 +25,11 @@ parasitics, together with equivalence, gate-level simulation, coverage, mutants,
 crossings, power, IR drop, routing, antennas, DRC and LVS. Of the seven steps of
 `make signoff`, the sign-off run, capture-mode timing, the clock-tree, Gray-crossing
 and utilization scripts, the scan shift simulation and the four-state reset check
-pass. Two listed misses fail, and both stand in [signoff/pending](signoff/pending).
-The SRAM address and mask pins read up to 0.0416 ns at tt against the macros' own
-0.04 ns (9 of 120 pins). The notch's delay-history run gives 16 DAC words that
-differ from the model (review row S5).
+pass. Two listed misses failed there. The notch's delay-history run gives 16 DAC
+words that differ from the model (review row S5), and it stands in
+[signoff/pending](signoff/pending). The SRAM address and mask pins read up to
+0.0416 ns at tt against the macros' own 0.04 ns (9 of 120 pins). Since run r07 an
+inverter pair drives each of them, and they read 0.0328 ns at worst with none over.
 
 **RTL freeze.** The RTL is frozen with EQ_TAPS = 7. The die outline is fixed from
 46% utilization and a 2:1 aspect at 2955.96 by 1496.00 um (4.422 mm²), with a core
@@ -39,13 +40,17 @@ Known weaknesses:
 
 * The notch's read-ahead does not cover a series of shortening delay changes
   (review row S5, a listed miss).
-* The SRAM pins are over their own slew limit at tt by up to 1.6 ps.
+* The SRAM address and mask pins meet their own slew limit at tt only. At ss they
+  read up to 0.054 ns, which no cell that the kit can drive avoids, and they are
+  held to the constraints' limit there.
 * Three mutants survive where the specification leaves the behaviour open or
   no port shows it (tb/README.rst).
 * The equivalence check rests on random cycles for 1,226 of 17,626 compare points.
 * Sign-off's DRC does not check density.
 * Every SRAM timing and power figure is an estimate, because the views are typical
-  only.
+  only. The SRAM input timing is also taken outside the views' characterized input
+  slews (up to 0.04 ns) at the clock, data and select pins, which see up to 0.175 ns
+  at tt.
 
 ## Targets and results
 
@@ -65,7 +70,7 @@ views, which are typical-only, are estimates.
 | core_clk skew, insertion | 0.6 ns, 3.5 ns | 0.358 ns, 3.446 ns | own script, r06 |
 | Lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.169 ns, 2.220 ns | own script, r06 |
 | Clock-pin slew at tt | 150 ps | 131.7 ps | sign-off clocks, r06 |
-| SRAM address and mask pin slew at tt | 0.04 ns | 0.0416 ns, 9 of 120 pins over (open) | own script, r06 |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.0328 ns, 0 of 120 pins over | own script, r07 |
 | Utilization, placed database | 46% | 46.56% | flow report, r06 |
 | Outline | 2:1, long side east-west | 2955.96 by 1496.00 um | final DEF |
 | Static IR drop, SRAMs at 5 mW | at most 3% | 0.96% (estimate) | sign-off ir, r06 |

@@ -13,7 +13,12 @@ CLOCK_TRUNK_LAYERS := met3-met4
 # 9 levels and 3.45 ns. Without it the same depth costs 3.22 ns.
 CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
-CLOCK_WEST_STAGES  := 5
+# In shift and capture mode the lane trees hang on core_clk through the west
+# branch. Its five stages had matched a core tree of 3.1 to 3.45 ns. The clustered
+# core tree arrives at 2.85 to 3.2 ns, and sign-off's port skew on core_clk then
+# read 1.204 ns against 1.2 in both modes (lane 3's capture registers at 4.6 ns),
+# so the branch has one stage fewer.
+CLOCK_WEST_STAGES  := 4
 CLOCK_MAX_SKEW     := 0.3
 # The clock pins' slew is judged at tt against 150 ps. Built for 0.2 ns at ss,
 # a long lane 0 leaf read 151 ps at tt once routed. An aim of 0.15 ns for the

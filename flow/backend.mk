@@ -14,11 +14,11 @@ CLOCK_TRUNK_LAYERS := met3-met4
 CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
 # In shift and capture mode the lane trees hang on core_clk through the west
-# branch. Its five stages had matched a core tree of 3.1 to 3.45 ns. The clustered
-# core tree arrives at 2.85 to 3.2 ns, and sign-off's port skew on core_clk then
-# read 1.204 ns against 1.2 in both modes (lane 3's capture registers at 4.6 ns),
-# so the branch has one stage fewer.
-CLOCK_WEST_STAGES  := 4
+# branch. Its five stages had matched a core tree of 3.1 to 3.45 ns, with the lane
+# parts about 0.9 ns later. The core tree now arrives at 2.6 to 3.1 ns, and sign-off's
+# port skew on core_clk read 1.204 ns against 1.2 in both modes with the lane
+# parts 1.2 ns later, so the branch has three stages.
+CLOCK_WEST_STAGES  := 3
 CLOCK_MAX_SKEW     := 0.3
 # The clock pins' slew is judged at tt against 150 ps. Built for 0.2 ns at ss,
 # a long lane 0 leaf read 151 ps at tt once routed. An aim of 0.15 ns for the
@@ -28,12 +28,14 @@ CLOCK_MAX_SKEW     := 0.3
 # trims' channel under one clkbuf_4, which read 228 ps at tt. Leaves bounded to
 # 100 or 250 um raised the insertion delay to 3.99 or 3.67 ns, so the ECO stage
 # sizes up such a leaf's buffer instead.
-# On the placement of the notch's read control the tree took 9 to 10 levels and
-# 3.76 ns once routed. With sink clustering on, the registers are gathered into
-# clusters of up to 64 within 250 um before the balanced tree is drawn, and the
-# trunk's last buffer drives two of the tree's branches itself: 8 levels, 3.20 ns.
-CLOCK_TREE_OPTIONS := -max_slew 0.2 -max_sink_slew 0.23 -sink_clustering_enable -sink_clustering_size 64 \
-  -sink_clustering_max_diameter 250
+CLOCK_TREE_OPTIONS := -max_slew 0.2 -max_sink_slew 0.23
+# The builder's depth moves by one or two levels, 0.4 to 0.9 ns at ss, with its
+# sink clustering bounds and with small changes of placement. On one placement
+# 64 registers within 250 um gave 3.16 ns and on the next 3.95 ns, where 50 within
+# 200 um gave 2.93 ns. So the tree stage builds core_clk with each of these
+# bounds (size:diameter in um, or the builder's default) and keeps the tree
+# whose latest register is earliest.
+CLOCK_CLUSTERING   := default 30:100 40:120 50:200 64:200 64:250
 
 # timing repair ahead of detailed routing, ns
 SETUP_MARGIN   := 0.1
@@ -66,7 +68,7 @@ GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 # our own figures: the placed utilization against the floorplan's, in points
 UTILIZATION_TOLERANCE := 2
 
-BACKEND_SETTINGS := CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_PIN_BUFFER \
+BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_PIN_BUFFER \
   CLOCK_WEST_STAGES \
   CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
   ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_MARGIN ECO_ROUNDS SLOW_RC_RULES FAST_RC_RULES
@@ -100,8 +102,30 @@ $(LAYOUT_DIR)/stamps/5_tree: FORCE | $(LAYOUT_DIR)/4_detail.odb
 	$(call content_stamp,$(LAYOUT_DIR)/4_detail.odb $(FUNC_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/netlist_query.tcl \
 	  $(BACKEND_SOURCES))
 
+# One tree for each clustering bound, in turn, and the earliest kept
+TREE_TRIALS := $(LAYOUT_DIR)/trees
+
 $(LAYOUT_DIR)/5_tree.odb: $(LAYOUT_DIR)/stamps/5_tree
-	$(call layout_stage,5_tree,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/cts.tcl)
+	@rm -rf $(TREE_TRIALS)
+	@mkdir -p $(TREE_TRIALS) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@for bound in $(CLOCK_CLUSTERING); do \
+	  name=$$(echo $$bound | tr : _); \
+	  echo "layout: 5_tree, clustering $$bound"; \
+	  start=$$(date +%s); \
+	  if $(LAYOUT_ENV) $(BACKEND_ENV) TREE_CLUSTERING=$$bound TREE_OUTPUT=$(TREE_TRIALS)/$$name \
+	      $(PNR) $(FLOW_DIR)/cts.tcl > $(LAYOUT_DIR)/logs/5_tree_$$name.log 2>&1; then \
+	    echo "5_tree_$$name $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/logs/times.txt; \
+	  else \
+	    tail -n 30 $(LAYOUT_DIR)/logs/5_tree_$$name.log; echo "layout: 5_tree failed, see $(LAYOUT_DIR)/logs/5_tree_$$name.log"; exit 1; \
+	  fi; \
+	done
+	@cat $(TREE_TRIALS)/*.txt | sort -k2,2n -k1,1 > $(LAYOUT_DIR)/reports/5_tree_trials.txt
+	@test $$(wc -l < $(LAYOUT_DIR)/reports/5_tree_trials.txt) -eq $(words $(CLOCK_CLUSTERING))
+	@best=$$(head -n 1 $(LAYOUT_DIR)/reports/5_tree_trials.txt | cut -d' ' -f1 | tr : _); \
+	  echo "layout: 5_tree keeps clustering $$best of: $$(paste -sd, $(LAYOUT_DIR)/reports/5_tree_trials.txt)"; \
+	  cp $(LAYOUT_DIR)/logs/5_tree_$$best.log $(LAYOUT_DIR)/logs/5_tree.log; \
+	  cp $(TREE_TRIALS)/$$best.def $(LAYOUT_DIR)/5_tree.def; \
+	  cp $(TREE_TRIALS)/$$best.odb $(LAYOUT_DIR)/5_tree.odb
 
 $(LAYOUT_DIR)/stamps/6_repair: FORCE | $(LAYOUT_DIR)/5_tree.odb
 	$(call content_stamp,$(LAYOUT_DIR)/5_tree.odb $(FLOW_DIR)/cts_repair.tcl $(MODE_SOURCES) $(BACKEND_SOURCES))

@@ -151,8 +151,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The sink clustering bounds of this trial, as size:diameter, or the builder's own
+set clustering {}
+if {$::env(TREE_CLUSTERING) ne "default"} {
+  lassign [split $::env(TREE_CLUSTERING) :] cluster_size cluster_diameter
+  set clustering [list -sink_clustering_enable -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter]
+}
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $trunk_cell \
-  -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_OPTIONS)
+  -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_OPTIONS) {*}$clustering
 report_cts
 
 # Each SRAM clock pin gets a buffer of its own beside the nearest leaf of
@@ -243,5 +250,24 @@ foreach inst [list {*}$west_buffers {*}[lmap iterm $mux_clocks {$iterm getInst}]
 }
 detailed_placement
 
-write_db $::env(LAYOUT_DIR)/5_tree.odb
-write_def $::env(LAYOUT_DIR)/5_tree.def
+# core_clk's latest rising arrival at a register or SRAM clock pin, on wires
+# estimated from placement, by which the trials are compared
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set latest 0.0
+foreach pin [get_pins -hierarchical *] {
+  set port [$pin liberty_port]
+  if {$port eq "NULL" || [get_property $port direction] ne "input" || ![get_property $port is_register_clock]} {
+    continue
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path ne "NULL" && [regexp {\^max core_clk \^} [$path tag]]} {
+    set latest [expr {max($latest, [$path arrival])}]
+  }
+}
+set report [open $::env(TREE_OUTPUT).txt w]
+puts $report [format "%s %.3f" $::env(TREE_CLUSTERING) [expr {$latest * 1e9}]]
+close $report
+
+write_db $::env(TREE_OUTPUT).odb
+write_def $::env(TREE_OUTPUT).def

@@ -76,12 +76,35 @@ sink clustering, 64 within 350 um, or 80 within 300 um     9 to 11   3.59 to 3.6
 ========================================================== ========= ============== ========
 
 With sink clustering on, the registers are first gathered into clusters and the
-balanced tree is drawn over the clusters. The tree's first level is left out, so
-the trunk's last buffer drives two of its branches itself, and the path below the
-trunk has six cells where it had eight.
-The figures move by a level between neighbouring settings, so the result depends
-on how the clusters fall on this placement. We took 64 within 250 um, the best
-of the trials, and record that the choice rests on this placement.
+balanced tree is drawn over the clusters. On this placement the tree's first level
+was left out, so the trunk's last buffer drove two of its branches itself, and the
+path below the trunk had six cells where it had eight. Routed, that tree gave
+3.200 ns (commit 4cf5e76).
+
+The same bounds did not hold. Once the SRAM pin drivers of run 07 had moved the
+placement a little, 64 within 250 um gave 9 to 11 levels and 3.973 ns routed, and
+the tree-stage trials on that placement ranked the bounds in another order:
+
+========================================================== ========= ============== ========
+Trial, placement with the SRAM pin drivers                 Depth     Latency (ns)   Leaves
+========================================================== ========= ============== ========
+builder's default                                          9 to 10   3.59 to 3.76   332
+sink clustering, 40 within 120 um                          10 to 12  4.04 to 4.10   389
+sink clustering, 50 within 200 um                          7 to 8    2.93 to 3.03   231
+sink clustering, 64 within 250 um                          9 to 11   3.95 to 4.00   227
+========================================================== ========= ============== ========
+
+Collapsing the single-load buffers of the default tree (26 of them, by
+remove_buffers) took the earliest registers 0.4 ns earlier and left the latest
+where they were, so the skew rose to 1.15 ns at the tree stage. We did not keep it.
+
+The builder's depth therefore moves by one or two levels with the bounds and with
+small changes of placement, and no one setting is safe. The tree stage now builds
+core_clk once with each of six bounds (the default, 30:100, 40:120, 50:200, 64:200
+and 64:250, as size:diameter in um), measures the latest rising arrival at a
+register or SRAM clock pin on wires estimated from placement, and keeps the
+earliest tree (build/layout/reports/5_tree_trials.txt). The six trials take about
+a minute.
 
 The new tree's first global route left one met2 edge a track over at
 (2135, 1080 um), at 17% average use, so met2's adjustment went from 0.1 to 0.05.

@@ -90,10 +90,11 @@ First reading
        ss (a buf_16 gives 0.046 ns into the pin alone), which stops repair and fails
        the slew check.
      - medium
-     - A buffer beside each pin, a run-time copy of the view without the limit for
-       repair, a maximum transition in the constraints, and the pins listed as
-       macro pins with that reason, judged at tt.
-     - Sign-off electrical and sdc checks
+     - An inverter pair beside each pin (a clkinv_8 at the halo's edge fed by a
+       bufinv_16), a run-time copy of the view without the limit for repair, a
+       maximum transition in the constraints, and the pins listed as macro pins
+       with that reason, judged at tt.
+     - Sign-off electrical and sdc checks; ``make sram-slew-final`` at tt (run 07)
    * - R9
      - The free area was stated as three times the logic. It is about six times
        (2.96 mm² free for about 0.5 mm² of cells).

@@ -8,27 +8,27 @@ slack over both modes and all three corners. Every figure that depends on the
 SRAMs' typical-only Liberty (derated by 10%) is an estimate. The records explain
 cause and fix.
 
-===== ============================== =================== ========= ========= ========= ========== ============ ========================
-Run   Change                         Stage reached       WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC          Area
-===== ============================== =================== ========= ========= ========= ========== ============ ========================
-01    first synthesis, 8 taps        detailed placement  (ideal)                                               39,929 placed cells
-01    EQ_TAPS 7                      detailed placement  -1.599    -8.879    -0.258               46.61%, 37,998 cells
-02    scan ports bounded in func     detailed placement  +0.519    0         -0.249               46.61%, 37,998 cells
-04    SRAM pin buffers               global route        (not timed)                   1,102                    46.65%
-04    seam and wider lane regions    global route        +0.709    0         +0.069    0                        46.52%, 36,759 cells
-03    first full sign-off (6d8d0bf)  GDS, sign-off       +0.197    0         +0.051    0          3 (npc.2)    die 4.42 mm²
-05    sign-off fixes (e394651)       GDS, sign-off       +0.357    0         +0.104    0          0            die 4.42 mm²
-06    ECO stage, clean clone         GDS, sign-off       +0.320    0         +0.069    0          0            die 4.42 mm², 37,077 cells
-      (f562d9c)
-07    SRAM pin inverter pairs,       GDS, sign-off       +0.252    0         +0.089    0          0            die 4.42 mm², 37,803 cells
-      test_mode in the ECO stage
-      (3081d22)
-===== ============================== =================== ========= ========= ========= ========== ============ ========================
+=== ====================================== ================== ========= ======== ========= ======== ========= ==========================
+Run Change                                 Stage reached      WNS (ns)  TNS (ns) Hold (ns) Overflow DRC       Area
+=== ====================================== ================== ========= ======== ========= ======== ========= ==========================
+01  first synthesis, 8 taps                detailed placement (ideal)                                         39,929 placed cells
+01  EQ_TAPS 7                              detailed placement -1.599    -8.879   -0.258                       46.61%, 37,998 cells
+02  scan ports bounded in func             detailed placement +0.519    0        -0.249                       46.61%, 37,998 cells
+04  SRAM pin buffers                       global route       not timed                    1,102              46.65%
+04  seam and wider lane regions            global route       +0.709    0        +0.069    0                  46.52%, 36,759 cells
+03  first full sign-off (6d8d0bf)          GDS, sign-off      +0.197    0        +0.051    0        3 (npc.2) die 4.42 mm²
+05  sign-off fixes (e394651)               GDS, sign-off      +0.357    0        +0.104    0        0         die 4.42 mm²
+06  ECO stage, clean clone (f562d9c)       GDS, sign-off      +0.320    0        +0.069    0        0         die 4.42 mm², 37,077 cells
+07  SRAM pin inverter pairs (3081d22)      GDS, sign-off      +0.252    0        +0.089    0        0         die 4.42 mm², 37,803 cells
+08  clock trees without clkbuf_4 (adecab1) GDS, timing groups +0.364    0        +0.104    0                  die 4.42 mm²
+09  notch read control (a5f296b)           GDS, sign-off FAIL +0.454    0        +0.090    0        0         die 4.42 mm²
+09  sink clustering 64:250 (4cf5e76)       GDS, sign-off FAIL +0.446    0        +0.087    0        0         die 4.42 mm²
+10  final, clean clone (66140c4)           GDS, SIGNOFF PASS  +0.323    0        +0.073    0        0         die 4.42 mm², 37,803 cells
+=== ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
 r04_route_congestion.rst, r05_second_signoff.rst, r06_clean_signoff.rst,
-r07_sram_pin_slew.rst.
-runs/signoff.csv holds the figures that the sign-off command recorded on its last
-full run (r06). layout.png is the
-routed layout and placement.png the placed one of run r06, both from the flow's own picture
-steps.
+r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst and
+r10_final_signoff.rst. runs/signoff.csv holds the figures that the sign-off
+command recorded on its last full run (run 10). layout.png is the routed layout
+and placement.png the placed one of run 10, both from the flow's own picture steps.

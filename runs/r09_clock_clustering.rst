@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Run 09: core_clk insertion on the notch RTL
-=========================================
+===========================================
 
 The first full sign-off of commit a5f296b, which brought the notch's new read
 control (eleven more registers and a new placement), failed three of our own
@@ -112,20 +112,26 @@ The new tree's first global route left one met2 edge a track over at
 Result
 ======
 
-The trial layout (commit 4cf5e76 settings, routed with the ECO stage):
+The first column is the a5f296b layout. The second is the layout with 64 within
+250 um fixed (commit 4cf5e76, before the SRAM pin drivers), signed off on its own
+clone. The third is the signed-off layout of run 10, where the tree stage kept 50
+within 200 um and the west branch has three stages.
 
-=================================== ================= =================== ===========
-Figure                              a5f296b layout    clustered tree      Limit
-=================================== ================= =================== ===========
-core_clk insertion, own script      3.758 ns          3.200 ns            3.5 ns
-core_clk skew, own script           0.322 ns          0.352 ns            0.6 ns
-lane clocks, insertion              at most 2.245 ns  at most 2.230 ns    3.0 ns
-lane clocks, skew                   at most 0.151 ns  at most 0.210 ns    0.5 ns
-flow setup slack, func ss           +0.340 ns         +0.245 ns           0
-flow hold slack, ff                 +0.080 ns         +0.073 ns           0
-=================================== ================= =================== ===========
+=================================== ================= =================== =================== ===========
+Figure                              a5f296b           64 within 250 um    run 10              Limit
+=================================== ================= =================== =================== ===========
+core_clk insertion, own script      3.758 ns          3.200 ns            3.104 ns            3.5 ns
+core_clk skew, own script           0.322 ns          0.352 ns            0.488 ns            0.6 ns
+lane clocks, insertion              at most 2.245 ns  at most 2.230 ns    at most 2.278 ns    3.0 ns
+lane clocks, skew                   at most 0.151 ns  at most 0.210 ns    at most 0.157 ns    0.5 ns
+port skew, core_clk, shift (ss)     passed            1.204 ns (fail)     1.142 ns            1.2 ns
+sign-off setup slack                +0.454 ns         +0.446 ns           +0.323 ns           0
+sign-off hold slack                 +0.090 ns         +0.087 ns           +0.073 ns           0
+=================================== ================= =================== =================== ===========
 
-The margin of 0.30 ns is less than the 0.56 ns that the builder moved the delay
-by between the r08 trial and this placement, so a later change of placement can
-take it over the limit again. The final run's record gives the signed-off
-layout's figures.
+The core tree is now 0.4 ns inside its limit, and the trial stage takes whichever
+bound builds the shallowest tree on the placement at hand, so a single unlucky
+bound no longer decides the figure. The skew rose to 0.488 ns of the 0.6 ns
+allowed, and in shift and capture the lane trees come 0.8 to 1.2 ns after the
+core registers. The port skew there has 0.058 ns left, which stays a weakness of
+this layout.

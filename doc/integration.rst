@@ -3,26 +3,27 @@ Aldan-SCP integration
 =========================
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
-sky130hd layout of about 37,000 cells and seven SRAM macros, routed on met1 to
-met4, with its own grid inside a met4 and met5 ring. The chip places it as a macro
-and joins it on all four edges. Its function, clocks and budgets are set out in the
-plan (*Aldan-SCP block plan*), and its ports and registers in the interface
-specification (*Aldan-SCP interface*).
+sky130hd layout of seven SRAM macros and about 37,800 placed cells, which the
+clock trees, hold repair and port and SRAM pin buffers bring to about 61,300
+(taps and fill left out). It is routed on met1 to met4, with its own grid inside
+a met4 and met5 ring. The chip places it as a macro and joins it on all four
+edges. Its function, clocks and budgets are set out in the plan (*Aldan-SCP block
+plan*), and its ports and registers in the interface specification (*Aldan-SCP
+interface*).
 
-Unless a table names another run, the figures come from ``make handoff`` on the
-routed layout of run r06 (commit f562d9c). The flow and the RTL have not changed
-since, and the layout in the build gives run r06's clock and slack figures again.
-The layout will be redone, so every table that a build gives is printed by
+Unless a table names another run, the figures come from run 10. That is
+``make signoff`` of commit 66140c4 in a fresh clone, whose layout is built by the
+flow of commit b301574 and whose committed views are the ones ``make handoff``
+built from that layout. Every table that a build gives is printed by
 ``make integration-figures`` in the form used here, together with the files it was
-read from. Sign-off figures are taken from run record 06 (*Run 06: ECO stage and
-sign-off from a clean clone*), since no whole sign-off report lies in the build that
-made these notes.
+read from. Sign-off figures come from the sign-off command's report of the same
+run.
 
 Views
 =====
 
 ``make handoff`` builds the views into ``build/handoff`` from the final layout, in
-under three minutes on four threads, and checks them. ``make handoff-commit``
+about five minutes, and checks them. ``make handoff-commit``
 copies the abstract and the three timing models into ``views/``, where they are
 committed. The sign-off configuration holds those copies equal to the ones just
 built, so they are never edited by hand. The GDS, netlists, parasitics and
@@ -99,28 +100,29 @@ test            south met2  18   0.14 x 0.49 x 1440.49 to 1511.33
 ========= ===== ================= ====================
 Clock pin Layer Centre (um)       Capacitance, ss (fF)
 ========= ===== ================= ====================
-core_clk  met2  (1477.75, 0.24)   10.5
-lane_clk0 met3  (0.40, 1312.74)   10.2
-lane_clk1 met3  (0.40, 938.74)    10.1
-lane_clk2 met3  (0.40, 564.74)    10.2
+core_clk  met2  (1477.75, 0.24)   11.6
+lane_clk0 met3  (0.40, 1312.74)   10.1
+lane_clk1 met3  (0.40, 938.74)    10.3
+lane_clk2 met3  (0.40, 564.74)    13.6
 lane_clk3 met3  (0.40, 190.74)    10.3
 dac_fclk  met3  (2955.56, 747.66) output
 ========= ===== ================= ====================
 
 The other inputs load the top as follows in the ss model. The lane data inputs are
-the heaviest, mostly through the wire from the pin to the port buffer.
+the heaviest, mostly through the wire from the pin to the port buffer. In the test
+group test_mode stands out at 27.5 fF, the rest being under 8 fF.
 
 =============== ==== ================
 Group           Pins Capacitance (fF)
 =============== ==== ================
-lane 0          27   7.2 to 55.6
-lane 1          27   15.5 to 48.7
-lane 2          27   15.3 to 46.6
-lane 3          27   15.0 to 45.2
-register port   44   3.9 to 9.4
-rev_sync        1    4.9
-clock and reset 1    7.0
-test            10   3.8 to 12.1
+lane 0          27   13.2 to 49.5
+lane 1          27   11.5 to 48.6
+lane 2          27   8.0 to 47.1
+lane 3          27   7.9 to 45.7
+register port   44   4.1 to 18.4
+rev_sync        1    4.8
+clock and reset 1    7.8
+test            10   4.2 to 27.5
 =============== ==== ================
 
 Supplies and the ring
@@ -164,29 +166,54 @@ the models' own clock tree figures, without the 5% derate.
 ========= ===== ============ ============ ============
 Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ===== ============ ============ ============
-core_clk  4518  3.01 to 3.37 1.68 to 1.87 1.11 to 1.24
-lane_clk0 307   1.94 to 2.06 1.04 to 1.11 0.69 to 0.74
-lane_clk1 307   1.80 to 1.87 0.94 to 1.01 0.62 to 0.67
-lane_clk2 307   1.58 to 1.66 0.85 to 0.90 0.56 to 0.60
-lane_clk3 307   1.98 to 2.15 1.07 to 1.17 0.71 to 0.78
-dac_fclk  port  3.82         2.12         1.42
+core_clk  4529  2.53 to 3.02 1.42 to 1.70 0.94 to 1.14
+lane_clk0 307   1.67 to 1.74 0.89 to 0.94 0.58 to 0.62
+lane_clk1 307   1.59 to 1.69 0.85 to 0.92 0.57 to 0.61
+lane_clk2 307   2.07 to 2.19 1.11 to 1.18 0.74 to 0.78
+lane_clk3 307   1.88 to 2.04 1.02 to 1.11 0.67 to 0.73
+dac_fclk  port  3.20         1.78         1.20
 ========= ===== ============ ============ ============
 
 With the block's 5% early and late derate the extremes widen as follows. The
-clock-tree script of run r06, which also counts the buf_4 that the constraints put
-on the port (0.08 ns at ss), gives 3.446 ns for core_clk's latest register against
-the 3.5 ns target.
+clock-tree script of run 10, which also counts the buf_4 that the constraints put
+on the port (0.08 ns at ss), gives 3.104 ns for core_clk's latest register against
+the 3.5 ns target, and a skew of 0.488 ns.
 
 ========= ============ ============ ============
 Clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ============ ============ ============
-core_clk  2.86 to 3.54 1.59 to 1.96 1.06 to 1.30
-lane_clk0 1.84 to 2.16 0.98 to 1.16 0.65 to 0.78
-lane_clk1 1.71 to 1.97 0.90 to 1.06 0.59 to 0.70
-lane_clk2 1.50 to 1.74 0.80 to 0.94 0.53 to 0.63
-lane_clk3 1.88 to 2.25 1.02 to 1.23 0.67 to 0.82
-dac_fclk  3.63 to 4.01 2.01 to 2.23 1.35 to 1.49
+core_clk  2.41 to 3.17 1.35 to 1.79 0.89 to 1.20
+lane_clk0 1.59 to 1.83 0.85 to 0.98 0.56 to 0.65
+lane_clk1 1.51 to 1.78 0.81 to 0.96 0.54 to 0.64
+lane_clk2 1.97 to 2.30 1.06 to 1.24 0.70 to 0.82
+lane_clk3 1.79 to 2.14 0.97 to 1.16 0.64 to 0.77
+dac_fclk  3.04 to 3.36 1.69 to 1.87 1.14 to 1.26
 ========= ============ ============ ============
+
+The core_clk tree is built with six sink clustering bounds, and the flow keeps the
+one whose latest register or SRAM clock pin is earliest. The builder's depth moves
+with small changes of placement (by 0.56 ns in one case, *Run 09: core_clk
+insertion on the notch RTL*), so the chip must take the figures of the layout that
+it receives.
+
+In shift and capture the lane trees hang on core_clk through a branch of three
+clock buffer stages along the west edge and the lane clock muxes, so the lane
+registers then see core_clk later than the core side does. The clock-tree script
+of run 10 gives these arrivals at ss_100C_1v60, without derate.
+
+================= ===== ============ =========
+Part of core_clk  Sinks Arrival (ns) Skew (ns)
+================= ===== ============ =========
+core side         4529  2.62 to 3.10 0.488
+lane 0            307   3.54 to 3.61 0.069
+lane 1            307   3.46 to 3.56 0.101
+lane 2            307   3.90 to 4.01 0.114
+lane 3            307   3.75 to 3.91 0.157
+every sink        5757  2.62 to 4.01 1.395
+================= ===== ============ =========
+
+The block is timed with this tree in both modes, so the tester only has to deliver
+core_clk at the pin.
 
 Three things follow for the chip. The lane receivers send each lane's clock with its
 data, so the lane budgets hold at the block's pins whatever the chip's own tree
@@ -230,8 +257,8 @@ test_mode                   held 0                         held 1               
 =========================== ============================== ================================ ================================
 
 The register pins that stand for the mean arrival of core_clk are named in the
-written constraint files. In run r06's layout they are
-``u_eq.group_sum[0][2][5]$_DFF_P_/CLK`` in func mode and
+written constraint files. In run 10's layout they are
+``u_core_reset.first_stage$_DFF_PN0_/CLK`` in func mode and
 ``u_dac.dac_data[0]$_DFF_PP0_/CLK`` in shift and capture mode, and a top prefixes
 them with the block's instance name.
 
@@ -251,7 +278,8 @@ early and 1.05 late on the block's instance, and no check derate, because the se
 and hold arcs already carry theirs. The model has no common clock path to credit, so
 the DAC check at the top is then pessimistic by the derate of the tree that dac_data
 and dac_fclk share. The checks of ``make handoff`` compare exactly these readings
-with the block's own timing, and found the models within 9 ps everywhere.
+with the block's own timing, and in run 10 found the models within 9.8 ps
+everywhere.
 
 The worst setup and hold times at the pins, in ns and without the uncertainty, are
 these. A negative setup time means the data may arrive after the clock edge at the
@@ -260,24 +288,24 @@ pin.
 ========== ============ ============ ============
 Inputs     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========== ============ ============ ============
-lane 0     0.74 / 0.35  0.28 / 0.23  0.15 / 0.15
-lane 1     1.96 / 0.31  0.87 / 0.21  0.54 / 0.13
-lane 2     1.69 / 0.17  0.82 / 0.14  0.52 / 0.09
-lane 3     0.89 / 0.21  0.37 / 0.17  0.22 / 0.11
-rev_sync   -1.86 / 2.73 -1.10 / 1.53 -0.76 / 1.02
+lane 0     1.83 / 0.27  0.89 / 0.19  0.56 / 0.12
+lane 1     2.01 / 0.21  0.88 / 0.17  0.54 / 0.11
+lane 2     0.88 / 0.24  0.39 / 0.16  0.24 / 0.10
+lane 3     1.55 / 0.37  0.71 / 0.25  0.44 / 0.16
+rev_sync   -1.26 / 2.09 -0.79 / 1.20 -0.57 / 0.81
 ========== ============ ============ ============
 
 At the DAC pins, dac_fclk and dac_data arrive as follows after core_clk at its pin,
 derated, with the slack against the 5.0 ns and 1.0 ns budget counted without
 common-path credit.
 
-============ ============ ============= =========== ==========
-Corner       dac_fclk     dac_data      Setup slack Hold slack
-============ ============ ============= =========== ==========
-ss_100C_1v60 3.63 to 4.01 8.63 to 10.29 +0.45       +3.56
-tt_025C_1v80 2.01 to 2.23 4.58 to 5.46  +3.65       +1.30
-ff_n40C_1v95 1.35 to 1.49 3.05 to 3.65  +4.79       +0.52
-============ ============ ============= =========== ==========
+============ ============ ============ =========== ==========
+Corner       dac_fclk     dac_data     Setup slack Hold slack
+============ ============ ============ =========== ==========
+ss_100C_1v60 3.04 to 3.36 7.98 to 9.69 +0.45       +3.57
+tt_025C_1v80 1.69 to 1.87 4.30 to 5.11 +3.69       +1.38
+ff_n40C_1v95 1.14 to 1.26 2.84 to 3.42 +4.82       +0.53
+============ ============ ============ =========== ==========
 
 Asynchronous ports
 ------------------
@@ -293,16 +321,16 @@ within what is left of the 10 ns.
 ================================================= ============ ============ ============
 Ports, worst internal delay (ns)                  ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ================================================= ============ ============ ============
-register port inputs to their first flop          2.74         1.39         0.87
-reg_ack and reg_rdata from their flop's clock pin 2.61         1.34         0.86
-resets to the farthest pin they reach             3.96         2.13         1.41
-scan_in in func mode                              2.70         1.43         0.92
-scan_out in func mode                             6.94         3.63         2.32
+register port inputs to their first flop          2.00         1.02         0.62
+reg_ack and reg_rdata from their flop's clock pin 2.56         1.34         0.86
+resets to the farthest pin they reach             2.76         1.52         1.00
+scan_in in func mode                              3.09         1.63         1.05
+scan_out in func mode                             6.97         3.60         2.37
 ================================================= ============ ============ ============
 
 reg_rdata changes a core cycle (12.5 ns) or more before reg_ack rises. At the pins
-the data is therefore valid at least 9.5 ns before the acknowledge at ss, which is
-12.5 ns less the 2.61 ns of reg_rdata and the 0.36 ns of core_clk skew, with no
+the data is therefore valid at least 9.4 ns before the acknowledge at ss, which is
+12.5 ns less the 2.56 ns of reg_rdata and the 0.49 ns of core_clk skew, with no
 delay counted for reg_ack. The chip's wiring to the host may skew the two by less
 than that. The host must hold reg_write, reg_addr and reg_wdata stable from before
 it raises reg_req, as the interface specification requires.
@@ -413,26 +441,40 @@ Send rev_sync as a single core cycle pulse,     the lanes align and turn starts 
 at least 64 cycles apart                        on it
 Change PRBS_CONTROL and LANE_TRIM only while    both are static controls, taken without a
 the lane is disabled in CONTROL                 handshake
-Keep NOTCH_DELAY's integer part, with the       the delay line holds 1,024 samples
-tracker's offset, within 64 to 1020
-Expect a delay change to be held to the read    the line has one read port (the plan, Notch,
-lead, which STATUS bit 18 (notch_delay_held)    Read lead)
-and NOTCH_DELAY_APPLIED show
-Disable the notch over one turn start to apply  the read then starts again at a lead of 5
-a held delay in full                            words
+Keep NOTCH_DELAY plus the tracker's offset      a request outside is held to that range,
+within 64.0 to 1020 + 63/64 samples             without wrap, because the line holds 1,024
+                                                samples
+Make large NOTCH_DELAY changes with the notch  with the notch enabled, a change that the
+disabled over a turn start, or as a series of   read lead cannot cover restarts the line's
+changes the lead can cover                      read, passes 8 pairs without suppression
+                                                (vi = 0) and sets STATUS.notch_restart
+Clear STATUS.notch_restart (STATUS_CLEAR bit    the bit is sticky
+18) before a change that is to be watched
 =============================================== ==============================================
 
-A new NOTCH_DELAY or tracker offset applies at the next turn start, as far as the
-line's read lead allows. The read leads the newest word the interpolator needs by
-0 to 5 words, and a turn start moves the applied delay only within the range that
-the lead covers. A request outside it is held to the nearest delay in range, and
-STATUS.notch_delay_held reads 1 until the request is back in range. Each later turn
-start moves the delay further towards the request, a longer delay by at least one
-word, while a shorter one waits at a lead of 0. For example, from a reset (N = 1000,
-a lead of 5) a change of -10 samples applies exactly and uses up the lead, and a
-further -3 samples is held to 989.0. A turn start with the notch disabled applies
-any request in full and restores the lead, and vi is taken as 0 for the first 8
-pairs of that turn.
+A new NOTCH_DELAY or tracker offset applies exactly from the next turn start. The
+line has one read port, and the read runs ahead of the interpolator by a lead L of
+0 to 5 words, which NOTCH_DELAY_APPLIED gives in bits 18:16 beside the applied
+delay in 15:0. With c the word offset of the integer delay N (c = ceil(N / 2)), a
+turn start with the notch enabled and the line filled can take c to c' without a
+break as long as c - L <= c' <= c + 6 - L, and the lead becomes
+min(5, L + c' - c). A shorter delay therefore uses up the lead and a longer one
+wins it back.
+
+Every other turn start restarts the read at a lead of 5. That is a change outside
+the range, or any turn start with the notch disabled or its line not yet filled.
+The first 8 pairs of that turn (the turn-start pair and the 7 after it) then get
+vi = 0 whatever the notch's enable does during them, so y = x for those pairs. A
+restart with the notch enabled sets STATUS.notch_restart, which stays set until
+bit 18 of STATUS_CLEAR is written.
+
+For example, from a reset (N = 1000, c = 500, L = 5) a change of -10 samples is
+exact and leaves N = 990, c = 495 and L = 0. A further -3 samples (N = 987,
+c = 494) lies outside, so the read restarts, the turn's first 8 pairs pass with
+vi = 0, notch_restart is set, and L is 5 again. Once a written delay has been
+applied with L = 5, the tracker's own moves stay inside the range as long as the
+written delay and the tracker's limit stay the same. A smaller limit written while
+the offset is larger moves the offset at once and can restart the read.
 
 Estimates and what is unchecked
 ===============================

@@ -3,13 +3,11 @@ Aldan-SCP integration
 =========================
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
-sky130hd layout of seven SRAM macros and about 37,800 placed cells, which the
-clock trees, hold repair and port and SRAM pin buffers bring to about 61,300
-(taps and fill left out). It is routed on met1 to met4, with its own grid inside
-a met4 and met5 ring. The chip places it as a macro and joins it on all four
-edges. Its function, clocks and budgets are set out in the plan (*Aldan-SCP block
-plan*), and its ports and registers in the interface specification (*Aldan-SCP
-interface*).
+sky130hd layout of about 61,300 cells (taps and fill left out, sign-off of run 10)
+and seven SRAM macros, routed on met1 to met4, with its own grid inside a met4 and
+met5 ring. The chip places it as a macro and joins it on all four edges. Its
+function, clocks and budgets are set out in the plan (*Aldan-SCP block plan*), and
+its ports and registers in the interface specification (*Aldan-SCP interface*).
 
 Unless a table names another run, the figures come from run 10. That is
 ``make signoff`` of commit 66140c4 in a fresh clone, whose layout is built by the
@@ -17,7 +15,9 @@ flow of commit b301574 and whose committed views are the ones ``make handoff``
 built from that layout. Every table that a build gives is printed by
 ``make integration-figures`` in the form used here, together with the files it was
 read from. Sign-off figures come from the sign-off command's report of the same
-run.
+run, whose verdict was PASS with 30 checks passed. The notes were first drafted on
+an earlier build of the same commit, and its final DEF and hand-off timing were
+byte for byte those of run 10.
 
 Views
 =====
@@ -344,9 +344,9 @@ the limit of 24. It was the same on every lane word of the bench's latency and
 resets runs, so the spread over resets and lane phases is 0 cycles. Counted from the
 first core_clk edge at or after the lane_clk edge that presents the pair at the pin,
 it is 20 to 22 cycles, depending on the lane phase within the receive window. These
-figures come from the bench check of the sign-off command on the RTL of this
-checkout (``make bench``, 19 of 19 bench items passed) and agree with run r06. A
-trim of T samples adds T samples.
+figures come from the bench check of the sign-off command in run 10 (19 of 19
+items passed, the twelve bench runs among them). A trim of T samples adds T
+samples.
 
 Gray crossings
 ==============
@@ -354,37 +354,37 @@ Gray crossings
 Every Gray pointer and count crosses between a lane clock and core_clk through a
 two-flop synchronizer on each bit. The delay runs from the launching register's
 clock pin to the first stage, and the spread adds each launching register's own
-clock arrival. The limits are 10 ns and 1.0 ns (``make gray-crossings`` at ss in
-func mode, on this layout).
+clock arrival. The limits are 10 ns and 1.0 ns. The figures are those of
+``make gray-crossings`` in run 10, at ss in func mode.
 
 ======= ============= ==== ============== =========== ======
 Lane    Bus           Bits Max delay (ns) Spread (ns) Result
 ======= ============= ==== ============== =========== ======
-u_lane0 write pointer 4    1.016          0.209       pass
-u_lane0 read pointer  4    2.584          0.159       pass
-u_lane0 PRBS count    16   1.002          0.262       pass
-u_lane1 write pointer 4    0.880          0.061       pass
-u_lane1 read pointer  4    2.570          0.148       pass
-u_lane1 PRBS count    16   0.987          0.212       pass
-u_lane2 write pointer 4    0.868          0.084       pass
-u_lane2 read pointer  4    2.691          0.265       pass
-u_lane2 PRBS count    16   0.963          0.208       pass
-u_lane3 write pointer 4    0.857          0.075       pass
-u_lane3 read pointer  4    3.327          0.078       pass
-u_lane3 PRBS count    16   1.071          0.316       pass
+u_lane0 write pointer 4    1.011          0.193       pass
+u_lane0 read pointer  4    2.617          0.331       pass
+u_lane0 PRBS count    16   1.007          0.239       pass
+u_lane1 write pointer 4    0.873          0.025       pass
+u_lane1 read pointer  4    2.303          0.063       pass
+u_lane1 PRBS count    16   1.060          0.297       pass
+u_lane2 write pointer 4    0.850          0.054       pass
+u_lane2 read pointer  4    2.832          0.410       pass
+u_lane2 PRBS count    16   0.863          0.117       pass
+u_lane3 write pointer 4    1.030          0.223       pass
+u_lane3 read pointer  4    2.557          0.170       pass
+u_lane3 PRBS count    16   0.958          0.201       pass
 ======= ============= ==== ============== =========== ======
 
 Power and IR drop
 =================
 
-The power estimate is 114.5 mW at tt_025C_1v80 (sign-off power, run r06). Its
+The power estimate is 114.9 mW at tt_025C_1v80 (sign-off power, run 10). Its
 workload is the bench's workload case from 22.46 to 78.98 us of simulated time, in
 which all four lanes carry a beam signal with noise at their own delays, the trims
 line them up, and the notch, delay tracker, LMS trim and gain schedule all run. The
-static drop is 17.3 mV, 0.96% of 1.80 V, on the worse rail (sign-off ir, run r06),
-with each SRAM counted at 5 mW. The drops of the block and of the chip add, and the
-chip's budget is 3% per rail, so the chip's grid may drop at most 2.04% (36.7 mV)
-from its supply to the block's pins.
+static drop is 17.1 mV, 0.95% of 1.80 V, on the worse rail, vssd1 (sign-off ir,
+run 10), with each SRAM counted at 5 mW. The drops of the block and of the chip
+add, and the chip's budget is 3% per rail, so the chip's grid may drop at most
+2.04% (36.8 mV) from its supply to the block's pins.
 
 Scan and test mode
 ==================
@@ -397,31 +397,34 @@ shift       1         1       scan shift, core_clk at 25 MHz
 capture     1         0       capture pulses, core_clk at 25 MHz
 =========== ========= ======= ====================================================
 
-There are eight chains of 716 flops, from scan_in[0] to scan_out[0] up to
-scan_in[7] to scan_out[7]. A flush takes 716 shift cycles, and the scan shift
-simulation of run r06 passed 1,496 cycles through every chain without a wrong bit.
-With test_mode set, core_clk clocks every flop through the lane clock muxes, so the
-lane clocks are not needed, and the port resets pass around their synchronizers.
-The tester must hold the resets still while the chains shift and around a capture
-pulse. test_mode and scan_en are static within a mode. The flow's last report on
-this layout gives these slacks in ns.
+There are eight chains of 717 or 718 flops, from scan_in[0] to scan_out[0] up to
+scan_in[7] to scan_out[7]. A flush takes 718 shift cycles, and the scan shift
+simulation of run 10 (``make scan-sim`` on the placed netlist) shifted 1,500
+cycles through every chain without a wrong bit. With test_mode set, core_clk
+clocks every flop through the lane clock muxes, so the lane clocks are not needed,
+and the port resets pass around their synchronizers. The tester must hold the
+resets still while the chains shift and around a capture pulse. test_mode and
+scan_en are static within a mode.
 
-========== ========= ========
-Scene      Setup WNS Hold WNS
-========== ========= ========
-func_ss    0.201     0.251
-func_ff    1.495     0.071
-shift_ss   3.629     0.392
-shift_ff   7.690     0.090
-capture_ss 3.629     0.392
-capture_ff 7.690     0.090
-========== ========= ========
+The sign-off command times all three modes, capture on its own constraints, and
+gave these slacks in run 10 (ns).
 
-The flow reports the same worst paths in shift and capture. Run r06's own capture
-script, which reads the parasitics ahead of the constraints, gave +0.448 ns of hold
-at ss and +0.083 ns at ff in capture mode. The timing models cover func mode only.
-A top times shift and capture with the netlist, the parasitics and the written
-constraints of that mode.
+============== ============ ============ ============
+Mode and check ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+============== ============ ============ ============
+func setup     +0.323       +1.194       +1.503
+func hold      +0.162       +0.160       +0.073
+shift setup    +3.755       +6.566       +7.760
+shift hold     +0.459       +0.160       +0.073
+capture setup  +3.755       +6.566       +7.760
+capture hold   +0.459       +0.160       +0.073
+============== ============ ============ ============
+
+Shift and capture give the same worst slacks. In both modes the sign-off's port
+skew on core_clk is 1.142 ns at ss against the specification's 1.2 ns, from a
+lane 2 register at 4.232 ns to the mean arrival of 3.091 ns. The timing
+models cover func mode only. A top times shift and capture with the netlist, the
+parasitics and the written constraints of that mode.
 
 Rules for the host
 ==================
@@ -444,9 +447,9 @@ the lane is disabled in CONTROL                 handshake
 Keep NOTCH_DELAY plus the tracker's offset      a request outside is held to that range,
 within 64.0 to 1020 + 63/64 samples             without wrap, because the line holds 1,024
                                                 samples
-Make large NOTCH_DELAY changes with the notch  with the notch enabled, a change that the
+Make large NOTCH_DELAY changes with the notch   with the notch enabled, a change that the
 disabled over a turn start, or as a series of   read lead cannot cover restarts the line's
-changes the lead can cover                      read, passes 8 pairs without suppression
+changes that the lead can cover                 read, passes 8 pairs without suppression
                                                 (vi = 0) and sets STATUS.notch_restart
 Clear STATUS.notch_restart (STATUS_CLEAR bit    the bit is sticky
 18) before a change that is to be watched
@@ -465,8 +468,8 @@ Every other turn start restarts the read at a lead of 5. That is a change outsid
 the range, or any turn start with the notch disabled or its line not yet filled.
 The first 8 pairs of that turn (the turn-start pair and the 7 after it) then get
 vi = 0 whatever the notch's enable does during them, so y = x for those pairs. A
-restart with the notch enabled sets STATUS.notch_restart, which stays set until
-bit 18 of STATUS_CLEAR is written.
+restart with the notch enabled sets STATUS.notch_restart, which stays set until a
+1 is written to bit 18 of STATUS_CLEAR.
 
 For example, from a reset (N = 1000, c = 500, L = 5) a change of -10 samples is
 exact and leaves N = 990, c = 495 and L = 0. A further -3 samples (N = 987,
@@ -487,11 +490,12 @@ insertion delays rest on it too.
 
 The SRAM views are characterized for input slews from 0.00125 to 0.04 ns, and
 their setup, hold and clock-to-output tables are flat across that range. The
-address and mask pins stay inside it (0.0328 ns at worst at tt, run r07). The
-clock pins see up to 0.150 ns at tt, the data inputs 0.175 ns and the chip selects
-0.141 ns, so the timer takes the view's figures well outside the slews they were
-characterized for. The SRAM input and output timing is an estimate on that count
-as well.
+address and mask pins stay inside it (0.0312 ns at worst at tt, ``make
+sram-slew-final`` in run 10). A timing query on run 10's layout with the
+sign-off's tt parasitics read the clock pins at up to 0.150 ns, the data inputs
+at 0.286 ns and the chip selects at 0.106 ns, so the timer takes the view's
+figures well outside the slews they were characterized for. The SRAM input and
+output timing is an estimate on that count as well.
 
 Some things are not checked by ``make handoff``. The models are compared with the
 block at zero input slew and at the constraints' 20 fF load only, and their slew
@@ -499,5 +503,5 @@ and load tables are taken as the writer gives them. The bounds of the asynchrono
 ports are not in the models at all. No chip-level DRC or LVS has been run with the
 abstract or the GDS, and the tt parasitics come from our own extraction with the
 kit's nominal rules, which sign-off does not read. The sign-off command's check of
-the committed views against the built ones passed on this build, but its release
-run, which plants the three view faults, has not been run.
+the committed views against the built ones passed in run 10, but its release run,
+which plants the three view faults, has not been run.

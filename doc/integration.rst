@@ -196,6 +196,14 @@ with small changes of placement (by 0.56 ns in one case, *Run 09: core_clk
 insertion on the notch RTL*), so the chip must take the figures of the layout that
 it receives.
 
+Three things follow for the chip. The lane receivers send each lane's clock with its
+data, so the lane budgets hold at the block's pins whatever the chip's own tree
+does, as long as the chip routes each lane's clock and data with matched delay.
+rev_sync is counted from core_clk at the block's registers, so the timing system
+must launch it from a copy of core_clk that is delayed as much as the block's tree,
+or the hold figure below is missed. dac_fclk leaves the block together with
+dac_data, and the chip must route the two to the DAC with matched delay.
+
 In shift and capture the lane trees hang on core_clk through a branch of three
 clock buffer stages along the west edge and the lane clock muxes, so the lane
 registers then see core_clk later than the core side does. The clock-tree script
@@ -214,14 +222,6 @@ every sink        5757  2.62 to 4.01 1.395
 
 The block is timed with this tree in both modes, so the tester only has to deliver
 core_clk at the pin.
-
-Three things follow for the chip. The lane receivers send each lane's clock with its
-data, so the lane budgets hold at the block's pins whatever the chip's own tree
-does, as long as the chip routes each lane's clock and data with matched delay.
-rev_sync is counted from core_clk at the block's registers, so the timing system
-must launch it from a copy of core_clk that is delayed as much as the block's tree,
-or the hold figure below is missed. dac_fclk leaves the block together with
-dac_data, and the chip must route the two to the DAC with matched delay.
 
 Timing at the boundary
 ======================

@@ -3,8 +3,8 @@ Aldan-SCP integration
 =========================
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
-sky130hd layout of about 61,300 cells (taps and fill left out, sign-off of run 10)
-and seven SRAM macros, routed on met1 to met4, with its own grid inside a met4 and
+sky130hd layout of 37,803 placed cells by the flow's count (61,325 by the
+sign-off command's, run 10) and seven SRAM macros, routed on met1 to met4, with its own grid inside a met4 and
 met5 ring. The chip places it as a macro and joins it on all four edges. Its
 function, clocks and budgets are set out in the plan (*Aldan-SCP block plan*), and
 its ports and registers in the interface specification (*Aldan-SCP interface*).
@@ -491,8 +491,8 @@ insertion delays rest on it too.
 The SRAM views are characterized for input slews from 0.00125 to 0.04 ns, and
 their setup, hold and clock-to-output tables are flat across that range. The
 address and mask pins stay inside it (0.0312 ns at worst at tt, ``make
-sram-slew-final`` in run 10). A timing query on run 10's layout with the
-sign-off's tt parasitics read the clock pins at up to 0.150 ns, the data inputs
+sram-slew-final`` in run 10). A one-off timing query on run 10's layout with
+the sign-off's tt parasitics, which is not a script of this repository, read the clock pins at up to 0.150 ns, the data inputs
 at 0.286 ns and the chip selects at 0.106 ns, so the timer takes the view's
 figures well outside the slews they were characterized for. The SRAM input and
 output timing is an estimate on that count as well.

@@ -18,20 +18,20 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** (29 checks passed) on commit f562d9c,
-from `make signoff` in a fresh clone with an empty build folder (run r06, 29
-minutes on 8 threads). Both modes were judged at ss, tt and ff with extracted
-parasitics, together with equivalence, gate-level simulation, coverage, mutants,
-crossings, power, IR drop, routing, antennas, DRC and LVS. Of the seven steps of
-`make signoff`, the sign-off run, capture-mode timing, the clock-tree, Gray-crossing
-and utilization scripts, the scan shift simulation and the four-state reset check
-pass. Two listed misses failed there, the notch's delay-history run and the SRAM
-pin slew. Both have since been fixed at their cause (runs r07 and r09).
+The sign-off command gives **SIGNOFF PASS** (30 checks passed) on commit 66140c4,
+from `make signoff` in a fresh clone with an empty build folder (run 10, 53 minutes
+on 8 threads). Func, shift and capture modes were judged at ss, tt and ff with
+extracted parasitics, together with equivalence, gate-level simulation, coverage,
+mutants, crossings, power, IR drop, routing, antennas, DRC, LVS and the committed
+hand-off views. All five steps of `make signoff` pass: the sign-off run, the SRAM
+pin slew at tt, the layout checks (clock trees, Gray crossings, utilization), the
+scan shift simulation and the four-state reset check. signoff/pending is empty.
 
 **RTL freeze.** The RTL is frozen with EQ_TAPS = 7. The die outline is fixed from
 46% utilization and a 2:1 aspect at 2955.96 by 1496.00 um (4.422 mm²), with a core
-of 2916.40 by 1457.92 um, which the flow takes as a setting. Later RTL changes need
-a reason from a report, a review or a failing test.
+of 2916.40 by 1457.92 um, which the flow takes as a setting. The one change since
+the freeze is the notch's read control (review rows S5 and N1 to N8), made for a
+failing test.
 
 Known weaknesses:
 
@@ -40,43 +40,75 @@ Known weaknesses:
   avoids it by making large changes with the notch disabled over a turn start.
 * The SRAM address and mask pins meet their own slew limit at tt only. At ss they
   read up to 0.054 ns, which no cell that the kit can drive avoids, and they are
-  held to the constraints' limit there.
-* Three mutants survive where the specification leaves the behaviour open or
-  no port shows it (tb/README.rst).
-* The equivalence check rests on random cycles for 1,226 of 17,626 compare points.
+  held to the constraints' limit there (run 07).
+* Port skew on core_clk in shift and capture is 1.142 ns against 1.2 ns, because
+  the lane trees hang on core_clk behind the west branch in those modes (run 09).
+* The tree builder's depth moves with small changes of placement. The tree stage
+  keeps the best of six clustering bounds, and core_clk's insertion delay is
+  3.104 ns against 3.5 ns (run 09).
+* One mutant survives (lane 2's overflow synchronizer inverted). `make
+  elastic-proof` proves that it changes no output (tb/README.rst).
+* The equivalence check rests on random cycles for some compare points (1,224 of
+  17,659 on the a5f296b netlist).
 * Sign-off's DRC does not check density.
 * Every SRAM timing and power figure is an estimate, because the views are typical
   only. The SRAM input timing is also taken outside the views' characterized input
-  slews (up to 0.04 ns) at the clock, data and select pins, which see up to 0.175 ns
-  at tt.
+  slews (up to 0.04 ns) at the clock, data and select pins, which read up to
+  0.29 ns at tt in a one-off timing query on run 10's layout (doc/integration.rst).
 
 ## Targets and results
 
-Figures from run r06 (commit f562d9c). Those that depend on the SRAM timing or power
+Figures from run 10 (commit 66140c4). Those that depend on the SRAM timing or power
 views, which are typical-only, are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off, r06 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off, run 10 |
 | DAC throughput | 2 samples a cycle | 2.0 | bench, workload run |
 | Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | bench, every latency run |
 | Latency spread over resets and lane phases | 0 | 0 | bench, every latency run |
-| Setup, func and shift, ss/tt/ff with 5% OCV | met | +0.320 ns worst over modes and corners | sign-off, r06 |
-| Hold, func and shift, ss/tt/ff | met | +0.069 ns worst over modes and corners | sign-off, r06 |
-| Capture mode at 40 ns, ss, tt and ff | met | setup +3.556 ns, hold +0.083 ns | sign-off, head layout of r06 |
-| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 3.33 ns, spread at most 0.32 ns | own script, r06 |
-| core_clk skew, insertion | 0.6 ns, 3.5 ns | 0.358 ns, 3.446 ns | own script, r06 |
-| Lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.169 ns, 2.220 ns | own script, r06 |
-| Clock-pin slew at tt | 150 ps | 131.7 ps | sign-off clocks, r06 |
-| SRAM address and mask pin slew at tt | 0.04 ns | 0.0328 ns, 0 of 120 pins over | own script, r07 |
-| Utilization, placed database | 46% | 46.56% | flow report, r06 |
+| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met | +0.323 ns worst (func ss) | sign-off, run 10 |
+| Hold, func, shift and capture, ss/tt/ff | met | +0.073 ns worst (ff) | sign-off, run 10 |
+| Capture mode at 40 ns | met | setup +3.755 ns (ss), hold +0.073 ns (ff) | sign-off, run 10 |
+| Port skew, core_clk in shift and capture | 1.2 ns | 1.142 ns | sign-off clocks, run 10 |
+| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.832 ns, spread at most 0.410 ns | own script, run 10 |
+| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns | 0.488 ns, 3.104 ns | own script, run 10 |
+| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.157 ns, 2.278 ns | own script, run 10 |
+| Clock-pin slew at tt | 150 ps | 115.7 ps | sign-off clocks, run 10 |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.0312 ns, 0 of 120 pins over | own script, run 10 |
+| Utilization, placed database | 46% | 46.70% | own script, run 10 |
 | Outline | 2:1, long side east-west | 2955.96 by 1496.00 um | final DEF |
-| Static IR drop, SRAMs at 5 mW | at most 3% | 0.96% (estimate) | sign-off ir, r06 |
-| Power, workload | | 114.5 mW (estimate) | sign-off power, r06 |
-| Cells | planned 37,000 | 33,738 synthesized, 37,077 placed | sign-off size, flow report |
-| Coverage, lines and branches | 90% | 98.98% and 98.61% | sign-off coverage, r06 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants, r06 |
+| Static IR drop, SRAMs at 5 mW | at most 3% | 0.95%, 17.1 mV (estimate) | sign-off ir, run 10 |
+| Power, workload | | 114.9 mW (estimate) | sign-off power, run 10 |
+| Cells | planned 37,000 | 34,394 synthesized, 37,803 placed | sign-off size, flow report |
+| Coverage, lines and branches | 90% | 99.01% and 98.67% | sign-off coverage, run 10 |
+| Mutants, all and control | 85%, 70% | 29 of 30, 20 of 20 | sign-off mutants, run 10 |
 | Signal layers | met1 to met4 | met1 to met4 | sign-off routing |
+
+In shift and capture the clock-tree script reports the lane parts of core_clk
+(3.46 to 4.01 ns against 2.62 to 3.10 ns for the core registers) as figures. The
+3.5 ns and 3.0 ns limits are held in func mode, where the lane clocks come from
+the receivers, which is what the limits protect.
+
+## Release 1.0
+
+Release 1.0 is commit 66140c4 with the records and documents that follow it. It
+contains the RTL, the testbench and reference model, the constraints of the three
+modes, the flow from synthesis to GDS with its ECO stage, the sign-off
+configuration, and the hand-off views in views/ (the LEF abstract and the Liberty
+models at ss, tt and ff in func mode). `make handoff` builds the rest (GDS merged
+with the SRAMs' layouts, netlists with and without supply pins, SPEF at each
+corner, the SDC of each mode) and checks every view against the layout. The
+integration notes are [doc/integration.rst](doc/integration.rst).
+
+Signed off: everything that the sign-off command judges, with SIGNOFF PASS from a
+clean clone (run 10), and the five own steps of `make signoff`. Nothing stands in
+signoff/pending. RELEASE_TRY
+
+Open at release, with their figures and causes: the SRAM pins' slew at ss
+(0.054 ns against the view's 0.04 ns, no kit cell meets it), the port skew margin
+in shift and capture (0.058 ns), and the SRAM figures that rest on typical-only
+views. They are listed under Known weaknesses.
 
 ## Building
 

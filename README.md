@@ -116,15 +116,32 @@ The test command, run by CI from a clean clone, is
 
     make ci
 
-It runs the reference model's tests, synthesis, the four-state reset check,
-the layout to detailed placement, the floorplan check, the equivalence of the
-placed netlist with the RTL, the scan shift simulation, early sign-off on the
-placed layout, capture-mode timing and the sign-off bench, mutant and coverage
-checks. `make signoff` continues through the clock trees, routing, the last
-repairs on the routed database (flow/eco.tcl) and GDS, and runs the whole sign-off
-in both modes with the project's own scripts. `make handoff` writes the views for
-the chip's integration (doc/integration.rst). Each stage is redone only when the
-content of its inputs changes.
+It runs the reference model's tests, synthesis, the four-state reset check, the
+elastic buffer proof, the layout to detailed placement, the floorplan check, the
+equivalence of the placed netlist with the RTL, the scan shift simulation, early
+sign-off on the placed layout and the sign-off bench, mutant and coverage checks.
+It took 23 minutes on 4 threads. `make signoff` continues through the clock trees,
+routing, the last repairs on the routed database (flow/eco.tcl), GDS and the
+hand-off views, and runs the whole sign-off in func, shift and capture mode with
+the project's own scripts. Each stage is redone only when the content of its
+inputs changes. THREADS sets the thread count (4 by default); a layout repeats
+exactly at a fixed count.
+
+| Target | What it does |
+|---|---|
+| `make ci` | the CI steps above, counted on its last line |
+| `make signoff` | the whole flow and sign-off, with the SRAM pin slew, layout checks, scan shift and four-state steps; `RECORD=--record` renews runs/signoff.csv |
+| `make bench` | the sign-off bench, coverage and mutant checks on the RTL |
+| `make bench-run RUN=name` | one bench run, built as the sign-off builds it (`BENCH_RTL`, `ARGS` for a changed copy) |
+| `make model` | the reference model's tests and a check of the committed cases |
+| `make elastic-proof` | the proof that the overflow synchronizer's surviving mutant changes no output |
+| `make synth`, `make equivalence`, `make xcheck`, `make scan-sim`, `make early` | single steps of CI |
+| `make final`, `make gds`, `make layout-checks` | the routed layout, its GDS, and the clock-tree, Gray-crossing and utilization scripts |
+| `make sram-slew-final`, `make sram-drivers` | the SRAM pin slew at tt on the routed layout, and the candidate drivers' table |
+| `make handoff`, `make handoff-commit` | build and check every hand-off view, and copy the abstract and models into views/ |
+| `make handoff-faults`, `make integration-figures` | the view checks on damaged views, and the figures of doc/integration.rst |
+| `make layout-picture`, `make placement-picture` | runs/layout.png and runs/placement.png |
+| `make clean` | removes every result under build/ |
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, four-state

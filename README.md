@@ -120,9 +120,9 @@ It runs the reference model's tests, synthesis, the four-state reset check, the
 elastic buffer proof, the layout to detailed placement, the floorplan check, the
 equivalence of the placed netlist with the RTL, the scan shift simulation, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks.
-It took 23 minutes on 4 threads. `make signoff` continues through the clock trees,
-routing, the last repairs on the routed database (flow/eco.tcl), GDS and the
-hand-off views, and runs the whole sign-off in func, shift and capture mode with
+It took 18 minutes on 4 threads from a clean clone of 7725969. `make signoff`
+continues through the clock trees, routing, the last repairs on the routed
+database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its
 inputs changes. THREADS sets the thread count (4 by default); a layout repeats
 exactly at a fixed count.

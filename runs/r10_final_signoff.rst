@@ -64,10 +64,19 @@ capture, so it counts 41,755 timed endpoints where run 06 counted 27,780.
 Release
 =======
 
-``signoff run signoff/aldan_scp.toml --release`` was tried once on this layout,
-in the same clone with its own output folder. Its verdict and what it lists are
-in the README's release section.
+``signoff run signoff/aldan_scp.toml -j 8 --release --out build/signoff/release``
+was tried once on this layout, in the same clone, and took 31 minutes:
 
-Not run here: the hand-off fault checks that only a release run plants (those
-ran in the release try), and any check of density, which sign-off's DRC does not
-make.
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS aldan_scp: 32 passed; not applicable: frozen, levels
+
+The three faults are the hand-off view checks' own: a pin of the abstract moved by
+0.1 um, the dac_fclk label taken out of the GDS, and a setup arc of the ss model
+changed by 50 ps. Each check exited with 2 and named the fault. The release run's
+notes are the same as run 10's, among them that density was not checked and that
+1,231 of 17,659 equivalence compare points rest on random cycles.
+
+Not run here: any check of density, which sign-off's DRC does not make.

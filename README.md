@@ -48,8 +48,8 @@ Known weaknesses:
   3.104 ns against 3.5 ns (run 09).
 * One mutant survives (lane 2's overflow synchronizer inverted). `make
   elastic-proof` proves that it changes no output (tb/README.rst).
-* The equivalence check rests on random cycles for some compare points (1,224 of
-  17,659 on the a5f296b netlist).
+* The equivalence check rests on random cycles for 1,231 of 17,659 compare points
+  (run 10).
 * Sign-off's DRC does not check density.
 * Every SRAM timing and power figure is an estimate, because the views are typical
   only. The SRAM input timing is also taken outside the views' characterized input
@@ -103,7 +103,12 @@ integration notes are [doc/integration.rst](doc/integration.rst).
 
 Signed off: everything that the sign-off command judges, with SIGNOFF PASS from a
 clean clone (run 10), and the five own steps of `make signoff`. Nothing stands in
-signoff/pending. RELEASE_TRY
+signoff/pending. `signoff run signoff/aldan_scp.toml --release` was tried once on
+the run 10 layout, in the same clone with its own output folder, and gave
+**SIGNOFF PASS** with 32 checks passed (frozen and levels not applicable). Beyond
+the run 10 checks it ran the three hand-off faults (a moved pin in the abstract, a
+missing label in the GDS, a changed setup arc in the ss model), each refused by
+the view checks, and held the figures to runs/signoff.csv (23 of 23 items).
 
 Open at release, with their figures and causes: the SRAM pins' slew at ss
 (0.054 ns against the view's 0.04 ns, no kit cell meets it), the port skew margin

@@ -92,8 +92,9 @@ the receivers, which is what the limits protect.
 
 ## Release 1.0
 
-Release 1.0 is commit 66140c4 with the records and documents that follow it. It
-contains the RTL, the testbench and reference model, the constraints of the three
+Release 1.0 is the commit tagged v1.0. Its figures come from run 10, a clean-clone
+`make signoff` of commit 66140c4; the commits after it change only records,
+documents, the pictures and runs/signoff.csv, which that run wrote. It contains the RTL, the testbench and reference model, the constraints of the three
 modes, the flow from synthesis to GDS with its ECO stage, the sign-off
 configuration, and the hand-off views in views/ (the LEF abstract and the Liberty
 models at ss, tt and ff in func mode). `make handoff` builds the rest (GDS merged

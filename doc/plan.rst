@@ -450,7 +450,7 @@ With test_mode set, the lane clock muxes select core_clk and the reset
 synchronizers pass their port resets straight through. There are eight chains,
 scan_in[7:0] to scan_out[7:0], stitched by location after placement, about 720
 flops each (5,728 registers at EQ_TAPS 7). Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on
-scan_en (``clock_gate``). A lock-up latch is placed wherever a chain passes from one
+scan_en (``clock_gate``, see Clock gating). A lock-up latch is placed wherever a chain passes from one
 clock tree to another, and no chain ends on a synchronizer's first stage.
 Capture mode is timed by its own constraint file, because in it the core side and
 the lane sides share core_clk and the paths between them become ordinary
@@ -548,6 +548,84 @@ The grid uses met1 rails, met4 straps north-south and met5 straps east-west, wit
 a met4 and met5 ring whose north and south sides carry the vccd1 and vssd1 pins.
 met5 straps cross the SRAMs and join their met4 supply pins. Static IR drop is at
 most 3% per rail, with each SRAM counted at 5 mW. Signals use met1 to met4.
+
+Clock gating
+============
+
+Sign-off power on run 10's layout, with the workload run's activity at tt, is
+114.9 mW: clock network 12.4 mW, registers 20.5 mW, logic 22.6 mW and SRAMs
+59.3 mW, of which 35 mW is the fixed 5 mW per SRAM that the power check adds.
+The rest of the SRAM figure comes from the views' clock-pin energy, which is the
+same whether a port is selected or not (9.6 pJ an edge for the 256x32, 13.8 pJ
+for the 512x32, 9.4 pJ for the 1024x8). A pin clocked every cycle therefore
+costs 1.5 to 2.2 mW whatever the port does. All SRAM figures are estimates,
+because the views are typical only.
+
+The block had six clock gates (the equalizer's stage and tap gates and the four
+PRBS gates). Most register groups that load rarely were clocked on every cycle
+and held their value through a load-enable mux. We gate the groups below, and the
+two SRAMs whose ports are seldom selected. In the workload run the coefficient
+SRAM's write port is selected in 12% of the cycles and its read port almost never,
+and the gain table's ports in under 1%.
+
+=============================================== ========== ===== =========================================
+Gate                                            Clock      Loads Enable
+=============================================== ========== ===== =========================================
+u_laneN/u_elastic/g_entry[i]/u_entry_gate       lane N     25    arm_lane and write_pointer[2:0] = i
+u_notch/g_cache[i]/u_cache_gate                 core_clk   30    read_slot_d2 = i
+u_tracker/u_sum_a_gate, u_sum_b_gate            core_clk   40    restart or into_a (into_b), or reset
+u_regs/g_register[r]/u_register_gate            core_clk   4-20  write of register r, or reset
+u_regs/u_command_gate                           core_clk   32    command_load
+u_regs/u_read_gate                              core_clk   32    read_load, or reset
+u_eq/u_coef/u_write_gate, u_read_gate           core_clk   1     port 0 (port 1) selected
+u_gain/u_table/u_write_gate, u_read_gate        core_clk   1     port 0 (port 1) selected
+=============================================== ========== ===== =========================================
+
+Here i runs over the 8 entries or cache words and r over the 15 writable
+registers of the register port (CONTROL, PRBS_CONTROL, LANE_TRIM0 to 3,
+NOTCH_DELAY, NOTCH_K, TRACKER_CONTROL, EQ_SET, LMS_CONTROL, GAIN_CONTROL,
+GAIN_FIXED, COEF_ADDRESS and GAIN_ADDRESS). The enable of COEF_ADDRESS and
+GAIN_ADDRESS also opens for the address advance after a memory access.
+
+A gated group has no load enable of its own. The gate's enable is the only
+condition under which it loads, and the data input is the value that the load
+enable used to select, so a wrong enable changes what the group holds and the
+testbench can see it. Groups with an asynchronous reset also open their gate
+while the reset is asserted, as the equalizer's tap gate does, so a simulation
+that starts with the reset already low still loads the reset value.
+
+An SRAM clock pin is gated by the select of its own port. The gate opens only for
+a cycle in which that port is selected, and the select pin (csb0 or csb1) keeps
+its own drive, so the macro's setup on it is the same as before. A gated port
+receives no edge in an idle cycle, so its read data hold the last word instead of
+going unknown. Every reader takes the data only in the cycle after a read, so the
+function is unchanged. The trim SRAMs and the notch line have both ports selected
+in every cycle and stay ungated.
+
+Every gate goes through the ``clock_gate`` wrapper (sky130_fd_sc_hd__sdlclkp_4),
+whose test enable is ``scan_en``. In shift mode every gate is open, so every flop
+and SRAM pin sees each shift pulse. In capture mode the gates follow their
+functional enables, which come from scan flops, and the latch of each gate is
+transparent while the clock is low, so a capture pulse reaches a group exactly
+when its enable says so. The elastic-buffer gates sit behind the lane's clock
+mux, so in test mode they are on core_clk like every other flop.
+
+The gates do not move any load from one cycle to another, so the latency (22
+cycles, spread 0) and the throughput are unchanged.
+
+Each gate is placed beside its loads. Its clock pin is a sink of the parent tree,
+and the tree builder builds the branch below its output, so the gate's clock
+arrives earlier than its registers' by the gate and that branch (about 0.4 to
+0.8 ns at ss). The enable path has that much less time than a register-to-register
+path. Every enable above is a flop output or a short decode of flop outputs,
+launched on the same clock, so the 12.5 ns period leaves several nanoseconds. The
+enable paths are read at placement and after the tree (clock gating checks in
+the timing report).
+
+From run 10's workload activity the gates save about 7 mW at the SRAM pins
+(estimate), 3 to 4 mW on the elastic entries and their clock leaves, and 2 to
+3 mW on the other groups, against about 0.1 mW for the 63 new gates themselves. The
+goal is at most 105 mW.
 
 Timing budgets
 ==============

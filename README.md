@@ -90,11 +90,16 @@ In shift and capture the clock-tree script reports the lane parts of core_clk
 3.5 ns and 3.0 ns limits are held in func mode, where the lane clocks come from
 the receivers, which is what the limits protect.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged v1.0. Its figures come from run 10, a clean-clone
-`make signoff` of commit 66140c4; the commits after it change only records,
-documents, the pictures and runs/signoff.csv, which that run wrote. It contains the RTL, the testbench and reference model, the constraints of the three
+| Release | Commit | Figures from | Verdict |
+|---|---|---|---|
+| 1.0 | 8934205 | run 10, a clean-clone `make signoff` of 66140c4 | SIGNOFF PASS, 30 checks; release try 32 checks |
+
+Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
+records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
+
+Each release contains the RTL, the testbench and reference model, the constraints of the three
 modes, the flow from synthesis to GDS with its ECO stage, the sign-off
 configuration, and the hand-off views in views/ (the LEF abstract and the Liberty
 models at ss, tt and ff in func mode). `make handoff` builds the rest (GDS merged

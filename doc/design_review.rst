@@ -9,7 +9,9 @@ test or run that covers it. Rows R1 to R9 come from the first reading of the pla
 S1 to S4 from a second one, and S5 from the testbench. Rows N1 to N8 come from a
 reading of the notch's new read control (the plan, Notch, Read lead) by a reader who
 had only the requirements, the plan and the interface specification, before its RTL
-was written. Test names are the testbench runs (tb/README.rst).
+was written. Rows G1 to G6 come from a reading of the clock gating (the plan, Clock
+gating) by another such reader, also before its RTL was written. Test names are the
+testbench runs (tb/README.rst).
 
 First reading
 =============
@@ -243,3 +245,66 @@ restarts the read instead.
      - NOTCH_DELAY_APPLIED 18:16 gives the lead, and the interface states the
        restart and its 8 pairs.
      - Run ``notch_delay_random``
+
+Clock gating
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With each gate's clock pin balanced like a flop, a CONTROL flop behind its
+       gate arrives 0.4 to 0.8 ns after the ungated flops, past the 3.5 ns
+       insertion and 0.6 ns skew limits, and the lane trees take the same step on
+       200 of their flops. Hold at ff into gated flops loses the gate's delay.
+     - high
+     - The plan states that the builder balances through the gates by hanging
+       each one early, and the SRAM gates take the place of the SRAM pin
+       buffers ahead of a leaf. Skew, insertion and hold are read over every sink.
+     - Tree stage and ``make clock-trees`` in func, shift and capture; sign-off
+       clocks and slack (hold at ff) on the final run
+   * - G2
+     - Rebuilding the lane trees moves the lane capture registers, which are
+       core_clk's port registers in shift and capture, and the 0.058 ns of port
+       skew margin is easily lost.
+     - medium
+     - The capture registers stay ungated, and port skew in shift and capture is
+       an acceptance figure of the change.
+     - Sign-off clocks on the final run
+   * - G3
+     - An SRAM gate's enable stuck at 1 clocks an idle port, which changes no
+       output, so no functional test sees it. Dropping arm_lane from an entry
+       gate's enable is invisible in the same way.
+     - medium
+     - Assertions bound into the units check that every gated SRAM edge has its
+       select low and every selected cycle gets an edge. The arm_lane term was
+       just as redundant in the load enable before, and the mutant check proves
+       such mutants change no output.
+     - ``make gate-assertions`` on the testbench runs; sign-off mutants
+   * - G4
+     - The macro's clock now comes after the gate, so its input pins lose hold
+       time, and the model's held read data would hide a reader that is a cycle
+       late.
+     - low
+     - The plan says so, and that read data are valid only in the cycle after a
+       read.
+     - Sign-off hold at ff; runs ``eq_lms`` and ``regs`` for the readers. A late
+       reader on these two macros would still pass simulation.
+   * - G5
+     - If write_pointer were Gray coded, ``write_pointer[2:0] = i`` would write the
+       entries out of order.
+     - low
+     - The plan names the binary pointer.
+     - Runs ``latency`` and ``resets`` (any permutation fails the data checks)
+   * - G6
+     - The gates draw about 3.3 uW each at tt, 0.2 mW for 63, not 0.1 mW.
+     - low
+     - Figure corrected in the plan.
+     - Sign-off power on the final run
+

@@ -577,15 +577,22 @@ u_tracker/u_sum_a_gate, u_sum_b_gate            core_clk   40    restart or into
 u_regs/g_register[r]/u_register_gate            core_clk   4-20  write of register r, or reset
 u_regs/u_command_gate                           core_clk   32    command_load
 u_regs/u_read_gate                              core_clk   32    read_load, or reset
-u_eq/u_coef/u_write_gate, u_read_gate           core_clk   1     port 0 (port 1) selected
-u_gain/u_table/u_write_gate, u_read_gate        core_clk   1     port 0 (port 1) selected
+u_eq/u_coef_write_gate, u_coef_read_gate        core_clk   1     port 0 (port 1) selected
+u_gain/u_table_write_gate, u_table_read_gate    core_clk   1     port 0 (port 1) selected
 =============================================== ========== ===== =========================================
 
 Here i runs over the 8 entries or cache words and r over the 15 writable
 registers of the register port (CONTROL, PRBS_CONTROL, LANE_TRIM0 to 3,
 NOTCH_DELAY, NOTCH_K, TRACKER_CONTROL, EQ_SET, LMS_CONTROL, GAIN_CONTROL,
 GAIN_FIXED, COEF_ADDRESS and GAIN_ADDRESS). The enable of COEF_ADDRESS and
-GAIN_ADDRESS also opens for the address advance after a memory access.
+GAIN_ADDRESS also opens for the address advance after a memory access. The
+write pointer is the binary one (its Gray copy only crosses to core_clk), and
+read_slot_d2 is the cache slot of the word that read_word holds, two cycles after
+the SRAM took its address. The reset term is the core reset as synchronized for
+the unit, so a lane reset never opens a register port gate. The entries and
+the cache have no reset. Loads are otherwise as before: entry 0 loads every pair
+from the arm to the marker and the pointer returns to 0 when the arm drops, and
+reg_rdata loads on writes too, with the written value.
 
 A gated group has no load enable of its own. The gate's enable is the only
 condition under which it loads, and the data input is the value that the load
@@ -594,13 +601,19 @@ testbench can see it. Groups with an asynchronous reset also open their gate
 while the reset is asserted, as the equalizer's tap gate does, so a simulation
 that starts with the reset already low still loads the reset value.
 
-An SRAM clock pin is gated by the select of its own port. The gate opens only for
-a cycle in which that port is selected, and the select pin (csb0 or csb1) keeps
-its own drive, so the macro's setup on it is the same as before. A gated port
-receives no edge in an idle cycle, so its read data hold the last word instead of
-going unknown. Every reader takes the data only in the cycle after a read, so the
-function is unchanged. The trim SRAMs and the notch line have both ports selected
-in every cycle and stay ungated.
+An SRAM clock pin is gated by the select of its own port, and the gates sit in the
+equalizer and the gain unit ahead of the wrappers, which now take a clock for
+each port. A gate opens only for a cycle in which its port is selected, and the
+select pin (csb0 or csb1) keeps its own drive, so the macro still checks its
+setup and hold on it. The macro's clock now arrives after the gate, so its input
+pins gain setup time and lose hold time against the registers that drive them,
+by the gate's delay less that of the pin buffer that it replaces. The read data
+are valid only in the cycle after a read. In the simulation model a gated port
+gets no edge in an idle cycle and holds its last word instead of going unknown,
+so a reader that is a cycle late would pass simulation on these two macros. Every
+reader takes the data in the cycle after a read (the equalizer's stage gate and
+the host read path), as before. The trim SRAMs and the notch line have both ports
+selected in every cycle and stay ungated.
 
 Every gate goes through the ``clock_gate`` wrapper (sky130_fd_sc_hd__sdlclkp_4),
 whose test enable is ``scan_en``. In shift mode every gate is open, so every flop
@@ -613,19 +626,36 @@ mux, so in test mode they are on core_clk like every other flop.
 The gates do not move any load from one cycle to another, so the latency (22
 cycles, spread 0) and the throughput are unchanged.
 
-Each gate is placed beside its loads. Its clock pin is a sink of the parent tree,
-and the tree builder builds the branch below its output, so the gate's clock
-arrives earlier than its registers' by the gate and that branch (about 0.4 to
-0.8 ns at ss). The enable path has that much less time than a register-to-register
-path. Every enable above is a flop output or a short decode of flop outputs,
-launched on the same clock, so the 12.5 ns period leaves several nanoseconds. The
-enable paths are read at placement and after the tree (clock gating checks in
-the timing report).
+The tree builder builds the branch below each gate first and then hangs the gate
+on the parent tree early enough to balance it, so the gated registers arrive with
+the others. On run 10's layout the equalizer's tap gate took the clock at 1.20 ns
+and its 112 registers at 2.87 ns, with the core's registers at 2.62 to 3.10 ns.
+The four SRAM gates stand in for the buffers that each SRAM clock pin used to get
+beside the nearest core_clk leaf, fed from the net ahead of that leaf, so they
+drive their pins at about leaf time. The lane capture registers, which are the
+port registers of core_clk in shift and capture, stay ungated.
+
+An enable therefore has less time than a register-to-register path, by the
+gate's own branch (up to about 1.7 ns on run 10's layout). Every enable above is
+a flop output or a short decode of flop outputs, launched on the same clock, so
+the 12.5 ns period still leaves several nanoseconds. The enable paths are read at
+placement, after the tree and on the routed layout (``make gate-enables``), and
+sign-off checks them as clock gating checks in every mode. Skew and insertion
+over every sink, gated ones included, are read after the tree and on the routed
+layout in func, shift and capture, and hold at ff covers the registers that feed
+gated ones (the capture register into the entries, scan steps into gated flops).
+The gated branches carry the same clock, so a chain needs no lock-up latch where
+it enters one, and a gated flop may end a chain.
 
 From run 10's workload activity the gates save about 7 mW at the SRAM pins
 (estimate), 3 to 4 mW on the elastic entries and their clock leaves, and 2 to
-3 mW on the other groups, against about 0.1 mW for the 63 new gates themselves. The
-goal is at most 105 mW.
+3 mW on the other groups, against about 0.2 mW for the 63 new gates themselves
+(3.3 uW each at tt). The power check simulates the final netlist and takes the
+activity of every pin, gated clock nets and their buffers included, so the saving
+shows only as far as the gates really stop. The goal, at most 105 mW for the
+workload run, is a goal of the sign-off configuration. This is a change after
+the RTL freeze, made for the power report above, and the whole flow is rebuilt
+from it.
 
 Timing budgets
 ==============

@@ -144,6 +144,11 @@ built = "build/handoff/aldan_scp.lef"
 committed = "views/aldan_scp_*.lib"
 built = "build/handoff/aldan_scp_*.lib"
 
+# Workload power after clock gating, at tt with the SRAMs' fixed 5 mW each
+[[goal]]
+figure = "power_mw"
+max = 105.0
+
 # Each check of the hand-off views refuses a damaged copy of its view.
 [[fault]]
 name = "handoff_pin_moved"

@@ -243,6 +243,7 @@ module aldan_scp (
   notch_filter u_notch (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .x_pair        (x_pair),
     .rev_pulse     (rev_pulse),
     .turn_in       (turn_pipe[TURN_AT_NOTCH]),
@@ -259,6 +260,7 @@ module aldan_scp (
   delay_tracker u_tracker (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rev_pulse     (rev_pulse),
     .turn_out      (turn_pipe[TURN_AT_EQ]),
     .y_pair        (y_pair),
@@ -302,6 +304,7 @@ module aldan_scp (
   gain_schedule u_gain (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .z_pair         (z_pair),
     .rev_pulse      (rev_pulse),
     .turn_in        (turn_pipe[TURN_AT_GAIN]),
@@ -334,6 +337,7 @@ module aldan_scp (
   register_port u_regs (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .reg_req             (reg_req),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),

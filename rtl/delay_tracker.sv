@@ -5,6 +5,7 @@
 module delay_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rev_pulse,
   input  logic        turn_out,
   input  logic [31:0] y_pair,
@@ -117,20 +118,43 @@ module delay_tracker (
   assign sum_a_next = 41'(sum_a) + 41'(pair_magnitude);
   assign sum_b_next = 41'(sum_b) + 41'(pair_magnitude);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each sum has a clock gate, open while it adds or restarts. The gates are also
+  // open during reset, so that a simulation that starts with rst_n low still loads
+  // the reset value.
+  logic sum_a_clk;
+  logic sum_b_clk;
+
+  clock_gate u_sum_a_gate (
+    .clk         (clk),
+    .enable      (restart | into_a | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_a_clk)
+  );
+
+  clock_gate u_sum_b_gate (
+    .clk         (clk),
+    .enable      (restart | into_b | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_b_clk)
+  );
+
+  always_ff @(posedge sum_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_a <= '0;
-      sum_b <= '0;
     end else if (restart) begin
       sum_a <= '0;
+    end else begin
+      sum_a <= sum_a_next[40] ? SUM_MAX : sum_a_next[39:0];
+    end
+  end
+
+  always_ff @(posedge sum_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_b <= '0;
+    end else if (restart) begin
       sum_b <= '0;
     end else begin
-      if (into_a) begin
-        sum_a <= sum_a_next[40] ? SUM_MAX : sum_a_next[39:0];
-      end
-      if (into_b) begin
-        sum_b <= sum_b_next[40] ? SUM_MAX : sum_b_next[39:0];
-      end
+      sum_b <= sum_b_next[40] ? SUM_MAX : sum_b_next[39:0];
     end
   end
 

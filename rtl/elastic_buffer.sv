@@ -7,6 +7,7 @@
 module elastic_buffer (
   input  logic        lane_clk,
   input  logic        lane_rst_n,
+  input  logic        scan_en,
   input  logic [23:0] word_pair,
   input  logic        word_valid,
   input  logic        word_marker,
@@ -92,9 +93,19 @@ module elastic_buffer (
   assign stored_marker = word_valid & word_marker;
   assign next_write_pointer = write_pointer + 4'd1;
 
-  always_ff @(posedge lane_clk) begin
-    if (arm_lane) begin
-      entry[write_pointer[2:0]] <= {stored_marker, stored_pair};
+  // Each entry has a clock gate, opened only in the cycle that writes it.
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (lane_clk),
+      .enable      (arm_lane && write_pointer[2:0] == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= {stored_marker, stored_pair};
     end
   end
 

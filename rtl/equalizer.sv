@@ -260,12 +260,36 @@ module equalizer
 
   assign write_back_address = {active_set, write_back_word};
 
+  // Each port's clock opens only in a cycle that selects the port.
+  logic coef_write_enable;
+  logic coef_read_enable;
+  logic coef_write_clk;
+  logic coef_read_clk;
+
+  assign coef_write_enable = write_back_active | host_write;
+  assign coef_read_enable = load_read | host_read;
+
+  clock_gate u_coef_write_gate (
+    .clk         (clk),
+    .enable      (coef_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coef_write_clk)
+  );
+
+  clock_gate u_coef_read_gate (
+    .clk         (clk),
+    .enable      (coef_read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coef_read_clk)
+  );
+
   sram_512x32 u_coef (
-    .clk           (clk),
-    .write_enable  (write_back_active | host_write),
+    .write_clk     (coef_write_clk),
+    .read_clk      (coef_read_clk),
+    .write_enable  (coef_write_enable),
     .write_address (write_back_active ? write_back_address : coef_addr),
     .write_data    (write_back_active ? write_back_data : coef_wdata),
-    .read_enable   (load_read | host_read),
+    .read_enable   (coef_read_enable),
     .read_address  (load_read ? {load_set, load_word} : coef_addr),
     .read_data     (coef_word)
   );

@@ -6,6 +6,7 @@
 module gain_schedule (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] z_pair,
   input  logic        rev_pulse,
   input  logic        turn_in,
@@ -108,12 +109,34 @@ module gain_schedule (
   assign host_write = table_req & table_write & !host_busy;
   assign host_read = table_req & !table_write & !host_busy & !read_next_pending & !read_first_pending;
 
+  // Each port's clock opens only in a cycle that selects the port.
+  logic table_read_enable;
+  logic table_write_clk;
+  logic table_read_clk;
+
+  assign table_read_enable = schedule_read | host_read;
+
+  clock_gate u_table_write_gate (
+    .clk         (clk),
+    .enable      (host_write),
+    .test_enable (scan_en),
+    .gated_clk   (table_write_clk)
+  );
+
+  clock_gate u_table_read_gate (
+    .clk         (clk),
+    .enable      (table_read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_read_clk)
+  );
+
   sram_1024x8 u_table (
-    .clk           (clk),
+    .write_clk     (table_write_clk),
+    .read_clk      (table_read_clk),
     .write_enable  (host_write),
     .write_address (table_addr),
     .write_data    (table_wdata),
-    .read_enable   (schedule_read | host_read),
+    .read_enable   (table_read_enable),
     .read_address  (schedule_read ? schedule_address : table_addr),
     .read_data     (table_word)
   );

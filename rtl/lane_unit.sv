@@ -90,6 +90,7 @@ module lane_unit (
   elastic_buffer u_elastic (
     .lane_clk         (lane_root_clk),
     .lane_rst_n       (lane_side_rst_n),
+    .scan_en          (scan_en),
     .word_pair        (capture_pair),
     .word_valid       (capture_valid),
     .word_marker      (capture_marker),

@@ -7,6 +7,7 @@
 module notch_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [27:0] x_pair,
   input  logic        rev_pulse,
   input  logic        turn_in,
@@ -164,7 +165,8 @@ module notch_filter (
   logic [31:0] state_word;
 
   sram_512x32 u_line (
-    .clk           (clk),
+    .write_clk     (clk),
+    .read_clk      (clk),
     .write_enable  (1'b1),
     .write_address (write_address),
     .write_data    (state_word),
@@ -183,7 +185,22 @@ module notch_filter (
     read_word <= line_word;
     read_slot_d1 <= read_address[2:0];
     read_slot_d2 <= read_slot_d1;
-    cache[read_slot_d2] <= read_word;
+  end
+
+  // Each cache word has a clock gate, opened only in the cycle that loads it.
+  for (genvar i = 0; i < 8; i++) begin : g_cache
+    logic cache_clk;
+
+    clock_gate u_cache_gate (
+      .clk         (clk),
+      .enable      (read_slot_d2 == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (cache_clk)
+    );
+
+    always_ff @(posedge cache_clk) begin
+      cache[i] <= read_word;
+    end
   end
 
   // Window of five samples, oldest first. v stays within the 15 bits that sat_15

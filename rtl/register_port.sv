@@ -7,6 +7,7 @@
 module register_port (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             reg_req,
   input  logic             reg_write,
@@ -168,10 +169,17 @@ module register_port (
   end
 
   // The write data has no reset because it is read only after a capture.
-  always_ff @(posedge clk) begin
-    if (command_load) begin
-      command_data <= reg_wdata;
-    end
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_data <= reg_wdata;
   end
 
   // memory requests
@@ -203,14 +211,64 @@ module register_port (
     end
   end
 
-  // control registers
+  // sticky status
   logic [3:0] slip_sticky;
   logic [3:0] fifo_error_sticky;
   logic       restart_sticky;
   logic [7:0] status_clear;
   logic       restart_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One clock gate for each writable register. Its enable is the register's
+  // write, so a register loads only through its gate. The gates are also open
+  // during reset, so that a simulation that starts with rst_n low still loads
+  // the reset values.
+  localparam int R_CONTROL          = 0;
+  localparam int R_PRBS_CONTROL     = 1;
+  localparam int R_LANE_TRIM0       = 2;
+  localparam int R_NOTCH_DELAY      = 6;
+  localparam int R_NOTCH_K          = 7;
+  localparam int R_TRACKER_CONTROL  = 8;
+  localparam int R_EQ_SET           = 9;
+  localparam int R_LMS_CONTROL      = 10;
+  localparam int R_GAIN_CONTROL     = 11;
+  localparam int R_GAIN_FIXED       = 12;
+  localparam int R_COEF_ADDRESS     = 13;
+  localparam int R_GAIN_ADDRESS     = 14;
+  localparam int WRITABLE           = 15;
+
+  localparam logic [9:0] WRITABLE_ADDRESS [WRITABLE] = '{
+    ADDR_CONTROL, ADDR_PRBS_CONTROL, ADDR_LANE_TRIM0, ADDR_LANE_TRIM1, ADDR_LANE_TRIM2, ADDR_LANE_TRIM3,
+    ADDR_NOTCH_DELAY, ADDR_NOTCH_K, ADDR_TRACKER_CONTROL, ADDR_EQ_SET, ADDR_LMS_CONTROL, ADDR_GAIN_CONTROL,
+    ADDR_GAIN_FIXED, ADDR_COEF_ADDRESS, ADDR_GAIN_ADDRESS
+  };
+
+  logic                coef_advance;
+  logic                gain_advance;
+  logic [WRITABLE-1:0] register_load;
+  logic [WRITABLE-1:0] register_clk;
+
+  assign coef_advance = coef_req && coef_done;
+  assign gain_advance = table_req && table_done;
+
+  always_comb begin
+    for (int r = 0; r < WRITABLE; r++) begin
+      register_load[r] = register_write && command_address == WRITABLE_ADDRESS[r];
+    end
+    register_load[R_COEF_ADDRESS] = register_load[R_COEF_ADDRESS] | coef_advance;
+    register_load[R_GAIN_ADDRESS] = register_load[R_GAIN_ADDRESS] | gain_advance;
+  end
+
+  for (genvar r = 0; r < WRITABLE; r++) begin : g_register
+    clock_gate u_register_gate (
+      .clk         (clk),
+      .enable      (register_load[r] | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (register_clk[r])
+    );
+  end
+
+  // control registers
+  always_ff @(posedge register_clk[R_CONTROL] or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable <= '0;
       lane_negate <= '0;
@@ -219,70 +277,119 @@ module register_port (
       tracker_enable <= 1'b0;
       gain_run <= 1'b0;
       dac_enable <= 1'b0;
+    end else begin
+      lane_enable <= command_data[3:0];
+      lane_negate <= command_data[7:4];
+      notch_enable <= command_data[8];
+      lms_enable <= command_data[9];
+      tracker_enable <= command_data[10];
+      gain_run <= command_data[11];
+      dac_enable <= command_data[12];
+    end
+  end
+
+  always_ff @(posedge register_clk[R_PRBS_CONTROL] or negedge rst_n) begin
+    if (!rst_n) begin
       prbs_enable <= '0;
-      lane_trim <= '0;
+    end else begin
+      prbs_enable <= command_data[3:0];
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_trim
+    always_ff @(posedge register_clk[R_LANE_TRIM0 + lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_trim[lane] <= '0;
+      end else begin
+        lane_trim[lane] <= command_data[8:0];
+      end
+    end
+  end
+
+  always_ff @(posedge register_clk[R_NOTCH_DELAY] or negedge rst_n) begin
+    if (!rst_n) begin
       notch_delay <= 16'hFA00;
+    end else begin
+      notch_delay <= command_data[15:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[R_NOTCH_K] or negedge rst_n) begin
+    if (!rst_n) begin
       notch_k <= '0;
+    end else begin
+      notch_k <= command_data[15:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[R_TRACKER_CONTROL] or negedge rst_n) begin
+    if (!rst_n) begin
       tracker_window <= '0;
       tracker_step <= '0;
       tracker_limit <= '0;
+    end else begin
+      tracker_window <= command_data[2:0];
+      tracker_step <= command_data[7:4];
+      tracker_limit <= command_data[15:8];
+    end
+  end
+
+  always_ff @(posedge register_clk[R_EQ_SET] or negedge rst_n) begin
+    if (!rst_n) begin
       eq_set <= '0;
+    end else begin
+      eq_set <= command_data[5:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[R_LMS_CONTROL] or negedge rst_n) begin
+    if (!rst_n) begin
       lms_decimation <= 4'd3;
       lms_step <= '0;
       lms_main_tap <= '0;
+    end else begin
+      lms_decimation <= command_data[3:0];
+      lms_step <= command_data[11:8];
+      lms_main_tap <= command_data[19:16];
+    end
+  end
+
+  always_ff @(posedge register_clk[R_GAIN_CONTROL] or negedge rst_n) begin
+    if (!rst_n) begin
       gain_last_step <= '0;
       gain_turns_per_step <= '0;
-      gain_fixed <= 8'h40;
-      coef_address <= '0;
-      gain_address <= '0;
     end else begin
-      if (register_write) begin
-        case (command_address)
-          ADDR_CONTROL: begin
-            lane_enable <= command_data[3:0];
-            lane_negate <= command_data[7:4];
-            notch_enable <= command_data[8];
-            lms_enable <= command_data[9];
-            tracker_enable <= command_data[10];
-            gain_run <= command_data[11];
-            dac_enable <= command_data[12];
-          end
-          ADDR_PRBS_CONTROL: prbs_enable <= command_data[3:0];
-          ADDR_LANE_TRIM0: lane_trim[0] <= command_data[8:0];
-          ADDR_LANE_TRIM1: lane_trim[1] <= command_data[8:0];
-          ADDR_LANE_TRIM2: lane_trim[2] <= command_data[8:0];
-          ADDR_LANE_TRIM3: lane_trim[3] <= command_data[8:0];
-          ADDR_NOTCH_DELAY: notch_delay <= command_data[15:0];
-          ADDR_NOTCH_K: notch_k <= command_data[15:0];
-          ADDR_TRACKER_CONTROL: begin
-            tracker_window <= command_data[2:0];
-            tracker_step <= command_data[7:4];
-            tracker_limit <= command_data[15:8];
-          end
-          ADDR_EQ_SET: eq_set <= command_data[5:0];
-          ADDR_LMS_CONTROL: begin
-            lms_decimation <= command_data[3:0];
-            lms_step <= command_data[11:8];
-            lms_main_tap <= command_data[19:16];
-          end
-          ADDR_GAIN_CONTROL: begin
-            gain_last_step <= command_data[9:0];
-            gain_turns_per_step <= command_data[25:16];
-          end
-          ADDR_GAIN_FIXED: gain_fixed <= command_data[7:0];
-          ADDR_COEF_ADDRESS: coef_address <= command_data[8:0];
-          ADDR_GAIN_ADDRESS: gain_address <= command_data[9:0];
-          default: ;
-        endcase
-      end
+      gain_last_step <= command_data[9:0];
+      gain_turns_per_step <= command_data[25:16];
+    end
+  end
 
-      // address advance
-      if (coef_req && coef_done) begin
-        coef_address <= coef_address + 9'd1;
-      end
-      if (table_req && table_done) begin
-        gain_address <= gain_address + 10'd1;
-      end
+  always_ff @(posedge register_clk[R_GAIN_FIXED] or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_fixed <= 8'h40;
+    end else begin
+      gain_fixed <= command_data[7:0];
+    end
+  end
+
+  // memory addresses, advanced after each access
+  always_ff @(posedge register_clk[R_COEF_ADDRESS] or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_address <= '0;
+    end else if (coef_advance) begin
+      coef_address <= coef_address + 9'd1;
+    end else begin
+      coef_address <= command_data[8:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[R_GAIN_ADDRESS] or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_address <= '0;
+    end else if (gain_advance) begin
+      gain_address <= gain_address + 10'd1;
+    end else begin
+      gain_address <= command_data[9:0];
     end
   end
 
@@ -348,10 +455,19 @@ module register_port (
   end
 
   // returned data
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (read_load) begin
+    end else begin
       reg_rdata <= command_write ? command_data : read_value;
     end
   end

@@ -1,6 +1,7 @@
-// 512x32 SRAM, port 0 writes and port 1 reads
+// 512x32 SRAM, port 0 writes and port 1 reads, each on its own clock
 module sram_512x32 (
-  input  logic        clk,
+  input  logic        write_clk,
+  input  logic        read_clk,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -14,14 +15,14 @@ module sram_512x32 (
   sky130_sram_2kbyte_1rw1r_32x512_8 #(
     .VERBOSE (0)
   ) u_ram (
-    .clk0   (clk),
+    .clk0   (write_clk),
     .csb0   (!write_enable),
     .web0   (1'b0),
     .wmask0 (4'b1111),
     .addr0  (write_address),
     .din0   (write_data),
     .dout0  (unused_port0_data),
-    .clk1   (clk),
+    .clk1   (read_clk),
     .csb1   (!read_enable),
     .addr1  (read_address),
     .dout1  (read_data)

@@ -88,14 +88,15 @@ define layout_check
 	exit $$status
 endef
 
-.PHONY: cts route final gds layout-picture layout-checks clock-trees gray-crossings utilization
+.PHONY: cts route final gds layout-picture layout-checks clock-trees gray-crossings utilization gate-enables \
+  gate-enables-placed gate-enables-tree
 
 cts: $(LAYOUT_DIR)/6_repair.odb
 route: $(LAYOUT_DIR)/8_route.odb
 final: $(FINAL).odb
 gds: $(FINAL).gds
 layout-picture: runs/layout.png
-layout-checks: clock-trees gray-crossings utilization
+layout-checks: clock-trees gray-crossings utilization gate-enables
 
 # clock trees, then timing repair against them
 $(LAYOUT_DIR)/stamps/5_tree: FORCE | $(LAYOUT_DIR)/4_detail.odb
@@ -193,6 +194,19 @@ clock-trees: $(FINAL).odb
 	  $(OPENROAD) scripts/clock_tree.tcl)
 	$(call layout_check,clock_trees_capture,$(CHECK_ENV) CHECK_MODE=capture CHECK_SDC=$(CAPTURE_SDC) \
 	  $(OPENROAD) scripts/clock_tree.tcl)
+
+# clock gates' enable paths at placement, after the tree and on the routed layout
+gate-enables-placed: $(LAYOUT_DIR)/4_detail.odb
+	$(call layout_check,gate_enables_placed,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/4_detail.def GATE_STAGE=placed \
+	  REPORT=$(LAYOUT_DIR)/reports/gate_enables_placed.txt $(OPENROAD) scripts/gate_enable_paths.tcl)
+
+gate-enables-tree: $(LAYOUT_DIR)/5_tree.odb
+	$(call layout_check,gate_enables_tree,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/5_tree.def GATE_STAGE=tree \
+	  REPORT=$(LAYOUT_DIR)/reports/gate_enables_tree.txt $(OPENROAD) scripts/gate_enable_paths.tcl)
+
+gate-enables: $(FINAL).odb
+	$(call layout_check,gate_enables,$(CHECK_ENV) GATE_STAGE=routed REPORT=$(LAYOUT_DIR)/reports/gate_enables.txt \
+	  $(OPENROAD) scripts/gate_enable_paths.tcl)
 
 gray-crossings: $(FINAL).odb
 	$(call layout_check,gray_crossings,$(CHECK_ENV) $(OPENROAD) scripts/gray_crossings.tcl)

@@ -115,19 +115,44 @@ puts "DAC branch: [llength $dac_loads] loads at $dac_location"
 # own, 0.45 ns ahead of the registers, and took the lane trees into the core
 # tree through the muxes, which drew its root 550 um west of the middle and made
 # the lane trees deeper than they need be.
+# A gated SRAM pin is treated the same way through its gate, whose clock pin
+# leaves core_clk and whose output drives the SRAM pin alone.
+proc drives_sram_alone {inst} {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads == 1}]
+}
 set sram_clocks {}
+set sram_gate_clocks {}
 set mux_clocks {}
 foreach iterm [$trunk_net getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master getType] eq "BLOCK"} {
     lappend sram_clocks $iterm
+  } elseif {[regexp {__sdlclkp_} [$master getName]] && [drives_sram_alone [$iterm getInst]]} {
+    lappend sram_gate_clocks $iterm
   } elseif {[regexp {__mux2_} [$master getName]] && [[$iterm getMTerm] getName] eq "A1"} {
     lappend mux_clocks $iterm
   }
 }
-foreach iterm [concat $sram_clocks $mux_clocks] {
-  $iterm disconnect
+foreach iterm [concat $sram_clocks $sram_gate_clocks $mux_clocks] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk0 clk1 A1}} {
+    $iterm disconnect
+  }
 }
+puts "SRAM clock pins off the tree: [llength $sram_clocks] direct, [llength $sram_gate_clocks] through a gate"
 
 # The placement regions kept each lane's write side in its quarter of the west
 # strip. The tree builder keeps its buffers out of them, which put every lane
@@ -216,6 +241,34 @@ foreach iterm $sram_clocks {
     -buffer_name clock_pin -net_name clock_pin
   puts "$pin_name: $::env(CLOCK_PIN_BUFFER) beside [$nearest getName],\
     [format %.0f [ord::dbu_to_microns $nearest_distance]] um away"
+}
+
+# A gate ahead of an SRAM pin stands in for that pin's buffer: it moves beside
+# the nearest such leaf and takes the net ahead of it.
+foreach iterm $sram_gate_clocks {
+  set gate [$iterm getInst]
+  set sram_pin ""
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set sram_pin $load
+    }
+  }
+  lassign [$sram_pin getAvgXY] found x y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  $iterm connect [[$nearest findITerm A] getNet]
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $gate setLocation $leaf_x $leaf_y
+  $gate setPlacementStatus PLACED
+  puts "[$gate getName]: beside [$nearest getName], [format %.0f [ord::dbu_to_microns $nearest_distance]] um from\
+    [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"
 }
 
 # The lane clock muxes take core_clk from the trunk's end through a west branch,

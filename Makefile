@@ -44,7 +44,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final ci signoff clean FORCE
+.PHONY: all synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -151,7 +151,8 @@ elastic-proof:
 	$(PYTHON) scripts/elastic_proof.py --work build/proof overflow_sync_output:equivalent \
 	  overflow_sync_register:equivalent overflow_limit:different ack_sync_output:different
 
-# SRAM address and mask pins at tt, against the macros' own 0.04 ns limit:
+# SRAM address and mask pins at tt, against the macros' own 0.04 ns limit, and the
+# other SRAM input pins' figures beside the views' characterized range:
 # $(call sram_slew,DEF,REPORT,SPEF or nothing)
 define sram_slew
 	@mkdir -p $(dir $(2))
@@ -176,6 +177,17 @@ sram-drivers:
 	$(PYTHON) scripts/pin_driver_table.py --liberty tt=$(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  --liberty ss=$(CELL_LIBERTY) $(SRAM_PIN_LOADS:%=--load %) --pre-driver sky130_fd_sc_hd__bufinv_16 \
 	  --pre-driver sky130_fd_sc_hd__inv_8 $(SRAM_PIN_DRIVERS:%=sky130_fd_sc_hd__%) | tee build/signoff/sram_slew/drivers.txt
+
+# Sign-off's power per instance by unit, register group and SRAM, against its power_mw
+POWER_BREAKDOWN := build/signoff/power_breakdown
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_BREAKDOWN))
+	$(PYTHON) scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
+	  --limits signoff/$(DESIGN).limits.toml --netlist $(FINAL).v --lef $(CELL_LEF) \
+	  --liberty $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_MACROS:%=--liberty $(KIT_SRAMS)/lib/%_TT_1p8V_25C.lib) \
+	  --csv $(POWER_BREAKDOWN).csv > $(POWER_BREAKDOWN).txt || { cat $(POWER_BREAKDOWN).txt; exit 1; }
+	@cat $(POWER_BREAKDOWN).txt
 
 clean:
 	rm -rf build/kit build/synth build/layout $(EQ_DIR) build/xcheck build/signoff build/scan build/handoff build/proof \

@@ -13,6 +13,11 @@ CLOCK_TRUNK_LAYERS := met3-met4
 # 9 levels and 3.45 ns. Without it the same depth costs 3.22 ns.
 CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
+
+# Clock gates with at most this many loads are hung on the built trees by hand,
+# with one buffer of this cell at their loads
+CLOCK_GATE_HAND_LOADS := 40
+CLOCK_GATE_BUFFER     := sky130_fd_sc_hd__clkbuf_16
 # In shift and capture mode the lane trees hang on core_clk through the west
 # branch. Its five stages had matched a core tree of 3.1 to 3.45 ns, with the lane
 # parts about 0.9 ns later. The core tree now arrives at 2.6 to 3.1 ns, and sign-off's
@@ -34,8 +39,10 @@ CLOCK_TREE_OPTIONS := -max_slew 0.2 -max_sink_slew 0.23
 # 64 registers within 250 um gave 3.16 ns and on the next 3.95 ns, where 50 within
 # 200 um gave 2.93 ns. So the tree stage builds core_clk with each of these
 # bounds (size:diameter in um, or the builder's default) and keeps the tree
-# whose latest register is earliest.
-CLOCK_CLUSTERING   := default 30:100 40:120 50:200 64:200 64:250
+# whose latest register is earliest. With the clock gates in, the six bounds
+# gave 3.71 to 4.99 ns, and six more between them 3.57 to 4.64 ns, with no
+# order in the bound, so twelve trials are built (about 10 s each).
+CLOCK_CLUSTERING   := default 20:100 30:100 30:120 36:100 40:100 40:120 40:150 50:120 50:200 64:200 64:250
 
 # timing repair ahead of detailed routing, ns
 SETUP_MARGIN   := 0.1
@@ -69,6 +76,7 @@ GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 UTILIZATION_TOLERANCE := 2
 
 BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_PIN_BUFFER \
+  CLOCK_GATE_HAND_LOADS CLOCK_GATE_BUFFER \
   CLOCK_WEST_STAGES \
   CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
   ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_MARGIN ECO_ROUNDS SLOW_RC_RULES FAST_RC_RULES

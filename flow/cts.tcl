@@ -115,44 +115,46 @@ puts "DAC branch: [llength $dac_loads] loads at $dac_location"
 # own, 0.45 ns ahead of the registers, and took the lane trees into the core
 # tree through the muxes, which drew its root 550 um west of the middle and made
 # the lane trees deeper than they need be.
-# A gated SRAM pin is treated the same way through its gate, whose clock pin
-# leaves core_clk and whose output drives the SRAM pin alone.
-proc drives_sram_alone {inst} {
-  set output [$inst findITerm GCLK]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    return 0
-  }
-  set loads 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
-      return 0
-    }
-    incr loads
-  }
-  return [expr {$loads == 1}]
-}
 set sram_clocks {}
-set sram_gate_clocks {}
 set mux_clocks {}
 foreach iterm [$trunk_net getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master getType] eq "BLOCK"} {
     lappend sram_clocks $iterm
-  } elseif {[regexp {__sdlclkp_} [$master getName]] && [drives_sram_alone [$iterm getInst]]} {
-    lappend sram_gate_clocks $iterm
   } elseif {[regexp {__mux2_} [$master getName]] && [[$iterm getMTerm] getName] eq "A1"} {
     lappend mux_clocks $iterm
   }
 }
-foreach iterm [concat $sram_clocks $sram_gate_clocks $mux_clocks] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk0 clk1 A1}} {
-    $iterm disconnect
-  }
+foreach iterm [concat $sram_clocks $mux_clocks] {
+  $iterm disconnect
 }
-puts "SRAM clock pins off the tree: [llength $sram_clocks] direct, [llength $sram_gate_clocks] through a gate"
+
+# Clock gates with few loads (a register group or one SRAM port) leave their
+# clock net as well, and are hung on the built tree by hand below. The builder
+# gave each a subtree of its own and delayed the rest of the tree to match,
+# which took core_clk from 3.0 to 3.85 ns and each lane tree 0.3 ns deeper.
+proc gated_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set hand_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]] || [$inst findITerm GCLK] eq "NULL"} {
+    continue
+  }
+  if {[llength [gated_loads $inst]] > $::env(CLOCK_GATE_HAND_LOADS)} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  lappend hand_gates [list $clock [[$clock getNet] getName]]
+  $clock disconnect
+}
+puts "clock pins off the trees: [llength $sram_clocks] SRAM pins, [llength $hand_gates] small clock gates"
 
 # The placement regions kept each lane's write side in its quarter of the west
 # strip. The tree builder keeps its buffers out of them, which put every lane
@@ -243,32 +245,100 @@ foreach iterm $sram_clocks {
     [format %.0f [ord::dbu_to_microns $nearest_distance]] um away"
 }
 
-# A gate ahead of an SRAM pin stands in for that pin's buffer: it moves beside
-# the nearest such leaf and takes the net ahead of it.
-foreach iterm $sram_gate_clocks {
-  set gate [$iterm getInst]
-  set sram_pin ""
-  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      set sram_pin $load
+# Each small gate is hung two levels above the registers, on the input net of
+# the driver of the leaf nearest its loads. The gate and one buffer of its own
+# stand at its loads, or beside that driver for one far SRAM pin. Its loads
+# then see the gate and the buffer where the others see two tree buffers.
+proc on_tree {inst root} {
+  while {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+    if {[regexp {^core_clk_(dac|west)_buffer} [$inst getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+proc input_driver {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  lassign [$sram_pin getAvgXY] found x y
+  return ""
+}
+set register_leaves {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || ![regexp {__clkbuf_} [[$inst getMaster] getName]]
+      || [string match core_clk_dac* [$inst getName]]} {
+    continue
+  }
+  foreach load [[$output getNet] getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[[$load getMTerm] getName] eq "CLK" && [$master getType] ne "BLOCK" && ![regexp {__sdlclkp_} [$master getName]]} {
+      lappend register_leaves $inst
+      break
+    }
+  }
+}
+foreach entry $hand_gates {
+  lassign $entry clock root
+  set gate [$clock getInst]
+  set loads [gated_loads $gate]
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set x [expr {round($x / [llength $loads])}]
+  set y [expr {round($y / [llength $loads])}]
   set nearest ""
-  foreach leaf $leaves {
+  foreach leaf $register_leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
+    if {($nearest eq "" || $distance < $nearest_distance) && [on_tree $leaf $root]} {
       set nearest $leaf
       set nearest_distance $distance
     }
   }
-  $iterm connect [[$nearest findITerm A] getNet]
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $gate setLocation $leaf_x $leaf_y
+  if {$nearest eq ""} {
+    error "[$gate getName]: no register leaf on the tree of $root"
+  }
+  set feeder [input_driver $nearest]
+  if {$feeder eq "" || ![regexp {__clkbuf_} [[$feeder getMaster] getName]]} {
+    set feeder $nearest
+  }
+  $gate setDoNotTouch 0
+  $clock connect [[$feeder findITerm A] getNet]
+  if {[llength $loads] == 1} {
+    lassign [$feeder getLocation] x y
+    set cell $::env(CLOCK_PIN_BUFFER)
+  } else {
+    set cell $::env(CLOCK_GATE_BUFFER)
+  }
+  $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  puts "[$gate getName]: beside [$nearest getName], [format %.0f [ord::dbu_to_microns $nearest_distance]] um from\
-    [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $cell -location $location \
+    -buffer_name gated_clock -net_name gated_clock
+  $gate setDoNotTouch 1
+  puts "[$gate getName]: [llength $loads] loads, beside [$feeder getName] of $root,\
+    [format %.0f [ord::dbu_to_microns $nearest_distance]] um from its loads to [$nearest getName]"
 }
 
 # The lane clock muxes take core_clk from the trunk's end through a west branch,

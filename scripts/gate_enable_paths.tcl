@@ -35,13 +35,14 @@ if {$stage eq "routed"} {
   exit 1
 }
 
-# rising arrival at a pin, late
+# late rising clock arrival at a pin, from its clock's edge
 proc late_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
+  if {$path eq "NULL" || ![regexp {\^max (\S+) \^} [$path tag] -> clock]} {
     return ""
   }
-  return [expr {[$path arrival] * 1e9}]
+  set edge [[sta::find_clock $clock] time rise]
+  return [expr {([$path arrival] - $edge) * 1e9}]
 }
 
 # clock pins of the registers and SRAM pins that a gate's output reaches,
@@ -82,22 +83,33 @@ foreach gate $gates {
   }
   set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
-  set clock_arrival [late_arrival [get_pins $name/CLK]]
   set sinks [gated_sinks $gate]
-  if {[llength $sinks] == 0 || $clock_arrival eq ""} {
-    puts "gate enable paths: $name has no clock or no sinks"
+  if {[llength $sinks] == 0} {
+    puts "gate enable paths: $name drives no sinks"
     exit 1
   }
-  set total 0.0
-  foreach sink $sinks {
-    set arrival [late_arrival $sink]
-    if {$arrival eq ""} {
-      puts "gate enable paths: no clock arrival at [get_full_name $sink]"
+
+  # Clock arrivals mean something only once the tree is built.
+  set clock_arrival ideal
+  set sink_arrival ideal
+  if {$stage ne "placed"} {
+    set clock_arrival [late_arrival [get_pins $name/CLK]]
+    if {$clock_arrival eq ""} {
+      puts "gate enable paths: no clock arrival at $name/CLK"
       exit 1
     }
-    set total [expr {$total + $arrival}]
+    set total 0.0
+    foreach sink $sinks {
+      set arrival [late_arrival $sink]
+      if {$arrival eq ""} {
+        puts "gate enable paths: no clock arrival at [get_full_name $sink]"
+        exit 1
+      }
+      set total [expr {$total + $arrival}]
+    }
+    set clock_arrival [format %.3f $clock_arrival]
+    set sink_arrival [format %.3f [expr {$total / [llength $sinks]}]]
   }
-  set sink_arrival [expr {$total / [llength $sinks]}]
   lappend rows [list $slack $name $start $clock_arrival $sink_arrival [llength $sinks]]
 }
 
@@ -107,7 +119,7 @@ puts $report [format "%-52s %8s %8s %8s %6s  %s" gate "slack" "clk ns" "sinks ns
 set worst ""
 foreach row [lsort -real -index 0 $rows] {
   lassign $row slack name start clock_arrival sink_arrival count
-  puts $report [format "%-52s %8.3f %8.3f %8.3f %6d  %s" $name $slack $clock_arrival $sink_arrival $count $start]
+  puts $report [format "%-52s %8.3f %8s %8s %6d  %s" $name $slack $clock_arrival $sink_arrival $count $start]
   if {$worst eq ""} {
     set worst $row
   }

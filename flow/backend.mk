@@ -18,6 +18,13 @@ CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
 # with one buffer of this cell at their loads
 CLOCK_GATE_HAND_LOADS := 40
 CLOCK_GATE_BUFFER     := sky130_fd_sc_hd__clkbuf_16
+# Each is hung at the latest level of its tree that brings its registers no more
+# than this late against its neighbours (ns), and gets delay buffers of this cell
+# while it is that early
+CLOCK_GATE_LEVELS     := 2
+CLOCK_GATE_TOLERANCE  := 0.12
+CLOCK_GATE_DELAY      := sky130_fd_sc_hd__clkbuf_2
+CLOCK_GATE_FEED       := sky130_fd_sc_hd__clkbuf_8
 # In shift and capture mode the lane trees hang on core_clk through the west
 # branch. Its five stages had matched a core tree of 3.1 to 3.45 ns, with the lane
 # parts about 0.9 ns later. The core tree now arrives at 2.6 to 3.1 ns, and sign-off's
@@ -76,7 +83,7 @@ GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 UTILIZATION_TOLERANCE := 2
 
 BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_PIN_BUFFER \
-  CLOCK_GATE_HAND_LOADS CLOCK_GATE_BUFFER \
+  CLOCK_GATE_HAND_LOADS CLOCK_GATE_BUFFER CLOCK_GATE_LEVELS CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
   CLOCK_WEST_STAGES \
   CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
   ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_MARGIN ECO_ROUNDS SLOW_RC_RULES FAST_RC_RULES

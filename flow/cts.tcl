@@ -224,6 +224,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set pin_buffers {}
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
@@ -239,8 +240,9 @@ foreach iterm $sram_clocks {
   $iterm connect [[$nearest findITerm A] getNet]
   lassign [$nearest getLocation] leaf_x leaf_y
   set location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]]
-  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(CLOCK_PIN_BUFFER) -location $location \
-    -buffer_name clock_pin -net_name clock_pin
+  set pin_buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(CLOCK_PIN_BUFFER) -location $location \
+    -buffer_name clock_pin -net_name clock_pin]
+  lappend pin_buffers [list $pin_buffer $nearest]
   puts "$pin_name: $::env(CLOCK_PIN_BUFFER) beside [$nearest getName],\
     [format %.0f [ord::dbu_to_microns $nearest_distance]] um away"
 }
@@ -294,6 +296,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set gated_nets {}
+set hung_gates {}
+array unset gated_centre
 foreach entry $hand_gates {
   lassign $entry clock root
   set gate [$clock getInst]
@@ -323,22 +328,173 @@ foreach entry $hand_gates {
   if {$feeder eq "" || ![regexp {__clkbuf_} [[$feeder getMaster] getName]]} {
     set feeder $nearest
   }
-  $gate setDoNotTouch 0
-  $clock connect [[$feeder findITerm A] getNet]
-  if {[llength $loads] == 1} {
-    lassign [$feeder getLocation] x y
-    set cell $::env(CLOCK_PIN_BUFFER)
-  } else {
-    set cell $::env(CLOCK_GATE_BUFFER)
+  for {set level 2} {$level < $::env(CLOCK_GATE_LEVELS)} {incr level} {
+    set upper [input_driver $feeder]
+    if {$upper eq "" || ![regexp {__clkbuf_} [[$upper getMaster] getName]]} {
+      break
+    }
+    set feeder $upper
   }
+  $gate setDoNotTouch 0
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $cell -location $location \
-    -buffer_name gated_clock -net_name gated_clock
+  $clock connect [[$feeder findITerm A] getNet]
+  lassign [$feeder getLocation] feeder_x feeder_y
+  set feed [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $::env(CLOCK_GATE_FEED) \
+    -location [list [ord::dbu_to_microns $feeder_x] [ord::dbu_to_microns $feeder_y]] \
+    -buffer_name gate_feed -net_name gate_feed]
+  set output [[$gate findITerm GCLK] getNet]
+  lappend hung_gates [list $feed $gate $nearest]
+  if {[llength $loads] > 1} {
+    lappend gated_nets [$output getName]
+    set gated_centre([$output getName]) [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
   $gate setDoNotTouch 1
-  puts "[$gate getName]: [llength $loads] loads, beside [$feeder getName] of $root,\
+  puts "[$gate getName]: [llength $loads] loads, fed beside [$feeder getName] of $root,\
     [format %.0f [ord::dbu_to_microns $nearest_distance]] um from its loads to [$nearest getName]"
+}
+
+# The builder then builds the branch below each gate of a register group,
+# and nothing else. A branch that it leaves without a buffer gets one at its
+# loads.
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -clk_nets $gated_nets {*}$::env(CLOCK_TREE_OPTIONS)
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    $gate setDoNotTouch 0
+    insert_buffer -net $name -buffer_cell $::env(CLOCK_GATE_BUFFER) -location $gated_centre($name) \
+      -buffer_name gated_clock -net_name gated_clock
+    $gate setDoNotTouch 1
+    puts "$name: no branch from the builder, one buffer at its loads"
+  }
+}
+
+# With its branch built, each gate moves up or down its tree to the net whose
+# arrival plus the gate's own branch delay comes nearest the arrival at the
+# registers of the leaf beside it. Hung at a fixed level, the register groups
+# came 0.3 ns late at the second level above their leaf and 0.5 ns early at the
+# third.
+proc rise_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [rise_arrival $pin]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $total / $count : ""}]
+}
+proc branch_sinks {net_name} {
+  set sinks {}
+  set pending [list $net_name]
+  while {[llength $pending] > 0} {
+    set net [get_nets [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {__clkbuf_} [get_property $cell ref_name]]} {
+        lappend pending [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+proc leaf_target {leaf} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [mean_arrival $pins]
+}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set balanced {}
+foreach entry $hung_gates {
+  lassign $entry feed gate leaf
+  set name [$gate getName]
+  set output [[[$gate findITerm GCLK] getNet] getName]
+  set feed_arrival [rise_arrival [get_pins [$feed getName]/A]]
+  set branch_arrival [mean_arrival [branch_sinks $output]]
+  set target [leaf_target $leaf]
+  if {$feed_arrival eq "" || $branch_arrival eq "" || $target eq ""} {
+    error "$name: no clock arrival to balance it by"
+  }
+  set branch [expr {$branch_arrival - $feed_arrival}]
+
+  # the latest level that does not make its registers late
+  set best ""
+  set inst $leaf
+  for {set level 1} {$level <= 6 && [regexp {__clkbuf_} [[$inst getMaster] getName]]} {incr level} {
+    if {[regexp {^core_clk_(dac|west|trunk)_buffer} [$inst getName]]} {
+      break
+    }
+    set arrival [rise_arrival [get_pins [$inst getName]/A]]
+    if {$best eq "" || [lindex $best 1] + $branch > $target} {
+      set best [list $inst $arrival]
+    }
+    set upper [input_driver $inst]
+    if {$upper eq ""} {
+      break
+    }
+    set inst $upper
+  }
+  set feeder [lindex $best 0]
+  set feed_input [$feed findITerm A]
+  if {[$feed_input getNet] ne [[$feeder findITerm A] getNet]} {
+    $feed_input disconnect
+    $feed_input connect [[$feeder findITerm A] getNet]
+    $feed setLocation {*}[$feeder getLocation]
+  }
+  lappend balanced [list $feed $output $target [$feeder getName] $name]
+}
+
+# Then delay buffers go ahead of each gate, and of each SRAM pin's buffer,
+# while the registers or the pin behind it come early by more than the
+# tolerance, on the arrivals with every gate in its place. The SRAM pin buffers
+# came up to 0.4 ns ahead of the registers beside them.
+foreach entry $pin_buffers {
+  lassign $entry buffer leaf
+  lappend balanced [list $buffer [[[$buffer findITerm X] getNet] getName] [leaf_target $leaf] "its leaf" \
+    [$buffer getName]]
+}
+foreach entry $balanced {
+  lassign $entry driver output target feeder name
+  set sinks [branch_sinks $output]
+  set delays 0
+  while {$delays < 4 && [mean_arrival $sinks] < $target - $::env(CLOCK_GATE_TOLERANCE)} {
+    lassign [$driver getLocation] driver_x driver_y
+    insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(CLOCK_GATE_DELAY) \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name gate_delay -net_name gate_delay
+    incr delays
+  }
+  puts [format "%s: fed beside %s with %d delay buffers, its sinks at %.3f ns for %.3f ns at its leaf" \
+    $name $feeder $delays [mean_arrival $sinks] $target]
 }
 
 # The lane clock muxes take core_clk from the trunk's end through a west branch,

@@ -44,7 +44,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown ci signoff clean FORCE
+.PHONY: all synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -189,6 +189,64 @@ power-breakdown:
 	  --csv $(POWER_BREAKDOWN).csv > $(POWER_BREAKDOWN).txt || { cat $(POWER_BREAKDOWN).txt; exit 1; }
 	@cat $(POWER_BREAKDOWN).txt
 
+# Gated SRAM port clocks against their selects in the testbench runs that use those
+# ports, with the checks of tb/gate_assertions.sv bound into the RTL in GATE_RTL:
+#   make gate-assertions GATE_RTL=build/gate_faults/read_open/rtl
+# Every run must end in BENCH PASS with no check failed, and every port must be
+# selected in some run. The error limit lets a run go on after a failed check, so
+# that it still prints its counts.
+GATE_RTL  ?= rtl
+GATE_RUNS ?= workload regs eq_lms gain_tracker
+GATE_DIR  := build/gate_assertions/$(subst /,_,$(GATE_RTL))
+GATE_RUN_RTL := $(GATE_RTL)/aldan_pkg.sv $(filter-out $(GATE_RTL)/aldan_pkg.sv,$(sort $(wildcard $(GATE_RTL)/*.sv)))
+GATE_PORTS := u_eq.u_coef port0,u_eq.u_coef port1,u_gain.u_table port0,u_gain.u_table port1
+
+$(GATE_DIR)/obj/bench: $(GATE_RUN_RTL) tb/aldan_tb_pkg.sv tb/aldan_scp_tb.sv tb/gate_assertions.sv $(SRAM_MODELS)
+	@mkdir -p $(GATE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(GATE_DIR)/obj --top-module aldan_scp_tb -o bench \
+	  -Itb -I$(GATE_RTL) $(KIT_CELLS)/verilog/primitives.v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v $(SRAM_MODELS) \
+	  $(GATE_RUN_RTL) tb/aldan_tb_pkg.sv tb/aldan_scp_tb.sv tb/gate_assertions.sv > $(GATE_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(GATE_DIR)/build.log; exit 1; }
+
+gate-assertions: $(GATE_DIR)/obj/bench
+	@rm -f $(GATE_DIR)/*.log $(GATE_DIR)/*.status
+	@printf '%s\n' $(GATE_RUNS) | xargs -P $(THREADS) -I {} bash -c '$(GATE_DIR)/obj/bench +test={} +period_ns=12.5 \
+	  +verilator+error+limit+100 > $(GATE_DIR)/{}.log 2>&1; echo $$? > $(GATE_DIR)/{}.status'
+	@failed=0; \
+	for run in $(GATE_RUNS); do \
+	  log=$(GATE_DIR)/$$run.log; \
+	  status=$$(cat $(GATE_DIR)/$$run.status); \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1 || true); \
+	  errors=$$(grep -c '%Error' $$log || true); \
+	  grep '^GATE ' $$log | sed "s/^/$$run: /" || true; \
+	  if [ "$$status" = 0 ] && [ "$$bench" = 'BENCH PASS' ] && ! grep -q '^BENCH FAIL' $$log && [ "$$errors" = 0 ]; then \
+	    echo "$$run: pass"; \
+	  else \
+	    grep '%Error' $$log | head -n 4 || true; \
+	    echo "$$run: fail, exit $$status, $${bench:-no BENCH line}, $$errors simulator errors"; failed=1; \
+	  fi; \
+	done; \
+	awk -v ports='$(GATE_PORTS)' -v runs=$(words $(GATE_RUNS)) ' \
+	  /^GATE / { \
+	    if ($$0 !~ /^GATE [^ ]+ port[01]: [0-9]+ selected cycles, [0-9]+ edges, [0-9]+ errors in [0-9]+ cycles$$/) { \
+	      print "unparsed: " $$0; bad = 1; next \
+	    } \
+	    port = $$2 " " substr($$3, 1, 5); seen[port]++; selected[port] += $$4; edges[port] += $$7; errors[port] += $$9 \
+	  } \
+	  END { \
+	    count = split(ports, names, ","); \
+	    for (i = 1; i <= count; i++) { \
+	      port = names[i]; \
+	      printf "GATE %s: %d selected cycles, %d edges, %d errors over %d of %d runs\n", port, selected[port], \
+	        edges[port], errors[port], seen[port], runs; \
+	      if (seen[port] != runs || errors[port] > 0 || selected[port] == 0) bad = 1; \
+	      if (selected[port] == 0) print "GATE " port ": never selected, so its checks did not run"; \
+	    } \
+	    exit bad \
+	  }' $(GATE_RUNS:%=$(GATE_DIR)/%.log) || failed=1; \
+	if [ $$failed = 0 ]; then echo "gate-assertions: pass"; else echo "gate-assertions: FAIL"; exit 1; fi
+
 clean:
 	rm -rf build/kit build/synth build/layout $(EQ_DIR) build/xcheck build/signoff build/scan build/handoff build/proof \
-	  build/bench_run
+	  build/bench_run build/gate_assertions

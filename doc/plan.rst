@@ -626,17 +626,21 @@ mux, so in test mode they are on core_clk like every other flop.
 The gates do not move any load from one cycle to another, so the latency (22
 cycles, spread 0) and the throughput are unchanged.
 
-The tree builder builds the branch below each gate first and then hangs the gate
-on the parent tree early enough to balance it, so the gated registers arrive with
-the others. On run 10's layout the equalizer's tap gate took the clock at 1.20 ns
-and its 112 registers at 2.87 ns, with the core's registers at 2.62 to 3.10 ns.
-The four SRAM gates stand in for the buffers that each SRAM clock pin used to get
-beside the nearest core_clk leaf, fed from the net ahead of that leaf, so they
-drive their pins at about leaf time. The lane capture registers, which are the
-port registers of core_clk in shift and capture, stay ungated.
+Left to itself, the tree builder gave each small gate a subtree and delayed the
+rest of core_clk to match, which took the tree from 3.0 to 3.85 ns. The gates
+with at most 40 loads are therefore hung by hand. They leave their clock nets
+while the builder builds the trees, and each then stands at its loads, fed by a
+buffer on the tree beside the leaf nearest its loads. The builder builds the
+branches below the gates alone. Each feed then moves to the tree level whose
+arrival, plus the gate and its branch, brings the group in at most 0.1 ns ahead
+of the registers of that leaf, and delay buffers go ahead of a feed whose group
+is still early by more than 0.12 ns. The same delay buffers balance the SRAM pin
+buffers. The equalizer's two large gates keep the subtrees that the builder gives
+them, hung early as on run 10. The lane capture registers, which are the port
+registers of core_clk in shift and capture, stay ungated.
 
 An enable therefore has less time than a register-to-register path, by the
-gate's own branch (up to about 1.7 ns on run 10's layout). Every enable above is
+gate's own branch (about 1 ns for a register group). Every enable above is
 a flop output or a short decode of flop outputs, launched on the same clock, so
 the 12.5 ns period still leaves several nanoseconds. The enable paths are read at
 placement, after the tree and on the routed layout (``make gate-enables``), and

@@ -18,10 +18,13 @@ CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
 # with one buffer of this cell at their loads
 CLOCK_GATE_HAND_LOADS := 40
 CLOCK_GATE_BUFFER     := sky130_fd_sc_hd__clkbuf_16
-# Each is hung at the latest level of its tree that brings its registers no more
-# than this late against its neighbours (ns), and gets delay buffers of this cell
-# while it is that early
+# Each is fed from the latest level of its tree that brings its registers in no
+# later than the aim ahead of its neighbours (ns), and gets delay buffers of this
+# cell while it is earlier than that by the tolerance. Aimed at the neighbours
+# themselves, the gated groups came up to 0.27 ns late on the routed layout and
+# were core_clk's latest registers.
 CLOCK_GATE_LEVELS     := 2
+CLOCK_GATE_AIM        := 0.1
 CLOCK_GATE_TOLERANCE  := 0.12
 CLOCK_GATE_DELAY      := sky130_fd_sc_hd__clkbuf_2
 CLOCK_GATE_FEED       := sky130_fd_sc_hd__clkbuf_8
@@ -68,8 +71,9 @@ ROUTED_ANTENNA_MARGIN := 50
 # last repairs on the routed database, against the constraints' slew limit (ns)
 SIGNOFF_MAX_SLEW := 0.5
 CLOCK_PIN_SLEW   := 0.2
-ECO_SETUP_MARGIN := 0.05
-ECO_ROUNDS       := 4
+ECO_SETUP_FLOOR  := 0.3
+ECO_SETUP_MARGIN := 0.35
+ECO_ROUNDS       := 6
 
 # extraction and GDS
 RC_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -83,10 +87,10 @@ GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 UTILIZATION_TOLERANCE := 2
 
 BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_PIN_BUFFER \
-  CLOCK_GATE_HAND_LOADS CLOCK_GATE_BUFFER CLOCK_GATE_LEVELS CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
+  CLOCK_GATE_HAND_LOADS CLOCK_GATE_BUFFER CLOCK_GATE_LEVELS CLOCK_GATE_AIM CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
   CLOCK_WEST_STAGES \
   CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
-  ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_MARGIN ECO_ROUNDS SLOW_RC_RULES FAST_RC_RULES
+  ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_FLOOR ECO_SETUP_MARGIN ECO_ROUNDS SLOW_RC_RULES FAST_RC_RULES
 BACKEND_ENV = SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FAST_CELL_LIBERTY=$(FAST_CELL_LIBERTY) \
   $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))')
 BACKEND_SOURCES := $(FLOW_DIR)/backend.mk $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/scan_enable.tcl

@@ -110,6 +110,7 @@ proc extract_slow {} {
   read_spef $::env(LAYOUT_DIR)/10_eco_ss.spef
 }
 
+set last_setup 0.0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract_slow
   set pins [slew_violators $check_slew]
@@ -120,14 +121,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   note [format "round %d: %d pins over %s ns, %d clock buffers with pins over %s ns, %d antenna violations,\
     setup slack %.3f ns" $round [llength $pins] $check_slew [llength $clock_drivers] $::env(CLOCK_PIN_SLEW) \
     $antenna_count $setup_slack]
-  if {[llength $pins] == 0 && [llength $clock_drivers] == 0 && $antenna_count == 0 && $setup_slack >= 0} {
+  # Setup is repaired while it is under the floor and the last repair gained.
+  set setup_repair [expr {$setup_slack < $::env(ECO_SETUP_FLOOR) && ($round == 1 || $setup_slack > $last_setup + 0.005)}]
+  set last_setup $setup_slack
+  if {[llength $pins] == 0 && [llength $clock_drivers] == 0 && $antenna_count == 0 && !$setup_repair
+      && $setup_slack >= 0} {
     break
   }
   set before [masters]
 
   # Setup is repaired on the extracted wires, with the test ports held again so
-  # that no scan or test-clock path counts.
-  if {$setup_slack < 0} {
+  # that no scan or test-clock path counts. The floor keeps the margin that
+  # earlier releases signed off with.
+  if {$setup_repair} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     place_changes $before
     route_changes

@@ -128,6 +128,12 @@ from = ["core_rst_n", "lane_rst_n*"]
 modes = ["shift", "capture"]
 reason = "test_mode passes the port resets around their synchronizers, and they do not change while the chains shift"
 
+# bench of the clock-gated register groups
+[[extra_bench]]
+top = "clock_gating_tb"
+files = ["tb/aldan_tb_pkg.sv", "tb/clock_gating_tb.sv"]
+plusargs = ["+test=registers", "+test=memories", "+test=lanes"]
+
 # coverage
 [[coverage.exclude]]
 module = "tank_combiner"

@@ -551,6 +551,7 @@ module clock_gating_tb;
   logic [31:0] applied_model = 32'h0005_FA00;
   bit          applied_known = 1'b1;
   bit          gain_status_known = 1'b1;
+  bit          coef_checked = 1'b1;
 
   function automatic void reset_models();
     for (int address = 0; address < 1024; address++) register_model[address] = register_reset(10'(address));
@@ -653,7 +654,7 @@ module clock_gating_tb;
       REG_MEMORY: begin
         if (address == ADDR_COEF_DATA) begin
           word = register_model[ADDR_COEF_ADDRESS];
-          known = coef_known[word];
+          known = coef_known[word] && coef_checked;
           expected = coef_model[word];
           register_model[ADDR_COEF_ADDRESS] = (word + 1) % 512;
         end else begin
@@ -965,7 +966,9 @@ module clock_gating_tb;
     listed_read_only = '{ADDR_ID, ADDR_STATUS, ADDR_STATUS_CLEAR, ADDR_PRBS_ERRORS, ADDR_PRBS_ERRORS + 10'd1,
                          ADDR_PRBS_ERRORS + 10'd3, ADDR_TRACKER_OFFSET, ADDR_NOTCH_DELAY_APPLIED, ADDR_GAIN_STATUS};
     // The lanes stay in reset and send zeros, so STATUS.released stays clear and the DAC at zero
-    // whatever the registers hold.
+    // whatever the registers hold. A random CONTROL may start LMS, whose write-back can rewrite
+    // a coefficient word at any time, so only the address advance of COEF_DATA is checked here.
+    coef_checked = 1'b0;
     status_mask = STATUS_STICKY;
     quiet_from = 0;
     dac_from = 0;

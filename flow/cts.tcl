@@ -454,7 +454,7 @@ foreach entry $hung_gates {
       break
     }
     set arrival [rise_arrival [get_pins [$inst getName]/A]]
-    if {$best eq "" || [lindex $best 1] + $branch > $target} {
+    if {$best eq "" || [lindex $best 1] + $branch > $target - $::env(CLOCK_GATE_AIM)} {
       set best [list $inst $arrival]
     }
     set upper [input_driver $inst]
@@ -470,7 +470,7 @@ foreach entry $hung_gates {
     $feed_input connect [[$feeder findITerm A] getNet]
     $feed setLocation {*}[$feeder getLocation]
   }
-  lappend balanced [list $feed $output $target [$feeder getName] $name]
+  lappend balanced [list $feed $output $target [$feeder getName] $name $::env(CLOCK_GATE_AIM)]
 }
 
 # Then delay buffers go ahead of each gate, and of each SRAM pin's buffer,
@@ -480,13 +480,13 @@ foreach entry $hung_gates {
 foreach entry $pin_buffers {
   lassign $entry buffer leaf
   lappend balanced [list $buffer [[[$buffer findITerm X] getNet] getName] [leaf_target $leaf] "its leaf" \
-    [$buffer getName]]
+    [$buffer getName] 0.0]
 }
 foreach entry $balanced {
-  lassign $entry driver output target feeder name
+  lassign $entry driver output target feeder name aim
   set sinks [branch_sinks $output]
   set delays 0
-  while {$delays < 4 && [mean_arrival $sinks] < $target - $::env(CLOCK_GATE_TOLERANCE)} {
+  while {$delays < 4 && [mean_arrival $sinks] < $target - $aim - $::env(CLOCK_GATE_TOLERANCE)} {
     lassign [$driver getLocation] driver_x driver_y
     insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(CLOCK_GATE_DELAY) \
       -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \

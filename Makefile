@@ -132,7 +132,7 @@ sram-slew-final: | $(SRAM_LIBERTY)
 
 # The whole sign-off and our own scripts; every step runs, and the last line
 # counts them.
-SIGNOFF_STEPS := signoff-run sram-slew-final layout-checks scan-sim xcheck
+SIGNOFF_STEPS := signoff-run sram-slew-final layout-checks scan-sim xcheck gate-assertions
 
 signoff:
 	@passed=0; failed=0; \

@@ -9,7 +9,30 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-SOURCES = ["aldan_pkg.sv", "sync_cell.sv", "elastic_buffer.sv"]
+SOURCES = ["aldan_pkg.sv", "sync_cell.sv", "clock_gate.sv", "elastic_buffer.sv"]
+
+# The kit's latch-based clock gate, as the proof reads it: the enable passes while
+# the clock is low, and the output is the clock while the latched enable is high.
+GATE_CELL = """
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
+"""
 
 INVERTED_SYNC = """
 // sync_cell whose second stage loads the complement, with the same reset
@@ -73,6 +96,7 @@ def prepare(work, name):
         (work / side).mkdir(parents=True)
         for source in SOURCES:
             shutil.copy(ROOT / "rtl" / source, work / side / source)
+        (work / side / "gate_cell.sv").write_text(GATE_CELL)
     for file_name, text, replacement in CHANGES[name]:
         path = work / "changed" / file_name
         content = path.read_text()

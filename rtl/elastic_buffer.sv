@@ -82,7 +82,7 @@ module elastic_buffer (
   );
 
   // lane side: entry contents
-  logic [24:0] entry [8];
+  logic [7:0][24:0] entry;
   logic [3:0]  write_pointer;
   logic [3:0]  next_write_pointer;
   logic        running;

@@ -24,11 +24,19 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 09  notch read control (a5f296b)           GDS, sign-off FAIL +0.454    0        +0.090    0        0         die 4.42 mm²
 09  sink clustering 64:250 (4cf5e76)       GDS, sign-off FAIL +0.446    0        +0.087    0        0         die 4.42 mm²
 10  final, clean clone (66140c4)           GDS, SIGNOFF PASS  +0.323    0        +0.073    0        0         die 4.42 mm², 37,803 cells
+11  clock gates, builder's subtrees        clock tree         not timed                                       core_clk 3.67 to 3.85 ns
+12  gates hung at a fixed level (833c4cb)  GDS, timing groups +0.396    0        +0.078    0                  clock slews over, 101.0 mW
+13  fed and balanced gates (18ac555)       GDS, timing groups +0.372    0        +0.092    0                  102.65 mW
+14  gated groups aimed 0.1 ns early        GDS, timing groups +0.089    0        +0.088    0                  102.92 mW
+15  ECO setup floor (0588a8a)              GDS, timing groups +0.307    0        +0.088    0                  102.95 mW
+16  clean clone (bf07e65)                  GDS, SIGNOFF FAIL  +0.307    0        +0.088    0        0         102.95 mW, rtl check unread
+17  packed elastic entries                 GDS, timing groups +0.297    0        +0.041    0                  clock slews over, 102.26 mW
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
 r04_route_congestion.rst, r05_second_signoff.rst, r06_clean_signoff.rst,
-r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst and
-r10_final_signoff.rst. runs/signoff.csv holds the figures that the sign-off
+r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst,
+r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15) and
+r16_release_1_1.rst (runs 16 on). runs/signoff.csv holds the figures that the sign-off
 command recorded on its last full run (run 10). layout.png is the routed layout
 and placement.png the placed one of run 10, both from the flow's own picture steps.

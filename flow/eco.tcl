@@ -204,6 +204,53 @@ if {$round > $::env(ECO_ROUNDS)} {
     setup slack %.3f ns" $::env(ECO_ROUNDS) [llength $pins] $check_slew [llength $clock_drivers] \
     $::env(CLOCK_PIN_SLEW) [check_antennas] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
+# Tree nets over the slew limit, which the repairs above leave alone as clock
+# nets. On run 17 a clkbuf_8 of the builder's drove two buffers 670 and 920 um
+# away, whose inputs read 0.572 ns at sign-off. Such a driver goes up a size.
+extract_slow
+set before [masters]
+set before_tree {}
+set sized 0
+foreach name [slew_violators $check_slew] {
+  set pin [get_pins -quiet [regsub -all {[][*?]} $name {\\&}]]
+  if {![llength $pin]} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    set inst [$driver getInst]
+    if {[$driver isOutputSignal] && ![dict exists $before_tree [$inst getName]]
+        && [regexp {^(.*__clkbuf_)(\d+)$} [[$inst getMaster] getName] -> prefix size] && $size < 16} {
+      $inst swapMaster [[ord::get_db] findMaster $prefix[expr {$size == 1 ? 2 : $size * 2}]]
+      dict set before_tree [$inst getName] 1
+      incr sized
+    }
+  }
+}
+if {$sized} {
+  note "tree nets over the slew limit: $sized drivers sized up"
+  place_changes $before
+  route_changes
+}
+
+# Hold at ff on the extracted wires of every mode, which the rounds above do
+# not judge. Run 17 read +0.041 ns at ff after routing, with 0.1 ns repaired
+# ahead of it.
+source $::env(FLOW_DIR)/modes.tcl
+extract_corners $::env(LAYOUT_DIR)/10_eco
+set hold_slack [worst_slack -min]
+note [format "hold slack %.3f ns over every scene" $hold_slack]
+if {$hold_slack < $::env(ECO_HOLD_FLOOR)} {
+  set before [masters]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  place_changes $before
+  route_changes
+  extract_corners $::env(LAYOUT_DIR)/10_eco
+  note [format "hold slack %.3f ns after hold repair, setup %.3f ns" [worst_slack -min] [worst_slack -max]]
+}
 check_antennas -report_file $::env(LAYOUT_DIR)/reports/10_antenna.txt
 if {[file exists $route_log]} {
   set channel [open $route_log]
@@ -223,7 +270,6 @@ write_db $final.odb
 write_def $final.def
 write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_*} $final.v
 
-source $::env(FLOW_DIR)/modes.tcl
 extract_corners $final
 report_scenes "final, extracted" $report_file
 report_checks -scenes func_ss -path_delay max -group_path_count 3 -format full_clock_expanded

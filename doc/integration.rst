@@ -3,21 +3,21 @@ Aldan-SCP integration
 =========================
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
-sky130hd layout of 37,803 placed cells by the flow's count (61,325 by the
-sign-off command's, run 10) and seven SRAM macros, routed on met1 to met4, with its own grid inside a met4 and
+sky130hd layout of 34,902 placed cells by the flow's count (57,581 by the
+sign-off command's, run 19) and seven SRAM macros, routed on met1 to met4, with its own grid inside a met4 and
 met5 ring. The chip places it as a macro and joins it on all four edges. Its
 function, clocks and budgets are set out in the plan (*Aldan-SCP block plan*), and
 its ports and registers in the interface specification (*Aldan-SCP interface*).
 
-Unless a table names another run, the figures come from run 10. That is
-``make signoff`` of commit 66140c4 in a fresh clone, whose layout is built by the
-flow of commit b301574 and whose committed views are the ones ``make handoff``
+Unless a table names another run, the figures come from run 19. That is
+``make signoff`` of commit c078af3 in a fresh clone, whose layout is built by the
+flow of that commit and whose committed views are the ones ``make handoff``
 built from that layout. Every table that a build gives is printed by
 ``make integration-figures`` in the form used here, together with the files it was
 read from. Sign-off figures come from the sign-off command's report of the same
 run, whose verdict was PASS with 30 checks passed. The notes were first drafted on
 an earlier build of the same commit, and its final DEF and hand-off timing were
-byte for byte those of run 10.
+byte for byte those of run 19.
 
 Views
 =====
@@ -100,11 +100,11 @@ test            south met2  18   0.14 x 0.49 x 1440.49 to 1511.33
 ========= ===== ================= ====================
 Clock pin Layer Centre (um)       Capacitance, ss (fF)
 ========= ===== ================= ====================
-core_clk  met2  (1477.75, 0.24)   11.6
+core_clk  met2  (1477.75, 0.24)   10.6
 lane_clk0 met3  (0.40, 1312.74)   10.1
 lane_clk1 met3  (0.40, 938.74)    10.3
-lane_clk2 met3  (0.40, 564.74)    13.6
-lane_clk3 met3  (0.40, 190.74)    10.3
+lane_clk2 met3  (0.40, 564.74)    10.1
+lane_clk3 met3  (0.40, 190.74)    10.2
 dac_fclk  met3  (2955.56, 747.66) output
 ========= ===== ================= ====================
 
@@ -112,18 +112,18 @@ The other inputs load the top as follows in the ss model. The lane data inputs a
 the heaviest, mostly through the wire from the pin to the port buffer. In the test
 group test_mode stands out at 27.5 fF, the rest being under 8 fF.
 
-=============== ==== ================
-Group           Pins Capacitance (fF)
-=============== ==== ================
-lane 0          27   13.2 to 49.5
-lane 1          27   11.5 to 48.6
-lane 2          27   8.0 to 47.1
-lane 3          27   7.9 to 45.7
-register port   44   4.1 to 18.4
-rev_sync        1    4.8
-clock and reset 1    7.8
-test            10   4.2 to 27.5
-=============== ==== ================
+=============== ==== ============
+Group           Pins Capacitance
+=============== ==== ============
+lane 0          27   33.8 to 47.3
+lane 1          27   9.5 to 44.2
+lane 2          27   30.9 to 51.3
+lane 3          27   9.4 to 47.1
+register port   44   3.9 to 7.0
+rev_sync        1    5.2 to 5.2
+clock and reset 1    7.6 to 7.6
+test            10   4.9 to 21.3
+=============== ==== ============
 
 Supplies and the ring
 =====================
@@ -132,12 +132,14 @@ The supply pins are the north and south sides of the met5 ring, each 5 um wide.
 vssd1 is the outer ring and vccd1 the inner one. The block's static drop is counted
 with the grid fed at these pins.
 
-===== ====== ===== ================== ================
-Pin   Use    Layer Centre line y (um) Extent x (um)
-===== ====== ===== ================== ================
-vccd1 power  met5  1481.46, 14.54     12.78 to 2943.18
-vssd1 ground met5  1488.46, 7.54      5.78 to 2950.18
-===== ====== ===== ================== ================
+===== ====== ===== ================== ========== ================
+Pin   Use    Layer Centre line y (um) Width (um) Extent x (um)
+===== ====== ===== ================== ========== ================
+vccd1 power  met5  1481.46            5.00       12.78 to 2943.18
+vccd1 power  met5  14.54              5.00       12.78 to 2943.18
+vssd1 ground met5  1488.46            5.00       5.78 to 2950.18
+vssd1 ground met5  7.54               5.00       5.78 to 2950.18
+===== ====== ===== ================== ========== ================
 
 The abstract obstructs li1, met1 and met4 over the whole outline. On met2 and met3
 it leaves each pin open with a border of the layer's minimum spacing (0.14 um on
@@ -166,31 +168,32 @@ the models' own clock tree figures, without the 5% derate.
 ========= ===== ============ ============ ============
 Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ===== ============ ============ ============
-core_clk  4529  2.53 to 3.02 1.42 to 1.70 0.94 to 1.14
-lane_clk0 307   1.67 to 1.74 0.89 to 0.94 0.58 to 0.62
-lane_clk1 307   1.59 to 1.69 0.85 to 0.92 0.57 to 0.61
-lane_clk2 307   2.07 to 2.19 1.11 to 1.18 0.74 to 0.78
-lane_clk3 307   1.88 to 2.04 1.02 to 1.11 0.67 to 0.73
-dac_fclk  port  3.20         1.78         1.20
+core_clk  4529  2.18 to 3.42 1.19 to 1.92 0.79 to 1.27
+lane_clk0 307   1.59 to 2.07 0.85 to 1.08 0.56 to 0.71
+lane_clk1 307   1.52 to 2.15 0.81 to 1.14 0.54 to 0.75
+lane_clk2 307   1.70 to 2.16 0.90 to 1.13 0.59 to 0.74
+lane_clk3 307   1.87 to 2.37 0.97 to 1.29 0.63 to 0.85
+dac_fclk  port  3.27 to 3.62 1.84 to 2.03 1.23 to 1.36
 ========= ===== ============ ============ ============
 
 With the block's 5% early and late derate the extremes widen as follows. The
-clock-tree script of run 10, which also counts the buf_4 that the constraints put
-on the port (0.08 ns at ss), gives 3.104 ns for core_clk's latest register against
-the 3.5 ns target, and a skew of 0.488 ns.
+clock-tree script of run 19, which also counts the buf_4 that the constraints put
+on the port (0.08 ns at ss), gives 3.141 ns for core_clk's latest register against
+the 3.5 ns target, and a skew of 0.774 ns, over the specification's 0.6 ns (an
+open item of release 1.1).
 
-========= ============ ============ ============
-Clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-========= ============ ============ ============
-core_clk  2.41 to 3.17 1.35 to 1.79 0.89 to 1.20
-lane_clk0 1.59 to 1.83 0.85 to 0.98 0.56 to 0.65
-lane_clk1 1.51 to 1.78 0.81 to 0.96 0.54 to 0.64
-lane_clk2 1.97 to 2.30 1.06 to 1.24 0.70 to 0.82
-lane_clk3 1.79 to 2.14 0.97 to 1.16 0.64 to 0.77
-dac_fclk  3.04 to 3.36 1.69 to 1.87 1.14 to 1.26
-========= ============ ============ ============
+========= ===== ============ ============ ============
+Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+========= ===== ============ ============ ============
+core_clk  4529  2.18 to 3.42 1.19 to 1.92 0.79 to 1.27
+lane_clk0 307   1.59 to 2.07 0.85 to 1.08 0.56 to 0.71
+lane_clk1 307   1.52 to 2.15 0.81 to 1.14 0.54 to 0.75
+lane_clk2 307   1.70 to 2.16 0.90 to 1.13 0.59 to 0.74
+lane_clk3 307   1.87 to 2.37 0.97 to 1.29 0.63 to 0.85
+dac_fclk  port  3.27 to 3.62 1.84 to 2.03 1.23 to 1.36
+========= ===== ============ ============ ============
 
-The core_clk tree is built with six sink clustering bounds, and the flow keeps the
+The core_clk tree is built with twelve sink clustering bounds, and the flow keeps the
 one whose latest register or SRAM clock pin is earliest. The builder's depth moves
 with small changes of placement (by 0.56 ns in one case, *Run 09: core_clk
 insertion on the notch RTL*), so the chip must take the figures of the layout that
@@ -207,17 +210,17 @@ dac_data, and the chip must route the two to the DAC with matched delay.
 In shift and capture the lane trees hang on core_clk through a branch of three
 clock buffer stages along the west edge and the lane clock muxes, so the lane
 registers then see core_clk later than the core side does. The clock-tree script
-of run 10 gives these arrivals at ss_100C_1v60, without derate.
+of run 19 gives these arrivals at ss_100C_1v60, without derate.
 
 ================= ===== ============ =========
 Part of core_clk  Sinks Arrival (ns) Skew (ns)
 ================= ===== ============ =========
-core side         4529  2.62 to 3.10 0.488
-lane 0            307   3.54 to 3.61 0.069
-lane 1            307   3.46 to 3.56 0.101
-lane 2            307   3.90 to 4.01 0.114
-lane 3            307   3.75 to 3.91 0.157
-every sink        5757  2.62 to 4.01 1.395
+core side         4529  2.37 to 3.14 0.774
+lane 0            307   3.51 to 3.81 0.292
+lane 1            307   3.44 to 3.88 0.445
+lane 2            307   3.62 to 3.89 0.270
+lane 3            307   3.81 to 4.10 0.288
+every sink        5757  2.37 to 4.10 1.733
 ================= ===== ============ =========
 
 The block is timed with this tree in both modes, so the tester only has to deliver
@@ -257,9 +260,9 @@ test_mode                   held 0                         held 1               
 =========================== ============================== ================================ ================================
 
 The register pins that stand for the mean arrival of core_clk are named in the
-written constraint files. In run 10's layout they are
-``u_core_reset.first_stage$_DFF_PN0_/CLK`` in func mode and
-``u_dac.dac_data[0]$_DFF_PP0_/CLK`` in shift and capture mode, and a top prefixes
+written constraint files. In run 19's layout they are
+``u_regs.gain_run$_DFF_PP0_/CLK`` in func mode and
+``u_notch.cache[64]$_DFF_P_/CLK`` in shift and capture mode, and a top prefixes
 them with the block's instance name.
 
 Reading the timing models
@@ -278,22 +281,22 @@ early and 1.05 late on the block's instance, and no check derate, because the se
 and hold arcs already carry theirs. The model has no common clock path to credit, so
 the DAC check at the top is then pessimistic by the derate of the tree that dac_data
 and dac_fclk share. The checks of ``make handoff`` compare exactly these readings
-with the block's own timing, and in run 10 found the models within 9.8 ps
+with the block's own timing, and in run 19 found the models within 9.1 ps
 everywhere.
 
 The worst setup and hold times at the pins, in ns and without the uncertainty, are
 these. A negative setup time means the data may arrive after the clock edge at the
 pin.
 
-========== ============ ============ ============
-Inputs     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-========== ============ ============ ============
-lane 0     1.83 / 0.27  0.89 / 0.19  0.56 / 0.12
-lane 1     2.01 / 0.21  0.88 / 0.17  0.54 / 0.11
-lane 2     0.88 / 0.24  0.39 / 0.16  0.24 / 0.10
-lane 3     1.55 / 0.37  0.71 / 0.25  0.44 / 0.16
-rev_sync   -1.26 / 2.09 -0.79 / 1.20 -0.57 / 0.81
-========== ============ ============ ============
+======== ============ ============ ============
+Inputs   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+======== ============ ============ ============
+lane 0   1.81 / 0.21  0.85 / 0.15  0.52 / 0.09
+lane 1   2.03 / 0.20  0.97 / 0.15  0.60 / 0.10
+lane 2   1.64 / 0.30  0.78 / 0.20  0.48 / 0.12
+lane 3   1.71 / 0.33  0.88 / 0.24  0.55 / 0.15
+rev_sync -0.39 / 1.32 -0.34 / 0.80 -0.27 / 0.56
+======== ============ ============ ============
 
 At the DAC pins, dac_fclk and dac_data arrive as follows after core_clk at its pin,
 derated, with the slack against the 5.0 ns and 1.0 ns budget counted without
@@ -302,9 +305,9 @@ common-path credit.
 ============ ============ ============ =========== ==========
 Corner       dac_fclk     dac_data     Setup slack Hold slack
 ============ ============ ============ =========== ==========
-ss_100C_1v60 3.04 to 3.36 7.98 to 9.69 +0.45       +3.57
-tt_025C_1v80 1.69 to 1.87 4.30 to 5.11 +3.69       +1.38
-ff_n40C_1v95 1.14 to 1.26 2.84 to 3.42 +4.82       +0.53
+ss_100C_1v60 3.27 to 3.62 8.20 to 9.84 +0.53       +3.53
+tt_025C_1v80 1.84 to 2.03 4.39 to 5.25 +3.69       +1.31
+ff_n40C_1v95 1.23 to 1.36 2.92 to 3.51 +4.82       +0.51
 ============ ============ ============ =========== ==========
 
 Asynchronous ports
@@ -319,13 +322,13 @@ sets the bounds as the block's constraints do, and keeps its own part of each pa
 within what is left of the 10 ns.
 
 ================================================= ============ ============ ============
-Ports, worst internal delay (ns)                  ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+Ports                                             ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ================================================= ============ ============ ============
-register port inputs to their first flop          2.00         1.02         0.62
-reg_ack and reg_rdata from their flop's clock pin 2.56         1.34         0.86
-resets to the farthest pin they reach             2.76         1.52         1.00
-scan_in in func mode                              3.09         1.63         1.05
-scan_out in func mode                             6.97         3.60         2.37
+register port inputs to their first flop          1.63         0.81         0.47
+reg_ack and reg_rdata from their flop's clock pin 2.76         1.43         0.93
+resets to their synchronizers                     3.48         1.88         1.24
+scan_in in func mode                              2.96         1.56         1.00
+scan_out in func mode                             6.65         3.46         2.28
 ================================================= ============ ============ ============
 
 reg_rdata changes a core cycle (12.5 ns) or more before reg_ack rises. At the pins
@@ -344,7 +347,7 @@ the limit of 24. It was the same on every lane word of the bench's latency and
 resets runs, so the spread over resets and lane phases is 0 cycles. Counted from the
 first core_clk edge at or after the lane_clk edge that presents the pair at the pin,
 it is 20 to 22 cycles, depending on the lane phase within the receive window. These
-figures come from the bench check of the sign-off command in run 10 (19 of 19
+figures come from the bench check of the sign-off command in run 19 (19 of 19
 items passed, the twelve bench runs among them). A trim of T samples adds T
 samples.
 
@@ -355,36 +358,37 @@ Every Gray pointer and count crosses between a lane clock and core_clk through a
 two-flop synchronizer on each bit. The delay runs from the launching register's
 clock pin to the first stage, and the spread adds each launching register's own
 clock arrival. The limits are 10 ns and 1.0 ns. The figures are those of
-``make gray-crossings`` in run 10, at ss in func mode.
+``make gray-crossings`` in run 19, at ss in func mode.
 
-======= ============= ==== ============== =========== ======
-Lane    Bus           Bits Max delay (ns) Spread (ns) Result
-======= ============= ==== ============== =========== ======
-u_lane0 write pointer 4    1.011          0.193       pass
-u_lane0 read pointer  4    2.617          0.331       pass
-u_lane0 PRBS count    16   1.007          0.239       pass
-u_lane1 write pointer 4    0.873          0.025       pass
-u_lane1 read pointer  4    2.303          0.063       pass
-u_lane1 PRBS count    16   1.060          0.297       pass
-u_lane2 write pointer 4    0.850          0.054       pass
-u_lane2 read pointer  4    2.832          0.410       pass
-u_lane2 PRBS count    16   0.863          0.117       pass
-u_lane3 write pointer 4    1.030          0.223       pass
-u_lane3 read pointer  4    2.557          0.170       pass
-u_lane3 PRBS count    16   0.958          0.201       pass
-======= ============= ==== ============== =========== ======
+======= ============= ==== ========= ====== ======
+Lane    Bus           Bits Max delay Spread Result
+======= ============= ==== ========= ====== ======
+u_lane0 write pointer 4    0.855     0.042  PASS
+u_lane0 read pointer  4    2.434     0.082  PASS
+u_lane0 PRBS count    16   1.016     0.256  PASS
+u_lane1 write pointer 4    1.013     0.194  PASS
+u_lane1 read pointer  4    2.614     0.057  PASS
+u_lane1 PRBS count    16   1.063     0.325  PASS
+u_lane2 write pointer 4    1.066     0.277  PASS
+u_lane2 read pointer  4    2.734     0.283  PASS
+u_lane2 PRBS count    16   1.059     0.292  PASS
+u_lane3 write pointer 4    0.833     0.019  PASS
+u_lane3 read pointer  4    2.549     0.211  PASS
+u_lane3 PRBS count    16   1.037     0.254  PASS
+======= ============= ==== ========= ====== ======
 
 Power and IR drop
 =================
 
-The power estimate is 114.9 mW at tt_025C_1v80 (sign-off power, run 10). Its
+The power estimate is 102.34 mW at tt_025C_1v80 (sign-off power, run 19; 114.9 mW
+in run 10, before the clock gates). Its
 workload is the bench's workload case from 22.46 to 78.98 us of simulated time, in
 which all four lanes carry a beam signal with noise at their own delays, the trims
 line them up, and the notch, delay tracker, LMS trim and gain schedule all run. The
-static drop is 17.1 mV, 0.95% of 1.80 V, on the worse rail, vssd1 (sign-off ir,
-run 10), with each SRAM counted at 5 mW. The drops of the block and of the chip
+static drop is 16.4 mV, 0.91% of 1.80 V, on the worse rail, vssd1 (sign-off ir,
+run 19), with each SRAM counted at 5 mW. The drops of the block and of the chip
 add, and the chip's budget is 3% per rail, so the chip's grid may drop at most
-2.04% (36.8 mV) from its supply to the block's pins.
+2.09% (37.6 mV) from its supply to the block's pins.
 
 Scan and test mode
 ==================
@@ -399,7 +403,7 @@ capture     1         0       capture pulses, core_clk at 25 MHz
 
 There are eight chains of 717 or 718 flops, from scan_in[0] to scan_out[0] up to
 scan_in[7] to scan_out[7]. A flush takes 718 shift cycles, and the scan shift
-simulation of run 10 (``make scan-sim`` on the placed netlist) shifted 1,500
+simulation of run 19 (``make scan-sim`` on the placed netlist) shifted 1,500
 cycles through every chain without a wrong bit. With test_mode set, core_clk
 clocks every flop through the lane clock muxes, so the lane clocks are not needed,
 and the port resets pass around their synchronizers. The tester must hold the
@@ -407,22 +411,22 @@ resets still while the chains shift and around a capture pulse. test_mode and
 scan_en are static within a mode.
 
 The sign-off command times all three modes, capture on its own constraints, and
-gave these slacks in run 10 (ns).
+gave these slacks in run 19 (ns).
 
 ============== ============ ============ ============
 Mode and check ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ============== ============ ============ ============
-func setup     +0.323       +1.194       +1.503
-func hold      +0.162       +0.160       +0.073
-shift setup    +3.755       +6.566       +7.760
-shift hold     +0.459       +0.160       +0.073
-capture setup  +3.755       +6.566       +7.760
-capture hold   +0.459       +0.160       +0.073
+func setup     +0.297       +1.176       +1.497
+func hold      +0.384       +0.199       +0.117
+shift setup    +3.928       +6.619       +7.759
+shift hold     +0.577       +0.243       +0.129
+capture setup  +3.928       +6.619       +7.759
+capture hold   +0.577       +0.243       +0.129
 ============== ============ ============ ============
 
 Shift and capture give the same worst slacks. In both modes the sign-off's port
-skew on core_clk is 1.142 ns at ss against the specification's 1.2 ns, from a
-lane 2 register at 4.232 ns to the mean arrival of 3.091 ns. The timing
+skew on core_clk is 1.064 ns at ss against the specification's 1.2 ns, from
+lane 3's marker register at 4.217 ns to the mean arrival of 3.153 ns. The timing
 models cover func mode only. A top times shift and capture with the netlist, the
 parasitics and the written constraints of that mode.
 
@@ -490,10 +494,11 @@ insertion delays rest on it too.
 
 The SRAM views are characterized for input slews from 0.00125 to 0.04 ns, and
 their setup, hold and clock-to-output tables are flat across that range. The
-address and mask pins stay inside it (0.0312 ns at worst at tt, ``make
-sram-slew-final`` in run 10). A one-off timing query on run 10's layout with
-the sign-off's tt parasitics, which is not a script of this repository, read the clock pins at up to 0.150 ns, the data inputs
-at 0.286 ns and the chip selects at 0.106 ns, so the timer takes the view's
+address pins stayed inside it in run 10 (0.0312 ns at worst at tt), but in run 19
+three of the 120 read up to 0.104 ns behind hold buffers of the ECO stage, an open
+item of release 1.1. ``make sram-slew-final`` reports every input pin class of every
+SRAM, and in run 19 read the clock pins at up to 0.123 ns, the data inputs at
+0.171 ns and the chip selects at 0.098 ns at tt, so the timer takes the view's
 figures well outside the slews they were characterized for. The SRAM input and
 output timing is an estimate on that count as well.
 

@@ -31,6 +31,8 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 15  ECO setup floor (0588a8a)              GDS, timing groups +0.307    0        +0.088    0                  102.95 mW
 16  clean clone (bf07e65)                  GDS, SIGNOFF FAIL  +0.307    0        +0.088    0        0         102.95 mW, rtl check unread
 17  packed elastic entries                 GDS, timing groups +0.297    0        +0.041    0                  clock slews over, 102.26 mW
+18  clean clone (b6e677f), stopped         sign-off, stopped  +0.297    0        +0.041    0                  rtl check 7 of 7
+19  final, clean clone (c078af3)           GDS, SIGNOFF PASS  +0.297    0        +0.117    0        0         102.34 mW, 34,902 cells
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
@@ -38,5 +40,5 @@ r04_route_congestion.rst, r05_second_signoff.rst, r06_clean_signoff.rst,
 r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst,
 r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15) and
 r16_release_1_1.rst (runs 16 on). runs/signoff.csv holds the figures that the sign-off
-command recorded on its last full run (run 10). layout.png is the routed layout
-and placement.png the placed one of run 10, both from the flow's own picture steps.
+command recorded on its last full run (run 19). layout.png is the routed layout
+and placement.png the placed one of run 19, both from the flow's own picture steps.

@@ -508,6 +508,7 @@ and load tables are taken as the writer gives them. The bounds of the asynchrono
 ports are not in the models at all. No chip-level DRC or LVS has been run with the
 abstract or the GDS, and the tt parasitics come from our own extraction with the
 kit's nominal rules, which sign-off does not read. The sign-off command's check of
-the committed views against the built ones passed in run 10. Its release run,
-which plants the three view faults, was tried once on run 10's layout and gave
-SIGNOFF PASS with 32 checks passed, each fault refused by the view checks.
+the committed views against the built ones passed in run 19. Its release run,
+which plants the three view faults, was tried once on run 10's layout and once on
+run 19's, and gave SIGNOFF PASS with 32 checks passed both times, each fault
+refused by the view checks.

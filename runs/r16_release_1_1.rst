@@ -124,4 +124,13 @@ Mutants, all and control                   29 of 30, 20 of 20 28 of 30, 20 of 20
 Release try
 ===========
 
-RELEASE_TRY
+``signoff run signoff/aldan_scp.toml --release`` on run 19's layout, in the same
+clone with its own output folder, 42 minutes:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS aldan_scp: 32 passed; not applicable: frozen, levels
+
+The own steps were not part of it, and their three misses stay open.

@@ -18,20 +18,42 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** (30 checks passed) on commit 66140c4,
-from `make signoff` in a fresh clone with an empty build folder (run 10, 53 minutes
-on 8 threads). Func, shift and capture modes were judged at ss, tt and ff with
-extracted parasitics, together with equivalence, gate-level simulation, coverage,
-mutants, crossings, power, IR drop, routing, antennas, DRC, LVS and the committed
-hand-off views. All five steps of `make signoff` pass: the sign-off run, the SRAM
-pin slew at tt, the layout checks (clock trees, Gray crossings, utilization), the
-scan shift simulation and the four-state reset check. signoff/pending is empty.
+Release 1.1 adds clock gating for power. The sign-off command gives
+**SIGNOFF PASS (30 checks passed)** on commit c078af3, from `make signoff` in a fresh clone with an
+empty build folder (run 19, 50 minutes on 8 threads). Func, shift and
+capture modes were judged at ss, tt and ff with extracted parasitics, together with
+equivalence, gate-level simulation, coverage, mutants, crossings, power, IR drop,
+routing, antennas, DRC, LVS and the committed hand-off views. Of the six own steps
+of `make signoff` (the sign-off run, the SRAM pin slews at tt, the layout checks,
+the scan shift simulation, the four-state reset check and the SRAM gate
+assertions) four pass and two fail. Release 1.1 is therefore not signed off as a
+whole: three figures that 1.0 held are missed, and they stand in signoff/pending
+with their causes.
+
+* core_clk skew is 0.774 ns against the specification's 0.6 ns (clock-tree script,
+  run 19), with an insertion delay of 3.141 ns. The gated register groups are hung
+  on the tree by hand and balanced on placement estimates, and on the routed wires
+  the register port's command register came 0.54 ns ahead of its neighbours.
+* Three of the 120 SRAM address pins read up to 0.104 ns at tt against the view's
+  0.04 ns (`make sram-slew-final`, run 19). The ECO stage's new hold repair put
+  clkbuf_2 hold buffers between the pin drivers and the pins.
+* Setup at ss is +0.297 ns against the +0.30 ns kept from 1.0. The path is the
+  combiner's lane-3 adder chain, which the gates do not touch, and the ECO stage's
+  setup repair stops at +0.280 ns by its own reading.
+
+Workload power is 102.34 mW against the goal of 105 mW (114.9 mW in 1.0). Of the
+saving, 7.1 mW is at the SRAM clock pins and is an estimate, because the SRAM views
+are typical only. Hold at ff is +0.117 ns, the port skew of core_clk in shift and
+capture 1.064 ns against 1.2 ns (1.142 ns in 1.0).
 
 **RTL freeze.** The RTL is frozen with EQ_TAPS = 7. The die outline is fixed from
 46% utilization and a 2:1 aspect at 2955.96 by 1496.00 um (4.422 mm²), with a core
-of 2916.40 by 1457.92 um, which the flow takes as a setting. The one change since
-the freeze is the notch's read control (review rows S5 and N1 to N8), made for a
-failing test.
+of 2916.40 by 1457.92 um, which the flow takes as a setting. Two changes came after
+the freeze: the notch's read control (review rows S5 and N1 to N8), made for a
+failing test, and the clock gates of release 1.1 (plan, Clock gating; review rows
+G1 to G6), made for the power report of run 10, in which the SRAM clock pins drew
+24.3 mW whether selected or not and 1,285 rarely loaded flops were clocked on every
+cycle.
 
 Known weaknesses:
 
@@ -41,63 +63,75 @@ Known weaknesses:
 * The SRAM address and mask pins meet their own slew limit at tt only. At ss they
   read up to 0.054 ns, which no cell that the kit can drive avoids, and they are
   held to the constraints' limit there (run 07).
-* Port skew on core_clk in shift and capture is 1.142 ns against 1.2 ns, because
-  the lane trees hang on core_clk behind the west branch in those modes (run 09).
-* The tree builder's depth moves with small changes of placement. The tree stage
-  keeps the best of six clustering bounds, and core_clk's insertion delay is
-  3.104 ns against 3.5 ns (run 09).
-* One mutant survives (lane 2's overflow synchronizer inverted). `make
-  elastic-proof` proves that it changes no output (tb/README.rst).
-* The equivalence check rests on random cycles for 1,231 of 17,659 compare points
-  (run 10).
+* The tree builder's depth moves with small changes of placement, and with the
+  gates a change of the netlist moved the layout enough that four variants of the
+  flow overflowed global routing by one track (run 17). The tree stage keeps the
+  best of twelve clustering bounds.
+* The gated groups are balanced on placement estimates, so on the routed wires a
+  group can come up to 0.54 ns early (the core_clk skew above), and lane 1's
+  tree has 0.445 ns of skew against 0.5 ns.
+* Two mutants survive the benches. Lane 2's overflow synchronizer inverted is proved
+  to change no output (`make elastic-proof`), and the coefficient SRAM write gate's
+  test enable inverted changes only power and fails `make gate-assertions`
+  (tb/README.rst).
+* A reader that takes a gated SRAM port's data a cycle late would pass simulation,
+  since the model holds the last word in idle cycles (review row G4).
+* The equivalence check rests on random cycles for 1,228 of the 5,743 registers' next states (run 19).
 * Sign-off's DRC does not check density.
 * Every SRAM timing and power figure is an estimate, because the views are typical
-  only. The SRAM input timing is also taken outside the views' characterized input
-  slews (up to 0.04 ns) at the clock, data and select pins, which read up to
-  0.29 ns at tt in a one-off timing query on run 10's layout (doc/integration.rst).
+  only. The SRAM clock, data and select pins take slews outside the views'
+  characterized range (up to 0.04 ns): clock pins up to 0.123 ns, data pins 0.171 ns
+  and selects 0.098 ns at tt (`make
+  sram-slew-final`, run 19). A clock pin would need its own buffer beside the pin,
+  or an inverter pair, to come near that range.
 
 ## Targets and results
 
-Figures from run 10 (commit 66140c4). Those that depend on the SRAM timing or power
-views, which are typical-only, are estimates.
+Figures from run 19 (commit c078af3), and from run 10 (1.0) beside them. Those
+that depend on the SRAM timing or power views, which are typical-only, are
+estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off, run 10 |
-| DAC throughput | 2 samples a cycle | 2.0 | bench, workload run |
-| Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | bench, every latency run |
-| Latency spread over resets and lane phases | 0 | 0 | bench, every latency run |
-| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met | +0.323 ns worst (func ss) | sign-off, run 10 |
-| Hold, func, shift and capture, ss/tt/ff | met | +0.073 ns worst (ff) | sign-off, run 10 |
-| Capture mode at 40 ns | met | setup +3.755 ns (ss), hold +0.073 ns (ff) | sign-off, run 10 |
-| Port skew, core_clk in shift and capture | 1.2 ns | 1.142 ns | sign-off clocks, run 10 |
-| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.832 ns, spread at most 0.410 ns | own script, run 10 |
-| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns | 0.488 ns, 3.104 ns | own script, run 10 |
-| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.157 ns, 2.278 ns | own script, run 10 |
-| Clock-pin slew at tt | 150 ps | 115.7 ps | sign-off clocks, run 10 |
-| SRAM address and mask pin slew at tt | 0.04 ns | 0.0312 ns, 0 of 120 pins over | own script, run 10 |
-| Utilization, placed database | 46% | 46.70% | own script, run 10 |
-| Outline | 2:1, long side east-west | 2955.96 by 1496.00 um | final DEF |
-| Static IR drop, SRAMs at 5 mW | at most 3% | 0.95%, 17.1 mV (estimate) | sign-off ir, run 10 |
-| Power, workload | | 114.9 mW (estimate) | sign-off power, run 10 |
-| Cells | planned 37,000 | 34,394 synthesized, 37,803 placed | sign-off size, flow report |
-| Coverage, lines and branches | 90% | 99.01% and 98.67% | sign-off coverage, run 10 |
-| Mutants, all and control | 85%, 70% | 29 of 30, 20 of 20 | sign-off mutants, run 10 |
-| Signal layers | met1 to met4 | met1 to met4 | sign-off routing |
+| Target | Limit | Run 19 (1.1) | Run 10 (1.0) | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
+| Power, workload | at most 105 mW (goal) | 102.34 mW (estimate) | 114.9 mW (estimate) | sign-off power |
+| DAC throughput | 2 samples a cycle | 2.0 | 2.0 | bench, workload run |
+| Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | bench, every latency run |
+| Latency spread over resets and lane phases | 0 | 0 | 0 | bench, every latency run |
+| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.297 ns worst (func ss), open | +0.323 ns | sign-off |
+| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.117 ns worst (ff) | +0.073 ns | sign-off |
+| Port skew, core_clk in shift and capture | 1.2 ns | 1.064 ns | 1.142 ns | sign-off clocks |
+| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.637 ns, spread at most 0.293 ns | at most 2.832 ns, spread at most 0.410 ns | own script |
+| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns) | 0.774 ns (open), 3.141 ns | 0.488 ns, 3.104 ns | own script |
+| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.445 ns, 2.335 ns | at most 0.157 ns, 2.278 ns | own script |
+| Clock gates' enable paths, func ss | met | +3.943 ns worst, 69 gates | | own script |
+| Clock-pin slew at tt | 150 ps | 138.7 ps | 115.7 ps | sign-off clocks |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.1044 ns, 3 of 120 pins over (open) | 0.0312 ns, 0 of 120 over | own script |
+| Utilization, placed database | 46% | 46.34% | 46.70% | own script |
+| Outline | 2:1, long side east-west | 2955.96 by 1496.00 um | same | final DEF |
+| Static IR drop, SRAMs at 5 mW | at most 3% | 0.91%, 16.4 mV (estimate) | 0.95% (estimate) | sign-off ir |
+| Cells | planned 37,000 | 31,945 synthesized, 34,902 placed | 34,394 synthesized, 37,803 placed | sign-off size, flow report |
+| Coverage, lines and branches | 90% | 99.04% and 98.66% | 99.01% and 98.67% | sign-off coverage |
+| Mutants, all and control | 85%, 70% | 28 of 30 (one set aside), 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
 
-In shift and capture the clock-tree script reports the lane parts of core_clk
-(3.46 to 4.01 ns against 2.62 to 3.10 ns for the core registers) as figures. The
-3.5 ns and 3.0 ns limits are held in func mode, where the lane clocks come from
-the receivers, which is what the limits protect.
+In shift and capture the clock-tree script reports the lane parts of core_clk as
+figures. The 3.5 ns and 3.0 ns limits are held in func mode, where the lane clocks
+come from the receivers, which is what the limits protect.
 
 ## Releases
 
 | Release | Commit | Figures from | Verdict |
 |---|---|---|---|
 | 1.0 | 8934205 | run 10, a clean-clone `make signoff` of 66140c4 | SIGNOFF PASS, 30 checks; release try 32 checks |
+| 1.1 | c078af3 | run 19, a clean-clone `make signoff` of c078af3 | SIGNOFF PASS, 30 checks; own steps 4 of 6; release try 32 checks |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
+Release 1.1 is commit c078af3, and the commits after it change only records,
+documents, the pictures, runs/signoff.csv, which run 19 wrote, and the project's
+own rows of signoff/pending. It is not signed off as a whole (Status). Release
+1.0's commit builds as it is, with the flow of its own commit.
 
 Each release contains the RTL, the testbench and reference model, the constraints of the three
 modes, the flow from synthesis to GDS with its ECO stage, the sign-off
@@ -107,19 +141,14 @@ with the SRAMs' layouts, netlists with and without supply pins, SPEF at each
 corner, the SDC of each mode) and checks every view against the layout. The
 integration notes are [doc/integration.rst](doc/integration.rst).
 
-Signed off: everything that the sign-off command judges, with SIGNOFF PASS from a
-clean clone (run 10), and the five own steps of `make signoff`. Nothing stands in
-signoff/pending. `signoff run signoff/aldan_scp.toml --release` was tried once on
-the run 10 layout, in the same clone with its own output folder, and gave
-**SIGNOFF PASS** with 32 checks passed (frozen and levels not applicable). Beyond
-the run 10 checks it ran the three hand-off faults (a moved pin in the abstract, a
-missing label in the GDS, a changed setup arc in the ss model), each refused by
-the view checks, and held the figures to runs/signoff.csv (23 of 23 items).
-
-Open at release, with their figures and causes: the SRAM pins' slew at ss
-(0.054 ns against the view's 0.04 ns, no kit cell meets it), the port skew margin
-in shift and capture (0.058 ns), and the SRAM figures that rest on typical-only
-views. They are listed under Known weaknesses.
+For 1.0, everything that the sign-off command judges was signed off with SIGNOFF
+PASS from a clean clone (run 10), with the five own steps of `make signoff`, and
+`signoff run signoff/aldan_scp.toml --release` was tried once on the run 10 layout
+and gave **SIGNOFF PASS** with 32 checks (the three hand-off faults refused, the
+figures held to runs/signoff.csv, 23 of 23 items). For 1.1, the same release run was tried once on run 19's layout,
+in the same clone with its own output folder, and gave **SIGNOFF PASS** with 32
+checks (the three hand-off faults refused, the figures held to runs/signoff.csv,
+23 of 23 items). The own steps' three misses above stay open.
 
 ## Building
 
@@ -131,7 +160,7 @@ It runs the reference model's tests, synthesis, the four-state reset check, the
 elastic buffer proof, the layout to detailed placement, the floorplan check, the
 equivalence of the placed netlist with the RTL, the scan shift simulation, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks.
-It took 18 minutes on 4 threads from a clean clone of 7725969. `make signoff`
+It took 26 minutes on 4 threads from a clean clone of b6e677f, against the 20 minutes aimed at; the bench, mutant and coverage runs take most of it. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its
@@ -141,7 +170,7 @@ exactly at a fixed count.
 | Target | What it does |
 |---|---|
 | `make ci` | the CI steps above, counted on its last line |
-| `make signoff` | the whole flow and sign-off, with the SRAM pin slew, layout checks, scan shift and four-state steps; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | the whole flow and sign-off, with the SRAM pin slews, layout checks, scan shift, four-state and SRAM gate steps; `RECORD=--record` renews runs/signoff.csv |
 | `make bench` | the sign-off bench, coverage and mutant checks on the RTL |
 | `make bench-run RUN=name` | one bench run, built as the sign-off builds it (`BENCH_RTL`, `ARGS` for a changed copy) |
 | `make model` | the reference model's tests and a check of the committed cases |
@@ -152,6 +181,9 @@ exactly at a fixed count.
 | `make handoff`, `make handoff-commit` | build and check every hand-off view, and copy the abstract and models into views/ |
 | `make handoff-faults`, `make integration-figures` | the view checks on damaged views, and the figures of doc/integration.rst |
 | `make layout-picture`, `make placement-picture` | runs/layout.png and runs/placement.png |
+| `make power-breakdown` | power by unit, register group and SRAM from the sign-off run's figures, held to its total |
+| `make gate-enables`, `make gate-enables-placed`, `make gate-enables-tree` | the clock gates' enable paths on the routed, placed and tree layouts |
+| `make gate-assertions` | the locked bench with the SRAM gate checks bound in (an own step of `make signoff`) |
 | `make clean` | removes every result under build/ |
 
 The project needs the sign-off command `signoff` (the project's sign-off: only

@@ -73,9 +73,21 @@ SIGNOFF_MAX_SLEW := 0.5
 CLOCK_PIN_SLEW   := 0.2
 ECO_SETUP_FLOOR  := 0.3
 ECO_SETUP_MARGIN := 0.35
-ECO_HOLD_FLOOR   := 0.06
-ECO_HOLD_MARGIN  := 0.08
+# Hold is repaired when the ECO's own reading at ff is under the floor. With
+# the gated groups rebalanced it read +0.067 ns where sign-off read +0.039
+# (u_lane1.fill_delay[1]), so floor and margin stand 0.04 ns above the release
+# target of +0.05 ns at ff with that difference.
+ECO_HOLD_FLOOR   := 0.1
+ECO_HOLD_MARGIN  := 0.12
 ECO_ROUNDS       := 6
+
+# gated groups against their clock's latest sink on the routed wires: the gap
+# left by clock, 0.1 ns below the specification's skew limits (0.6 ns for
+# core_clk, 0.5 for the lane clocks), a delay buffer's delay by which the
+# buffers are counted (0.19 to 0.44 ns at ss on run 19's layout), and the rounds
+ECO_GROUP_AIM    := core_clk 0.5 lane_clk0 0.4 lane_clk1 0.4 lane_clk2 0.4 lane_clk3 0.4
+ECO_GROUP_STEP   := 0.3
+ECO_GROUP_ROUNDS := 3
 
 # extraction and GDS
 RC_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -92,7 +104,8 @@ BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_T
   CLOCK_GATE_HAND_LOADS CLOCK_GATE_BUFFER CLOCK_GATE_LEVELS CLOCK_GATE_AIM CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
   CLOCK_WEST_STAGES \
   CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
-  ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_FLOOR ECO_SETUP_MARGIN ECO_HOLD_FLOOR ECO_HOLD_MARGIN ECO_ROUNDS SLOW_RC_RULES FAST_RC_RULES
+  ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_FLOOR ECO_SETUP_MARGIN ECO_HOLD_FLOOR ECO_HOLD_MARGIN ECO_ROUNDS \
+  ECO_GROUP_AIM ECO_GROUP_STEP ECO_GROUP_ROUNDS SLOW_RC_RULES FAST_RC_RULES
 BACKEND_ENV = SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FAST_CELL_LIBERTY=$(FAST_CELL_LIBERTY) \
   $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))')
 BACKEND_SOURCES := $(FLOW_DIR)/backend.mk $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/scan_enable.tcl

@@ -236,6 +236,321 @@ if {$sized} {
   route_changes
 }
 
+# Edits by hand are routed as the notes on ECOs ask: an incremental global route
+# around them, and the wires of every net whose pins change taken off.
+proc drop_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The PRBS error counts' synchronizers are held to 2.0 ns from the launching
+# clock pin, the constraints' bound for a spread of 1.0 ns. The repairs put some
+# first stages behind a buffer that also drives the scan chain's next flop, and
+# on run 19 that buffer took 0.27 ns of the bound (+0.297 ns at sign-off, at
+# u_lane2's bit 0, the worst setup slack of the block). Such a first stage goes
+# back onto its source register's net, and the buffer keeps its other loads.
+set gray_moves {}
+foreach inst [$block getInsts] {
+  if {![string match *gen_prbs_count_sync*.first_stage* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm D]
+  set net [$input getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {__(clk)?buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set source_net [[$buffer findITerm A] getNet]
+  set source [net_driver $source_net]
+  if {$source eq "NULL" || [[$source getMTerm] getName] ne "Q"} {
+    continue
+  }
+  lappend gray_moves [list $input $net $source_net $buffer]
+}
+if {[llength $gray_moves]} {
+  global_route -start_incremental
+  foreach move $gray_moves {
+    lassign $move input net source_net buffer
+    $input disconnect
+    $input connect $source_net
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    drop_wires [list $net $source_net]
+    if {$loads == 0} {
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    note "[[$input getInst] getName]: D from [[[net_driver $source_net] getInst] getName] directly,\
+      no longer behind [expr {$loads ? [$buffer getName] : {a buffer, now removed}}]"
+  }
+  global_route -end_incremental
+  route_changes
+}
+
+# The SRAM address and mask pins each have a pin stage beside the pin and a feed
+# one cell further out (the detail stage), so that the pin sees one short wire
+# from a strong driver. The hold repair after the tree put buffers between feed,
+# stage and pin on run 19's layout, and three address pins read up to 0.104 ns
+# at tt behind a clkbuf_2 (hold74202 at u_lane0.u_trim.u_ram/addr1[5]). Such
+# buffers come out here; the hold repair below, which leaves the pin stages'
+# nets alone, puts any delay that hold then needs ahead of the feed.
+proc is_plain_buffer {inst} {
+  return [regexp {__(clkbuf|buf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]
+}
+# removes buffers that no longer drive anything, from a net upwards
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [net_driver $net]
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL" || ![is_plain_buffer [$driver getInst]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    lappend ::removed_pin_buffers [$buffer getName]
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+# reconnects a load pin to the nearest driver up its chain whose name matches,
+# past plain buffers; returns the nets whose pins changed
+proc skip_buffers {iterm pattern} {
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  set passed 0
+  while {$driver ne "NULL" && ![string match $pattern [[$driver getInst] getName]] && [is_plain_buffer [$driver getInst]]} {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    incr passed
+  }
+  if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]] || $passed == 0} {
+    return {}
+  }
+  set target [$driver getNet]
+  $iterm disconnect
+  $iterm connect $target
+  remove_unloaded $net
+  return [list $target]
+}
+set ::removed_pin_buffers {}
+set pin_touched {}
+global_route -start_incremental
+set pin_stages {}
+foreach inst [$block getInsts] {
+  if {[string match sram_pin_* [$inst getName]] && ![string match *_feed [$inst getName]]} {
+    lappend pin_stages $inst
+  }
+}
+foreach stage $pin_stages {
+  set name [$stage getName]
+  set output [$stage findITerm Y]
+  # the pin, from behind the buffers after the stage
+  set pins {}
+  set pending [list [$output getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        lappend pins $iterm
+      } elseif {[is_plain_buffer [$iterm getInst]]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  foreach pin $pins {
+    lappend pin_touched {*}[skip_buffers $pin $name]
+  }
+  # the stage, from behind the buffers after its feed; the stages are held
+  # with dont_touch since the detail stage
+  $stage setDoNotTouch 0
+  lappend pin_touched {*}[skip_buffers [$stage findITerm A] ${name}_feed]
+  $stage setDoNotTouch 1
+}
+drop_wires [lsort -unique $pin_touched]
+global_route -end_incremental
+if {[llength $::removed_pin_buffers]} {
+  note "SRAM pin stages: [llength $::removed_pin_buffers] buffers between feed, stage and pin removed\
+    ([join [lrange $::removed_pin_buffers 0 5] {, }][expr {[llength $::removed_pin_buffers] > 6 ? {, ...} : {}}])"
+  route_changes
+}
+
+# Clock gates hung on the tree by hand were balanced on placement estimates. On
+# run 19's routed wires the register port's command register came 0.54 ns ahead
+# of its neighbours, and core_clk's skew was 0.774 ns against the specification's
+# 0.6. A gate whose earliest sink comes more than its clock's ECO_GROUP_AIM ahead
+# of that clock's latest sink gets delay buffers ahead of its feed, one for each
+# ECO_GROUP_STEP of the gap, and the arrivals are read again on the new wires.
+# Arrivals are taken midway between the early and the late one, as the clock-tree
+# script takes them.
+proc midway_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if {$late eq "NULL" || $early eq "NULL"} {
+    return ""
+  }
+  return [expr {([$late arrival] + [$early arrival]) / 2 * 1e9}]
+}
+# the latest midway arrival at a register or SRAM clock pin, by clock
+proc latest_sinks {} {
+  set latest {}
+  foreach inst [get_cells *] {
+    if {[$inst liberty_cell] eq "NULL"} {
+      continue
+    }
+    set drives_clock 0
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      if {[sta::is_clock $pin]} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      set port [$pin liberty_port]
+      if {$port eq "NULL" || ![get_property $port is_register_clock]} {
+        continue
+      }
+      set clock [sink_clock $pin]
+      if {$clock ne ""} {
+        set arrival [midway_arrival $pin]
+        if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+          dict set latest $clock $arrival
+        }
+      }
+    }
+  }
+  return $latest
+}
+proc sink_clock {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || ![regexp {\^max (\S+) \^} [$path tag] -> clock]} {
+    return ""
+  }
+  return $clock
+}
+proc gated_sinks {gate} {
+  set sinks {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+# the first buffer of the chain that feeds a hand-hung gate
+proc feed_head {gate} {
+  set head NULL
+  set driver [net_driver [[$gate findITerm CLK] getNet]]
+  while {$driver ne "NULL" && [regexp {^gate_(feed|delay)} [[$driver getInst] getName]]} {
+    set head [$driver getInst]
+    set driver [net_driver [[$head findITerm A] getNet]]
+  }
+  return $head
+}
+set group_delays 0
+for {set group_round 1} {$group_round <= $::env(ECO_GROUP_ROUNDS)} {incr group_round} {
+  extract_slow
+  set_case_analysis 0 $test_ports
+  set latest [latest_sinks]
+  set early {}
+  foreach gate [$block getInsts] {
+    if {![regexp {__sdlclkp_} [[$gate getMaster] getName]] || [set head [feed_head $gate]] eq "NULL"} {
+      continue
+    }
+    set times {}
+    set clocks {}
+    foreach pin [gated_sinks $gate] {
+      set arrival [midway_arrival $pin]
+      if {$arrival ne ""} {
+        lappend times $arrival
+        lappend clocks [sink_clock $pin]
+      }
+    }
+    set clocks [lsort -unique $clocks]
+    if {![llength $times] || [llength $clocks] != 1 || ![dict exists $::env(ECO_GROUP_AIM) $clocks]} {
+      continue
+    }
+    set clock_latest [dict get $latest $clocks]
+    set floor [expr {$clock_latest - [dict get $::env(ECO_GROUP_AIM) $clocks]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    if {$low < $floor} {
+      set count [expr {max(1, round(($floor - $low) / $::env(ECO_GROUP_STEP)))}]
+      set room [expr {int(($clock_latest - $high) / $::env(ECO_GROUP_STEP))}]
+      set count [expr {min($count, max(1, $room), 3)}]
+      lappend early [list $gate $head $count $low $high $clocks $floor]
+    }
+  }
+  unset_case_analysis $test_ports
+  note "group round $group_round: latest sinks [lmap {clock time} $latest {format {%s %.3f} $clock $time}] ns,\
+    [llength $early] gated groups early"
+  if {![llength $early]} {
+    break
+  }
+  set before [masters]
+  global_route -start_incremental
+  foreach entry $early {
+    lassign $entry gate head count low high clock floor
+    set touched [list [[$head findITerm A] getNet]]
+    lassign [$head getLocation] head_x head_y
+    for {set i 0} {$i < $count} {incr i} {
+      set head_pin [get_pins [$head getName]/A]
+      set head [insert_buffer -load_pins $head_pin -buffer_cell $::env(CLOCK_GATE_DELAY) \
+        -location [list [ord::dbu_to_microns $head_x] [ord::dbu_to_microns $head_y]] \
+        -buffer_name gate_delay -net_name gate_delay]
+      lappend touched [[$head findITerm A] getNet] [[$head findITerm X] getNet]
+    }
+    drop_wires [lsort -unique $touched]
+    incr group_delays $count
+    note [format "  %s: %s sinks at %.3f to %.3f ns against %.3f, %d delay buffers ahead of its feed" [$gate getName] \
+      $clock $low $high $floor $count]
+  }
+  place_changes $before
+  global_route -end_incremental
+  route_changes
+}
+
 # Hold at ff on the extracted wires of every mode, which the rounds above do
 # not judge. Run 17 read +0.041 ns at ff after routing, with 0.1 ns repaired
 # ahead of it.
@@ -245,7 +560,20 @@ set hold_slack [worst_slack -min]
 note [format "hold slack %.3f ns over every scene" $hold_slack]
 if {$hold_slack < $::env(ECO_HOLD_FLOOR)} {
   set before [masters]
+  # The SRAM pin stages and their nets stand as placed before routing (the
+  # detail stage): hold buffers go ahead of the pin stages. On run 19 they stood
+  # between the stage and the pin, and three address pins read 0.104 ns at tt.
+  set pin_nets {}
+  foreach net [$block getNets] {
+    if {[string match sram_pin_net_* [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend pin_nets $net
+    }
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  foreach net $pin_nets {
+    $net setDoNotTouch 0
+  }
   place_changes $before
   route_changes
   extract_corners $::env(LAYOUT_DIR)/10_eco

@@ -224,6 +224,11 @@ Registers
 ---------
 
 A write to STATUS_CLEAR in the same cycle as a new sticky event leaves the bit set.
+STATUS.fifo_error of a released lane is set on the core cycle in which the read
+side starts to see the write pointer behind its read pointer, and whenever the
+write side reports an overflow. An underflow that lasts sets the bit once, so a
+clear written while it lasts leaves the bit clear until the next underflow or
+overflow.
 An EQ_SET write during a load starts the new load when the current one ends; only
 the last set written is loaded. A register access during core_rst_n is not accepted;
 an access after the reset sees the reset values.

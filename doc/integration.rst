@@ -3,21 +3,22 @@ Aldan-SCP integration
 =========================
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
-sky130hd layout of 34,902 placed cells by the flow's count (57,581 by the
-sign-off command's, run 19) and seven SRAM macros, routed on met1 to met4, with its own grid inside a met4 and
-met5 ring. The chip places it as a macro and joins it on all four edges. Its
-function, clocks and budgets are set out in the plan (*Aldan-SCP block plan*), and
-its ports and registers in the interface specification (*Aldan-SCP interface*).
+sky130hd layout of 34,902 placed cells by the flow's count (57,636 by the
+sign-off command's, run 24) and seven SRAM macros, routed on met1 to met4, with its
+own grid inside a met4 and met5 ring. The chip places it as a macro and joins it on
+all four edges. Its function, clocks and budgets are set out in the plan
+(*Aldan-SCP block plan*), and its ports and registers in the interface
+specification (*Aldan-SCP interface*).
 
-Unless a table names another run, the figures come from run 19. That is
-``make signoff`` of commit c078af3 in a fresh clone, whose layout is built by the
+Unless a table names another run, the figures come from run 24. That is
+``make signoff`` of commit 5bd6143 in a fresh clone, whose layout is built by the
 flow of that commit and whose committed views are the ones ``make handoff``
 built from that layout. Every table that a build gives is printed by
 ``make integration-figures`` in the form used here, together with the files it was
 read from. Sign-off figures come from the sign-off command's report of the same
-run, whose verdict was PASS with 30 checks passed. The notes were first drafted on
-an earlier build of the same commit, and its final DEF and hand-off timing were
-byte for byte those of run 19.
+run, whose verdict was PASS with 30 checks passed. The tables were printed from an
+earlier build of the same flow, whose final DEF and parasitics were byte for byte
+those of run 24.
 
 Views
 =====
@@ -110,7 +111,8 @@ dac_fclk  met3  (2955.56, 747.66) output
 
 The other inputs load the top as follows in the ss model. The lane data inputs are
 the heaviest, mostly through the wire from the pin to the port buffer. In the test
-group test_mode stands out at 27.5 fF, the rest being under 8 fF.
+group test_mode (21.3 fF) and scan_en (11.7 fF) stand out, and the scan inputs are
+under 8 fF.
 
 =============== ==== ============
 Group           Pins Capacitance
@@ -168,29 +170,28 @@ the models' own clock tree figures, without the 5% derate.
 ========= ===== ============ ============ ============
 Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ===== ============ ============ ============
-core_clk  4529  2.18 to 3.42 1.19 to 1.92 0.79 to 1.27
-lane_clk0 307   1.59 to 2.07 0.85 to 1.08 0.56 to 0.71
-lane_clk1 307   1.52 to 2.15 0.81 to 1.14 0.54 to 0.75
-lane_clk2 307   1.70 to 2.16 0.90 to 1.13 0.59 to 0.74
-lane_clk3 307   1.87 to 2.37 0.97 to 1.29 0.63 to 0.85
-dac_fclk  port  3.27 to 3.62 1.84 to 2.03 1.23 to 1.36
+core_clk  4529  2.58 to 3.05 1.40 to 1.72 0.92 to 1.15
+lane_clk0 307   1.68 to 1.97 0.90 to 1.03 0.59 to 0.67
+lane_clk1 307   1.60 to 2.05 0.86 to 1.09 0.57 to 0.71
+lane_clk2 307   1.78 to 2.06 0.95 to 1.08 0.62 to 0.70
+lane_clk3 307   1.97 to 2.26 1.03 to 1.22 0.67 to 0.81
+dac_fclk  port  3.42         1.92         1.29
 ========= ===== ============ ============ ============
 
 With the block's 5% early and late derate the extremes widen as follows. The
-clock-tree script of run 19, which also counts the buf_4 that the constraints put
-on the port (0.08 ns at ss), gives 3.141 ns for core_clk's latest register against
-the 3.5 ns target, and a skew of 0.774 ns, over the specification's 0.6 ns (an
-open item of release 1.1).
+clock-tree script of run 24, which also counts the buf_4 that the constraints put
+on the port (0.08 ns at ss), gives 3.122 ns for core_clk's latest register against
+the 3.5 ns target, and a skew of 0.467 ns against the specification's 0.6 ns.
 
 ========= ===== ============ ============ ============
 Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ===== ============ ============ ============
-core_clk  4529  2.18 to 3.42 1.19 to 1.92 0.79 to 1.27
+core_clk  4529  2.45 to 3.20 1.33 to 1.81 0.88 to 1.20
 lane_clk0 307   1.59 to 2.07 0.85 to 1.08 0.56 to 0.71
 lane_clk1 307   1.52 to 2.15 0.81 to 1.14 0.54 to 0.75
 lane_clk2 307   1.70 to 2.16 0.90 to 1.13 0.59 to 0.74
 lane_clk3 307   1.87 to 2.37 0.97 to 1.29 0.63 to 0.85
-dac_fclk  port  3.27 to 3.62 1.84 to 2.03 1.23 to 1.36
+dac_fclk  port  3.25 to 3.59 1.82 to 2.02 1.22 to 1.35
 ========= ===== ============ ============ ============
 
 The core_clk tree is built with twelve sink clustering bounds, and the flow keeps the
@@ -210,17 +211,17 @@ dac_data, and the chip must route the two to the DAC with matched delay.
 In shift and capture the lane trees hang on core_clk through a branch of three
 clock buffer stages along the west edge and the lane clock muxes, so the lane
 registers then see core_clk later than the core side does. The clock-tree script
-of run 19 gives these arrivals at ss_100C_1v60, without derate.
+of run 24 gives these arrivals at ss_100C_1v60, without derate.
 
 ================= ===== ============ =========
 Part of core_clk  Sinks Arrival (ns) Skew (ns)
 ================= ===== ============ =========
-core side         4529  2.37 to 3.14 0.774
+core side         4529  2.66 to 3.12 0.467
 lane 0            307   3.51 to 3.81 0.292
 lane 1            307   3.44 to 3.88 0.445
 lane 2            307   3.62 to 3.89 0.270
 lane 3            307   3.81 to 4.10 0.288
-every sink        5757  2.37 to 4.10 1.733
+every sink        5757  2.66 to 4.10 1.446
 ================= ===== ============ =========
 
 The block is timed with this tree in both modes, so the tester only has to deliver
@@ -260,9 +261,9 @@ test_mode                   held 0                         held 1               
 =========================== ============================== ================================ ================================
 
 The register pins that stand for the mean arrival of core_clk are named in the
-written constraint files. In run 19's layout they are
-``u_regs.gain_run$_DFF_PP0_/CLK`` in func mode and
-``u_notch.cache[64]$_DFF_P_/CLK`` in shift and capture mode, and a top prefixes
+written constraint files. In run 24's layout they are
+``u_eq.group_sum[0][1][20]$_DFF_P_/CLK`` in func mode and
+``u_regs.gain_fixed[0]$_DFF_PP0_/CLK`` in shift and capture mode, and a top prefixes
 them with the block's instance name.
 
 Reading the timing models
@@ -281,21 +282,24 @@ early and 1.05 late on the block's instance, and no check derate, because the se
 and hold arcs already carry theirs. The model has no common clock path to credit, so
 the DAC check at the top is then pessimistic by the derate of the tree that dac_data
 and dac_fclk share. The checks of ``make handoff`` compare exactly these readings
-with the block's own timing, and in run 19 found the models within 9.1 ps
+with the block's own timing, and in run 24 found the models within 9.1 ps
 everywhere.
 
 The worst setup and hold times at the pins, in ns and without the uncertainty, are
 these. A negative setup time means the data may arrive after the clock edge at the
-pin.
+pin, and a negative hold time that it may change before it. The hold repair put
+delay on the lane 1 and lane 2 inputs for shift mode, where their registers take
+core_clk later than the mean arrival that the budget counts from, which is why
+those lanes show larger setup times and negative hold times here.
 
 ======== ============ ============ ============
 Inputs   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ======== ============ ============ ============
-lane 0   1.81 / 0.21  0.85 / 0.15  0.52 / 0.09
-lane 1   2.03 / 0.20  0.97 / 0.15  0.60 / 0.10
-lane 2   1.64 / 0.30  0.78 / 0.20  0.48 / 0.12
-lane 3   1.71 / 0.33  0.88 / 0.24  0.55 / 0.15
-rev_sync -0.39 / 1.32 -0.34 / 0.80 -0.27 / 0.56
+lane 0   2.24 / 0.19  1.16 / 0.14  0.77 / 0.09
+lane 1   2.66 / -0.74 1.27 / -0.34 0.80 / -0.24
+lane 2   2.36 / -0.59 1.18 / -0.26 0.76 / -0.20
+lane 3   2.54 / 0.13  1.30 / 0.09  0.87 / 0.05
+rev_sync -0.36 / 1.29 -0.32 / 0.79 -0.26 / 0.55
 ======== ============ ============ ============
 
 At the DAC pins, dac_fclk and dac_data arrive as follows after core_clk at its pin,
@@ -305,9 +309,9 @@ common-path credit.
 ============ ============ ============ =========== ==========
 Corner       dac_fclk     dac_data     Setup slack Hold slack
 ============ ============ ============ =========== ==========
-ss_100C_1v60 3.27 to 3.62 8.20 to 9.84 +0.53       +3.53
-tt_025C_1v80 1.84 to 2.03 4.39 to 5.25 +3.69       +1.31
-ff_n40C_1v95 1.23 to 1.36 2.92 to 3.51 +4.82       +0.51
+ss_100C_1v60 3.25 to 3.59 8.25 to 9.83 +0.52       +3.61
+tt_025C_1v80 1.82 to 2.02 4.44 to 5.24 +3.69       +1.37
+ff_n40C_1v95 1.22 to 1.35 2.93 to 3.50 +4.82       +0.53
 ============ ============ ============ =========== ==========
 
 Asynchronous ports
@@ -347,7 +351,7 @@ the limit of 24. It was the same on every lane word of the bench's latency and
 resets runs, so the spread over resets and lane phases is 0 cycles. Counted from the
 first core_clk edge at or after the lane_clk edge that presents the pair at the pin,
 it is 20 to 22 cycles, depending on the lane phase within the receive window. These
-figures come from the bench check of the sign-off command in run 19 (19 of 19
+figures come from the bench check of the sign-off command in run 24 (19 of 19
 items passed, the twelve bench runs among them). A trim of T samples adds T
 samples.
 
@@ -358,35 +362,35 @@ Every Gray pointer and count crosses between a lane clock and core_clk through a
 two-flop synchronizer on each bit. The delay runs from the launching register's
 clock pin to the first stage, and the spread adds each launching register's own
 clock arrival. The limits are 10 ns and 1.0 ns. The figures are those of
-``make gray-crossings`` in run 19, at ss in func mode.
+``make gray-crossings`` in run 24, at ss in func mode.
 
 ======= ============= ==== ========= ====== ======
 Lane    Bus           Bits Max delay Spread Result
 ======= ============= ==== ========= ====== ======
-u_lane0 write pointer 4    0.855     0.042  PASS
-u_lane0 read pointer  4    2.434     0.082  PASS
-u_lane0 PRBS count    16   1.016     0.256  PASS
-u_lane1 write pointer 4    1.013     0.194  PASS
-u_lane1 read pointer  4    2.614     0.057  PASS
-u_lane1 PRBS count    16   1.063     0.325  PASS
-u_lane2 write pointer 4    1.066     0.277  PASS
-u_lane2 read pointer  4    2.734     0.283  PASS
-u_lane2 PRBS count    16   1.059     0.292  PASS
-u_lane3 write pointer 4    0.833     0.019  PASS
-u_lane3 read pointer  4    2.549     0.211  PASS
-u_lane3 PRBS count    16   1.037     0.254  PASS
+u_lane0 write pointer 4    0.874     0.084  PASS
+u_lane0 read pointer  4    2.372     0.089  PASS
+u_lane0 PRBS count    16   0.921     0.120  PASS
+u_lane1 write pointer 4    1.009     0.208  PASS
+u_lane1 read pointer  4    2.314     0.112  PASS
+u_lane1 PRBS count    16   0.907     0.112  PASS
+u_lane2 write pointer 4    0.872     0.066  PASS
+u_lane2 read pointer  4    2.520     0.115  PASS
+u_lane2 PRBS count    16   0.924     0.135  PASS
+u_lane3 write pointer 4    0.847     0.059  PASS
+u_lane3 read pointer  4    2.836     0.379  PASS
+u_lane3 PRBS count    16   0.886     0.123  PASS
 ======= ============= ==== ========= ====== ======
 
 Power and IR drop
 =================
 
-The power estimate is 102.34 mW at tt_025C_1v80 (sign-off power, run 19; 114.9 mW
+The power estimate is 102.37 mW at tt_025C_1v80 (sign-off power, run 24; 114.9 mW
 in run 10, before the clock gates). Its
 workload is the bench's workload case from 22.46 to 78.98 us of simulated time, in
 which all four lanes carry a beam signal with noise at their own delays, the trims
 line them up, and the notch, delay tracker, LMS trim and gain schedule all run. The
 static drop is 16.4 mV, 0.91% of 1.80 V, on the worse rail, vssd1 (sign-off ir,
-run 19), with each SRAM counted at 5 mW. The drops of the block and of the chip
+run 24), with each SRAM counted at 5 mW. The drops of the block and of the chip
 add, and the chip's budget is 3% per rail, so the chip's grid may drop at most
 2.09% (37.6 mV) from its supply to the block's pins.
 
@@ -403,7 +407,7 @@ capture     1         0       capture pulses, core_clk at 25 MHz
 
 There are eight chains of 717 or 718 flops, from scan_in[0] to scan_out[0] up to
 scan_in[7] to scan_out[7]. A flush takes 718 shift cycles, and the scan shift
-simulation of run 19 (``make scan-sim`` on the placed netlist) shifted 1,500
+simulation of run 24 (``make scan-sim`` on the placed netlist) shifted 1,500
 cycles through every chain without a wrong bit. With test_mode set, core_clk
 clocks every flop through the lane clock muxes, so the lane clocks are not needed,
 and the port resets pass around their synchronizers. The tester must hold the
@@ -411,22 +415,22 @@ resets still while the chains shift and around a capture pulse. test_mode and
 scan_en are static within a mode.
 
 The sign-off command times all three modes, capture on its own constraints, and
-gave these slacks in run 19 (ns).
+gave these slacks in run 24 (ns).
 
 ============== ============ ============ ============
 Mode and check ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ============== ============ ============ ============
-func setup     +0.297       +1.176       +1.497
-func hold      +0.384       +0.199       +0.117
-shift setup    +3.928       +6.619       +7.759
-shift hold     +0.577       +0.243       +0.129
-capture setup  +3.928       +6.619       +7.759
-capture hold   +0.577       +0.243       +0.129
+func setup     +0.376       +1.223       +1.528
+func hold      +0.384       +0.286       +0.147
+shift setup    +3.934       +6.623       +7.763
+shift hold     +0.570       +0.286       +0.147
+capture setup  +3.934       +6.623       +7.763
+capture hold   +0.570       +0.286       +0.147
 ============== ============ ============ ============
 
 Shift and capture give the same worst slacks. In both modes the sign-off's port
-skew on core_clk is 1.064 ns at ss against the specification's 1.2 ns, from
-lane 3's marker register at 4.217 ns to the mean arrival of 3.153 ns. The timing
+skew on core_clk is 1.073 ns at ss against the specification's 1.2 ns, from
+lane 3's marker register at 4.218 ns to the mean arrival of 3.144 ns. The timing
 models cover func mode only. A top times shift and capture with the netlist, the
 parasitics and the written constraints of that mode.
 
@@ -494,10 +498,9 @@ insertion delays rest on it too.
 
 The SRAM views are characterized for input slews from 0.00125 to 0.04 ns, and
 their setup, hold and clock-to-output tables are flat across that range. The
-address pins stayed inside it in run 10 (0.0312 ns at worst at tt), but in run 19
-three of the 120 read up to 0.104 ns behind hold buffers of the ECO stage, an open
-item of release 1.1. ``make sram-slew-final`` reports every input pin class of every
-SRAM, and in run 19 read the clock pins at up to 0.123 ns, the data inputs at
+address pins stay inside it (0.0307 ns at worst at tt in run 24, 0.0312 ns in
+run 10). ``make sram-slew-final`` reports every input pin class of every SRAM, and
+in run 24 read the clock pins at up to 0.123 ns, the data inputs at
 0.171 ns and the chip selects at 0.098 ns at tt, so the timer takes the view's
 figures well outside the slews they were characterized for. The SRAM input and
 output timing is an estimate on that count as well.

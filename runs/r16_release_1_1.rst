@@ -88,13 +88,17 @@ The layout checks stop at the clock trees, so the Gray crossings, utilization an
 gate enable paths were run by hand in the same clone afterwards: every bus within
 2.637 ns and 0.293 ns of spread, 46.34% placed, and +3.943 ns at the worst gate.
 
-The two failures come from the new ECO steps and from the hand-hung gates. The
-hold repair put clkbuf_2 hold buffers between the SRAM pin drivers of run 07 and
-three address pins, which then read 0.104 ns at tt. The register port's command
+The two failures come from hold buffers at the SRAM pins and from the hand-hung
+gates. A hold repair put clkbuf_2 hold buffers between the SRAM pin drivers of
+run 07 and three address pins, which then read 0.104 ns at tt. This record first
+laid them to the ECO stage's new hold repair; run 20 found them already in
+``6_repair.def``, so they come from the hold repair after the tree. The register port's command
 register, a gated group of 32 flops spread over the north of the core, came
 0.54 ns ahead of its neighbours on the routed wires, although the tree stage had
 balanced it on placement estimates within 0.12 ns. Both stand in signoff/pending,
-together with setup at +0.297 ns. The next steps are to keep the SRAM pin nets out
+together with setup at +0.297 ns, whose path the pending row named as the
+combiner's; sign-off's setup report (read again in run 20) gives lane 2's PRBS count
+synchronizer, bounded to 2.0 ns, and the combiner only at +0.48 ns. The next steps are to keep the SRAM pin nets out
 of the hold repair and to balance the gated groups again in the ECO stage on the
 extracted wires, as the tree stage does on estimates.
 

@@ -19,32 +19,25 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 ## Status
 
 Release 1.1 adds clock gating for power. The sign-off command gives
-**SIGNOFF PASS (30 checks passed)** on commit c078af3, from `make signoff` in a fresh clone with an
-empty build folder (run 19, 50 minutes on 8 threads). Func, shift and
-capture modes were judged at ss, tt and ff with extracted parasitics, together with
-equivalence, gate-level simulation, coverage, mutants, crossings, power, IR drop,
-routing, antennas, DRC, LVS and the committed hand-off views. Of the six own steps
-of `make signoff` (the sign-off run, the SRAM pin slews at tt, the layout checks,
-the scan shift simulation, the four-state reset check and the SRAM gate
-assertions) four pass and two fail. Release 1.1 is therefore not signed off as a
-whole: three figures that 1.0 held are missed, and they stand in signoff/pending
-with their causes.
+**SIGNOFF PASS (30 checks passed)** on commit 5bd6143, from `make signoff` in a fresh
+clone with an empty build folder (run 24, 42 minutes on 8 threads), and all six own
+steps of `make signoff` pass: the sign-off run, the SRAM pin slews at tt, the layout
+checks, the scan shift simulation, the four-state reset check and the SRAM gate
+assertions. Func, shift and capture modes were judged at ss, tt and ff with extracted
+parasitics, together with equivalence, gate-level simulation, coverage, mutants,
+crossings, power, IR drop, routing, antennas, DRC, LVS and the committed hand-off
+views. signoff/pending is empty.
 
-* core_clk skew is 0.774 ns against the specification's 0.6 ns (clock-tree script,
-  run 19), with an insertion delay of 3.141 ns. The gated register groups are hung
-  on the tree by hand and balanced on placement estimates, and on the routed wires
-  the register port's command register came 0.54 ns ahead of its neighbours.
-* Three of the 120 SRAM address pins read up to 0.104 ns at tt against the view's
-  0.04 ns (`make sram-slew-final`, run 19). The ECO stage's new hold repair put
-  clkbuf_2 hold buffers between the pin drivers and the pins.
-* Setup at ss is +0.297 ns against the +0.30 ns kept from 1.0. The path is the
-  combiner's lane-3 adder chain, which the gates do not touch, and the ECO stage's
-  setup repair stops at +0.280 ns by its own reading.
-
-Workload power is 102.34 mW against the goal of 105 mW (114.9 mW in 1.0). Of the
+Workload power is 102.37 mW against the goal of 105 mW (114.9 mW in 1.0). Of the
 saving, 7.1 mW is at the SRAM clock pins and is an estimate, because the SRAM views
-are typical only. Hold at ff is +0.117 ns, the port skew of core_clk in shift and
-capture 1.064 ns against 1.2 ns (1.142 ns in 1.0).
+are typical only. Setup at ss is +0.376 ns and hold at ff +0.147 ns, against the
++0.30 ns and +0.05 ns kept from 1.0. core_clk has 0.467 ns of skew and 3.122 ns of
+insertion, and the port skew of core_clk in shift and capture is 1.073 ns against
+1.2 ns (1.142 ns in 1.0).
+
+The first candidate for 1.1, commit c078af3 (run 19), passed sign-off but missed
+three of these figures: core_clk skew, three SRAM address pins at tt, and setup by
+3 ps. The ECO stage closed all three on the same pre-ECO layout (runs/r20).
 
 **RTL freeze.** The RTL is frozen with EQ_TAPS = 7. The die outline is fixed from
 46% utilization and a 2:1 aspect at 2955.96 by 1496.00 um (4.422 mm²), with a core
@@ -67,52 +60,56 @@ Known weaknesses:
   gates a change of the netlist moved the layout enough that four variants of the
   flow overflowed global routing by one track (run 17). The tree stage keeps the
   best of twelve clustering bounds.
-* The gated groups are balanced on placement estimates, so on the routed wires a
-  group can come up to 0.54 ns early (the core_clk skew above), and lane 1's
-  tree has 0.445 ns of skew against 0.5 ns.
+* The tree stage balances the gated groups on placement estimates, and on the
+  routed wires one came 0.54 ns early (run 19). The ECO stage evens them out again
+  on extracted wires with delay buffers (six in run 24). Lane 1's tree has 0.445 ns
+  of skew against 0.5 ns, set by a scan lockup latch that no gate feeds.
+* The hold repair after the tree puts buffers between the SRAM pin stages and the
+  address pins, and the ECO stage takes them out again (four in run 24). The ECO
+  stage's own hold reading at ff was 0.03 ns more optimistic than sign-off's in
+  run 21, so it repairs hold below +0.1 ns.
 * Two mutants survive the benches. Lane 2's overflow synchronizer inverted is proved
   to change no output (`make elastic-proof`), and the coefficient SRAM write gate's
   test enable inverted changes only power and fails `make gate-assertions`
   (tb/README.rst).
 * A reader that takes a gated SRAM port's data a cycle late would pass simulation,
   since the model holds the last word in idle cycles (review row G4).
-* The equivalence check rests on random cycles for 1,228 of the 5,743 registers' next states (run 19).
+* The equivalence check rests on random cycles for 1,228 of the 5,743 registers' next states (run 24).
 * Sign-off's DRC does not check density.
 * Every SRAM timing and power figure is an estimate, because the views are typical
   only. The SRAM clock, data and select pins take slews outside the views'
   characterized range (up to 0.04 ns): clock pins up to 0.123 ns, data pins 0.171 ns
-  and selects 0.098 ns at tt (`make
-  sram-slew-final`, run 19). A clock pin would need its own buffer beside the pin,
+  and selects 0.098 ns at tt (`make sram-slew-final`, run 24). A clock pin would need its own buffer beside the pin,
   or an inverter pair, to come near that range.
 
 ## Targets and results
 
-Figures from run 19 (commit c078af3), and from run 10 (1.0) beside them. Those
+Figures from run 24 (commit 5bd6143), and from run 10 (1.0) beside them. Those
 that depend on the SRAM timing or power views, which are typical-only, are
 estimates.
 
-| Target | Limit | Run 19 (1.1) | Run 10 (1.0) | Source |
+| Target | Limit | Run 24 (1.1) | Run 10 (1.0) | Source |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
-| Power, workload | at most 105 mW (goal) | 102.34 mW (estimate) | 114.9 mW (estimate) | sign-off power |
+| Power, workload | at most 105 mW (goal) | 102.37 mW (estimate) | 114.9 mW (estimate) | sign-off power |
 | DAC throughput | 2 samples a cycle | 2.0 | 2.0 | bench, workload run |
 | Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | bench, every latency run |
 | Latency spread over resets and lane phases | 0 | 0 | 0 | bench, every latency run |
-| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.297 ns worst (func ss), open | +0.323 ns | sign-off |
-| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.117 ns worst (ff) | +0.073 ns | sign-off |
-| Port skew, core_clk in shift and capture | 1.2 ns | 1.064 ns | 1.142 ns | sign-off clocks |
-| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.637 ns, spread at most 0.293 ns | at most 2.832 ns, spread at most 0.410 ns | own script |
-| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns) | 0.774 ns (open), 3.141 ns | 0.488 ns, 3.104 ns | own script |
-| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.445 ns, 2.335 ns | at most 0.157 ns, 2.278 ns | own script |
-| Clock gates' enable paths, func ss | met | +3.943 ns worst, 69 gates | | own script |
+| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.376 ns worst (func ss) | +0.323 ns | sign-off |
+| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.147 ns worst (ff) | +0.073 ns | sign-off |
+| Port skew, core_clk in shift and capture | 1.2 ns | 1.073 ns | 1.142 ns | sign-off clocks |
+| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.836 ns, spread at most 0.379 ns | at most 2.832 ns, spread at most 0.410 ns | own script |
+| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns) | 0.467 ns, 3.122 ns | 0.488 ns, 3.104 ns | own script |
+| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.445 ns, 2.336 ns | at most 0.157 ns, 2.278 ns | own script |
+| Clock gates' enable paths, func ss | met | +4.145 ns worst, 69 gates | | own script |
 | Clock-pin slew at tt | 150 ps | 138.7 ps | 115.7 ps | sign-off clocks |
-| SRAM address and mask pin slew at tt | 0.04 ns | 0.1044 ns, 3 of 120 pins over (open) | 0.0312 ns, 0 of 120 over | own script |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.0307 ns, 0 of 120 over | 0.0312 ns, 0 of 120 over | own script |
 | Utilization, placed database | 46% | 46.34% | 46.70% | own script |
 | Outline | 2:1, long side east-west | 2955.96 by 1496.00 um | same | final DEF |
 | Static IR drop, SRAMs at 5 mW | at most 3% | 0.91%, 16.4 mV (estimate) | 0.95% (estimate) | sign-off ir |
 | Cells | planned 37,000 | 31,945 synthesized, 34,902 placed | 34,394 synthesized, 37,803 placed | sign-off size, flow report |
 | Coverage, lines and branches | 90% | 99.04% and 98.66% | 99.01% and 98.67% | sign-off coverage |
-| Mutants, all and control | 85%, 70% | 28 of 30 (one set aside), 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Mutants, all and control | 85%, 70% | 28 of 30 (10 set aside by rule and redrawn), 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
 
 In shift and capture the clock-tree script reports the lane parts of core_clk as

@@ -132,7 +132,7 @@ reason = "test_mode passes the port resets around their synchronizers, and they 
 [[extra_bench]]
 top = "clock_gating_tb"
 files = ["tb/aldan_tb_pkg.sv", "tb/clock_gating_tb.sv"]
-plusargs = ["+test=registers", "+test=memories", "+test=lanes"]
+plusargs = ["+test=registers", "+test=memories", "+test=lanes", "+test=fifo_events"]
 
 # coverage
 [[coverage.exclude]]

@@ -175,13 +175,19 @@ module clock_gating_tb;
   // Lane N presents the pair launched on core edge i at its own edge i, lane_offset_ps after the
   // launch edge, and its data change 0.5 to 5.0 ns after that edge. The offset wanders over the
   // receive window, 0 to 2 core cycles, by at most 50 ps a cycle.
+  // A lane with a nonzero lane_stretch_ps leaves the window instead: its offset grows by that
+  // much on every edge, so its clock runs that much longer a period than core_clk.
   int lane_offset_ps [4];
   int lane_target_ps [4];
   int lane_rate_ps [4];
+  int lane_stretch_ps [4];
 
   function automatic void drift(int lane);
     int choice;
-    if (lane_offset_ps[lane] == lane_target_ps[lane]) begin
+    if (lane_stretch_ps[lane] != 0) begin
+      lane_offset_ps[lane] += lane_stretch_ps[lane];
+      lane_target_ps[lane] = lane_offset_ps[lane];
+    end else if (lane_offset_ps[lane] == lane_target_ps[lane]) begin
       choice = $urandom_range(0, 9);
       if (choice < 3) lane_target_ps[lane] = 0;
       else if (choice < 6) lane_target_ps[lane] = 2 * period_ps;
@@ -1439,6 +1445,193 @@ module clock_gating_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // fifo_events run
+
+  // With rev_sync stopped, a released lane is read one entry a core cycle and never checked
+  // against a marker. A lane clock stretched by s ps a period writes one entry fewer every P / s
+  // core cycles, so the true occupancy n falls from its 3 to 6 entries through zero, by one entry
+  // for each period that the lane's phase moves. A synchronized pointer lags by two to three
+  // updates, so the read side sees the write pointer behind its read pointer from n = 2 or 1 down
+  // to n = -6 or -7, where it sees it 8 behind, and the write side sees more than 10 unread
+  // entries from n = -3 or -4 on. From the start of the underflow the phase thus moves by more
+  // than 3 periods before the overflow and by more than 6 before the underflow ends. The reads
+  // that follow a clear end within FIFO_CHECK_ENTRIES periods of the start.
+  localparam real FIFO_CHECK_ENTRIES = 2.5;
+  localparam real FIFO_QUIET_ENTRIES = 3.0;
+  localparam real FIFO_LASTS_ENTRIES = 6.0;
+
+  function automatic real entries_slipped(int lane, int from_ps);
+    return real'(lane_offset_ps[lane] - from_ps) / real'(period_ps);
+  endfunction
+
+  function automatic void compare_status(logic [31:0] result, logic [31:0] expected, string what);
+    logic [31:0] mask;
+    mask = STATUS_STICKY | STATUS_RELEASED;
+    if ((result & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: STATUS reads %08h, expected %08h (mask %08h)", what, result, expected, mask));
+    end
+  endfunction
+
+  // The lane leaves the combiner, and its clock runs 1.25% slow until its underflow and then its
+  // overflow have set STATUS.fifo_error. A clear written while the underflow lasts must leave the
+  // bit clear. The lane is then held in reset at a new phase.
+  task automatic fifo_underflow(int lane, inout logic [3:0] held);
+    logic [31:0] result;
+    logic [31:0] error_bit;
+    logic [31:0] expected;
+    int  stretch;
+    int  from_ps;
+    int  from_cycle;
+    int  seen_cycle;
+    real per_entry;
+    real before_read;
+    real start_after;
+    real seen_at;
+    real checked_at;
+    real back_at;
+
+    error_bit = 32'h100 << lane;
+    stretch = period_ps / 80;
+    per_entry = real'(period_ps) / real'(stretch);
+    change_path_control(path_control & ~(32'h1 << lane));
+    expected = 32'hF & ~32'(held);
+    check_status(expected, STATUS_STICKY | STATUS_RELEASED, $sformatf("STATUS before lane %0d's clock is stretched", lane));
+
+    from_ps = lane_offset_ps[lane];
+    from_cycle = cycle;
+    lane_stretch_ps[lane] = stretch;
+    note($sformatf("lane %0d clock %0d ps (%0.2f%%) longer than core_clk from offset %0d ps, one entry of slip every %0.1f core cycles",
+                   lane, stretch, 100.0 * real'(stretch) / real'(period_ps), from_ps, per_entry));
+
+    // the underflow starts once the 3 to 6 entries have fallen to 2 or 1
+    start_after = 0.0;
+    forever begin
+      before_read = entries_slipped(lane, from_ps);
+      read_register(ADDR_STATUS, result);
+      if (result[8 + lane] === 1'b1 || entries_slipped(lane, from_ps) > 7.0) break;
+      compare_status(result, expected, $sformatf("STATUS while lane %0d's occupancy falls", lane));
+      start_after = before_read;
+    end
+    seen_at = entries_slipped(lane, from_ps);
+    seen_cycle = cycle;
+    if (result[8 + lane] !== 1'b1) begin
+      fail($sformatf("lane %0d's fifo_error not set after %0.2f entries of slip", lane, seen_at));
+    end else begin
+      compare_status(result, expected | error_bit, $sformatf("STATUS at lane %0d's underflow", lane));
+    end
+    note($sformatf("lane %0d: fifo_error seen at %0.2f entries of slip (%0d core cycles), clear up to %0.2f; the underflow lasts to %0.2f at least and no overflow comes before %0.2f",
+                   lane, seen_at, seen_cycle - from_cycle, start_after, start_after + FIFO_LASTS_ENTRIES,
+                   start_after + FIFO_QUIET_ENTRIES));
+
+    // a clear while the underflow lasts, then reads that must find the bit clear
+    write_register(ADDR_STATUS_CLEAR, error_bit);
+    note($sformatf("lane %0d: STATUS_CLEAR of fifo_error at %0.2f entries", lane, entries_slipped(lane, from_ps)));
+    for (int k = 0; k < 3; k++) begin
+      read_register(ADDR_STATUS, result);
+      checked_at = entries_slipped(lane, from_ps);
+      compare_status(result, expected, $sformatf("STATUS at %0.2f entries of slip, after a clear of lane %0d's fifo_error written while its underflow lasts",
+                                                 checked_at, lane));
+    end
+    note($sformatf("lane %0d: STATUS read back at %0.2f entries (cycle %0d), %0.0f core cycles after the last read that found the bit clear before the underflow",
+                   lane, checked_at, cycle, (checked_at - start_after) * per_entry));
+    if (checked_at > start_after + FIFO_CHECK_ENTRIES) begin
+      fail($sformatf("bench: lane %0d's reads after the clear ended %0.2f entries after the underflow started", lane, checked_at - start_after));
+    end
+
+    // the write side's overflow sets the bit again
+    forever begin
+      read_register(ADDR_STATUS, result);
+      if (result[8 + lane] === 1'b1 || entries_slipped(lane, from_ps) > seen_at + 8.0) break;
+      compare_status(result, expected, $sformatf("STATUS before lane %0d's overflow", lane));
+    end
+    back_at = entries_slipped(lane, from_ps);
+    if (result[8 + lane] !== 1'b1) begin
+      fail($sformatf("lane %0d's fifo_error not set again by the overflow, %0.2f entries of slip", lane, back_at));
+    end else begin
+      compare_status(result, expected | error_bit, $sformatf("STATUS at lane %0d's overflow", lane));
+    end
+    note($sformatf("lane %0d: fifo_error set again by the overflow, seen at %0.2f entries", lane, back_at));
+
+    // held in reset at a new phase until the end of the run
+    lane_stretch_ps[lane] = 0;
+    lane_rst_n[lane] = 1'b0;
+    lane_reset_asserted(lane);
+    lane_offset_ps[lane] = $urandom_range(0, 2 * period_ps);
+    lane_target_ps[lane] = lane_offset_ps[lane];
+    held[lane] = 1'b1;
+    wait_cycles(10);
+    write_register(ADDR_STATUS_CLEAR, error_bit);
+    check_status(32'hF & ~32'(held), STATUS_STICKY | STATUS_RELEASED, $sformatf("STATUS with lane %0d held in reset", lane));
+  endtask
+
+  // rev_sync again, the held lanes released in one cycle, back at 22 cycles and into the combiner
+  task automatic fifo_restore(logic [3:0] lanes);
+    int release_cycle;
+    int live_end;
+    int words [4];
+    next_mark = cycle + 20;
+    turns_on = 1'b1;
+    note($sformatf("rev_sync again from launch %0d", next_mark));
+    wait_position(30, 30);
+    wait_cycles($urandom_range(0, 25));
+    #(real'($urandom_range(0, period_ps - 100)) / 1000.0);
+    lane_rst_n = lane_rst_n | lanes;
+    release_cycle = cycle;
+    live_end = cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane]) begin
+        lane_live_at[lane] = live_launch(release_cycle);
+        if (lane_live_at[lane] > live_end) live_end = lane_live_at[lane];
+      end
+    end
+    wait_cycles(30);
+    check_status(32'hF & ~32'(lanes), STATUS_STICKY | STATUS_RELEASED, "STATUS while the lanes realign");
+    wait_until_cycle(live_end + LATENCY + 120);
+    check_status(32'hF, STATUS_STICKY | STATUS_RELEASED, "STATUS after the lanes realigned");
+    for (int lane = 0; lane < 4; lane++) words[lane] = lane_words[lane];
+    change_path_control(path_control | 32'(lanes));
+    wait_cycles(2 * turn_length);
+    check_status(32'hF, STATUS_STICKY | STATUS_RELEASED, "STATUS at the end");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_words[lane] - words[lane] < 200) begin
+        fail($sformatf("only %0d words of lane %0d reached the DAC after its realignment", lane_words[lane] - words[lane], lane));
+      end
+    end
+  endtask
+
+  task automatic run_fifo_events();
+    logic [3:0] held;
+    int order [$];
+    turn_length = 160;
+    next_mark = 120;
+    turns_on = 1'b1;
+    amplitude = 2047;
+    valid_low_permille = 15;
+    random_phases();
+    dac_from = 0;
+    dac_checks = 1'b1;
+
+    note("all lanes from the core reset");
+    start_after_reset(1'b1);
+    path_control = 32'hF | (32'($urandom_range(0, 15)) << 4) | (32'h1 << CONTROL_DAC);
+    write_register(ADDR_CONTROL, path_control);
+    wait_until_cycle(lane_live_at[0] == FAR ? cycle : lane_live_at[0] + 2 * turn_length);
+    check_status(32'hF, STATUS_STICKY | STATUS_RELEASED, "STATUS after alignment");
+
+    turns_on = 1'b0;
+    wait_cycles(40);
+    note("rev_sync stopped, so the lanes stay released and are never checked against a marker");
+
+    // lane 1 first, then the others in random order
+    held = '0;
+    order = '{0, 2, 3};
+    shuffle(order);
+    order.push_front(1);
+    foreach (order[k]) fifo_underflow(order[k], held);
+    fifo_restore(held);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   initial begin : defaults
@@ -1466,6 +1659,7 @@ module clock_gating_tb;
       lane_offset_ps[lane] = 0;
       lane_target_ps[lane] = 0;
       lane_rate_ps[lane] = 10;
+      lane_stretch_ps[lane] = 0;
       lane_data[lane] = 24'($urandom);
     end
     for (int set = 0; set < 16; set++) begin
@@ -1496,6 +1690,7 @@ module clock_gating_tb;
     case (test_name)
       "registers": watchdog_ns = 150_000.0;
       "memories":  watchdog_ns = 200_000.0;
+      "fifo_events": watchdog_ns = 200_000.0;
       default:     watchdog_ns = 300_000.0;
     endcase
     $display("run %s, core_clk period %0.3f ns", test_name, period);
@@ -1505,6 +1700,7 @@ module clock_gating_tb;
       "registers": run_registers();
       "memories":  run_memories();
       "lanes":     run_lanes();
+      "fifo_events": run_fifo_events();
       default:     fail($sformatf("unknown run %s", test_name));
     endcase
     if (words_checked == 0) fail("no DAC word was checked");

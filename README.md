@@ -151,13 +151,13 @@ checks (the three hand-off faults refused, the figures held to runs/signoff.csv,
 
 The test command, run by CI from a clean clone, is
 
-    make ci
+    make ci THREADS=8
 
 It runs the reference model's tests, synthesis, the four-state reset check, the
 elastic buffer proof, the layout to detailed placement, the floorplan check, the
 equivalence of the placed netlist with the RTL, the scan shift simulation, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks.
-It took 26 minutes on 4 threads from a clean clone of b6e677f, against the 20 minutes aimed at; the bench, mutant and coverage runs take most of it. `make signoff`
+On 4 threads it took 19 minutes from a clean clone of 5bd6143 beside another run of 8 threads, of which the bench, mutant and coverage checks took 15; CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its

@@ -267,8 +267,9 @@ Clock gating
      - The plan states that the builder balances through the gates by hanging
        each one early, and the SRAM gates take the place of the SRAM pin
        buffers ahead of a leaf. Skew, insertion and hold are read over every sink.
-     - Tree stage and ``make clock-trees`` in func, shift and capture; sign-off
-       clocks and slack (hold at ff) on the final run
+     - Tree stage, the ECO stage's rebalance on extracted wires and
+       ``make clock-trees`` in func, shift and capture; sign-off clocks and slack
+       (hold at ff) on the final run
    * - G2
      - Rebuilding the lane trees moves the lane capture registers, which are
        core_clk's port registers in shift and capture, and the 0.058 ns of port

@@ -635,7 +635,11 @@ branches below the gates alone. Each feed then moves to the tree level whose
 arrival, plus the gate and its branch, brings the group in at most 0.1 ns ahead
 of the registers of that leaf, and delay buffers go ahead of a feed whose group
 is still early by more than 0.12 ns. The same delay buffers balance the SRAM pin
-buffers. The equalizer's two large gates keep the subtrees that the builder gives
+buffers. That balance rests on placement estimates, and on the routed wires one
+group came 0.54 ns early, so the ECO stage reads every hand-hung group again on
+the extracted wires. Where a group's earliest sink is more than 0.5 ns ahead of
+core_clk's latest sink, or 0.4 ns ahead of its lane clock's, it gets more delay
+buffers ahead of its feed. The equalizer's two large gates keep the subtrees that the builder gives
 them, hung early as on run 10. The lane capture registers, which are the port
 registers of core_clk in shift and capture, stay ungated.
 

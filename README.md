@@ -68,10 +68,13 @@ Known weaknesses:
   address pins, and the ECO stage takes them out again (four in run 24). The ECO
   stage's own hold reading at ff was 0.03 ns more optimistic than sign-off's in
   run 21, so it repairs hold below +0.1 ns.
-* Two mutants survive the benches. Lane 2's overflow synchronizer inverted is proved
-  to change no output (`make elastic-proof`), and the coefficient SRAM write gate's
-  test enable inverted changes only power and fails `make gate-assertions`
-  (tb/README.rst).
+* Mutants that survive the benches, over the sign-off's draws: lane 2's overflow
+  synchronizer inverted is proved to change no output (`make elastic-proof`), and
+  the coefficient SRAM write gate's test enable inverted changes only power and
+  fails `make gate-assertions` (tb/README.rst). The draw of run 24 left a third,
+  fifo_error raised on every cycle of a lasting underflow, which the extra bench's
+  fifo_events run now catches. The bench, coverage and mutant figures that bind at
+  a release count the locked bench alone, which does not catch it (28 of 30).
 * A reader that takes a gated SRAM port's data a cycle late would pass simulation,
   since the model holds the last word in idle cycles (review row G4).
 * The equivalence check rests on random cycles for 1,228 of the 5,743 registers' next states (run 24).

@@ -4,21 +4,21 @@ Aldan-SCP integration
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
 sky130hd layout of 34,902 placed cells by the flow's count (57,636 by the
-sign-off command's, run 24) and seven SRAM macros, routed on met1 to met4, with its
+sign-off command's, run 25) and seven SRAM macros, routed on met1 to met4, with its
 own grid inside a met4 and met5 ring. The chip places it as a macro and joins it on
 all four edges. Its function, clocks and budgets are set out in the plan
 (*Aldan-SCP block plan*), and its ports and registers in the interface
 specification (*Aldan-SCP interface*).
 
-Unless a table names another run, the figures come from run 24. That is
-``make signoff`` of commit 5bd6143 in a fresh clone, whose layout is built by the
+Unless a table names another run, the figures come from run 25. That is
+``make signoff`` of commit 6bbc2ca in a fresh clone, whose layout is built by the
 flow of that commit and whose committed views are the ones ``make handoff``
 built from that layout. Every table that a build gives is printed by
 ``make integration-figures`` in the form used here, together with the files it was
 read from. Sign-off figures come from the sign-off command's report of the same
 run, whose verdict was PASS with 30 checks passed. The tables were printed from an
 earlier build of the same flow, whose final DEF and parasitics were byte for byte
-those of run 24.
+those of run 25.
 
 Views
 =====
@@ -179,7 +179,7 @@ dac_fclk  port  3.42         1.92         1.29
 ========= ===== ============ ============ ============
 
 With the block's 5% early and late derate the extremes widen as follows. The
-clock-tree script of run 24, which also counts the buf_4 that the constraints put
+clock-tree script of run 25, which also counts the buf_4 that the constraints put
 on the port (0.08 ns at ss), gives 3.122 ns for core_clk's latest register against
 the 3.5 ns target, and a skew of 0.467 ns against the specification's 0.6 ns.
 
@@ -211,7 +211,7 @@ dac_data, and the chip must route the two to the DAC with matched delay.
 In shift and capture the lane trees hang on core_clk through a branch of three
 clock buffer stages along the west edge and the lane clock muxes, so the lane
 registers then see core_clk later than the core side does. The clock-tree script
-of run 24 gives these arrivals at ss_100C_1v60, without derate.
+of run 25 gives these arrivals at ss_100C_1v60, without derate.
 
 ================= ===== ============ =========
 Part of core_clk  Sinks Arrival (ns) Skew (ns)
@@ -261,7 +261,7 @@ test_mode                   held 0                         held 1               
 =========================== ============================== ================================ ================================
 
 The register pins that stand for the mean arrival of core_clk are named in the
-written constraint files. In run 24's layout they are
+written constraint files. In run 25's layout they are
 ``u_eq.group_sum[0][1][20]$_DFF_P_/CLK`` in func mode and
 ``u_regs.gain_fixed[0]$_DFF_PP0_/CLK`` in shift and capture mode, and a top prefixes
 them with the block's instance name.
@@ -282,7 +282,7 @@ early and 1.05 late on the block's instance, and no check derate, because the se
 and hold arcs already carry theirs. The model has no common clock path to credit, so
 the DAC check at the top is then pessimistic by the derate of the tree that dac_data
 and dac_fclk share. The checks of ``make handoff`` compare exactly these readings
-with the block's own timing, and in run 24 found the models within 9.1 ps
+with the block's own timing, and in run 25 found the models within 9.1 ps
 everywhere.
 
 The worst setup and hold times at the pins, in ns and without the uncertainty, are
@@ -351,7 +351,7 @@ the limit of 24. It was the same on every lane word of the bench's latency and
 resets runs, so the spread over resets and lane phases is 0 cycles. Counted from the
 first core_clk edge at or after the lane_clk edge that presents the pair at the pin,
 it is 20 to 22 cycles, depending on the lane phase within the receive window. These
-figures come from the bench check of the sign-off command in run 24 (19 of 19
+figures come from the bench check of the sign-off command in run 25 (19 of 19
 items passed, the twelve bench runs among them). A trim of T samples adds T
 samples.
 
@@ -362,7 +362,7 @@ Every Gray pointer and count crosses between a lane clock and core_clk through a
 two-flop synchronizer on each bit. The delay runs from the launching register's
 clock pin to the first stage, and the spread adds each launching register's own
 clock arrival. The limits are 10 ns and 1.0 ns. The figures are those of
-``make gray-crossings`` in run 24, at ss in func mode.
+``make gray-crossings`` in run 25, at ss in func mode.
 
 ======= ============= ==== ========= ====== ======
 Lane    Bus           Bits Max delay Spread Result
@@ -384,13 +384,13 @@ u_lane3 PRBS count    16   0.886     0.123  PASS
 Power and IR drop
 =================
 
-The power estimate is 102.37 mW at tt_025C_1v80 (sign-off power, run 24; 114.9 mW
+The power estimate is 102.37 mW at tt_025C_1v80 (sign-off power, run 25; 114.9 mW
 in run 10, before the clock gates). Its
 workload is the bench's workload case from 22.46 to 78.98 us of simulated time, in
 which all four lanes carry a beam signal with noise at their own delays, the trims
 line them up, and the notch, delay tracker, LMS trim and gain schedule all run. The
 static drop is 16.4 mV, 0.91% of 1.80 V, on the worse rail, vssd1 (sign-off ir,
-run 24), with each SRAM counted at 5 mW. The drops of the block and of the chip
+run 25), with each SRAM counted at 5 mW. The drops of the block and of the chip
 add, and the chip's budget is 3% per rail, so the chip's grid may drop at most
 2.09% (37.6 mV) from its supply to the block's pins.
 
@@ -407,7 +407,7 @@ capture     1         0       capture pulses, core_clk at 25 MHz
 
 There are eight chains of 717 or 718 flops, from scan_in[0] to scan_out[0] up to
 scan_in[7] to scan_out[7]. A flush takes 718 shift cycles, and the scan shift
-simulation of run 24 (``make scan-sim`` on the placed netlist) shifted 1,500
+simulation of run 25 (``make scan-sim`` on the placed netlist) shifted 1,500
 cycles through every chain without a wrong bit. With test_mode set, core_clk
 clocks every flop through the lane clock muxes, so the lane clocks are not needed,
 and the port resets pass around their synchronizers. The tester must hold the
@@ -415,7 +415,7 @@ resets still while the chains shift and around a capture pulse. test_mode and
 scan_en are static within a mode.
 
 The sign-off command times all three modes, capture on its own constraints, and
-gave these slacks in run 24 (ns).
+gave these slacks in run 25 (ns).
 
 ============== ============ ============ ============
 Mode and check ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -498,9 +498,9 @@ insertion delays rest on it too.
 
 The SRAM views are characterized for input slews from 0.00125 to 0.04 ns, and
 their setup, hold and clock-to-output tables are flat across that range. The
-address pins stay inside it (0.0307 ns at worst at tt in run 24, 0.0312 ns in
+address pins stay inside it (0.0307 ns at worst at tt in run 25, 0.0312 ns in
 run 10). ``make sram-slew-final`` reports every input pin class of every SRAM, and
-in run 24 read the clock pins at up to 0.123 ns, the data inputs at
+in run 25 read the clock pins at up to 0.123 ns, the data inputs at
 0.171 ns and the chip selects at 0.098 ns at tt, so the timer takes the view's
 figures well outside the slews they were characterized for. The SRAM input and
 output timing is an estimate on that count as well.
@@ -511,7 +511,7 @@ and load tables are taken as the writer gives them. The bounds of the asynchrono
 ports are not in the models at all. No chip-level DRC or LVS has been run with the
 abstract or the GDS, and the tt parasitics come from our own extraction with the
 kit's nominal rules, which sign-off does not read. The sign-off command's check of
-the committed views against the built ones passed in run 19. Its release run,
-which plants the three view faults, was tried once on run 10's layout and once on
-run 19's, and gave SIGNOFF PASS with 32 checks passed both times, each fault
-refused by the view checks.
+the committed views against the built ones passed in run 25. Its release run,
+which plants the three view faults, was tried on the layouts of runs 10, 19, 24 and
+25 (the last two identical), and gave SIGNOFF PASS with 32 checks passed each time,
+each fault refused by the view checks.

@@ -38,6 +38,7 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 22  ECO hold floor 0.1 ns                  GDS, timing groups +0.376    0        +0.147    0                  SRAM pins 0.1044 ns at tt
 23  ECO: SRAM pin stages freed             GDS, timing groups +0.376    0        +0.147    0                  102.37 mW, SRAM pins 0.0307 ns
 24  clean clone (5bd6143)                  GDS, SIGNOFF PASS  +0.376    0        +0.147    0        0         102.37 mW, own steps 6 of 6
+25  release, clean clone (6bbc2ca)        GDS, SIGNOFF PASS  +0.376    0        +0.147    0        0         102.37 mW, mutants 29 of 30
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
@@ -46,6 +47,7 @@ r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst,
 r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15),
 r16_release_1_1.rst (runs 16 to 19) and r20_eco_closure.rst (runs 20 on).
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
-full run (run 24). layout.png is the routed layout of run 24 and placement.png the
+full run (run 25, the same as run 24's). layout.png is the routed layout of runs 24
+and 25 and placement.png the
 placed one, which the ECO stage does not change, both from the flow's own picture
 steps.

@@ -1,5 +1,5 @@
 ==================================================
-Runs 20 to 24: the open items of 1.1 closed by ECO
+Runs 20 to 25: the open items of 1.1 closed by ECO
 ==================================================
 
 Run 19 left three figures of release 1.1 open: core_clk skew 0.774 ns against
@@ -169,6 +169,79 @@ Survivor 7 is the one that ``make elastic-proof`` proves to change no output.
 Survivor 30 raises STATUS.fifo_error on every cycle of a lasting underflow instead
 of once at its start, which no run of the benches had made last long enough to
 show.
+
+Survivor 30: a better test
+==========================
+
+The interface (Registers) now states what the event logic does: an underflow that
+lasts sets STATUS.fifo_error once, so a clear written while it lasts holds. The
+extra bench's new run ``+test=fifo_events`` stops rev_sync, so that the lanes stay
+released, and runs one lane's clock 1.25% slow at a time, so that the read side
+gains one entry every 80 core cycles. Once fifo_error sets, it writes STATUS_CLEAR
+and reads STATUS three times within 2.5 entries of slip, while the underflow lasts
+and before the write side's overflow can come. The run was shown to fail on a copy
+of the RTL with the mutant (12 errors, the three reads on each lane) and to pass on
+the RTL with nine seeds (tb/README.rst). The sign-off's bench, coverage and mutant
+checks with the run added (own output folder, same draw):
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 7 (all): rtl/sync_cell.sv:11: u_lane2.u_elastic.u_overflow_sync.q inverted
+   30,all,caught,clock_gating_tb.test=fifo_events,rtl/elastic_buffer.sv:267: u_lane1.u_elastic.underflow_seen_q stuck at 0
+
+The figure that binds at a release counts the locked bench alone, which still
+passes on that mutant (28 of 30, 93.3% against 85%).
+
+Release try on run 24's layout
+==============================
+
+``signoff run signoff/aldan_scp.toml --release`` in run 24's clone with its own
+output folder, 27 minutes:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS aldan_scp: 32 passed; not applicable: frozen, levels
+
+Run 25: release, clean clone
+============================
+
+``make signoff RECORD=--record THREADS=8`` in a fresh clone of 6bbc2ca, which adds
+the fifo_events run and CI's thread count to run 24's commit, 43 minutes. The final
+DEF was byte for byte run 24's, every figure of the sign-off report was the same
+but the mutant figure, and runs/signoff.csv did not change.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 7 (all): rtl/sync_cell.sv:11: u_lane2.u_elastic.u_overflow_sync.q inverted
+   SIGNOFF PASS aldan_scp: 30 passed; not applicable: frozen, levels, faults, record
+   6 passed, 0 failed
+
+``signoff run signoff/aldan_scp.toml --release`` on run 25's layout, in the same
+clone with its own output folder, 27 minutes:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS aldan_scp: 32 passed; not applicable: frozen, levels
+
+CI's ``make ci THREADS=8`` on a clean clone of e3024f3 beside it passed its ten
+steps in 11 minutes.
+
+What was not run
+================
+
+Runs 20 to 23 were judged by sign-off's slack, clocks, electrical and power groups
+and the own layout and SRAM pin checks only. The ECO's first try with the elastic
+entries in the group rebalance was not judged at all. The sign-off's bench,
+coverage and mutant checks with the fifo_events run were run once on their own
+before run 25.
 
 Before and after
 ================

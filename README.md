@@ -19,8 +19,8 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 ## Status
 
 Release 1.1 adds clock gating for power. The sign-off command gives
-**SIGNOFF PASS (30 checks passed)** on commit 5bd6143, from `make signoff` in a fresh
-clone with an empty build folder (run 24, 42 minutes on 8 threads), and all six own
+**SIGNOFF PASS (30 checks passed)** on commit 6bbc2ca, from `make signoff` in a fresh
+clone with an empty build folder (run 25, 43 minutes on 8 threads), and all six own
 steps of `make signoff` pass: the sign-off run, the SRAM pin slews at tt, the layout
 checks, the scan shift simulation, the four-state reset check and the SRAM gate
 assertions. Func, shift and capture modes were judged at ss, tt and ff with extracted
@@ -37,7 +37,9 @@ insertion, and the port skew of core_clk in shift and capture is 1.073 ns agains
 
 The first candidate for 1.1, commit c078af3 (run 19), passed sign-off but missed
 three of these figures: core_clk skew, three SRAM address pins at tt, and setup by
-3 ps. The ECO stage closed all three on the same pre-ECO layout (runs/r20).
+3 ps. The ECO stage closed all three on the same pre-ECO layout (run 24 of 5bd6143,
+runs/r20), and the release commit adds one extra-bench run for a mutant that run 24's
+draw left alive. Run 25 rebuilt run 24's layout byte for byte.
 
 **RTL freeze.** The RTL is frozen with EQ_TAPS = 7. The die outline is fixed from
 46% utilization and a 2:1 aspect at 2955.96 by 1496.00 um (4.422 mm²), with a core
@@ -77,21 +79,21 @@ Known weaknesses:
   a release count the locked bench alone, which does not catch it (28 of 30).
 * A reader that takes a gated SRAM port's data a cycle late would pass simulation,
   since the model holds the last word in idle cycles (review row G4).
-* The equivalence check rests on random cycles for 1,228 of the 5,743 registers' next states (run 24).
+* The equivalence check rests on random cycles for 1,228 of the 5,743 registers' next states (run 25).
 * Sign-off's DRC does not check density.
 * Every SRAM timing and power figure is an estimate, because the views are typical
   only. The SRAM clock, data and select pins take slews outside the views'
   characterized range (up to 0.04 ns): clock pins up to 0.123 ns, data pins 0.171 ns
-  and selects 0.098 ns at tt (`make sram-slew-final`, run 24). A clock pin would need its own buffer beside the pin,
+  and selects 0.098 ns at tt (`make sram-slew-final`, run 25). A clock pin would need its own buffer beside the pin,
   or an inverter pair, to come near that range.
 
 ## Targets and results
 
-Figures from run 24 (commit 5bd6143), and from run 10 (1.0) beside them. Those
+Figures from run 25 (commit 6bbc2ca), and from run 10 (1.0) beside them. Those
 that depend on the SRAM timing or power views, which are typical-only, are
 estimates.
 
-| Target | Limit | Run 24 (1.1) | Run 10 (1.0) | Source |
+| Target | Limit | Run 25 (1.1) | Run 10 (1.0) | Source |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
 | Power, workload | at most 105 mW (goal) | 102.37 mW (estimate) | 114.9 mW (estimate) | sign-off power |
@@ -112,7 +114,7 @@ estimates.
 | Static IR drop, SRAMs at 5 mW | at most 3% | 0.91%, 16.4 mV (estimate) | 0.95% (estimate) | sign-off ir |
 | Cells | planned 37,000 | 31,945 synthesized, 34,902 placed | 34,394 synthesized, 37,803 placed | sign-off size, flow report |
 | Coverage, lines and branches | 90% | 99.04% and 98.66% | 99.01% and 98.67% | sign-off coverage |
-| Mutants, all and control | 85%, 70% | 28 of 30 (10 set aside by rule and redrawn), 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Mutants, all and control | 85%, 70% | 29 of 30 with the extra bench, 28 of 30 by the locked bench (10 set aside by rule and redrawn); 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
 
 In shift and capture the clock-tree script reports the lane parts of core_clk as
@@ -124,14 +126,15 @@ come from the receivers, which is what the limits protect.
 | Release | Commit | Figures from | Verdict |
 |---|---|---|---|
 | 1.0 | 8934205 | run 10, a clean-clone `make signoff` of 66140c4 | SIGNOFF PASS, 30 checks; release try 32 checks |
-| 1.1 | c078af3 | run 19, a clean-clone `make signoff` of c078af3 | SIGNOFF PASS, 30 checks; own steps 4 of 6; release try 32 checks |
+| 1.1 | 6bbc2ca | run 25, a clean-clone `make signoff` of 6bbc2ca | SIGNOFF PASS, 30 checks; own steps 6 of 6; release try 32 checks |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
-Release 1.1 is commit c078af3, and the commits after it change only records,
-documents, the pictures, runs/signoff.csv, which run 19 wrote, and the project's
-own rows of signoff/pending. It is not signed off as a whole (Status). Release
-1.0's commit builds as it is, with the flow of its own commit.
+Release 1.1 is commit 6bbc2ca, and the commits after it change only records,
+documents and the pictures; run 25's `--record` left runs/signoff.csv as run 24
+wrote it. An earlier candidate, c078af3 (run 19), stood in this table as 1.1 with
+four of six own steps passing and three figures missed; 6bbc2ca replaces it.
+Release 1.0's commit builds as it is, with the flow of its own commit.
 
 Each release contains the RTL, the testbench and reference model, the constraints of the three
 modes, the flow from synthesis to GDS with its ECO stage, the sign-off
@@ -145,10 +148,11 @@ For 1.0, everything that the sign-off command judges was signed off with SIGNOFF
 PASS from a clean clone (run 10), with the five own steps of `make signoff`, and
 `signoff run signoff/aldan_scp.toml --release` was tried once on the run 10 layout
 and gave **SIGNOFF PASS** with 32 checks (the three hand-off faults refused, the
-figures held to runs/signoff.csv, 23 of 23 items). For 1.1, the same release run was tried once on run 19's layout,
-in the same clone with its own output folder, and gave **SIGNOFF PASS** with 32
-checks (the three hand-off faults refused, the figures held to runs/signoff.csv,
-23 of 23 items). The own steps' three misses above stay open.
+figures held to runs/signoff.csv, 23 of 23 items). For 1.1 the same holds for run
+25, with all six own steps, and the release run was tried on run 25's layout, in
+the same clone with its own output folder: **SIGNOFF PASS** with 32 checks (the
+three hand-off faults refused, 23 of 23 figures held). It had also been tried on
+run 24's identical layout, with the same verdict.
 
 ## Building
 
@@ -160,7 +164,7 @@ It runs the reference model's tests, synthesis, the four-state reset check, the
 elastic buffer proof, the layout to detailed placement, the floorplan check, the
 equivalence of the placed netlist with the RTL, the scan shift simulation, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks.
-On 4 threads it took 19 minutes from a clean clone of 5bd6143 beside another run of 8 threads, of which the bench, mutant and coverage checks took 15; CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+It took 11 minutes on 8 threads from a clean clone of e3024f3, with a sign-off run of 6 threads beside it (19 minutes on 4 threads for 5bd6143, 15 of them in the bench, mutant and coverage checks). CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its

@@ -37,7 +37,7 @@ $(SYNTH_SDC): $(SYNTH_NETLIST)
 # Equivalence of the stitched placement netlist with the RTL. The checker refuses
 # paths through links and inputs in its working folder, so the job runs in the
 # real folder with copies of its inputs one folder below.
-EQ_DIR    := build/eqcheck
+EQ_DIR    := $(BUILD_DIR)/eqcheck
 EQ_INPUTS := $(RTL) $(SCAN_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/drop_ports.py tools/tools.mk \
   $(CELL_LIBERTY) $(SRAM_LIBERTY) $(SRAM_MODELS)
 

@@ -534,6 +534,125 @@ core edge where a port faces it. The data path runs east along the middle band t
 the DAC register at the east edge. The free area is about six times the logic, so
 the placement density keeps each unit compact along the data flow.
 
+Compact derivative
+==================
+
+aldan_scp_compact is the frozen netlist on a smaller outline, for a chip with less
+room. The RTL, the testbench, the constraints of the three modes, the ports, the
+clocks and the pin sides are those of aldan_scp, and so is every target but the
+outline. Both configurations are built by the same flow, each with its own
+settings (outline, macro gaps, the coefficient SRAM's slot, placement density) and
+its own build folder.
+
+Outline
+-------
+
+The outline is derived from 60% utilization, which is the derivative's target in
+place of 46%, and the floorplan check holds the placed database to 60 ± 2%. The released core holds 1.970 mm² of cells, taps and SRAMs (46.34%
+of 4.252 mm²), so 60% needs a core of 3.284 mm². With a 2:1 core on whole rows
+and sites that is 5580 sites by 471 rows, 2566.80 by 1281.12 um (3.288 mm²), and
+with the same 20 um margins for the ring the die is 2606.36 by 1319.20 um
+(3.438 mm²), under the specification's goal of 3.44 mm². The placed database
+should fill it to about 59.5%, since the compact core needs fewer taps.
+
+.. list-table:: Area budget of the compact core
+   :header-rows: 1
+
+   * - Item
+     - Area (mm²)
+     - Share of the core
+   * - Seven SRAMs
+     - 1.535
+     - 46.7%
+   * - Standard cells with scan, as placed in release 1.1
+     - 0.392
+     - 11.9%
+   * - Tap cells (one each 28 um of row)
+     - 0.027
+     - 0.8%
+   * - Halos of 10 um around the SRAMs (kept free)
+     - 0.135
+     - 4.1%
+   * - Free rows for placement, the trees and repair
+     - 1.199
+     - 36.5%
+   * - Core
+     - 3.288
+     - 100%
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                     north: register port, rev_sync
+   +----+-------------------+--------------------+----------------+
+   |    | lane 0,1 core side| notch line RAM     | gain RAM       |
+   | L  | [trim0]  [trim1]  |                    |                |
+   | a  |  central channel  | notch, equalizer,  | gain, tracker, | D
+   | n  | [trim3]  [trim2]  | combiner (368 um)  | DAC register   | A
+   | e  | lane 3,2 core side| [ eq coef RAM ]    |                | C
+   +----+-------------------+--------------------+----------------+
+                     south: core_clk, core_rst_n, scan and test pins
+
+At 2.57 by 1.28 mm the height is the tight dimension. The west strip stays 200 um
+wide with the 40 um seam that the main floorplan needed to route the lane corners
+without overflow (run 04), so each lane's quarter of the strip is 320 by 200 um
+against 364 by 200 um. The trim block (1019.56 by 855.00 um with its 60 um channel)
+sits at the middle of the height, with 209 um above it and 212 um below for the
+lanes' core-side logic, the Gray buses and the trims' address pins (about 300 um in
+the main floorplan).
+
+The notch line SRAM and the coefficient SRAM (683.10 by 416.54 um) have signal pins
+on both long sides, write data at the bottom and read data at the top on met4, so
+each keeps its 40 um channel to the core edge. The coefficient SRAM goes right
+under the notch line, and the band between them is 1281.12 − 2 × 416.54 − 2 × 40 =
+368 um before the macros snap to the SRAM routing grid (363 um after). The notch,
+equalizer and combiner logic take that band. Placed anywhere else on the south
+edge, under the gain table, the coefficient SRAM would leave 336 um beside it, and
+the gain table's logic would have nowhere to go.
+
+The gain table (455.30 by 446.46 um) sits on the north edge east of the notch line,
+40 um from the east edge. The gain, tracker and DAC logic take the free area south
+of it (about 495 by 790 um), with the DAC register against the east edge at the
+middle of the height, as before. The widths add to 240 + 1019.56 + 683.10 + 455.30
++ 40 = 2438 um, which leaves 128 um for the two gaps on either side of the notch
+line (64 um each, at least the 60 um channel that the main floorplan routed).
+
+.. list-table:: Macro slots of the compact floorplan (lower-left corner, um)
+   :header-rows: 1
+
+   * - SRAM
+     - Slot
+     - Orientation
+   * - trim0, trim1
+     - 259.90 and 799.94, 693.50
+     - MX, write port north
+   * - trim3, trim2
+     - 259.90 and 799.94, 231.20
+     - R0, write port south
+   * - notch line
+     - 1344.12, 840.06
+     - MX, read port south
+   * - coefficient
+     - 1344.12, 60.36
+     - R0, read port north
+   * - gain table
+     - 2091.16, 810.14
+     - MX, read port south
+
+Pins keep their edges and their order. Each lane's 28 pins sit at the middle of its
+quarter of the west edge (1154, 825, 495 and 165 um), the 29 DAC pins at the middle
+of the east edge, the 78 register pins on the north edge centred on the gap between
+the notch line and the gain table (143 um of pins at a 1.84 um pitch, so they run
+over both SRAMs' edge channels), and core_clk at the middle of the south edge with
+the test pins on either side.
+
+core_clk's trunk runs from the south pin (x = 1303 um) up the gap between the trim
+block and the SRAM column to the middle of the core, about 640 um against 730 um.
+The power grid keeps its ring, its straps and their 56 um pitch. The shorter
+straps and rails only lower the static IR drop.
+
 Clock trees and power
 =====================
 

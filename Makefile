@@ -8,7 +8,15 @@ MAKEFLAGS += --no-builtin-rules
 
 DESIGN := aldan_scp
 export PDK_ROOT ?= /opt/pdk
-CONFIG := signoff/$(DESIGN).toml
+
+# configurations: aldan_scp, or the same netlist on a smaller outline
+CONFIGURATIONS := aldan_scp aldan_scp_compact
+CONFIGURATION  ?= aldan_scp
+ifeq ($(filter $(CONFIGURATION),$(CONFIGURATIONS)),)
+$(error CONFIGURATION is one of $(CONFIGURATIONS))
+endif
+include flow/config/$(CONFIGURATION).mk
+CONFIG := signoff/$(CONFIGURATION).toml
 
 # kit
 KIT_CELLS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -31,7 +39,7 @@ SHIFT_SDC := constraints/shift.sdc
 CAPTURE_SDC := constraints/capture.sdc
 
 # layout results that later stages read
-LAYOUT_DIR   := build/layout
+LAYOUT_DIR   := $(BUILD_DIR)/layout
 SCAN_NETLIST := $(LAYOUT_DIR)/3_place.v
 PLACED_DEF   := $(LAYOUT_DIR)/4_detail.def
 
@@ -70,16 +78,16 @@ build/kit/%_TT_1p8V_25C.lib: $(KIT_SRAMS)/lib/%_TT_1p8V_25C.lib
 
 # Sign-off checks before routing, each into a folder of its own. The command
 # refuses a folder that holds other files, so stamps lie beside them.
-SIGNOFF_INPUTS := $(CONFIG) signoff/$(DESIGN).limits.toml signoff/pending design.json $(FUNC_SDC) $(SHIFT_SDC) \
+SIGNOFF_INPUTS := $(CONFIG) signoff/$(CONFIGURATION).limits.toml signoff/aldan_scp_common.toml signoff/pending design.json $(FUNC_SDC) $(SHIFT_SDC) \
   $(CAPTURE_SDC)
-STAMPS := build/signoff/stamps
+STAMPS := $(BUILD_DIR)/signoff/stamps
 
 $(STAMPS)/early.sha256: FORCE | $(PLACED_DEF)
 	$(call content_stamp,$(SIGNOFF_INPUTS) $(PLACED_DEF))
 
 $(STAMPS)/early.pass: $(STAMPS)/early.sha256
 	@rm -f $@
-	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
 	@touch $@
 
 early: $(STAMPS)/early.pass
@@ -102,24 +110,33 @@ model:
 	$(PYTHON) -m pytest -q model
 	$(PYTHON) model/make_cases.py --check
 
-# CI: every step runs, and the last line counts them
-CI_STEPS := model synth xcheck elastic-proof place check-floorplan equivalence scan-sim early bench
+# Runs every step, each NAME or CONFIGURATION:NAME, and counts them on the last
+# line: $(call run_steps,LABEL,STEPS)
+define run_steps
+passed=0; failed=0; \
+for step in $(2); do \
+  case $$step in *:*) target=$${step#*:}; name=$${step%%:*};; *) target=$$step; name=$(CONFIGURATION);; esac; \
+  echo "$(1): $$step"; \
+  if $(MAKE) --no-print-directory CONFIGURATION=$$name $$target; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "$(1): $$step failed"; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# CI: every step runs, and the last line counts them. The compact outline is
+# built to detailed placement beside the main one.
+CI_STEPS := model synth xcheck elastic-proof place check-floorplan equivalence scan-sim early bench \
+  aldan_scp_compact:place aldan_scp_compact:check-floorplan aldan_scp_compact:early
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,ci,$(CI_STEPS))
 
 # The whole sign-off of the three modes, after routing. It runs outside CI and
 # needs the routed layout.
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_OUT := build/signoff/$(CONFIGURATION)
 
 # signoff records its main figures in runs/signoff.csv with RECORD=--record
 RECORD ?=
@@ -128,21 +145,15 @@ signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LIBERTY)
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD)
 
 sram-slew-final: | $(SRAM_LIBERTY)
-	$(call sram_slew,$(FINAL_DEF),build/signoff/sram_slew/final.txt,$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef)
+	$(call sram_slew,$(FINAL_DEF),$(BUILD_DIR)/signoff/sram_slew/final.txt,$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef)
 
 # The whole sign-off and our own scripts; every step runs, and the last line
 # counts them.
-SIGNOFF_STEPS := signoff-run sram-slew-final layout-checks scan-sim xcheck gate-assertions
+SIGNOFF_STEPS := $(foreach name,$(CONFIGURATIONS),$(name):signoff-run $(name):sram-slew-final \
+  $(name):layout-checks $(name):scan-sim) xcheck gate-assertions
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # The overflow synchronizer's surviving mutant proved to change no output of the elastic
 # buffer, in both readings of an inverted q. The same proof must find the two visible
@@ -163,7 +174,7 @@ define sram_slew
 endef
 
 sram-slew: $(PLACED_DEF) | $(SRAM_LIBERTY)
-	$(call sram_slew,$(PLACED_DEF),build/signoff/sram_slew/placed.txt)
+	$(call sram_slew,$(PLACED_DEF),$(BUILD_DIR)/signoff/sram_slew/placed.txt)
 
 # Output transition of the candidate pin drivers into an SRAM address pin (6.89 fF)
 # alone and with the median and longest stubs of the routed buf_12 layout at tt
@@ -179,12 +190,12 @@ sram-drivers:
 	  --pre-driver sky130_fd_sc_hd__inv_8 $(SRAM_PIN_DRIVERS:%=sky130_fd_sc_hd__%) | tee build/signoff/sram_slew/drivers.txt
 
 # Sign-off's power per instance by unit, register group and SRAM, against its power_mw
-POWER_BREAKDOWN := build/signoff/power_breakdown
+POWER_BREAKDOWN := $(BUILD_DIR)/signoff/power_breakdown
 
 power-breakdown:
 	@mkdir -p $(dir $(POWER_BREAKDOWN))
 	$(PYTHON) scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
-	  --limits signoff/$(DESIGN).limits.toml --netlist $(FINAL).v --lef $(CELL_LEF) \
+	  --limits signoff/$(CONFIGURATION).limits.toml --netlist $(FINAL).v --lef $(CELL_LEF) \
 	  --liberty $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_MACROS:%=--liberty $(KIT_SRAMS)/lib/%_TT_1p8V_25C.lib) \
 	  --csv $(POWER_BREAKDOWN).csv > $(POWER_BREAKDOWN).txt || { cat $(POWER_BREAKDOWN).txt; exit 1; }
 	@cat $(POWER_BREAKDOWN).txt
@@ -248,5 +259,5 @@ gate-assertions: $(GATE_DIR)/obj/bench
 	if [ $$failed = 0 ]; then echo "gate-assertions: pass"; else echo "gate-assertions: FAIL"; exit 1; fi
 
 clean:
-	rm -rf build/kit build/synth build/layout $(EQ_DIR) build/xcheck build/signoff build/scan build/handoff build/proof \
-	  build/bench_run build/gate_assertions
+	rm -rf build/kit build/synth build/layout build/eqcheck build/xcheck build/signoff build/scan build/handoff build/proof \
+	  build/bench_run build/gate_assertions build/aldan_scp_compact

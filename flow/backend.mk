@@ -108,7 +108,7 @@ BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_T
   ECO_GROUP_AIM ECO_GROUP_STEP ECO_GROUP_ROUNDS SLOW_RC_RULES FAST_RC_RULES
 BACKEND_ENV = SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FAST_CELL_LIBERTY=$(FAST_CELL_LIBERTY) \
   $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))')
-BACKEND_SOURCES := $(FLOW_DIR)/backend.mk $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/scan_enable.tcl
+BACKEND_SOURCES := $(FLOW_DIR)/backend.mk $(FLOW_DIR)/config/$(CONFIGURATION).mk $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/scan_enable.tcl
 MODE_SOURCES    := $(FLOW_DIR)/modes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
 FINAL           := $(LAYOUT_DIR)/final
 
@@ -129,7 +129,7 @@ cts: $(LAYOUT_DIR)/6_repair.odb
 route: $(LAYOUT_DIR)/8_route.odb
 final: $(FINAL).odb
 gds: $(FINAL).gds
-layout-picture: runs/layout.png
+layout-picture: $(LAYOUT_PICTURE)
 layout-checks: clock-trees gray-crossings utilization gate-enables
 
 # clock trees, then timing repair against them
@@ -214,7 +214,7 @@ $(FINAL).gds: $(LAYOUT_DIR)/stamps/gds
 $(LAYOUT_DIR)/stamps/layout_picture: FORCE | $(FINAL).def
 	$(call content_stamp,$(FINAL).def $(FLOW_DIR)/layout_picture.tcl)
 
-runs/layout.png: $(LAYOUT_DIR)/stamps/layout_picture
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/stamps/layout_picture
 	$(call layout_stage,layout_picture,QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) $(FLOW_DIR)/layout_picture.tcl)
 
 # our own figures beside the sign-off command, from the routed DEF and its parasitics

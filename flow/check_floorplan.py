@@ -48,13 +48,14 @@ class Report:
             self.failed += 1
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as make_file:
-        for line in make_file:
-            match = re.match(r"^([A-Z_]+)\s*[:?]?=\s*(\S.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as make_file:
+            for line in make_file:
+                match = re.match(r"^([A-Z_]+)\s*[:?]?=\s*(\S.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -177,7 +178,8 @@ def transform(point, origin, orient, size):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="make files of settings, a later one over an earlier one")
     parser.add_argument("--lef", action="append", default=[], help="SRAM LEFs as the layout read them")
     parser.add_argument("--cell-lef", help="default: the kit's, from PDK_ROOT")
     parser.add_argument("--chains", help="chain description written by stitching")
@@ -319,6 +321,22 @@ def checks(report, settings, masters, design, chain_path):
                      f"{boxes[role]['orient']} against the {edge} edge ({room:.2f} um), read port towards the core")
     report.check("gain north-east", boxes["table"]["box"][0] > boxes["line"]["box"][2],
                  "the gain SRAM lies east of the notch line SRAM")
+
+    # the band between the notch line and the coefficient SRAM, each with its
+    # edge channel, and the coefficient SRAM's slot
+    line_box, coef_box = boxes["line"]["box"], boxes["coef"]["box"]
+    band = line_box[1] - coef_box[3]
+    report.check("middle band", band >= float(settings["MIDDLE_BAND"]) - 1e-6,
+                 f"{band:.2f} um between the coefficient SRAM and the notch line, at least {settings['MIDDLE_BAND']}")
+    slot = settings["COEF_SLOT"]
+    if slot == "line":
+        placed = abs(coef_box[0] - line_box[0]) < 1.0
+        where = "under the notch line"
+    else:
+        placed = abs((coef_box[0] + coef_box[2]) / 2 - (boxes["trim1"]["box"][2] + core[2]) / 2) < 1.0
+        where = "midway between the trims and the east core edge"
+    report.check("coefficient slot", slot in ("line", "centre") and placed,
+                 f"x {coef_box[0]:.2f} um, {where} (COEF_SLOT {slot})")
 
     # pins by interface
     wrong = []

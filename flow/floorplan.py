@@ -173,7 +173,17 @@ def main():
     south_top = snap_up(y0 + keepout + line_height, grid, grid_offset)
     line_x = snap_up(trim_east + setting("MACRO_GAP"), SITE_WIDTH)
     table_x = snap_down(x1 - keepout - table_width, SITE_WIDTH)
-    coef_x = snap_down((trim_east + x1 - line_width) / 2, SITE_WIDTH)
+    # the coefficient SRAM midway between the trims and the east edge, or right
+    # under the notch line where the height leaves no room beside it
+    coef_slot = os.environ.get("COEF_SLOT", "")
+    if coef_slot == "centre":
+        coef_x = snap_down((trim_east + x1 - line_width) / 2, SITE_WIDTH)
+    elif coef_slot == "line":
+        coef_x = line_x
+    else:
+        sys.exit(f"floorplan.py: COEF_SLOT is centre or line, not '{coef_slot}'")
+    if table_x - (line_x + line_width) < channel:
+        sys.exit(f"floorplan.py: {table_x - line_x - line_width:.2f} um between the notch line and the gain table")
 
     # write ports face the lanes, read ports face the channel or the core
     slots = {

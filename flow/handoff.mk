@@ -1,6 +1,6 @@
 # Hand-off views of the routed block for the chip's integration
 
-HANDOFF_DIR      := build/handoff
+HANDOFF_DIR      := $(BUILD_DIR)/handoff
 HANDOFF_RUN      := $(HANDOFF_DIR)/run
 HANDOFF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES    := func shift capture
@@ -20,7 +20,7 @@ HANDOFF_TOLERANCE_PCT      := 1
 # (HANDOFF_FROM=FOLDER/final).
 HANDOFF_FROM ?= $(FINAL)
 
-VIEW           := $(HANDOFF_DIR)/$(DESIGN)
+VIEW           := $(HANDOFF_DIR)/$(CONFIGURATION)
 HANDOFF_LIBS   := $(HANDOFF_CORNERS:%=$(VIEW)_%.lib)
 HANDOFF_SPEFS  := $(HANDOFF_CORNERS:%=$(VIEW)_%.spef)
 HANDOFF_SDCS   := $(HANDOFF_MODES:%=$(VIEW)_%.sdc)
@@ -189,5 +189,6 @@ handoff-commit: $(HANDOFF_RUN)/checked
 
 # The tables of the integration notes, from this build
 integration-figures:
-	@$(PYTHON) scripts/integration_figures.py --design $(DESIGN) --def $(HANDOFF_FROM).def --handoff $(HANDOFF_DIR) \
-	  --sdc $(MODEL_SDC)
+	@$(PYTHON) scripts/integration_figures.py --design $(DESIGN) --view $(CONFIGURATION) --def $(HANDOFF_FROM).def \
+	  --handoff $(HANDOFF_DIR) --layout-reports $(LAYOUT_DIR)/reports --scan-chains $(LAYOUT_DIR)/scan_chains.json \
+	  --signoff $(SIGNOFF_OUT)/report.json --sdc $(MODEL_SDC)

@@ -14,11 +14,9 @@ CELL_LIBERTY  ?= $(LAYOUT_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60
 SRAM_LIBERTY  ?= $(LAYOUT_SRAMS:%=$(LAYOUT_KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
 SRAM_LEFS     := $(LAYOUT_SRAMS:%=$(LAYOUT_DIR)/lef/%.lef)
 
-# outline and macros
-CORE_UTILIZATION  := 46
+# outline and macros; the outline, the macro gap and the coefficient SRAM's slot
+# are settings of each configuration (flow/config)
 CORE_ASPECT_RATIO := 0.5
-# The core fixed at RTL freeze (width and height in um), from the figures above
-FIXED_CORE        := 2916.40 1457.92
 CORE_MARGIN       := 20
 WEST_STRIP        := 200
 # Routing room between the lane strip and the trims' write pins, where the lane
@@ -26,7 +24,6 @@ WEST_STRIP        := 200
 TRIM_SEAM         := 40
 TRIM_CHANNEL      := 60
 EDGE_KEEPOUT      := 40
-MACRO_GAP         := 100
 MACRO_HALO        := 10
 SRAM_ROW_GRID     := 6.9
 SRAM_ROW_OFFSET   := 0.8
@@ -42,14 +39,12 @@ PDN_RING_WIDTH   := 5
 PDN_RING_SPACING := 2
 PDN_RING_OFFSET  := 2
 PDN_STRAP_WIDTH  := 1.6
-PDN_STRAP_PITCH  := 56
 
-# placement and scan
-PLACE_DENSITY := 0.55
+# scan
 SCAN_CHAINS   := 8
 
 LAYOUT_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO FIXED_CORE CORE_MARGIN WEST_STRIP TRIM_SEAM TRIM_CHANNEL EDGE_KEEPOUT \
-  MACRO_GAP MACRO_HALO SRAM_ROW_GRID SRAM_ROW_OFFSET TAP_DISTANCE PIN_PITCH_TRACKS MIN_ROUTING_LAYER \
+  MACRO_GAP COEF_SLOT MIDDLE_BAND MACRO_HALO SRAM_ROW_GRID SRAM_ROW_OFFSET TAP_DISTANCE PIN_PITCH_TRACKS MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_STRAP_PITCH \
   PLACE_DENSITY SCAN_CHAINS
 LAYOUT_ENV = DESIGN=aldan_scp FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
@@ -74,7 +69,7 @@ endef
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/4_detail.odb
-placement-picture: runs/placement.png
+placement-picture: $(PLACEMENT_PICTURE)
 
 # The kit's SRAM LEFs have no antenna values, so the run-time copies give every
 # input pin a gate area, and the router protects the nets into them.
@@ -92,7 +87,8 @@ $(LAYOUT_CELL_LEF): $(CELL_LEF)
 	mv $@.tmp $@
 
 $(LAYOUT_DIR)/stamps/plan: FORCE | $(SYNTH_NETLIST) $(SRAM_LEFS) $(LAYOUT_CELL_LEF)
-	$(call content_stamp,$(SYNTH_NETLIST) $(SRAM_LEFS) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/layout.mk)
+	$(call content_stamp,$(SYNTH_NETLIST) $(SRAM_LEFS) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/layout.mk \
+	  $(FLOW_DIR)/config/$(CONFIGURATION).mk)
 
 $(LAYOUT_DIR)/plan.tcl: $(LAYOUT_DIR)/stamps/plan
 	@echo "layout: plan"
@@ -128,9 +124,10 @@ $(LAYOUT_DIR)/4_detail.odb: $(LAYOUT_DIR)/stamps/4_detail
 $(LAYOUT_DIR)/stamps/picture: FORCE | $(LAYOUT_DIR)/4_detail.odb
 	$(call content_stamp,$(LAYOUT_DIR)/4_detail.def $(FLOW_DIR)/picture.tcl)
 
-runs/placement.png: $(LAYOUT_DIR)/stamps/picture
+$(PLACEMENT_PICTURE): $(LAYOUT_DIR)/stamps/picture
 	$(call layout_stage,picture,QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) $(FLOW_DIR)/picture.tcl)
 
 check-floorplan: $(LAYOUT_DIR)/4_detail.odb
 	@$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_DIR)/4_detail.def --settings $(FLOW_DIR)/layout.mk \
+	  --settings $(FLOW_DIR)/config/$(CONFIGURATION).mk \
 	  --chains $(LAYOUT_DIR)/scan_chains.json --cell-lef $(CELL_LEF) $(SRAM_LEFS:%=--lef %)

@@ -215,6 +215,7 @@ def report_figures(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="aldan_scp")
+    parser.add_argument("--view", help="file name of the views, default: the design's")
     parser.add_argument("--def", dest="def_file", default="build/layout/final.def")
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--layout-reports", default="build/layout/reports")
@@ -223,8 +224,9 @@ def main():
     parser.add_argument("--bench", default="build/signoff/bench/report.json")
     parser.add_argument("--sdc", default="build/handoff/run/model.sdc")
     args = parser.parse_args()
+    view = args.view or args.design
 
-    liberty = os.path.join(args.handoff, f"{args.design}_ss_100C_1v60.lib")
+    liberty = os.path.join(args.handoff, f"{view}_ss_100C_1v60.lib")
     cell = read_liberty(liberty, args.design) if os.path.exists(liberty) else None
     capacitance = {name: pin["capacitance"] for name, pin in cell["pins"].items()} if cell else None
     layout = read_def(args.def_file)
@@ -301,11 +303,11 @@ def main():
 
     references = []
     for mode in ["func", "shift", "capture"]:
-        path = os.path.join(args.handoff, f"{args.design}_{mode}.sdc")
+        path = os.path.join(args.handoff, f"{view}_{mode}.sdc")
         if os.path.exists(path):
             found = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]+)\}\]", open(path).read())))
             references.append([mode, ", ".join(found) or "none"])
-    section("Reference pins of the budgets at the mean arrival", f"{args.handoff}/{args.design}_MODE.sdc",
+    section("Reference pins of the budgets at the mean arrival", f"{args.handoff}/{view}_MODE.sdc",
             table(["Mode", "Pin"], references))
 
 

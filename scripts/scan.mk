@@ -4,7 +4,7 @@ SCAN_SIMULATOR   ?= verilator
 SCAN_SEED        ?= 1
 SCAN_SIM_NETLIST ?= $(LAYOUT_DIR)/4_detail.v
 SCAN_CHAIN_FILE  := $(LAYOUT_DIR)/scan_chains.json
-SCAN_SIM_DIR     := build/scan/$(SCAN_SIMULATOR)
+SCAN_SIM_DIR     := $(BUILD_DIR)/scan/$(SCAN_SIMULATOR)
 
 .PHONY: scan-sim
 

@@ -1,44 +1,10 @@
-include = "signoff/aldan_scp.limits.toml"
+include = ["signoff/aldan_scp.limits.toml", "signoff/aldan_scp_common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/aldan_scp.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# Test modes keep the functional inputs' budgets on core_clk, and the scan ports
-# get those of the plan's timing budgets.
-[[timing.port]]
-name = ["lane_data*", "lane_valid*", "lane_marker*"]
-modes = ["shift", "capture"]
-input_ns = [0.5, 5.0]
-
-[[timing.port]]
-name = ["rev_sync"]
-modes = ["shift", "capture"]
-input_ns = [0.0, 6.0]
-
-[[timing.port]]
-name = ["scan_in", "scan_en"]
-modes = ["shift", "capture"]
-input_ns = [1.0, 12.0]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["shift", "capture"]
-output_ns = [-1.0, 12.0]
 
 # SRAMs, with the run-time LEF copies that carry antenna gate areas on their inputs
 [[macro]]
@@ -53,93 +19,6 @@ lef = "build/layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/layout/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
-# SRAM address and mask pins
-[[timing.macro_pin]]
-name = ["*.u_ram/addr0", "*.u_ram/addr1", "*.u_ram/wmask0"]
-reason = "the SRAM view's 0.04 ns transition limit (10-90%) is met at ss by no buffer and by no inverter that a kit cell can drive, except into the bare pin: into the pin and the longest routed stub (11.2 fF) a buf_12 gives 0.066 ns and the strongest pair, a bufinv_16 into a clkinv_16, 0.044 ns (run r07). A clkinv_8 fed by a bufinv_16 drives each pin, the pins are held to the SDC's limit, and our own script judges them at tt against the view's limit"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lock-up latches where a chain passes from one clock tree to another"
-
-# crossings into core_clk and the lane clocks
-[[crossing]]
-scheme = "synchroniser"
-from = ["reg_req"]
-to = ["u_regs.u_request_sync.first_stage"]
-reason = "four-phase request from the host, which has no clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["reg_write", "reg_addr", "reg_wdata"]
-to = ["u_regs.command_write", "u_regs.command_address", "u_regs.command_data"]
-reason = "the host holds the command while reg_req is high, and it is taken only once the synchronized request is seen"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.u_elastic.write_gray", "u_lane*.u_elastic.read_gray"]
-reason = "Gray write and read pointers of the elastic buffers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.u_elastic.arm", "u_lane*.u_elastic.ack"]
-reason = "alignment handshake between the core side and each lane"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.u_elastic.overflow_toggle"]
-reason = "a write-side overflow flips this bit, and the core side flags the change"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_lane*.u_elastic.entry"]
-to = ["u_lane*.u_elastic.read_pair", "u_lane*.u_elastic.read_marker"]
-reason = "elastic-buffer words, read only after the lane's acknowledgement has passed its synchronizer, two lane cycles after the write"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.u_prbs.error_gray"]
-reason = "PRBS error count in Gray code, one bit a synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.u_prbs.locked", "u_regs.prbs_enable"]
-reason = "PRBS lock flag to the core side, and the PRBS enable, which the host changes only with the lane disabled, to the lane side"
-
-# Resets are released through their synchronizers in functional mode. With
-# test_mode set they bypass them, and the tester holds them still.
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "lane_rst_n*"]
-modes = ["func"]
-reason = "asserted asynchronously and released through a reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "lane_rst_n*"]
-modes = ["shift", "capture"]
-reason = "test_mode passes the port resets around their synchronizers, and they do not change while the chains shift"
-
-# bench of the clock-gated register groups
-[[extra_bench]]
-top = "clock_gating_tb"
-files = ["tb/aldan_tb_pkg.sv", "tb/clock_gating_tb.sv"]
-plusargs = ["+test=registers", "+test=memories", "+test=lanes", "+test=fifo_events"]
-
-# coverage
-[[coverage.exclude]]
-module = "tank_combiner"
-text = ["end else if (total[half] < X_MIN) begin"]
-reason = "each term is a 12-bit sample, at least -2048, or a negated one, at least -2047, so four terms never sum below -8192, which is X_MIN"
-
 # hand-off views: the committed abstract and models are copies of the ones that
 # make handoff builds from the routed layout
 [[rebuilt]]
@@ -149,11 +28,6 @@ built = "build/handoff/aldan_scp.lef"
 [[rebuilt]]
 committed = "views/aldan_scp_*.lib"
 built = "build/handoff/aldan_scp_*.lib"
-
-# Workload power after clock gating, at tt with the SRAMs' fixed 5 mW each
-[[goal]]
-figure = "power_mw"
-max = 105.0
 
 # Each check of the hand-off views refuses a damaged copy of its view.
 [[fault]]

@@ -1,0 +1,28 @@
+# aldan_scp_compact: the same netlist on a smaller outline
+
+BUILD_DIR := build/aldan_scp_compact
+
+# outline: 60% utilization at 2:1. 1.970 mm2 of cells, taps and SRAMs (46.34% of
+# the released core) over 0.60 gives 3.284 mm2; 471 rows by 5580 sites is
+# 3.288 mm2, and with the 20 um margins the die is 2606.36 by 1319.20 um
+# (3.438 mm2).
+CORE_UTILIZATION := 60
+FIXED_CORE       := 2566.80 1281.12
+
+# macro channels: the 169 um left over the macro widths goes to the two gaps on
+# either side of the notch line (64 um each) and the table's 40 um to the east
+# edge. The coefficient SRAM sits under the notch line, and the band between
+# them is 1281 - 2 x 416.5 - 2 x 40 = 368 um.
+MACRO_GAP   := 64
+COEF_SLOT   := line
+MIDDLE_BAND := 360
+
+# power grid
+PDN_STRAP_PITCH := 56
+
+# placement
+PLACE_DENSITY := 0.65
+
+# pictures
+PLACEMENT_PICTURE := runs/aldan_scp_compact_placement.png
+LAYOUT_PICTURE    := runs/aldan_scp_compact_layout.png

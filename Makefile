@@ -52,7 +52,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
+.PHONY: all docs synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -105,6 +105,10 @@ $(STAMPS)/bench.pass: $(STAMPS)/bench.sha256
 
 bench: $(STAMPS)/bench.pass
 
+# every reStructuredText file of the repository, read as docutils reads it
+docs:
+	$(PYTHON) scripts/check_docs.py
+
 # reference model: its own tests, and the committed cases against a fresh run
 model:
 	$(PYTHON) -m pytest -q model
@@ -126,7 +130,7 @@ endef
 
 # CI: every step runs, and the last line counts them. The compact outline is
 # built to detailed placement beside the main one.
-CI_STEPS := model synth xcheck elastic-proof place check-floorplan equivalence scan-sim early bench \
+CI_STEPS := docs model synth xcheck elastic-proof place check-floorplan equivalence scan-sim early bench \
   aldan_scp_compact:place aldan_scp_compact:check-floorplan aldan_scp_compact:early
 
 ci:

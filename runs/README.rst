@@ -33,12 +33,12 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 17  packed elastic entries                 GDS, timing groups +0.297    0        +0.041    0                  clock slews over, 102.26 mW
 18  clean clone (b6e677f), stopped         sign-off, stopped  +0.297    0        +0.041    0                  rtl check 7 of 7
 19  final, clean clone (c078af3)           GDS, SIGNOFF PASS  +0.297    0        +0.117    0        0         102.34 mW, 34,902 cells
-20  run 19's layout rebuilt (65386c1)     GDS, timing groups +0.297    0        +0.117    0                  102.34 mW, skew 0.774 ns
+20  run 19's layout rebuilt (65386c1)      GDS, timing groups +0.297    0        +0.117    0                  102.34 mW, skew 0.774 ns
 21  ECO: synchronizers, gated groups       GDS, timing groups +0.376    0        +0.039    0                  102.29 mW, skew 0.467 ns
 22  ECO hold floor 0.1 ns                  GDS, timing groups +0.376    0        +0.147    0                  SRAM pins 0.1044 ns at tt
 23  ECO: SRAM pin stages freed             GDS, timing groups +0.376    0        +0.147    0                  102.37 mW, SRAM pins 0.0307 ns
 24  clean clone (5bd6143)                  GDS, SIGNOFF PASS  +0.376    0        +0.147    0        0         102.37 mW, own steps 6 of 6
-25  release, clean clone (6bbc2ca)        GDS, SIGNOFF PASS  +0.376    0        +0.147    0        0         102.37 mW, mutants 29 of 30
+25  release, clean clone (6bbc2ca)         GDS, SIGNOFF PASS  +0.376    0        +0.147    0        0         102.37 mW, mutants 29 of 30
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,

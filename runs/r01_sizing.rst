@@ -1,6 +1,6 @@
-==============================
+================================
 Run 01: first synthesis and size
-==============================
+================================
 
 The first synthesis of the full RTL, with the planned eight equalizer taps, gave
 35,960 cells (5,860 registers) at ss_100C_1v60. Placed on the 46% floorplan with

@@ -1,6 +1,6 @@
-=====================================
+==========================================
 Run 04: global-route overflow at the lanes
-=====================================
+==========================================
 
 The first global routes of the full design ended with overflow, so no detailed
 route was started. The congestion maps put the overflow at the lane corners, at

@@ -266,7 +266,7 @@ Lane clock skew, insertion, worst          0.157, 2.278 ns    0.445, 2.335 ns   
 Port skew, core_clk in shift and capture   1.142 ns           1.064 ns           1.073 ns
 SRAM address pin slew at tt                0.0312 ns          0.1044 ns          0.0307 ns
 Gray buses, delay and spread, worst        2.832, 0.410 ns    2.637, 0.293 ns    2.836, 0.379 ns
-Clock gates, enable slack                  6                  69, +3.943 ns      69, +4.145 ns
+Clock gates, enable slack                  6, not measured    69, +3.943 ns      69, +4.145 ns
 ========================================== ================== ================== ==================
 
 The register port and the tracker draw 0.65 and 0.74 mW in run 24 (1.34 and 1.13 in

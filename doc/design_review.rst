@@ -10,8 +10,10 @@ S1 to S4 from a second one, and S5 from the testbench. Rows N1 to N8 come from a
 reading of the notch's new read control (the plan, Notch, Read lead) by a reader who
 had only the requirements, the plan and the interface specification, before its RTL
 was written. Rows G1 to G6 come from a reading of the clock gating (the plan, Clock
-gating) by another such reader, also before its RTL was written. Test names are the
-testbench runs (tb/README.rst).
+gating) by another such reader, also before its RTL was written. Rows D1 to D8
+come from two readings of the compact derivative's floorplan (the plan, Compact
+derivative), each by a reader who had only the requirements and the plan, before
+its first layout. Test names are the testbench runs (tb/README.rst).
 
 First reading
 =============
@@ -309,3 +311,94 @@ Clock gating
      - Figure corrected in the plan.
      - Sign-off power on the final run
 
+Compact derivative
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The middle band was stated as about 450 um. The notch line and the
+       coefficient SRAM (683.1 by 416.54 um) have signal pins on both long sides
+       (write data at the bottom, read data at the top, on met4), so each needs its
+       40 um channel to the core edge. In a core of about 2566 by 1283 um that
+       leaves 1283 − 833 − 80 = 370 um, and 340 um if the coefficient SRAM sits
+       under the gain table. A 450 um band with the channels would need a core at
+       53% utilization and a die of about 3.86 mm².
+     - high
+     - Both edge channels kept, the band planned at 370 um (363 um on the SRAM
+       routing grid), the coefficient SRAM under the notch line, and the gain,
+       tracker and DAC logic south of the gain table.
+     - The compact's floorplan record and first global route with no overflow;
+       the floorplan check's middle band, coefficient slot, channels and keep-outs
+   * - D2
+     - A floorplan check holding the derivative to the main configuration's 46%
+       would fail it on every landing, while its outline is derived from 60%.
+     - low
+     - The derivative's utilization target is 60%, a setting beside its outline;
+       the main configuration keeps 46%.
+     - The floorplan check of each configuration with its own target
+   * - D3
+     - The band is 0.234 mm² inside the halos, and its multipliers, the notch cache
+       and the tap registers alone need about 0.16 mm², while the free area south
+       of the gain table (0.44 mm²) holds only the gain, tracker and DAC logic. The
+       register port's room between the notch line and the gain table shrinks to
+       0.020 mm².
+     - medium
+     - The band is no fence. Only the lanes' write sides and the DAC register have
+       regions, and the equalizer's later stages and the register port spread east
+       south of the gain table. Moving the coefficient SRAM to the south-east
+       corner would undo D1's fix and is kept as the answer should the band
+       overflow.
+     - The compact's global placement and global route (overflow and the
+       tightest area), and its routed run's congestion
+   * - D4
+     - The die of 2606.36 by 1319.20 um is 1.976:1, and with margins of 20 um it
+       would be 3.444 mm², over the 3.44 mm² goal. It meets the goal by 0.05%
+       because the margins round to 19.78 and 19.04 um.
+     - medium
+     - The plan states the margins and that the 2:1 ratio is the core's, as in
+       the main outline. An exact 2:1 die (3.409 mm²) would narrow the band to
+       354 um, so the core stays 2:1.
+     - Sign-off's die area goal; the floorplan check's outline
+   * - D5
+     - The plan said that the smaller outline only lowers the static IR drop. The
+       current density rises by 1.29 while the squared spans fall by 0.77, and the
+       rails between met4 straps serve rows about 24% full against 15%, so the
+       drop does not fall.
+     - low
+     - The claim is removed, and the drop is judged on the compact's routed
+       layout. Straps at 28 um over the band are the answer should a rail come
+       near 3%.
+     - Sign-off static IR drop on the compact's routed layout
+   * - D6
+     - The trim block's figures (855 um with 209 um above and 212 um below) add to
+       1276 um, not 1281.12 um. The slots give 859.80 um with channels of 60.26 and
+       64.80 um.
+     - low
+     - Figures restated from the slots.
+     - The floorplan check's channels
+   * - D7
+     - The two 512 by 32 SRAMs have pins on all four sides, not only the long
+       ones, with two read address bits on the write data side, and the gain table
+       has pins on its east side.
+     - low
+     - None needed in the slots, since every side with pins keeps at least 40 um.
+       The plan says so.
+     - The floorplan check's keep-out of every side with pins; the router's pin
+       access on the compact layout
+   * - D8
+     - The plan called the derivative the frozen netlist, but the clock gates
+       came after the freeze, and it said that every target but the outline is
+       kept while the utilization target moves to 60%.
+     - low
+     - The plan names the netlist of release 1.1 and lists the utilization beside
+       the outline.
+     - Equivalence of the compact's stitched netlist with the RTL; the floorplan
+       check's utilization

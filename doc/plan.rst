@@ -537,10 +537,11 @@ the placement density keeps each unit compact along the data flow.
 Compact derivative
 ==================
 
-aldan_scp_compact is the frozen netlist on a smaller outline, for a chip with less
-room. The RTL, the testbench, the constraints of the three modes, the ports, the
-clocks and the pin sides are those of aldan_scp, and so is every target but the
-outline. Both configurations are built by the same flow, each with its own
+aldan_scp_compact is the netlist of release 1.1 (the frozen RTL with its clock
+gates) on a smaller outline, for a chip with less room. The RTL, the testbench, the
+constraints of the three modes, the ports, the clocks and the pin sides are those of
+aldan_scp, and so is every target but the outline and the utilization that it is
+derived from. Both configurations are built by the same flow, each with its own
 settings (outline, macro gaps, the coefficient SRAM's slot, placement density) and
 its own build folder.
 
@@ -550,9 +551,11 @@ Outline
 The outline is derived from 60% utilization, which is the derivative's target in
 place of 46%, and the floorplan check holds the placed database to 60 ± 2%. The released core holds 1.970 mm² of cells, taps and SRAMs (46.34%
 of 4.252 mm²), so 60% needs a core of 3.284 mm². With a 2:1 core on whole rows
-and sites that is 5580 sites by 471 rows, 2566.80 by 1281.12 um (3.288 mm²), and
-with the same 20 um margins for the ring the die is 2606.36 by 1319.20 um
-(3.438 mm²), under the specification's goal of 3.44 mm². The placed database
+and sites that is 5580 sites by 471 rows, 2566.80 by 1281.12 um (3.288 mm²). The
+margins for the ring are those of the main outline, 20 um rounded to whole sites
+and rows (19.78 and 19.04 um), so the die is 2606.36 by 1319.20 um (3.438 mm²),
+under the specification's goal of 3.44 mm² by 0.05%. As in the main outline, the
+2:1 ratio is that of the core, and the die is 1.976:1. The placed database
 should fill it to about 59.5%, since the compact core needs fewer taps.
 
 .. list-table:: Area budget of the compact core
@@ -599,18 +602,30 @@ At 2.57 by 1.28 mm the height is the tight dimension. The west strip stays 200 u
 wide with the 40 um seam that the main floorplan needed to route the lane corners
 without overflow (run 04), so each lane's quarter of the strip is 320 by 200 um
 against 364 by 200 um. The trim block (1019.56 by 855.00 um with its 60 um channel)
-sits at the middle of the height, with 209 um above it and 212 um below for the
-lanes' core-side logic, the Gray buses and the trims' address pins (about 300 um in
-the main floorplan).
+sits at the middle of the height. On the SRAM routing grid its slots make it
+1019.82 by 859.80 um, with 60.26 um between the columns and 64.80 um between the
+rows, and leave 209.16 um above it and 212.16 um below for the lanes' core-side
+logic, the Gray buses and the trims' address pins (about 300 um in the main
+floorplan).
 
 The notch line SRAM and the coefficient SRAM (683.10 by 416.54 um) have signal pins
 on both long sides, write data at the bottom and read data at the top on met4, so
-each keeps its 40 um channel to the core edge. The coefficient SRAM goes right
+each keeps its 40 um channel to the core edge. Their short sides carry pins too
+(port 0's clock, controls and address on met3 on one, port 1's select and most of
+its address on the other, and two read address bits on the write data side), and
+so does the gain table's east side. Every side with pins keeps at least 40 um, which
+the floorplan check holds side by side. The coefficient SRAM goes right
 under the notch line, and the band between them is 1281.12 − 2 × 416.54 − 2 × 40 =
 368 um before the macros snap to the SRAM routing grid (363 um after). The notch,
 equalizer and combiner logic take that band. Placed anywhere else on the south
 edge, under the gain table, the coefficient SRAM would leave 336 um beside it, and
 the gain table's logic would have nowhere to go.
+
+The band is 0.234 mm² inside the halos, and its 24 two-stage multipliers, the notch
+cache and the tap registers alone need about 0.16 mm². So the band is not a fence.
+Only the lanes' write sides and the DAC register have placement regions, and the
+equalizer's later stages and the register port spread east into the free area south
+of the gain table, which lies on the data flow to the DAC.
 
 The gain table (455.30 by 446.46 um) sits on the north edge east of the notch line,
 40 um from the east edge. The gain, tracker and DAC logic take the free area south
@@ -650,8 +665,12 @@ the test pins on either side.
 
 core_clk's trunk runs from the south pin (x = 1303 um) up the gap between the trim
 block and the SRAM column to the middle of the core, about 640 um against 730 um.
-The power grid keeps its ring, its straps and their 56 um pitch. The shorter
-straps and rails only lower the static IR drop.
+The power grid keeps its ring, its straps and their 56 um pitch. The same power
+on 77% of the area raises the current density, while the spans get shorter, and the
+rails between straps carry denser rows (cells fill about 24% of the free rows
+against 15%). So the static IR drop is judged again on the compact's routed layout,
+and straps at half the pitch over the band are the answer should a rail come near
+3%.
 
 Clock trees and power
 =====================

@@ -99,6 +99,11 @@ foreach inst [$block getInsts] {
     [$feed findITerm Y] connect $feed_net
     [$stage findITerm A] connect $feed_net
     [$stage findITerm Y] connect $stage_net
+    # Hold repair after the tree had put delay buffers between feed, stage and
+    # pin, so both nets are held from here on and any hold delay goes ahead of
+    # the feed.
+    $stage_net setDoNotTouch 1
+    $feed_net setDoNotTouch 1
     place_in_region $block $stage $stage_x $stage_y
     place_in_region $block $feed $feed_x $feed_y
     incr pin_buffer_count

@@ -304,6 +304,7 @@ if {[llength $gray_moves]} {
   global_route -end_incremental
   route_changes
 }
+note "PRBS count synchronizers: [llength $gray_moves] first stages moved"
 
 # The SRAM address and mask pins each have a pin stage beside the pin and a feed
 # one cell further out (the detail stage), so that the pin sees one short wire
@@ -396,9 +397,10 @@ foreach stage $pin_stages {
 }
 drop_wires [lsort -unique $pin_touched]
 global_route -end_incremental
-if {[llength $::removed_pin_buffers]} {
-  note "SRAM pin stages: [llength $::removed_pin_buffers] buffers between feed, stage and pin removed\
-    ([join [lrange $::removed_pin_buffers 0 5] {, }][expr {[llength $::removed_pin_buffers] > 6 ? {, ...} : {}}])"
+set removed_count [llength $::removed_pin_buffers]
+set removed_names [join [lrange $::removed_pin_buffers 0 5] {, }][expr {$removed_count > 6 ? {, ...} : {}}]
+note "SRAM pin stages: $removed_count buffers between feed, stage and pin removed[expr {$removed_count ? " ($removed_names)" : ""}]"
+if {$removed_count} {
   route_changes
 }
 

@@ -27,7 +27,9 @@ CLOCK_GATE_LEVELS     := 2
 CLOCK_GATE_AIM        := 0.1
 CLOCK_GATE_TOLERANCE  := 0.12
 CLOCK_GATE_DELAY      := sky130_fd_sc_hd__clkbuf_2
-CLOCK_GATE_FEED       := sky130_fd_sc_hd__clkbuf_8
+# Feed cells, smallest first: a feed goes up a size while its gate's clock pin
+# is over 90% of CLOCK_PIN_SLEW on the forecast wires
+CLOCK_GATE_FEED       := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # In shift and capture mode the lane trees hang on core_clk through the west
 # branch. Its five stages had matched a core tree of 3.1 to 3.45 ns, with the lane
 # parts about 0.9 ns later. The core tree now arrives at 2.6 to 3.1 ns, and sign-off's
@@ -60,11 +62,12 @@ HOLD_MARGIN    := 0.1
 ROUTE_MAX_SLEW := 0.4
 
 # routing, with antenna margins in percent after global and after detailed route.
-# One gcell in the equalizer (1656, 566 um) overflowed by a track or two on the
-# vertical layers in several runs while the average use stayed at 17%, so met2
-# keeps more of its tracks than met1. With the clustered clock tree one met2 edge
-# at (2135, 1080 um) was one track over at 0.1.
-ROUTING_ADJUSTMENTS   := met1 0.15 met2 0.05 met3 0 met4 0
+# met1 keeps back some of its tracks for the way into the pins. met2 kept back
+# 5% too, and one to four gcell edges in the equalizer (about 1711 to 1746,
+# 593 to 628 um) and in the compact outline's gap beside the notch line ended a
+# track over, where the average use was 13 to 20%. With met2 at its full
+# capacity both layouts routed with no detailed-routing violation.
+ROUTING_ADJUSTMENTS   := met1 0.15 met2 0 met3 0 met4 0
 ANTENNA_MARGIN        := 30
 ROUTED_ANTENNA_MARGIN := 50
 

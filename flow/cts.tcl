@@ -178,6 +178,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The builder gives a lock-up latch's GATE_N a leaf of its own, with no
+# rising-edge flop on it, and that leaf came up to 0.08 ns ahead of the lane's
+# other sinks. So the latches leave the trees until they are built, then join
+# the leaf of the flop that launches into them.
+set lockup_gates {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    set gate [$inst findITerm GATE_N]
+    set source [net_source [[$inst findITerm D] getNet]]
+    if {[lindex $source 0] ne "flop"} {
+      error "[$inst getName]: its input comes from no register"
+    }
+    lappend lockup_gates [list $gate [lindex $source 1]]
+    $gate disconnect
+  }
+}
+
 # The sink clustering bounds of this trial, as size:diameter, or the builder's own
 set clustering {}
 if {$::env(TREE_CLUSTERING) ne "default"} {
@@ -188,6 +205,12 @@ if {$::env(TREE_CLUSTERING) ne "default"} {
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $trunk_cell \
   -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_OPTIONS) {*}$clustering
 report_cts
+foreach entry $lockup_gates {
+  lassign $entry gate flop
+  set leaf [[[$block findInst $flop] findITerm CLK] getNet]
+  $gate connect $leaf
+  puts "[[$gate getInst] getName]: on [$leaf getName] with its launching flop $flop"
+}
 
 # Each SRAM clock pin gets a buffer of its own beside the nearest leaf of
 # core_clk that no gate stops and that is not on the DAC branch, fed from the
@@ -340,7 +363,7 @@ foreach entry $hand_gates {
   $gate setPlacementStatus PLACED
   $clock connect [[$feeder findITerm A] getNet]
   lassign [$feeder getLocation] feeder_x feeder_y
-  set feed [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $::env(CLOCK_GATE_FEED) \
+  set feed [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell [lindex $::env(CLOCK_GATE_FEED) 0] \
     -location [list [ord::dbu_to_microns $feeder_x] [ord::dbu_to_microns $feeder_y]] \
     -buffer_name gate_feed -net_name gate_feed]
   set output [[$gate findITerm GCLK] getNet]
@@ -422,6 +445,58 @@ proc branch_sinks {net_name} {
   }
   return $sinks
 }
+proc earliest_arrival {pins} {
+  set earliest ""
+  foreach pin $pins {
+    set arrival [midway_arrival $pin]
+    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc midway_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if {$late eq "NULL" || $early eq "NULL"} {
+    return ""
+  }
+  return [expr {([$late arrival] + [$early arrival]) / 2 * 1e9}]
+}
+proc sink_clock {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || ![regexp {\^max (\S+) \^} [$path tag] -> clock]} {
+    return ""
+  }
+  return $clock
+}
+# the latest midway arrival at a register or SRAM clock pin, by clock, with
+# the pins of a dict left out
+proc latest_sinks {left_out} {
+  set latest {}
+  foreach pin [get_pins -hierarchical *] {
+    set port [$pin liberty_port]
+    if {$port eq "NULL" || [get_property $port direction] ne "input" || ![get_property $port is_register_clock]
+        || [regexp {__sdlclkp_} [get_property [get_cells -of_objects $pin] ref_name]]
+        || [dict exists $left_out [get_full_name $pin]]} {
+      continue
+    }
+    set clock [sink_clock $pin]
+    set arrival [midway_arrival $pin]
+    if {$clock ne "" && $arrival ne "" && (![dict exists $latest $clock] || $arrival > [dict get $latest $clock])} {
+      dict set latest $clock $arrival
+      dict set latest_pin $clock [get_full_name $pin]
+    }
+  }
+  foreach {clock arrival} $latest {
+    puts [format "latest sink of %s: %.3f ns midway at %s" $clock $arrival [dict get $latest_pin $clock]]
+  }
+  return $latest
+}
 proc leaf_target {leaf} {
   set pins {}
   foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
@@ -431,44 +506,90 @@ proc leaf_target {leaf} {
   }
   return [mean_arrival $pins]
 }
+# From here on the wires are forecast from the extraction rules at ss, as the
+# routed layout is extracted. On the fitted values per um the hang points came
+# 0.14 to 0.20 ns later than routed and the feeds of 900 to 1100 um up to
+# 0.11 ns later, since those long nets run on met3 and met4, so the groups hung
+# on them came 0.15 to 0.33 ns early once routed. On the rules they fell within
+# 0.06 ns of the routed wires.
+set_extraction_rules_file $::env(SLOW_RC_RULES)
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set balanced {}
+# The ECO stage sizes up any buffer whose clock pins are over the clock pin
+# slew once routed. It took seven feeds of 900 to 1100 um to clkbuf_16 after
+# the groups had been balanced, which brought those groups 0.1 to 0.2 ns
+# earlier. So each feed is sized here, and one that the largest cell cannot
+# carry gets a second feed midway to its gate. The level is then chosen again
+# with the feed as it stands, until it stays.
+set gate_clock_slew [expr {0.9 * $::env(CLOCK_PIN_SLEW)}]
+set feed_cells $::env(CLOCK_GATE_FEED)
 foreach entry $hung_gates {
   lassign $entry feed gate leaf
   set name [$gate getName]
   set output [[[$gate findITerm GCLK] getNet] getName]
-  set feed_arrival [rise_arrival [get_pins [$feed getName]/A]]
-  set branch_arrival [mean_arrival [branch_sinks $output]]
+  set clock_pin [get_pins $name/CLK]
   set target [leaf_target $leaf]
-  if {$feed_arrival eq "" || $branch_arrival eq "" || $target eq ""} {
-    error "$name: no clock arrival to balance it by"
-  }
-  set branch [expr {$branch_arrival - $feed_arrival}]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set feed_arrival [rise_arrival [get_pins [$feed getName]/A]]
+    set branch_arrival [mean_arrival [branch_sinks $output]]
+    if {$feed_arrival eq "" || $branch_arrival eq "" || $target eq ""} {
+      error "$name: no clock arrival to balance it by"
+    }
+    set branch [expr {$branch_arrival - $feed_arrival}]
 
-  # the latest level that does not make its registers late
-  set best ""
-  set inst $leaf
-  for {set level 1} {$level <= 6 && [regexp {__clkbuf_} [[$inst getMaster] getName]]} {incr level} {
-    if {[regexp {^core_clk_(dac|west|trunk)_buffer} [$inst getName]]} {
+    # the latest level that does not make its registers late
+    set best ""
+    set inst $leaf
+    for {set level 1} {$level <= 6 && [regexp {__clkbuf_} [[$inst getMaster] getName]]} {incr level} {
+      if {[regexp {^core_clk_(dac|west|trunk)_buffer} [$inst getName]]} {
+        break
+      }
+      set arrival [rise_arrival [get_pins [$inst getName]/A]]
+      if {$best eq "" || [lindex $best 1] + $branch > $target - $::env(CLOCK_GATE_AIM)} {
+        set best [list $inst $arrival]
+      }
+      set upper [input_driver $inst]
+      if {$upper eq ""} {
+        break
+      }
+      set inst $upper
+    }
+    set feeder [lindex $best 0]
+    set feed_input [$feed findITerm A]
+    set moved [expr {[$feed_input getNet] ne [[$feeder findITerm A] getNet]}]
+    if {$moved} {
+      $feed_input disconnect
+      $feed_input connect [[$feeder findITerm A] getNet]
+      $feed setLocation {*}[$feeder getLocation]
+    }
+
+    # feed size, then a second feed
+    set size [lsearch -exact $feed_cells [[$feed getMaster] getName]]
+    set sized 0
+    while {[pin_slew $clock_pin] > $gate_clock_slew && $size < [llength $feed_cells] - 1} {
+      incr size
+      $feed swapMaster [[ord::get_db] findMaster [lindex $feed_cells $size]]
+      set sized 1
+    }
+    set repeated [expr {[$feed getName] ni [lmap iterm [[[$gate findITerm CLK] getNet] getITerms] {[$iterm getInst] getName}]}]
+    if {[pin_slew $clock_pin] > $gate_clock_slew && !$repeated} {
+      lassign [$feed getLocation] feed_x feed_y
+      lassign [$gate getLocation] gate_x gate_y
+      $gate setDoNotTouch 0
+      set repeater [insert_buffer -load_pins $clock_pin -buffer_cell [lindex $feed_cells 0] \
+        -location [list [ord::dbu_to_microns [expr {($feed_x + $gate_x) / 2}]] \
+          [ord::dbu_to_microns [expr {($feed_y + $gate_y) / 2}]]] \
+        -buffer_name gate_feed -net_name gate_feed]
+      $gate setDoNotTouch 1
+      for {set size 1} {[pin_slew $clock_pin] > $gate_clock_slew && $size < [llength $feed_cells]} {incr size} {
+        $repeater swapMaster [[ord::get_db] findMaster [lindex $feed_cells $size]]
+      }
+      set sized 1
+    }
+    if {!$sized} {
       break
     }
-    set arrival [rise_arrival [get_pins [$inst getName]/A]]
-    if {$best eq "" || [lindex $best 1] + $branch > $target - $::env(CLOCK_GATE_AIM)} {
-      set best [list $inst $arrival]
-    }
-    set upper [input_driver $inst]
-    if {$upper eq ""} {
-      break
-    }
-    set inst $upper
-  }
-  set feeder [lindex $best 0]
-  set feed_input [$feed findITerm A]
-  if {[$feed_input getNet] ne [[$feeder findITerm A] getNet]} {
-    $feed_input disconnect
-    $feed_input connect [[$feeder findITerm A] getNet]
-    $feed setLocation {*}[$feeder getLocation]
   }
   lappend balanced [list $feed $output $target [$feeder getName] $name $::env(CLOCK_GATE_AIM)]
 }
@@ -482,19 +603,45 @@ foreach entry $pin_buffers {
   lappend balanced [list $buffer [[[$buffer findITerm X] getNet] getName] [leaf_target $leaf] "its leaf" \
     [$buffer getName] 0.0]
 }
+# A gate's earliest register must also come within the ECO stage's gap of the
+# latest sink of its clock, since that stage judges the groups so on the
+# routed wires. Aimed at their leaves alone, two register groups on leaves
+# 0.41 ns ahead of the latest sink came 0.51 ns ahead of it. The groups' own
+# registers are left out of the latest sinks, so that one group hung late does
+# not pull the others after it. A floor 0.05 ns higher, for the forecast's
+# error, added four delay buffers, and that layout overflowed one gcell by
+# the notch cache in global route.
+set group_sinks {}
+foreach entry $hung_gates {
+  foreach pin [branch_sinks [[[[lindex $entry 1] findITerm GCLK] getNet] getName]] {
+    dict set group_sinks [get_full_name $pin] 1
+  }
+}
+set latest [latest_sinks $group_sinks]
 foreach entry $balanced {
   lassign $entry driver output target feeder name aim
   set sinks [branch_sinks $output]
+  set clock [sink_clock [lindex $sinks 0]]
+  set floor 0.0
+  if {[llength [get_pins -quiet $name/CLK]] && [dict exists $::env(ECO_GROUP_AIM) $clock] && [dict exists $latest $clock]} {
+    set floor [expr {[dict get $latest $clock] - [dict get $::env(ECO_GROUP_AIM) $clock]}]
+  }
   set delays 0
-  while {$delays < 4 && [mean_arrival $sinks] < $target - $aim - $::env(CLOCK_GATE_TOLERANCE)} {
+  while {$delays < 4 && ([mean_arrival $sinks] < $target - $aim - $::env(CLOCK_GATE_TOLERANCE)
+      || [earliest_arrival $sinks] < $floor)} {
     lassign [$driver getLocation] driver_x driver_y
     insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(CLOCK_GATE_DELAY) \
       -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
       -buffer_name gate_delay -net_name gate_delay
     incr delays
   }
-  puts [format "%s: fed beside %s with %d delay buffers, its sinks at %.3f ns for %.3f ns at its leaf" \
-    $name $feeder $delays [mean_arrival $sinks] $target]
+  set slew_pins [get_pins -quiet $name/CLK]
+  if {![llength $slew_pins]} {
+    set slew_pins $sinks
+  }
+  puts [format "%s: fed beside %s with %d delay buffers, its sinks at %.3f ns for %.3f ns at its leaf,\
+    earliest %.3f ns midway for %.3f, clock pin slew %.3f ns" $name $feeder $delays [mean_arrival $sinks] $target \
+    [earliest_arrival $sinks] $floor [tcl::mathfunc::max {*}[lmap pin $slew_pins {pin_slew $pin}]]]
 }
 
 # The lane clock muxes take core_clk from the trunk's end through a west branch,
@@ -530,7 +677,10 @@ foreach inst [list {*}$west_buffers {*}[lmap iterm $mux_clocks {$iterm getInst}]
 detailed_placement
 
 # core_clk's latest rising arrival at a register or SRAM clock pin, on wires
-# estimated from placement, by which the trials are compared
+# estimated from placement, by which the trials are compared. That stays on
+# the fitted values. On the forecast the trials' order changed, and the
+# 50:200 tree that it chose overflowed one gcell in global route.
+apply_wire_rc ss
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set latest 0.0

@@ -198,12 +198,26 @@ for {set k 0} {$k < $chain_count} {incr k} {
       [$latch findITerm $gate] connect $clock_net($previous)
       set source_net [odb::dbNet_create $block "${latch_name}_q"]
       [$latch findITerm Q] connect $source_net
-      lassign $position($previous) x0 y0
-      lassign $position($name) x1 y1
-      $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      # The latch is a sink of the launching tree, so it stands beside the
+      # launching flop and joins that flop's lane region. Put midway to the
+      # next tree, it fell outside every region, the detailed placer pushed it
+      # off the west strip, and lane 3's latch stood 550 um east of its lane,
+      # where the tree builder took a branch of three buffers out to it.
+      set launch_region [$cell($previous) getRegion]
+      if {$launch_region ne "NULL"} {
+        $launch_region addInst $latch
+      }
+      lassign $position($previous) x y
+      if {$x - [$master getWidth] >= [[$block getCoreArea] xMin]} {
+        set x [expr {$x - [$master getWidth]}]
+      } else {
+        set x [expr {$x + [[$cell($previous) getMaster] getWidth]}]
+      }
+      $latch setLocation $x $y
       $latch setPlacementStatus PLACED
       lappend described [list lockup $latch_name [lindex $tree($previous) 1] [lindex $tree($name) 1]]
-      puts "scan chain $k: lock-up latch $latch_name from [lindex $tree($previous) 1] to [lindex $tree($name) 1]"
+      puts "scan chain $k: lock-up latch $latch_name from [lindex $tree($previous) 1] to [lindex $tree($name) 1],\
+        beside $previous[expr {$launch_region eq "NULL" ? "" : " in [$launch_region getName]"}]"
     }
     [$inst findITerm SCD] connect $source_net
     set source_net [output_net $inst Q]

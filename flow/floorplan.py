@@ -191,7 +191,7 @@ def main():
         "trim1": (east_x, upper_y, "MX"),
         "trim2": (east_x, lower_y, "R0"),
         "trim3": (west_x, lower_y, "R0"),
-        "line": (line_x, north_top - line_height, "MX"),
+        "line": (line_x, north_top - line_height, setting("LINE_ORIENT", str)),
         "coef": (coef_x, south_top - line_height, "R0"),
         "table": (table_x, north_top - table_height, "MX"),
     }
@@ -202,6 +202,22 @@ def main():
         (west_x + trim_width, lower_y, east_x, lower_top),
         (west_x, lower_top, trim_east, upper_y),
     ]
+
+    # more soft blockages where the outline is tight: the notch line's and the
+    # coefficient SRAM's channels to the core edge, and the gap between the trim
+    # block and those two SRAMs beside them
+    line_y = north_top - line_height
+    coef_top = south_top
+    extra = {
+        "line-edge": (line_x, north_top, line_x + line_width, y1),
+        "coef-edge": (coef_x, y0, coef_x + line_width, coef_top - line_height),
+        "gap-north": (trim_east, line_y, line_x, y1),
+        "gap-south": (trim_east, y0, coef_x, coef_top),
+    }
+    for name in os.environ.get("CHANNEL_BLOCKAGES", "").split():
+        if name not in extra:
+            sys.exit(f"floorplan.py: CHANNEL_BLOCKAGES names {' '.join(extra)}, not {name}")
+        blockages.append(extra[name])
 
     # pins by interface
     names = [name for name, _ in ports]

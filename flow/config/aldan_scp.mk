@@ -10,6 +10,9 @@ FIXED_CORE       := 2916.40 1457.92
 # between the trims and the east edge
 MACRO_GAP   := 100
 COEF_SLOT   := centre
+# the notch line's write port faces the north edge
+LINE_ORIENT := MX
+CHANNEL_BLOCKAGES :=
 MIDDLE_BAND := 540
 
 # power grid

@@ -15,13 +15,23 @@ FIXED_CORE       := 2566.80 1281.12
 # them is 1281 - 2 x 416.5 - 2 x 40 = 368 um.
 MACRO_GAP   := 64
 COEF_SLOT   := line
+# the notch line's write port faces the north edge
+LINE_ORIENT := MX
+# The notch write logic spilled over the trims and into the notch line's edge
+# channel, and global routing overflowed in the gap between the trim block and
+# the notch line (312 tracks). Blocking the two edge channels alone pushed the
+# cells into the gap (GRT-0116, 209% at 1256, 428 um), so the gap beside both
+# SRAMs is kept clear too.
+CHANNEL_BLOCKAGES := line-edge coef-edge gap-north gap-south
 MIDDLE_BAND := 360
 
 # power grid
 PDN_STRAP_PITCH := 56
 
-# placement
-PLACE_DENSITY := 0.65
+# placement: at 0.65 the notch logic spilled out of the band over the trims, and
+# its repair buffers overflowed global routing by 312 tracks in the gap between
+# the trims and the notch line; at 0.55 the overflow was 4 tracks, at 0.50 107
+PLACE_DENSITY := 0.55
 
 # pictures
 PLACEMENT_PICTURE := runs/aldan_scp_compact_placement.png

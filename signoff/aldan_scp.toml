@@ -20,14 +20,23 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/layout/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # hand-off views: the committed abstract and models are copies of the ones that
-# make handoff builds from the routed layout
+# make handoff builds from the routed layout, each corner by name, since the
+# compact outline's models lie beside them
 [[rebuilt]]
 committed = "views/aldan_scp.lef"
 built = "build/handoff/aldan_scp.lef"
 
 [[rebuilt]]
-committed = "views/aldan_scp_*.lib"
-built = "build/handoff/aldan_scp_*.lib"
+committed = "views/aldan_scp_ss_100C_1v60.lib"
+built = "build/handoff/aldan_scp_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/aldan_scp_tt_025C_1v80.lib"
+built = "build/handoff/aldan_scp_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/aldan_scp_ff_n40C_1v95.lib"
+built = "build/handoff/aldan_scp_ff_n40C_1v95.lib"
 
 # Each check of the hand-off views refuses a damaged copy of its view.
 [[fault]]

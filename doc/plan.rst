@@ -627,6 +627,13 @@ Only the lanes' write sides and the DAC register have placement regions, and the
 equalizer's later stages and the register port spread east into the free area south
 of the gain table, which lies on the data flow to the DAC.
 
+The first placement put part of the notch logic over the trims and in the notch
+line's north channel, next to the line's write pins, and global routing overflowed
+in that channel and in the 64 um gap beside the line (runs 26 and 27). So soft
+placement blockages keep both edge channels and the gap beside the two SRAMs free
+of cells, as they do in the trim block's channels, and the placement density is
+0.55, as in the main outline.
+
 The gain table (455.30 by 446.46 um) sits on the north edge east of the notch line,
 40 um from the east edge. The gain, tracker and DAC logic take the free area south
 of it (about 495 by 790 um), with the DAC register against the east edge at the

@@ -1,0 +1,130 @@
+===========================================================================
+Runs 26 to 29: the compact outline, and the ECO's undo steps at their cause
+===========================================================================
+
+Release 1.2 adds aldan_scp_compact, the netlist of release 1.1 on a core of
+2566.80 by 1281.12 um (3.438 mm² of die), and fixes four faults of the stages
+before the ECO in both outlines. Both are built by the same scripts, with the
+settings of flow/config. All runs below are at 8 threads unless noted. Tries were
+made in build folders of their own, with settings given on the make command line.
+
+Run 26: the compact floorplan
+=============================
+
+``make CONFIGURATION=aldan_scp_compact place check-floorplan`` on 5f4c73e, after
+the review rows D1 to D8. The floorplan check passed 77 of 77, with 59.41%
+placed against 60 ± 2, a middle band of 363.16 um and every macro side with pins
+at least 40.12 um from the core edge. The notch logic did not stay in the band.
+Of its 32,100 um² of named cells, 18,700 um² sat over the trims and in the
+notch line's north channel, next to the line's write pins (din0 at 115 to 296 um
+from its west end, with port 0's address on its west side). After the tree and
+repair, global routing overflowed at the mouth of that channel and in the 64 um
+gap between the trim block and the notch line::
+
+   [INFO GRT-9011] Tightest area (1380.0, 1269.6) (1407.6, 1297.2) um: 137% of what detailed routing can fill; 4.1% of the die is above 100%.
+   global route: demand 360429 of 1801183 tracks, overflow 312, worst edge 3 over horizontally and 1 vertically
+
+The congestion report names the load_slew chains that the repair hung between
+the band and the cells over the trims (up to 38 gcells each), and the notch cache
+and window nets. The placement picture is runs/aldan_scp_compact_placement.png.
+
+Attempts, each judged at global route after the tree and repair:
+
+=============================================== ======== ==================================
+Compact placement                               Overflow Tightest area
+=============================================== ======== ==================================
+density 0.65                                    312      137%, notch line's north channel
+density 0.55                                    4        123%, gap beside the notch line
+density 0.50                                    107      gap
+density 0.55, notch line turned 180 degrees     12       (at 0.65: 183)
+density 0.55, gap widened to 68 um              14       gap
+density 0.55, met2 at full capacity             0        routed, ECO setup +0.232 ns
+=============================================== ======== ==================================
+
+The last of these was routed to the end as a try. Its ECO setup reading was
++0.232 ns against the +0.30 ns margin, and core_clk came to 0.481 ns of skew and
+3.410 ns of insertion.
+
+Run 27: the undo steps fixed at their cause
+===========================================
+
+Four faults, each of which the ECO stage of 1.1 undid (runs 20 to 25), were fixed
+in the stage that made them:
+
+* The hold repair after the tree put buffers between the SRAM pin stages and the
+  address pins. The detail stage now holds both nets of each pin stage.
+* A setup repair buffer of 6_repair (rebuffer62721 and four more) and one of the
+  detail stage's slew buffers fed a PRBS count synchronizer and the next scan flop
+  together. After the tree, the repair stage takes the detail stage's buffers off
+  every Gray bus that the constraints bound (15 in this run), gives each source's
+  scan connection a buf_1 of its own (95), and holds the 96 source nets out of
+  later repair.
+* The tree stage estimated the hand-hung gated groups with the fitted wire values,
+  which read the long feeds and upper tree 0.14 to 0.33 ns slower than the routed
+  wires. The groups are now balanced on wires from the extraction rules, the feeds
+  are sized for the gates' clock-pin slew, and each group is held within the ECO's
+  aim of its clock's latest sink.
+* The lock-up latches were put midway between their chain neighbours, outside
+  every lane region. The detailed placer pushed them off the west strip, and lane
+  3's went 550 um east. The builder gave each latch a leaf of its own, and lane 1's
+  came 0.08 ns ahead of its lane's other sinks. The latches now stand beside the
+  flop that launches into them, in its region, and join that flop's leaf after the
+  build.
+
+With these the main layout overflowed global routing by 3 tracks in the
+equalizer, at the edges (1711 to 1746, 593 to 628 um) that runs 09 and 17 had seen
+one track over, with 13% average use. met2 now keeps its full capacity, as the
+compact try above did, and both layouts routed with no detailed-routing
+violation. The ECO stage's report lines on the main layout::
+
+   PRBS count synchronizers: 0 first stages moved
+   SRAM pin stages: 0 buffers between feed, stage and pin removed
+   group round 1: latest sinks {core_clk 3.143} {lane_clk0 1.966} {lane_clk1 2.068} {lane_clk2 2.090} {lane_clk3 2.044} ns, 0 gated groups early
+
+The same fixes on the compact outline at density 0.55 overflowed again, by 376
+tracks at the notch line's north channel. Soft blockages over the two edge
+channels alone moved the cells into the gap (GRT-0116, 209% at 1256, 428 um).
+Blockages over the edge channels and over the gap beside both SRAMs (the setting
+CHANNEL_BLOCKAGES) gave no overflow in either global route, with the tightest area
+at 118% in the band. That is the compact configuration (run 28), the same layout at
+6 and at 8 threads.
+
+Run 28: both outlines routed
+============================
+
+``make final gds clock-trees`` of b8a28f6 for each configuration, ECO readings and
+the project's own clock-tree script in func mode:
+
+====================================== ================== ================== ==================
+Figure                                 Run 25 (1.1)       Main, run 28       Compact, run 28
+====================================== ================== ================== ==================
+ECO setup, func ss                     +0.324 ns          +0.323 ns          +0.356 ns
+ECO hold, ff                           +0.152 ns          +0.125 ns          +0.108 ns
+PRBS first stages moved by the ECO     6                  0                  0
+SRAM pin buffers removed by the ECO    4                  0                  0
+Gated groups early, ECO round 1        5 (6 buffers)      0                  0
+core_clk skew, insertion               0.467, 3.122 ns    0.485, 3.142 ns    0.354, 3.421 ns
+Lane skew, worst                       0.445 ns (lane 1)  0.339 ns (lane 1)  0.338 ns (lane 2)
+Lane insertion, latest                 2.336 ns           2.089 ns           2.131 ns
+Placed utilization                     46.34%             46.34%             59.39%
+Global route overflow                  0                  0                  0
+Router violations after the ECO        0                  0                  0
+====================================== ================== ================== ==================
+
+Lane 1's earliest sink is now a capture register and its latest a gated
+elastic entry, so the rest of its skew is the lane's own spread of registers. The
+compact core_clk tree is 0.28 ns later than the main one, within the 3.5 ns limit
+and 0.12 ns over the 3.3 ns aim. Its earliest sink is a trim SRAM's clock pin and
+its latest a register of the register port, which spreads east of the band with
+the equalizer as the plan says.
+
+A sign-off run of the compact layout's layout and timing groups (``--only
+slack,clocks,electrical,power,layout``) passed with setup +0.452 ns, hold
++0.091 ns and 102.35 mW (estimates, typical-only SRAM views). The routed picture is
+runs/aldan_scp_compact_layout.png.
+
+Run 29: release 1.2 from a clean clone
+======================================
+
+See the runs table for the figures of the clean-clone ``make signoff`` of the
+release commit, which builds both configurations.

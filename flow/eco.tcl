@@ -255,6 +255,53 @@ proc net_driver {net} {
   return NULL
 }
 
+# A leaf buffer already at clkbuf_16 can still leave its far clock pins over
+# the limit. On the main layout of release 1.2 one drove seven registers along
+# the trims' central channel, 513 um wide, from its east end, and they read
+# 166.6 ps at tt at sign-off. Such a buffer moves to the middle of its loads.
+# Given the far half of the loads as a second clkbuf_16 on the same input, the
+# parent slowed and core_clk's latest sink came 0.13 ns later.
+extract_slow
+set before [masters]
+set moved_nets {}
+global_route -start_incremental
+foreach driver [slow_clock_drivers $::env(CLOCK_PIN_SLEW)] {
+  if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+    continue
+  }
+  set net [[$driver findITerm X] getNet]
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] ni {CLK GATE_N clk0 clk1}} {
+        set leaf 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {!$leaf || [llength $xs] < 2} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $driver setLocation $x $y
+  dict unset before [$driver getName]
+  lappend moved_nets $net [[$driver findITerm A] getNet]
+}
+note "leaves at clkbuf_16 with pins over $::env(CLOCK_PIN_SLEW) ns: [expr {[llength $moved_nets] / 2}] moved to the middle of their loads"
+if {[llength $moved_nets]} {
+  place_changes $before
+  drop_wires $moved_nets
+}
+global_route -end_incremental
+if {[llength $moved_nets]} {
+  route_changes
+}
+
 # The PRBS error counts' synchronizers are held to 2.0 ns from the launching
 # clock pin, the constraints' bound for a spread of 1.0 ns. The repairs put some
 # first stages behind a buffer that also drives the scan chain's next flop, and

@@ -39,15 +39,22 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 23  ECO: SRAM pin stages freed             GDS, timing groups +0.376    0        +0.147    0                  102.37 mW, SRAM pins 0.0307 ns
 24  clean clone (5bd6143)                  GDS, SIGNOFF PASS  +0.376    0        +0.147    0        0         102.37 mW, own steps 6 of 6
 25  release, clean clone (6bbc2ca)         GDS, SIGNOFF PASS  +0.376    0        +0.147    0        0         102.37 mW, mutants 29 of 30
+26  compact floorplan, density 0.65        global route       not timed                    312                59.41%, 3.438 mm² die
+27  causes fixed, main, met2 5% held back  global route       not timed                    3                  46.34%
+28  main, fixes, met2 full (b8a28f6)       GDS, ECO reading   +0.323    0        +0.125    0        0         skew 0.485 ns, lane 0.339
+28  compact, blockages (b8a28f6)           GDS, ECO reading   +0.356    0        +0.108    0        0         59.39%, skew 0.354 ns
+29  clean clone, main (2515cfe)            GDS, SIGNOFF FAIL  +0.447    0        +0.118    0        0         103.05 mW, clock pins 166.6 ps
+29  clean clone, compact (2515cfe)         GDS, SIGNOFF PASS  +0.452    0        +0.091    0        0         102.35 mW, 3.438 mm²
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
 r04_route_congestion.rst, r05_second_signoff.rst, r06_clean_signoff.rst,
 r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst,
 r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15),
-r16_release_1_1.rst (runs 16 to 19) and r20_eco_closure.rst (runs 20 on).
+r16_release_1_1.rst (runs 16 to 19), r20_eco_closure.rst (runs 20 to 25) and
+r26_compact_outline.rst (runs 26 on).
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
-full run (run 25, the same as run 24's). layout.png is the routed layout of runs 24
+full run (run 29, both configurations). layout.png is the routed layout of runs 24
 and 25 and placement.png the
 placed one, which the ECO stage does not change, both from the flow's own picture
 steps.

@@ -126,5 +126,20 @@ runs/aldan_scp_compact_layout.png.
 Run 29: release 1.2 from a clean clone
 ======================================
 
-See the runs table for the figures of the clean-clone ``make signoff`` of the
-release commit, which builds both configurations.
+``make signoff RECORD=--record THREADS=8`` in a fresh clone of 2515cfe, which
+builds both configurations (80 minutes). aldan_scp_compact gave SIGNOFF PASS
+with 30 checks, setup +0.452 ns, hold +0.091 ns and 102.35 mW, and its own steps
+passed. aldan_scp failed on clocks alone::
+
+   FAIL  clocks       24 of 27 items passed, 1070 s
+           fail slew/func/tt_025C_1v80: 166.58 ps (at most 150), u_lane3.pair[17]$_DFF_PP0_/CLK; 7 of 5743 pins over
+
+The seven pins are the loads of one clkbuf_16 leaf of core_clk, which the builder
+put at the east end of its registers along the trims' central channel (777 to
+1290 um). The ECO stage had already reported it among the clock buffers it could
+not size further. A new ECO step moves such a leaf to the middle of its loads
+(8730392). Given a second clkbuf_16 on the same input instead, or applied to a
+buffer that drives other buffers, core_clk's latest sink came 0.13 to 0.20 ns
+later, so the step takes leaves alone. On the rebuilt layout one leaf moved, and
+the clock-tree script gave the figures of run 28 again. Its sign-off was started
+and had not ended when this record was written.

@@ -18,6 +18,41 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
+Release 1.2 is not signed off yet. It adds aldan_scp_compact, the same netlist on
+a 2606.36 by 1319.20 um die (3.438 mm² against the goal of 3.44 mm², 59.39%
+placed), and fixes at their cause four faults that the ECO stage of 1.1 undid
+(runs/r26_compact_outline.rst). A clean-clone `make signoff` of 2515cfe (run 29,
+both configurations, 80 minutes on 8 threads) gave **SIGNOFF PASS (30 checks)**
+for aldan_scp_compact, with its four own steps passing, and **SIGNOFF FAIL** for
+aldan_scp, on clocks alone: seven core_clk pins of one leaf along the trims'
+central channel read 166.58 ps at tt against 150 ps (u_lane3.pair[17]). Of the ten
+own steps, nine passed. Commit 8730392 moves that leaf to the middle of its loads in
+the ECO stage, which leaves the tree figures as they were (0.485 ns skew, 3.142 ns
+insertion); a sign-off run of that layout was started and had not ended when this
+was written, and neither configuration has had its `--release` try. Release 1.1
+(6bbc2ca) stands.
+
+| Figure (run 29) | aldan_scp | aldan_scp_compact |
+|---|---|---|
+| Sign-off verdict | FAIL, clocks (clock-pin slew at tt) | SIGNOFF PASS, 30 checks |
+| Setup, worst of every mode and corner | +0.447 ns | +0.452 ns |
+| Hold, worst | +0.118 ns | +0.091 ns |
+| Power, workload (estimate) | 103.05 mW | 102.35 mW |
+| core_clk skew, insertion (own script) | 0.485, 3.142 ns | 0.354, 3.421 ns |
+| Lane skew worst, insertion latest | 0.339 ns (lane 1), 2.089 ns | 0.338 ns (lane 2), 2.131 ns |
+| Die area | 4.422 mm² | 3.438 mm² (goal 3.44) |
+| Placed utilization (target) | 46.34% (46) | 59.39% (60) |
+| ECO undo steps (PRBS stages, SRAM pin buffers, early groups) | 0, 0, 0 | 0, 0, 0 |
+
+The compact core_clk insertion is within the 3.5 ns limit and 0.12 ns over the
+3.3 ns aim. Its views are in views/ beside the main ones and keep the cell name
+aldan_scp, so a chip takes one of the two. CI (`make ci THREADS=8`) now also
+places the compact outline, checks its floorplan and runs early sign-off on it,
+and parses every .rst file; it passed 14 of 14 steps in 13 minutes from a clean
+clone, with a sign-off run of 8 threads beside it.
+
+### Release 1.1
+
 Release 1.1 adds clock gating for power. The sign-off command gives
 **SIGNOFF PASS (30 checks passed)** on commit 6bbc2ca, from `make signoff` in a fresh
 clone with an empty build folder (run 25, 43 minutes on 8 threads), and all six own

@@ -1,5 +1,5 @@
 ===========================================================================
-Runs 26 to 29: the compact outline, and the ECO's undo steps at their cause
+Runs 26 to 30: the compact outline, and the ECO's undo steps at their cause
 ===========================================================================
 
 Release 1.2 adds aldan_scp_compact, the netlist of release 1.1 on a core of
@@ -141,5 +141,12 @@ not size further. A new ECO step moves such a leaf to the middle of its loads
 (8730392). Given a second clkbuf_16 on the same input instead, or applied to a
 buffer that drives other buffers, core_clk's latest sink came 0.13 to 0.20 ns
 later, so the step takes leaves alone. On the rebuilt layout one leaf moved, and
-the clock-tree script gave the figures of run 28 again. Its sign-off was started
-and had not ended when this record was written.
+the clock-tree script gave the figures of run 28 again. Sign-off's clocks and
+slack groups on that layout (run 30) still failed, on seven pins of another leaf,
+which the ECO's own reading at ss had not flagged::
+
+   FAIL  clocks       24 of 27 items passed, 244 s
+           fail slew/func/tt_025C_1v80: 160.2 ps (at most 150), u_lane2.line_word[6]$_DFF_P_/CLK; 7 of 5743 pins over
+
+So the step's trigger, the ECO's slew reading at ss against 0.2 ns, misses leaves
+that sign-off reads over 150 ps at tt. That is open.

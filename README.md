@@ -28,8 +28,10 @@ aldan_scp, on clocks alone: seven core_clk pins of one leaf along the trims'
 central channel read 166.58 ps at tt against 150 ps (u_lane3.pair[17]). Of the ten
 own steps, nine passed. Commit 8730392 moves that leaf to the middle of its loads in
 the ECO stage, which leaves the tree figures as they were (0.485 ns skew, 3.142 ns
-insertion); a sign-off run of that layout was started and had not ended when this
-was written, and neither configuration has had its `--release` try. Release 1.1
+insertion). It is not the fix: sign-off's clocks group on that layout
+(`--only clocks,slack`) still failed, with seven pins of another leaf at 160.2 ps
+(u_lane2.line_word[6]), which the ECO's reading at ss had not flagged. Neither
+configuration has had its `--release` try. Release 1.1
 (6bbc2ca) stands.
 
 | Figure (run 29) | aldan_scp | aldan_scp_compact |

@@ -45,7 +45,7 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 28  compact, blockages (b8a28f6)           GDS, ECO reading   +0.356    0        +0.108    0        0         59.39%, skew 0.354 ns
 29  clean clone, main (2515cfe)            GDS, SIGNOFF FAIL  +0.447    0        +0.118    0        0         103.05 mW, clock pins 166.6 ps
 29  clean clone, compact (2515cfe)         GDS, SIGNOFF PASS  +0.452    0        +0.091    0        0         102.35 mW, 3.438 mm²
-30  ECO leaf moved, main (8730392)        GDS, clocks FAIL   +0.447    0        +0.110    0                  clock pins 160.2 ps
+30  ECO leaf moved, main (8730392)         GDS, clocks FAIL   +0.447    0        +0.110    0                  clock pins 160.2 ps
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,

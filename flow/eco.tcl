@@ -260,10 +260,50 @@ proc net_driver {net} {
 # the trims' central channel, 513 um wide, from its east end, and they read
 # 166.6 ps at tt at sign-off. Such a buffer moves to the middle of its loads.
 # Given the far half of the loads as a second clkbuf_16 on the same input, the
-# parent slowed and core_clk's latest sink came 0.13 ns later.
+# parent slowed and core_clk's latest sink came 0.13 ns later. Moved to the
+# middle alone (run 30), the same leaf still read 160.2 ps: four of its
+# registers lay beside the parent's other leaves, 260 um east of the middle.
+# So a register that lies nearer a sibling leaf (a buffer on the same parent
+# net that clocks registers alone) than the middle of its own leaf's loads goes
+# over to that sibling first, until none does, and the leaf then moves to the
+# middle of what it keeps.
+proc register_leaf {inst} {
+  if {![string match *__clkbuf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "CLK"
+        || ![regexp {__e?s?df} [[[$iterm getInst] getMaster] getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+proc load_middle {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] found px py
+  return [expr {abs($px - $x) + abs($py - $y)}]
+}
 extract_slow
 set before [masters]
 set moved_nets {}
+set moved_leaves {}
 global_route -start_incremental
 foreach driver [slow_clock_drivers $::env(CLOCK_PIN_SLEW)] {
   if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
@@ -286,13 +326,54 @@ foreach driver [slow_clock_drivers $::env(CLOCK_PIN_SLEW)] {
   if {!$leaf || [llength $xs] < 2} {
     continue
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set parent [[$driver findITerm A] getNet]
+  set siblings {}
+  foreach iterm [$parent getITerms] {
+    set other [$iterm getInst]
+    if {[$iterm isInputSignal] && [$other getName] ne [$driver getName] && [register_leaf $other]} {
+      lappend siblings [$other findITerm X]
+    }
+  }
+  set handed 0
+  while {[llength $siblings]} {
+    lassign [load_middle $net] x y
+    set move {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set own [distance $iterm $x $y]
+      set best {}
+      foreach sibling $siblings {
+        lassign [$sibling getAvgXY] found sx sy
+        set d [distance $iterm $sx $sy]
+        if {$d < $own} {
+          set own $d
+          set best $sibling
+        }
+      }
+      if {$best ne {}} {
+        lappend move $iterm $best
+      }
+    }
+    if {![llength $move] || [llength $move] / 2 >= [llength [$net getITerms]] - 2} {
+      break
+    }
+    foreach {iterm sibling} $move {
+      $iterm disconnect
+      $iterm connect [$sibling getNet]
+      lappend moved_nets [$sibling getNet]
+      note "[[$iterm getInst] getName]/CLK: from [$driver getName] to the sibling leaf [[$sibling getInst] getName]"
+      incr handed
+    }
+  }
+  lassign [load_middle $net] x y
   $driver setLocation $x $y
   dict unset before [$driver getName]
-  lappend moved_nets $net [[$driver findITerm A] getNet]
+  lappend moved_nets $net $parent
+  lappend moved_leaves [$driver getName]
 }
-note "leaves at clkbuf_16 with pins over $::env(CLOCK_PIN_SLEW) ns: [expr {[llength $moved_nets] / 2}] moved to the middle of their loads"
+note "leaves at clkbuf_16 with pins over $::env(CLOCK_PIN_SLEW) ns: [llength $moved_leaves] moved to the middle of their loads"
 if {[llength $moved_nets]} {
   place_changes $before
   drop_wires $moved_nets
@@ -300,6 +381,8 @@ if {[llength $moved_nets]} {
 global_route -end_incremental
 if {[llength $moved_nets]} {
   route_changes
+  extract_slow
+  note "after the leaf step: [llength [slow_clock_drivers $::env(CLOCK_PIN_SLEW)]] clock buffers with pins over $::env(CLOCK_PIN_SLEW) ns"
 }
 
 # The PRBS error counts' synchronizers are held to 2.0 ns from the launching

@@ -46,6 +46,7 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 29  clean clone, main (2515cfe)            GDS, SIGNOFF FAIL  +0.447    0        +0.118    0        0         103.05 mW, clock pins 166.6 ps
 29  clean clone, compact (2515cfe)         GDS, SIGNOFF PASS  +0.452    0        +0.091    0        0         102.35 mW, 3.438 mm²
 30  ECO leaf moved, main (8730392)         GDS, clocks FAIL   +0.447    0        +0.110    0                  clock pins 160.2 ps
+31  registers to sibling leaves (70c3a8e)  GDS, clocks PASS   +0.447    0        +0.107    0                  clock pins 136.9 ps
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,

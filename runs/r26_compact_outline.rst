@@ -148,5 +148,39 @@ which the ECO's own reading at ss had not flagged::
    FAIL  clocks       24 of 27 items passed, 244 s
            fail slew/func/tt_025C_1v80: 160.2 ps (at most 150), u_lane2.line_word[6]$_DFF_P_/CLK; 7 of 5743 pins over
 
-So the step's trigger, the ECO's slew reading at ss against 0.2 ns, misses leaves
-that sign-off reads over 150 ps at tt. That is open.
+It was the same leaf, clkbuf_leaf_104 of core_clk, moved to the middle of its
+loads, not another one. Read again on that layout with sign-off's parasitics, its
+seven pins were at 159 to 161 ps at tt and 251 to 253 ps at ss, so the ECO's
+reading at ss had flagged it, and the move had not been enough. Four of the seven
+registers (u_lane2.line_word[3] to [6], 1158 to 1291 um) lay beside the parent's
+twelve other leaves at 1292 to 1361 um, and the two lane 3 registers 500 um to the
+west, 113 um above and below the channel. From the middle, the leaf still drove
+about 800 um of wire.
+
+Run 31: registers handed to a sibling leaf
+==========================================
+
+Before a slow leaf moves, each register that lies nearer a sibling leaf (another
+buffer on the same parent net that clocks registers alone) than the middle of its
+own leaf's loads now goes over to that sibling, and the test is repeated on what
+the leaf keeps (70c3a8e). On the main layout the four line_word registers went to
+clkbuf_leaf_105 and clkbuf_leaf_107, and the leaf moved to the middle of the three
+registers it kept::
+
+   u_lane2.line_word\[3\]$_DFF_P_/CLK: from clkbuf_leaf_104_core_clk_trunk_1 to the sibling leaf clkbuf_leaf_105_core_clk_trunk_1
+   leaves at clkbuf_16 with pins over 0.2 ns: 1 moved to the middle of their loads
+   after the leaf step: 1 clock buffers with pins over 0.2 ns
+
+The buffer still listed drives clock gates, not registers, and is not a leaf. The
+clock-tree script gave the figures of run 28 again (core_clk 0.485 ns of skew and
+3.142 ns of insertion, lanes at most 0.339 ns). Sign-off's clocks and slack
+groups (``--only clocks,slack``) passed::
+
+   PASS  slack        66 of 66 items passed, 135 s
+   PASS  clocks       27 of 27 items passed, 223 s
+   slew/func/tt_025C_1v80: 136.86 ps (at most 150), u_lane3.pair[23]$_DFF_PP0_/CLK; 0 of 5743 pins over
+
+Setup was +0.447 ns and hold +0.107 ns. The compact layout, rebuilt with the same
+ECO, moved no leaf and gave the views of run 28 again, byte for byte. The main
+views were rebuilt with ``make handoff-commit`` (db09bbf); the abstract is
+unchanged, and the models are within 8.7 ps of the block's own timing.

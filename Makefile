@@ -52,7 +52,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all docs synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
+.PHONY: all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -104,6 +104,14 @@ $(STAMPS)/bench.pass: $(STAMPS)/bench.sha256
 	@touch $@
 
 bench: $(STAMPS)/bench.pass
+
+# congestion map of the global route, from the router's guides
+CONGESTION_PICTURE := runs/$(CONFIGURATION)_congestion.png
+
+congestion-map: $(LAYOUT_DIR)/7_groute.odb
+	$(PYTHON) scripts/congestion_map.py --def $(LAYOUT_DIR)/7_groute.def --guide $(LAYOUT_DIR)/7_groute.guide \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) --title "$(CONFIGURATION), global route" \
+	  --output $(CONGESTION_PICTURE)
 
 # every reStructuredText file of the repository, read as docutils reads it
 docs:

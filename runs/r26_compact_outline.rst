@@ -28,6 +28,26 @@ The congestion report names the load_slew chains that the repair hung between
 the band and the cells over the trims (up to 38 gcells each), and the notch cache
 and window nets. The placement picture is runs/aldan_scp_compact_placement.png.
 
+The congestion map of this run, runs/aldan_scp_compact_run26_congestion.png, was
+drawn later from a rebuild of 5f4c73e at 8 threads, which gave the same 312 tracks
+of overflow on 230 gcells. It shows the placement density after the tree and
+repair, with the overflowed gcells in red at the mouth of the notch line's north
+channel and down the gap between the trims and the line::
+
+   python3 scripts/congestion_map.py --def 6_repair.def --congestion-report reports/7_congestion.rpt \
+     --lef ... --title "aldan_scp_compact, run 26, density 0.65" --output runs/aldan_scp_compact_run26_congestion.png
+   report: 230 entries on 230 gcells, total overflow 312, worst gcell (1342.0, 1259.2) um overflow 3
+
+The maps of the routed layouts, from ``make congestion-map`` with the router's
+guides, count the wires that cross each gcell edge on met1 to met4 against that
+edge's tracks (runs/aldan_scp_congestion.png, runs/aldan_scp_compact_congestion.png).
+No gcell edge is over in either, as the router reported. The fullest are on met3 in
+the equalizer, at 9 of 10 tracks in the main layout and 10 of 11 in the compact
+one, and 1.02% of the compact's open gcells are over 0.8 against 0.36% of the
+main's. The map takes the raw track count as capacity, without the router's
+derating or the grid's straps, so it reads lower than the router's own figure
+(118% of what detailed routing can fill at the compact's tightest area).
+
 Attempts, each judged at global route after the tree and repair:
 
 =============================================== ======== ==================================

@@ -335,8 +335,13 @@ Compact derivative
      - Both edge channels kept, the band planned at 370 um (363 um on the SRAM
        routing grid), the coefficient SRAM under the notch line, and the gain,
        tracker and DAC logic south of the gain table.
-     - The compact's floorplan record and first global route with no overflow;
-       the floorplan check's middle band, coefficient slot, channels and keep-outs
+     - The compact's floorplan record and the floorplan check's middle band,
+       coefficient slot, channels and keep-outs. The first global route (run 26)
+       did not pass: it overflowed by 312 tracks, with notch logic over the trims
+       and in the notch line's north channel. With a placement density of 0.55
+       and soft blockages over both edge channels and the gap beside the SRAMs,
+       global routing had no overflow (runs 27 and 28), and the congestion maps
+       of runs 26 and 32 show both
    * - D2
      - A floorplan check holding the derivative to the main configuration's 46%
        would fail it on every landing, while its outline is derived from 60%.
@@ -357,7 +362,8 @@ Compact derivative
        corner would undo D1's fix and is kept as the answer should the band
        overflow.
      - The compact's global placement and global route (overflow and the
-       tightest area), and its routed run's congestion
+       tightest area), and its routed layout's congestion map (no gcell edge
+       over, the fullest at 10 of 11 met3 tracks in the equalizer)
    * - D4
      - The die of 2606.36 by 1319.20 um is 1.976:1, and with margins of 20 um it
        would be 3.444 mm², over the 3.44 mm² goal. It meets the goal by 0.05%

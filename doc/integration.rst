@@ -3,22 +3,22 @@ Aldan-SCP integration
 =========================
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
-sky130hd layout of 34,902 placed cells by the flow's count (57,636 by the
-sign-off command's, run 25) and seven SRAM macros, routed on met1 to met4, with its
+sky130hd layout of 34,900 placed cells by the flow's count (54,171 by the
+sign-off command's, run 32) and seven SRAM macros, routed on met1 to met4, with its
 own grid inside a met4 and met5 ring. The chip places it as a macro and joins it on
 all four edges. Its function, clocks and budgets are set out in the plan
 (*Aldan-SCP block plan*), and its ports and registers in the interface
 specification (*Aldan-SCP interface*).
 
-Unless a table names another run, the figures come from run 25. That is
-``make signoff`` of commit 6bbc2ca in a fresh clone, whose layout is built by the
+Unless a table names another run, the figures come from run 32. That is
+``make signoff`` of commit db09bbf in a fresh clone, whose layout is built by the
 flow of that commit and whose committed views are the ones ``make handoff``
 built from that layout. Every table that a build gives is printed by
 ``make integration-figures`` in the form used here, together with the files it was
-read from. Sign-off figures come from the sign-off command's report of the same
-run, whose verdict was PASS with 30 checks passed. The tables were printed from an
-earlier build of the same flow, whose final DEF and parasitics were byte for byte
-those of run 25.
+read from, and the tables here were printed in that clone. Sign-off figures come
+from the sign-off command's report of the same run, whose verdict was PASS with
+30 checks passed. The same netlist also comes on a smaller outline,
+aldan_scp_compact, described at the end.
 
 Views
 =====
@@ -101,30 +101,30 @@ test            south met2  18   0.14 x 0.49 x 1440.49 to 1511.33
 ========= ===== ================= ====================
 Clock pin Layer Centre (um)       Capacitance, ss (fF)
 ========= ===== ================= ====================
-core_clk  met2  (1477.75, 0.24)   10.6
-lane_clk0 met3  (0.40, 1312.74)   10.1
+core_clk  met2  (1477.75, 0.24)   10.5
+lane_clk0 met3  (0.40, 1312.74)   10.2
 lane_clk1 met3  (0.40, 938.74)    10.3
-lane_clk2 met3  (0.40, 564.74)    10.1
-lane_clk3 met3  (0.40, 190.74)    10.2
+lane_clk2 met3  (0.40, 564.74)    10.5
+lane_clk3 met3  (0.40, 190.74)    10.4
 dac_fclk  met3  (2955.56, 747.66) output
 ========= ===== ================= ====================
 
 The other inputs load the top as follows in the ss model. The lane data inputs are
-the heaviest, mostly through the wire from the pin to the port buffer. In the test
-group test_mode (21.3 fF) and scan_en (11.7 fF) stand out, and the scan inputs are
-under 8 fF.
+the heaviest, mostly through the wire from the pin to the port buffer. In the
+test group test_mode and scan_en stand out (up to 16.5 fF), and the scan inputs
+are lighter.
 
 =============== ==== ============
 Group           Pins Capacitance
 =============== ==== ============
-lane 0          27   33.8 to 47.3
-lane 1          27   9.5 to 44.2
-lane 2          27   30.9 to 51.3
-lane 3          27   9.4 to 47.1
-register port   44   3.9 to 7.0
-rev_sync        1    5.2 to 5.2
-clock and reset 1    7.6 to 7.6
-test            10   4.9 to 21.3
+lane 0          27   4.8 to 43.1
+lane 1          27   4.9 to 37.6
+lane 2          27   26.5 to 47.3
+lane 3          27   9.4 to 42.4
+register port   44   4.1 to 16.0
+rev_sync        1    5.8 to 5.8
+clock and reset 1    8.3 to 8.3
+test            10   4.4 to 16.5
 =============== ==== ============
 
 Supplies and the ring
@@ -170,28 +170,28 @@ the models' own clock tree figures, without the 5% derate.
 ========= ===== ============ ============ ============
 Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ===== ============ ============ ============
-core_clk  4529  2.58 to 3.05 1.40 to 1.72 0.92 to 1.15
-lane_clk0 307   1.68 to 1.97 0.90 to 1.03 0.59 to 0.67
-lane_clk1 307   1.60 to 2.05 0.86 to 1.09 0.57 to 0.71
-lane_clk2 307   1.78 to 2.06 0.95 to 1.08 0.62 to 0.70
-lane_clk3 307   1.97 to 2.26 1.03 to 1.22 0.67 to 0.81
-dac_fclk  port  3.42         1.92         1.29
+core_clk  4529  2.58 to 3.07 1.44 to 1.68 0.95 to 1.12
+lane_clk0 307   1.68 to 1.89 0.89 to 0.99 0.59 to 0.65
+lane_clk1 307   1.65 to 1.99 0.89 to 1.05 0.59 to 0.69
+lane_clk2 307   1.82 to 2.01 0.96 to 1.06 0.63 to 0.69
+lane_clk3 307   1.84 to 1.97 0.96 to 1.06 0.63 to 0.71
+dac_fclk  port  3.43         1.93         1.29
 ========= ===== ============ ============ ============
 
 With the block's 5% early and late derate the extremes widen as follows. The
-clock-tree script of run 25, which also counts the buf_4 that the constraints put
-on the port (0.08 ns at ss), gives 3.122 ns for core_clk's latest register against
-the 3.5 ns target, and a skew of 0.467 ns against the specification's 0.6 ns.
+clock-tree script of run 32, which also counts the buf_4 that the constraints put
+on the port (0.08 ns at ss), gives 3.142 ns for core_clk's latest register against
+the 3.5 ns target, and a skew of 0.485 ns against the specification's 0.6 ns.
 
 ========= ===== ============ ============ ============
 Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ===== ============ ============ ============
-core_clk  4529  2.45 to 3.20 1.33 to 1.81 0.88 to 1.20
-lane_clk0 307   1.59 to 2.07 0.85 to 1.08 0.56 to 0.71
-lane_clk1 307   1.52 to 2.15 0.81 to 1.14 0.54 to 0.75
-lane_clk2 307   1.70 to 2.16 0.90 to 1.13 0.59 to 0.74
-lane_clk3 307   1.87 to 2.37 0.97 to 1.29 0.63 to 0.85
-dac_fclk  port  3.25 to 3.59 1.82 to 2.02 1.22 to 1.35
+core_clk  4529  2.45 to 3.22 1.37 to 1.77 0.91 to 1.18
+lane_clk0 307   1.59 to 1.99 0.84 to 1.04 0.56 to 0.68
+lane_clk1 307   1.57 to 2.09 0.84 to 1.11 0.56 to 0.73
+lane_clk2 307   1.73 to 2.11 0.91 to 1.11 0.60 to 0.73
+lane_clk3 307   1.75 to 2.07 0.91 to 1.11 0.60 to 0.74
+dac_fclk  port  3.26 to 3.60 1.83 to 2.02 1.23 to 1.36
 ========= ===== ============ ============ ============
 
 The core_clk tree is built with twelve sink clustering bounds, and the flow keeps the
@@ -211,17 +211,17 @@ dac_data, and the chip must route the two to the DAC with matched delay.
 In shift and capture the lane trees hang on core_clk through a branch of three
 clock buffer stages along the west edge and the lane clock muxes, so the lane
 registers then see core_clk later than the core side does. The clock-tree script
-of run 25 gives these arrivals at ss_100C_1v60, without derate.
+of run 32 gives these arrivals at ss_100C_1v60, without derate.
 
 ================= ===== ============ =========
 Part of core_clk  Sinks Arrival (ns) Skew (ns)
 ================= ===== ============ =========
-core side         4529  2.66 to 3.12 0.467
-lane 0            307   3.51 to 3.81 0.292
-lane 1            307   3.44 to 3.88 0.445
-lane 2            307   3.62 to 3.89 0.270
-lane 3            307   3.81 to 4.10 0.288
-every sink        5757  2.66 to 4.10 1.446
+core side         4529  2.66 to 3.14 0.485
+lane 0            307   3.48 to 3.69 0.212
+lane 1            307   3.44 to 3.78 0.339
+lane 2            307   3.62 to 3.81 0.194
+lane 3            307   3.64 to 3.77 0.128
+every sink        5757  2.66 to 3.81 1.152
 ================= ===== ============ =========
 
 The block is timed with this tree in both modes, so the tester only has to deliver
@@ -261,10 +261,10 @@ test_mode                   held 0                         held 1               
 =========================== ============================== ================================ ================================
 
 The register pins that stand for the mean arrival of core_clk are named in the
-written constraint files. In run 25's layout they are
-``u_eq.group_sum[0][1][20]$_DFF_P_/CLK`` in func mode and
-``u_regs.gain_fixed[0]$_DFF_PP0_/CLK`` in shift and capture mode, and a top prefixes
-them with the block's instance name.
+written constraint files. In run 32's layout they are
+``u_notch.x_d1[1][10]$_DFF_P_/CLK`` in func mode and
+``u_regs.command_data[26]$_DFF_P_/CLK`` in shift and capture mode, and a top
+prefixes them with the block's instance name.
 
 Reading the timing models
 -------------------------
@@ -282,37 +282,41 @@ early and 1.05 late on the block's instance, and no check derate, because the se
 and hold arcs already carry theirs. The model has no common clock path to credit, so
 the DAC check at the top is then pessimistic by the derate of the tree that dac_data
 and dac_fclk share. The checks of ``make handoff`` compare exactly these readings
-with the block's own timing, and in run 25 found the models within 9.1 ps
+with the block's own timing, and in run 32 found the models within 8.7 ps
 everywhere.
 
 The worst setup and hold times at the pins, in ns and without the uncertainty, are
 these. A negative setup time means the data may arrive after the clock edge at the
-pin, and a negative hold time that it may change before it. The hold repair put
-delay on the lane 1 and lane 2 inputs for shift mode, where their registers take
-core_clk later than the mean arrival that the budget counts from, which is why
-those lanes show larger setup times and negative hold times here.
+pin, and a negative hold time that it may change before it. Lane 1's inputs
+carry the most delay from the hold repair of shift mode, where the lane registers
+take core_clk later than the mean arrival that the budget counts from, so its
+setup time is the largest.
 
 ======== ============ ============ ============
 Inputs   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ======== ============ ============ ============
-lane 0   2.24 / 0.19  1.16 / 0.14  0.77 / 0.09
-lane 1   2.66 / -0.74 1.27 / -0.34 0.80 / -0.24
-lane 2   2.36 / -0.59 1.18 / -0.26 0.76 / -0.20
-lane 3   2.54 / 0.13  1.30 / 0.09  0.87 / 0.05
-rev_sync -0.36 / 1.29 -0.32 / 0.79 -0.26 / 0.55
+lane 0   1.75 / 0.19  0.75 / 0.15  0.47 / 0.10
+lane 1   2.44 / 0.20  1.07 / 0.15  0.68 / 0.10
+lane 2   1.75 / 0.24  0.76 / 0.17  0.48 / 0.11
+lane 3   1.99 / 0.23  0.86 / 0.17  0.53 / 0.11
+rev_sync -0.92 / 1.79 -0.59 / 1.03 -0.42 / 0.71
 ======== ============ ============ ============
 
 At the DAC pins, dac_fclk and dac_data arrive as follows after core_clk at its pin,
 derated, with the slack against the 5.0 ns and 1.0 ns budget counted without
 common-path credit.
 
-============ ============ ============ =========== ==========
-Corner       dac_fclk     dac_data     Setup slack Hold slack
-============ ============ ============ =========== ==========
-ss_100C_1v60 3.25 to 3.59 8.25 to 9.83 +0.52       +3.61
-tt_025C_1v80 1.82 to 2.02 4.44 to 5.24 +3.69       +1.37
-ff_n40C_1v95 1.22 to 1.35 2.93 to 3.50 +4.82       +0.53
-============ ============ ============ =========== ==========
+============ ============ ============= =========== ==========
+Corner       dac_fclk     dac_data      Setup slack Hold slack
+============ ============ ============= =========== ==========
+ss_100C_1v60 3.26 to 3.60 8.18 to 10.11 +0.24       +3.53
+tt_025C_1v80 1.83 to 2.02 4.41 to 5.21  +3.72       +1.33
+ff_n40C_1v95 1.23 to 1.36 2.93 to 3.50  +4.83       +0.52
+============ ============ ============= =========== ==========
+
+The setup slack at ss is 0.28 ns smaller than in release 1.1 (+0.52 ns), because
+the latest dac_data bit reaches its pin 0.28 ns later. The sign-off command's
+timing of the same budget, which credits the common clock path, passes.
 
 Asynchronous ports
 ------------------
@@ -328,16 +332,16 @@ within what is left of the 10 ns.
 ================================================= ============ ============ ============
 Ports                                             ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ================================================= ============ ============ ============
-register port inputs to their first flop          1.63         0.81         0.47
-reg_ack and reg_rdata from their flop's clock pin 2.76         1.43         0.93
-resets to their synchronizers                     3.48         1.88         1.24
-scan_in in func mode                              2.96         1.56         1.00
-scan_out in func mode                             6.65         3.46         2.28
+register port inputs to their first flop          1.29         0.64         0.36
+reg_ack and reg_rdata from their flop's clock pin 2.83         1.45         0.93
+resets to their synchronizers                     3.54         1.90         1.25
+scan_in in func mode                              2.88         1.50         0.94
+scan_out in func mode                             6.60         3.52         2.28
 ================================================= ============ ============ ============
 
 reg_rdata changes a core cycle (12.5 ns) or more before reg_ack rises. At the pins
-the data is therefore valid at least 9.4 ns before the acknowledge at ss, which is
-12.5 ns less the 2.56 ns of reg_rdata and the 0.49 ns of core_clk skew, with no
+the data is therefore valid at least 9.1 ns before the acknowledge at ss, which is
+12.5 ns less the 2.83 ns of reg_rdata and the 0.49 ns of core_clk skew, with no
 delay counted for reg_ack. The chip's wiring to the host may skew the two by less
 than that. The host must hold reg_write, reg_addr and reg_wdata stable from before
 it raises reg_req, as the interface specification requires.
@@ -351,7 +355,7 @@ the limit of 24. It was the same on every lane word of the bench's latency and
 resets runs, so the spread over resets and lane phases is 0 cycles. Counted from the
 first core_clk edge at or after the lane_clk edge that presents the pair at the pin,
 it is 20 to 22 cycles, depending on the lane phase within the receive window. These
-figures come from the bench check of the sign-off command in run 25 (19 of 19
+figures come from the bench check of the sign-off command in run 32 (19 of 19
 items passed, the twelve bench runs among them). A trim of T samples adds T
 samples.
 
@@ -362,37 +366,37 @@ Every Gray pointer and count crosses between a lane clock and core_clk through a
 two-flop synchronizer on each bit. The delay runs from the launching register's
 clock pin to the first stage, and the spread adds each launching register's own
 clock arrival. The limits are 10 ns and 1.0 ns. The figures are those of
-``make gray-crossings`` in run 25, at ss in func mode.
+``make gray-crossings`` in run 32, at ss in func mode.
 
 ======= ============= ==== ========= ====== ======
 Lane    Bus           Bits Max delay Spread Result
 ======= ============= ==== ========= ====== ======
-u_lane0 write pointer 4    0.874     0.084  PASS
-u_lane0 read pointer  4    2.372     0.089  PASS
-u_lane0 PRBS count    16   0.921     0.120  PASS
-u_lane1 write pointer 4    1.009     0.208  PASS
-u_lane1 read pointer  4    2.314     0.112  PASS
-u_lane1 PRBS count    16   0.907     0.112  PASS
-u_lane2 write pointer 4    0.872     0.066  PASS
-u_lane2 read pointer  4    2.520     0.115  PASS
-u_lane2 PRBS count    16   0.924     0.135  PASS
-u_lane3 write pointer 4    0.847     0.059  PASS
-u_lane3 read pointer  4    2.836     0.379  PASS
-u_lane3 PRBS count    16   0.886     0.123  PASS
+u_lane0 write pointer 4    0.805     0.048  PASS
+u_lane0 read pointer  4    2.365     0.077  PASS
+u_lane0 PRBS count    16   0.881     0.140  PASS
+u_lane1 write pointer 4    0.854     0.058  PASS
+u_lane1 read pointer  4    2.285     0.111  PASS
+u_lane1 PRBS count    16   0.892     0.120  PASS
+u_lane2 write pointer 4    0.804     0.034  PASS
+u_lane2 read pointer  4    2.634     0.105  PASS
+u_lane2 PRBS count    16   0.881     0.134  PASS
+u_lane3 write pointer 4    0.802     0.023  PASS
+u_lane3 read pointer  4    2.412     0.029  PASS
+u_lane3 PRBS count    16   0.879     0.155  PASS
 ======= ============= ==== ========= ====== ======
 
 Power and IR drop
 =================
 
-The power estimate is 102.37 mW at tt_025C_1v80 (sign-off power, run 25; 114.9 mW
-in run 10, before the clock gates). Its
+The power estimate is 103.06 mW at tt_025C_1v80 (sign-off power, run 32; 102.37 mW
+in run 25 and 114.9 mW in run 10, before the clock gates). Its
 workload is the bench's workload case from 22.46 to 78.98 us of simulated time, in
 which all four lanes carry a beam signal with noise at their own delays, the trims
 line them up, and the notch, delay tracker, LMS trim and gain schedule all run. The
-static drop is 16.4 mV, 0.91% of 1.80 V, on the worse rail, vssd1 (sign-off ir,
-run 25), with each SRAM counted at 5 mW. The drops of the block and of the chip
+static drop is 16.5 mV, 0.91% of 1.80 V, on the worse rail, vccd1 (sign-off ir,
+run 32), with each SRAM counted at 5 mW. The drops of the block and of the chip
 add, and the chip's budget is 3% per rail, so the chip's grid may drop at most
-2.09% (37.6 mV) from its supply to the block's pins.
+2.09% (37.5 mV) from its supply to the block's pins.
 
 Scan and test mode
 ==================
@@ -407,7 +411,7 @@ capture     1         0       capture pulses, core_clk at 25 MHz
 
 There are eight chains of 717 or 718 flops, from scan_in[0] to scan_out[0] up to
 scan_in[7] to scan_out[7]. A flush takes 718 shift cycles, and the scan shift
-simulation of run 25 (``make scan-sim`` on the placed netlist) shifted 1,500
+simulation of run 32 (``make scan-sim`` on the placed netlist) shifted 1,500
 cycles through every chain without a wrong bit. With test_mode set, core_clk
 clocks every flop through the lane clock muxes, so the lane clocks are not needed,
 and the port resets pass around their synchronizers. The tester must hold the
@@ -415,22 +419,22 @@ resets still while the chains shift and around a capture pulse. test_mode and
 scan_en are static within a mode.
 
 The sign-off command times all three modes, capture on its own constraints, and
-gave these slacks in run 25 (ns).
+gave these slacks in run 32 (ns).
 
 ============== ============ ============ ============
 Mode and check ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ============== ============ ============ ============
-func setup     +0.376       +1.223       +1.528
-func hold      +0.384       +0.286       +0.147
-shift setup    +3.934       +6.623       +7.763
-shift hold     +0.570       +0.286       +0.147
-capture setup  +3.934       +6.623       +7.763
-capture hold   +0.570       +0.286       +0.147
+func setup     +0.447       +1.267       +1.554
+func hold      +0.273       +0.203       +0.107
+shift setup    +3.585       +6.462       +7.662
+shift hold     +0.472       +0.210       +0.107
+capture setup  +3.585       +6.462       +7.662
+capture hold   +0.472       +0.210       +0.107
 ============== ============ ============ ============
 
 Shift and capture give the same worst slacks. In both modes the sign-off's port
-skew on core_clk is 1.073 ns at ss against the specification's 1.2 ns, from
-lane 3's marker register at 4.218 ns to the mean arrival of 3.144 ns. The timing
+skew on core_clk is 0.768 ns at ss against the specification's 1.2 ns, from
+lane 2's elastic entry 16 at 3.903 ns to the mean arrival of 3.135 ns. The timing
 models cover func mode only. A top times shift and capture with the netlist, the
 parasitics and the written constraints of that mode.
 
@@ -498,10 +502,10 @@ insertion delays rest on it too.
 
 The SRAM views are characterized for input slews from 0.00125 to 0.04 ns, and
 their setup, hold and clock-to-output tables are flat across that range. The
-address pins stay inside it (0.0307 ns at worst at tt in run 25, 0.0312 ns in
-run 10). ``make sram-slew-final`` reports every input pin class of every SRAM, and
-in run 25 read the clock pins at up to 0.123 ns, the data inputs at
-0.171 ns and the chip selects at 0.098 ns at tt, so the timer takes the view's
+address pins stay inside it (0.0318 ns at worst at tt in run 32, 0.0307 ns in
+run 25). ``make sram-slew-final`` reports every input pin class of every SRAM, and
+in run 32 read the clock pins at up to 0.123 ns, the data inputs at
+0.173 ns and the chip selects at 0.135 ns at tt, so the timer takes the view's
 figures well outside the slews they were characterized for. The SRAM input and
 output timing is an estimate on that count as well.
 
@@ -515,3 +519,125 @@ the committed views against the built ones passed in run 25. Its release run,
 which plants the three view faults, was tried on the layouts of runs 10, 19, 24 and
 25 (the last two identical), and gave SIGNOFF PASS with 32 checks passed each time,
 each fault refused by the view checks.
+
+Compact outline
+===============
+
+``aldan_scp_compact`` is the same netlist on a smaller outline, for a chip with
+less room. It is built by the same flow with its own settings
+(``make CONFIGURATION=aldan_scp_compact``), and its views are
+``views/aldan_scp_compact.lef`` and ``views/aldan_scp_compact_<corner>.lib``. The
+cell in both is still named ``aldan_scp``, so a chip takes one of the two
+outlines, never both. Everything above holds for it except the figures in this
+section, which come from the same run 32 (sign-off verdict PASS with 30 checks
+passed) and were printed by ``make integration-figures
+CONFIGURATION=aldan_scp_compact``.
+
+The outline is 2606.36 by 1319.20 um (3.438 mm²), with the core at 19.78 um from
+the west and east edges and 19.04 um from the north and south ones. The pin groups
+keep their edges, layers, order and pin pitch, and are placed anew along the
+shorter edges.
+
+=============== ===== ===== ==== =========== ====================
+Group           Edge  Layer Pins Size (um)   Centres (um)
+=============== ===== ===== ==== =========== ====================
+lane 0          west  met3  28   0.80 x 0.30 y 1117.58 to 1191.02
+lane 1          west  met3  28   0.80 x 0.30 y 787.78 to 861.22
+lane 2          west  met3  28   0.80 x 0.30 y 457.98 to 531.42
+lane 3          west  met3  28   0.80 x 0.30 y 128.18 to 201.62
+DAC             east  met3  29   0.80 x 0.30 y 621.18 to 697.34
+register port   north met2  77   0.14 x 0.49 x 1990.19 to 2130.03
+rev_sync        north met2  1    0.14 x 0.49 x 1988.35 to 1988.35
+clock and reset south met2  2    0.14 x 0.49 x 1263.85 to 1302.95
+test            south met2  18   0.14 x 0.49 x 1265.69 to 1336.53
+=============== ===== ===== ==== =========== ====================
+
+========= ===== ================= ====================
+Clock pin Layer Centre (um)       Capacitance, ss (fF)
+========= ===== ================= ====================
+core_clk  met2  (1302.95, 0.24)   28.9
+lane_clk0 met3  (0.40, 1158.38)   10.2
+lane_clk1 met3  (0.40, 828.58)    10.7
+lane_clk2 met3  (0.40, 498.78)    10.2
+lane_clk3 met3  (0.40, 168.98)    10.7
+dac_fclk  met3  (2605.96, 659.26) output
+========= ===== ================= ====================
+
+core_clk loads the top with almost three times the main outline's capacitance,
+because the tree's first buffer stands 106 um west of the pin and 76 um north of
+the edge, at the end of about 180 um of met3 and met4. The other inputs load the
+top with 4.0 to 8.9 fF on the register port and up to 50.1 fF on the lane data
+inputs. The supply ring is the main outline's, cut to the new size: vccd1 on the
+centre lines y = 14.54 and 1304.66 um from x = 12.78 to 2593.58 um, and vssd1 on
+y = 7.54 and 1311.66 um from x = 5.78 to 2600.58 um, each 5 um wide on met5.
+
+Insertion delays from the models, without and with the 5% derate (ns):
+
+========= ===== ============ ============ ============ ============ ============ ============
+Clock     Sinks ss           tt           ff           ss, derated  tt, derated  ff, derated
+========= ===== ============ ============ ============ ============ ============ ============
+core_clk  4529  2.90 to 3.25 1.59 to 1.81 1.05 to 1.20 2.75 to 3.41 1.51 to 1.90 1.00 to 1.26
+lane_clk0 307   1.71 to 2.02 0.90 to 1.05 0.59 to 0.68 1.62 to 2.12 0.86 to 1.10 0.56 to 0.72
+lane_clk1 307   1.70 to 1.89 0.90 to 0.98 0.59 to 0.64 1.62 to 1.99 0.85 to 1.03 0.56 to 0.67
+lane_clk2 307   1.69 to 2.03 0.89 to 1.07 0.59 to 0.70 1.61 to 2.14 0.85 to 1.13 0.56 to 0.74
+lane_clk3 307   1.83 to 2.06 0.96 to 1.08 0.63 to 0.71 1.73 to 2.16 0.91 to 1.14 0.60 to 0.74
+dac_fclk  port  3.71         2.06         1.37         3.52 to 3.89 1.95 to 2.16 1.30 to 1.44
+========= ===== ============ ============ ============ ============ ============ ============
+
+core_clk comes 0.2 to 0.3 ns later than in the main outline at ss. The clock-tree
+script gives 3.421 ns for its latest sink against the 3.5 ns target and 0.354 ns
+of skew, and the lane trees at most 2.131 ns and 0.338 ns. In shift and capture the
+lane parts of core_clk arrive at 3.76 to 4.12 ns, against 3.07 to 3.42 ns for the
+core side. A chip that was balanced to the main outline must be balanced again.
+
+Setup and hold at the pins, worst of each group, without the clock uncertainty
+(ns):
+
+======== ============ ============ ============
+Inputs   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+======== ============ ============ ============
+lane 0   1.73 / 0.23  0.75 / 0.17  0.47 / 0.11
+lane 1   1.70 / 0.25  0.74 / 0.17  0.47 / 0.11
+lane 2   1.94 / 0.23  0.90 / 0.17  0.56 / 0.11
+lane 3   1.78 / 0.19  0.77 / 0.15  0.47 / 0.10
+rev_sync -1.04 / 1.97 -0.69 / 1.15 -0.50 / 0.79
+======== ============ ============ ============
+
+The DAC window at the pins, derated and without common-path credit:
+
+============ ============ ============= =========== ==========
+Corner       dac_fclk     dac_data      Setup slack Hold slack
+============ ============ ============= =========== ==========
+ss_100C_1v60 3.52 to 3.89 8.51 to 10.23 +0.39       +3.57
+tt_025C_1v80 1.95 to 2.16 4.55 to 5.37  +3.69       +1.34
+ff_n40C_1v95 1.30 to 1.44 3.02 to 3.58  +4.82       +0.53
+============ ============ ============= =========== ==========
+
+The delays inside the block on the bounded ports, worst at ss, are 1.99 ns from
+the register port inputs to their first flop, 2.42 ns from the reg_ack and
+reg_rdata flops, 3.43 ns from the resets to their synchronizers, and 2.73 and
+6.72 ns on scan_in and scan_out in func mode. The Gray crossings are at most
+2.327 ns with a spread of at most 0.412 ns (``make gray-crossings``). The
+reference pins of the budgets at the mean arrival are
+``u_eq.group_sum[1][0][11]$_DFF_P_/CLK`` in func mode and
+``u_regs.lms_main_tap[1]$_DFF_PP0_/CLK`` in shift and capture.
+
+The sign-off command's slacks in run 32 (ns):
+
+============== ============ ============ ============
+Mode and check ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+============== ============ ============ ============
+func setup     +0.452       +1.271       +1.555
+func hold      +0.306       +0.172       +0.091
+shift setup    +2.812       +6.057       +7.422
+shift hold     +0.532       +0.193       +0.091
+capture setup  +2.812       +6.057       +7.422
+capture hold   +0.532       +0.193       +0.091
+============== ============ ============ ============
+
+The port skew of core_clk in shift and capture is 0.600 ns at ss against 1.2 ns.
+Power is 102.35 mW on the same workload, and the static drop 17.8 mV (0.99%) on
+the worse rail, so the chip's grid may drop at most 2.01% (36.2 mV) to this
+outline's pins. Both are estimates, as above. The scan chains are those of the
+main outline in length (717 or 718 flops each), with a different order, which is
+in the netlist.

@@ -47,6 +47,8 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 29  clean clone, compact (2515cfe)         GDS, SIGNOFF PASS  +0.452    0        +0.091    0        0         102.35 mW, 3.438 mm²
 30  ECO leaf moved, main (8730392)         GDS, clocks FAIL   +0.447    0        +0.110    0                  clock pins 160.2 ps
 31  registers to sibling leaves (70c3a8e)  GDS, clocks PASS   +0.447    0        +0.107    0                  clock pins 136.9 ps
+32  release, clean clone, main (db09bbf)   GDS, SIGNOFF PASS  +0.447    0        +0.107    0        0         103.06 mW, own steps 10 of 10
+32  release, clean clone, compact          GDS, SIGNOFF PASS  +0.452    0        +0.091    0        0         102.35 mW, 3.438 mm² die
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
@@ -56,7 +58,7 @@ r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15),
 r16_release_1_1.rst (runs 16 to 19), r20_eco_closure.rst (runs 20 to 25) and
 r26_compact_outline.rst (runs 26 on).
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
-full run (run 29, both configurations). layout.png is the routed layout of runs 24
+full run (run 32, both configurations). layout.png is the routed layout of runs 24
 and 25 and placement.png the
 placed one, which the ECO stage does not change, both from the flow's own picture
 steps.

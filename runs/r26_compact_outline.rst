@@ -204,3 +204,44 @@ Setup was +0.447 ns and hold +0.107 ns. The compact layout, rebuilt with the sam
 ECO, moved no leaf and gave the views of run 28 again, byte for byte. The main
 views were rebuilt with ``make handoff-commit`` (db09bbf); the abstract is
 unchanged, and the models are within 8.7 ps of the block's own timing.
+
+Run 32: release 1.2 from a clean clone
+======================================
+
+``make signoff RECORD=--record THREADS=8`` in a fresh clone of db09bbf, which
+builds both configurations from an empty build folder to GDS and hand-off views
+(74 minutes). Both gave SIGNOFF PASS with 30 checks, and all ten own steps
+passed::
+
+   SIGNOFF PASS aldan_scp: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS aldan_scp_compact: 30 passed; not applicable: frozen, levels, faults, record
+   10 passed, 0 failed
+
+The final DEF of each configuration was byte for byte that of run 31, so the
+ECO's report lines were those quoted above. The main layout against release 1.1, and the compact one against
+the main, from sign-off and the project's own scripts:
+
+========================================== =============== =============== ===============
+Figure                                     Run 25 (1.1)    Main, run 32    Compact, run 32
+========================================== =============== =============== ===============
+Setup, worst (func ss)                     +0.376 ns       +0.447 ns       +0.452 ns
+Hold, worst (ff)                           +0.147 ns       +0.107 ns       +0.091 ns
+Shift setup, ss                            +3.934 ns       +3.585 ns       +2.812 ns
+Power, workload (estimate)                 102.37 mW       103.06 mW       102.35 mW
+Static drop, worse rail (estimate)         0.91%           0.91%           0.99%
+core_clk skew, insertion                   0.467, 3.122 ns 0.485, 3.142 ns 0.354, 3.421 ns
+Lane skew worst, insertion latest          0.445, 2.336 ns 0.339, 2.089 ns 0.338, 2.131 ns
+Port skew of core_clk, shift and capture   1.073 ns        0.768 ns        0.600 ns
+Clock-pin slew at tt                       138.7 ps        136.9 ps        113.7 ps
+Gray crossings, worst delay and spread     2.836, 0.379 ns 2.634, 0.155 ns 2.327, 0.412 ns
+SRAM address pins at tt                    0.0307 ns       0.0318 ns       0.0320 ns
+Placed cells (flow), sign-off's count      34,902, 57,636  34,900, 54,171  34,833, 56,869
+Wire length                                2.488 m         2.457 m         2.473 m
+Die area                                   4.422 mm²       4.422 mm²       3.438 mm²
+========================================== =============== =============== ===============
+
+The main layout keeps every margin and limit of 1.1. Its hold figure fell by
+0.04 ns, and its shift setup by 0.35 ns, both far from their margins. The compact
+layout needs 0.6% more wire than the main one on 78% of its area. Its core_clk
+tree is later, as runs 28 and 31 show. runs/signoff.csv holds both configurations'
+figures from this run.

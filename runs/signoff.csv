@@ -11,15 +11,15 @@ aldan_scp,core_area_um2,4.25188e+06
 aldan_scp,die_area_um2,4.42212e+06
 aldan_scp,excepted_endpoints,9374
 aldan_scp,exceptions,36
-aldan_scp,hold_slack_ns,0.117986
+aldan_scp,hold_slack_ns,0.106547
 aldan_scp,latency_run_spread_cycles,0
 aldan_scp,max_delays_ns,12
 aldan_scp,period_ns,12.5
-aldan_scp,power_mw,103.054
+aldan_scp,power_mw,103.064
 aldan_scp,setup_slack_ns,0.447417
 aldan_scp,synth_cells,31945
 aldan_scp,timed_endpoints,41950
-aldan_scp,wire_length_um,2.45699e+06
+aldan_scp,wire_length_um,2.45722e+06
 aldan_scp_compact,bench_dac_samples_per_cycle,2
 aldan_scp_compact,bench_latency_cycles,22
 aldan_scp_compact,bench_latency_spread_cycles,0

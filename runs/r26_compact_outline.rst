@@ -245,3 +245,13 @@ The main layout keeps every margin and limit of 1.1. Its hold figure fell by
 layout needs 0.6% more wire than the main one on 78% of its area. Its core_clk
 tree is later, as runs 28 and 31 show. runs/signoff.csv holds both configurations'
 figures from this run.
+
+``signoff run ... --release`` was then tried once on each layout in the same
+clone, each with an output folder of its own (24 and 20 minutes)::
+
+   SIGNOFF PASS aldan_scp: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS aldan_scp_compact: 32 passed; not applicable: frozen, levels
+
+In both the three hand-off faults were refused by the view checks, the 23
+figures were held to runs/signoff.csv, and the locked bench alone caught 28 of
+the 30 mutants drawn.

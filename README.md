@@ -18,40 +18,43 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-Release 1.2 is not signed off yet. It adds aldan_scp_compact, the same netlist on
-a 2606.36 by 1319.20 um die (3.438 mm² against the goal of 3.44 mm², 59.39%
-placed), and fixes at their cause four faults that the ECO stage of 1.1 undid
-(runs/r26_compact_outline.rst). A clean-clone `make signoff` of 2515cfe (run 29,
-both configurations, 80 minutes on 8 threads) gave **SIGNOFF PASS (30 checks)**
-for aldan_scp_compact, with its four own steps passing, and **SIGNOFF FAIL** for
-aldan_scp, on clocks alone: seven core_clk pins of one leaf along the trims'
-central channel read 166.58 ps at tt against 150 ps (u_lane3.pair[17]). Of the ten
-own steps, nine passed. Commit 8730392 moves that leaf to the middle of its loads in
-the ECO stage, which leaves the tree figures as they were (0.485 ns skew, 3.142 ns
-insertion). It is not the fix: sign-off's clocks group on that layout
-(`--only clocks,slack`) still failed, with seven pins of another leaf at 160.2 ps
-(u_lane2.line_word[6]), which the ECO's reading at ss had not flagged. Neither
-configuration has had its `--release` try. Release 1.1
-(6bbc2ca) stands.
+Release 1.2 (commit db09bbf) adds aldan_scp_compact, the same netlist on a 2606.36 by 1319.20 um
+die (3.438 mm² against the goal of 3.44 mm², 59.39% placed), and fixes at their
+cause four faults that the ECO stage of 1.1 undid (runs/r26_compact_outline.rst).
+A clean-clone `make signoff` of commit db09bbf (run 32, both configurations, 74
+minutes on 8 threads) gave **SIGNOFF PASS (30 checks)** for aldan_scp and
+**SIGNOFF PASS (30 checks)** for aldan_scp_compact, and all ten own steps passed:
+for each configuration the sign-off run, the SRAM pin slews at tt, the layout
+checks and the scan shift simulation, and once the four-state reset check and the
+SRAM gate assertions. The ECO stage's undo steps found nothing on either layout.
+signoff/pending is empty. `signoff run ... --release` was tried
+once on each layout, in the same clone with its own output folder, and gave
+**SIGNOFF PASS** with 32 checks for each (the three hand-off faults refused, 23 of
+23 figures held to runs/signoff.csv).
 
-| Figure (run 29) | aldan_scp | aldan_scp_compact |
-|---|---|---|
-| Sign-off verdict | FAIL, clocks (clock-pin slew at tt) | SIGNOFF PASS, 30 checks |
-| Setup, worst of every mode and corner | +0.447 ns | +0.452 ns |
-| Hold, worst | +0.118 ns | +0.091 ns |
-| Power, workload (estimate) | 103.05 mW | 102.35 mW |
-| core_clk skew, insertion (own script) | 0.485, 3.142 ns | 0.354, 3.421 ns |
-| Lane skew worst, insertion latest | 0.339 ns (lane 1), 2.089 ns | 0.338 ns (lane 2), 2.131 ns |
-| Die area | 4.422 mm² | 3.438 mm² (goal 3.44) |
-| Placed utilization (target) | 46.34% (46) | 59.39% (60) |
-| ECO undo steps (PRBS stages, SRAM pin buffers, early groups) | 0, 0, 0 | 0, 0, 0 |
+| Figure (run 32) | aldan_scp | aldan_scp_compact | Release 1.1 (run 25) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Setup, worst of every mode and corner | +0.447 ns | +0.452 ns | +0.376 ns |
+| Hold, worst | +0.107 ns | +0.091 ns | +0.147 ns |
+| Power, workload (estimate) | 103.06 mW | 102.35 mW | 102.37 mW |
+| core_clk skew, insertion (own script) | 0.485, 3.142 ns | 0.354, 3.421 ns | 0.467, 3.122 ns |
+| Lane skew worst, insertion latest | 0.339 ns (lane 1), 2.089 ns | 0.338 ns (lane 2), 2.131 ns | 0.445 ns (lane 1), 2.336 ns |
+| Port skew of core_clk, shift and capture | 0.768 ns | 0.600 ns | 1.073 ns |
+| Clock-pin slew at tt | 136.9 ps | 113.7 ps | 138.7 ps |
+| Die area | 4.422 mm² | 3.438 mm² (goal 3.44) | 4.422 mm² |
+| Placed utilization (target) | 46.34% (46) | 59.39% (60) | 46.34% (46) |
+| ECO undo steps (PRBS stages, SRAM pin buffers, early groups) | 0, 0, 0 | 0, 0, 0 | 6, 4, 5 |
 
-The compact core_clk insertion is within the 3.5 ns limit and 0.12 ns over the
-3.3 ns aim. Its views are in views/ beside the main ones and keep the cell name
-aldan_scp, so a chip takes one of the two. CI (`make ci THREADS=8`) now also
-places the compact outline, checks its floorplan and runs early sign-off on it,
-and parses every .rst file; it passed 14 of 14 steps in 13 minutes from a clean
-clone, with a sign-off run of 8 threads beside it.
+The main layout keeps the margins and limits of 1.1: setup +0.447 ns against
++0.30 ns, hold +0.107 ns against +0.05 ns (0.04 ns less than in 1.1), 103.06 mW
+against 105 mW, and 0.768 ns of core_clk port skew in shift and capture against
+1.142 ns. The compact core_clk insertion is within the
+3.5 ns limit and 0.12 ns over the 3.3 ns aim. The views of both are in views/ and
+keep the cell name aldan_scp, so a chip takes one of the two. CI
+(`make ci THREADS=8`) also places the compact outline, checks its floorplan and
+runs early sign-off on it, and parses every .rst file. CI's run of 3b99e47
+passed 14 of 14 steps in 698 s.
 
 ### Release 1.1
 
@@ -87,7 +90,9 @@ G1 to G6), made for the power report of run 10, in which the SRAM clock pins dre
 24.3 mW whether selected or not and 1,285 rarely loaded flops were clocked on every
 cycle.
 
-Known weaknesses:
+### Known weaknesses
+
+These hold for both configurations unless one is named.
 
 * A notch delay change that the read lead cannot cover costs the turn's first 8
   pairs their suppression and sets STATUS.notch_restart (review row S5). The host
@@ -98,15 +103,26 @@ Known weaknesses:
 * The tree builder's depth moves with small changes of placement, and with the
   gates a change of the netlist moved the layout enough that four variants of the
   flow overflowed global routing by one track (run 17). The tree stage keeps the
-  best of twelve clustering bounds.
-* The tree stage balances the gated groups on placement estimates, and on the
-  routed wires one came 0.54 ns early (run 19). The ECO stage evens them out again
-  on extracted wires with delay buffers (six in run 24). Lane 1's tree has 0.445 ns
-  of skew against 0.5 ns, set by a scan lockup latch that no gate feeds.
-* The hold repair after the tree puts buffers between the SRAM pin stages and the
-  address pins, and the ECO stage takes them out again (four in run 24). The ECO
-  stage's own hold reading at ff was 0.03 ns more optimistic than sign-off's in
-  run 21, so it repairs hold below +0.1 ns.
+  best of twelve clustering bounds. Global routing stays sensitive to small
+  changes. With the fixes of release 1.2 the main layout overflowed by 3 tracks
+  until met2 was given its full capacity, and the compact outline needed soft
+  blockages over its SRAM channels and a density of 0.55 (runs 26 and 27).
+* The compact outline's core_clk insertion is 3.421 ns, within the 3.5 ns limit
+  and 0.12 ns over the 3.3 ns aim. Its whole tree is about 0.36 ns later than the
+  main one (mean 3.268 against 2.904 ns), and the best of the tree stage's twelve
+  clustering bounds read 3.740 ns on placement estimates, against 3.335 ns in the
+  main outline. It has not been worked on further.
+* The ECO stage's own hold reading at ff was 0.03 ns more optimistic than
+  sign-off's in run 21, so it repairs hold below +0.1 ns. The stages before it
+  no longer leave it anything to undo (runs 27 and 28), but the ECO still moves
+  or hands over a clock leaf whose registers the tree builder spread too far
+  (run 31).
+* The clock-pin slew check of the sign-off command counts the registers' and
+  latches' clock pins (5,743). The clock inputs of the clock gates are not among
+  them, and in the main layout read up to 242 ps at tt (the equalizer's tap and
+  stage gates behind one clkbuf_16) and 203 to 239 ps at the PRBS gates behind the
+  lane clock muxes. The gates' outputs, which drive the registers, are within the
+  limit.
 * Mutants that survive the benches, over the sign-off's draws: lane 2's overflow
   synchronizer inverted is proved to change no output (`make elastic-proof`), and
   the coefficient SRAM write gate's test enable inverted changes only power and
@@ -116,43 +132,44 @@ Known weaknesses:
   a release count the locked bench alone, which does not catch it (28 of 30).
 * A reader that takes a gated SRAM port's data a cycle late would pass simulation,
   since the model holds the last word in idle cycles (review row G4).
-* The equivalence check rests on random cycles for 1,228 of the 5,743 registers' next states (run 25).
+* In run 25 the equivalence check rested on random cycles for 1,228 of the 5,743
+  registers' next states. In run 32 it proved all 5,743 on both layouts.
 * Sign-off's DRC does not check density.
 * Every SRAM timing and power figure is an estimate, because the views are typical
   only. The SRAM clock, data and select pins take slews outside the views'
-  characterized range (up to 0.04 ns): clock pins up to 0.123 ns, data pins 0.171 ns
-  and selects 0.098 ns at tt (`make sram-slew-final`, run 25). A clock pin would need its own buffer beside the pin,
+  characterized range (up to 0.04 ns): clock pins up to 0.123 ns, data pins 0.173 ns
+  and selects 0.135 ns at tt in the main layout (`make sram-slew-final`, run 32). A clock pin would need its own buffer beside the pin,
   or an inverter pair, to come near that range.
 
 ## Targets and results
 
-Figures from run 25 (commit 6bbc2ca), and from run 10 (1.0) beside them. Those
-that depend on the SRAM timing or power views, which are typical-only, are
-estimates.
+Figures from run 32 (commit db09bbf) for both configurations, and from run 25
+(1.1) beside them. Those that depend on the SRAM timing or power views, which are
+typical-only, are estimates.
 
-| Target | Limit | Run 25 (1.1) | Run 10 (1.0) | Source |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
-| Power, workload | at most 105 mW (goal) | 102.37 mW (estimate) | 114.9 mW (estimate) | sign-off power |
-| DAC throughput | 2 samples a cycle | 2.0 | 2.0 | bench, workload run |
-| Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | bench, every latency run |
-| Latency spread over resets and lane phases | 0 | 0 | 0 | bench, every latency run |
-| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.376 ns worst (func ss) | +0.323 ns | sign-off |
-| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.147 ns worst (ff) | +0.073 ns | sign-off |
-| Port skew, core_clk in shift and capture | 1.2 ns | 1.073 ns | 1.142 ns | sign-off clocks |
-| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.836 ns, spread at most 0.379 ns | at most 2.832 ns, spread at most 0.410 ns | own script |
-| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns) | 0.467 ns, 3.122 ns | 0.488 ns, 3.104 ns | own script |
-| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.445 ns, 2.336 ns | at most 0.157 ns, 2.278 ns | own script |
-| Clock gates' enable paths, func ss | met | +4.145 ns worst, 69 gates | | own script |
-| Clock-pin slew at tt | 150 ps | 138.7 ps | 115.7 ps | sign-off clocks |
-| SRAM address and mask pin slew at tt | 0.04 ns | 0.0307 ns, 0 of 120 over | 0.0312 ns, 0 of 120 over | own script |
-| Utilization, placed database | 46% | 46.34% | 46.70% | own script |
-| Outline | 2:1, long side east-west | 2955.96 by 1496.00 um | same | final DEF |
-| Static IR drop, SRAMs at 5 mW | at most 3% | 0.91%, 16.4 mV (estimate) | 0.95% (estimate) | sign-off ir |
-| Cells | planned 37,000 | 31,945 synthesized, 34,902 placed | 34,394 synthesized, 37,803 placed | sign-off size, flow report |
-| Coverage, lines and branches | 90% | 99.04% and 98.66% | 99.01% and 98.67% | sign-off coverage |
-| Mutants, all and control | 85%, 70% | 29 of 30 with the extra bench, 28 of 30 by the locked bench (10 set aside by rule and redrawn); 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
+| Target | Limit | aldan_scp, run 32 | aldan_scp_compact, run 32 | Run 25 (1.1) | Source |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
+| Power, workload | at most 105 mW (goal) | 103.06 mW (estimate) | 102.35 mW (estimate) | 102.37 mW (estimate) | sign-off power |
+| DAC throughput | 2 samples a cycle | 2.0 | 2.0 | 2.0 | bench, workload run |
+| Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | 22 (20 to 22) | bench, every latency run |
+| Latency spread over resets and lane phases | 0 | 0 | 0 | 0 | bench, every latency run |
+| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.447 ns worst (func ss) | +0.452 ns worst (func ss) | +0.376 ns | sign-off |
+| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.107 ns worst (ff) | +0.091 ns worst (ff) | +0.147 ns | sign-off |
+| Port skew, core_clk in shift and capture | 1.2 ns | 0.768 ns | 0.600 ns | 1.073 ns | sign-off clocks |
+| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.327 ns, spread at most 0.412 ns | at most 2.836 ns, spread at most 0.379 ns | own script |
+| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns) | 0.485 ns, 3.142 ns | 0.354 ns, 3.421 ns | 0.467 ns, 3.122 ns | own script |
+| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.339 ns, 2.089 ns | at most 0.338 ns, 2.131 ns | at most 0.445 ns, 2.336 ns | own script |
+| Clock gates' enable paths, func ss | met | +3.765 ns worst, 69 gates | +4.222 ns worst, 69 gates | +4.145 ns worst, 69 gates | own script |
+| Clock-pin slew at tt | 150 ps | 136.9 ps | 113.7 ps | 138.7 ps | sign-off clocks |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.0318 ns, 0 of 120 over | 0.0320 ns, 0 of 120 over | 0.0307 ns, 0 of 120 over | own script |
+| Utilization, placed database | 46% (main), 60% (compact) | 46.34% | 59.39% | 46.34% | own script |
+| Outline | 2:1, long side east-west; compact die at most 3.44 mm² | 2955.96 by 1496.00 um | 2606.36 by 1319.20 um, 3.438 mm² | 2955.96 by 1496.00 um | final DEF |
+| Static IR drop, SRAMs at 5 mW | at most 3% | 0.91%, 16.5 mV (estimate) | 0.99%, 17.8 mV (estimate) | 0.91%, 16.4 mV (estimate) | sign-off ir |
+| Cells | planned 37,000 | 31,945 synthesized, 34,900 placed | 31,945 synthesized, 34,833 placed | 31,945 synthesized, 34,902 placed | sign-off size, flow report |
+| Coverage, lines and branches | 90% | 99.04% and 98.66% | 99.04% and 98.66% | 99.04% and 98.66% | sign-off coverage |
+| Mutants, all and control | 85%, 70% | 29 of 30 with the extra bench (1 set aside), 28 of 30 by the locked bench (release try); 20 of 20 | 29 of 30 with the extra bench (1 set aside), 28 of 30 by the locked bench (release try); 20 of 20 | 29 of 30 with the extra bench, 28 of 30 by the locked bench; 20 of 20 | sign-off mutants |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
 
 In shift and capture the clock-tree script reports the lane parts of core_clk as
 figures. The 3.5 ns and 3.0 ns limits are held in func mode, where the lane clocks
@@ -164,6 +181,7 @@ come from the receivers, which is what the limits protect.
 |---|---|---|---|
 | 1.0 | 8934205 | run 10, a clean-clone `make signoff` of 66140c4 | SIGNOFF PASS, 30 checks; release try 32 checks |
 | 1.1 | 6bbc2ca | run 25, a clean-clone `make signoff` of 6bbc2ca | SIGNOFF PASS, 30 checks; own steps 6 of 6; release try 32 checks |
+| 1.2 | db09bbf | run 32, a clean-clone `make signoff` of db09bbf, both configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; own steps 10 of 10; release try 32 checks each |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
@@ -171,7 +189,12 @@ Release 1.1 is commit 6bbc2ca, and the commits after it change only records,
 documents and the pictures; run 25's `--record` left runs/signoff.csv as run 24
 wrote it. An earlier candidate, c078af3 (run 19), stood in this table as 1.1 with
 four of six own steps passing and three figures missed; 6bbc2ca replaces it.
-Release 1.0's commit builds as it is, with the flow of its own commit.
+Release 1.2 is commit db09bbf. The commits after it change only records,
+documents, the pictures, runs/signoff.csv, which run 32 wrote, and the congestion
+map's script and make target, which no build or sign-off step calls. Each
+release's commit builds as it is, with the flow of its own commit. Release 1.1's commit 6bbc2ca, checked out beside
+1.2's, built again through synthesis and detailed placement, and its floorplan
+check passed 75 of 75.
 
 Each release contains the RTL, the testbench and reference model, the constraints of the three
 modes, the flow from synthesis to GDS with its ECO stage, the sign-off
@@ -189,7 +212,13 @@ figures held to runs/signoff.csv, 23 of 23 items). For 1.1 the same holds for ru
 25, with all six own steps, and the release run was tried on run 25's layout, in
 the same clone with its own output folder: **SIGNOFF PASS** with 32 checks (the
 three hand-off faults refused, 23 of 23 figures held). It had also been tried on
-run 24's identical layout, with the same verdict.
+run 24's identical layout, with the same verdict. For 1.2 the same holds for both
+configurations of run 32, with all ten own steps, and the release run was tried
+once on each layout in that clone, each with its own output folder:
+**SIGNOFF PASS** with 32 checks for aldan_scp (the three hand-off faults refused,
+23 of 23 figures held) and the same for aldan_scp_compact. The bench,
+coverage and mutant figures of a release run count the locked bench alone, which
+catches 28 of the 30 mutants drawn.
 
 ## Building
 
@@ -200,13 +229,17 @@ The test command, run by CI from a clean clone, is
 It runs the reference model's tests, synthesis, the four-state reset check, the
 elastic buffer proof, the layout to detailed placement, the floorplan check, the
 equivalence of the placed netlist with the RTL, the scan shift simulation, early
-sign-off on the placed layout and the sign-off bench, mutant and coverage checks.
-It took 11 minutes on 8 threads from a clean clone of e3024f3, with a sign-off run of 6 threads beside it (19 minutes on 4 threads for 5bd6143, 15 of them in the bench, mutant and coverage checks). CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+sign-off on the placed layout and the sign-off bench, mutant and coverage checks,
+then places the compact outline, checks its floorplan and runs early sign-off on
+it, and parses every .rst file. CI's run of 3b99e47 took 12 minutes (698 s) on
+8 threads from a clean clone. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its
 inputs changes. THREADS sets the thread count (4 by default); a layout repeats
-exactly at a fixed count.
+exactly at a fixed count. `CONFIGURATION=aldan_scp_compact` selects the compact
+outline for any target (settings in flow/config, results under
+build/aldan_scp_compact); `make signoff` builds and signs off both.
 
 | Target | What it does |
 |---|---|
@@ -221,7 +254,8 @@ exactly at a fixed count.
 | `make sram-slew-final`, `make sram-drivers` | the SRAM pin slew at tt on the routed layout, and the candidate drivers' table |
 | `make handoff`, `make handoff-commit` | build and check every hand-off view, and copy the abstract and models into views/ |
 | `make handoff-faults`, `make integration-figures` | the view checks on damaged views, and the figures of doc/integration.rst |
-| `make layout-picture`, `make placement-picture` | runs/layout.png and runs/placement.png |
+| `make layout-picture`, `make placement-picture` | runs/layout.png and runs/placement.png (the compact's under its own names) |
+| `make congestion-map` | the global route's use of each gcell edge's tracks, as runs/CONFIGURATION_congestion.png |
 | `make power-breakdown` | power by unit, register group and SRAM from the sign-off run's figures, held to its total |
 | `make gate-enables`, `make gate-enables-placed`, `make gate-enables-tree` | the clock gates' enable paths on the routed, placed and tree layouts |
 | `make gate-assertions` | the locked bench with the SRAM gate checks bound in (an own step of `make signoff`) |
@@ -230,7 +264,7 @@ exactly at a fixed count.
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, four-state
 simulation and equivalence tools that [tools/](tools/README.rst) names with their
-versions, OpenROAD, KLayout, Verilator, Python 3 with pytest, and the sky130A
+versions, OpenROAD, KLayout, Verilator, Python 3 with pytest and docutils, and the sky130A
 kit with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`. All results go
 to `build/`.
 

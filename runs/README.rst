@@ -58,7 +58,8 @@ r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15),
 r16_release_1_1.rst (runs 16 to 19), r20_eco_closure.rst (runs 20 to 25) and
 r26_compact_outline.rst (runs 26 on).
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
-full run (run 32, both configurations). layout.png is the routed layout of runs 24
-and 25 and placement.png the
-placed one, which the ECO stage does not change, both from the flow's own picture
-steps.
+full run (run 32, both configurations). layout.png is the routed main layout of
+runs 31 and 32 and placement.png the placed one, which the ECO stage does not
+change, both from the flow's own picture steps. aldan_scp_compact_layout.png and
+aldan_scp_compact_placement.png are the compact's, and the *_congestion.png maps
+come from ``make congestion-map`` (run 26's from the command in its record).

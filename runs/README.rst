@@ -61,5 +61,5 @@ runs/signoff.csv holds the figures that the sign-off command recorded on its las
 full run (run 32, both configurations). layout.png is the routed main layout of
 runs 31 and 32 and placement.png the placed one, which the ECO stage does not
 change, both from the flow's own picture steps. aldan_scp_compact_layout.png and
-aldan_scp_compact_placement.png are the compact's, and the *_congestion.png maps
+aldan_scp_compact_placement.png are the compact's, and the congestion maps
 come from ``make congestion-map`` (run 26's from the command in its record).

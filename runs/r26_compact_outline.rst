@@ -255,3 +255,49 @@ clone, each with an output folder of its own (24 and 20 minutes)::
 In both the three hand-off faults were refused by the view checks, the 23
 figures were held to runs/signoff.csv, and the locked bench alone caught 28 of
 the 30 mutants drawn.
+
+The compact core_clk tree and the 3.3 ns aim
+============================================
+
+The compact core_clk tree meets the 3.5 ns limit with 3.421 ns but not the
+3.3 ns aim. Its clock path to the latest register (u_regs.command_data[3]) at ss,
+against the same register in the main layout:
+
+========================================= ================== ==================
+Stage                                     Main               Compact
+========================================= ================== ==================
+Pin to the root buffer                    0.047 ns, 11 fF    0.111 ns, 29 fF
+Root buffer, wire to the trunk's top      0.325 ns           0.361 ns
+Trunk's top buffer                        0.336 ns, 60 fF    0.520 ns, 231 fF
+Builder's buffers above the gate          1 (0.382 ns)       2 (0.957 ns)
+Gate delay buffer                         0.285 ns           0.377 ns
+Gate feeds                                2 (0.720 ns)       1 (0.394 ns)
+Clock gate and leaf                       0.892 ns           0.815 ns
+Arrival at the clock pin                  3.032 ns           3.592 ns
+========================================= ================== ==================
+
+In the main layout the trunk's top buffer drives two of the builder's buffers
+beside it. In the compact one the builder hung two clkbuf_8 branches 560 and
+800 um to the west directly on the trunk's top buffer, and its output carries
+231 fF at 0.361 ns of slew, which slows the next two levels as well. The root
+buffer also stands 106 um west of the core_clk pin, since the coefficient SRAM
+lies over the pin's column, so the top sees 29 fF at the pin.
+
+Three changes to the builder were tried on the compact's placed database, each
+judged by the tree stage's own estimate of the latest sink over its twelve
+clustering bounds (3.740 ns for the released settings, which routed to 3.421 ns):
+
+============================================ ==============================
+Builder setting                              Latest sink, best bound (est.)
+============================================ ==============================
+released (-max_slew 0.2)                     3.740 ns (30:100)
+-max_slew 0.15, bound 30:100 alone           5.216 ns
+-distance_between_buffers 600, 400, 250 um   3.969, 4.690, 5.398 ns
+-sink_buffer_max_cap_derate 0.3              3.740 ns, tree unchanged
+============================================ ==============================
+
+A tighter slew aim and a bound on the distance between buffers both added levels
+across the whole tree, and the capacitance derate changed nothing. None was kept.
+What would address the cause is a buffer of the trunk's own for the western
+branches, placed by the tree stage as the trunk is, which is a change to the
+tree stage and not a setting; it is left for a later release.

@@ -109,9 +109,11 @@ These hold for both configurations unless one is named.
   blockages over its SRAM channels and a density of 0.55 (runs 26 and 27).
 * The compact outline's core_clk insertion is 3.421 ns, within the 3.5 ns limit
   and 0.12 ns over the 3.3 ns aim. Its whole tree is about 0.36 ns later than the
-  main one (mean 3.268 against 2.904 ns), and the best of the tree stage's twelve
-  clustering bounds read 3.740 ns on placement estimates, against 3.335 ns in the
-  main outline. It has not been worked on further.
+  main one (mean 3.268 against 2.904 ns), because the tree builder hangs two
+  western branches directly on the trunk's top buffer (231 fF against 60 fF).
+  Three builder settings tried on the placed database made the estimate no better
+  (runs/r26_compact_outline.rst). A trunk buffer of its own for the western
+  branches, a change to the tree stage, is left for a later release.
 * The ECO stage's own hold reading at ff was 0.03 ns more optimistic than
   sign-off's in run 21, so it repairs hold below +0.1 ns. The stages before it
   no longer leave it anything to undo (runs 27 and 28), but the ECO still moves
@@ -232,7 +234,7 @@ equivalence of the placed netlist with the RTL, the scan shift simulation, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks,
 then places the compact outline, checks its floorplan and runs early sign-off on
 it, and parses every .rst file. CI's run of 3b99e47 took 12 minutes (698 s) on
-8 threads from a clean clone. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+8 threads, and `.ci/run` in a clean clone of 389036a with an empty HOME took 13. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its

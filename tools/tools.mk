@@ -92,23 +92,25 @@ $(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
 	@grep -x 'XCHECK PASS' $(XCHECK_DIR)/run.log
 	@touch $@
 
-# One bench run, built as the sign-off builds the bench, from the RTL in BENCH_RTL:
+# One bench run, built as the sign-off builds the bench, from the RTL in BENCH_RTL
+# and the bench in BENCH_TB:
 #   make bench-run RUN=notch_delay_random BENCH_RTL=build/scratch/rtl ARGS=+mutant=3
 # It passes like a sign-off run, on a last line of BENCH PASS with no BENCH FAIL.
 VERILATOR := verilator
 RUN       ?= workload
 BENCH_RTL ?= rtl
+BENCH_TB  ?= tb
 ARGS      ?=
-BENCH_RUN_DIR := build/bench_run/$(subst /,_,$(BENCH_RTL))
+BENCH_RUN_DIR := build/bench_run/$(subst /,_,$(BENCH_RTL))$(if $(filter-out tb,$(BENCH_TB)),_$(subst /,_,$(BENCH_TB)))
 BENCH_RUN_RTL := $(BENCH_RTL)/aldan_pkg.sv $(filter-out $(BENCH_RTL)/aldan_pkg.sv,$(sort $(wildcard $(BENCH_RTL)/*.sv)))
 BENCH_RUN_LOG := $(BENCH_RUN_DIR)/$(RUN)$(subst +,_,$(subst =,_,$(ARGS))).log
 
-$(BENCH_RUN_DIR)/obj/bench: $(BENCH_RUN_RTL) tb/aldan_tb_pkg.sv tb/aldan_scp_tb.sv $(SRAM_MODELS)
+$(BENCH_RUN_DIR)/obj/bench: $(BENCH_RUN_RTL) $(BENCH_TB)/aldan_tb_pkg.sv $(BENCH_TB)/aldan_scp_tb.sv $(SRAM_MODELS)
 	@mkdir -p $(BENCH_RUN_DIR)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_RUN_DIR)/obj --top-module aldan_scp_tb -o bench \
-	  -Itb -I$(BENCH_RTL) $(KIT_CELLS)/verilog/primitives.v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v $(SRAM_MODELS) \
-	  $(BENCH_RUN_RTL) tb/aldan_tb_pkg.sv tb/aldan_scp_tb.sv > $(BENCH_RUN_DIR)/build.log 2>&1 \
+	  -I$(BENCH_TB) -I$(BENCH_RTL) $(KIT_CELLS)/verilog/primitives.v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v $(SRAM_MODELS) \
+	  $(BENCH_RUN_RTL) $(BENCH_TB)/aldan_tb_pkg.sv $(BENCH_TB)/aldan_scp_tb.sv > $(BENCH_RUN_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_RUN_DIR)/build.log; exit 1; }
 
 bench-run: $(BENCH_RUN_DIR)/obj/bench

@@ -62,6 +62,7 @@ include flow/layout.mk
 include scripts/scan.mk
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco1.mk
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_DIR)/pass

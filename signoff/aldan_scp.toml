@@ -1,6 +1,12 @@
 include = ["signoff/aldan_scp.limits.toml", "signoff/aldan_scp_common.toml"]
 design = "design.json"
 
+# bench of the clock-gated register groups
+[[extra_bench]]
+top = "clock_gating_tb"
+files = ["tb/aldan_tb_pkg.sv", "tb/clock_gating_tb.sv"]
+plusargs = ["+test=registers", "+test=memories", "+test=lanes", "+test=fifo_events"]
+
 [files]
 synth = "build/synth/aldan_scp.v"
 def = "build/layout/final.def"

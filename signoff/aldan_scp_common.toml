@@ -1,5 +1,5 @@
-# What both configurations of aldan_scp share: modes, port budgets, SRAM pin
-# limits, scan, crossings, the extra bench, coverage and the power goal
+# What every configuration of aldan_scp shares: modes, port budgets, SRAM pin
+# limits, scan, crossings, coverage and the power goal
 
 [[mode]]
 name = "func"
@@ -109,12 +109,6 @@ scheme = "other"
 from = ["core_rst_n", "lane_rst_n*"]
 modes = ["shift", "capture"]
 reason = "test_mode passes the port resets around their synchronizers, and they do not change while the chains shift"
-
-# bench of the clock-gated register groups
-[[extra_bench]]
-top = "clock_gating_tb"
-files = ["tb/aldan_tb_pkg.sv", "tb/clock_gating_tb.sv"]
-plusargs = ["+test=registers", "+test=memories", "+test=lanes", "+test=fifo_events"]
 
 # coverage
 [[coverage.exclude]]

@@ -77,7 +77,8 @@ $(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/inputs.sha256
 
 # Four-state check that no control output is unknown after reset
 XCHECK_DIR    := build/xcheck
-XCHECK_INPUTS := $(RTL) tb/xcheck_tb.sv $(SRAM_MODELS) $(KIT_CELLS)/verilog/primitives.v \
+XCHECK_TB     ?= tb/xcheck_tb.sv
+XCHECK_INPUTS := $(RTL) $(XCHECK_TB) $(SRAM_MODELS) $(KIT_CELLS)/verilog/primitives.v \
   $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v tools/tools.mk
 
 $(XCHECK_DIR)/inputs.sha256: FORCE
@@ -87,7 +88,7 @@ $(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
 	@rm -f $@
 	@echo "four-state reset check"
 	@$(SIM) --threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= $(RTL) $(SRAM_MODELS) $(KIT_CELLS)/verilog/primitives.v \
-	  $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v tb/xcheck_tb.sv --top xcheck_tb > $(XCHECK_DIR)/run.log 2>&1 \
+	  $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v $(XCHECK_TB) --top xcheck_tb > $(XCHECK_DIR)/run.log 2>&1 \
 	  || { tail -n 20 $(XCHECK_DIR)/run.log; exit 1; }
 	@grep -x 'XCHECK PASS' $(XCHECK_DIR)/run.log
 	@touch $@

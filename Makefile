@@ -140,7 +140,8 @@ endef
 # CI: every step runs, and the last line counts them. The compact outline is
 # built to detailed placement beside the main one.
 CI_STEPS := docs model synth xcheck elastic-proof place check-floorplan equivalence scan-sim early bench \
-  aldan_scp_compact:place aldan_scp_compact:check-floorplan aldan_scp_compact:early
+  aldan_scp_compact:place aldan_scp_compact:check-floorplan aldan_scp_compact:early \
+  eco1-model eco1-xcheck eco1-synth-equivalence eco1-bench
 
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))
@@ -163,7 +164,8 @@ sram-slew-final: | $(SRAM_LIBERTY)
 # The whole sign-off and our own scripts; every step runs, and the last line
 # counts them.
 SIGNOFF_STEPS := $(foreach name,$(CONFIGURATIONS),$(name):signoff-run $(name):sram-slew-final \
-  $(name):layout-checks $(name):scan-sim) xcheck gate-assertions
+  $(name):layout-checks $(name):scan-sim) xcheck gate-assertions \
+  eco1-handoff eco1-signoff-run eco1-layout-checks eco1-scan-sim eco1-equivalence eco1-xcheck eco1-model
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -273,4 +275,4 @@ gate-assertions: $(GATE_DIR)/obj/bench
 
 clean:
 	rm -rf build/kit build/synth build/layout build/eqcheck build/xcheck build/signoff build/scan build/handoff build/proof \
-	  build/bench_run build/gate_assertions build/aldan_scp_compact
+	  build/bench_run build/gate_assertions build/aldan_scp_compact build/aldan_scp_eco1

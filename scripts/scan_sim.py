@@ -94,10 +94,14 @@ def describe_chains(chain_file, netlist):
         chains[index] = (flops, lockups, chain_delay(chain, cells))
     if sorted(chains) != list(range(CHAINS)):
         raise SystemExit(f"scan: {chain_file} describes chains {sorted(chains)}, not 0 to {CHAINS - 1}")
-    scan_flops = sum(1 for master, pins in cells.values() if "SCD" in pins)
-    described = sum(flops for flops, _, _ in chains.values())
-    if scan_flops != described:
-        raise SystemExit(f"scan: the netlist holds {scan_flops} scan flops, the chains {described}")
+    # Every scan flop is on a chain. A plain flop may be too, behind a scan
+    # multiplexer of its own, where a change put a set flop in a scan flop's place.
+    scan_flops = {name for name, (master, pins) in cells.items() if "SCD" in pins}
+    described = {plain(element["cell"]) for chain in description["chains"] for element in chain["elements"]
+                 if "cell" in element}
+    missing = sorted(scan_flops - described)
+    if missing:
+        raise SystemExit(f"scan: {len(missing)} scan flops of the netlist are on no chain, such as {missing[0]}")
     return chains
 
 

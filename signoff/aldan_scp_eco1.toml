@@ -24,3 +24,29 @@ lef = "build/layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/layout/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+# The change starts from the released layout, and keeps its ports, pins, pin
+# order, outline, placement, clock tree and the grid's own layers.
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["met5", "via4"]
+# The three new registers are new sinks of core_clk: dac_offset_binary on the
+# CONTROL gate's clock, the clip register on the DAC register's leaf and the
+# sticky bit on the leaf of the other sticky bits. DAC bits 13 and 27 keep their
+# place and clock pin as set flops of the same drive (cells_resized).
+except = ["u_regs.dac_offset_binary$_DFF_PP1_", "u_dac.dac_clip$_DFF_PP0_", "u_regs.dac_clip$_DFF_PP0_"]
+reason = "new clock sinks of the functional change: CONTROL bit 13, the clip register and the sticky STATUS bit 19"
+
+# The change's own targets: no released cell moves, at most twice the planned
+# cells are added, and the rerouted nets are recorded
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"

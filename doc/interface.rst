@@ -232,3 +232,92 @@ overflow.
 An EQ_SET write during a load starts the new load when the current one ends; only
 the last set written is loaded. A register access during core_rst_n is not accepted;
 an access after the reset sees the reset values.
+
+aldan_scp_eco1 from release 1.3
+================================
+
+Release 1.3 adds functional change 1 as the configuration aldan_scp_eco1, built on
+the released layout of aldan_scp. The DAC can take its samples in offset binary,
+and a sticky flag reports a sample that the DAC output had to saturate. Everything
+described above is the behaviour of release 1.2 and still holds for aldan_scp_eco1,
+except for the registers and the DAC bus below. Latency, throughput and every
+other register are unchanged.
+
+Registers
+---------
+
+The table gives the whole of each changed register. The other fields keep their
+meaning and timing.
+
+======= ============= ==== ============= ===============================================
+Address Name          Type Reset         Fields
+======= ============= ==== ============= ===============================================
+0x000   ID            RO   0x414C_4402   block identifier
+0x001   CONTROL       RW   0x2000        3:0 lane_enable, 7:4 lane_negate,
+                                         8 notch_enable, 9 lms_enable,
+                                         10 tracker_enable, 11 gain_run,
+                                         12 dac_enable, 13 dac_offset_binary
+0x002   STATUS        RO   0             as in release 1.2, and 19 dac_clip (sticky)
+0x003   STATUS_CLEAR  WO   -             writing 1 to a bit of 11:4, to bit 18 or to
+                                         bit 19 clears that sticky bit of STATUS
+======= ============= ==== ============= ===============================================
+
+CONTROL reads back as written in bits 13:0. After a core reset it reads 0x2000,
+so the DAC is disabled and set for offset binary.
+
+DAC formats
+-----------
+
+Each 14-bit sample on dac_data is coded as CONTROL.dac_offset_binary selects. The
+offset binary code is the two's complement code with its top bit (bit 13 of the
+earlier sample and bit 27 of the later one) inverted, that is d + 8192.
+
+================= ================= ======== ======== ======== ===========
+dac_offset_binary Format            d = 0    -8192    8191     Word for 0
+================= ================= ======== ======== ======== ===========
+0                 two's complement  0x0000   0x2000   0x1FFF   0x000_0000
+1                 offset binary     0x2000   0x0000   0x3FFF   0x800_2000
+================= ================= ======== ======== ======== ===========
+
+With CONTROL.dac_enable clear, the DAC register holds the word for 0 of the
+selected format. A write that changes dac_offset_binary applies within 4 core
+cycles of the acknowledgement, at a pair boundary, as any other CONTROL field.
+Both samples of a word are always in one format.
+
+Bus during and after a reset
+----------------------------
+
+Bits 13 and 27 of the DAC register are set by core_rst_n and the other bits are
+cleared, so dac_data carries 0x800_2000 (0x2000 in each sample) from the moment
+core_rst_n is asserted. After the reset CONTROL is 0x2000, so the bus stays at
+0x800_2000 until the host writes CONTROL. This holds for every core reset, also
+one in mid-traffic, which could otherwise drive the kicker to negative full scale
+through an offset binary DAC. Note that a two's complement DAC reads 0x2000
+as -8192, during the reset and until the host clears dac_offset_binary.
+
+Clip flag
+---------
+
+STATUS.dac_clip is set on the core_clk edge after the one on which the DAC register
+takes a word in which sat_14 limited either sample, in either direction, with
+CONTROL.dac_enable set. A sample is limited when round_6(w) lies outside -8192 to
+8191, so a result of exactly -8192 or 8191 does not set the flag. The flag stays
+set until a write of 1 to STATUS_CLEAR bit 19. The clear takes effect on the edge
+that ends the cycle in which the write is performed, and if a clip sets the flag
+on that same edge, the flag stays set. A lane reset does not touch the flag.
+
+For example, with edges counted from k:
+
+====== ================================ ======================== ===============
+Edge   DAC register takes               STATUS_CLEAR bit 19      dac_clip after
+                                        written in the cycle     the edge
+                                        ending at this edge
+====== ================================ ======================== ===============
+k      a word with a limited sample     no                       0
+k + 1  a word within range              no                       1
+k + 2  a word within range              yes                      0
+k + 3  a word with a limited sample     no                       0
+k + 4  a word within range              yes                      1
+====== ================================ ======================== ===============
+
+A later clear, with no limited sample taken on the edge before it, clears the flag.

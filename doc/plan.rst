@@ -679,6 +679,106 @@ against 15%). So the static IR drop is judged again on the compact's routed layo
 and straps at half the pitch over the band are the answer should a rail come near
 3%.
 
+Functional change 1
+===================
+
+aldan_scp_eco1 is release 1.3, the layout of release 1.2 with one functional
+change. CONTROL bit 13 (dac_offset_binary, reset 1) selects offset binary for the
+DAC samples, STATUS bit 19 (dac_clip, sticky) records a sample that the DAC output
+had to saturate, and the ID becomes 0x414C_4402. The registers, the bus during a
+reset and the flag's timing are given in the interface specification, section
+aldan_scp_eco1 from release 1.3. The rest of this plan holds for it unchanged.
+
+Design
+------
+
+The format bit inverts bits 13 and 27 of the word that the DAC register takes,
+and with dac_enable clear the register takes the format's zero (0, or 0x2000 in
+each sample). The DAC register's bits 13 and 27 are set by core_rst_n instead of
+cleared, so the bus shows zero in offset binary during and after every core reset.
+Beside the DAC register, a clip register takes dac_enable and the OR of the two
+samples' saturation decisions on the same edge. The register port's sticky
+dac_clip takes it on the next edge and is cleared like the other sticky bits, the
+event winning over a clear in the same cycle. dac_offset_binary joins the CONTROL
+group behind its clock gate.
+
+No stage is added. The inversion lies between the saturation and the DAC register,
+so the latency stays 22 cycles and the DAC still takes two samples every cycle.
+
+How the change is made
+----------------------
+
+rtl/ and the testbench of release 1.2 are frozen and locked, so the change is a set
+of patches to the RTL, the testbench and the reference model, which
+``make eco1-sources`` applies to a copy in ``build/aldan_scp_eco1``. The copy is
+synthesized as the released RTL is (31,985 cells against 31,952), for the new
+registers' names and for the equivalence step. The released routed database is then
+edited, and neither synthesized nor placed again.
+
+The new logic is cut at nets of the released netlist. ``eco/eco1_cones.py``
+simulates the fan-in of the DAC register and of reg_rdata over 8,192 vectors
+(w_pair near and far from both saturation limits, addresses 0 to 3 often) and takes
+as a cut point each net whose values equal a signal of the patched RTL, or its
+complement, on every vector. The equivalence step proves the result afterwards.
+Every cut net keeps its released driver and loads, and gains one load, so no
+released cell loses its load.
+
+=============================== ============================================ ================================
+Cells                           Function                                     Placed
+=============================== ============================================ ================================
+u_regs.dac_offset_binary        sdfstp, D from command_data[13], on CONTROL's beside dac_enable
+                                clock gate
+u_dac.dac_clip                  sdfrtp, the clip register                    beside the DAC register, same leaf
+u_regs.dac_clip                 sdfrtp, the sticky bit                       beside restart_sticky, same leaf
+u_dac.dac_data[13] and [27]     sdfrtp swapped for the dfstp of the same     at their own origin
+                                drive, with a mux2 as scan multiplexer       multiplexer in free sites beside
+2 xor2                          format flip ahead of DAC bits 13 and 27      beside the DAC register
+2 gates                         dac_enable and either sample limited         at the drivers of their inputs
+2 gates                         STATUS_CLEAR bit 19 and the sticky update    at the drivers of their inputs
+8 gates                         read of CONTROL bit 13, STATUS bit 19 and    at reg_rdata's D pins, or at the
+                                ID bits 0 and 1                              drivers of their inputs
+=============================== ============================================ ================================
+
+The set twin of the released scan flop (sdfstp) is two sites wider, and DAC bit 27
+has a buffer on its west side and a tap on its east side, so neither bit can grow
+in place. Each takes instead the plain set flop of the same drive (9.66 um against
+11.5 and 11.96 um) at its own origin, with a mux2 on scan_en ahead of its D pin, so
+both keep their place, clock pin and chain position.
+
+Before the edit the cells to add were estimated at about 50: the 17 cells of the
+cones, the two scan multiplexers, a buffer beside the driver of each released net
+whose new load lies more than 100 um away (up to 14), and repeaters on the new
+wires between the register port and the DAC register (about 0.7 to 1.1 mm each,
+about 15 at 0.4 ns of slew at ss). The configuration's goal allows twice that.
+
+``eco/eco1_edit.tcl`` places each new cell in the free sites nearest to its place,
+taking out only the fill under it, and fills what is left after. A gate that
+takes over a released D pin and every register go beside that register. Any other
+gate goes to the middle of the drivers of its released inputs, so that a released
+net gains a short stub and the gate's own output carries the distance. Slew and
+capacitance are repaired on the nets that new cells drive alone, with every
+released cell and net held, and a cell that the router finds shut in by released
+met1 wires goes to the next free sites. The changed nets are routed again on met1
+to met4, around the released wires, and met5 and the grid are not touched.
+
+Each new flop is stitched into its chain ahead of the nearest scan flop that
+core_clk clocks through buffers and gates alone, so that chain grows by one flop.
+All three are clocked by core_clk, so no lock-up latch is needed.
+
+The configuration's [frozen] table holds the edited layout to the released one:
+its ports, pin shapes and order, outline, placement, clock tree and the met5 and
+via4 layers of the grid. Its only exceptions are the three new flops, which are new
+sinks of core_clk. The sign-off figures count the cells added, removed, resized
+and moved and the nets rerouted, and the goals hold cells_moved at 0 and
+cells_added at 100.
+
+The reference model is patched in the same way, and its own tests cover the ID, the
+CONTROL reset, both formats, the zero with the DAC disabled, the bus in and after a
+reset, the format switch and the flag's timing and clear. The committed cases do
+not change with it, because every case clears dac_offset_binary and none saturates
+the DAC, so they check the two's complement path only. The new behaviour is left to
+the model's tests and the patched testbench.
+
 Clock trees and power
 =====================
 

@@ -34,9 +34,31 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 $(SYNTH_SDC): $(SYNTH_NETLIST)
 
-# Equivalence of the stitched placement netlist with the RTL. The checker refuses
-# paths through links and inputs in its working folder, so the job runs in the
-# real folder with copies of its inputs one folder below.
+# Equivalence of a netlist with the RTL. The checker refuses paths through
+# links and inputs in its working folder, so the job runs in the real folder
+# with copies of its inputs one folder below:
+# $(call equivalence_job,FOLDER,RTL FILES,NETLIST,SYNTHESIS FOLDER)
+define equivalence_job
+	@rm -rf $(1)/in $(1)/pass && mkdir -p $(1)/in
+	@echo "equivalence: reference from the RTL"
+	@$(SYNTH) ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBERTY) $(SRAM_LIBERTY)) \
+	  $(addprefix -v ,$(SRAM_MODELS)) --remove-port scan_out --findings $(1)/in/ref.findings \
+	  -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
+	@$(PYTHON) tools/drop_ports.py $(3) $(1)/in/$(DESIGN).v scan_out
+	@cp $(CELL_LIBERTY) $(SRAM_LIBERTY) $(1)/in/
+	@cp -r $(4)/stages $(1)/in/stages
+	@cp tools/eqcheck.yaml $(1)/job.yaml
+	@echo "equivalence: $(3) against the RTL"
+	@cd $$(realpath $(1)) && start=$$(date +%s); \
+	if $(EQCHECK) --config job.yaml > run.log 2>&1; then \
+	  echo "equivalence $$(( $$(date +%s) - start )) s" > time.txt; tail -n 1 run.log; \
+	else \
+	  status=$$?; tail -n 15 run.log; echo "equivalence: exit $$status, not proved"; exit 1; \
+	fi
+	@touch $(1)/pass
+endef
+
+# the stitched placement netlist
 EQ_DIR    := $(BUILD_DIR)/eqcheck
 EQ_INPUTS := $(RTL) $(SCAN_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/drop_ports.py tools/tools.mk \
   $(CELL_LIBERTY) $(SRAM_LIBERTY) $(SRAM_MODELS)
@@ -45,23 +67,7 @@ $(EQ_DIR)/inputs.sha256: FORCE | $(SCAN_NETLIST) $(SYNTH_NETLIST)
 	$(call content_stamp,$(EQ_INPUTS))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
-	@rm -rf $(EQ_DIR)/in $@ && mkdir -p $(EQ_DIR)/in
-	@echo "equivalence: reference from the RTL"
-	@$(SYNTH) ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBERTY) $(SRAM_LIBERTY)) \
-	  $(addprefix -v ,$(SRAM_MODELS)) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
-	  -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
-	@$(PYTHON) tools/drop_ports.py $(SCAN_NETLIST) $(EQ_DIR)/in/$(DESIGN).v scan_out
-	@cp $(CELL_LIBERTY) $(SRAM_LIBERTY) $(EQ_DIR)/in/
-	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	@cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
-	@echo "equivalence: $(SCAN_NETLIST) against the RTL"
-	@cd $$(realpath $(EQ_DIR)) && start=$$(date +%s); \
-	if $(EQCHECK) --config job.yaml > run.log 2>&1; then \
-	  echo "equivalence $$(( $$(date +%s) - start )) s" > time.txt; tail -n 1 run.log; \
-	else \
-	  status=$$?; tail -n 15 run.log; echo "equivalence: exit $$status, not proved"; exit 1; \
-	fi
-	@touch $@
+	$(call equivalence_job,$(EQ_DIR),$(RTL),$(SCAN_NETLIST),$(SYNTH_DIR))
 
 # Cells and area by unit, from a run that keeps the units apart
 SYNTH_UNITS := lane_unit tank_combiner notch_filter delay_tracker equalizer gain_schedule dac_output register_port

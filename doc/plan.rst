@@ -726,12 +726,12 @@ released cell loses its load.
 =============================== ============================================ ================================
 Cells                           Function                                     Placed
 =============================== ============================================ ================================
-u_regs.dac_offset_binary        sdfstp, D from command_data[13], on CONTROL's beside dac_enable
-                                clock gate
-u_dac.dac_clip                  sdfrtp, the clip register                    beside the DAC register, same leaf
-u_regs.dac_clip                 sdfrtp, the sticky bit                       beside restart_sticky, same leaf
-u_dac.dac_data[13] and [27]     sdfrtp swapped for the dfstp of the same     at their own origin
-                                drive, with a mux2 as scan multiplexer       multiplexer in free sites beside
+u_regs.dac_offset_binary        sdfstp, D from command_data[13], on the      beside dac_enable
+                                CONTROL clock gate
+u_dac.dac_clip                  sdfrtp, the clip register                    beside the DAC register
+u_regs.dac_clip                 sdfrtp, the sticky bit                       beside restart_sticky
+u_dac.dac_data[13] and [27]     sdfrtp swapped for the dfstp of the same     at their own origin, the
+                                drive, with a mux2 as scan multiplexer       multiplexer beside them
 2 xor2                          format flip ahead of DAC bits 13 and 27      beside the DAC register
 2 gates                         dac_enable and either sample limited         at the drivers of their inputs
 2 gates                         STATUS_CLEAR bit 19 and the sticky update    at the drivers of their inputs

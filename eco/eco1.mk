@@ -105,15 +105,25 @@ eco1-xcheck: $(ECO1_DIR)/sources
 	  XCHECK_TB=$(ECO1_DIR)/tb/xcheck_tb.sv
 
 # the changed layout's netlist, and the patched copy's synthesis, against the patched RTL
-eco1-equivalence: $(ECO1_FINAL).odb
-	@$(MAKE) --no-print-directory eco1-synth
-	@$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO1_DIR)/eqcheck RTL='$(ECO1_RTL)' SYNTH_DIR=$(ECO1_DIR)/synth \
-	  SCAN_NETLIST=$(ECO1_FINAL).v
+ECO1_EQ_INPUTS := $(ECO1_RTL) $(ECO1_SYNTH) tools/eqcheck.yaml tools/drop_ports.py tools/tools.mk $(CELL_LIBERTY) \
+  $(SRAM_LIBERTY) $(SRAM_MODELS)
 
-eco1-synth-equivalence: $(ECO1_DIR)/sources
+$(ECO1_DIR)/eqcheck/inputs.sha256: FORCE | $(ECO1_FINAL).v
 	@$(MAKE) --no-print-directory eco1-synth
-	@$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO1_DIR)/eqcheck_synth RTL='$(ECO1_RTL)' \
-	  SYNTH_DIR=$(ECO1_DIR)/synth SCAN_NETLIST=$(ECO1_SYNTH)
+	$(call content_stamp,$(ECO1_EQ_INPUTS) $(ECO1_FINAL).v)
+
+$(ECO1_DIR)/eqcheck/pass: $(ECO1_DIR)/eqcheck/inputs.sha256
+	$(call equivalence_job,$(ECO1_DIR)/eqcheck,$(ECO1_RTL),$(ECO1_FINAL).v,$(ECO1_DIR)/synth)
+
+$(ECO1_DIR)/eqcheck_synth/inputs.sha256: FORCE | $(ECO1_DIR)/sources
+	@$(MAKE) --no-print-directory eco1-synth
+	$(call content_stamp,$(ECO1_EQ_INPUTS))
+
+$(ECO1_DIR)/eqcheck_synth/pass: $(ECO1_DIR)/eqcheck_synth/inputs.sha256
+	$(call equivalence_job,$(ECO1_DIR)/eqcheck_synth,$(ECO1_RTL),$(ECO1_SYNTH),$(ECO1_DIR)/synth)
+
+eco1-equivalence: $(ECO1_DIR)/eqcheck/pass
+eco1-synth-equivalence: $(ECO1_DIR)/eqcheck_synth/pass
 
 # clock trees, Gray crossings and gate enables on the changed layout
 ECO1_CHECK_ENV = $(LAYOUT_ENV) CHECK_DEF=$(ECO1_FINAL).def CHECK_SPEF=$(ECO1_FINAL)_ss.spef

@@ -1,6 +1,11 @@
 include = ["signoff/aldan_scp_eco1.limits.toml", "signoff/aldan_scp_common.toml"]
 design = "eco/design.json"
 
+# The changed netlist keeps the released structure, where the patched copy's
+# synthesis takes another in the notch filter's arithmetic, so the equivalence
+# check needs longer to match some registers.
+patience = 4
+
 # bench of the clock-gated register groups, patched for the new reset value of the DAC bus
 [[extra_bench]]
 top = "clock_gating_tb"

@@ -145,14 +145,49 @@ class Netlist:
             self._compiled[key] = python_function(self.functions[cell][pin])
         return self._compiled[key]
 
-    def simulate(self, order, values):
+    def simulate(self, order, values, mask=None):
+        mask = MASK if mask is None else mask
         for net in order:
             name, pin = self.driver[net]
             cell, pins = self.instances[name]
             inputs, code = self.compiled(cell, pin)
             local = {input_pin: values[clean(pins[input_pin])] for input_pin in inputs}
-            values[net] = eval(code, {}, local) & MASK
+            values[net] = eval(code, {}, local) & mask
         return values
+
+    def prove(self, net, inverted, variables, target):
+        """Exhaustive check of a net against a target over its whole support.
+
+        The support is the net's cone leaves and the target's variables, every
+        assignment of which is simulated at once, one bit each. A support of
+        more than 22 nets is refused."""
+        order, leaves = self.fanin([net])
+        support = sorted(set(variables) | set(leaves))
+        if len(support) > 22:
+            return False
+        count = 1 << len(support)
+        mask = (1 << count) - 1
+        values = {}
+        for index, leaf in enumerate(support):
+            block = 1 << index
+            if block >= 8:
+                chunk = b"\x00" * (block // 8) + b"\xff" * (block // 8)
+                pattern = int.from_bytes(chunk * (count // (2 * block)), "little")
+            else:
+                period = 0
+                for bit in range(8):
+                    if (bit >> index) & 1:
+                        period |= 1 << bit
+                pattern = int.from_bytes(bytes([period]) * max(1, count // 8), "little") & mask
+            values[leaf] = pattern
+        for leaf in support:
+            if leaf in ("1'b0", "1'h0"):
+                values[leaf] = 0
+            elif leaf in ("1'b1", "1'h1"):
+                values[leaf] = mask
+        self.simulate(order, values, mask)
+        expected = target(values, mask)
+        return values[net] == ((~expected & mask) if inverted else expected)
 
 
 def bits_of(values_per_vector, width):
@@ -165,18 +200,26 @@ def bits_of(values_per_vector, width):
     return words
 
 
-def find(netlist, order, values, target, label, report):
-    """Nets equal to the target, then nets equal to its complement."""
-    equal = [net for net in order if values[net] == target]
-    complement = [net for net in order if values[net] == (~target & MASK)]
+def find(netlist, order, values, target, label, report, variables, function):
+    """A net equal to the target, or to its complement, on every vector and then
+    on every assignment of its support.
+
+    The vectors screen the candidates; a candidate counts only once the
+    exhaustive check over its support has proved it."""
     if target in (0, MASK):
         sys.exit(f"{label}: the vectors hold the target constant, so nothing can be matched")
-    # nets nearest the cone's inputs first, since they have the fewest loads to disturb
-    report.append(f"{label}: {len(equal)} equal nets {equal[:4]}, {len(complement)} complementary {complement[:4]}")
-    if equal:
-        return equal[0], False
-    if complement:
-        return complement[0], True
+    equal = [net for net in order if values[net] == target]
+    complement = [net for net in order if values[net] == (~target & MASK)]
+    refused = []
+    for net, inverted in [(net, False) for net in equal] + [(net, True) for net in complement]:
+        if netlist.prove(net, inverted, variables, function):
+            report.append(f"{label}: {net}{' inverted' if inverted else ''}, proved over its support "
+                          f"({len(equal)} equal and {len(complement)} complementary on the vectors, "
+                          f"{len(refused)} refused before it)")
+            return net, inverted
+        refused.append(net)
+    report.append(f"{label}: none proved ({len(equal)} equal and {len(complement)} complementary on the vectors, "
+                  f"all refused)")
     return None, None
 
 
@@ -244,7 +287,7 @@ def main():
             column.append(value)
         uppers.append(column)
     values = {}
-    for leaf in leaves:
+    for leaf in sorted(leaves):
         values[leaf] = random.getrandbits(VECTORS)
     enable_word = random.getrandbits(VECTORS) | random.getrandbits(VECTORS)
     values[q(enable)] = enable_word
@@ -284,14 +327,38 @@ def main():
                 sys.exit(f"the simulated DAC register bit {14 * sample + bit} does not match the released behaviour")
     report.append("DAC cone: the simulated D nets of all 28 DAC register bits match round_6 and sat_14")
 
+    # the same signals as functions over every assignment, for the proofs
+    def limited_function(sample):
+        nets = [q(w_pair[24 * sample + 5 + bit]) for bit in range(19)]
+
+        def function(words, mask):
+            upper = [words[net] for net in nets]
+            carry = upper[0]
+            rounded = []
+            for bit in range(18):
+                rounded.append(upper[bit + 1] ^ carry)
+                carry = upper[bit + 1] & carry
+            zero = one = mask
+            for word in rounded[13:18]:
+                zero &= ~word
+                one &= word
+            return ~(zero | one) & mask
+        return nets, function
+
+    enable_net = q(enable)
+
     # each sample's clip as one net, or as its limit and dac_enable apart
     clips = []
     for sample in range(2):
+        nets, limited = limited_function(sample)
         found = find(netlist, order, values, enable_word & limited_words[sample],
-                     f"dac_enable and sample {sample} limited", report)
+                     f"dac_enable and sample {sample} limited", report, nets + [enable_net],
+                     lambda words, mask, limited=limited: limited(words, mask) & words[enable_net])
         if found[0] is None:
-            limit = find(netlist, order, values, limited_words[sample], f"sample {sample} limited", report)
-            enabled = find(netlist, order, values, enable_word, "dac_enable", report)
+            limit = find(netlist, order, values, limited_words[sample], f"sample {sample} limited", report,
+                         nets, limited)
+            enabled = find(netlist, order, values, enable_word, "dac_enable", report, [enable_net],
+                           lambda words, mask: words[enable_net])
             if limit[0] is None or enabled[0] is None:
                 sys.exit(f"no nets of the DAC cone carry sample {sample} limited")
             found = ("and", limit, enabled)
@@ -300,7 +367,7 @@ def main():
     # the register port's cone: addresses 0 to 3 often, the rest at random
     anchors = [netlist.pin_net(rdata[bit], "D") for bit in range(32)] + [netlist.pin_net(restart, "D")]
     order, leaves = netlist.fanin(anchors)
-    values = {leaf: random.getrandbits(VECTORS) for leaf in leaves}
+    values = {leaf: random.getrandbits(VECTORS) for leaf in sorted(leaves)}
     addresses = [random.choice([0, 1, 2, 3, random.getrandbits(7), random.getrandbits(10)]) for _ in range(VECTORS)]
     words = bits_of(addresses, 10)
     for bit in range(10):
@@ -318,6 +385,18 @@ def main():
             word &= values[q(address[bit])] if (value >> bit) & 1 else ~values[q(address[bit])]
         return word & MASK
 
+    address_nets = [q(address[bit]) for bit in range(10)]
+    write_net = q(write)
+    state_nets = [q(state[0]), q(state[1])]
+
+    def address_function(value, bits=range(10)):
+        def function(words, mask):
+            word = mask
+            for bit in bits:
+                word &= words[address_nets[bit]] if (value >> bit) & 1 else ~words[address_nets[bit]]
+            return word & mask
+        return function
+
     # Zero decodes of address bit ranges already in the cone, and the fewest of
     # them that cover the whole address
     ranges = {}
@@ -326,7 +405,9 @@ def main():
             word = MASK
             for bit in range(low, high + 1):
                 word &= ~values[q(address[bit])]
-            net, inverted = find(netlist, order, values, word & MASK, f"address bits {high}:{low} zero", [])
+            net, inverted = find(netlist, order, values, word & MASK, f"address bits {high}:{low} zero", [],
+                                 [address_nets[bit] for bit in range(low, high + 1)],
+                                 address_function(0, range(low, high + 1)))
             if net is not None:
                 ranges[(low, high)] = (net, inverted)
     cover = {0: []}
@@ -342,18 +423,26 @@ def main():
                   ", ".join(f"{high}:{low} ({net}{' inverted' if inverted else ''})"
                             for (low, high), (net, inverted) in cover[10]))
 
+    def read_function(value):
+        return lambda words, mask: address_function(value)(words, mask) & ~words[write_net] & mask
+
+    def clear_function(words, mask):
+        return (address_function(3)(words, mask) & words[state_nets[0]] & ~words[state_nets[1]] & words[write_net]
+                & mask)
+
     cuts = {}
-    for label, target in [
-        ("read of ID", address_is(0) & ~write_word & MASK),
-        ("read of CONTROL", address_is(1) & ~write_word & MASK),
-        ("read of STATUS", address_is(2) & ~write_word & MASK),
-        ("address ID", address_is(0)),
-        ("address CONTROL", address_is(1)),
-        ("address STATUS", address_is(2)),
-        ("write of STATUS_CLEAR", address_is(3) & access & write_word),
-        ("command_write", write_word),
+    for label, target, variables, function in [
+        ("read of ID", address_is(0) & ~write_word & MASK, address_nets + [write_net], read_function(0)),
+        ("read of CONTROL", address_is(1) & ~write_word & MASK, address_nets + [write_net], read_function(1)),
+        ("read of STATUS", address_is(2) & ~write_word & MASK, address_nets + [write_net], read_function(2)),
+        ("address ID", address_is(0), address_nets, address_function(0)),
+        ("address CONTROL", address_is(1), address_nets, address_function(1)),
+        ("address STATUS", address_is(2), address_nets, address_function(2)),
+        ("write of STATUS_CLEAR", address_is(3) & access & write_word, address_nets + [write_net] + state_nets,
+         clear_function),
+        ("command_write", write_word, [write_net], lambda words, mask: words[write_net]),
     ]:
-        cuts[label] = find(netlist, order, values, target, label, report)
+        cuts[label] = find(netlist, order, values, target, label, report, variables, function)
 
     # the released read data must still hold the old ID
     old_id = 0x414C4401

@@ -163,9 +163,12 @@ sram-slew-final: | $(SRAM_LIBERTY)
 
 # The whole sign-off and our own scripts; every step runs, and the last line
 # counts them.
-SIGNOFF_STEPS := $(foreach name,$(CONFIGURATIONS),$(name):signoff-run $(name):sram-slew-final \
-  $(name):layout-checks $(name):scan-sim) xcheck gate-assertions \
-  eco1-handoff eco1-signoff-run eco1-layout-checks eco1-scan-sim eco1-equivalence eco1-xcheck eco1-model
+# The change on the released layout follows aldan_scp, from which it starts.
+SIGNOFF_STEPS := $(foreach name,aldan_scp,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
+  $(name):scan-sim) \
+  eco1-handoff eco1-signoff-run eco1-layout-checks eco1-scan-sim eco1-equivalence eco1-xcheck eco1-model \
+  $(foreach name,aldan_scp_compact,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
+  $(name):scan-sim) xcheck gate-assertions
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))

@@ -408,3 +408,69 @@ Compact derivative
        the outline.
      - Equivalence of the compact's stitched netlist with the RTL; the floorplan
        check's utilization
+
+Functional change 1
+===================
+
+The section on functional change 1 was read against the requirements by a reader
+who had no part in it, looking for faults in operation, at resets and mode changes,
+and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A core reset in mid-traffic drove the kicker to negative full scale. With
+       the format bit resetting to 0 and the DAC register cleared by core_rst_n,
+       the bus read 0 during the reset and until the host wrote CONTROL again,
+       which an offset-binary DAC takes as -8192 on both samples.
+     - high
+     - dac_offset_binary resets to 1, and DAC register bits 13 and 27 are set by
+       core_rst_n, so the bus carries 0x2000 in each sample during and after
+       every reset. The two port paths are signed off again against dac_fclk.
+     - The patched bench's dac_resets run and its reset monitor; the four-state
+       check of the patched RTL; sign-off's port budgets on the changed layout
+   * - E2
+     - CONTROL bit 13 read back as 0, because the cones changed STATUS bit 19 and
+       the ID but not CONTROL's read bit. A clip detect without the dac_enable
+       term, or one that sees only positive overflow, would also have passed.
+     - medium
+     - CONTROL read bit 13 is in the cones. The runs read the bit back after each
+       write, saturate with dac_enable clear and expect no flag, and take both
+       limits on both sides in both formats.
+     - The dac_format and dac_clip runs; the mutant check of aldan_scp_eco1
+   * - E3
+     - The changed logic was checked for equivalence against itself, since the
+       cones came from the synthesis of the patched RTL and equivalence compared
+       the changed netlist with that same synthesis.
+     - medium
+     - The configuration's design is the patched RTL, so sign-off's rtl check
+       compares the changed netlist with it, and the equivalence step of
+       ``make signoff`` proves the changed netlist against the patched RTL too.
+       The cones are cut at released nets, each proved over its support.
+     - Sign-off's logic group of aldan_scp_eco1; ``make eco1-equivalence``
+   * - E4
+     - The [frozen] placement rule forbade what the edit must do. Every empty
+       site holds fill or decap, and importing whole fan-in cones leaves released
+       gates without a load.
+     - medium
+     - The cones are cut at released nets, so no released cell loses its load.
+       Only fill at the new cells' sites is taken out, and the sites left are
+       filled again. The [frozen] exceptions are the three new clock sinks.
+     - Sign-off's frozen check of aldan_scp_eco1 and its figures (cells moved 0,
+       cells removed 0)
+   * - E5
+     - STATUS bit 19 was set a cycle later than the table said. The clip goes into
+       a register beside the DAC register on the edge that takes the sample, and
+       the sticky bit takes it on the next edge.
+     - low
+     - The set is defined one core cycle after the DAC register takes the clipped
+       sample, and the clear rule is stated against that cycle.
+     - The dac_clip run's cycle-by-cycle sweep of reads and clears around the
+       clipped word

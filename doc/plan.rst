@@ -730,8 +730,8 @@ u_regs.dac_offset_binary        sdfstp, D from command_data[13], on the      bes
                                 CONTROL clock gate
 u_dac.dac_clip                  sdfrtp, the clip register                    beside the DAC register
 u_regs.dac_clip                 sdfrtp, the sticky bit                       beside restart_sticky
-u_dac.dac_data[13] and [27]     sdfrtp swapped for the dfstp of the same     at their own origin, the
-                                drive, with a mux2 as scan multiplexer       multiplexer beside them
+u_dac.dac_data[13] and [27]     sdfrtp swapped for a dfstp_2, with a mux2    at their own origin, the
+                                as scan multiplexer                          multiplexer beside them
 2 xor2                          format flip ahead of DAC bits 13 and 27      beside the DAC register
 2 gates                         dac_enable and either sample limited         at the drivers of their inputs
 2 gates                         STATUS_CLEAR bit 19 and the sticky update    at the drivers of their inputs
@@ -741,9 +741,10 @@ u_dac.dac_data[13] and [27]     sdfrtp swapped for the dfstp of the same     at 
 
 The set twin of the released scan flop (sdfstp) is two sites wider, and DAC bit 27
 has a buffer on its west side and a tap on its east side, so neither bit can grow
-in place. Each takes instead the plain set flop of the same drive (9.66 um against
-11.5 and 11.96 um) at its own origin, with a mux2 on scan_en ahead of its D pin, so
-both keep their place, clock pin and chain position.
+in place. Each takes instead the plain set flop dfstp_2 (9.66 um against 11.5 and
+11.96 um) at its own origin, with a mux2 on scan_en ahead of its D pin, so both keep
+their place, clock pin and chain position. A dfstp_1 is as wide, but on bit 27 the
+timing model and the block's own timing of its port path read up to 0.14 ns apart.
 
 Before the edit the cells to add were estimated at about 50: the 17 cells of the
 cones, the two scan multiplexers, a buffer beside the driver of each released net

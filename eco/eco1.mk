@@ -93,7 +93,7 @@ $(ECO1_LAYOUT)/scan_chains.json: $(ECO1_FINAL).odb eco/eco1_chains.py $(LAYOUT_D
 eco1-gds: $(ECO1_FINAL).gds
 
 .PHONY: eco1-scan-sim eco1-xcheck eco1-equivalence eco1-synth-equivalence eco1-layout-checks eco1-signoff-run \
-  eco1-bench eco1-model eco1-handoff
+  eco1-bench eco1-model eco1-handoff eco1-handoff-commit
 
 eco1-scan-sim: $(ECO1_LAYOUT)/scan_chains.json
 	$(PYTHON) scripts/scan_sim.py --netlist $(ECO1_FINAL).v --chains $< --build $(ECO1_DIR)/scan \
@@ -164,6 +164,9 @@ ECO1_HANDOFF_VARS := HANDOFF_FROM=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_DIR)/handoff 
 
 eco1-handoff: $(ECO1_FINAL).gds
 	@$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF_VARS)
+
+eco1-handoff-commit: $(ECO1_FINAL).gds
+	@$(MAKE) --no-print-directory handoff-commit $(ECO1_HANDOFF_VARS)
 
 eco1-handoff-check-%:
 	@$(MAKE) --no-print-directory handoff-check-$* $(ECO1_HANDOFF_VARS)

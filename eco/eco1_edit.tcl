@@ -240,8 +240,10 @@ foreach entry $eco_cells {
 
 # DAC bits 13 and 27 are set by reset. The scan twin with a set pin is two
 # sites wider, and bit 27 has a tap on its east side and a buffer on its west,
-# so each takes the plain set flop of the same drive at its own origin, which
-# is narrower, and a scan multiplexer ahead of its D pin in free sites nearby.
+# so each takes the plain set flop at its own origin, which is narrower, and a
+# scan multiplexer ahead of its D pin in free sites nearby. The dfstp_1 is as
+# wide as the dfstp_2, and on bit 27 its output into the port buffer read up to
+# 0.14 ns apart between the timing model and the block's own timing.
 set d_pins {}
 foreach name $eco_set_registers {
   set inst [inst_named $name]
@@ -249,7 +251,7 @@ foreach name $eco_set_registers {
   if {![regexp {^sky130_fd_sc_hd__sdfrtp_(\d+)$} $master -> drive]} {
     error "eco: $name is a $master"
   }
-  set set_master [must [$db findMaster sky130_fd_sc_hd__dfstp_$drive] "set flop for $master"]
+  set set_master [must [$db findMaster sky130_fd_sc_hd__dfstp_2] "set flop for $master"]
   if {[$set_master getWidth] > [[$inst getMaster] getWidth]} {
     error "eco: [$set_master getName] is wider than $master"
   }

@@ -55,3 +55,36 @@ max = 100
 
 [[goal]]
 figure = "nets_rerouted"
+
+# hand-off views of the changed layout, committed beside the released ones
+[[rebuilt]]
+committed = "views/aldan_scp_eco1.lef"
+built = "build/aldan_scp_eco1/handoff/aldan_scp_eco1.lef"
+
+[[rebuilt]]
+committed = "views/aldan_scp_eco1_*.lib"
+built = "build/aldan_scp_eco1/handoff/aldan_scp_eco1_*.lib"
+
+# Each check of the hand-off views refuses a damaged copy of its view.
+[[fault]]
+name = "handoff_pin_moved"
+build = "python3 scripts/damage_view.py lef-pin build/aldan_scp_eco1/handoff/aldan_scp_eco1.lef build/aldan_scp_eco1/handoff/aldan_scp_eco1.lef"
+command = "make eco1-handoff-check-abstract"
+says = "pin core_clk off its DEF position"
+needs = ["build/aldan_scp_eco1/layout/final.def"]
+release = true
+
+[[fault]]
+name = "handoff_label_removed"
+build = "python3 scripts/damage_view.py gds-label build/aldan_scp_eco1/handoff/aldan_scp_eco1.gds build/aldan_scp_eco1/handoff/aldan_scp_eco1.gds"
+command = "make eco1-handoff-check-layout"
+says = "no label dac_fclk on met3"
+needs = ["build/aldan_scp_eco1/handoff/aldan_scp_eco1.gds", "build/aldan_scp_eco1/layout/final.def"]
+release = true
+
+[[fault]]
+name = "handoff_arc_changed"
+build = "python3 scripts/damage_view.py liberty-arc build/aldan_scp_eco1/handoff/aldan_scp_eco1_ss_100C_1v60.lib build/aldan_scp_eco1/handoff/aldan_scp_eco1_ss_100C_1v60.lib"
+command = "make eco1-handoff-check-model"
+says = "setup of rev_sync to core_clk (rise)"
+release = true

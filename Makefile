@@ -52,7 +52,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
+.PHONY: signoff-eco1 all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -164,14 +164,19 @@ sram-slew-final: | $(SRAM_LIBERTY)
 # The whole sign-off and our own scripts; every step runs, and the last line
 # counts them.
 # The change on the released layout follows aldan_scp, from which it starts.
+ECO1_STEPS := eco1-handoff eco1-signoff-run eco1-layout-checks eco1-scan-sim eco1-equivalence eco1-netlist-equivalence \
+  eco1-xcheck eco1-model
 SIGNOFF_STEPS := $(foreach name,aldan_scp,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
-  $(name):scan-sim) \
-  eco1-handoff eco1-signoff-run eco1-layout-checks eco1-scan-sim eco1-equivalence eco1-xcheck eco1-model \
+  $(name):scan-sim) $(ECO1_STEPS) \
   $(foreach name,aldan_scp_compact,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
   $(name):scan-sim) xcheck gate-assertions
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+# the change's steps alone, on a build that holds the released layout
+signoff-eco1:
+	@$(call run_steps,signoff,$(ECO1_STEPS))
 
 # The overflow synchronizer's surviving mutant proved to change no output of the elastic
 # buffer, in both readings of an inverted q. The same proof must find the two visible

@@ -245,8 +245,9 @@ foreach entry $eco_cells {
 # wide as the dfstp_2, and on bit 27 its output into the port buffer read up to
 # 0.14 ns apart between the timing model and the block's own timing.
 set d_pins {}
-foreach name $eco_set_registers {
-  set inst [inst_named $name]
+foreach planned $eco_set_registers {
+  set inst [inst_named $planned]
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![regexp {^sky130_fd_sc_hd__sdfrtp_(\d+)$} $master -> drive]} {
     error "eco: $name is a $master"

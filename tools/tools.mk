@@ -37,13 +37,16 @@ $(SYNTH_SDC): $(SYNTH_NETLIST)
 # Equivalence of a netlist with the RTL. The checker refuses paths through
 # links and inputs in its working folder, so the job runs in the real folder
 # with copies of its inputs one folder below:
-# $(call equivalence_job,FOLDER,RTL FILES,NETLIST,SYNTHESIS FOLDER)
+# $(call equivalence_job,FOLDER,RTL FILES,NETLIST,SYNTHESIS FOLDER[,GOLDEN NETLIST])
+# With a golden netlist, that netlist stands in the reference's place, and the
+# RTL still gives the macros' boxes.
 define equivalence_job
 	@rm -rf $(1)/in $(1)/pass && mkdir -p $(1)/in
 	@echo "equivalence: reference from the RTL"
 	@$(SYNTH) ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBERTY) $(SRAM_LIBERTY)) \
 	  $(addprefix -v ,$(SRAM_MODELS)) --remove-port scan_out --findings $(1)/in/ref.findings \
 	  -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
+	$(if $(5),@echo "equivalence: $(5) as the reference" && $(PYTHON) tools/drop_ports.py $(5) $(1)/in/ref.v scan_out)
 	@$(PYTHON) tools/drop_ports.py $(3) $(1)/in/$(DESIGN).v scan_out
 	@cp $(CELL_LIBERTY) $(SRAM_LIBERTY) $(1)/in/
 	@cp -r $(4)/stages $(1)/in/stages

@@ -92,7 +92,7 @@ $(ECO1_LAYOUT)/scan_chains.json: $(ECO1_FINAL).odb eco/eco1_chains.py $(LAYOUT_D
 
 eco1-gds: $(ECO1_FINAL).gds
 
-.PHONY: eco1-scan-sim eco1-xcheck eco1-equivalence eco1-synth-equivalence eco1-layout-checks eco1-signoff-run \
+.PHONY: eco1-scan-sim eco1-xcheck eco1-equivalence eco1-netlist-equivalence eco1-synth-equivalence eco1-layout-checks eco1-signoff-run \
   eco1-bench eco1-model eco1-handoff eco1-handoff-commit
 
 eco1-scan-sim: $(ECO1_LAYOUT)/scan_chains.json
@@ -122,6 +122,16 @@ $(ECO1_DIR)/eqcheck_synth/inputs.sha256: FORCE | $(ECO1_DIR)/sources
 $(ECO1_DIR)/eqcheck_synth/pass: $(ECO1_DIR)/eqcheck_synth/inputs.sha256
 	$(call equivalence_job,$(ECO1_DIR)/eqcheck_synth,$(ECO1_RTL),$(ECO1_SYNTH),$(ECO1_DIR)/synth)
 
+# The changed netlist against the patched copy's synthesis, the comparison of
+# sign-off's equiv check
+$(ECO1_DIR)/eqcheck_netlists/inputs.sha256: FORCE | $(ECO1_FINAL).v
+	@$(MAKE) --no-print-directory eco1-synth
+	$(call content_stamp,$(ECO1_EQ_INPUTS) $(ECO1_FINAL).v)
+
+$(ECO1_DIR)/eqcheck_netlists/pass: $(ECO1_DIR)/eqcheck_netlists/inputs.sha256
+	$(call equivalence_job,$(ECO1_DIR)/eqcheck_netlists,$(ECO1_RTL),$(ECO1_FINAL).v,$(ECO1_DIR)/synth,$(ECO1_SYNTH))
+
+eco1-netlist-equivalence: $(ECO1_DIR)/eqcheck_netlists/pass
 eco1-equivalence: $(ECO1_DIR)/eqcheck/pass
 eco1-synth-equivalence: $(ECO1_DIR)/eqcheck_synth/pass
 

@@ -292,7 +292,7 @@ foreach planned $eco_set_registers {
   }
   [$inst findITerm SET_B] connect [dict get $connections RESET_B]
   lappend changed_nets {*}[dict values $connections] $d_net
-  dict set d_pins "$name/D" [$mux findITerm A0]
+  dict set d_pins "$planned/D" [$mux findITerm A0]
   set box [$inst getBBox]
   place_near $mux [$box xMin] [$box yMin]
   lappend new_cells $mux

@@ -49,16 +49,18 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 31  registers to sibling leaves (70c3a8e)  GDS, clocks PASS   +0.447    0        +0.107    0                  clock pins 136.9 ps
 32  release, clean clone, main (db09bbf)   GDS, SIGNOFF PASS  +0.447    0        +0.107    0        0         103.06 mW, own steps 10 of 10
 32  release, clean clone, compact          GDS, SIGNOFF PASS  +0.452    0        +0.091    0        0         102.35 mW, 3.438 mm² die
+33  change 1 edit, clean clone (5134b37)   GDS, SIGNOFF OPEN  +0.447    0        +0.107    0        0         103.09 mW, equiv open (tool)
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
 r04_route_congestion.rst, r05_second_signoff.rst, r06_clean_signoff.rst,
 r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst,
 r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15),
-r16_release_1_1.rst (runs 16 to 19), r20_eco_closure.rst (runs 20 to 25) and
-r26_compact_outline.rst (runs 26 on).
+r16_release_1_1.rst (runs 16 to 19), r20_eco_closure.rst (runs 20 to 25),
+r26_compact_outline.rst (runs 26 to 32) and r33_functional_change.rst (run 33).
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
-full run (run 32, both configurations). layout.png is the routed main layout of
+full runs (run 32 and 33 for aldan_scp and aldan_scp_compact, run 33 for
+aldan_scp_eco1). layout.png is the routed main layout of
 runs 31 and 32 and placement.png the placed one, which the ECO stage does not
 change, both from the flow's own picture steps. aldan_scp_compact_layout.png and
 aldan_scp_compact_placement.png are the compact's, and the congestion maps

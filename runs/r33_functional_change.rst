@@ -100,3 +100,81 @@ Sign-off's frozen check on the changed layout against the released DEF::
 
 The three exceptions are the new clock sinks. Placement, ports, pins, pin order,
 outline and the met5 and via4 layers of the grid are unchanged.
+
+Sign-off
+========
+
+Run 33 is two clean clones. ``make signoff RECORD=--record THREADS=8`` of 83292a7
+(104 minutes) gave::
+
+   SIGNOFF PASS aldan_scp: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS aldan_scp_compact: 30 passed; not applicable: frozen, levels, faults, record
+   15 passed, 2 failed
+
+The two failed steps are that commit's aldan_scp_eco1 views and sign-off, whose
+set flops had lost the escaped names of the released cells. The run's own steps
+of both released configurations all passed, and both final DEFs have the digests
+above. ``make signoff-eco1 RECORD=--record THREADS=6`` of 5134b37, which keeps the
+names, built the released layout again in a fresh clone (same digest) and then
+the change:
+
+::
+
+   OPEN  equiv        5 of 6 items passed
+           error registers: 8 of 5746 registers' next states are undecided: u_notch.outer_high[0][0][10], ...
+   PASS  frozen       9 of 9 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        9 of 9 items passed
+   SIGNOFF OPEN aldan_scp_eco1 (not signed off): 30 passed; open: equiv; not applicable: levels, faults, record
+
+The open item is in signoff/pending as a fault of the command. The changed netlist
+keeps the released synthesis's notch arithmetic, and the patched copy's fresh
+synthesis maps the same notch RTL another way. Four times the time-out decided
+none of the 8 registers. The equivalence checker proves the two netlists equal
+(``make eco1-netlist-equivalence``, exit 0) and the changed netlist equal to the
+patched RTL (``make eco1-equivalence``, exit 0). The figures of this run are in
+runs/signoff.csv under aldan_scp_eco1.
+
+The scan shift simulation of that layout then failed on one chain::
+
+   chain 3: 719 flops, 0 lock-up latches, expected length 719, found none, 783 bits compared, 377 wrong, 0 unknown
+   scan: 1502 cycles shifted, 1 of 8 chains wrong
+
+The fix that kept the escaped names had keyed the scan multiplexers' inputs by the
+plain names, so the format gates of DAC bits 13 and 27 drove the flops' D pins
+directly and the multiplexers drove nothing. The function was right (equivalence,
+gate-level bench, all in func mode with scan_en at 0) and the scan path through
+both bits was open. Commit e535524 keys them by the plan's names again. On the
+corrected layout the scan shift simulation passes (8 of 8 chains, 0 wrong bits)
+and the views were rebuilt and checked. Its sign-off in a clean clone, the
+equivalence steps and the release try were not run before landing.
+
+Before and after
+================
+
+Figures of sign-off's reports, run 32's aldan_scp against run 33's
+aldan_scp_eco1.
+
+================================ =============== ===============
+Figure                           aldan_scp       aldan_scp_eco1
+================================ =============== ===============
+Setup, worst (func ss)           +0.447 ns       +0.447 ns
+Hold, worst (ff)                 +0.107 ns       +0.107 ns
+Power, workload (estimate)       103.06 mW       103.09 mW
+Port skew, shift and capture     0.768 ns        0.767 ns
+Clock-pin slew at tt             136.9 ps        136.9 ps
+core_clk latest arrival, ss      3.135 ns        3.136 ns
+Registers                        5,739           5,742
+Placed cells (sign-off's count)  54,171          54,253
+Wire length                      2,457,223 um    2,475,034 um
+Vias                             385,319         386,448
+Router and DRC violations        0, 0            0, 0
+dac_data[13] and [27] rise, ss   9.37, 9.60 ns   9.89, 10.10 ns
+DAC window setup slack, models   +0.24 ns        +0.24 ns
+================================ =============== ===============
+
+The abstract of the change has the 241 pins of release 1.2 with the same shapes.
+One pin's antenna figures differ (reg_wdata[9], met2 partial metal area 4.30
+against 4.35 um²), because a rerouted net passes beside it. Not run on the change:
+the SRAM pin slews at tt (no SRAM pin net was touched) and the utilization script.

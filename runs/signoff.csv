@@ -41,3 +41,24 @@ aldan_scp_compact,setup_slack_ns,0.452295
 aldan_scp_compact,synth_cells,31945
 aldan_scp_compact,timed_endpoints,41945
 aldan_scp_compact,wire_length_um,2.47299e+06
+aldan_scp_eco1,bench_dac_samples_per_cycle,2
+aldan_scp_eco1,bench_latency_cycles,22
+aldan_scp_eco1,bench_latency_spread_cycles,0
+aldan_scp_eco1,bench_port_latency_best_cycles,20
+aldan_scp_eco1,bench_port_latency_cycles,22
+aldan_scp_eco1,bench_power_from_ns,22457.5
+aldan_scp_eco1,bench_power_to_ns,78982.5
+aldan_scp_eco1,cell_area_um2,543969
+aldan_scp_eco1,core_area_um2,4.25188e+06
+aldan_scp_eco1,die_area_um2,4.42212e+06
+aldan_scp_eco1,excepted_endpoints,9386
+aldan_scp_eco1,exceptions,36
+aldan_scp_eco1,hold_slack_ns,0.106547
+aldan_scp_eco1,latency_run_spread_cycles,0
+aldan_scp_eco1,max_delays_ns,12
+aldan_scp_eco1,period_ns,12.5
+aldan_scp_eco1,power_mw,103.087
+aldan_scp_eco1,setup_slack_ns,0.447417
+aldan_scp_eco1,synth_cells,31978
+aldan_scp_eco1,timed_endpoints,41971
+aldan_scp_eco1,wire_length_um,2.47507e+06

@@ -18,6 +18,40 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
+Release 1.3 adds aldan_scp_eco1, functional change 1 made on the routed layout of
+release 1.2: CONTROL bit 13 selects offset-binary DAC samples (reset 1, so the bus
+carries 0x2000 in each sample during and after every core reset), STATUS bit 19 is
+a sticky clip flag, and the ID is 0x414C_4402 (interface specification, section
+*aldan_scp_eco1 from release 1.3*). The RTL of 1.2 stays locked and the change is a
+patch in eco/ applied to a copy. The edit of the released database moves no
+released cell and adds 82, with the pins, outline, placement and clock tree of
+1.2 kept by sign-off's frozen check (runs/r33_functional_change.rst). The compact
+outline does not carry the change and stays at 1.2.
+
+Run 33 is two clean clones. `make signoff RECORD=--record THREADS=8` of 83292a7
+(104 minutes) gave **SIGNOFF PASS (30 checks)** for aldan_scp and for
+aldan_scp_compact, on layouts byte for byte those of release 1.2 (the final DEFs'
+digests are in the record), and every own step of both passed. In a second clone,
+`make signoff-eco1 RECORD=--record THREADS=6` of 5134b37 built the released layout
+again (same digest) and the change, and gave **SIGNOFF OPEN** for aldan_scp_eco1:
+30 checks passed, and equiv is open. That item is a fault of the command, listed
+in signoff/pending: it leaves 8 notch registers undecided between the changed
+netlist and the patched copy's fresh synthesis, which the equivalence checker
+proves equal (`make eco1-netlist-equivalence`). The changed netlist is also proved
+equal to the patched RTL (`make eco1-equivalence`, exit 0), and sign-off's rtl
+check passes. The frozen check passed with the three new clock sinks as its only
+exceptions (cells added 82, removed 0, resized 2, moved 0, nets rerouted 342), and
+every figure of 1.2's aldan_scp held (table below).
+
+The scan shift simulation then found chain 3 broken on that layout: DAC bits 13
+and 27 took their D from the format gate and bypassed their scan multiplexers.
+Sign-off holds scan_en at 0 and its gate-level bench runs in func mode, so neither
+saw it. Commit e535524 corrects the edit, and the scan shift simulation passes on
+all 8 chains of the corrected layout. Its views were rebuilt and checked, but its
+sign-off in a clean clone was not run before this landing, so the change is not
+yet signed off. `signoff run signoff/aldan_scp_eco1.toml --release` was started
+once on run 33's layout and had not finished at landing.
+
 Release 1.2 (commit db09bbf) adds aldan_scp_compact, the same netlist on a 2606.36 by 1319.20 um
 die (3.438 mm² against the goal of 3.44 mm², 59.39% placed), and fixes at their
 cause four faults that the ECO stage of 1.1 undid (runs/r26_compact_outline.rst).
@@ -92,7 +126,25 @@ cycle.
 
 ### Known weaknesses
 
-These hold for both configurations unless one is named.
+These hold for every configuration unless one is named.
+
+* aldan_scp_eco1: sign-off's equiv check leaves 8 of 5,746 registers of the notch
+  undecided between the changed netlist, which keeps the released synthesis's
+  notch arithmetic, and the patched copy's fresh synthesis, which maps the same
+  RTL another way, so its verdict is SIGNOFF OPEN with that item in
+  signoff/pending as a fault of the command. `make eco1-netlist-equivalence`
+  proves the same two netlists equal with the equivalence checker, `make
+  eco1-equivalence` proves the changed netlist equal to the patched RTL, and
+  sign-off's rtl check passes.
+* aldan_scp_eco1: a two's complement DAC reads the reset value of the bus as
+  -8192 until CONTROL bit 13 is written 0, as the change specifies.
+* aldan_scp_eco1: the new wires between the register port and the DAC register
+  take 50 repeaters and 13 taps beside released drivers, more cells than the 19
+  of the logic itself; the plan's estimate was about 50 in all, and 82 were
+  added.
+* aldan_scp_eco1: the mutant check draws only 2 mutants in the DAC register of
+  the patched RTL. The new runs fail on the released RTL, which is the evidence
+  that they see the change, but no fault was planted in the new logic by hand.
 
 * A notch delay change that the read lead cannot cover costs the turn's first 8
   pairs their suppression and sets STATUS.notch_restart (review row S5). The host
@@ -145,33 +197,33 @@ These hold for both configurations unless one is named.
 
 ## Targets and results
 
-Figures from run 32 (commit db09bbf) for both configurations, and from run 25
-(1.1) beside them. Those that depend on the SRAM timing or power views, which are
+Figures from run 32 (commit db09bbf) for both configurations of 1.2, from run 33
+for aldan_scp_eco1, and from run 25 (1.1) beside them. Those that depend on the SRAM timing or power views, which are
 typical-only, are estimates.
 
-| Target | Limit | aldan_scp, run 32 | aldan_scp_compact, run 32 | Run 25 (1.1) | Source |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
-| Power, workload | at most 105 mW (goal) | 103.06 mW (estimate) | 102.35 mW (estimate) | 102.37 mW (estimate) | sign-off power |
-| DAC throughput | 2 samples a cycle | 2.0 | 2.0 | 2.0 | bench, workload run |
-| Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | 22 (20 to 22) | bench, every latency run |
-| Latency spread over resets and lane phases | 0 | 0 | 0 | 0 | bench, every latency run |
-| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.447 ns worst (func ss) | +0.452 ns worst (func ss) | +0.376 ns | sign-off |
-| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.107 ns worst (ff) | +0.091 ns worst (ff) | +0.147 ns | sign-off |
-| Port skew, core_clk in shift and capture | 1.2 ns | 0.768 ns | 0.600 ns | 1.073 ns | sign-off clocks |
-| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.327 ns, spread at most 0.412 ns | at most 2.836 ns, spread at most 0.379 ns | own script |
-| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns) | 0.485 ns, 3.142 ns | 0.354 ns, 3.421 ns | 0.467 ns, 3.122 ns | own script |
-| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.339 ns, 2.089 ns | at most 0.338 ns, 2.131 ns | at most 0.445 ns, 2.336 ns | own script |
-| Clock gates' enable paths, func ss | met | +3.765 ns worst, 69 gates | +4.222 ns worst, 69 gates | +4.145 ns worst, 69 gates | own script |
-| Clock-pin slew at tt | 150 ps | 136.9 ps | 113.7 ps | 138.7 ps | sign-off clocks |
-| SRAM address and mask pin slew at tt | 0.04 ns | 0.0318 ns, 0 of 120 over | 0.0320 ns, 0 of 120 over | 0.0307 ns, 0 of 120 over | own script |
-| Utilization, placed database | 46% (main), 60% (compact) | 46.34% | 59.39% | 46.34% | own script |
-| Outline | 2:1, long side east-west; compact die at most 3.44 mm² | 2955.96 by 1496.00 um | 2606.36 by 1319.20 um, 3.438 mm² | 2955.96 by 1496.00 um | final DEF |
-| Static IR drop, SRAMs at 5 mW | at most 3% | 0.91%, 16.5 mV (estimate) | 0.99%, 17.8 mV (estimate) | 0.91%, 16.4 mV (estimate) | sign-off ir |
-| Cells | planned 37,000 | 31,945 synthesized, 34,900 placed | 31,945 synthesized, 34,833 placed | 31,945 synthesized, 34,902 placed | sign-off size, flow report |
-| Coverage, lines and branches | 90% | 99.04% and 98.66% | 99.04% and 98.66% | 99.04% and 98.66% | sign-off coverage |
-| Mutants, all and control | 85%, 70% | 29 of 30 with the extra bench (1 set aside), 28 of 30 by the locked bench (release try); 20 of 20 | 29 of 30 with the extra bench (1 set aside), 28 of 30 by the locked bench (release try); 20 of 20 | 29 of 30 with the extra bench, 28 of 30 by the locked bench; 20 of 20 | sign-off mutants |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
+| Target | Limit | aldan_scp, run 32 | aldan_scp_eco1, run 33 | aldan_scp_compact, run 32 | Run 25 (1.1) | Source |
+|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN, 30 passed, equiv open (command fault, listed) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
+| Power, workload | at most 105 mW (goal) | 103.06 mW (estimate) | 103.09 mW (estimate) | 102.35 mW (estimate) | 102.37 mW (estimate) | sign-off power |
+| DAC throughput | 2 samples a cycle | 2.0 | 2.0 | 2.0 | 2.0 | bench, workload run |
+| Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | 22 (20 to 22) | 22 (20 to 22) | bench, every latency run |
+| Latency spread over resets and lane phases | 0 | 0 | 0 | 0 | 0 | bench, every latency run |
+| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.447 ns worst (func ss) | +0.447 ns worst (func ss) | +0.452 ns worst (func ss) | +0.376 ns | sign-off |
+| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.107 ns worst (ff) | +0.107 ns worst (ff) | +0.091 ns worst (ff) | +0.147 ns | sign-off |
+| Port skew, core_clk in shift and capture | 1.2 ns | 0.768 ns | 0.768 ns | 0.600 ns | 1.073 ns | sign-off clocks |
+| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.327 ns, spread at most 0.412 ns | at most 2.836 ns, spread at most 0.379 ns | own script |
+| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns) | 0.485 ns, 3.142 ns | 0.486 ns, 3.142 ns | 0.354 ns, 3.421 ns | 0.467 ns, 3.122 ns | own script |
+| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.339 ns, 2.089 ns | at most 0.339 ns, 2.089 ns | at most 0.338 ns, 2.131 ns | at most 0.445 ns, 2.336 ns | own script |
+| Clock gates' enable paths, func ss | met | +3.765 ns worst, 69 gates | not run on the change | +4.222 ns worst, 69 gates | +4.145 ns worst, 69 gates | own script |
+| Clock-pin slew at tt | 150 ps | 136.9 ps | 136.9 ps | 113.7 ps | 138.7 ps | sign-off clocks |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.0318 ns, 0 of 120 over | not run on the change (SRAM pins untouched) | 0.0320 ns, 0 of 120 over | 0.0307 ns, 0 of 120 over | own script |
+| Utilization, placed database | 46% (main), 60% (compact) | 46.34% | 46.34% (placement of 1.2) | 59.39% | 46.34% | own script |
+| Outline | 2:1, long side east-west; compact die at most 3.44 mm² | 2955.96 by 1496.00 um | 2955.96 by 1496.00 um | 2606.36 by 1319.20 um, 3.438 mm² | 2955.96 by 1496.00 um | final DEF |
+| Static IR drop, SRAMs at 5 mW | at most 3% | 0.91%, 16.5 mV (estimate) | as run 32 (estimate; ir check passed) | 0.99%, 17.8 mV (estimate) | 0.91%, 16.4 mV (estimate) | sign-off ir |
+| Cells | planned 37,000 | 31,945 synthesized, 34,900 placed | 31,985 synthesized (patched copy), 82 added to 1.2, 0 moved | 31,945 synthesized, 34,833 placed | 31,945 synthesized, 34,902 placed | sign-off size, flow report |
+| Coverage, lines and branches | 90% | 99.04% and 98.66% | 99.06% and 98.66% (patched bench) | 99.04% and 98.66% | 99.04% and 98.66% | sign-off coverage |
+| Mutants, all and control | 85%, 70% | 29 of 30 with the extra bench (1 set aside), 28 of 30 by the locked bench (release try); 20 of 20 | 29 of 30 (1 set aside); 20 of 20 | 29 of 30 with the extra bench (1 set aside), 28 of 30 by the locked bench (release try); 20 of 20 | 29 of 30 with the extra bench, 28 of 30 by the locked bench; 20 of 20 | sign-off mutants |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
 
 In shift and capture the clock-tree script reports the lane parts of core_clk as
 figures. The 3.5 ns and 3.0 ns limits are held in func mode, where the lane clocks
@@ -184,6 +236,7 @@ come from the receivers, which is what the limits protect.
 | 1.0 | 8934205 | run 10, a clean-clone `make signoff` of 66140c4 | SIGNOFF PASS, 30 checks; release try 32 checks |
 | 1.1 | 6bbc2ca | run 25, a clean-clone `make signoff` of 6bbc2ca | SIGNOFF PASS, 30 checks; own steps 6 of 6; release try 32 checks |
 | 1.2 | db09bbf | run 32, a clean-clone `make signoff` of db09bbf, both configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; own steps 10 of 10; release try 32 checks each |
+| 1.3 (candidate) | e535524 | run 33, clean clones: `make signoff` of 83292a7 (aldan_scp, aldan_scp_compact) and `make signoff-eco1` of 5134b37 (aldan_scp_eco1) | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks, all own steps; aldan_scp_eco1 SIGNOFF OPEN at 5134b37 (equiv, a listed command fault), scan chain fix in e535524 not yet signed off |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
@@ -233,8 +286,14 @@ elastic buffer proof, the layout to detailed placement, the floorplan check, the
 equivalence of the placed netlist with the RTL, the scan shift simulation, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks,
 then places the compact outline, checks its floorplan and runs early sign-off on
-it, and parses every .rst file. CI's run of 3b99e47 took 12 minutes (698 s) on
-8 threads, and `.ci/run` in a clean clone of 389036a with an empty HOME took 13. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+it, and parses every .rst file. For aldan_scp_eco1 it adds the patched model's
+tests, the four-state check of the patched RTL, the proof of the patched copy's
+synthesis against the patched RTL, and sign-off's bench, coverage and mutant
+checks of the patched design. CI's run of 3b99e47 took 12 minutes (698 s) on
+8 threads, and `.ci/run` in a clean clone of 389036a with an empty HOME took 13,
+before these four steps. Sign-off's bench, coverage and mutant run of the patched design took 31 minutes
+on 4 threads beside other runs. CI with the four steps was not timed before the
+release. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its
@@ -257,6 +316,8 @@ build/aldan_scp_compact); `make signoff` builds and signs off both.
 | `make handoff`, `make handoff-commit` | build and check every hand-off view, and copy the abstract and models into views/ |
 | `make handoff-faults`, `make integration-figures` | the view checks on damaged views, and the figures of doc/integration.rst |
 | `make layout-picture`, `make placement-picture` | runs/layout.png and runs/placement.png (the compact's under its own names) |
+| `make eco1-sources`, `make eco1-synth`, `make eco1-layout` | the patched copy in build/aldan_scp_eco1, its synthesis, and the edit of the released database |
+| `make signoff-eco1` | the change's own steps: views, sign-off, layout checks, scan shift, both equivalence proofs, four-state check and model tests |
 | `make congestion-map` | the global route's use of each gcell edge's tracks, as runs/CONFIGURATION_congestion.png |
 | `make power-breakdown` | power by unit, register group and SRAM from the sign-off run's figures, held to its total |
 | `make gate-enables`, `make gate-enables-placed`, `make gate-enables-tree` | the clock gates' enable paths on the routed, placed and tree layouts |

@@ -671,14 +671,14 @@ The pins, their shapes and order, the outline and the placement of every release
 cell are those of release 1.2 (sign-off's frozen check, run 33), so the abstract's
 pins are unchanged and a chip can take this layout in place of the released one.
 The timing models differ at the DAC bits 13 and 27, whose set flops reach their pins
-later, and in the register port's read data. At the DAC pins, from run 33's views:
+later, and in the register port's read data. At the DAC pins, from the views of the corrected layout (commit e535524):
 
 ============ ============ ============= =========== ==========
 Corner       dac_fclk     dac_data      Setup slack Hold slack
 ============ ============ ============= =========== ==========
-ss_100C_1v60 3.27 to 3.62 8.20 to 10.13 +0.24       +3.53
+ss_100C_1v60 3.27 to 3.61 8.19 to 10.13 +0.24       +3.53
 tt_025C_1v80 1.84 to 2.03 4.41 to 5.41  +3.53       +1.33
-ff_n40C_1v95 1.24 to 1.37 2.93 to 3.61  +4.72       +0.52
+ff_n40C_1v95 1.23 to 1.36 2.93 to 3.61  +4.72       +0.52
 ============ ============ ============= =========== ==========
 
 Bits 13 and 27 rise at 9.89 and 10.10 ns at ss (9.37 and 9.60 ns in release 1.2),

@@ -47,9 +47,9 @@ The scan shift simulation then found chain 3 broken on that layout: DAC bits 13
 and 27 took their D from the format gate and bypassed their scan multiplexers.
 Sign-off holds scan_en at 0 and its gate-level bench runs in func mode, so neither
 saw it. Commit e535524 corrects the edit, and the scan shift simulation passes on
-all 8 chains of the corrected layout. Its views were rebuilt and checked, but its
-sign-off in a clean clone was not run before this landing, so the change is not
-yet signed off. `signoff run signoff/aldan_scp_eco1.toml --release` was started
+all 8 chains of the corrected layout. Its views were rebuilt and checked (commit
+c37254f), but its sign-off in a clean clone was not run before this landing, so
+the change is not yet signed off and 1.3 stays a candidate. `signoff run signoff/aldan_scp_eco1.toml --release` was started
 once on run 33's layout and had not finished at landing.
 
 Release 1.2 (commit db09bbf) adds aldan_scp_compact, the same netlist on a 2606.36 by 1319.20 um
@@ -236,7 +236,7 @@ come from the receivers, which is what the limits protect.
 | 1.0 | 8934205 | run 10, a clean-clone `make signoff` of 66140c4 | SIGNOFF PASS, 30 checks; release try 32 checks |
 | 1.1 | 6bbc2ca | run 25, a clean-clone `make signoff` of 6bbc2ca | SIGNOFF PASS, 30 checks; own steps 6 of 6; release try 32 checks |
 | 1.2 | db09bbf | run 32, a clean-clone `make signoff` of db09bbf, both configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; own steps 10 of 10; release try 32 checks each |
-| 1.3 (candidate) | e535524 | run 33, clean clones: `make signoff` of 83292a7 (aldan_scp, aldan_scp_compact) and `make signoff-eco1` of 5134b37 (aldan_scp_eco1) | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks, all own steps; aldan_scp_eco1 SIGNOFF OPEN at 5134b37 (equiv, a listed command fault), scan chain fix in e535524 not yet signed off |
+| 1.3 (candidate) | c37254f | run 33, clean clones: `make signoff` of 83292a7 (aldan_scp, aldan_scp_compact) and `make signoff-eco1` of 5134b37 (aldan_scp_eco1) | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks, all own steps; aldan_scp_eco1 SIGNOFF OPEN at 5134b37 (equiv, a listed command fault), scan chain fix in e535524 and its views in c37254f not yet signed off |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.

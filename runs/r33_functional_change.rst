@@ -146,9 +146,11 @@ plain names, so the format gates of DAC bits 13 and 27 drove the flops' D pins
 directly and the multiplexers drove nothing. The function was right (equivalence,
 gate-level bench, all in func mode with scan_en at 0) and the scan path through
 both bits was open. Commit e535524 keys them by the plan's names again. On the
-corrected layout the scan shift simulation passes (8 of 8 chains, 0 wrong bits)
-and the views were rebuilt and checked. Its sign-off in a clean clone, the
-equivalence steps and the release try were not run before landing.
+corrected layout the scan shift simulation passes (8 of 8 chains, 0 wrong bits),
+the views were rebuilt and checked (c37254f), and ``make eco1-equivalence`` proves
+its netlist equal to the patched RTL (exit 0). Its sign-off in a clean clone, the
+proof against the patched copy's synthesis and the release try were not run on it
+before landing.
 
 Before and after
 ================

@@ -136,7 +136,11 @@ none of the 8 registers. The equivalence checker proves the two netlists equal
 patched RTL (``make eco1-equivalence``, exit 0). The figures of this run are in
 runs/signoff.csv under aldan_scp_eco1.
 
-The scan shift simulation of that layout then failed on one chain::
+The clone's ``make signoff-eco1`` took 70 minutes and ended with 7 of its 8 own
+steps passed: views and hand-off checks, sign-off (OPEN as above), layout checks,
+the equivalence of the changed netlist with the patched RTL and with the patched
+copy's synthesis (both exit 0), the four-state check and the model's tests. The
+scan shift simulation of that layout failed on one chain::
 
    chain 3: 719 flops, 0 lock-up latches, expected length 719, found none, 783 bits compared, 377 wrong, 0 unknown
    scan: 1502 cycles shifted, 1 of 8 chains wrong

@@ -52,7 +52,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: signoff-eco1 all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
+.PHONY: ci-main ci-eco1 signoff-eco1 all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -138,13 +138,34 @@ test $$failed -eq 0
 endef
 
 # CI: every step runs, and the last line counts them. The compact outline is
-# built to detailed placement beside the main one.
+# built to detailed placement beside the main one. The change's steps share no
+# output with the others once the run-time SRAM views and the patched copy
+# exist, so they run beside them, on CI_ECO1_THREADS threads, with their output
+# kept apart and printed after the others'. A chain whose count line is missing
+# counts as failed.
 CI_STEPS := docs model synth xcheck elastic-proof place check-floorplan equivalence scan-sim early bench \
-  aldan_scp_compact:place aldan_scp_compact:check-floorplan aldan_scp_compact:early \
-  eco1-model eco1-xcheck eco1-synth-equivalence eco1-bench
+  aldan_scp_compact:place aldan_scp_compact:check-floorplan aldan_scp_compact:early
+CI_ECO1_STEPS := eco1-model eco1-xcheck eco1-synth-equivalence eco1-bench
+CI_ECO1_THREADS ?= 6
+CI_DIR := build/ci
+
+ci-main:
+	@$(call run_steps,ci,$(CI_STEPS))
+
+ci-eco1:
+	@$(call run_steps,ci,$(CI_ECO1_STEPS))
 
 ci:
-	@$(call run_steps,ci,$(CI_STEPS))
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(PYTHON) scripts/count_steps.py --self-test
+	@$(MAKE) --no-print-directory $(SRAM_LIBERTY) eco1-sources
+	@start=$$(date +%s); \
+	( $(MAKE) --no-print-directory ci-eco1 THREADS=$(CI_ECO1_THREADS) > $(CI_DIR)/eco1.log 2>&1 ) & eco=$$!; \
+	$(MAKE) --no-print-directory ci-main 2>&1 | tee $(CI_DIR)/main.log; \
+	wait $$eco; \
+	echo "ci: the change's steps, run beside the others:"; cat $(CI_DIR)/eco1.log; \
+	$(PYTHON) scripts/count_steps.py --label ci --seconds $$(( $$(date +%s) - start )) \
+	  --chain main=$(CI_DIR)/main.log:$(words $(CI_STEPS)) --chain eco1=$(CI_DIR)/eco1.log:$(words $(CI_ECO1_STEPS))
 
 # The whole sign-off of the three modes, after routing. It runs outside CI and
 # needs the routed layout.

@@ -149,11 +149,12 @@ CI_ECO1_STEPS := eco1-model eco1-xcheck eco1-synth-equivalence eco1-bench
 CI_ECO1_THREADS ?= 6
 CI_DIR := build/ci
 
+# Each chain exits 0, so that its log ends on its count line, which decides.
 ci-main:
-	@$(call run_steps,ci,$(CI_STEPS))
+	@$(call run_steps,ci,$(CI_STEPS)) || true
 
 ci-eco1:
-	@$(call run_steps,ci,$(CI_ECO1_STEPS))
+	@$(call run_steps,ci,$(CI_ECO1_STEPS)) || true
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)

@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 """Counts the steps of chains of make steps that ran side by side.
 
-Each chain's log must end its run with a line 'N passed, M failed' (make's
-run_steps), and N + M must equal the number of steps the chain was given. A log
+Each chain's log must end with a line 'N passed, M failed' (make's run_steps), and N + M must equal the number of steps the chain was given. A log
 that is missing, lacks that line or counts other than expected counts as a
 failed chain, with all its steps failed. The last line printed is the sum, and
 the exit status is 1 unless every step of every chain passed.
@@ -23,15 +22,12 @@ def chain_count(log, expected):
     """(passed, failed, problem) for one chain's log."""
     if not os.path.isfile(log):
         return 0, expected, f'no log {log}'
-    counts = None
     with open(log, errors='replace') as handle:
-        for line in handle:
-            match = COUNT.match(line.strip())
-            if match:
-                counts = (int(match.group(1)), int(match.group(2)))
-    if counts is None:
-        return 0, expected, 'no count line'
-    passed, failed = counts
+        lines = [line.strip() for line in handle if line.strip()]
+    match = COUNT.match(lines[-1]) if lines else None
+    if match is None:
+        return 0, expected, 'its last line is no count line'
+    passed, failed = int(match.group(1)), int(match.group(2))
     if passed + failed != expected:
         return 0, expected, f'counted {passed + failed} steps, expected {expected}'
     return passed, failed, None
@@ -65,6 +61,7 @@ def self_test():
         'good': ('ci: a\nci: b\n2 passed, 0 failed\n', 2, True),
         'failed step': ('ci: a\nci: a failed\n1 passed, 1 failed\n', 2, False),
         'no count line': ('ci: a\nmake: *** [ci-eco1] Killed\n', 2, False),
+        'inner count, then killed': ('4 passed, 0 failed\nci: b\nKilled\n', 4, False),
         'short count': ('1 passed, 0 failed\n', 2, False),
     }
     wrong = []
@@ -83,7 +80,7 @@ def self_test():
     if wrong:
         print('count_steps self-test FAILED: ' + ', '.join(wrong))
         return False
-    print('count_steps self-test: 5 cases as expected')
+    print('count_steps self-test: 6 cases as expected')
     return True
 
 

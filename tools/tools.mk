@@ -113,7 +113,8 @@ BENCH_TB  ?= tb
 ARGS      ?=
 BENCH_RUN_DIR := build/bench_run/$(subst /,_,$(BENCH_RTL))$(if $(filter-out tb,$(BENCH_TB)),_$(subst /,_,$(BENCH_TB)))
 BENCH_RUN_RTL := $(BENCH_RTL)/aldan_pkg.sv $(filter-out $(BENCH_RTL)/aldan_pkg.sv,$(sort $(wildcard $(BENCH_RTL)/*.sv)))
-BENCH_RUN_LOG := $(BENCH_RUN_DIR)/$(RUN)$(subst +,_,$(subst =,_,$(ARGS))).log
+bench_space := $(subst ,, )
+BENCH_RUN_LOG := $(BENCH_RUN_DIR)/$(RUN)$(subst $(bench_space),,$(subst +,_,$(subst =,_,$(ARGS)))).log
 
 $(BENCH_RUN_DIR)/obj/bench: $(BENCH_RUN_RTL) $(BENCH_TB)/aldan_tb_pkg.sv $(BENCH_TB)/aldan_scp_tb.sv $(SRAM_MODELS)
 	@mkdir -p $(BENCH_RUN_DIR)

@@ -143,8 +143,10 @@ These hold for every configuration unless one is named.
   of the logic itself; the plan's estimate was about 50 in all, and 82 were
   added.
 * aldan_scp_eco1: the mutant check draws only 2 mutants in the DAC register of
-  the patched RTL. The new runs fail on the released RTL, which is the evidence
-  that they see the change, but no fault was planted in the new logic by hand.
+  the patched RTL. `make eco1-faults` plants 16 faults by hand in the new logic,
+  and each fails at least one of the change's bench chains (table in tb/README.rst),
+  but six of them (the clip flag's limits, enable, timing and clear) are seen by
+  the dac_clip run alone, and the campaign runs one seed from a zero start.
 
 * A notch delay change that the read lead cannot cover costs the turn's first 8
   pairs their suppression and sets STATUS.notch_restart (review row S5). The host
@@ -289,11 +291,13 @@ then places the compact outline, checks its floorplan and runs early sign-off on
 it, and parses every .rst file. For aldan_scp_eco1 it adds the patched model's
 tests, the four-state check of the patched RTL, the proof of the patched copy's
 synthesis against the patched RTL, and sign-off's bench, coverage and mutant
-checks of the patched design. CI's run of 3b99e47 took 12 minutes (698 s) on
-8 threads, and `.ci/run` in a clean clone of 389036a with an empty HOME took 13,
-before these four steps. Sign-off's bench, coverage and mutant run of the patched design took 31 minutes
-on 4 threads beside other runs. CI with the four steps was not timed before the
-release. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+checks of the patched design. These four run beside the others, on 6 threads
+(CI_ECO1_THREADS), since they share no output with them once the run-time SRAM
+views and the patched copy exist. Each chain's log must end on its count line, and
+scripts/count_steps.py adds the two (its self-test of a killed or short chain runs
+first). `.ci/run` in a clean clone of 723882c with an empty HOME passed 18 of 18
+steps in 20 minutes, beside a sign-off run on 8 threads. Run one after the other,
+the same 18 steps had taken 1663 s in CI. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its
@@ -317,6 +321,7 @@ build/aldan_scp_compact); `make signoff` builds and signs off both.
 | `make handoff-faults`, `make integration-figures` | the view checks on damaged views, and the figures of doc/integration.rst |
 | `make layout-picture`, `make placement-picture` | runs/layout.png and runs/placement.png (the compact's under its own names) |
 | `make eco1-sources`, `make eco1-synth`, `make eco1-layout` | the patched copy in build/aldan_scp_eco1, its synthesis, and the edit of the released database |
+| `make eco1-faults` | the 16 faults planted by hand in the change's new logic, each of which must fail one of its bench chains |
 | `make signoff-eco1` | the change's own steps: views, sign-off, layout checks, scan shift, both equivalence proofs, four-state check and model tests |
 | `make congestion-map` | the global route's use of each gcell edge's tracks, as runs/CONFIGURATION_congestion.png |
 | `make power-breakdown` | power by unit, register group and SRAM from the sign-off run's figures, held to its total |

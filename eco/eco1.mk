@@ -187,3 +187,14 @@ eco1-handoff-check-%:
 eco1-faults: $(ECO1_DIR)/sources
 	$(PYTHON) eco/eco1_faults.py --source $(ECO1_DIR)/rtl --bench-tb $(ECO1_DIR)/tb --out $(ECO1_DIR)/faults \
 	  --table $(ECO1_DIR)/faults/table.txt --make '$(MAKE)' --threads $(THREADS)
+
+# picture of the change on the die, from the DEFs as they stand: the target
+# never rebuilds a layout, so it names neither DEF as a prerequisite
+ECO1_PICTURE := runs/$(ECO1)_layout.png
+
+.PHONY: eco1-picture
+
+eco1-picture:
+	$(PYTHON) scripts/eco_picture.py --released $(FINAL).def --changed $(ECO1_FINAL).def \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) --title "$(ECO1) against the released $(DESIGN)" \
+	  --output $(ECO1_PICTURE)

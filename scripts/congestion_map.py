@@ -21,8 +21,12 @@ FONT = dict(zip("0123456789ABCDEFGHIJKLMNOPQRSTUVWXYZ .-:/()%_,=+<>?", (
     "55222 71247 00000 00002 00700 02020 11244 24442 21112 51245 00007 00024 07070 02720 42124 12421 71302").split()))
 
 
+# a script that imports the readers puts its own name here
+PROGRAM = "congestion_map"
+
+
 def fail(message):
-    sys.exit(f"congestion_map: {message}")
+    sys.exit(f"{PROGRAM}: {message}")
 
 
 def lines_of(path):
@@ -67,8 +71,10 @@ def read_lef(paths):
     return directions, masters
 
 
-def read_def(path):
-    """Units, die box, tracks and placed components, read up to the end of COMPONENTS."""
+def read_def(path, names=False):
+    """Units, die box, tracks and placed components, read up to the end of COMPONENTS.
+
+    A component is (master, x, y, orient), or (name, master, x, y, orient) with names."""
     units, die, tracks, components = 1000, None, collections.defaultdict(list), []
     placed = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", re.S)
     inside, statement, ended = False, "", False
@@ -84,8 +90,9 @@ def read_def(path):
             if ";" in line:
                 found = placed.search(statement)
                 if found:
-                    _, master, x, y, orient = found.groups()
-                    components.append((master, int(x), int(y), orient))
+                    name, master, x, y, orient = found.groups()
+                    component = (master, int(x), int(y), orient)
+                    components.append((name, *component) if names else component)
                 statement = ""
         elif words[0] == "UNITS" and len(words) >= 4:
             units = int(words[3])

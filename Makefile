@@ -187,7 +187,7 @@ sram-slew-final: | $(SRAM_LIBERTY)
 # counts them.
 # The change on the released layout follows aldan_scp, from which it starts.
 ECO1_STEPS := eco1-handoff eco1-signoff-run eco1-layout-checks eco1-scan-sim eco1-equivalence eco1-netlist-equivalence \
-  eco1-xcheck eco1-model
+  eco1-xcheck eco1-model eco1-faults
 SIGNOFF_STEPS := $(foreach name,aldan_scp,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
   $(name):scan-sim) $(ECO1_STEPS) \
   $(foreach name,aldan_scp_compact,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \

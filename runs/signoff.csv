@@ -57,8 +57,8 @@ aldan_scp_eco1,hold_slack_ns,0.106547
 aldan_scp_eco1,latency_run_spread_cycles,0
 aldan_scp_eco1,max_delays_ns,12
 aldan_scp_eco1,period_ns,12.5
-aldan_scp_eco1,power_mw,103.087
+aldan_scp_eco1,power_mw,103.088
 aldan_scp_eco1,setup_slack_ns,0.447417
 aldan_scp_eco1,synth_cells,31978
 aldan_scp_eco1,timed_endpoints,41971
-aldan_scp_eco1,wire_length_um,2.47507e+06
+aldan_scp_eco1,wire_length_um,2.47503e+06

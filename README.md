@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-Release 1.3 adds aldan_scp_eco1, functional change 1 made on the routed layout of
+Release 1.3, still a candidate, adds aldan_scp_eco1, functional change 1 made on the routed layout of
 release 1.2: CONTROL bit 13 selects offset-binary DAC samples (reset 1, so the bus
 carries 0x2000 in each sample during and after every core reset), STATUS bit 19 is
 a sticky clip flag, and the ID is 0x414C_4402 (interface specification, section
@@ -28,29 +28,39 @@ released cell and adds 82, with the pins, outline, placement and clock tree of
 1.2 kept by sign-off's frozen check (runs/r33_functional_change.rst). The compact
 outline does not carry the change and stays at 1.2.
 
-Run 33 is two clean clones. `make signoff RECORD=--record THREADS=8` of 83292a7
-(104 minutes) gave **SIGNOFF PASS (30 checks)** for aldan_scp and for
-aldan_scp_compact, on layouts byte for byte those of release 1.2 (the final DEFs'
-digests are in the record), and every own step of both passed. In a second clone,
-`make signoff-eco1 RECORD=--record THREADS=6` of 5134b37 built the released layout
-again (same digest) and the change, and gave **SIGNOFF OPEN** for aldan_scp_eco1:
-30 checks passed, and equiv is open. That item is a fault of the command, listed
-in signoff/pending: it leaves 8 notch registers undecided between the changed
-netlist and the patched copy's fresh synthesis, which the equivalence checker
-proves equal (`make eco1-netlist-equivalence`). The changed netlist is also proved
-equal to the patched RTL (`make eco1-equivalence`, exit 0), and sign-off's rtl
-check passes. The frozen check passed with the three new clock sinks as its only
-exceptions (cells added 82, removed 0, resized 2, moved 0, nets rerouted 342), and
-every figure of 1.2's aldan_scp held (table below).
+![Change 1 on the die](runs/aldan_scp_eco1_layout.png)
 
-The scan shift simulation then found chain 3 broken on that layout: DAC bits 13
-and 27 took their D from the format gate and bypassed their scan multiplexers.
-Sign-off holds scan_en at 0 and its gate-level bench runs in func mode, so neither
-saw it. Commit e535524 corrects the edit, and the scan shift simulation passes on
-all 8 chains of the corrected layout. Its views were rebuilt and checked (commit
-c37254f), but its sign-off in a clean clone was not run before this landing, so
-the change is not yet signed off and 1.3 stays a candidate. `signoff run signoff/aldan_scp_eco1.toml --release` was started
-once on run 33's layout and had not finished at landing.
+Run 34 is one clean clone of a918ae3 with `make signoff RECORD=--record THREADS=8`,
+which builds and signs off all three configurations
+(runs/r34_release_1_3.rst). It gave **SIGNOFF PASS (30 checks)** for aldan_scp and
+for aldan_scp_compact, on final DEFs byte for byte those of release 1.2, and
+**SIGNOFF OPEN** for aldan_scp_eco1: 30 checks passed and equiv is open.
+All 19 own steps passed in 135 minutes, among them the change's views and
+hand-off checks, layout checks, scan shift simulation, both equivalence proofs,
+four-state check, model tests and planted faults.
+The change's layout has the digest of the layout that the release try below ran on.
+
+The open item is a fault of the command, listed in signoff/pending. Its equiv
+check leaves 8 of 5,746 registers undecided, all products of the notch's [0][0]
+outer-tap multipliers, which the changed netlist keeps from the released
+synthesis and the patched copy's synthesis builds another way from the same RTL.
+Four times the time-out, a rerun, and a synthesis of the patched copy guided by
+the released run's operator choices each left the same 8. The equivalence checker
+proves the two netlists equal (`make eco1-netlist-equivalence`, exit 0) and the
+changed netlist equal to the patched RTL (`make eco1-equivalence`, exit 0), and
+sign-off's rtl check passes. Because of that item, 1.3 is a candidate and not a
+release: `signoff run signoff/aldan_scp_eco1.toml --release`, tried once on the
+change's layout with its own output folder, gave SIGNOFF FAIL with 32 checks
+passed (the three hand-off faults refused, 23 of 23 figures held) and equiv
+failed, since a release takes no open item.
+
+The frozen check passed with the three new clock sinks as its only exceptions
+(cells added 82, removed 0, resized 2, moved 0, nets rerouted 342), and every
+figure of 1.2's aldan_scp held (table below). The scan shift simulation passes on
+all 8 chains of the changed layout. Run 33 had found chain 3 broken, since DAC
+bits 13 and 27 took their D from the format gate and bypassed their scan
+multiplexers; commit e535524 corrected the edit. The 16 faults planted by hand in
+the change's new logic are each caught by its bench (`make eco1-faults`).
 
 Release 1.2 (commit db09bbf) adds aldan_scp_compact, the same netlist on a 2606.36 by 1319.20 um
 die (3.438 mm² against the goal of 3.44 mm², 59.39% placed), and fixes at their
@@ -130,12 +140,12 @@ These hold for every configuration unless one is named.
 
 * aldan_scp_eco1: sign-off's equiv check leaves 8 of 5,746 registers of the notch
   undecided between the changed netlist, which keeps the released synthesis's
-  notch arithmetic, and the patched copy's fresh synthesis, which maps the same
-  RTL another way, so its verdict is SIGNOFF OPEN with that item in
-  signoff/pending as a fault of the command. `make eco1-netlist-equivalence`
-  proves the same two netlists equal with the equivalence checker, `make
-  eco1-equivalence` proves the changed netlist equal to the patched RTL, and
-  sign-off's rtl check passes.
+  [0][0] outer-tap multipliers, and the patched copy's synthesis, which builds
+  them another way, so its verdict is SIGNOFF OPEN (runs 33 and 34) with that item
+  in signoff/pending as a fault of the command, and the release try fails on it.
+  `make eco1-netlist-equivalence` proves the same two netlists equal with the
+  equivalence checker, `make eco1-equivalence` proves the changed netlist equal
+  to the patched RTL, and sign-off's rtl check passes.
 * aldan_scp_eco1: a two's complement DAC reads the reset value of the bus as
   -8192 until CONTROL bit 13 is written 0, as the change specifies.
 * aldan_scp_eco1: the new wires between the register port and the DAC register
@@ -199,11 +209,11 @@ These hold for every configuration unless one is named.
 
 ## Targets and results
 
-Figures from run 32 (commit db09bbf) for both configurations of 1.2, from run 33
-for aldan_scp_eco1, and from run 25 (1.1) beside them. Those that depend on the SRAM timing or power views, which are
+Figures from run 32 (commit db09bbf) for both configurations of 1.2, from run 34
+for aldan_scp_eco1 (the same as run 33's), and from run 25 (1.1) beside them. Those that depend on the SRAM timing or power views, which are
 typical-only, are estimates.
 
-| Target | Limit | aldan_scp, run 32 | aldan_scp_eco1, run 33 | aldan_scp_compact, run 32 | Run 25 (1.1) | Source |
+| Target | Limit | aldan_scp, run 32 | aldan_scp_eco1, run 34 | aldan_scp_compact, run 32 | Run 25 (1.1) | Source |
 |---|---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN, 30 passed, equiv open (command fault, listed) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
 | Power, workload | at most 105 mW (goal) | 103.06 mW (estimate) | 103.09 mW (estimate) | 102.35 mW (estimate) | 102.37 mW (estimate) | sign-off power |
@@ -216,7 +226,7 @@ typical-only, are estimates.
 | Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.327 ns, spread at most 0.412 ns | at most 2.836 ns, spread at most 0.379 ns | own script |
 | core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns) | 0.485 ns, 3.142 ns | 0.486 ns, 3.142 ns | 0.354 ns, 3.421 ns | 0.467 ns, 3.122 ns | own script |
 | Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.339 ns, 2.089 ns | at most 0.339 ns, 2.089 ns | at most 0.338 ns, 2.131 ns | at most 0.445 ns, 2.336 ns | own script |
-| Clock gates' enable paths, func ss | met | +3.765 ns worst, 69 gates | not run on the change | +4.222 ns worst, 69 gates | +4.145 ns worst, 69 gates | own script |
+| Clock gates' enable paths, func ss | met | +3.765 ns worst, 69 gates | +3.740 ns worst, 69 gates | +4.222 ns worst, 69 gates | +4.145 ns worst, 69 gates | own script |
 | Clock-pin slew at tt | 150 ps | 136.9 ps | 136.9 ps | 113.7 ps | 138.7 ps | sign-off clocks |
 | SRAM address and mask pin slew at tt | 0.04 ns | 0.0318 ns, 0 of 120 over | not run on the change (SRAM pins untouched) | 0.0320 ns, 0 of 120 over | 0.0307 ns, 0 of 120 over | own script |
 | Utilization, placed database | 46% (main), 60% (compact) | 46.34% | 46.34% (placement of 1.2) | 59.39% | 46.34% | own script |
@@ -238,7 +248,7 @@ come from the receivers, which is what the limits protect.
 | 1.0 | 8934205 | run 10, a clean-clone `make signoff` of 66140c4 | SIGNOFF PASS, 30 checks; release try 32 checks |
 | 1.1 | 6bbc2ca | run 25, a clean-clone `make signoff` of 6bbc2ca | SIGNOFF PASS, 30 checks; own steps 6 of 6; release try 32 checks |
 | 1.2 | db09bbf | run 32, a clean-clone `make signoff` of db09bbf, both configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; own steps 10 of 10; release try 32 checks each |
-| 1.3 (candidate) | c37254f | run 33, clean clones: `make signoff` of 83292a7 (aldan_scp, aldan_scp_compact) and `make signoff-eco1` of 5134b37 (aldan_scp_eco1) | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks, all own steps; aldan_scp_eco1 SIGNOFF OPEN at 5134b37 (equiv, a listed command fault), scan chain fix in e535524 and its views in c37254f not yet signed off |
+| 1.3 (candidate) | a918ae3 | run 34, a clean-clone `make signoff` of a918ae3, all three configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; aldan_scp_eco1 SIGNOFF OPEN, 30 checks, equiv open (a listed command fault); own steps 19 of 19; release try of aldan_scp_eco1 SIGNOFF FAIL on that item, 32 checks passed |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
@@ -246,9 +256,11 @@ Release 1.1 is commit 6bbc2ca, and the commits after it change only records,
 documents and the pictures; run 25's `--record` left runs/signoff.csv as run 24
 wrote it. An earlier candidate, c078af3 (run 19), stood in this table as 1.1 with
 four of six own steps passing and three figures missed; 6bbc2ca replaces it.
-Release 1.2 is commit db09bbf. The commits after it change only records,
-documents, the pictures, runs/signoff.csv, which run 32 wrote, and the congestion
-map's script and make target, which no build or sign-off step calls. Each
+Release 1.2 is commit db09bbf. The commits after it, up to the work on 1.3,
+change only records, documents, the pictures, runs/signoff.csv, which run 32
+wrote, and the congestion map's script and make target, which no build or
+sign-off step calls. The 1.3 candidate is commit a918ae3, and the commits after it
+change only records, documents and runs/signoff.csv, which run 34 wrote. Each
 release's commit builds as it is, with the flow of its own commit. Release 1.1's commit 6bbc2ca, checked out beside
 1.2's, built again through synthesis and detailed placement, and its floorplan
 check passed 75 of 75.

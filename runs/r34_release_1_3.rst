@@ -1,6 +1,6 @@
-=================================================
+===================================================
 Run 34: release 1.3 candidate, three configurations
-=================================================
+===================================================
 
 Run 34 is one clean clone of a918ae3 with ``make signoff RECORD=--record
 THREADS=8``, which builds and signs off aldan_scp, aldan_scp_eco1 and

@@ -116,7 +116,8 @@ Mutants, all and control         29/30, 20/20    29/30, 20/20
 CI
 ==
 
-``.ci/run`` in a clean clone of 723882c with an empty HOME passed 18 of 18 steps
-in 20 minutes, on a machine that was running a sign-off beside it. The change's
+``.ci/run`` in a clean clone of c06a131 with an empty HOME passed 18 of 18 steps
+in 21 minutes (``ci: 1259 s``) on an otherwise idle machine, and that of 723882c
+in 20 minutes beside a sign-off run. The change's
 four steps run beside the others there, so CI lasts about as long as its longer
 chain.

@@ -307,9 +307,10 @@ checks of the patched design. These four run beside the others, on 6 threads
 (CI_ECO1_THREADS), since they share no output with them once the run-time SRAM
 views and the patched copy exist. Each chain's log must end on its count line, and
 scripts/count_steps.py adds the two (its self-test of a killed or short chain runs
-first). `.ci/run` in a clean clone of 723882c with an empty HOME passed 18 of 18
-steps in 20 minutes, beside a sign-off run on 8 threads. Run one after the other,
-the same 18 steps had taken 1663 s in CI. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+first). `.ci/run` in a clean clone of c06a131 with an empty HOME passed 18 of 18
+steps in 21 minutes (1259 s for the steps) on an otherwise idle machine, and that
+of 723882c in 20 minutes beside a sign-off run. Run one after the other, the same
+18 steps had taken 1663 s in CI. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its

@@ -668,7 +668,7 @@ offset-binary DAC. A two's complement DAC reads it as -8192, so a chip with such
 DAC keeps its amplifier off until CONTROL bit 13 is written 0.
 
 The pins, their shapes and order, the outline and the placement of every released
-cell are those of release 1.2 (sign-off's frozen check, run 33), so the abstract's
+cell are those of release 1.2 (sign-off's frozen check, runs 33 and 34), so the abstract's
 pins are unchanged and a chip can take this layout in place of the released one.
 The timing models differ at the DAC bits 13 and 27, whose set flops reach their pins
 later, and in the register port's read data. At the DAC pins, from the views of the corrected layout (commit e535524):
@@ -684,5 +684,5 @@ ff_n40C_1v95 1.23 to 1.36 2.93 to 3.61  +4.72       +0.52
 Bits 13 and 27 rise at 9.89 and 10.10 ns at ss (9.37 and 9.60 ns in release 1.2),
 within the latest bit of 1.2, so the window keeps its slack. The sign-off
 command's port budgets of the same pins pass. The other figures of the change are
-in the README's table and in the run record (*Run 33: functional change 1 on the
-released layout*).
+in the README's table and in the run records (*Run 33: functional change 1 on the
+released layout* and *Run 34: release 1.3 candidate, three configurations*).

@@ -335,7 +335,8 @@ build/aldan_scp_compact); `make signoff` builds and signs off both.
 | `make layout-picture`, `make placement-picture` | runs/layout.png and runs/placement.png (the compact's under its own names) |
 | `make eco1-sources`, `make eco1-synth`, `make eco1-layout` | the patched copy in build/aldan_scp_eco1, its synthesis, and the edit of the released database |
 | `make eco1-faults` | the 16 faults planted by hand in the change's new logic, each of which must fail one of its bench chains |
-| `make signoff-eco1` | the change's own steps: views, sign-off, layout checks, scan shift, both equivalence proofs, four-state check and model tests |
+| `make signoff-eco1` | the change's own steps: views, sign-off, layout checks, scan shift, both equivalence proofs, four-state check, model tests and planted faults |
+| `make eco1-picture` | runs/aldan_scp_eco1_layout.png, the change's cells on the die, from the DEFs as built |
 | `make congestion-map` | the global route's use of each gcell edge's tracks, as runs/CONFIGURATION_congestion.png |
 | `make power-breakdown` | power by unit, register group and SRAM from the sign-off run's figures, held to its total |
 | `make gate-enables`, `make gate-enables-placed`, `make gate-enables-tree` | the clock gates' enable paths on the routed, placed and tree layouts |

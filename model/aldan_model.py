@@ -24,7 +24,7 @@ COEF_DATA = 0x041
 GAIN_ADDRESS = 0x042
 GAIN_DATA = 0x043
 
-BLOCK_ID = 0x414C4401
+BLOCK_ID = 0x414C4402
 LANES = 4
 COEF_WORDS = 512
 GAIN_WORDS = 1024
@@ -41,10 +41,15 @@ LEAD_MAX = 5
 LEAD_LONG_EXTRA = 1
 RESTART_PAIRS = 8
 
+# CONTROL
+CONTROL_MASK = 0x3FFF
+CONTROL_RESET = 1 << 13
+
 # STATUS bits
 STATUS_RELEASED = 0xF
 STATUS_NOTCH_FILLED = 1 << 16
 STATUS_NOTCH_RESTART = 1 << 18
+STATUS_DAC_CLIP = 1 << 19
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "aldan_pkg.sv"
 
@@ -163,8 +168,14 @@ def dac_sample(z, gain):
     return saturate(round_bits(z * gain, 6), 14)
 
 
-def pack_dac(earlier, later):
-    return (later & 0x3FFF) << 14 | (earlier & 0x3FFF)
+def pack_dac(earlier, later, offset_binary=False):
+    # offset binary is two's complement with the top bit inverted
+    flip = 0x2000 if offset_binary else 0
+    return ((later & 0x3FFF) ^ flip) << 14 | ((earlier & 0x3FFF) ^ flip)
+
+
+# DAC bus during and after a core reset, zero in offset binary
+DAC_RESET = pack_dac(0, 0, offset_binary=True)
 
 
 def unpack_lane(data):
@@ -180,7 +191,7 @@ class AldanModel:
             raise ModelError(f"EQ_TAPS {self.eq_taps} does not fit a set")
 
         # registers at reset
-        self.control = 0
+        self.control = CONTROL_RESET
         self.lane_trim = [0] * LANES
         self.notch_delay = DELAY_RESET
         self.notch_k = 0
@@ -214,6 +225,11 @@ class AldanModel:
         self.gain_turn = None
         self.gain_step = 0
         self.gain_in_use = 0x40
+
+        # DAC register, the clip register beside it, and the sticky flag
+        self.dac_data = DAC_RESET
+        self.dac_clip_event = 0
+        self.dac_clip = 0
 
         # stream state
         self.turns = 0
@@ -274,6 +290,10 @@ class AldanModel:
         return self._field(self.control, 12, 1)
 
     @property
+    def dac_offset_binary(self):
+        return self._field(self.control, 13, 1)
+
+    @property
     def tracker_window(self):
         return 1 << self._field(self.tracker_control, 0, 3)
 
@@ -314,10 +334,12 @@ class AldanModel:
     def write(self, address, data):
         data &= 0xFFFFFFFF
         if address == CONTROL:
-            self.control = data & 0x1FFF
+            self.control = data & CONTROL_MASK
         elif address == STATUS_CLEAR:
             if data & STATUS_NOTCH_RESTART:
                 self.notch_restart = 0
+            if data & STATUS_DAC_CLIP:
+                self.dac_clip = 0
         elif LANE_TRIM <= address < LANE_TRIM + LANES:
             self.lane_trim[address - LANE_TRIM] = data & 0x1FF
         elif address == NOTCH_DELAY:
@@ -399,6 +421,8 @@ class AldanModel:
             value |= STATUS_NOTCH_FILLED
         if self.notch_restart:
             value |= STATUS_NOTCH_RESTART
+        if self.dac_clip:
+            value |= STATUS_DAC_CLIP
         return value
 
     def _memory_word(self, memory, address, name):
@@ -580,15 +604,26 @@ class AldanModel:
 
         # gain and DAC
         samples = []
+        limited = False
         for z in pair_z:
             d = dac_sample(z, self.gain)
             if d != round_bits(z * self.gain, 6):
                 self.events["dac_saturated"] += 1
+                limited = True
             samples.append(d)
         self.pairs += 1
+
+        # A step is one core cycle at the DAC register, so the sticky flag takes
+        # the clip register one step after the clipped pair. A clear written
+        # between those steps falls in the cycle in which the flag sets, and the
+        # flag stays set.
+        self.dac_clip |= self.dac_clip_event
+        self.dac_clip_event = int(bool(self.dac_enable) and limited)
+
         if not self.dac_enable:
-            return 0
-        return pack_dac(*samples)
+            samples = [0, 0]
+        self.dac_data = pack_dac(*samples, offset_binary=self.dac_offset_binary)
+        return self.dac_data
 
     def _apply_lms(self, deltas):
         updated = []
@@ -600,6 +635,12 @@ class AldanModel:
         self.coefficients = updated
         self.lms_updates += 1
         self._write_back()
+
+    def core_reset(self):
+        """A core reset at any time: registers and pipeline to their reset values, the SRAMs keep their words."""
+        memories = self.coef_memory, self.gain_memory
+        self.__init__(self.eq_taps)
+        self.coef_memory, self.gain_memory = memories
 
     def run(self, stream):
         return [self.step(words) for words in stream]

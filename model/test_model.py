@@ -410,6 +410,156 @@ def test_dac_packing_earlier_sample_low():
     assert model.pack_dac(0, -8192) == 0x8000000
 
 
+# DAC format and clip flag
+
+OFFSET_ZERO = 0x2000 << 14 | 0x2000
+DAC_CLIP = 1 << 19
+FULL_GAIN = 0xFF
+
+
+def clipped_stream(pairs):
+    # four lanes at +-1100 and a gain of 255/64 give +-17531, past full scale
+    words = idle_turns(3)
+    for pair, half, value in pairs:
+        for lane in range(model.LANES):
+            put_sample(words, lane, 2 * pair + half, value)
+    return words
+
+
+def test_id_of_change_1():
+    assert model.AldanModel(8).read(model.ID) == 0x414C4402
+
+
+def test_control_resets_to_offset_binary_and_reads_back():
+    aldan = model.AldanModel(8)
+    assert aldan.read(model.CONTROL) == 0x2000
+    aldan.write(model.CONTROL, 0x1FFF)
+    assert aldan.read(model.CONTROL) == 0x1FFF
+    aldan.write(model.CONTROL, 0xFFFFFFFF)
+    assert aldan.read(model.CONTROL) == 0x3FFF
+
+
+def test_dac_samples_in_both_formats():
+    words = idle_turns(3)
+    put_sample(words, 0, 300, 1234)
+    put_sample(words, 0, 301, -1234)
+
+    # two's complement, then offset binary (the code plus 8192)
+    for control, earlier, later, zero in ((0x1001, 1234, 0x3B2E, 0), (0x3001, 0x24D2, 0x1B2E, OFFSET_ZERO)):
+        expected = block([(model.CONTROL, control)]).run(words)
+        assert expected[150] == later << 14 | earlier
+        assert expected[149] == zero and expected[151] == zero
+
+
+def test_full_scale_codes_in_offset_binary():
+    words = clipped_stream([(150, 0, 1100), (150, 1, -1100)])
+    expected = block([(model.GAIN_FIXED, FULL_GAIN), (model.CONTROL, 0x300F)]).run(words)
+    assert expected[150] == 0x0000 << 14 | 0x3FFF
+
+
+def test_disabled_dac_holds_the_format_zero():
+    words = idle_turns(3)
+    put_sample(words, 0, 300, 1234)
+    assert set(block([(model.CONTROL, 0x2001)]).run(words)) == {OFFSET_ZERO}
+    assert set(block([(model.CONTROL, 0x0001)]).run(words)) == {0}
+
+
+def test_dac_bus_after_reset():
+    # the DAC is disabled in offset binary, with data on the lanes
+    words = idle_turns(3)
+    put_sample(words, 0, 300, 1234)
+    assert set(model.AldanModel(8).run(words)) == {OFFSET_ZERO}
+
+
+def test_dac_bus_during_and_after_a_reset_in_traffic():
+    aldan = model.AldanModel(8)
+    assert aldan.dac_data == OFFSET_ZERO
+    words = idle_turns(3)
+    put_sample(words, 0, 2 * (2 * TURN + 5), -2000)
+    aldan.run(words[:2 * TURN])
+
+    # two's complement traffic, and a reset in mid-turn
+    aldan.write(model.GAIN_ADDRESS, 0)
+    aldan.write(model.GAIN_DATA, 77)
+    aldan.write(model.CONTROL, 0x1001)
+    traffic = aldan.run(words[2 * TURN:2 * TURN + 10])
+    assert traffic[5] == 0x4000 - 2000
+    aldan.core_reset()
+    assert aldan.dac_data == OFFSET_ZERO
+    assert aldan.read(model.CONTROL) == 0x2000
+    assert set(aldan.run(idle_turns(1))) == {OFFSET_ZERO}
+    assert aldan.read(model.GAIN_DATA) == 77
+
+
+def test_format_switch_at_a_pair_boundary():
+    words = idle_turns(3)
+    for n in range(4 * TURN, 6 * TURN):
+        put_sample(words, 0, n, 1000)
+    aldan = block([(model.CONTROL, 0x1001)])
+    before = aldan.run(words[:140])
+    aldan.write(model.CONTROL, 0x3001)
+    offset = aldan.run(words[140:160])
+    aldan.write(model.CONTROL, 0x1001)
+    after = aldan.run(words[160:])
+    assert before[-1] == 1000 << 14 | 1000
+    assert set(offset) == {9192 << 14 | 9192}
+    assert after[0] == 1000 << 14 | 1000
+
+
+@pytest.mark.parametrize("half", (0, 1))
+@pytest.mark.parametrize("value", (1100, -1100))
+def test_clip_flag_sets_a_cycle_after_the_clipped_sample(half, value):
+    words = clipped_stream([(150, half, value)])
+    aldan = block([(model.GAIN_FIXED, FULL_GAIN), (model.CONTROL, 0x300F)])
+    expected = aldan.run(words[:151])
+    code = 0x3FFF if value > 0 else 0x0000
+    assert expected[150] >> (14 * half) & 0x3FFF == code
+    assert not aldan.read(model.STATUS) & DAC_CLIP
+
+    aldan.step(words[151])
+    assert aldan.read(model.STATUS) & DAC_CLIP
+    aldan.run(words[152:])
+    assert aldan.read(model.STATUS) & DAC_CLIP
+
+
+def test_clip_flag_needs_dac_enable():
+    words = clipped_stream([(150, 0, 1100), (170, 1, -1100)])
+    aldan = block([(model.GAIN_FIXED, FULL_GAIN), (model.CONTROL, 0x200F)])
+    aldan.run(words[:160])
+    assert aldan.events["dac_saturated"] == 1
+    assert not aldan.read(model.STATUS) & DAC_CLIP
+    aldan.write(model.CONTROL, 0x300F)
+    aldan.run(words[160:])
+    assert aldan.read(model.STATUS) & DAC_CLIP
+
+
+def test_clip_flag_clear_rule():
+    words = clipped_stream([(150, 0, 1100), (160, 0, 1100)])
+    aldan = block([(model.GAIN_FIXED, FULL_GAIN), (model.CONTROL, 0x300F)])
+    aldan.run(words[:152])
+    assert aldan.read(model.STATUS) & DAC_CLIP
+
+    # only bit 19 clears it, and it clears nothing else
+    aldan.notch_restart = 1
+    aldan.write(model.STATUS_CLEAR, 0xFFFFFFFF & ~DAC_CLIP)
+    assert aldan.read(model.STATUS) & DAC_CLIP
+    aldan.notch_restart = 1
+    aldan.write(model.STATUS_CLEAR, DAC_CLIP)
+    assert aldan.read(model.STATUS) & (DAC_CLIP | model.STATUS_NOTCH_RESTART) == model.STATUS_NOTCH_RESTART
+
+    # a clear in the cycle in which the clip of pair 160 sets the flag leaves it set
+    aldan.run(words[152:161])
+    assert not aldan.read(model.STATUS) & DAC_CLIP
+    aldan.write(model.STATUS_CLEAR, DAC_CLIP)
+    aldan.step(words[161])
+    assert aldan.read(model.STATUS) & DAC_CLIP
+
+    # a cycle later it clears
+    aldan.write(model.STATUS_CLEAR, DAC_CLIP)
+    aldan.run(words[162:])
+    assert not aldan.read(model.STATUS) & DAC_CLIP
+
+
 # generated cases
 
 def test_cases_match_the_model():

@@ -10,6 +10,6 @@ package aldan_pkg;
   localparam int TURN_AT_GAIN = 17;
   localparam int TURN_AT_DAC = 20;
 
-  localparam logic [31:0] BLOCK_ID = 32'h414C_4401;
+  localparam logic [31:0] BLOCK_ID = 32'h414C_4402;
 
 endpackage

@@ -90,6 +90,8 @@ module aldan_scp (
   logic        tracker_enable;
   logic        gain_run;
   logic        dac_enable;
+  logic        dac_offset_binary;
+  logic        dac_clip_event;
   logic [3:0]  prbs_enable;
   logic [3:0][8:0]  lane_trim;
   logic [15:0] notch_delay;
@@ -328,9 +330,11 @@ module aldan_scp (
     .clk        (core_clk),
     .rst_n      (rst_n),
     .w_pair     (w_pair),
-    .dac_enable (dac_enable),
-    .dac_data   (dac_data),
-    .dac_fclk   (dac_fclk)
+    .dac_enable        (dac_enable),
+    .dac_offset_binary (dac_offset_binary),
+    .dac_data          (dac_data),
+    .dac_clip          (dac_clip_event),
+    .dac_fclk          (dac_fclk)
   );
 
   // register port
@@ -351,6 +355,8 @@ module aldan_scp (
     .tracker_enable      (tracker_enable),
     .gain_run            (gain_run),
     .dac_enable          (dac_enable),
+    .dac_offset_binary   (dac_offset_binary),
+    .dac_clip_event      (dac_clip_event),
     .prbs_enable         (prbs_enable),
     .lane_trim           (lane_trim),
     .notch_delay         (notch_delay),

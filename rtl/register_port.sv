@@ -23,6 +23,7 @@ module register_port (
   output logic             tracker_enable,
   output logic             gain_run,
   output logic             dac_enable,
+  output logic             dac_offset_binary,
   output logic [3:0]       prbs_enable,
   output logic [3:0][8:0]  lane_trim,
   output logic [15:0]      notch_delay,
@@ -52,6 +53,7 @@ module register_port (
   input  logic             notch_restart,
   input  logic [9:0]       gain_step_index,
   input  logic [7:0]       gain_in_use,
+  input  logic             dac_clip_event,
 
   output logic             coef_req,
   output logic             coef_write,
@@ -215,8 +217,10 @@ module register_port (
   logic [3:0] slip_sticky;
   logic [3:0] fifo_error_sticky;
   logic       restart_sticky;
+  logic       dac_clip;
   logic [7:0] status_clear;
   logic       restart_clear;
+  logic       dac_clip_clear;
 
   // One clock gate for each writable register. Its enable is the register's
   // write, so a register loads only through its gate. The gates are also open
@@ -277,6 +281,7 @@ module register_port (
       tracker_enable <= 1'b0;
       gain_run <= 1'b0;
       dac_enable <= 1'b0;
+      dac_offset_binary <= 1'b1;
     end else begin
       lane_enable <= command_data[3:0];
       lane_negate <= command_data[7:4];
@@ -285,6 +290,7 @@ module register_port (
       tracker_enable <= command_data[10];
       gain_run <= command_data[11];
       dac_enable <= command_data[12];
+      dac_offset_binary <= command_data[13];
     end
   end
 
@@ -405,16 +411,19 @@ module register_port (
   // sticky status
   assign status_clear = (register_write && command_address == ADDR_STATUS_CLEAR) ? command_data[11:4] : 8'h00;
   assign restart_clear = register_write && command_address == ADDR_STATUS_CLEAR && command_data[18];
+  assign dac_clip_clear = register_write && command_address == ADDR_STATUS_CLEAR && command_data[19];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_sticky <= '0;
       fifo_error_sticky <= '0;
       restart_sticky <= 1'b0;
+      dac_clip <= 1'b0;
     end else begin
       slip_sticky <= (slip_sticky & ~status_clear[3:0]) | lane_slip;
       fifo_error_sticky <= (fifo_error_sticky & ~status_clear[7:4]) | lane_fifo_error;
       restart_sticky <= (restart_sticky & !restart_clear) | notch_restart;
+      dac_clip <= (dac_clip & !dac_clip_clear) | dac_clip_event;
     end
   end
 
@@ -425,8 +434,10 @@ module register_port (
     read_value = '0;
     case (command_address)
       ADDR_ID: read_value = aldan_pkg::BLOCK_ID;
-      ADDR_CONTROL: read_value[12:0] = {dac_enable, gain_run, tracker_enable, lms_enable, notch_enable, lane_negate, lane_enable};
-      ADDR_STATUS: read_value[18:0] = {restart_sticky, eq_loading, notch_filled, prbs_locked, fifo_error_sticky, slip_sticky, lane_released};
+      ADDR_CONTROL: read_value[13:0] = {dac_offset_binary, dac_enable, gain_run, tracker_enable, lms_enable, notch_enable, lane_negate,
+        lane_enable};
+      ADDR_STATUS: read_value[19:0] = {dac_clip, restart_sticky, eq_loading, notch_filled, prbs_locked, fifo_error_sticky, slip_sticky,
+        lane_released};
       ADDR_PRBS_CONTROL: read_value[3:0] = prbs_enable;
       ADDR_LANE_TRIM0: read_value[8:0] = lane_trim[0];
       ADDR_LANE_TRIM1: read_value[8:0] = lane_trim[1];

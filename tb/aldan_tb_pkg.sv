@@ -30,9 +30,11 @@ package aldan_tb_pkg;
   localparam int CONTROL_TRACKER = 10;
   localparam int CONTROL_GAIN    = 11;
   localparam int CONTROL_DAC     = 12;
+  localparam int CONTROL_OFFSET  = 13;
 
   // STATUS and NOTCH_DELAY_APPLIED fields
   localparam int STATUS_NOTCH_RESTART = 18;
+  localparam int STATUS_DAC_CLIP      = 19;
   localparam int APPLIED_LEAD         = 16;
 
   // notch delay and line read
@@ -42,7 +44,7 @@ package aldan_tb_pkg;
   localparam int NOTCH_LEAD_MAX      = 5;
   localparam int NOTCH_RESTART_PAIRS = 8;
 
-  localparam logic [31:0] BLOCK_ID = 32'h414C_4401;
+  localparam logic [31:0] BLOCK_ID = 32'h414C_4402;
 
   typedef enum int {REG_NONE, REG_RW, REG_RO, REG_WO, REG_MEMORY} register_kind_t;
 
@@ -71,6 +73,7 @@ package aldan_tb_pkg;
   function automatic logic [31:0] register_reset(logic [9:0] address);
     case (address)
       ADDR_ID:                  return BLOCK_ID;
+      ADDR_CONTROL:             return 32'h0000_2000;
       ADDR_NOTCH_DELAY:         return 32'h0000_FA00;
       ADDR_NOTCH_DELAY_APPLIED: return 32'h0005_FA00;
       ADDR_LMS_CONTROL:         return 32'h0000_0003;
@@ -82,7 +85,7 @@ package aldan_tb_pkg;
 
   function automatic logic [31:0] register_mask(logic [9:0] address);
     case (address)
-      ADDR_CONTROL:         return 32'h0000_1FFF;
+      ADDR_CONTROL:         return 32'h0000_3FFF;
       ADDR_PRBS_CONTROL:    return 32'h0000_000F;
       ADDR_NOTCH_DELAY:     return 32'h0000_FFFF;
       ADDR_NOTCH_K:         return 32'h0000_FFFF;
@@ -100,6 +103,9 @@ package aldan_tb_pkg;
         else return 32'h0;
     endcase
   endfunction
+
+  // DAC bus: offset binary inverts the top bit of each sample
+  localparam logic [27:0] DAC_OFFSET_FLIP = 28'h800_2000;
 
   // number formats
   function automatic longint round_shift(longint value, int bits);

@@ -493,6 +493,24 @@ module clock_gating_tb;
   bit dac_checks = 1'b0;
   int dac_from = FAR;
 
+  // DAC format, offset binary from every core reset. A CONTROL write may land from its request
+  // until 4 cycles after its acknowledgement, and in that window either format is taken.
+  bit format_offset = 1'b1;
+  bit format_before = 1'b1;
+  int format_from = FAR;
+  int format_to = FAR;
+
+  always @(negedge core_rst_n) begin
+    format_offset = 1'b1;
+    format_from = FAR;
+    format_to = FAR;
+  end
+
+  function automatic bit dac_matches(logic [27:0] word, int now);
+    if (dac_data === (word ^ (format_offset ? DAC_OFFSET_FLIP : '0))) return 1'b1;
+    return now >= format_from && now <= format_to && dac_data === (word ^ (format_before ? DAC_OFFSET_FLIP : '0));
+  endfunction
+
   function automatic void check_dac(int now);
     int          launch;
     int          slot;
@@ -505,7 +523,7 @@ module clock_gating_tb;
     slot = launch % HISTORY;
     seen = '0;
     expected = word_at(launch, 4'h0, seen);
-    match = (dac_data === expected);
+    match = dac_matches(expected, now);
     if (seen != '0) begin
       // a lane that may or may not take part is tried both ways on the unity path only
       if (taps_of[slot] != 0 || control_of[slot][CONTROL_NOTCH]) begin
@@ -515,7 +533,7 @@ module clock_gating_tb;
       for (int choice = 1; choice < 16; choice++) begin
         if ((4'(choice) & ~seen) != '0) continue;
         unused = '0;
-        if (dac_data === word_at(launch, 4'(choice), unused)) match = 1'b1;
+        if (dac_matches(word_at(launch, 4'(choice), unused), now)) match = 1'b1;
       end
     end
     words_checked++;
@@ -532,7 +550,7 @@ module clock_gating_tb;
   always @(negedge core_clk) begin
     if (ready && cycle >= 3) begin
       if (core_rst_n === 1'b0) begin
-        if (dac_data !== '0) fail($sformatf("dac_data %07h during core_rst_n", dac_data));
+        if (dac_data !== DAC_OFFSET_FLIP) fail($sformatf("dac_data %07h during core_rst_n", dac_data));
         if (reg_ack !== 1'b0) fail("reg_ack high during core_rst_n");
         if (reg_rdata !== '0) fail($sformatf("reg_rdata %08h during core_rst_n", reg_rdata));
       end
@@ -608,7 +626,14 @@ module clock_gating_tb;
     logic [31:0] result;
     logic [31:0] mask;
     int          word;
+    if (address == ADDR_CONTROL) begin
+      format_before = format_offset;
+      format_offset = data[CONTROL_OFFSET];
+      format_from = cycle;
+      format_to = FAR;
+    end
     transfer(1'b1, address, data, result);
+    if (address == ADDR_CONTROL) format_to = last_ack_cycle + 4;
     mask = register_mask(address);
     case (register_kind(address))
       REG_RW: begin

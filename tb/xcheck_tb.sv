@@ -25,6 +25,9 @@ module xcheck_tb;
   // lanes 0 to 3 enabled, notch and DAC on
   localparam logic [31:0] CONTROL_RUN = 32'h0000_110F;
 
+  // offset binary zero, which the DAC bus holds from reset until CONTROL is written
+  localparam logic [27:0] DAC_RESET = 28'h800_2000;
+
   // one turn of 200 samples, k = 0.875
   localparam logic [31:0] NOTCH_DELAY_TURN = 32'd200 << 6;
   localparam logic [31:0] NOTCH_K_RUN = 32'h0000_E000;
@@ -171,6 +174,7 @@ module xcheck_tb;
   int  dac_nonzero = 0;
   logic [3:0] released_seen = '0;
   logic       filled_seen = 1'b0;
+  bit         control_written = 1'b0;
 
   task automatic flag(input string name, input logic [63:0] value);
     failures++;
@@ -191,8 +195,9 @@ module xcheck_tb;
     if (core_rst_n === 1'b0 && $realtime > start_time) begin
       if (reg_ack !== 1'b0) flag("reg_ack in reset", 64'(reg_ack));
       if (reg_rdata !== 32'h0) flag("reg_rdata in reset", 64'(reg_rdata));
-      if (dac_data !== 28'h0) flag("dac_data in reset", 64'(dac_data));
+      if (dac_data !== DAC_RESET) flag("dac_data in reset", 64'(dac_data));
     end
+    if (core_rst_n === 1'b1 && !control_written && dac_data !== DAC_RESET) flag("dac_data before CONTROL is written", 64'(dac_data));
     if (cycles_after_reset >= SETTLE_CYCLES) begin
       if ($isunknown(reg_ack)) flag("reg_ack", 64'(reg_ack));
       if ($isunknown(reg_rdata)) flag("reg_rdata", 64'(reg_rdata));
@@ -265,6 +270,7 @@ module xcheck_tb;
     wait (cycles_after_reset >= 10);
     host_access(1'b1, ADDR_NOTCH_DELAY, NOTCH_DELAY_TURN);
     host_access(1'b1, ADDR_NOTCH_K, NOTCH_K_RUN);
+    control_written = 1'b1;
     host_access(1'b1, ADDR_CONTROL, CONTROL_RUN);
 
     // one word of each host memory, written and read back

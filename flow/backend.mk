@@ -224,9 +224,13 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/stamps/layout_picture
 CHECK_ENV = $(LAYOUT_ENV) CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL)_ss.spef
 
 # clock trees in each mode: func against the specification's limits, and shift and
-# capture, where the lane trees hang on core_clk, for their figures
+# capture, where the lane trees hang on core_clk, for their figures. The func run
+# takes the slew of every tree pin at tt from a session of its own ahead of it.
+clock-trees: CLOCK_SLEW_ENV = CELL_LIBERTY_TT=$(LAYOUT_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  CHECK_SPEF_TT=$(FINAL)_tt.spef CLOCK_SLEW_TT=$(LAYOUT_DIR)/reports/clock_slew_tt.txt
 clock-trees: $(FINAL).odb
-	$(call layout_check,clock_trees,$(CHECK_ENV) $(OPENROAD) scripts/clock_tree.tcl)
+	$(call layout_check,clock_slew_tt,$(CHECK_ENV) CHECK_CORNER=tt $(CLOCK_SLEW_ENV) $(OPENROAD) scripts/clock_tree.tcl)
+	$(call layout_check,clock_trees,$(CHECK_ENV) $(CLOCK_SLEW_ENV) $(OPENROAD) scripts/clock_tree.tcl)
 	$(call layout_check,clock_trees_shift,$(CHECK_ENV) CHECK_MODE=shift CHECK_SDC=$(SHIFT_SDC) \
 	  $(OPENROAD) scripts/clock_tree.tcl)
 	$(call layout_check,clock_trees_capture,$(CHECK_ENV) CHECK_MODE=capture CHECK_SDC=$(CAPTURE_SDC) \

@@ -148,6 +148,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $::env(FLOW_DIR)/spares.tcl
+
 # figures, counted as the sign-off report counts them
 set block [ord::get_db_block]
 set cell_count 0

@@ -43,10 +43,29 @@ PDN_STRAP_WIDTH  := 1.6
 # scan
 SCAN_CHAINS   := 8
 
+# Spare-cell groups, placed after detailed placement: one a unit, the rest by
+# the units' cell counts, and the extra groups where change 1 needed the most
+# cells. A unit under SPARE_MIN_UNIT_CELLS (a reset synchronizer) gets none.
+# Each unit in SPARE_REGIONS has its first group among its cells in that region.
+# SPARE_PADDED names the other cells that the flow pads by a site on each side,
+# as it pads the tie cell, and a net with more pins than SPARE_FANOUT_LIMIT
+# passes no unit on to its cells.
+SPARE_CELLS          := $(addprefix sky130_fd_sc_hd__,inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 xor2_2 \
+  a21oi_2 o21ai_2 buf_4 sdfrtp_1)
+SPARE_TIE            := sky130_fd_sc_hd__conb_1
+SPARE_TIE_PIN        := LO
+SPARE_PADDED         := sky130_fd_sc_hd__and2_0
+SPARE_GROUPS         := 40
+SPARE_EXTRA          := u_regs 2 u_dac 2
+SPARE_REGIONS        := u_lane0 lane_write_0 u_lane1 lane_write_1 u_lane2 lane_write_2 u_lane3 lane_write_3
+SPARE_MIN_UNIT_CELLS := 20
+SPARE_FANOUT_LIMIT   := 16
+
 LAYOUT_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO FIXED_CORE CORE_MARGIN WEST_STRIP TRIM_SEAM TRIM_CHANNEL EDGE_KEEPOUT \
   MACRO_GAP COEF_SLOT LINE_ORIENT CHANNEL_BLOCKAGES MIDDLE_BAND MACRO_HALO SRAM_ROW_GRID SRAM_ROW_OFFSET TAP_DISTANCE PIN_PITCH_TRACKS MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH PDN_STRAP_PITCH \
-  PLACE_DENSITY SCAN_CHAINS
+  PLACE_DENSITY SCAN_CHAINS SPARE_CELLS SPARE_TIE SPARE_TIE_PIN SPARE_PADDED SPARE_GROUPS SPARE_EXTRA SPARE_REGIONS \
+  SPARE_MIN_UNIT_CELLS SPARE_FANOUT_LIMIT
 LAYOUT_ENV = DESIGN=aldan_scp FLOW_DIR=$(FLOW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   FUNC_SDC=$(FUNC_SDC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) CELL_LIBERTY=$(CELL_LIBERTY) \
   SRAM_LEFS='$(SRAM_LEFS)' SRAM_LIBERTY='$(SRAM_LIBERTY)' $(foreach name,$(LAYOUT_SETTINGS),$(name)='$($(name))')
@@ -116,7 +135,8 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/stamps/3_place
 	$(call layout_stage,3_place,$(PNR) $(FLOW_DIR)/place.tcl)
 
 $(LAYOUT_DIR)/stamps/4_detail: FORCE | $(LAYOUT_DIR)/3_place.odb
-	$(call content_stamp,$(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_DIR)/detail.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/spares.tcl \
+	  $(FLOW_DIR)/layout.mk)
 
 $(LAYOUT_DIR)/4_detail.odb: $(LAYOUT_DIR)/stamps/4_detail
 	$(call layout_stage,4_detail,$(PNR) $(FLOW_DIR)/detail.tcl)
@@ -131,3 +151,4 @@ check-floorplan: $(LAYOUT_DIR)/4_detail.odb
 	@$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_DIR)/4_detail.def --settings $(FLOW_DIR)/layout.mk \
 	  --settings $(FLOW_DIR)/config/$(CONFIGURATION).mk \
 	  --chains $(LAYOUT_DIR)/scan_chains.json --cell-lef $(CELL_LEF) $(SRAM_LEFS:%=--lef %)
+

@@ -418,7 +418,10 @@ def check_chains(report, settings, masters, design, chain_path):
             net = pin_net.get((instance, "CLK" if "dlclkp" in master else "A"))
         return "too deep"
 
-    scan_flops = {n for n, c in components.items() if "SCD" in masters[c["master"]]["pins"]}
+    # The spare flops (spare_*) have every input tied for a later metal-only
+    # change, so they stay off the chains.
+    scan_flops = {n for n, c in components.items()
+                  if "SCD" in masters[c["master"]]["pins"] and not n.startswith("spare_")}
     trees = {}
 
     def tree(instance):

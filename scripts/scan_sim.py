@@ -94,9 +94,10 @@ def describe_chains(chain_file, netlist):
         chains[index] = (flops, lockups, chain_delay(chain, cells))
     if sorted(chains) != list(range(CHAINS)):
         raise SystemExit(f"scan: {chain_file} describes chains {sorted(chains)}, not 0 to {CHAINS - 1}")
-    # Every scan flop is on a chain. A plain flop may be too, behind a scan
-    # multiplexer of its own, where a change put a set flop in a scan flop's place.
-    scan_flops = {name for name, (master, pins) in cells.items() if "SCD" in pins}
+    # Every scan flop is on a chain, the tied-off spare flops (spare_*) aside. A
+    # plain flop may be too, behind a scan multiplexer of its own, where a change
+    # put a set flop in a scan flop's place.
+    scan_flops = {name for name, (master, pins) in cells.items() if "SCD" in pins and not name.startswith("spare_")}
     described = {plain(element["cell"]) for chain in description["chains"] for element in chain["elements"]
                  if "cell" in element}
     missing = sorted(scan_flops - described)

@@ -126,14 +126,14 @@ define layout_check
 endef
 
 .PHONY: cts route final gds layout-picture layout-checks clock-trees gray-crossings utilization gate-enables \
-  gate-enables-placed gate-enables-tree
+  gate-enables-placed gate-enables-tree check-spares
 
 cts: $(LAYOUT_DIR)/6_repair.odb
 route: $(LAYOUT_DIR)/8_route.odb
 final: $(FINAL).odb
 gds: $(FINAL).gds
 layout-picture: $(LAYOUT_PICTURE)
-layout-checks: clock-trees gray-crossings utilization gate-enables
+layout-checks: clock-trees gray-crossings utilization gate-enables check-spares
 
 # clock trees, then timing repair against them
 $(LAYOUT_DIR)/stamps/5_tree: FORCE | $(LAYOUT_DIR)/4_detail.odb
@@ -256,3 +256,9 @@ utilization: $(FINAL).odb
 	$(call layout_check,utilization,$(PYTHON) scripts/utilization.py --placed $(LAYOUT_DIR)/4_detail.def \
 	  --final $(FINAL).def --target $(CORE_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)))
+
+# the spare-cell groups of the routed layout, each where detailed placement put it
+check-spares: $(FINAL).odb
+	$(call layout_check,spares,$(PYTHON) scripts/check_spares.py --def $(FINAL).def --placed $(LAYOUT_DIR)/4_detail.def \
+	  --chains $(LAYOUT_DIR)/scan_chains.json --cells '$(SPARE_CELLS)' --tie $(SPARE_TIE) --tie-pin $(SPARE_TIE_PIN) \
+	  $(addprefix --lef ,$(CELL_LEF)))

@@ -84,7 +84,7 @@ endef
 
 # Each stage depends on a content stamp of its inputs (content_stamp and FORCE
 # come from the Makefile).
-.PHONY: floorplan place check-floorplan placement-picture
+.PHONY: floorplan place check-floorplan placement-picture spare-picture
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/4_detail.odb
@@ -152,3 +152,10 @@ check-floorplan: $(LAYOUT_DIR)/4_detail.odb
 	  --settings $(FLOW_DIR)/config/$(CONFIGURATION).mk \
 	  --chains $(LAYOUT_DIR)/scan_chains.json --cell-lef $(CELL_LEF) $(SRAM_LEFS:%=--lef %)
 
+# spare-cell groups on the placed layout
+SPARE_PICTURE := runs/$(CONFIGURATION)_spares.png
+
+spare-picture: $(LAYOUT_DIR)/4_detail.odb
+	$(PYTHON) scripts/spare_picture.py --def $(LAYOUT_DIR)/4_detail.def $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) \
+	  --strip $(shell expr $(WEST_STRIP) - $(MACRO_HALO)) --title "$(CONFIGURATION), spare-cell groups after detailed placement" \
+	  --output $(SPARE_PICTURE)

@@ -93,15 +93,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=dac_resets",
       "+test=resets",
-      "+test=regs",
+      "+test=regs +then=dac_clip",
       "+test=prbs",
       "+test=lane_valid",
       "+test=capture",
       "+test=notch_delay_history",
       "+test=notch_delay_random",
-      "+test=trims",
+      "+test=trims +then=dac_format",
       "+test=eq_lms",
       "+test=gain_tracker"
     ]

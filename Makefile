@@ -52,7 +52,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci-main ci-eco1 signoff-eco1 all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions ci signoff clean FORCE
+.PHONY: ci-main ci-eco1 signoff-eco1 all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions change-faults ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -187,14 +187,23 @@ sram-slew-final: | $(SRAM_LIBERTY)
 # counts them.
 # The change on the released layout follows aldan_scp, from which it starts.
 ECO1_STEPS := eco1-handoff eco1-signoff-run eco1-layout-checks eco1-scan-sim eco1-equivalence eco1-netlist-equivalence \
-  eco1-xcheck eco1-model eco1-faults
+  eco1-xcheck eco1-model
 SIGNOFF_STEPS := $(foreach name,aldan_scp,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
   $(name):scan-sim) $(ECO1_STEPS) \
   $(foreach name,aldan_scp_compact,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
-  $(name):scan-sim) xcheck gate-assertions
+  $(name):scan-sim) xcheck gate-assertions change-faults
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+# Faults planted by hand in the DAC format and clip logic of functional change 1,
+# each switched on by +fault=N in one copy of the RTL, against the bench chains
+# that sign-off runs
+FAULTS_DIR := build/change_faults
+
+change-faults:
+	$(PYTHON) scripts/dac_format_faults.py --source rtl --bench-tb tb --design design.json --out $(FAULTS_DIR) \
+	  --make '$(MAKE)' --threads $(THREADS)
 
 # the change's steps alone, on a build that holds the released layout
 signoff-eco1:
@@ -305,4 +314,4 @@ gate-assertions: $(GATE_DIR)/obj/bench
 
 clean:
 	rm -rf build/kit build/synth build/layout build/eqcheck build/xcheck build/signoff build/scan build/handoff build/proof \
-	  build/bench_run build/gate_assertions build/aldan_scp_compact build/aldan_scp_eco1
+	  build/bench_run build/gate_assertions build/aldan_scp_compact build/aldan_scp_eco1 build/change_faults

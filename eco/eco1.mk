@@ -181,13 +181,6 @@ eco1-handoff-commit: $(ECO1_FINAL).gds
 eco1-handoff-check-%:
 	@$(MAKE) --no-print-directory handoff-check-$* $(ECO1_HANDOFF_VARS)
 
-# faults planted by hand in the change's new logic
-.PHONY: eco1-faults
-
-eco1-faults: $(ECO1_DIR)/sources
-	$(PYTHON) eco/eco1_faults.py --source $(ECO1_DIR)/rtl --bench-tb $(ECO1_DIR)/tb --out $(ECO1_DIR)/faults \
-	  --table $(ECO1_DIR)/faults/table.txt --make '$(MAKE)' --threads $(THREADS)
-
 # picture of the change on the die, from the DEFs as they stand: the target
 # never rebuilds a layout, so it names neither DEF as a prerequisite
 ECO1_PICTURE := runs/$(ECO1)_layout.png

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Faults planted by hand in the new logic of aldan_scp_eco1, against its patched bench."""
+"""Faults planted by hand in the DAC format and clip logic, against the bench chains of sign-off."""
 
 import argparse
 import concurrent.futures
@@ -152,8 +152,8 @@ def plant(source, target):
             handle.write(text)
 
 
-def bench_chains():
-    with open(os.path.join(ROOT, "eco/design.json")) as handle:
+def bench_chains(design):
+    with open(os.path.join(ROOT, design)) as handle:
         plusargs = json.load(handle)["bench"]["plusargs"]
     chains = []
     for entry in plusargs:
@@ -161,7 +161,7 @@ def bench_chains():
         if "then" in words:
             chains.append((words["test"], words["then"]))
     if not chains:
-        raise CampaignError("eco/design.json has no bench run with +then")
+        raise CampaignError(f"{design} has no bench run with +then")
     return chains
 
 
@@ -241,9 +241,10 @@ def run_one(binary, logs, fault, chain, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--source", default="build/aldan_scp_eco1/rtl", help="patched RTL")
-    parser.add_argument("--bench-tb", default="build/aldan_scp_eco1/tb", help="patched testbench")
-    parser.add_argument("--out", default="build/aldan_scp_eco1/faults")
+    parser.add_argument("--source", default="rtl")
+    parser.add_argument("--bench-tb", default="tb")
+    parser.add_argument("--design", default="design.json", help="design file whose bench runs name the chains")
+    parser.add_argument("--out", default="build/change_faults")
     parser.add_argument("--table", default=None, help="table file (default OUT/table.txt)")
     parser.add_argument("--make", default="make")
     parser.add_argument("--threads", type=int, default=4)
@@ -262,11 +263,11 @@ def main():
         print(f"{len(FAULTS)} faults planted in {relative(copy)}", flush=True)
         if arguments.plant_only:
             return 0
-        chains = bench_chains()
+        chains = bench_chains(arguments.design)
         binary, reference_passes = build(arguments.make, relative(copy), arguments.bench_tb, arguments.threads,
                                          chains[0])
     except CampaignError as error:
-        print(f"eco1-faults: {error}", file=sys.stderr)
+        print(f"change-faults: {error}", file=sys.stderr)
         return 2
     built = time.time()
 
@@ -336,13 +337,13 @@ def main():
 
     status = 0
     if broken:
-        print(f"eco1-faults: {len(broken)} runs did not run: " + ", ".join(broken), file=sys.stderr)
+        print(f"change-faults: {len(broken)} runs did not run: " + ", ".join(broken), file=sys.stderr)
         status = 2
     if rows[0][-1] != "reference" or not reference_passes:
-        print("eco1-faults: the patched RTL fails a run", file=sys.stderr)
+        print("change-faults: the RTL fails a run", file=sys.stderr)
         status = status or 1
     for survivor in survivors:
-        print(f"eco1-faults: survivor: {survivor} passes every run", file=sys.stderr)
+        print(f"change-faults: survivor: {survivor} passes every run", file=sys.stderr)
         status = status or 1
     return status
 

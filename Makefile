@@ -52,7 +52,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci-main ci-eco1 signoff-eco1 all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions change-faults ci signoff clean FORCE
+.PHONY: all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions change-faults ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -62,7 +62,6 @@ include flow/layout.mk
 include scripts/scan.mk
 include flow/backend.mk
 include flow/handoff.mk
-include eco/eco1.mk
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_DIR)/pass
@@ -138,35 +137,12 @@ test $$failed -eq 0
 endef
 
 # CI: every step runs, and the last line counts them. The compact outline is
-# built to detailed placement beside the main one. The change's steps share no
-# output with the others once the run-time SRAM views and the patched copy
-# exist, so they run beside them, on CI_ECO1_THREADS threads, with their output
-# kept apart and printed after the others'. A chain whose count line is missing
-# counts as failed.
+# built to detailed placement beside the main one.
 CI_STEPS := docs model synth xcheck elastic-proof place check-floorplan equivalence scan-sim early bench \
   aldan_scp_compact:place aldan_scp_compact:check-floorplan aldan_scp_compact:early
-CI_ECO1_STEPS := eco1-model eco1-xcheck eco1-synth-equivalence eco1-bench
-CI_ECO1_THREADS ?= 6
-CI_DIR := build/ci
-
-# Each chain exits 0, so that its log ends on its count line, which decides.
-ci-main:
-	@$(call run_steps,ci,$(CI_STEPS)) || true
-
-ci-eco1:
-	@$(call run_steps,ci,$(CI_ECO1_STEPS)) || true
 
 ci:
-	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(PYTHON) scripts/count_steps.py --self-test
-	@$(MAKE) --no-print-directory $(SRAM_LIBERTY) eco1-sources
-	@start=$$(date +%s); \
-	( $(MAKE) --no-print-directory ci-eco1 THREADS=$(CI_ECO1_THREADS) > $(CI_DIR)/eco1.log 2>&1 ) & eco=$$!; \
-	$(MAKE) --no-print-directory ci-main 2>&1 | tee $(CI_DIR)/main.log; \
-	wait $$eco; \
-	echo "ci: the change's steps, run beside the others:"; cat $(CI_DIR)/eco1.log; \
-	$(PYTHON) scripts/count_steps.py --label ci --seconds $$(( $$(date +%s) - start )) \
-	  --chain main=$(CI_DIR)/main.log:$(words $(CI_STEPS)) --chain eco1=$(CI_DIR)/eco1.log:$(words $(CI_ECO1_STEPS))
+	@$(call run_steps,ci,$(CI_STEPS))
 
 # The whole sign-off of the three modes, after routing. It runs outside CI and
 # needs the routed layout.
@@ -185,12 +161,7 @@ sram-slew-final: | $(SRAM_LIBERTY)
 
 # The whole sign-off and our own scripts; every step runs, and the last line
 # counts them.
-# The change on the released layout follows aldan_scp, from which it starts.
-ECO1_STEPS := eco1-handoff eco1-signoff-run eco1-layout-checks eco1-scan-sim eco1-equivalence eco1-netlist-equivalence \
-  eco1-xcheck eco1-model
-SIGNOFF_STEPS := $(foreach name,aldan_scp,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
-  $(name):scan-sim) $(ECO1_STEPS) \
-  $(foreach name,aldan_scp_compact,$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
+SIGNOFF_STEPS := $(foreach name,$(CONFIGURATIONS),$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
   $(name):scan-sim) xcheck gate-assertions change-faults
 
 signoff:
@@ -204,10 +175,6 @@ FAULTS_DIR := build/change_faults
 change-faults:
 	$(PYTHON) scripts/dac_format_faults.py --source rtl --bench-tb tb --design design.json --out $(FAULTS_DIR) \
 	  --make '$(MAKE)' --threads $(THREADS)
-
-# the change's steps alone, on a build that holds the released layout
-signoff-eco1:
-	@$(call run_steps,signoff,$(ECO1_STEPS))
 
 # The overflow synchronizer's surviving mutant proved to change no output of the elastic
 # buffer, in both readings of an inverted q. The same proof must find the two visible
@@ -314,4 +281,4 @@ gate-assertions: $(GATE_DIR)/obj/bench
 
 clean:
 	rm -rf build/kit build/synth build/layout build/eqcheck build/xcheck build/signoff build/scan build/handoff build/proof \
-	  build/bench_run build/gate_assertions build/aldan_scp_compact build/aldan_scp_eco1 build/change_faults
+	  build/bench_run build/gate_assertions build/aldan_scp_compact build/change_faults

@@ -642,47 +642,26 @@ outline's pins. Both are estimates, as above. The scan chains are those of the
 main outline in length (717 or 718 flops each), with a different order, which is
 in the netlist.
 
-Functional change 1 (release 1.3)
-=================================
+DAC format
+==========
 
-``aldan_scp_eco1`` is the main layout of release 1.2 with functional change 1 made
-on its routed database. The cell is still named ``aldan_scp``, and its views are
-``views/aldan_scp_eco1.lef`` and ``views/aldan_scp_eco1_<corner>.lib``. The compact
-outline does not carry the change. The interface specification gives the change in
-full (section *aldan_scp_eco1 from release 1.3*); in short:
+From release 1.4 both outlines carry functional change 1 (the interface
+specification, section DAC format and clip flag). The DAC samples on dac_data are
+in offset binary after every core reset, and CONTROL bit 13 selects two's
+complement when it is written 0. During a core reset, and after it until the host
+writes CONTROL, dac_data carries 0x2000 in each sample (the 28-bit word
+0x800_2000), which an offset binary DAC takes as zero.
 
-============== ========================================================================
-Register       Change
-============== ========================================================================
-CONTROL 0x001  bit 13 dac_offset_binary, reset 1: offset-binary samples (bits 13 and 27
-               inverted), 0 for two's complement as in 1.2
-STATUS 0x002   bit 19 dac_clip, sticky, set the cycle after the DAC register takes a
-               sample that sat_14 limited with dac_enable set
-STATUS_CLEAR   bit 19 clears dac_clip; a clip in the same cycle wins
-ID 0x000       0x414C_4402
-============== ========================================================================
+A two's complement DAC reads the same word as -8192 on both samples. It does so
+during every core reset, also one in mid-traffic, and from then on until CONTROL
+bit 13 is written 0. A chip with such a DAC therefore writes CONTROL bit 13 to 0
+before it sets dac_enable, and keeps the DAC's output stage off from a core reset
+until that write. For example, the host first writes CONTROL with 0x0000_0000,
+which selects two's complement with the DAC disabled, so dac_data becomes 0. It
+then writes the run setting with bit 13 still clear, such as 0x0000_110F for four
+lanes with the notch and the DAC on.
 
-During every core reset and after it, until the host writes CONTROL, dac_data
-carries 0x2000 in each sample (the 28-bit word 0x800_2000), which is zero to an
-offset-binary DAC. A two's complement DAC reads it as -8192, so a chip with such a
-DAC keeps its amplifier off until CONTROL bit 13 is written 0.
-
-The pins, their shapes and order, the outline and the placement of every released
-cell are those of release 1.2 (sign-off's frozen check, runs 33 and 34), so the abstract's
-pins are unchanged and a chip can take this layout in place of the released one.
-The timing models differ at the DAC bits 13 and 27, whose set flops reach their pins
-later, and in the register port's read data. At the DAC pins, from the views of the corrected layout (commit e535524):
-
-============ ============ ============= =========== ==========
-Corner       dac_fclk     dac_data      Setup slack Hold slack
-============ ============ ============= =========== ==========
-ss_100C_1v60 3.27 to 3.61 8.19 to 10.13 +0.24       +3.53
-tt_025C_1v80 1.84 to 2.03 4.41 to 5.41  +3.53       +1.33
-ff_n40C_1v95 1.23 to 1.36 2.93 to 3.61  +4.72       +0.52
-============ ============ ============= =========== ==========
-
-Bits 13 and 27 rise at 9.89 and 10.10 ns at ss (9.37 and 9.60 ns in release 1.2),
-within the latest bit of 1.2, so the window keeps its slack. The sign-off
-command's port budgets of the same pins pass. The other figures of the change are
-in the README's table and in the run records (*Run 33: functional change 1 on the
-released layout* and *Run 34: release 1.3 candidate, three configurations*).
+Release 1.3 carried the change as ``aldan_scp_eco1``, an edit of the routed main
+layout of release 1.2, whose views and figures are in the run records (*Run 33:
+functional change 1 on the released layout (release 1.3 candidate)* and *Run 34:
+release 1.3 candidate, three configurations*).

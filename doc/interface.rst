@@ -80,8 +80,9 @@ If it comes with the third or fourth edge, the lane is released in turn n.
 DAC port
 --------
 
-dac_data carries two 14-bit two's complement samples, the earlier in bits 13:0.
-A word launched on a core_clk edge is captured by the DAC on the next rising edge
+dac_data carries two 14-bit samples, the earlier in bits 13:0, in the format that
+CONTROL.dac_offset_binary selects (see DAC format and clip flag below). A core reset
+selects offset binary. A word launched on a core_clk edge is captured by the DAC on the next rising edge
 of dac_fclk. The block delivers two samples every core cycle without a gap.
 
 The latency from the core_clk edge on which the source launches a pair to the
@@ -125,18 +126,19 @@ RO registers ignore writes. Bits not listed read 0.
 ======= ===================== ==== ============= ===============================================
 Address Name                  Type Reset         Fields
 ======= ===================== ==== ============= ===============================================
-0x000   ID                    RO   0x414C_4401   block identifier
-0x001   CONTROL               RW   0             3:0 lane_enable, 7:4 lane_negate,
+0x000   ID                    RO   0x414C_4402   block identifier
+0x001   CONTROL               RW   0x2000        3:0 lane_enable, 7:4 lane_negate,
                                                  8 notch_enable, 9 lms_enable,
                                                  10 tracker_enable, 11 gain_run,
-                                                 12 dac_enable
+                                                 12 dac_enable, 13 dac_offset_binary
 0x002   STATUS                RO   0             3:0 released (live), 7:4 slip (sticky),
                                                  11:8 fifo_error (sticky), 15:12 prbs_locked
                                                  (live), 16 notch_filled (live),
                                                  17 eq_loading (live),
-                                                 18 notch_restart (sticky)
-0x003   STATUS_CLEAR          WO   -             writing 1 to a bit of 11:4 or to bit 18
-                                                 clears that sticky bit of STATUS
+                                                 18 notch_restart (sticky),
+                                                 19 dac_clip (sticky)
+0x003   STATUS_CLEAR          WO   -             writing 1 to a bit of 11:4, to bit 18 or
+                                                 to bit 19 clears that sticky bit of STATUS
 0x004   PRBS_CONTROL          RW   0             3:0 prbs_enable, one a lane
 0x008+N LANE_TRIM N (N 0..3)  RW   0             8:0 trim in samples, 0 to 511
 0x00C+N PRBS_ERRORS N         RO   0             15:0 errored words, saturating
@@ -233,37 +235,16 @@ An EQ_SET write during a load starts the new load when the current one ends; onl
 the last set written is loaded. A register access during core_rst_n is not accepted;
 an access after the reset sees the reset values.
 
-aldan_scp_eco1 from release 1.3
-================================
+DAC format and clip flag
+========================
 
-Release 1.3 adds functional change 1 as the configuration aldan_scp_eco1, built on
-the released layout of aldan_scp. The DAC can take its samples in offset binary,
-and a sticky flag reports a sample that the DAC output had to saturate. Everything
-described above is the behaviour of release 1.2 and still holds for aldan_scp_eco1,
-except for the registers and the DAC bus below. Latency, throughput and every
-other register are unchanged.
-
-Registers
----------
-
-The table gives the whole of each changed register. The other fields keep their
-meaning and timing.
-
-======= ============= ==== ============= ===============================================
-Address Name          Type Reset         Fields
-======= ============= ==== ============= ===============================================
-0x000   ID            RO   0x414C_4402   block identifier
-0x001   CONTROL       RW   0x2000        3:0 lane_enable, 7:4 lane_negate,
-                                         8 notch_enable, 9 lms_enable,
-                                         10 tracker_enable, 11 gain_run,
-                                         12 dac_enable, 13 dac_offset_binary
-0x002   STATUS        RO   0             as in release 1.2, and 19 dac_clip (sticky)
-0x003   STATUS_CLEAR  WO   -             writing 1 to a bit of 11:4, to bit 18 or to
-                                         bit 19 clears that sticky bit of STATUS
-======= ============= ==== ============= ===============================================
-
-CONTROL reads back as written in bits 13:0. After a core reset it reads 0x2000,
-so the DAC is disabled and set for offset binary.
+The DAC can take its samples in two's complement or in offset binary, and a sticky
+flag reports a sample that the DAC output had to saturate. Both outlines,
+aldan_scp and aldan_scp_compact, behave as described here from release 1.4,
+because both are synthesized from the same RTL. The chips of both outlines drive
+the same offset binary DAC part, so both reset to offset binary. CONTROL reads
+back as written in bits 13:0, and after a core reset it reads 0x2000, which
+leaves the DAC disabled and set for offset binary.
 
 DAC formats
 -----------
@@ -293,7 +274,8 @@ core_rst_n is asserted. After the reset CONTROL is 0x2000, so the bus stays at
 0x800_2000 until the host writes CONTROL. This holds for every core reset, also
 one in mid-traffic, which could otherwise drive the kicker to negative full scale
 through an offset binary DAC. Note that a two's complement DAC reads 0x2000
-as -8192, during the reset and until the host clears dac_offset_binary.
+as -8192, during the reset and until the host clears dac_offset_binary (the
+integration notes, section DAC format).
 
 Clip flag
 ---------
@@ -321,3 +303,26 @@ k + 4  a word within range              yes                      1
 ====== ================================ ======================== ===============
 
 A later clear, with no limited sample taken on the edge before it, clears the flag.
+
+Changes from release 1.2
+========================
+
+Release 1.3 carried this behaviour as a separate configuration of aldan_scp alone.
+From release 1.4 it is the behaviour of both outlines. The rest of the block is
+as in release 1.2, with the same latency and throughput.
+
+=================================== ======================= ==============================
+Item                                Release 1.2             From release 1.4
+=================================== ======================= ==============================
+ID                                  0x414C_4401             0x414C_4402
+CONTROL bit 13                      reads 0, write ignored  dac_offset_binary, RW
+CONTROL reset value                 0                       0x2000
+STATUS bit 19                       reads 0                 dac_clip, sticky
+STATUS_CLEAR bit 19                 no effect               clears dac_clip
+dac_data during core_rst_n          0x000_0000              0x800_2000
+dac_data after a reset, until       0x000_0000              0x800_2000
+CONTROL is written
+dac_data with dac_enable clear      0x000_0000              word for 0 of the selected
+                                                            format (0x800_2000 in offset
+                                                            binary)
+=================================== ======================= ==============================

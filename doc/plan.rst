@@ -304,7 +304,8 @@ DAC output
 ----------
 
 ``dac_data[13:0]`` is the earlier sample and ``dac_data[27:14]`` the later one, both
-two's complement. ``dac_data`` is all zero while CONTROL.dac_enable is clear.
+in the format that CONTROL.dac_offset_binary selects (see Functional change 1). With
+CONTROL.dac_enable clear, ``dac_data`` holds the selected format's zero.
 ``dac_fclk`` is core_clk through a clock buffer placed at the east edge, not
 inverted. The DAC captures on its rising edge the word launched on the previous
 core_clk edge.
@@ -537,8 +538,9 @@ the placement density keeps each unit compact along the data flow.
 Compact derivative
 ==================
 
-aldan_scp_compact is the netlist of release 1.1 (the frozen RTL with its clock
-gates) on a smaller outline, for a chip with less room. The RTL, the testbench, the
+aldan_scp_compact was the netlist of release 1.1 (the frozen RTL with its clock
+gates) on a smaller outline, for a chip with less room. From release 1.4 both
+outlines are synthesized afresh from the same RTL, which holds functional change 1. The RTL, the testbench, the
 constraints of the three modes, the ports, the clocks and the pin sides are those of
 aldan_scp, and so is every target but the outline and the utilization that it is
 derived from. Both configurations are built by the same flow, each with its own
@@ -682,12 +684,33 @@ and straps at half the pitch over the band are the answer should a rail come nea
 Functional change 1
 ===================
 
-aldan_scp_eco1 is release 1.3, the layout of release 1.2 with one functional
-change. CONTROL bit 13 (dac_offset_binary, reset 1) selects offset binary for the
-DAC samples, STATUS bit 19 (dac_clip, sticky) records a sample that the DAC output
-had to saturate, and the ID becomes 0x414C_4402. The registers, the bus during a
-reset and the flag's timing are given in the interface specification, section
-aldan_scp_eco1 from release 1.3. The rest of this plan holds for it unchanged.
+From release 1.4 both outlines, aldan_scp and aldan_scp_compact, carry functional
+change 1 in their RTL. CONTROL bit 13 (dac_offset_binary, reset 1) selects offset
+binary for the DAC samples, STATUS bit 19 (dac_clip, sticky) records a sample that
+the DAC output had to saturate, and the ID becomes 0x414C_4402. The registers, the
+bus during a reset and the flag's timing are given in the interface specification,
+section DAC format and clip flag. The rest of this plan holds for both outlines
+unchanged.
+
+The chips of both outlines drive the same offset binary DAC part. The format bit
+therefore resets to offset binary in both, and a core reset puts 0x2000 in each
+sample, which that DAC takes as zero. Release 1.3 carried the change as the
+configuration aldan_scp_eco1, an edit of the routed layout of release 1.2 on the
+main outline alone, and left the compact outline at release 1.2.
+
+================================ ====================== ===============================
+Item                             Release 1.2            From release 1.4
+================================ ====================== ===============================
+CONTROL bit 13                   unused, reads 0        dac_offset_binary, reset 1
+CONTROL reset value              0                      0x2000
+STATUS bit 19                    unused, reads 0        dac_clip, sticky, cleared by
+                                                        STATUS_CLEAR bit 19
+ID                               0x414C_4401            0x414C_4402
+dac_data during and after a      0x000_0000             0x800_2000 (0x2000 in each
+core reset, until CONTROL is                            sample)
+written
+dac_data with dac_enable clear   0x000_0000             the selected format's zero
+================================ ====================== ===============================
 
 Design
 ------
@@ -705,80 +728,18 @@ group behind its clock gate.
 No stage is added. The inversion lies between the saturation and the DAC register,
 so the latency stays 22 cycles and the DAC still takes two samples every cycle.
 
-How the change is made
-----------------------
+Checks
+------
 
-rtl/ and the testbench of release 1.2 are frozen and locked, so the change is a set
-of patches to the RTL, the testbench and the reference model, which
-``make eco1-sources`` applies to a copy in ``build/aldan_scp_eco1``. The copy is
-synthesized as the released RTL is (31,985 cells against 31,952), for the new
-registers' names and for the equivalence step. The released routed database is then
-edited, and neither synthesized nor placed again.
-
-The new logic is cut at nets of the released netlist. ``eco/eco1_cones.py``
-simulates the fan-in of the DAC register and of reg_rdata over 8,192 vectors
-(w_pair near and far from both saturation limits, addresses 0 to 3 often) and takes
-as a cut point each net whose values equal a signal of the patched RTL, or its
-complement, on every vector. The equivalence step proves the result afterwards.
-Every cut net keeps its released driver and loads, and gains one load, so no
-released cell loses its load.
-
-=============================== ============================================ ================================
-Cells                           Function                                     Placed
-=============================== ============================================ ================================
-u_regs.dac_offset_binary        sdfstp, D from command_data[13], on the      beside dac_enable
-                                CONTROL clock gate
-u_dac.dac_clip                  sdfrtp, the clip register                    beside the DAC register
-u_regs.dac_clip                 sdfrtp, the sticky bit                       beside restart_sticky
-u_dac.dac_data[13] and [27]     sdfrtp swapped for a dfstp_2, with a mux2    at their own origin, the
-                                as scan multiplexer                          multiplexer beside them
-2 xor2                          format flip ahead of DAC bits 13 and 27      beside the DAC register
-2 gates                         dac_enable and either sample limited         at the drivers of their inputs
-2 gates                         STATUS_CLEAR bit 19 and the sticky update    at the drivers of their inputs
-8 gates                         read of CONTROL bit 13, STATUS bit 19 and    at reg_rdata's D pins, or at the
-                                ID bits 0 and 1                              drivers of their inputs
-=============================== ============================================ ================================
-
-The set twin of the released scan flop (sdfstp) is two sites wider, and DAC bit 27
-has a buffer on its west side and a tap on its east side, so neither bit can grow
-in place. Each takes instead the plain set flop dfstp_2 (9.66 um against 11.5 and
-11.96 um) at its own origin, with a mux2 on scan_en ahead of its D pin, so both keep
-their place, clock pin and chain position. A dfstp_1 is as wide, but on bit 27 the
-timing model and the block's own timing of its port path read up to 0.14 ns apart.
-
-Before the edit the cells to add were estimated at about 50: the 17 cells of the
-cones, the two scan multiplexers, a buffer beside the driver of each released net
-whose new load lies more than 100 um away (up to 14), and repeaters on the new
-wires between the register port and the DAC register (about 0.7 to 1.1 mm each,
-about 15 at 0.4 ns of slew at ss). The configuration's goal allows twice that.
-
-``eco/eco1_edit.tcl`` places each new cell in the free sites nearest to its place,
-taking out only the fill under it, and fills what is left after. A gate that
-takes over a released D pin and every register go beside that register. Any other
-gate goes to the middle of the drivers of its released inputs, so that a released
-net gains a short stub and the gate's own output carries the distance. Slew and
-capacitance are repaired on the nets that new cells drive alone, with every
-released cell and net held, and a cell that the router finds shut in by released
-met1 wires goes to the next free sites. The changed nets are routed again on met1
-to met4, around the released wires, and met5 and the grid are not touched.
-
-Each new flop is stitched into its chain ahead of the nearest scan flop that
-core_clk clocks through buffers and gates alone, so that chain grows by one flop.
-All three are clocked by core_clk, so no lock-up latch is needed.
-
-The configuration's [frozen] table holds the edited layout to the released one:
-its ports, pin shapes and order, outline, placement, clock tree and the met5 and
-via4 layers of the grid. Its only exceptions are the three new flops, which are new
-sinks of core_clk. The sign-off figures count the cells added, removed, resized
-and moved and the nets rerouted, and the goals hold cells_moved at 0 and
-cells_added at 100.
-
-The reference model is patched in the same way, and its own tests cover the ID, the
-CONTROL reset, both formats, the zero with the DAC disabled, the bus in and after a
-reset, the format switch and the flag's timing and clear. The committed cases do
-not change with it, because every case clears dac_offset_binary and none saturates
-the DAC, so they check the two's complement path only. The new behaviour is left to
-the model's tests and the patched testbench.
+The reference model's own tests cover the ID, the CONTROL reset, both formats, the
+zero with the DAC disabled, the bus in and after a reset, the format switch and the
+flag's timing and clear. The committed cases do not change, because every case
+clears dac_offset_binary and none saturates the DAC, so they check the two's
+complement path only. The testbench reads the DAC bus through the selected format
+in every run, and its runs dac_format, dac_clip and dac_resets check the new
+behaviour on the RTL that both outlines synthesize. Faults planted by hand in the
+new logic (``make change-faults``, a step of ``make signoff``) must each fail one
+of those runs.
 
 Clock trees and power
 =====================

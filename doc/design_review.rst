@@ -414,7 +414,8 @@ Functional change 1
 
 The section on functional change 1 was read against the requirements by a reader
 who had no part in it, looking for faults in operation, at resets and mode changes,
-and against the budgets.
+and against the budgets. The rows name the steps of release 1.3, which carried the
+change as the configuration aldan_scp_eco1 on the main outline alone.
 
 .. list-table::
    :header-rows: 1
@@ -474,3 +475,75 @@ and against the budgets.
        sample, and the clear rule is stated against that cycle.
      - The dac_clip run's cycle-by-cycle sweep of reads and clears around the
        clipped word
+
+Release 1.4
+===========
+
+Rows B1 to B5 come from a reading of the plan for release 1.4, which puts
+functional change 1 in both outlines and adds the SRAM clock pin slew, the spare
+cells and the clock-tree checks. Rows B2 to B5 name the step that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The compact outline kept a reset chosen for another chip's DAC. Change 1
+       resets to offset binary because the main chip's DAC takes offset binary,
+       and the plan left the compact at two's complement for another chip. With
+       the RTL shared, a core reset in mid-traffic would put 0x2000 on a two's
+       complement DAC, which takes it as -8192 on both samples.
+     - high
+     - Both outlines reset to offset binary, since the compact's chip drives the
+       same offset binary DAC part. A chip with a two's complement DAC writes
+       CONTROL bit 13 to 0 before it sets dac_enable.
+     - The locked testbench's reset runs (resets, dac_resets and the reset
+       monitor of every run) on the RTL that both outlines synthesize; the
+       integration notes, section DAC format
+   * - B2
+     - The SRAM clock pins were aimed at 0.08 ns, twice the 0.04 ns range of the
+       views, so the half-cycle reads would still be timed from tables
+       extrapolated past their last index, while the address pins reach 0.04 ns
+       with the same cure. The claim that 14 clock pins would fail sign-off's
+       slew check did not hold, because the views' 0.04 ns limit is on the
+       address and mask pins alone (run 32 passed with 0.123 ns on the clock
+       pins).
+     - medium
+     - The clock pins are aimed at 0.04 ns at tt, and the figure is reported for
+       each pin.
+     - The SRAM pin slew step at tt on both layouts
+   * - B3
+     - Spare groups at one regular pitch landed mostly in empty rows. At 46% with
+       compact units, about 40 groups at a 260 um pitch put about 10 inside
+       logic. A change in a small unit, or in one lane's write side, could then
+       find its nearest spare 180 um away, with long wires on a path at +0.30 ns
+       and a long clock stub for a spare flop.
+     - medium
+     - The groups are placed among each unit's own cells after detailed
+       placement.
+     - The picture of the spare groups on the placed layout and their count by
+       unit in the run record
+   * - B4
+     - Skew and insertion delay were taken over every clock pin, clock gate and
+       mux inputs included. A lane tree whose mux input sits 0.1 ns from the pin
+       and whose flops sit 1 ns from it would read 0.9 ns of skew, against
+       0.5 ns with the flops matched.
+     - low
+     - Skew and insertion delay are taken over the sinks only, and slew over
+       every pin.
+     - The clock-tree script on both layouts, seen to fail on the slew of
+       release 1.2's clock gates
+   * - B5
+     - The spare-cell figures did not add up, and the claim that equivalence
+       proves every register could not hold for spare flops that the RTL lacks.
+     - low
+     - A group has 13 cells, not 14, so the spares come to about 520 cells and
+       1.5%. Equivalence proves every register of the RTL, and the spare flops
+       are listed as added cells with their reason.
+     - Sign-off's equiv and rtl checks on both layouts, and the equivalence step
+       of CI

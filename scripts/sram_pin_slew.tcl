@@ -335,6 +335,51 @@ foreach sram $srams {
   }
 }
 
+# each clock pin, against the views' 0.04 ns range as an aim
+puts $report ""
+puts $report [format "%-36s %-4s %10s %10s %-13s %s" "clock pin" edge "view ns" "cells ns" driver "driver pin"]
+set clock_count 0
+set clock_within 0
+set clock_worst -1.0
+foreach sram $srams {
+  set macro [get_property $sram ref_name]
+  foreach pin [get_pins -quiet -of_objects $sram -filter "name =~ clk*"] {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "sram pin slew: [get_full_name $pin] has [llength $driver] drivers"
+      exit 1
+    }
+    set pin_worst -1.0
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {![string is double -strict $slew] || $slew <= 0.0} {
+        puts "sram pin slew: no $edge transition on [get_full_name $pin]"
+        exit 1
+      }
+      lassign [pin_slews $views $cell_header $macro $slew $edge] view_slew cells_slew
+      if {$view_slew > $pin_worst} {
+        set pin_worst $view_slew
+        set pin_figures [list $edge $view_slew $cells_slew]
+      }
+    }
+    lassign $pin_figures edge view_slew cells_slew
+    puts $report [format "%-36s %-4s %10.4f %10.4f %-13s %s" [get_full_name $pin] $edge $view_slew $cells_slew \
+      [regsub {^sky130_fd_sc_hd__} [get_property [get_cells -of_objects $driver] ref_name] {}] [get_full_name $driver]]
+    incr clock_count
+    if {$view_slew <= 0.040} {
+      incr clock_within
+    }
+    if {$view_slew > $clock_worst} {
+      set clock_worst $view_slew
+      set clock_worst_pin [get_full_name $pin]
+    }
+  }
+}
+if {$clock_count != 2 * [llength $srams]} {
+  puts "sram pin slew: $clock_count clock pins found on [llength $srams] SRAMs"
+  exit 1
+}
+
 puts $report ""
 puts $report "Range: the highest input transition the view's timing tables are characterized for (ns, view's terms)."
 puts $report "Limit: the view's max_transition, judged above for the address and mask pins only."
@@ -364,6 +409,8 @@ dict for {class entry} $class_figures {
     characterized to %.3f ns (%s), %d pins, %d tied" $class $buses $view_slew $edge $pin $cells_slew $driver \
     $driver_cell $range $source [dict get $entry pins] [dict get $entry tied]]
 }
+puts [format "sram pin slew: clock pins %d of %d within the 0.040 ns aim at tt, worst %.4f ns at %s" $clock_within \
+  $clock_count $clock_worst $clock_worst_pin]
 if {$misses > 0} {
   exit 1
 }

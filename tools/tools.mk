@@ -72,6 +72,15 @@ $(EQ_DIR)/inputs.sha256: FORCE | $(SCAN_NETLIST) $(SYNTH_NETLIST)
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	$(call equivalence_job,$(EQ_DIR),$(RTL),$(SCAN_NETLIST),$(SYNTH_DIR))
 
+# the routed netlist, with its clock trees, repairs and spare cells
+FINAL_EQ_DIR := $(BUILD_DIR)/eqcheck_final
+
+$(FINAL_EQ_DIR)/inputs.sha256: FORCE | $(LAYOUT_DIR)/final.v $(SYNTH_NETLIST)
+	$(call content_stamp,$(EQ_INPUTS) $(LAYOUT_DIR)/final.v)
+
+$(FINAL_EQ_DIR)/pass: $(FINAL_EQ_DIR)/inputs.sha256
+	$(call equivalence_job,$(FINAL_EQ_DIR),$(RTL),$(LAYOUT_DIR)/final.v,$(SYNTH_DIR))
+
 # Cells and area by unit, from a run that keeps the units apart
 SYNTH_UNITS := lane_unit tank_combiner notch_filter delay_tracker equalizer gain_schedule dac_output register_port
 

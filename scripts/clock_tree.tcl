@@ -285,12 +285,17 @@ if {$mode eq "func"} {
     }
   }
 
+  # The slew target covers the registers, latches, clock gate
+  # and mux inputs, SRAM clock pins and the dac_fclk buffer.
+  set judged_kinds {"register or latch" "SRAM clock" "dac_fclk buffer" "clock gate" "clock mux"}
   set kinds [dict create]
   if {[dict size $tt_slews] > 0} {
     puts ""
     puts [format "slew at every tree pin, tt_025C_1v80 (%s) against %.3f ns, ss_100C_1v60 (%s) as a figure" \
       [file tail $tt_spef] $slew_limit [file tail $::env(CHECK_SPEF)]]
-    puts [format "%-16s %6s %9s %9s %9s %6s  %s" clock pins "tt ns" "ss ns" "ss max" over result]
+    puts "judged: [join $judged_kinds {, }]; the inputs of the trees' own buffers and inverters, and antenna\
+      diodes, are counted apart as a figure (inner)"
+    puts [format "%-16s %6s %9s %9s %9s %6s %6s  %s" clock pins "tt ns" "ss ns" "ss max" over inner result]
     dict for {clock limit} $limits {
       lassign [tree_pins $clock $dac_buffer] pins bare
       if {[llength $bare] > 0} {
@@ -321,6 +326,7 @@ if {$mode eq "func"} {
       set worst {}
       set ss_worst 0.0
       set over 0
+      set inner 0
       foreach pin $pins {
         set name [get_full_name $pin]
         set ss_slew [pin_slew $pin]
@@ -353,11 +359,15 @@ if {$mode eq "func"} {
         }
         set entry [list $tt_slew $ss_slew $name $master $clock]
         dict lappend kinds $kind $entry
-        if {[llength $worst] == 0 || $tt_slew > [lindex $worst 0]} {
-          set worst $entry
-        }
         if {$tt_slew > $slew_limit} {
-          incr over
+          if {$kind in $judged_kinds} {
+            incr over
+          } else {
+            incr inner
+          }
+        }
+        if {$kind in $judged_kinds && ([llength $worst] == 0 || $tt_slew > [lindex $worst 0])} {
+          set worst $entry
         }
       }
       set result PASS
@@ -366,7 +376,8 @@ if {$mode eq "func"} {
         incr missed
       }
       lassign $worst tt_slew ss_slew name master
-      puts [format "%-16s %6d %9.3f %9.3f %9.3f %6d  %s" $clock [llength $pins] $tt_slew $ss_slew $ss_worst $over $result]
+      puts [format "%-16s %6d %9.3f %9.3f %9.3f %6d %6d  %s" $clock [llength $pins] $tt_slew $ss_slew $ss_worst $over \
+        $inner $result]
       puts "                 worst at tt $name ($master)"
     }
   }

@@ -52,7 +52,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all docs congestion-map synth synth-units equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions change-faults ci signoff clean FORCE
+.PHONY: all docs congestion-map synth synth-units equivalence final-equivalence xcheck early bench bench-run model scan-sim sram-slew sram-drivers elastic-proof signoff-run sram-slew-final power-breakdown gate-assertions change-faults ci signoff clean FORCE
 FORCE:
 
 all: synth
@@ -65,6 +65,7 @@ include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_DIR)/pass
+final-equivalence: $(FINAL_EQ_DIR)/pass
 synth-units: $(SYNTH_DIR)/units/cells.txt
 xcheck: $(XCHECK_DIR)/pass
 
@@ -162,7 +163,7 @@ sram-slew-final: | $(SRAM_LIBERTY)
 # The whole sign-off and our own scripts; every step runs, and the last line
 # counts them.
 SIGNOFF_STEPS := $(foreach name,$(CONFIGURATIONS),$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
-  $(name):scan-sim) xcheck gate-assertions change-faults
+  $(name):scan-sim $(name):final-equivalence) xcheck gate-assertions change-faults
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -280,5 +281,5 @@ gate-assertions: $(GATE_DIR)/obj/bench
 	if [ $$failed = 0 ]; then echo "gate-assertions: pass"; else echo "gate-assertions: FAIL"; exit 1; fi
 
 clean:
-	rm -rf build/kit build/synth build/layout build/eqcheck build/xcheck build/signoff build/scan build/handoff build/proof \
+	rm -rf build/kit build/synth build/layout build/eqcheck build/eqcheck_final build/xcheck build/signoff build/scan build/handoff build/proof \
 	  build/bench_run build/gate_assertions build/aldan_scp_compact build/change_faults

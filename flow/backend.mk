@@ -12,12 +12,32 @@ CLOCK_TRUNK_LAYERS := met3-met4
 # the trunk (0.45 ns each at ss) and for leaves of 8 registers, and core_clk took
 # 9 levels and 3.45 ns. Without it the same depth costs 3.22 ns.
 CLOCK_BUFFERS      := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-CLOCK_PIN_BUFFER   := sky130_fd_sc_hd__clkbuf_8
+# each SRAM clock pin: an inverter stage beside the pin and its feed in the
+# tree, sized up while the stage's input is over 90% of CLOCK_PIN_SLEW
+CLOCK_SRAM_STAGE   := sky130_fd_sc_hd__clkinv_8
+CLOCK_SRAM_FEED    := sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+# A pair comes 0.1 to 0.3 ns ahead of its leaf's registers, and a delay buffer
+# (0.19 to 0.44 ns at ss) put most of them 0.15 ns after, and core_clk's latest
+# sinks, so a pin gets one only while it is earlier than this (ns).
+CLOCK_SRAM_TOLERANCE := 0.25
+CLOCK_LANE_BUFFER  := sky130_fd_sc_hd__clkbuf_16
+CLOCK_GATE_GROUP_BUFFER := sky130_fd_sc_hd__clkbuf_16
+# builder branches further than this from the trunk (um) get a trunk buffer of
+# their own on their side
+CLOCK_TRUNK_REACH  := 400
+# half perimeter of a leaf's registers (um) above which they go to nearer
+# sibling leaves
+CLOCK_LEAF_SPAN    := 300
 
 # Clock gates with at most this many loads are hung on the built trees by hand,
 # with one buffer of this cell at their loads
 CLOCK_GATE_HAND_LOADS := 40
 CLOCK_GATE_BUFFER     := sky130_fd_sc_hd__clkbuf_16
+CLOCK_GATE_CLUSTER    := 16 150
+CLOCK_GATE_REACH      := 0.3
+# a group's buffers are reached through a tree of halves that each span at
+# most this (half perimeter, um)
+CLOCK_GATE_SPREAD     := 300
 # Each is fed from the latest level of its tree that brings its registers in no
 # later than the aim ahead of its neighbours (ns), and gets delay buffers of this
 # cell while it is earlier than that by the tolerance. Aimed at the neighbours
@@ -37,6 +57,13 @@ CLOCK_GATE_FEED       := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # parts 1.2 ns later, so the branch has three stages.
 CLOCK_WEST_STAGES  := 3
 CLOCK_MAX_SKEW     := 0.3
+# Every pin of every tree is judged at tt against 150 ps, about 0.24 ns at ss.
+# The builder's aims bind the register pins alone, and its wires of 1 mm between
+# levels read up to 0.29 ns at tt at the buffers' inputs. A tree buffer whose
+# pins the forecast wires put over CLOCK_NET_SLEW at ss goes up a size. Cells
+# at most 400 um apart took core_clk from 8 or 9 levels to 12 to 14, and 4.51 ns.
+# At 0.2 ns two leaves still read over the ECO stage's 0.2 ns once routed.
+CLOCK_NET_SLEW     := 0.17
 # The clock pins' slew is judged at tt against 150 ps. Built for 0.2 ns at ss,
 # a long lane 0 leaf read 151 ps at tt once routed. An aim of 0.15 ns for the
 # whole tree raised core_clk's insertion delay from 3.05 to 4.15 ns, and a pin
@@ -66,8 +93,11 @@ ROUTE_MAX_SLEW := 0.4
 # 5% too, and one to four gcell edges in the equalizer (about 1711 to 1746,
 # 593 to 628 um) and in the compact outline's gap beside the notch line ended a
 # track over, where the average use was 13 to 20%. With met2 at its full
-# capacity both layouts routed with no detailed-routing violation.
-ROUTING_ADJUSTMENTS   := met1 0.15 met2 0 met3 0 met4 0
+# capacity both layouts routed with no detailed-routing violation. With the
+# trees of release 1.4, three met1 edges in the equalizer (1932, 710 to 835 um)
+# ended a track over the 15% reserve after timing repair, on free tracks, and
+# the router's rounds stopped there, so met1 keeps back 12%.
+ROUTING_ADJUSTMENTS   := met1 0.12 met2 0 met3 0 met4 0
 ANTENNA_MARGIN        := 30
 ROUTED_ANTENNA_MARGIN := 50
 
@@ -96,6 +126,7 @@ ECO_GROUP_ROUNDS := 3
 RC_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SLOW_RC_RULES := $(RC_RULES).max.calibre
 FAST_RC_RULES := $(RC_RULES).min.calibre
+NOMINAL_RC_RULES := $(RC_RULES).nom.calibre
 CELL_GDS      := $(LAYOUT_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS      := $(LAYOUT_SRAMS:%=$(LAYOUT_KIT)/sky130_sram_macros/gds/%.gds)
 GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
@@ -103,12 +134,13 @@ GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 # our own figures: the placed utilization against the floorplan's, in points
 UTILIZATION_TOLERANCE := 2
 
-BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_PIN_BUFFER \
-  CLOCK_GATE_HAND_LOADS CLOCK_GATE_BUFFER CLOCK_GATE_LEVELS CLOCK_GATE_AIM CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
+BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_SRAM_STAGE CLOCK_SRAM_FEED CLOCK_SRAM_TOLERANCE \
+  CLOCK_LANE_BUFFER CLOCK_GATE_GROUP_BUFFER CLOCK_TRUNK_REACH CLOCK_LEAF_SPAN CLOCK_NET_SLEW \
+  CLOCK_GATE_HAND_LOADS CLOCK_GATE_BUFFER CLOCK_GATE_CLUSTER CLOCK_GATE_REACH CLOCK_GATE_SPREAD CLOCK_GATE_LEVELS CLOCK_GATE_AIM CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
   CLOCK_WEST_STAGES \
   CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
   ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_FLOOR ECO_SETUP_MARGIN ECO_HOLD_FLOOR ECO_HOLD_MARGIN ECO_ROUNDS \
-  ECO_GROUP_AIM ECO_GROUP_STEP ECO_GROUP_ROUNDS SLOW_RC_RULES FAST_RC_RULES
+  ECO_GROUP_AIM ECO_GROUP_STEP ECO_GROUP_ROUNDS SLOW_RC_RULES FAST_RC_RULES NOMINAL_RC_RULES
 BACKEND_ENV = SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) FAST_CELL_LIBERTY=$(FAST_CELL_LIBERTY) \
   $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))')
 BACKEND_SOURCES := $(FLOW_DIR)/backend.mk $(FLOW_DIR)/config/$(CONFIGURATION).mk $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/scan_enable.tcl
@@ -196,13 +228,13 @@ $(LAYOUT_DIR)/9_finish.odb: $(LAYOUT_DIR)/stamps/9_finish
 # the last repairs on the routed database, fill, and the final database, DEF,
 # netlist and parasitics
 $(LAYOUT_DIR)/stamps/final: FORCE | $(LAYOUT_DIR)/9_finish.odb
-	$(call content_stamp,$(LAYOUT_DIR)/9_finish.odb $(FLOW_DIR)/eco.tcl $(SLOW_RC_RULES) $(FAST_RC_RULES) \
+	$(call content_stamp,$(LAYOUT_DIR)/9_finish.odb $(FLOW_DIR)/eco.tcl $(SLOW_RC_RULES) $(FAST_RC_RULES) $(NOMINAL_RC_RULES) \
 	  $(MODE_SOURCES) $(BACKEND_SOURCES))
 
 $(FINAL).odb: $(LAYOUT_DIR)/stamps/final
 	$(call layout_stage,10_eco,$(BACKEND_ENV) $(PNR) $(FLOW_DIR)/eco.tcl)
 
-$(FINAL).def $(FINAL).v $(FINAL)_ss.spef $(FINAL)_ff.spef: $(FINAL).odb
+$(FINAL).def $(FINAL).v $(FINAL)_ss.spef $(FINAL)_ff.spef $(FINAL)_tt.spef: $(FINAL).odb
 
 # GDS, streamed from the DEF with the cells' and SRAMs' own GDS
 $(LAYOUT_DIR)/stamps/gds: FORCE | $(FINAL).def

@@ -195,6 +195,71 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock stage of one cell ahead of some loads of a net, made by hand, since
+# the resizer's insert_buffer refuses the clock wrappers' cells, which are held
+# untouched
+proc insert_stage {loads cell name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set index 0
+  while {[$block findInst ${name}_$index] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block $master ${name}_$index]
+  set net [odb::dbNet_create $block ${name}_net_$index]
+  $net setSigType CLOCK
+  set driver_net [[lindex $loads 0] getNet]
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $load setDoNotTouch $held
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $driver_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Each lane clock mux drives its tree through a buffer of its own. Driven by
+# the mux itself, the PRBS clock gate's CLK read 203 to 239 ps at tt.
+set lane_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lane([0-3])\.u_clock_mux\.u_mux$} [$inst getName] -> lane]} {
+    continue
+  }
+  lassign [$inst getLocation] mux_x mux_y
+  set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  set buffer [insert_stage $loads $::env(CLOCK_LANE_BUFFER) lane_clock_buffer $mux_x $mux_y]
+  $buffer rename lane_clock_buffer_$lane
+  [[$buffer findITerm X] getNet] rename lane_clock_$lane
+  lappend lane_buffers $buffer
+}
+if {[llength $lane_buffers] != 4} {
+  error "[llength $lane_buffers] lane clock muxes found, not 4"
+}
+foreach buffer $lane_buffers {
+  set mux_net [[[$buffer findITerm A] getNet] getName]
+  set hand_gates [lmap entry $hand_gates {
+    lassign $entry clock root
+    list $clock [expr {$root eq $mux_net ? [[[$buffer findITerm X] getNet] getName] : $root}]
+  }]
+}
+detailed_placement
+foreach buffer $lane_buffers {
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+}
+
 # The sink clustering bounds of this trial, as size:diameter, or the builder's own
 set clustering {}
 if {$::env(TREE_CLUSTERING) ne "default"} {
@@ -205,6 +270,204 @@ if {$::env(TREE_CLUSTERING) ne "default"} {
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $trunk_cell \
   -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_OPTIONS) {*}$clustering
 report_cts
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc pin_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc pin_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  list [ord::dbu_to_microns [expr {round($x / [llength $iterms])}]] \
+    [ord::dbu_to_microns [expr {round($y / [llength $iterms])}]]
+}
+
+# Branches that the builder hung on the trunk's end far to one side get a trunk
+# buffer of their own on that side. On the compact outline it hung two western
+# branches 550 and 800 um away on the trunk's top buffer (231 fF against 60 fF),
+# which made the whole of core_clk 0.36 ns later than on the main outline.
+set side_loads [dict create west {} east {}]
+foreach iterm [$trunk_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set offset [expr {[ord::dbu_to_microns $x] - $trunk_x}]
+  if {abs($offset) > $::env(CLOCK_TRUNK_REACH)} {
+    dict lappend side_loads [expr {$offset < 0 ? "west" : "east"}] $iterm
+  }
+}
+set side_buffers {}
+dict for {side loads} $side_loads {
+  if {[llength $loads] < 2} {
+    continue
+  }
+  lassign [pin_centre $loads] x y
+  set location [list [expr {($trunk_x + $x) / 2}] $trunk_top]
+  set buffer [insert_buffer -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/A}] \
+    -buffer_cell $trunk_cell -location $location -buffer_name core_clk_$side -net_name core_clk_$side]
+  $buffer rename core_clk_trunk_${side}_buffer
+  [[$buffer findITerm X] getNet] rename core_clk_trunk_$side
+  lappend side_buffers $buffer
+  puts "trunk buffer of its own for [llength $loads] $side branches, at $location"
+}
+
+# Clock gates that the builder hung on a net with other loads get a driver of
+# their own at their centre, fed from the same parent net, so that they keep
+# their depth. Hung on one clkbuf_16 with 15 other loads, the equalizer's tap
+# and stage gates read 242 ps at tt at their CLK.
+set gate_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] ne "NULL"} {
+    dict lappend gate_nets [[$clock getNet] getName] $clock
+  }
+}
+set gate_drivers {}
+dict for {name clocks} $gate_nets {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  set others [expr {[llength [$net getITerms]] - 1 - [llength $clocks]}]
+  if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+    error "clock gates on $name behind no clock buffer"
+  }
+  if {[$driver isDoNotTouch]} {
+    continue
+  }
+  lassign [pin_centre $clocks] x y
+  if {$others == 0} {
+    if {![$driver isDoNotTouch]} {
+      $driver setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      puts "$name: [llength $clocks] clock gates alone behind [$driver getName], moved to their centre"
+    }
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  set buffer [insert_stage $clocks $::env(CLOCK_GATE_GROUP_BUFFER) gate_group [ord::microns_to_dbu $x] \
+    [ord::microns_to_dbu $y]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $parent
+  lappend gate_drivers $buffer
+  puts "$name: [llength $clocks] clock gates from [$driver getName] to [$buffer getName] at $x $y, fed from\
+    [$parent getName]"
+}
+
+# The builder's clustering can leave a leaf whose registers lie far apart. A
+# register that lies nearer a sibling leaf (a buffer on the same parent net that
+# clocks registers alone) than the middle of its own leaf's loads goes over to
+# that sibling, and a leaf wider than the bound then moves to the middle of
+# what it keeps. Left to the ECO stage, one leaf of 513 um read 166 ps at tt.
+proc register_leaf {inst} {
+  if {![regexp {__clkbuf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "CLK"
+        || ![regexp {__e?s?df} [[[$iterm getInst] getMaster] getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+proc leaf_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc leaf_span {net} {
+  lassign [leaf_box $net] x0 y0 x1 y1
+  ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]
+}
+set span_limit $::env(CLOCK_LEAF_SPAN)
+set wide_leaves 0
+set handed 0
+foreach driver [$block getInsts] {
+  if {![register_leaf $driver]} {
+    continue
+  }
+  set net [[$driver findITerm X] getNet]
+  if {[leaf_span $net] <= $span_limit} {
+    continue
+  }
+  incr wide_leaves
+  set span [leaf_span $net]
+  set siblings {}
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {[$iterm isInputSignal] && $other ne $driver && [register_leaf $other]} {
+      lappend siblings $other
+    }
+  }
+  lassign [leaf_box $net] x0 y0 x1 y1
+  set middle_x [expr {($x0 + $x1) / 2}]
+  set middle_y [expr {($y0 + $y1) / 2}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [llength [$net getITerms]] <= 3} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set own [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    set best ""
+    foreach sibling $siblings {
+      lassign [leaf_box [[$sibling findITerm X] getNet]] sx0 sy0 sx1 sy1
+      set distance [expr {abs($x - ($sx0 + $sx1) / 2) + abs($y - ($sy0 + $sy1) / 2)}]
+      if {$distance < $own} {
+        set own $distance
+        set best $sibling
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect [[$best findITerm X] getNet]
+      incr handed
+    }
+  }
+  lassign [leaf_box $net] x0 y0 x1 y1
+  $driver setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  puts [format "%s: leaf of %.0f um, now %.0f um with %d loads" [$driver getName] $span [leaf_span $net] \
+    [expr {[llength [$net getITerms]] - 1}]]
+}
+puts "leaves over $span_limit um: $wide_leaves, $handed registers handed to sibling leaves"
+detailed_placement
+foreach buffer [concat $side_buffers $gate_drivers] {
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+}
+
 foreach entry $lockup_gates {
   lassign $entry gate flop
   set leaf [[[$block findInst $flop] findITerm CLK] getNet]
@@ -247,6 +510,36 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Each SRAM clock pin is driven alone by an inverter pair: a feed in the tree
+# and a stage just outside the halo facing the pin. No buffer of the kit comes
+# within the views' 0.04 ns at tt into the pin (buf_12 about 0.057 ns, clkinv_8
+# about 0.037 ns by the cells' tables), and the address pins reach 0.03 ns so.
+proc beside_pin {iterm master} {
+  set macro_box [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gap [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 1}]]
+  set width [$master getWidth]
+  set edges [list [expr {$pin_x - [$macro_box xMin]}] west [expr {[$macro_box xMax] - $pin_x}] east \
+    [expr {$pin_y - [$macro_box yMin]}] south [expr {[$macro_box yMax] - $pin_y}] north]
+  set x [expr {$pin_x - $width / 2}]
+  set y [expr {$pin_y - [$master getHeight] / 2}]
+  switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+    west { set x [expr {[$macro_box xMin] - $gap - $width}] }
+    east { set x [expr {[$macro_box xMax] + $gap}] }
+    south { set y [expr {[$macro_box yMin] - $gap - [$master getHeight]}] }
+    north { set y [expr {[$macro_box yMax] + $gap}] }
+  }
+  list $x $y
+}
+proc pin_pair {iterm feed_location} {
+  set stage_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_STAGE)]
+  lassign [beside_pin $iterm $stage_master] stage_x stage_y
+  set stage [insert_stage [list $iterm] $::env(CLOCK_SRAM_STAGE) clock_pin_stage $stage_x $stage_y]
+  lassign $feed_location feed_x feed_y
+  insert_stage [list [$stage findITerm A]] [lindex $::env(CLOCK_SRAM_FEED) 0] clock_pin_feed $feed_x $feed_y
+}
 set pin_buffers {}
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found x y
@@ -261,12 +554,9 @@ foreach iterm $sram_clocks {
   }
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   $iterm connect [[$nearest findITerm A] getNet]
-  lassign [$nearest getLocation] leaf_x leaf_y
-  set location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]]
-  set pin_buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(CLOCK_PIN_BUFFER) -location $location \
-    -buffer_name clock_pin -net_name clock_pin]
-  lappend pin_buffers [list $pin_buffer $nearest]
-  puts "$pin_name: $::env(CLOCK_PIN_BUFFER) beside [$nearest getName],\
+  set feed [pin_pair $iterm [$nearest getLocation]]
+  lappend pin_buffers [list $feed $nearest]
+  puts "$pin_name: inverter pair fed beside [$nearest getName],\
     [format %.0f [ord::dbu_to_microns $nearest_distance]] um away"
 }
 
@@ -321,7 +611,6 @@ foreach inst [$block getInsts] {
 }
 set gated_nets {}
 set hung_gates {}
-array unset gated_centre
 foreach entry $hand_gates {
   lassign $entry clock root
   set gate [$clock getInst]
@@ -368,40 +657,81 @@ foreach entry $hand_gates {
     -buffer_name gate_feed -net_name gate_feed]
   set output [[$gate findITerm GCLK] getNet]
   lappend hung_gates [list $feed $gate $nearest]
-  if {[llength $loads] > 1} {
+  $output setSigType CLOCK
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getType] eq "BLOCK"} {
+    pin_pair [lindex $loads 0] [list $x $y]
+  } else {
     lappend gated_nets [$output getName]
-    set gated_centre([$output getName]) [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
   $gate setDoNotTouch 1
   puts "[$gate getName]: [llength $loads] loads, fed beside [$feeder getName] of $root,\
     [format %.0f [ord::dbu_to_microns $nearest_distance]] um from its loads to [$nearest getName]"
 }
 
-# The builder then builds the branch below each gate of a register group,
-# and nothing else. A branch that it leaves without a buffer gets one at its
-# loads.
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -clk_nets $gated_nets {*}$::env(CLOCK_TREE_OPTIONS)
+# Each gate of a register group drives its registers through buffers of its
+# own, one for each cluster of them (CLOCK_GATE_CLUSTER: at most so many
+# registers, spanning at most so many um). The builder's branches took three
+# or four buffers up to 270 um apart straight from the gate, whose output then
+# read up to 0.23 ns at tt at their inputs. A buffer at the gate's output ahead
+# of them made every group a level deeper and hung the gates higher in the
+# trees, and one buffer for a whole group left its registers at up to 0.24 ns.
+# The buffers stand a share CLOCK_GATE_REACH of the way from the middle of the
+# group to their clusters, since at the clusters' middles the gate's output
+# read 0.37 ns.
+proc clusters {iterms size span} {
+  set points [lmap iterm $iterms {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] == 1 || ([llength $iterms] <= $size && [ord::dbu_to_microns [expr {$width + $height}]] <= $span)} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] [clusters [lrange $sorted $half end] $size $span]
+}
+proc fan_out {inputs limit} {
+  lassign [pin_box $inputs] x0 y0 x1 y1
+  if {[llength $inputs] == 1 || [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]] <= $limit} {
+    return $inputs
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis [lmap iterm $inputs {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]] {
+    lindex $point 0
+  }]
+  set half [expr {[llength $sorted] / 2}]
+  set tops {}
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set loads [fan_out $part $limit]
+    lassign [pin_centre $loads] x y
+    set driver [insert_stage $loads $::env(CLOCK_GATE_BUFFER) gated_clock [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+    lappend tops [$driver findITerm A]
+  }
+  return $tops
+}
 foreach name $gated_nets {
   set net [$block findNet $name]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
-    }
+  $net setSigType CLOCK
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [pin_centre $loads] gate_x gate_y
+  set buffers {}
+  foreach cluster [clusters $loads {*}$::env(CLOCK_GATE_CLUSTER)] {
+    lassign [pin_centre $cluster] x y
+    set x [expr {$gate_x + $::env(CLOCK_GATE_REACH) * ($x - $gate_x)}]
+    set y [expr {$gate_y + $::env(CLOCK_GATE_REACH) * ($y - $gate_y)}]
+    lappend buffers [insert_stage $cluster $::env(CLOCK_GATE_BUFFER) gated_clock [ord::microns_to_dbu $x] \
+      [ord::microns_to_dbu $y]]
   }
-  if {!$buffered} {
-    set gate ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set gate [$iterm getInst]
-      }
-    }
-    $gate setDoNotTouch 0
-    insert_buffer -net $name -buffer_cell $::env(CLOCK_GATE_BUFFER) -location $gated_centre($name) \
-      -buffer_name gated_clock -net_name gated_clock
-    $gate setDoNotTouch 1
-    puts "$name: no branch from the builder, one buffer at its loads"
-  }
+
+  # A group spread over the die reaches its buffers through a tree of its own,
+  # halved until each part spans at most CLOCK_GATE_SPREAD. On the compact
+  # outline a register port group of 14 registers spans 587 um, and one buffer
+  # beside its gate for them all left a cluster buffer's input at 0.49 ns at tt.
+  set tops [fan_out [lmap buffer $buffers {$buffer findITerm A}] $::env(CLOCK_GATE_SPREAD)]
+  set through [expr {[llength $tops] < [llength $buffers] ? ", reached by a tree of halves" : ""}]
+  puts "$name: [llength $loads] registers behind [llength $buffers] buffers$through"
 }
 
 # With its branch built, each gate moves up or down its tree to the net whose
@@ -436,7 +766,7 @@ proc branch_sinks {net_name} {
     set pending [lrange $pending 1 end]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[regexp {__clkbuf_} [get_property $cell ref_name]]} {
+      if {[regexp {__clk(buf|inv)_} [get_property $cell ref_name]]} {
         lappend pending [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
       } else {
         lappend sinks $pin
@@ -524,6 +854,7 @@ set balanced {}
 # with the feed as it stands, until it stays.
 set gate_clock_slew [expr {0.9 * $::env(CLOCK_PIN_SLEW)}]
 set feed_cells $::env(CLOCK_GATE_FEED)
+
 foreach entry $hung_gates {
   lassign $entry feed gate leaf
   set name [$gate getName]
@@ -542,7 +873,7 @@ foreach entry $hung_gates {
     set best ""
     set inst $leaf
     for {set level 1} {$level <= 6 && [regexp {__clkbuf_} [[$inst getMaster] getName]]} {incr level} {
-      if {[regexp {^core_clk_(dac|west|trunk)_buffer} [$inst getName]]} {
+      if {[regexp {^(core_clk_(dac|west|trunk)|lane_clock)_buffer} [$inst getName]]} {
         break
       }
       set arrival [rise_arrival [get_pins [$inst getName]/A]]
@@ -591,17 +922,38 @@ foreach entry $hung_gates {
       break
     }
   }
-  lappend balanced [list $feed $output $target [$feeder getName] $name $::env(CLOCK_GATE_AIM)]
+  lappend balanced [list $feed $output $target [$feeder getName] $name $::env(CLOCK_GATE_AIM) \
+    $::env(CLOCK_GATE_TOLERANCE)]
 }
 
 # Then delay buffers go ahead of each gate, and of each SRAM pin's buffer,
 # while the registers or the pin behind it come early by more than the
 # tolerance, on the arrivals with every gate in its place. The SRAM pin buffers
 # came up to 0.4 ns ahead of the registers beside them.
+set feed_cells $::env(CLOCK_SRAM_FEED)
 foreach entry $pin_buffers {
   lassign $entry buffer leaf
-  lappend balanced [list $buffer [[[$buffer findITerm X] getNet] getName] [leaf_target $leaf] "its leaf" \
-    [$buffer getName] 0.0]
+  set output [[$buffer findITerm Y] getNet]
+  set stage_input [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"]
+
+  # A pin whose pair makes it later than its leaf's registers hangs a level
+  # higher. Beside the leaf, the pair's two stages put the trims' pins 0.2 ns
+  # after the registers and made them core_clk's latest sinks.
+  set target [leaf_target $leaf]
+  set upper [input_driver $leaf]
+  set pin [branch_sinks [$output getName]]
+  if {$upper ne "" && [regexp {__clkbuf_} [[$upper getMaster] getName]] && ![$upper isDoNotTouch]
+      && [mean_arrival $pin] > $target + $::env(CLOCK_GATE_AIM)} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$upper findITerm A] getNet]
+    $buffer setLocation {*}[$upper getLocation]
+    puts [format "%s: pin pair a level higher, beside %s" [get_full_name $pin] [$upper getName]]
+  }
+  for {set size 1} {[pin_slew $stage_input] > $gate_clock_slew && $size < [llength $feed_cells]} {incr size} {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $feed_cells $size]]
+  }
+  lappend balanced [list $buffer [$output getName] $target "its leaf" [$buffer getName] 0.0 $::env(CLOCK_SRAM_TOLERANCE)]
 }
 # A gate's earliest register must also come within the ECO stage's gap of the
 # latest sink of its clock, since that stage judges the groups so on the
@@ -619,7 +971,7 @@ foreach entry $hung_gates {
 }
 set latest [latest_sinks $group_sinks]
 foreach entry $balanced {
-  lassign $entry driver output target feeder name aim
+  lassign $entry driver output target feeder name aim tolerance
   set sinks [branch_sinks $output]
   set clock [sink_clock [lindex $sinks 0]]
   set floor 0.0
@@ -627,7 +979,7 @@ foreach entry $balanced {
     set floor [expr {[dict get $latest $clock] - [dict get $::env(ECO_GROUP_AIM) $clock]}]
   }
   set delays 0
-  while {$delays < 4 && ([mean_arrival $sinks] < $target - $aim - $::env(CLOCK_GATE_TOLERANCE)
+  while {$delays < 4 && ([mean_arrival $sinks] < $target - $aim - $tolerance
       || [earliest_arrival $sinks] < $floor)} {
     lassign [$driver getLocation] driver_x driver_y
     insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(CLOCK_GATE_DELAY) \
@@ -658,12 +1010,30 @@ foreach iterm $mux_clocks {
   $iterm connect $trunk_net
   lappend mux_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+# The chain's stages stand at even steps from the trunk to the strip, and its
+# last stage is two buffers, one for the northern and one for the southern pair
+# of lanes. With the last stage alone at the strip, its input read 0.17 ns at
+# tt at the end of 1.26 mm of wire, and the mux inputs 1.27 mm apart as much.
 set strip_x [expr {[ord::dbu_to_microns [$core xMin]] + $::env(WEST_STRIP) - $::env(MACRO_HALO)}]
 set west_stages $::env(CLOCK_WEST_STAGES)
 set west_buffers {}
-set loads $mux_pins
-for {set stage $west_stages} {$stage >= 1} {incr stage -1} {
-  set x [expr {$stage == $west_stages ? $strip_x : $trunk_x - 10 * $stage}]
+set by_height [lsort -real -index 1 [lmap pin $mux_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  list $pin [ord::dbu_to_microns $y]
+}]]
+set pairs [list south [lrange $by_height 0 1] north [lrange $by_height 2 3]]
+set loads {}
+foreach {side pair} $pairs {
+  set y [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2}]
+  set buffer [insert_buffer -load_pins [lmap entry $pair {lindex $entry 0}] -buffer_cell $trunk_cell \
+    -location [list $strip_x $y] -buffer_name core_clk_west -net_name core_clk_west]
+  $buffer rename core_clk_west_buffer_${west_stages}_$side
+  [[$buffer findITerm X] getNet] rename core_clk_west_${west_stages}_$side
+  lappend west_buffers $buffer
+  lappend loads [get_pins [$buffer getName]/A]
+}
+for {set stage [expr {$west_stages - 1}]} {$stage >= 1} {incr stage -1} {
+  set x [expr {$trunk_x - ($trunk_x - $strip_x) * ($stage - 1) / ($west_stages - 1) - 10}]
   set buffer [insert_buffer -load_pins $loads -buffer_cell $trunk_cell -location [list $x $trunk_top] \
     -buffer_name core_clk_west -net_name core_clk_west]
   $buffer rename core_clk_west_buffer_$stage
@@ -674,6 +1044,31 @@ for {set stage $west_stages} {$stage >= 1} {incr stage -1} {
 foreach inst [list {*}$west_buffers {*}[lmap iterm $mux_clocks {$iterm getInst}]] {
   $inst setDoNotTouch 1
 }
+
+# Tree buffers whose loads the forecast wires put over the aim go up a size.
+# The aim at ss stands for 150 ps at tt at every pin of the tree. Delay
+# buffers keep their size.
+estimate_parasitics -placement
+set sized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [$driver isDoNotTouch] || [string match gate_delay* [$driver getName]]
+      || ![regexp {^(.*__clk(buf|inv)_)(\d+)$} [[$driver getMaster] getName] -> prefix - size] || $size >= 16} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [pin_slew $pin])}]
+  }
+  if {$worst > $::env(CLOCK_NET_SLEW)} {
+    $driver swapMaster [[ord::get_db] findMaster $prefix[expr {$size < 8 ? 8 : 16}]]
+    incr sized
+  }
+}
+puts "tree buffers sized up for a pin over $::env(CLOCK_NET_SLEW) ns: $sized"
 detailed_placement
 
 # core_clk's latest rising arrival at a register or SRAM clock pin, on wires

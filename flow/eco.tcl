@@ -603,6 +603,11 @@ proc gated_sinks {gate} {
       set inst [$iterm getInst]
       if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm X] getNet]
+      } elseif {[regexp {__clkinv_} [[$inst getMaster] getName]]} {
+        # the router's antenna loads are inverters with no output net
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
       } else {
         lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
@@ -732,6 +737,11 @@ write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fil
 
 extract_corners $final
 report_scenes "final, extracted" $report_file
+
+# nominal wires for the clock-tree slew figures at tt
+extract_parasitics -ext_model_file $::env(NOMINAL_RC_RULES)
+write_spef ${final}_tt.spef
+read_corner_parasitics $final
 report_checks -scenes func_ss -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -scenes func_ff -path_delay min -group_path_count 3 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators

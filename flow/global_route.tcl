@@ -40,7 +40,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 set route_log $::env(LAYOUT_DIR)/reports/7_global_route.log
 set congestion_file $::env(LAYOUT_DIR)/reports/7_congestion.rpt
-tee -file $route_log [list global_route -congestion_report_file $congestion_file -verbose]
+set route_command [list global_route -congestion_report_file $congestion_file -verbose]
+tee -file $route_log $route_command
 require_no_overflow $route_log $report_file
 
 estimate_parasitics -global_routing
@@ -53,7 +54,7 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-tee -file $route_log [list global_route -congestion_report_file $congestion_file -verbose]
+tee -file $route_log $route_command
 require_no_overflow $route_log $report_file
 estimate_parasitics -global_routing
 report_scenes "timing repair" $report_file

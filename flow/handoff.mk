@@ -46,7 +46,7 @@ endef
 
 # A stamp of the layout's content alone, so that the views are made again when
 # it changes, and not when HANDOFF_FROM names the same files by another path
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF_FROM),.odb .def _ss.spef _ff.spef .gds)
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_FROM),.odb .def _ss.spef _ff.spef _tt.spef .gds)
 HANDOFF_STAMP  := $(HANDOFF_RUN)/layout.sha256
 
 $(HANDOFF_STAMP): FORCE | $(HANDOFF_LAYOUT)
@@ -74,18 +74,15 @@ $(VIEW).lef: $(HANDOFF_STAMP) $(FLOW_DIR)/handoff.tcl scripts/abstract_lef.py
 	$(PYTHON) scripts/abstract_lef.py --design $(DESIGN) --written $(HANDOFF_RUN)/abstract.lef \
 	  --def $(HANDOFF_FROM).def --tech-lef $(TECH_LEF) --output $@
 
-# parasitics: the flow extracts ss and ff only, so tt comes from the kit's nominal rules
-NOMINAL_RC_RULES := $(RC_RULES).nom.calibre
-
+# parasitics
 $(VIEW)_ss_100C_1v60.spef: $(HANDOFF_STAMP)
 	cp $(HANDOFF_FROM)_ss.spef $@
 
 $(VIEW)_ff_n40C_1v95.spef: $(HANDOFF_STAMP)
 	cp $(HANDOFF_FROM)_ff.spef $@
 
-$(VIEW)_tt_025C_1v80.spef: $(HANDOFF_STAMP) $(NOMINAL_RC_RULES) $(FLOW_DIR)/handoff.tcl
-	$(call handoff_step,parasitics_tt,$(HANDOFF_ENV) HANDOFF_STEP=parasitics RC_RULES=$(NOMINAL_RC_RULES) \
-	  OUTPUT=$@ $(PNR) $(FLOW_DIR)/handoff.tcl)
+$(VIEW)_tt_025C_1v80.spef: $(HANDOFF_STAMP)
+	cp $(HANDOFF_FROM)_tt.spef $@
 
 # Each mode's constraints as timing reads them at ss on this layout, with the
 # reference pins of the budgets at the mean clock arrival written out, so that

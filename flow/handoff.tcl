@@ -22,12 +22,6 @@ switch $::env(HANDOFF_STEP) {
     write_verilog -include_pwr_gnd $::env(POWER_OUTPUT)
   }
 
-  parasitics {
-    read_db $::env(LAYOUT_DB)
-    extract_parasitics -ext_model_file $::env(RC_RULES)
-    write_spef $::env(OUTPUT)
-  }
-
   constraints {
     # The mode's constraints as timing reads them on this layout, so that the
     # reference pins of the budgets at the mean clock arrival are named.

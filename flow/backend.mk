@@ -29,9 +29,12 @@ CLOCK_TRUNK_REACH  := 400
 # sibling leaves
 CLOCK_LEAF_SPAN    := 300
 
-# Clock gates with at most this many loads are hung on the built trees by hand,
-# with one buffer of this cell at their loads
+# Clock gates with at most this many loads, spread at most this far (half
+# perimeter, um), are hung on the built trees by hand. They drive their
+# registers through buffers of this cell, one for each cluster of at most so
+# many registers spanning at most so many um.
 CLOCK_GATE_HAND_LOADS := 40
+CLOCK_GATE_HAND_SPAN  := 1500
 CLOCK_GATE_BUFFER     := sky130_fd_sc_hd__clkbuf_16
 CLOCK_GATE_CLUSTER    := 16 150
 CLOCK_GATE_REACH      := 0.3
@@ -136,7 +139,7 @@ UTILIZATION_TOLERANCE := 2
 
 BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_SRAM_STAGE CLOCK_SRAM_FEED CLOCK_SRAM_TOLERANCE \
   CLOCK_LANE_BUFFER CLOCK_GATE_GROUP_BUFFER CLOCK_TRUNK_REACH CLOCK_LEAF_SPAN CLOCK_NET_SLEW \
-  CLOCK_GATE_HAND_LOADS CLOCK_GATE_BUFFER CLOCK_GATE_CLUSTER CLOCK_GATE_REACH CLOCK_GATE_SPREAD CLOCK_GATE_LEVELS CLOCK_GATE_AIM CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
+  CLOCK_GATE_HAND_LOADS CLOCK_GATE_HAND_SPAN CLOCK_GATE_BUFFER CLOCK_GATE_CLUSTER CLOCK_GATE_REACH CLOCK_GATE_SPREAD CLOCK_GATE_LEVELS CLOCK_GATE_AIM CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
   CLOCK_WEST_STAGES \
   CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS SETUP_MARGIN HOLD_MARGIN ROUTE_MAX_SLEW ROUTING_ADJUSTMENTS ANTENNA_MARGIN \
   ROUTED_ANTENNA_MARGIN SIGNOFF_MAX_SLEW CLOCK_PIN_SLEW ECO_SETUP_FLOOR ECO_SETUP_MARGIN ECO_HOLD_FLOOR ECO_HOLD_MARGIN ECO_ROUNDS \
@@ -172,7 +175,10 @@ $(LAYOUT_DIR)/stamps/5_tree: FORCE | $(LAYOUT_DIR)/4_detail.odb
 	$(call content_stamp,$(LAYOUT_DIR)/4_detail.odb $(FUNC_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/netlist_query.tcl \
 	  $(BACKEND_SOURCES))
 
-# One tree for each clustering bound, in turn, and the earliest kept
+# One tree for each clustering bound, in turn. The shallowest of the builder's
+# trees are kept, and of those the earliest. On the compact outline the
+# earliest by the estimate had 8 to 9 levels and routed at 3.52 ns, where one
+# of 7 to 8 levels 0.02 ns later by the estimate routed at 3.40 ns.
 TREE_TRIALS := $(LAYOUT_DIR)/trees
 
 $(LAYOUT_DIR)/5_tree.odb: $(LAYOUT_DIR)/stamps/5_tree
@@ -185,11 +191,15 @@ $(LAYOUT_DIR)/5_tree.odb: $(LAYOUT_DIR)/stamps/5_tree
 	  if $(LAYOUT_ENV) $(BACKEND_ENV) TREE_CLUSTERING=$$bound TREE_OUTPUT=$(TREE_TRIALS)/$$name \
 	      $(PNR) $(FLOW_DIR)/cts.tcl > $(LAYOUT_DIR)/logs/5_tree_$$name.log 2>&1; then \
 	    echo "5_tree_$$name $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/logs/times.txt; \
+	    depth=$$(awk '/Clock net "core_clk"/ {core = 1} core && /Path depth/ {print $$NF; exit}' \
+	      $(LAYOUT_DIR)/logs/5_tree_$$name.log); \
+	    test -n "$$depth" || { echo "layout: 5_tree_$$name gives no depth of core_clk"; exit 1; }; \
+	    echo "$$(cat $(TREE_TRIALS)/$$name.txt) $$depth" > $(TREE_TRIALS)/$$name.txt; \
 	  else \
 	    tail -n 30 $(LAYOUT_DIR)/logs/5_tree_$$name.log; echo "layout: 5_tree failed, see $(LAYOUT_DIR)/logs/5_tree_$$name.log"; exit 1; \
 	  fi; \
 	done
-	@cat $(TREE_TRIALS)/*.txt | sort -k2,2n -k1,1 > $(LAYOUT_DIR)/reports/5_tree_trials.txt
+	@cat $(TREE_TRIALS)/*.txt | sort -k3,3n -k2,2n -k1,1 > $(LAYOUT_DIR)/reports/5_tree_trials.txt
 	@test $$(wc -l < $(LAYOUT_DIR)/reports/5_tree_trials.txt) -eq $(words $(CLOCK_CLUSTERING))
 	@best=$$(head -n 1 $(LAYOUT_DIR)/reports/5_tree_trials.txt | cut -d' ' -f1 | tr : _); \
 	  echo "layout: 5_tree keeps clustering $$best of: $$(paste -sd, $(LAYOUT_DIR)/reports/5_tree_trials.txt)"; \

@@ -147,7 +147,20 @@ foreach inst [$block getInsts] {
   if {![regexp {__sdlclkp_} [[$inst getMaster] getName]] || [$inst findITerm GCLK] eq "NULL"} {
     continue
   }
-  if {[llength [gated_loads $inst]] > $::env(CLOCK_GATE_HAND_LOADS)} {
+  set loads [gated_loads $inst]
+  if {[llength $loads] > $::env(CLOCK_GATE_HAND_LOADS)} {
+    continue
+  }
+
+  # A group spread wider than CLOCK_GATE_HAND_SPAN stays with the builder. On
+  # the compact outline a register port group of 14 registers over 587 um,
+  # hung by hand, came 0.8 ns after core_clk's other sinks behind its own tree.
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span > $::env(CLOCK_GATE_HAND_SPAN)} {
+    puts "[$inst getName]: [llength $loads] loads over $span um, left to the builder"
     continue
   }
   set clock [$inst findITerm CLK]

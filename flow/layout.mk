@@ -49,12 +49,13 @@ SCAN_CHAINS   := 8
 # Each unit in SPARE_REGIONS has its first group among its cells in that region.
 # SPARE_PADDED names the other cells that the flow pads by a site on each side,
 # as it pads the tie cell, and a net with more pins than SPARE_FANOUT_LIMIT
-# passes no unit on to its cells.
+# passes no unit on to its cells. A spare xor2_2 abutting a tap or an inv_1 on
+# its west side broke ct.2 (mcon spacing) at sign-off, so it is padded too.
 SPARE_CELLS          := $(addprefix sky130_fd_sc_hd__,inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 xor2_2 \
   a21oi_2 o21ai_2 buf_4 sdfrtp_1)
 SPARE_TIE            := sky130_fd_sc_hd__conb_1
 SPARE_TIE_PIN        := LO
-SPARE_PADDED         := sky130_fd_sc_hd__and2_0
+SPARE_PADDED         := sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__xor2_2
 SPARE_GROUPS         := 40
 SPARE_EXTRA          := u_regs 2 u_dac 2
 SPARE_REGIONS        := u_lane0 lane_write_0 u_lane1 lane_write_1 u_lane2 lane_write_2 u_lane3 lane_write_3

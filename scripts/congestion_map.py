@@ -223,6 +223,27 @@ class Canvas:
             fail(f"cannot write {path}: {error.strerror}")
 
 
+
+def label_of(name):
+    return re.sub(r"\$_.*", "", name).replace("\\", "").replace("[", "(").replace("]", ")")
+
+
+def read_core(path):
+    """Box around the placement rows of a DEF, or None without rows."""
+    rows = []
+    for line in lines_of(path):
+        words = line.split()
+        if words[:1] == ["COMPONENTS"]:
+            break
+        if words[:1] == ["ROW"] and len(words) >= 12 and words[6] == "DO":
+            x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+            rows.append((x, y, x + count * step))
+    if not rows:
+        return None
+    heights = sorted({y for _, y, _ in rows})
+    pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+    return min(x for x, _, _ in rows), heights[0], max(end for *_, end in rows), heights[-1] + pitch
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)

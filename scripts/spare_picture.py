@@ -5,8 +5,7 @@ import collections
 import re
 
 import congestion_map
-from congestion_map import INK, MACRO_EDGE, MACRO_FILL, PAPER, Canvas, blend, fail, read_def, read_lef
-from eco_picture import label_of, read_core
+from congestion_map import INK, MACRO_EDGE, MACRO_FILL, PAPER, Canvas, blend, fail, label_of, read_core, read_def, read_lef
 
 PHYSICAL = re.compile(r"__(fill|decap|tapvpwrvgnd)_")
 GROUP = re.compile(r"^(spare_(.+)_(\d+))_(\d+)_")

@@ -34,7 +34,7 @@ CLOCK_LEAF_SPAN    := 300
 # registers through buffers of this cell, one for each cluster of at most so
 # many registers spanning at most so many um.
 CLOCK_GATE_HAND_LOADS := 40
-CLOCK_GATE_HAND_SPAN  := 1500
+CLOCK_GATE_HAND_SPAN  ?= 1500
 CLOCK_GATE_BUFFER     := sky130_fd_sc_hd__clkbuf_16
 CLOCK_GATE_CLUSTER    := 16 150
 CLOCK_GATE_REACH      := 0.3
@@ -303,4 +303,5 @@ utilization: $(FINAL).odb
 check-spares: $(FINAL).odb
 	$(call layout_check,spares,$(PYTHON) scripts/check_spares.py --def $(FINAL).def --placed $(LAYOUT_DIR)/4_detail.def \
 	  --chains $(LAYOUT_DIR)/scan_chains.json --cells '$(SPARE_CELLS)' --tie $(SPARE_TIE) --tie-pin $(SPARE_TIE_PIN) \
+	  --tie-high '$(SPARE_TIE_HIGH)' --tie-high-pin $(SPARE_TIE_HIGH_PIN) \
 	  $(addprefix --lef ,$(CELL_LEF)))

@@ -416,13 +416,27 @@ foreach unit $units {
     }
 
     # Every input, the flop's clock, reset and scan pins included, is tied
-    # low, so the flop is held in reset. The outputs stay open.
+    # low, so the flop is held in reset. The outputs stay open. The pins of
+    # SPARE_TIE_HIGH go to the tie cell's other output: with both inputs of the
+    # xor2_2 on one net, the router put two cuts into its pins closer than ct.2
+    # allows.
     set tie [lindex $members end]
     [$tie findITerm $tie_pin] connect $tie_net
+    set high_net ""
     foreach inst [lrange $members 0 end-1] {
+      set short [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {"$short:[$mterm getName]" in $::env(SPARE_TIE_HIGH)} {
+          if {$high_net eq ""} {
+            set high_net [odb::dbNet_create $block ${group}_tie_high]
+            [$tie findITerm $::env(SPARE_TIE_HIGH_PIN)] connect $high_net
+          }
+          $iterm connect $high_net
+        } else {
           $iterm connect $tie_net
         }
       }
@@ -432,6 +446,9 @@ foreach unit $units {
     # leaves loads under dont_touch where they are. Held so, each group keeps
     # its one tie cell, and no later repair sizes or removes a spare.
     $tie_net setDoNotTouch 1
+    if {$high_net ne ""} {
+      $high_net setDoNotTouch 1
+    }
     foreach inst $members {
       $inst setDoNotTouch 1
     }
@@ -463,14 +480,17 @@ foreach net [$block getNets] {
         if {[$mterm getSigType] in {POWER GROUND}} {
           continue
         }
+        set short [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+        set high [expr {"$short:[$mterm getName]" in $::env(SPARE_TIE_HIGH)}]
+        set tie_name [expr {$high ? "${group}_tie_high" : "${group}_tie"}]
         if {[$mterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
           if {[$iterm getNet] eq $net} {
             incr drivers
-          } else {
+          } elseif {[[$iterm getNet] getName] ne "${group}_tie_high" || [$mterm getName] ne $::env(SPARE_TIE_HIGH_PIN)} {
             lappend faults "[$inst getName]/[$mterm getName] drives [[$iterm getNet] getName]"
           }
-        } elseif {[$mterm getIoType] eq "INPUT" && [$iterm getNet] ne $net} {
-          lappend faults "[$inst getName]/[$mterm getName] is not on ${group}_tie"
+        } elseif {[$mterm getIoType] eq "INPUT" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $tie_name)} {
+          lappend faults "[$inst getName]/[$mterm getName] is not on $tie_name"
         }
       }
       lappend boxes [$inst getBBox]

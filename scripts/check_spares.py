@@ -10,6 +10,7 @@ COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.S)
 STATUS = re.compile(r"\+\s*(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 GROUP_NET = re.compile(r"^(spare_\S+)_tie$")
+HIGH_NET = re.compile(r"^(spare_\S+)_tie_high$")
 
 
 def fail(message):
@@ -103,7 +104,10 @@ def main():
     parser.add_argument("--cells", required=True, help="the group's cells, tie cell aside, space-separated")
     parser.add_argument("--tie", required=True)
     parser.add_argument("--tie-pin", required=True)
+    parser.add_argument("--tie-high", default="", help="cell:pin inputs on the tie cell's other output")
+    parser.add_argument("--tie-high-pin", default="HI")
     args = parser.parse_args()
+    high_pins = set(args.tie_high.split())
 
     wanted = args.cells.split() + [args.tie]
     pins = read_pins(args.lef, set(wanted))
@@ -125,9 +129,18 @@ def main():
     for net, (connections, use) in nets.items():
         found = GROUP_NET.match(net)
         if not found:
+            high = HIGH_NET.match(net)
+            if high:
+                drivers = [(inst, pin) for inst, pin in connections
+                           if pins.get(components.get(inst, ("",))[0], {}).get(pin) == "OUTPUT"]
+                if len(drivers) != 1 or components[drivers[0][0]][0] != args.tie or drivers[0][1] != args.tie_high_pin:
+                    problems.append(f"{net} is driven by {drivers or 'nothing'}, not by one {args.tie}/{args.tie_high_pin}")
+                for inst, pin in connections:
+                    if not inst.startswith(high.group(1) + "_"):
+                        problems.append(f"{inst}, which is no spare of {high.group(1)}, is on {net}")
             continue
         group = found.group(1)
-        members = {inst for inst, _ in connections}
+        members = {inst for inst, _ in connections} | {inst for inst, _ in nets.get(net + "_high", ([], ""))[0]}
         groups[group] = sorted(members)
         drivers = [(inst, pin) for inst, pin in connections
                    if pins.get(components.get(inst, ("",))[0], {}).get(pin) == "OUTPUT"]
@@ -156,9 +169,11 @@ def main():
             problems.append(f"{name} is {status[0] if status else 'without status'}, not FIXED")
         for pin, direction in pins[master].items():
             net = on_net.get((name, pin))
-            if direction == "INPUT" and not (net and GROUP_NET.match(net) and name.startswith(GROUP_NET.match(net).group(1) + "_")):
+            short = master.replace("sky130_fd_sc_hd__", "")
+            pattern = HIGH_NET if f"{short}:{pin}" in high_pins else GROUP_NET
+            if direction == "INPUT" and not (net and pattern.match(net) and name.startswith(pattern.match(net).group(1) + "_")):
                 problems.append(f"{name}/{pin} is on {net or 'no net'}, not its group's tie net")
-            if direction == "OUTPUT" and net and not (master == args.tie and pin == args.tie_pin):
+            if direction == "OUTPUT" and net and not (master == args.tie and pin in (args.tie_pin, args.tie_high_pin)):
                 problems.append(f"{name}/{pin} drives {net}")
             if net and nets[net][1] == "CLOCK":
                 problems.append(f"{name}/{pin} is on the clock net {net}")

@@ -36,3 +36,10 @@ PLACE_DENSITY := 0.55
 # pictures
 PLACEMENT_PICTURE := runs/aldan_scp_compact_placement.png
 LAYOUT_PICTURE    := runs/aldan_scp_compact_layout.png
+
+# clock trees: a register port group of 16 registers over 1018 um, hung by hand,
+# drove four buffers 420 um apart from its gate, whose inputs read 0.548 ns at
+# ss at sign-off against the 0.5 ns limit. Halving such groups from 200 um made
+# them core_clk's latest sinks (3.85 ns), so groups spread over 500 um stay with
+# the builder here (flow/backend.mk).
+CLOCK_GATE_HAND_SPAN := 500

@@ -202,8 +202,9 @@ def main():
     if problems:
         print(f"spares: FAIL, {len(problems)} problems")
         sys.exit(1)
+    high_text = f", {' '.join(sorted(high_pins))} to {args.tie_high_pin}" if high_pins else ""
     print(f"spares: PASS, every group of {len(wanted)} cells complete and FIXED, inputs tied to its "
-          f"{args.tie}/{args.tie_pin}, outputs open, on no chain and no clock net"
+          f"{args.tie}/{args.tie_pin}{high_text}, outputs open, on no chain and no clock net"
           + (f", all in their places of {args.placed}" if args.placed else ""))
 
 

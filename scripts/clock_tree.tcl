@@ -180,8 +180,9 @@ if {$corner eq "tt"} {
 report_worst_slack -max
 array unset latency
 set unclocked {}
+# The spare flops' clock pins are tied low, so they are no sinks.
 foreach inst [get_cells *] {
-  if {[$inst liberty_cell] eq "NULL" || [drives_clock $inst]} {
+  if {[$inst liberty_cell] eq "NULL" || [drives_clock $inst] || [string match spare_* [get_full_name $inst]]} {
     continue
   }
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {

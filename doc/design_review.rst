@@ -503,7 +503,8 @@ cells and the clock-tree checks. Rows B2 to B5 name the step that covers them.
        same offset binary DAC part. A chip with a two's complement DAC writes
        CONTROL bit 13 to 0 before it sets dac_enable.
      - The locked testbench's reset runs (resets, dac_resets and the reset
-       monitor of every run) on the RTL that both outlines synthesize; the
+       monitor of every run) on the RTL that both outlines synthesize, which
+       passed sign-off's bench check (19 of 19) for both in run 35; the
        integration notes, section DAC format
    * - B2
      - The SRAM clock pins were aimed at 0.08 ns, twice the 0.04 ns range of the
@@ -516,7 +517,9 @@ cells and the clock-tree checks. Rows B2 to B5 name the step that covers them.
      - medium
      - The clock pins are aimed at 0.04 ns at tt, and the figure is reported for
        each pin.
-     - The SRAM pin slew step at tt on both layouts
+     - The SRAM pin slew step at tt on both layouts, which lists each clock pin:
+       in run 35 the worst read 0.052 ns on the main layout (12 of 14 within the
+       aim) and 0.073 ns on the compact (11 of 14), the trims' port 1 pins over
    * - B3
      - Spare groups at one regular pitch landed mostly in empty rows. At 46% with
        compact units, about 40 groups at a 260 um pitch put about 10 inside
@@ -527,7 +530,8 @@ cells and the clock-tree checks. Rows B2 to B5 name the step that covers them.
      - The groups are placed among each unit's own cells after detailed
        placement.
      - The picture of the spare groups on the placed layout and their count by
-       unit in the run record
+       unit in the run record (run 35: 40 groups on each outline, at least one in
+       every unit and lane quarter, ``make check-spares`` passing on both)
    * - B4
      - Skew and insertion delay were taken over every clock pin, clock gate and
        mux inputs included. A lane tree whose mux input sits 0.1 ns from the pin
@@ -537,7 +541,8 @@ cells and the clock-tree checks. Rows B2 to B5 name the step that covers them.
      - Skew and insertion delay are taken over the sinks only, and slew over
        every pin.
      - The clock-tree script on both layouts, seen to fail on the slew of
-       release 1.2's clock gates
+       release 1.2's clock gates (0.243 ns at tt); in run 35 every judged pin is
+       within 150 ps on both layouts, and the compact fails on skew and insertion
    * - B5
      - The spare-cell figures did not add up, and the claim that equivalence
        proves every register could not hold for spare flops that the RTL lacks.
@@ -546,4 +551,6 @@ cells and the clock-tree checks. Rows B2 to B5 name the step that covers them.
        1.5%. Equivalence proves every register of the RTL, and the spare flops
        are listed as added cells with their reason.
      - Sign-off's equiv and rtl checks on both layouts, and the equivalence step
-       of CI
+       of CI. In run 35 equiv proved 5,746 of 5,746 registers' next states on
+       each layout, with the 40 spare flops outside it, and ``make
+       final-equivalence`` proved each routed netlist equal to the RTL

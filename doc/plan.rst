@@ -749,7 +749,49 @@ middle of the core, then through a balanced tree. The DAC register and the
 dac_fclk buffer hang on one east branch, so they share the tree up to the same
 point. Each lane tree stays in the west strip. Targets: skew at most 0.6 ns and
 insertion delay at most 3.5 ns on core_clk, 0.5 ns and 3.0 ns on each lane
-clock, over every sink including SRAM clock pins.
+clock, over the sinks (register and latch clock pins, SRAM clock pins and the
+dac_fclk buffer). Slew is held at 150 ps at tt at every register, latch, clock
+gate, clock mux and SRAM clock pin and at the dac_fclk buffer. The inputs of the
+trees' own buffers are reported beside it.
+
+From release 1.4 the tree stage builds the parts that the builder left slow in
+1.2 by hand, around the builder's tree:
+
+* Each lane clock mux drives its lane tree through a clkbuf_16 beside it.
+* Clock gates that the builder hangs on a net with other loads get a clkbuf_16
+  of their own at their centre, fed from the same parent net, so they keep their
+  depth.
+* A gate that is hung by hand (at most 40 registers, spread over at most
+  1.5 mm) drives its registers through one clkbuf_16 for each cluster of at
+  most 16 registers within 150 um. The buffers stand 0.3 of the way from the
+  group's middle to their clusters, and a group whose buffers spread over more
+  than 300 um reaches them through a tree of halves.
+* Each SRAM clock pin is driven alone by an inverter pair, a clkinv_8 just
+  outside the halo facing the pin and a clkinv_8 or clkinv_16 in the tree. No
+  non-inverting cell of the kit reaches the views' 0.04 ns range into the pin.
+* The west chain that takes core_clk to the lane muxes in shift and capture mode
+  has its stages at even steps from the trunk to the strip, and its last stage is
+  one buffer for each pair of lanes.
+* Builder branches more than 400 um from the trunk on one side get a trunk
+  buffer of their own, and a register leaf wider than 300 um hands registers to
+  nearer sibling leaves.
+* A tree buffer whose pins the forecast wires put over 0.17 ns at ss goes up a
+  size, and the stage keeps the shallowest of the builder's trials.
+
+Spare cells
+===========
+
+Spare groups go in for a later metal-only change. A group holds two inv_2, two
+nand2_2, two nor2_2, one mux2_2, one xor2_2, one a21oi_2, one o21ai_2, one buf_4,
+one sdfrtp_1 and the conb_1 that ties them, 13 cells. Forty groups (520 cells,
+about 1.5% of the placed cells) are placed after detailed placement in free
+sites among each unit's own cells: one a unit, the rest by the units' cell
+counts, two more in the register port and two beside the DAC register, and each
+lane's first group in its quarter of the west strip. The reset synchronizer
+u_core_reset (14 cells, 10 on the compact outline) gets none. Every input, the flop's clock and reset
+included, is tied to the group's conb_1 LO, and the outputs are open, so the
+groups switch nothing. They are named spare_<unit>_<group>_<cell>, placed FIXED
+and held untouched, and belong to no scan chain or clock tree.
 
 The grid uses met1 rails, met4 straps north-south and met5 straps east-west, with
 a met4 and met5 ring whose north and south sides carry the vccd1 and vssd1 pins.

@@ -10,10 +10,17 @@ all four edges. Its function, clocks and budgets are set out in the plan
 (*Aldan-SCP block plan*), and its ports and registers in the interface
 specification (*Aldan-SCP interface*).
 
-Unless a table names another run, the figures come from run 32. That is
-``make signoff`` of commit db09bbf in a fresh clone, whose layout is built by the
-flow of that commit and whose committed views are the ones ``make handoff``
-built from that layout. Every table that a build gives is printed by
+The views in views/ are those of release 1.4's layouts (run 35, a fresh-clone
+``make signoff`` of commit 1f78c6d), which fold functional change 1 into the RTL,
+carry the spare cells below and have the clock trees of that release. The pins,
+outline, grid and constraints are those of release 1.2. The tables of this
+document that a build prints still come from run 32 (``make signoff`` of
+commit db09bbf in a fresh clone, release 1.2), unless a table names another run;
+the same tables printed from run 35's build are in *Run 35: integration
+figures* (runs/r35_integration_figures.rst), and the main figures of both
+outlines in the README and in *Run 35: release 1.4 candidate, change 1 in the RTL
+of both outlines*. Figures from run 32 are those of a layout whose views are
+replaced. Every table that a build gives is printed by
 ``make integration-figures`` in the form used here, together with the files it was
 read from, and the tables here were printed in that clone. Sign-off figures come
 from the sign-off command's report of the same run, whose verdict was PASS with
@@ -660,6 +667,25 @@ until that write. For example, the host first writes CONTROL with 0x0000_0000,
 which selects two's complement with the DAC disabled, so dac_data becomes 0. It
 then writes the run setting with bit 13 still clear, such as 0x0000_110F for four
 lanes with the notch and the DAC on.
+
+Spare cells
+===========
+
+From release 1.4 each outline carries 40 spare groups for a later change in the
+metal layers alone. A group is two inv_2, two nand2_2, two nor2_2, one mux2_2,
+one xor2_2, one a21oi_2, one o21ai_2, one buf_4 and one sdfrtp_1, with the conb_1
+that ties their inputs, 13 cells. Every input of a group, the flop's CLK, D,
+SCD, SCE and RESET_B included, is on its conb_1's LO output, and every output is
+open, so the groups switch nothing and draw only leakage. The instances are
+named ``spare_<unit>_<group>_<index>_<cell>`` (for example ``spare_u_regs_3_12_sdfrtp_1``)
+and the tie nets ``spare_<unit>_<group>_tie``. They stand FIXED among the cells of
+their unit: 12 groups in u_eq, 7 in the main outline's u_notch (8 in the
+compact's), 4 in u_regs, 3 beside the DAC register, 2 in each lane (the first in
+its quarter of the west strip), u_gain and u_tracker, and 2 in the main
+outline's u_combiner (1 in the compact's). They belong to no scan chain and no
+clock tree, so a flop taken into use needs a clock and, for test, a place in a
+chain. The netlists in the views carry them; a chip's own checks should expect
+520 cells with open outputs.
 
 Release 1.3 carried the change as ``aldan_scp_eco1``, an edit of the routed main
 layout of release 1.2, whose views and figures are in the run records (*Run 33:

@@ -52,6 +52,8 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 33  change 1 edit, clean clone (5134b37)   GDS, SIGNOFF OPEN  +0.447    0        +0.107    0        0         103.09 mW, equiv open (tool)
 34  1.3 candidate, clean clone (a918ae3)   GDS, SIGNOFF OPEN  +0.447    0        +0.107    0        0         change: 103.09 mW, equiv open (tool)
 34  same clone, main and compact           GDS, SIGNOFF PASS  +0.447    0        +0.107    0        0         release 1.2's DEFs, own steps 19 of 19
+35  1.4 candidate, clean clone, main       GDS, SIGNOFF PASS  +0.421    0        +0.104    0        0         104.05 mW, spares 40 groups
+35  same commit, compact                   GDS, SIGNOFF PASS  +0.444    0        +0.134    0        0         core_clk 0.660, 3.647 ns over
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
@@ -59,14 +61,14 @@ r04_route_congestion.rst, r05_second_signoff.rst, r06_clean_signoff.rst,
 r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst,
 r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15),
 r16_release_1_1.rst (runs 16 to 19), r20_eco_closure.rst (runs 20 to 25),
-r26_compact_outline.rst (runs 26 to 32), r33_functional_change.rst (run 33) and
-r34_release_1_3.rst (run 34).
+r26_compact_outline.rst (runs 26 to 32), r33_functional_change.rst (run 33),
+r34_release_1_3.rst (run 34) and r35_release_1_4.rst (run 35).
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
-full runs (runs 32 to 34 for aldan_scp and aldan_scp_compact, run 34 for
-aldan_scp_eco1). layout.png is the routed main layout of
-runs 31 and 32 and placement.png the placed one, which the ECO stage does not
-change, both from the flow's own picture steps. aldan_scp_compact_layout.png and
-aldan_scp_compact_placement.png are the compact's, aldan_scp_eco1_layout.png
-shows the change's cells on the die against the released layout (``make
-eco1-picture``), and the congestion maps
-come from ``make congestion-map`` (run 26's from the command in its record).
+full runs (run 35 for aldan_scp and aldan_scp_compact, run 34 for
+aldan_scp_eco1). layout.png is the routed main layout of run 35 and placement.png
+the placed one, both from the flow's own picture steps, and aldan_scp_spares.png
+shows its spare groups by unit (``make spare-picture``). The compact's pictures
+carry its name. aldan_scp_eco1_layout.png shows change 1's cells on release 1.2's
+die, made by release 1.3's commit. The congestion maps of both outlines come
+from ``make congestion-map`` on run 35's layouts, and run 26's from the command
+in its record.

@@ -18,49 +18,66 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-Release 1.3, still a candidate, adds aldan_scp_eco1, functional change 1 made on the routed layout of
-release 1.2: CONTROL bit 13 selects offset-binary DAC samples (reset 1, so the bus
-carries 0x2000 in each sample during and after every core reset), STATUS bit 19 is
-a sticky clip flag, and the ID is 0x414C_4402 (interface specification, section
-*aldan_scp_eco1 from release 1.3*). The RTL of 1.2 stays locked and the change is a
-patch in eco/ applied to a copy. The edit of the released database moves no
-released cell and adds 82, with the pins, outline, placement and clock tree of
-1.2 kept by sign-off's frozen check (runs/r33_functional_change.rst). The compact
-outline does not carry the change and stays at 1.2.
+Release 1.4, a candidate, is a new base of both outlines. Functional change 1,
+which release 1.3 carried as an edit of one layout, is now in the RTL of
+aldan_scp and aldan_scp_compact: CONTROL bit 13 selects offset-binary DAC samples
+(reset 1, so the bus carries 0x2000 in each sample during and after every core
+reset), STATUS bit 19 is a sticky clip flag, and the ID is 0x414C_4402
+(interface specification, section DAC format and clip flag). Both outlines are
+synthesized fresh and laid out anew on the floorplans, pins, power grids,
+constraints and limits of release 1.2. The tree stage fixes the clock-tree faults
+that 1.2 listed, and each outline carries 40 spare groups for a later metal-only
+change (plan, sections Clock trees and power and Spare cells; runs/r35_release_1_4.rst).
 
-![Change 1 on the die](runs/aldan_scp_eco1_layout.png)
+![Spare groups on the placed layout](runs/aldan_scp_spares.png)
 
-Run 34 is one clean clone of a918ae3 with `make signoff RECORD=--record THREADS=8`,
-which builds and signs off all three configurations
-(runs/r34_release_1_3.rst). It gave **SIGNOFF PASS (30 checks)** for aldan_scp and
-for aldan_scp_compact, on final DEFs byte for byte those of release 1.2, and
-**SIGNOFF OPEN** for aldan_scp_eco1: 30 checks passed and equiv is open.
-All 19 own steps passed in 135 minutes, among them the change's views and
-hand-off checks, layout checks, scan shift simulation, both equivalence proofs,
-four-state check, model tests and planted faults.
-The change's layout has the digest of the layout that the release try below ran on.
+Run 35 is a clean clone of 1f78c6d signed off with `make signoff RECORD=--record
+THREADS=8`, its steps split over two clones side by side: the main outline's with
+the four-state, SRAM gate and planted-fault steps in one, the compact's in the
+other (runs/r35_release_1_4.rst). It gave **SIGNOFF PASS (30 checks)** for
+aldan_scp, and seven of its eight own steps passed; the planted-fault step
+was still running when this was written. For aldan_scp_compact it gave
+**SIGNOFF PASS (30 checks)** as well. The main outline holds every figure of release 1.2 and meets
+the new slew target at every register, latch, clock gate, clock mux and SRAM
+clock pin and the dac_fclk buffer. The compact outline misses core_clk skew
+(0.660 ns against 0.6 ns) and insertion (3.647 ns against 3.5 ns, aim 3.3 ns),
+so its clock-tree step fails and 1.4 stays a candidate. `signoff run ...
+--release` was not tried on either layout.
 
-The open item is a fault of the command, listed in signoff/pending. Its equiv
-check leaves 8 of 5,746 registers undecided, all products of the notch's [0][0]
-outer-tap multipliers, which the changed netlist keeps from the released
-synthesis and the patched copy's synthesis builds another way from the same RTL.
-Four times the time-out, a rerun, and a synthesis of the patched copy guided by
-the released run's operator choices each left the same 8. The equivalence checker
-proves the two netlists equal (`make eco1-netlist-equivalence`, exit 0) and the
-changed netlist equal to the patched RTL (`make eco1-equivalence`, exit 0), and
-sign-off's rtl check passes. Because of that item, 1.3 is a candidate and not a
-release: `signoff run signoff/aldan_scp_eco1.toml --release`, tried once on the
-change's layout with its own output folder, gave SIGNOFF FAIL with 32 checks
-passed (the three hand-off faults refused, 23 of 23 figures held) and equiv
-failed, since a release takes no open item.
+| Figure | aldan_scp, run 35 | aldan_scp_compact, run 35 | aldan_scp, release 1.2 | aldan_scp_compact, release 1.2 |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Setup, worst of every mode and corner | +0.421 ns | +0.444 ns | +0.447 ns | +0.452 ns |
+| Hold, worst | +0.104 ns | +0.134 ns | +0.107 ns | +0.091 ns |
+| Power, workload (estimate) | 104.05 mW | 103.34 mW | 103.06 mW | 102.35 mW |
+| core_clk skew, insertion (own script) | 0.453, 3.117 ns | 0.660, 3.647 ns (over) | 0.485, 3.142 ns | 0.354, 3.421 ns |
+| Lane skew worst, insertion latest | 0.206 ns (lane 1), 2.038 ns | 0.328 ns (lane 3), 2.061 ns | 0.339 ns, 2.089 ns | 0.338 ns, 2.131 ns |
+| Port skew of core_clk, shift and capture | 0.725 ns | 0.480 ns | 0.768 ns | 0.600 ns |
+| Judged clock-tree pins, worst slew at tt | 0.119 ns | 0.144 ns | 0.243 ns (gate CLK) | 0.273 ns (gate CLK) |
+| Register clock-pin slew at tt (sign-off) | 113.5 ps | 115.8 ps | 136.9 ps | 113.7 ps |
+| Spare groups, cells | 40, 520 | 40, 520 | none | none |
+| Placed utilization (target) | 46.44% (46) | 59.55% (60) | 46.34% | 59.39% |
+| ECO clock moves and hand-overs, undo steps | 0, 0; 0, 0, 0 | 0, 0; 0, 0, 1 | 1, 0; 0, 0, 0 | 0, 0; 0, 0, 0 |
 
-The frozen check passed with the three new clock sinks as its only exceptions
-(cells added 82, removed 0, resized 2, moved 0, nets rerouted 342), and every
-figure of 1.2's aldan_scp held (table below). The scan shift simulation passes on
-all 8 chains of the changed layout. Run 33 had found chain 3 broken, since DAC
-bits 13 and 27 took their D from the format gate and bypassed their scan
-multiplexers; commit e535524 corrected the edit. The 16 faults planted by hand in
-the change's new logic are each caught by its bench (`make eco1-faults`).
+### Release 1.3
+
+Release 1.3 (commit a918ae3) is functional change 1 made on the routed layout of
+release 1.2's aldan_scp, as the configuration aldan_scp_eco1. **Its change is not
+signed off.** Run 34, a clean-clone `make signoff` of a918ae3, gave SIGNOFF PASS
+with 30 checks for aldan_scp and aldan_scp_compact, on release 1.2's final DEFs
+byte for byte, and SIGNOFF OPEN for aldan_scp_eco1: 30 checks passed and equiv
+open. Sign-off's equiv check left 8 of 5,746 notch registers undecided between the
+changed netlist and the patched copy's fresh synthesis, which the equivalence
+checker proves equal; that item is a fault of the command and was listed as such
+with the equivalence checker standing in. `signoff run
+signoff/aldan_scp_eco1.toml --release`, tried once on the change's layout, gave
+SIGNOFF FAIL on that item alone (32 checks passed). The configuration
+aldan_scp_eco1, its patches, edit scripts, targets, CI chain, views and pending
+row have left this branch, since both outlines now carry the change in their own
+RTL. Release 1.3's commit a918ae3 still builds it (runs/r33_functional_change.rst,
+runs/r34_release_1_3.rst).
+
+### Release 1.2
 
 Release 1.2 (commit db09bbf) adds aldan_scp_compact, the same netlist on a 2606.36 by 1319.20 um
 die (3.438 mm² against the goal of 3.44 mm², 59.39% placed), and fixes at their
@@ -138,103 +155,102 @@ cycle.
 
 These hold for every configuration unless one is named.
 
-* aldan_scp_eco1: sign-off's equiv check leaves 8 of 5,746 registers of the notch
-  undecided between the changed netlist, which keeps the released synthesis's
-  [0][0] outer-tap multipliers, and the patched copy's synthesis, which builds
-  them another way, so its verdict is SIGNOFF OPEN (runs 33 and 34) with that item
-  in signoff/pending as a fault of the command, and the release try fails on it.
-  `make eco1-netlist-equivalence` proves the same two netlists equal with the
-  equivalence checker, `make eco1-equivalence` proves the changed netlist equal
-  to the patched RTL, and sign-off's rtl check passes.
-* aldan_scp_eco1: a two's complement DAC reads the reset value of the bus as
-  -8192 until CONTROL bit 13 is written 0, as the change specifies.
-* aldan_scp_eco1: the new wires between the register port and the DAC register
-  take 50 repeaters and 13 taps beside released drivers, more cells than the 19
-  of the logic itself; the plan's estimate was about 50 in all, and 82 were
-  added.
-* aldan_scp_eco1: the mutant check draws only 2 mutants in the DAC register of
-  the patched RTL. `make eco1-faults` plants 16 faults by hand in the new logic,
-  and each fails at least one of the change's bench chains (table in tb/README.rst),
-  but six of them (the clip flag's limits, enable, timing and clear) are seen by
-  the dac_clip run alone, and the campaign runs one seed from a zero start.
-
+* aldan_scp_compact misses two clock-tree limits: core_clk skew is 0.660 ns and
+  insertion 3.647 ns at ss (run 35), against the specification's 0.6 ns and
+  3.5 ns and the 3.3 ns aim, where release 1.2 had 0.354 and 3.421 ns. Its own
+  clock-tree step therefore fails. On the compact placement three register port
+  gates have 9 to 16 registers spread over 1 to 2 mm. Left to the builder, they
+  make it balance the whole tree at 8 to 9 levels; hung by hand, their gates
+  drove 0.548 ns at ss into their buffers, over the 0.5 ns limit, or, halved
+  into trees, they came 0.2 ns after the other sinks. Release 1.4 stays a
+  candidate until this is fixed.
+* The inputs of the trees' own buffers and inverters are not among the pins that
+  the slew target names (register, latch, clock gate, clock mux and SRAM clock
+  pins and the dac_fclk buffer, which all meet 150 ps at tt). 622 of them on the
+  main layout and 372 on the compact read over 150 ps at tt, up to 0.230 and
+  0.273 ns, mostly at the builder's upper levels with wires of up to 1 mm.
+  Bounding the builder's spacing to 400 um took core_clk to 12 to 14 levels and
+  4.51 ns.
+* The SRAM clock pins read up to 0.052 ns at tt on the main layout (12 of 14
+  within the 0.04 ns aim) and up to 0.073 ns on the compact (11 of 14), in the
+  views' terms (`make sram-slew-final`, run 35). The ones over are trims' port 1
+  pins, whose feed crosses the trims' channel.
+* On the compact layout the ECO stage still put one delay buffer ahead of a gated
+  group that came early on the routed wires (its undo steps 0, 0 and 1), and on
+  the main layout it sized one clock buffer up. It moved and handed over no
+  clock leaf on either.
+* A spare group is a cluster 15 to 30 um across over 4 to 8 rows, since a whole
+  group needs 45 um of free row. The spare xor2_2 takes its B input from the tie
+  cell's HI output, because with both inputs on one net the router put two cuts
+  closer than ct.2 allows.
+* The two configurations' targets share the synthesis stamp, and two makes
+  started together in one checkout race on it. Run them one after the other, or
+  in clones of their own.
 * A notch delay change that the read lead cannot cover costs the turn's first 8
   pairs their suppression and sets STATUS.notch_restart (review row S5). The host
   avoids it by making large changes with the notch disabled over a turn start.
+* A two's complement DAC reads the reset value of the bus as -8192 until CONTROL
+  bit 13 is written 0, as change 1 specifies (integration notes, section DAC
+  format).
 * The SRAM address and mask pins meet their own slew limit at tt only. At ss they
   read up to 0.054 ns, which no cell that the kit can drive avoids, and they are
   held to the constraints' limit there (run 07).
-* The tree builder's depth moves with small changes of placement, and with the
-  gates a change of the netlist moved the layout enough that four variants of the
-  flow overflowed global routing by one track (run 17). The tree stage keeps the
-  best of twelve clustering bounds. Global routing stays sensitive to small
-  changes. With the fixes of release 1.2 the main layout overflowed by 3 tracks
-  until met2 was given its full capacity, and the compact outline needed soft
-  blockages over its SRAM channels and a density of 0.55 (runs 26 and 27).
-* The compact outline's core_clk insertion is 3.421 ns, within the 3.5 ns limit
-  and 0.12 ns over the 3.3 ns aim. Its whole tree is about 0.36 ns later than the
-  main one (mean 3.268 against 2.904 ns), because the tree builder hangs two
-  western branches directly on the trunk's top buffer (231 fF against 60 fF).
-  Three builder settings tried on the placed database made the estimate no better
-  (runs/r26_compact_outline.rst). A trunk buffer of its own for the western
-  branches, a change to the tree stage, is left for a later release.
+* The tree builder's depth moves with small changes of placement, and global
+  routing stays sensitive to small changes. The tree stage keeps the shallowest
+  and then the earliest of twelve clustering bounds, met1 keeps back 12% of its
+  tracks (15% left three edges in the equalizer a track over in development),
+  and the compact outline needs soft blockages over its SRAM channels and a
+  density of 0.55 (runs 26, 27 and 35).
 * The ECO stage's own hold reading at ff was 0.03 ns more optimistic than
-  sign-off's in run 21, so it repairs hold below +0.1 ns. The stages before it
-  no longer leave it anything to undo (runs 27 and 28), but the ECO still moves
-  or hands over a clock leaf whose registers the tree builder spread too far
-  (run 31).
-* The clock-pin slew check of the sign-off command counts the registers' and
-  latches' clock pins (5,743). The clock inputs of the clock gates are not among
-  them, and in the main layout read up to 242 ps at tt (the equalizer's tap and
-  stage gates behind one clkbuf_16) and 203 to 239 ps at the PRBS gates behind the
-  lane clock muxes. The gates' outputs, which drive the registers, are within the
-  limit.
+  sign-off's in run 21, so it repairs hold below +0.1 ns.
 * Mutants that survive the benches, over the sign-off's draws: lane 2's overflow
   synchronizer inverted is proved to change no output (`make elastic-proof`), and
   the coefficient SRAM write gate's test enable inverted changes only power and
-  fails `make gate-assertions` (tb/README.rst). The draw of run 24 left a third,
-  fifo_error raised on every cycle of a lasting underflow, which the extra bench's
-  fifo_events run now catches. The bench, coverage and mutant figures that bind at
-  a release count the locked bench alone, which does not catch it (28 of 30).
+  fails `make gate-assertions` (tb/README.rst). The extra bench's fifo_events run
+  catches a third that run 24 drew. The bench, coverage and mutant figures that
+  bind at a release count the locked bench alone.
+* Change 1's clip flag: six of the 16 faults that `make change-faults` plants are
+  seen by the dac_clip run alone, and the campaign runs one seed from a zero
+  start.
 * A reader that takes a gated SRAM port's data a cycle late would pass simulation,
   since the model holds the last word in idle cycles (review row G4).
-* In run 25 the equivalence check rested on random cycles for 1,228 of the 5,743
-  registers' next states. In run 32 it proved all 5,743 on both layouts.
 * Sign-off's DRC does not check density.
 * Every SRAM timing and power figure is an estimate, because the views are typical
-  only. The SRAM clock, data and select pins take slews outside the views'
-  characterized range (up to 0.04 ns): clock pins up to 0.123 ns, data pins 0.173 ns
-  and selects 0.135 ns at tt in the main layout (`make sram-slew-final`, run 32). A clock pin would need its own buffer beside the pin,
-  or an inverter pair, to come near that range.
+  only. The SRAM data and select pins take slews outside the views'
+  characterized range (up to 0.04 ns), and the clock pins come near it
+  (clock pins up to 0.073 ns at tt, `make sram-slew-final`).
 
 ## Targets and results
 
-Figures from run 32 (commit db09bbf) for both configurations of 1.2, from run 34
-for aldan_scp_eco1 (the same as run 33's), and from run 25 (1.1) beside them. Those that depend on the SRAM timing or power views, which are
-typical-only, are estimates.
+Figures from run 35 (release 1.4 candidate, 1f78c6d) for both outlines, with
+release 1.2's from run 32 beside them. Those that depend on the SRAM timing or
+power views, which are typical-only, are estimates.
 
-| Target | Limit | aldan_scp, run 32 | aldan_scp_eco1, run 34 | aldan_scp_compact, run 32 | Run 25 (1.1) | Source |
+| Target | Limit | aldan_scp, run 35 | aldan_scp_compact, run 35 | aldan_scp, run 32 (1.2) | aldan_scp_compact, run 32 (1.2) | Source |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN, 30 passed, equiv open (command fault, listed) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
-| Power, workload | at most 105 mW (goal) | 103.06 mW (estimate) | 103.09 mW (estimate) | 102.35 mW (estimate) | 102.37 mW (estimate) | sign-off power |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
+| Power, workload | at most 105 mW (goal) | 104.05 mW (estimate) | 103.34 mW (estimate) | 103.06 mW (estimate) | 102.35 mW (estimate) | sign-off power |
 | DAC throughput | 2 samples a cycle | 2.0 | 2.0 | 2.0 | 2.0 | bench, workload run |
 | Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | 22 (20 to 22) | 22 (20 to 22) | bench, every latency run |
 | Latency spread over resets and lane phases | 0 | 0 | 0 | 0 | 0 | bench, every latency run |
-| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.447 ns worst (func ss) | +0.447 ns worst (func ss) | +0.452 ns worst (func ss) | +0.376 ns | sign-off |
-| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.107 ns worst (ff) | +0.107 ns worst (ff) | +0.091 ns worst (ff) | +0.147 ns | sign-off |
-| Port skew, core_clk in shift and capture | 1.2 ns | 0.768 ns | 0.768 ns | 0.600 ns | 1.073 ns | sign-off clocks |
-| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.327 ns, spread at most 0.412 ns | at most 2.836 ns, spread at most 0.379 ns | own script |
-| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns) | 0.485 ns, 3.142 ns | 0.486 ns, 3.142 ns | 0.354 ns, 3.421 ns | 0.467 ns, 3.122 ns | own script |
-| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.339 ns, 2.089 ns | at most 0.339 ns, 2.089 ns | at most 0.338 ns, 2.131 ns | at most 0.445 ns, 2.336 ns | own script |
-| Clock gates' enable paths, func ss | met | +3.765 ns worst, 69 gates | +3.740 ns worst, 69 gates | +4.222 ns worst, 69 gates | +4.145 ns worst, 69 gates | own script |
-| Clock-pin slew at tt | 150 ps | 136.9 ps | 136.9 ps | 113.7 ps | 138.7 ps | sign-off clocks |
-| SRAM address and mask pin slew at tt | 0.04 ns | 0.0318 ns, 0 of 120 over | not run on the change (SRAM pins untouched) | 0.0320 ns, 0 of 120 over | 0.0307 ns, 0 of 120 over | own script |
-| Utilization, placed database | 46% (main), 60% (compact) | 46.34% | 46.34% (placement of 1.2) | 59.39% | 46.34% | own script |
-| Outline | 2:1, long side east-west; compact die at most 3.44 mm² | 2955.96 by 1496.00 um | 2955.96 by 1496.00 um | 2606.36 by 1319.20 um, 3.438 mm² | 2955.96 by 1496.00 um | final DEF |
-| Static IR drop, SRAMs at 5 mW | at most 3% | 0.91%, 16.5 mV (estimate) | as run 32 (estimate; ir check passed) | 0.99%, 17.8 mV (estimate) | 0.91%, 16.4 mV (estimate) | sign-off ir |
-| Cells | planned 37,000 | 31,945 synthesized, 34,900 placed | 31,985 synthesized (patched copy), 82 added to 1.2, 0 moved | 31,945 synthesized, 34,833 placed | 31,945 synthesized, 34,902 placed | sign-off size, flow report |
-| Coverage, lines and branches | 90% | 99.04% and 98.66% | 99.06% and 98.66% (patched bench) | 99.04% and 98.66% | 99.04% and 98.66% | sign-off coverage |
-| Mutants, all and control | 85%, 70% | 29 of 30 with the extra bench (1 set aside), 28 of 30 by the locked bench (release try); 20 of 20 | 29 of 30 (1 set aside); 20 of 20 | 29 of 30 with the extra bench (1 set aside), 28 of 30 by the locked bench (release try); 20 of 20 | 29 of 30 with the extra bench, 28 of 30 by the locked bench; 20 of 20 | sign-off mutants |
+| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.421 ns worst (func ss) | +0.444 ns | +0.447 ns | +0.452 ns | sign-off |
+| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.104 ns worst (ff) | +0.134 ns | +0.107 ns | +0.091 ns | sign-off |
+| Port skew, core_clk in shift and capture | 1.2 ns (1.142 ns kept from 1.0) | 0.725 ns | 0.480 ns | 0.768 ns | 0.600 ns | sign-off clocks |
+| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.656 ns, spread at most 0.172 ns | at most 2.246 ns, spread at most 0.403 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.327 ns, spread at most 0.412 ns | own script |
+| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns; compact at most 3.3 ns) | 0.453 ns, 3.117 ns | **0.660 ns, 3.647 ns, missed** | 0.485 ns, 3.142 ns | 0.354 ns, 3.421 ns | own script |
+| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.206 ns, 2.038 ns | at most 0.328 ns, 2.061 ns | at most 0.339 ns, 2.089 ns | at most 0.338 ns, 2.131 ns | own script |
+| Clock-tree pin slew at tt (register, latch, gate, mux, SRAM clock pins, dac_fclk buffer) | 150 ps | 119 ps worst, 0 over | 144 ps worst, 0 over | 243 ps worst, 10 over | 273 ps worst, 4 over | own script |
+| Tree buffer inputs over 150 ps at tt | figure | 622 (up to 0.230 ns) | 372 (up to 0.273 ns) | 504 (up to 0.293 ns) | 541 (up to 0.273 ns) | own script |
+| Register clock-pin slew at tt | 150 ps | 113.5 ps | 115.8 ps | 136.9 ps | 113.7 ps | sign-off clocks |
+| Clock gates' enable paths, func ss | met | +2.442 ns worst, 69 gates | +3.316 ns worst, 69 gates (working build of the same layout) | +3.765 ns worst, 69 gates | +4.222 ns worst, 69 gates | own script |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.0331 ns, 0 of 120 over | 0.0347 ns, 0 of 120 over | 0.0318 ns, 0 of 120 over | 0.0320 ns, 0 of 120 over | own script |
+| SRAM clock pin slew at tt | aim 0.04 ns | 0.052 ns worst, 12 of 14 within | 0.073 ns worst, 11 of 14 within | 0.123 ns worst, 0 of 14 within | 0.123 ns worst | own script |
+| Utilization, placed database with the spares | 46% (main), 60% (compact) | 46.44% | 59.55% | 46.34% | 59.39% | own script |
+| Outline | 2:1, long side east-west; compact die at most 3.44 mm² | 2955.96 by 1496.00 um | 2606.36 by 1319.20 um, 3.438 mm² | same | same | final DEF |
+| Static IR drop, SRAMs at 5 mW | at most 3% | 0.93%, 16.7 mV (estimate) | 1.01%, 18.1 mV (estimate) | 0.91%, 16.5 mV | 0.99%, 17.8 mV | sign-off ir |
+| Cells | planned 37,000 | 31,978 synthesized, 35,393 placed (520 spares) | 31,978 synthesized, 35,353 placed (520 spares) | 31,945, 34,900 | 31,945, 34,833 | sign-off size, flow report |
+| Coverage, lines and branches | 90% | 99.06% and 98.66% | 99.06% and 98.66% | 99.04% and 98.66% | 99.04% and 98.66% | sign-off coverage |
+| Mutants, all and control | 85%, 70% | 29 of 30 (1 set aside), 28 of 30 by the locked bench alone; 20 of 20 | 29 of 30 (1 set aside), 28 of 30 by the locked bench alone; 20 of 20 | 29 of 30, 28 of 30 by the locked bench; 20 of 20 | same | sign-off mutants |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
 
 In shift and capture the clock-tree script reports the lane parts of core_clk as
@@ -248,7 +264,8 @@ come from the receivers, which is what the limits protect.
 | 1.0 | 8934205 | run 10, a clean-clone `make signoff` of 66140c4 | SIGNOFF PASS, 30 checks; release try 32 checks |
 | 1.1 | 6bbc2ca | run 25, a clean-clone `make signoff` of 6bbc2ca | SIGNOFF PASS, 30 checks; own steps 6 of 6; release try 32 checks |
 | 1.2 | db09bbf | run 32, a clean-clone `make signoff` of db09bbf, both configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; own steps 10 of 10; release try 32 checks each |
-| 1.3 (candidate) | a918ae3 | run 34, a clean-clone `make signoff` of a918ae3, all three configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; aldan_scp_eco1 SIGNOFF OPEN, 30 checks, equiv open (a listed command fault); own steps 19 of 19; release try of aldan_scp_eco1 SIGNOFF FAIL on that item, 32 checks passed |
+| 1.3 | a918ae3 | run 34, a clean-clone `make signoff` of a918ae3, all three configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; aldan_scp_eco1 (change 1) SIGNOFF OPEN, not signed off: 30 checks, equiv open (a listed command fault, the equivalence checker standing in); own steps 19 of 19; release try of aldan_scp_eco1 SIGNOFF FAIL on that item alone, 32 checks passed |
+| 1.4 (candidate) | 1f78c6d | run 35, a clean-clone `make signoff` of 1f78c6d, its steps split over two clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 7 passed and the planted faults still running; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; release tries not run |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
@@ -259,8 +276,13 @@ four of six own steps passing and three figures missed; 6bbc2ca replaces it.
 Release 1.2 is commit db09bbf. The commits after it, up to the work on 1.3,
 change only records, documents, the pictures, runs/signoff.csv, which run 32
 wrote, and the congestion map's script and make target, which no build or
-sign-off step calls. The 1.3 candidate is commit a918ae3, and the commits after it
-change only records, documents and runs/signoff.csv, which run 34 wrote. Each
+sign-off step calls. Release 1.3 is commit a918ae3, and the commits after it, up to the work
+on 1.4, change only records, documents and runs/signoff.csv, which run 34 wrote.
+The 1.4 candidate is commit 1f78c6d, and the commits after it change only
+records, documents and runs/signoff.csv, which run 35 wrote. Its clones were
+checked out at 9fee584 for their layouts and sign-off runs and moved to
+1f78c6d, which changes only the clock-tree check, before their layout checks;
+the layouts are byte for byte those that the working build made at 1f78c6d. Each
 release's commit builds as it is, with the flow of its own commit. Release 1.1's commit 6bbc2ca, checked out beside
 1.2's, built again through synthesis and detailed placement, and its floorplan
 check passed 75 of 75.
@@ -300,17 +322,8 @@ elastic buffer proof, the layout to detailed placement, the floorplan check, the
 equivalence of the placed netlist with the RTL, the scan shift simulation, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks,
 then places the compact outline, checks its floorplan and runs early sign-off on
-it, and parses every .rst file. For aldan_scp_eco1 it adds the patched model's
-tests, the four-state check of the patched RTL, the proof of the patched copy's
-synthesis against the patched RTL, and sign-off's bench, coverage and mutant
-checks of the patched design. These four run beside the others, on 6 threads
-(CI_ECO1_THREADS), since they share no output with them once the run-time SRAM
-views and the patched copy exist. Each chain's log must end on its count line, and
-scripts/count_steps.py adds the two (its self-test of a killed or short chain runs
-first). `.ci/run` in a clean clone of c06a131 with an empty HOME passed 18 of 18
-steps in 21 minutes (1259 s for the steps) on an otherwise idle machine, and that
-of 723882c in 20 minutes beside a sign-off run. Run one after the other, the same
-18 steps had taken 1663 s in CI. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+it, and parses every .rst file, 14 steps in one chain whose last line counts
+them. `.ci/run` in a clean clone of 9fee584 with an empty HOME passed 14 of 14 steps in 27 minutes beside the two sign-off runs of run 35 (23 minutes for 537761b beside two others); alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its
@@ -322,25 +335,24 @@ build/aldan_scp_compact); `make signoff` builds and signs off both.
 | Target | What it does |
 |---|---|
 | `make ci` | the CI steps above, counted on its last line |
-| `make signoff` | the whole flow and sign-off, with the SRAM pin slews, layout checks, scan shift, four-state and SRAM gate steps; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | the whole flow and sign-off of both outlines, with the SRAM pin slews, layout checks, scan shift and routed-netlist equivalence of each, and the four-state, SRAM gate and planted-fault steps; `RECORD=--record` renews runs/signoff.csv |
 | `make bench` | the sign-off bench, coverage and mutant checks on the RTL |
 | `make bench-run RUN=name` | one bench run, built as the sign-off builds it (`BENCH_RTL`, `ARGS` for a changed copy) |
 | `make model` | the reference model's tests and a check of the committed cases |
 | `make elastic-proof` | the proof that the overflow synchronizer's surviving mutant changes no output |
 | `make synth`, `make equivalence`, `make xcheck`, `make scan-sim`, `make early` | single steps of CI |
-| `make final`, `make gds`, `make layout-checks` | the routed layout, its GDS, and the clock-tree, Gray-crossing and utilization scripts |
+| `make final`, `make gds`, `make layout-checks` | the routed layout, its GDS, and the clock-tree, Gray-crossing, utilization, gate-enable and spare-cell scripts |
+| `make final-equivalence` | the routed netlist, clock trees, repairs and spare cells in, proved equal to the RTL |
+| `make check-spares`, `make spare-picture` | every spare group complete, fixed, tied and unconnected on the routed layout; runs/CONFIGURATION_spares.png |
 | `make sram-slew-final`, `make sram-drivers` | the SRAM pin slew at tt on the routed layout, and the candidate drivers' table |
 | `make handoff`, `make handoff-commit` | build and check every hand-off view, and copy the abstract and models into views/ |
 | `make handoff-faults`, `make integration-figures` | the view checks on damaged views, and the figures of doc/integration.rst |
 | `make layout-picture`, `make placement-picture` | runs/layout.png and runs/placement.png (the compact's under its own names) |
-| `make eco1-sources`, `make eco1-synth`, `make eco1-layout` | the patched copy in build/aldan_scp_eco1, its synthesis, and the edit of the released database |
-| `make eco1-faults` | the 16 faults planted by hand in the change's new logic, each of which must fail one of its bench chains |
-| `make signoff-eco1` | the change's own steps: views, sign-off, layout checks, scan shift, both equivalence proofs, four-state check, model tests and planted faults |
-| `make eco1-picture` | runs/aldan_scp_eco1_layout.png, the change's cells on the die, from the DEFs as built |
 | `make congestion-map` | the global route's use of each gcell edge's tracks, as runs/CONFIGURATION_congestion.png |
 | `make power-breakdown` | power by unit, register group and SRAM from the sign-off run's figures, held to its total |
 | `make gate-enables`, `make gate-enables-placed`, `make gate-enables-tree` | the clock gates' enable paths on the routed, placed and tree layouts |
 | `make gate-assertions` | the locked bench with the SRAM gate checks bound in (an own step of `make signoff`) |
+| `make change-faults` | the 16 faults planted by hand in change 1's logic, each of which must fail one of its bench chains |
 | `make clean` | removes every result under build/ |
 
 The project needs the sign-off command `signoff` (the project's sign-off: only

@@ -11,7 +11,7 @@ all four edges. Its function, clocks and budgets are set out in the plan
 specification (*Aldan-SCP interface*).
 
 The views in views/ are those of release 1.4's layouts (run 35, a fresh-clone
-``make signoff`` of commit 1f78c6d), which fold functional change 1 into the RTL,
+``make signoff`` of commit 71f734b), which fold functional change 1 into the RTL,
 carry the spare cells below and have the clock trees of that release. The pins,
 outline, grid and constraints are those of release 1.2. The tables of this
 document that a build prints still come from run 32 (``make signoff`` of

@@ -5,11 +5,14 @@ Run 35: release 1.4 candidate, change 1 in the RTL of both outlines
 Release 1.4 folds functional change 1 into the RTL, so aldan_scp and
 aldan_scp_compact are both synthesized fresh from it, fixes at the tree stage the
 clock-tree faults that release 1.2 listed, and places 40 spare groups on each
-outline. Run 35 is a clean clone of 1f78c6d, signed off with ``make signoff
+outline. Run 35 is a clean clone of 71f734b, signed off with ``make signoff
 RECORD=--record THREADS=8`` in two clones side by side: one ran the steps of
 aldan_scp and the three steps that belong to neither outline (four-state check,
 SRAM gate assertions, planted faults of change 1), the other the steps of
 aldan_scp_compact. The steps and their commands are those of ``make signoff``.
+The clones were made from the commits that are now 57a21d9 and 71f734b on main,
+whose trees they had (707c1640... for 71f734b); the history was split after the
+run so that every change to tools/ stands in a commit of its own.
 
 Verdicts
 ========
@@ -36,8 +39,8 @@ utilization, gate-enable and spare checks that follow in the same step did not
 run in the clone. They were run on the working build of the same layout (the
 final DEFs of the clones and of the working build are byte for byte equal,
 d0577851... for aldan_scp and 2888b5c1... for aldan_scp_compact), and pass.
-The clones were checked out at 9fee584 for their layouts and sign-off runs and
-moved to 1f78c6d before their layout checks. That commit changes only the
+The clones were checked out at 57a21d9 for their layouts and sign-off runs and
+moved to 71f734b before their layout checks. That commit changes only the
 clock-tree check, which had counted the 40 spare flops, whose clock pins are
 tied low, as sinks without a clock. ``signoff run ... --release`` was not tried
 on either layout.
@@ -208,5 +211,5 @@ Failed or unchecked
 * The release tries (``signoff run ... --release``) were not run, and
   ``make integration-figures`` was not run on these layouts, so the integration
   notes' build tables are still run 32's.
-* The CI clone ran on 9fee584; 1f78c6d changes only the clock-tree check, which
+* The CI clone ran on 57a21d9; 71f734b changes only the clock-tree check, which
   CI does not run.

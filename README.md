@@ -31,7 +31,7 @@ change (plan, sections Clock trees and power and Spare cells; runs/r35_release_1
 
 ![Spare groups on the placed layout](runs/aldan_scp_spares.png)
 
-Run 35 is a clean clone of 1f78c6d signed off with `make signoff RECORD=--record
+Run 35 is a clean clone of 71f734b signed off with `make signoff RECORD=--record
 THREADS=8`, its steps split over two clones side by side: the main outline's with
 the four-state, SRAM gate and planted-fault steps in one, the compact's in the
 other (runs/r35_release_1_4.rst). It gave **SIGNOFF PASS (30 checks)** for
@@ -222,7 +222,7 @@ These hold for every configuration unless one is named.
 
 ## Targets and results
 
-Figures from run 35 (release 1.4 candidate, 1f78c6d) for both outlines, with
+Figures from run 35 (release 1.4 candidate, 71f734b) for both outlines, with
 release 1.2's from run 32 beside them. Those that depend on the SRAM timing or
 power views, which are typical-only, are estimates.
 
@@ -265,7 +265,7 @@ come from the receivers, which is what the limits protect.
 | 1.1 | 6bbc2ca | run 25, a clean-clone `make signoff` of 6bbc2ca | SIGNOFF PASS, 30 checks; own steps 6 of 6; release try 32 checks |
 | 1.2 | db09bbf | run 32, a clean-clone `make signoff` of db09bbf, both configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; own steps 10 of 10; release try 32 checks each |
 | 1.3 | a918ae3 | run 34, a clean-clone `make signoff` of a918ae3, all three configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; aldan_scp_eco1 (change 1) SIGNOFF OPEN, not signed off: 30 checks, equiv open (a listed command fault, the equivalence checker standing in); own steps 19 of 19; release try of aldan_scp_eco1 SIGNOFF FAIL on that item alone, 32 checks passed |
-| 1.4 (candidate) | 1f78c6d | run 35, a clean-clone `make signoff` of 1f78c6d, its steps split over two clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 7 passed and the planted faults still running; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; release tries not run |
+| 1.4 (candidate) | 71f734b | run 35, a clean-clone `make signoff` of 71f734b, its steps split over two clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 7 passed and the planted faults still running; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; release tries not run |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
@@ -278,11 +278,11 @@ change only records, documents, the pictures, runs/signoff.csv, which run 32
 wrote, and the congestion map's script and make target, which no build or
 sign-off step calls. Release 1.3 is commit a918ae3, and the commits after it, up to the work
 on 1.4, change only records, documents and runs/signoff.csv, which run 34 wrote.
-The 1.4 candidate is commit 1f78c6d, and the commits after it change only
+The 1.4 candidate is commit 71f734b, and the commits after it change only
 records, documents and runs/signoff.csv, which run 35 wrote. Its clones were
-checked out at 9fee584 for their layouts and sign-off runs and moved to
-1f78c6d, which changes only the clock-tree check, before their layout checks;
-the layouts are byte for byte those that the working build made at 1f78c6d. Each
+checked out at 57a21d9 for their layouts and sign-off runs and moved to
+71f734b, which changes only the clock-tree check, before their layout checks;
+the layouts are byte for byte those that the working build made at 71f734b. Each
 release's commit builds as it is, with the flow of its own commit. Release 1.1's commit 6bbc2ca, checked out beside
 1.2's, built again through synthesis and detailed placement, and its floorplan
 check passed 75 of 75.
@@ -323,7 +323,7 @@ equivalence of the placed netlist with the RTL, the scan shift simulation, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks,
 then places the compact outline, checks its floorplan and runs early sign-off on
 it, and parses every .rst file, 14 steps in one chain whose last line counts
-them. `.ci/run` in a clean clone of 9fee584 with an empty HOME passed 14 of 14 steps in 27 minutes beside the two sign-off runs of run 35 (23 minutes for 537761b beside two others); alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+them. `.ci/run` in a clean clone of 57a21d9 with an empty HOME passed 14 of 14 steps in 27 minutes beside the two sign-off runs of run 35 (23 minutes for d30e1ae beside two others); alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts. Each stage is redone only when the content of its

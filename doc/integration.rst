@@ -15,12 +15,11 @@ The views in views/ are those of release 1.4's layouts (run 35, a fresh-clone
 carry the spare cells below and have the clock trees of that release. The pins,
 outline, grid and constraints are those of release 1.2. The tables of this
 document that a build prints still come from run 32 (``make signoff`` of
-commit db09bbf in a fresh clone, release 1.2), unless a table names another run;
-the same tables printed from run 35's build are in *Run 35: integration
-figures* (runs/r35_integration_figures.rst), and the main figures of both
-outlines in the README and in *Run 35: release 1.4 candidate, change 1 in the RTL
-of both outlines*. Figures from run 32 are those of a layout whose views are
-replaced. Every table that a build gives is printed by
+commit db09bbf in a fresh clone, release 1.2), unless a table names another run,
+since ``make integration-figures`` has not yet been run on release 1.4's
+layouts. They describe a layout whose views are replaced. The main figures of
+both outlines of 1.4 are in the README and in *Run 35: release 1.4 candidate,
+change 1 in the RTL of both outlines*. Every table that a build gives is printed by
 ``make integration-figures`` in the form used here, together with the files it was
 read from, and the tables here were printed in that clone. Sign-off figures come
 from the sign-off command's report of the same run, whose verdict was PASS with

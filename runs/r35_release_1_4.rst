@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 Run 35: release 1.4 candidate, change 1 in the RTL of both outlines
-==================================================================
+===================================================================
 
 Release 1.4 folds functional change 1 into the RTL, so aldan_scp and
 aldan_scp_compact are both synthesized fresh from it, fixes at the tree stage the

@@ -194,8 +194,8 @@ restarts the read instead.
        plan did not say which cycle's enable decides.
      - high
      - The turn-start pair's view of the enable decides. An enable that lands within
-       4 cycles of a turn-start pair may be seen either way, and both outcomes are
-       defined.
+       4 cycles of a turn-start pair may be seen either way, whatever the pairs
+       before it take, and both outcomes are defined.
      - Run ``notch_delay_random`` (enable changes kept apart from turn starts, and
        changes requested at every cycle from 1 before to 12 after the launch of a
        turn-start pair)

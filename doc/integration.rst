@@ -473,8 +473,10 @@ Clear STATUS.notch_restart (STATUS_CLEAR bit    the bit is sticky
 18) before a change that is to be watched
 =============================================== ==============================================
 
-A new NOTCH_DELAY or tracker offset applies exactly from the next turn start. The
-line has one read port, and the read runs ahead of the interpolator by a lead L of
+A new NOTCH_DELAY or tracker offset applies exactly from the next turn start. For
+a NOTCH_DELAY write, that is the first turn start whose rev_sync is launched on or
+after the edge that raises reg_ack, and one whose rev_sync comes earlier may use it
+or not. The line has one read port, and the read runs ahead of the interpolator by a lead L of
 0 to 5 words, which NOTCH_DELAY_APPLIED gives in bits 18:16 beside the applied
 delay in 15:0. With c the word offset of the integer delay N (c = ceil(N / 2)), a
 turn start with the notch enabled and the line filled can take c to c' without a

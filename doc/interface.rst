@@ -68,7 +68,9 @@ both of these conditions:
 The lane is released in that pair's turn, and the marked pair is its first pair to
 reach the DAC, at the fixed latency, once the trim line has filled (256 cycles after
 the reset). With a lane clock that runs through the reset, this is the turn of the
-second rev_sync that the core side sees.
+second rev_sync that the core side sees. If the rev_sync of the turn to which an
+armed lane aligns is missing, the lane is released at a later turn start, at the
+same latency.
 
 A recovered lane clock usually starts only after the reset has ended. The lane's
 write side leaves reset on the second lane_clkN edge, so the first two edges take
@@ -98,9 +100,9 @@ The port has no clock. A transfer is a four-phase handshake:
 1. The host sets reg_write, reg_addr and, for a write, reg_wdata, then raises
    reg_req. These stay stable until the host sees reg_ack high.
 2. The block synchronizes reg_req into core_clk, performs the access, loads
-   reg_rdata (the read value, or for a write the value written), and raises reg_ack
-   one core cycle or more after reg_rdata changed. reg_rdata then stays stable
-   until reg_req falls.
+   reg_rdata (the read value, or for a write all 32 bits of reg_wdata as the host
+   drove them), and raises reg_ack one core cycle or more after reg_rdata changed.
+   reg_rdata then stays stable until reg_req falls.
 3. The host takes reg_rdata, then lowers reg_req.
 4. The block lowers reg_ack. The host raises reg_req again only after it sees
    reg_ack low.
@@ -108,14 +110,17 @@ The port has no clock. A transfer is a four-phase handshake:
 Because reg_rdata changes at least one core cycle (12.5 ns) before reg_ack rises,
 and each output has at most 10 ns from its register to its pin, the data is valid
 at the pins before the acknowledgement is. A register access takes 3 to 5 core
-cycles from reg_req to reg_ack, and longer for a memory access that waits behind
-the data path (at most 24 cycles). A host that waits for reg_ack is always right.
+cycles from reg_req to reg_ack, except just after a core reset (below), and longer
+for a memory access that waits behind the data path (at most 24 cycles). A host
+that waits for reg_ack is always right.
 
 During core_rst_n, reg_ack is held low and reg_rdata at zero, and no transfer is
 accepted. A reg_req that is high when the reset ends is a new transfer and is
 served once; a write is therefore performed again if it had already been done
 before the reset. A transfer whose reg_req rises in the first core cycle after the
-reset ends is served normally. A lane reset does not affect the port.
+reset ends is served normally, and acknowledged within 7 core cycles of the reset's
+end, as is a reg_req that is high when the reset ends. A lane reset does not affect
+the port.
 
 Register map
 ============
@@ -138,7 +143,8 @@ Address Name                  Type Reset         Fields
                                                  18 notch_restart (sticky),
                                                  19 dac_clip (sticky)
 0x003   STATUS_CLEAR          WO   -             writing 1 to a bit of 11:4, to bit 18 or
-                                                 to bit 19 clears that sticky bit of STATUS
+                                                 to bit 19 clears that sticky bit of STATUS;
+                                                 reads 0
 0x004   PRBS_CONTROL          RW   0             3:0 prbs_enable, one a lane
 0x008+N LANE_TRIM N (N 0..3)  RW   0             8:0 trim in samples, 0 to 511
 0x00C+N PRBS_ERRORS N         RO   0             15:0 errored words, saturating
@@ -154,7 +160,8 @@ Address Name                  Type Reset         Fields
                                                  19:16 main_tap
 0x030   GAIN_CONTROL          RW   0             9:0 last_step, 25:16 turns_per_step
 0x031   GAIN_FIXED            RW   0x40          7:0 gain g with gain_run clear
-0x032   GAIN_STATUS           RO   0x0040_0000   9:0 step index, 23:16 gain in use
+0x032   GAIN_STATUS           RO   0x0040_0000   9:0 step index (0 while gain_run is
+                                                 clear), 23:16 gain in use
 0x040   COEF_ADDRESS          RW   0             8:0 coefficient SRAM word
 0x041   COEF_DATA             RW   -             access to the word at COEF_ADDRESS;
                                                  then COEF_ADDRESS advances by 1 (mod 512)
@@ -166,13 +173,20 @@ Address Name                  Type Reset         Fields
 A decimation below 3 acts as 3, and above 10 as 10. A main_tap at or above EQ_TAPS
 trims every tap. The delay requested at a turn start, NOTCH_DELAY plus the
 tracker's offset, is held to 64.0 to 1020 + 63/64. A new NOTCH_DELAY, or a new
-tracker offset, applies exactly from the next turn start. A change that the
+tracker offset, applies exactly from the next turn start. For a write, that is
+the first turn start whose rev_sync is launched on or after the edge that raises
+reg_ack, and one whose rev_sync comes earlier may use it or not. TRACKER_CONTROL
+and GAIN_CONTROL apply from a turn start in the same way. A change that the
 notch line's read lead cannot cover (the plan, Notch, Read lead), or any turn
 start with the notch disabled, restarts the line's read, and the first 8 pairs
 of that turn then pass without suppression (vi = 0). A restart with the notch
-enabled sets STATUS.notch_restart. A new NOTCH_K, CONTROL or LANE_TRIM applies
-within 4 core cycles of the acknowledgement, at a pair boundary; the exact pair
-is not specified. The host changes PRBS_CONTROL and LANE_TRIM only while the lane is
+enabled sets STATUS.notch_restart.
+
+A new NOTCH_K, CONTROL, LANE_TRIM or GAIN_FIXED applies at a pair boundary from
+the edge before the one that raises reg_ack up to 4 core cycles after reg_ack
+rises, and the exact pair is not specified. A new LMS_CONTROL applies in the same
+way, except that an update already triggered may take the new step with the old
+decimation. The host changes PRBS_CONTROL and LANE_TRIM only while the lane is
 disabled in CONTROL.
 
 Shared resources
@@ -210,8 +224,8 @@ Meeting                            Outcome
 Host read and schedule read        The schedule read goes first and the host read waits.
 Host write and schedule read of    The schedule gets the word being written (forwarded).
 the same word on one edge
-Host write to the step in use      The gain in use does not change until the next step reads the
-                                   table.
+Host write to the step in use      The gain in use does not change until the next turn start
+                                   reads the table.
 ================================== =============================================================
 
 A GAIN_DATA write never waits. Counting the first core_clk edge at which reg_req is
@@ -230,10 +244,33 @@ STATUS.fifo_error of a released lane is set on the core cycle in which the read
 side starts to see the write pointer behind its read pointer, and whenever the
 write side reports an overflow. An underflow that lasts sets the bit once, so a
 clear written while it lasts leaves the bit clear until the next underflow or
-overflow.
-An EQ_SET write during a load starts the new load when the current one ends; only
-the last set written is loaded. A register access during core_rst_n is not accepted;
-an access after the reset sees the reset values.
+overflow. After a stop that loses a multiple of 8 pairs the lane can stay aligned
+while its read side sees a lasting underflow, so fifo_error reports no further
+underflow of that lane until it is aligned again.
+
+An EQ_SET write during a load does not stop it. The load in progress completes, and
+of the sets written during it only the last is loaded next. A register access
+during core_rst_n is not accepted, and an access after the reset sees the reset
+values.
+
+The live bits of STATUS change on these edges, with E0 as above:
+
+============= ====================================================================
+Bit           Edge
+============= ====================================================================
+released      set on E0 + 8 of the turn in which the lane is released, and
+              cleared on E0 + 8 of a turn whose check finds no marker (slip)
+notch_filled  set on the 514th core_clk edge after the end of a core reset, which
+              writes the line's last word
+prbs_locked   set or cleared on the second or third core_clk edge after the
+              lane_clkN edge on which the checker locks or unlocks (a two-flop
+              synchronizer), where the checker locks on the lane_clkN edge after
+              the one that captures its 16th matching word
+eq_loading    set on the edge that raises reg_ack for the EQ_SET write, and
+              cleared on the edge on which the taps switch to the last set written
+============= ====================================================================
+
+A read sees a change made on edge e if its reg_ack rises on edge e + 2 or later.
 
 DAC format and clip flag
 ========================
@@ -261,8 +298,8 @@ dac_offset_binary Format            d = 0    -8192    8191     Word for 0
 ================= ================= ======== ======== ======== ===========
 
 With CONTROL.dac_enable clear, the DAC register holds the word for 0 of the
-selected format. A write that changes dac_offset_binary applies within 4 core
-cycles of the acknowledgement, at a pair boundary, as any other CONTROL field.
+selected format. A write that changes dac_offset_binary applies at a pair boundary,
+as any other CONTROL field does (Register map).
 Both samples of a word are always in one format.
 
 Bus during and after a reset

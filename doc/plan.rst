@@ -202,7 +202,10 @@ offset at once and can restart the read.
 
 A CONTROL write lands at a pair that is not specified (the interface, Registers).
 An enable or disable that lands within 4 cycles of a turn-start pair may
-therefore be seen by that turn start or not, and both outcomes are defined.
+therefore be seen by that turn start or not, whatever the pairs before it take,
+and both outcomes are defined. The turn start samples the enable ahead of its
+pair, so an enable that reaches the vi of the 4 pairs before it can still miss
+the turn start.
 
 With the notch disabled (CONTROL.notch_enable = 0), before its line is filled,
 and in the first 8 pairs of a turn whose turn start restarted the read, vi is
@@ -260,10 +263,11 @@ EQ_TAPS is. Writing EQ_SET loads that set into the taps: the loader reads the
 set's words and switches all taps at once at a pair boundary, within 16 cycles of
 the write; the exact pair is not specified.
 
-The LMS trim is a decimated sign-sign update towards minimum output power. Every
-2^d pairs (LMS_CONTROL.decimation = d, 3 to 10), counted from 0 at each turn start
-as pairs leave the equalizer, and with CONTROL.lms_enable set, the pair p that
-leaves the equalizer gives
+The LMS trim is a decimated sign-sign update towards minimum output power. Pairs
+are counted from 0 at each turn start as they leave the equalizer. With
+CONTROL.lms_enable set, the pairs whose count is a multiple of 2^d
+(LMS_CONTROL.decimation = d, 3 to 10) update the taps, the turn-start pair among
+them, and such a pair p gives
 
 .. code-block:: text
 
@@ -272,16 +276,24 @@ leaves the equalizer gives
 where ``z[2p]`` and ``y[2p]`` are the earlier samples of the pair, sgn is -1, 0 or
 +1, step is LMS_CONTROL.step (0 to 15) and the main tap is LMS_CONTROL.main_tap.
 The new taps are used from the pair that enters the equalizer 8 cycles after
-pair p entered it (pair p + 8). After each update the taps are written back to
-the active set's words in the SRAM, so that a later load of that set finds them.
+pair p entered it (pair p + 8). Each update acts on the taps as they stand when
+it is applied, so two updates in flight both apply. After each update the taps
+are written back to the active set's words in the SRAM, so that a later load of
+that set finds them. A write-back writes words 0 to 3 of the set, with 0 in the
+upper half of word 3, and leaves words 4 to 7. A core reset during a write-back
+ends it. The words written before the reset then hold the updated taps and the
+later words keep what they held, each word whole, so the set can mix taps from
+before and after that update.
 
 Gain schedule
 -------------
 
 The gain unit multiplies each sample by g: ``w = z * g``. The DAC output unit
 then rounds and saturates: ``d = sat_14( round_6(w) )``. With CONTROL.gain_run
-clear, g is GAIN_FIXED (64, unity, after reset). With gain_run set, the turns are
-counted from 0 at the first turn start seen with gain_run set, and turn t uses
+clear, g is GAIN_FIXED (64, unity, after reset), and clearing gain_run gives
+GAIN_FIXED from the pair at which the write lands. Until the first turn start seen
+with gain_run set, g stays GAIN_FIXED. The turns are counted from 0 at that turn
+start, and turn t uses
 
 .. code-block:: text
 
@@ -336,9 +348,10 @@ Both sides therefore start on the same turn whatever the order in which their
 resets ended. The marked pair is written by E0 + 4 at the latest, two cycles
 before it is read. At every later rev_sync the core checks that the entry it reads
 at E0 + 7 carries the marker. A lane that fails is flagged (STATUS.slip), its
-release and arm are dropped, and it is aligned again by the same handshake. A lane
-that is not released writes zeros into its trim line, so its output falls to
-zero once the trim delay has passed.
+release and arm are dropped, and it is aligned again by the same handshake. It is
+armed again in the turn of the failed check, so it is released at the next turn
+start. A lane that is not released writes zeros into its trim line, so its output
+falls to zero once the trim delay has passed.
 
 The Gray pointers drive the fill-level status. A synchronized pointer lags by two
 to three updates, so the read side flags an error (STATUS.fifo_error) only when it
@@ -424,17 +437,19 @@ lane_rst_nN lane N on both sides of its         50 ns
 least three clock edges while the reset is low, which clears both handshake
 directions whatever the lane phase. A reset asserted for less is not supported.
 
-During core_rst_n, dac_data is zero, reg_ack is low and no register access is
-accepted. After it, every register has its reset value, the lanes align at the
-second rev_sync after the reset ends, the notch line fills in 512 cycles and the
-trims in 256, and the DAC follows the lanes at the fixed latency. A register
-access whose request rises in the first core cycle after the reset ends is served
-normally.
+During core_rst_n, dac_data carries 0x800_2000 (zero in offset binary), reg_ack
+is low and no register access is accepted. After it, every register has its reset
+value, the lanes align at the second rev_sync after the reset ends, the notch line
+fills in 512 cycles and the trims in 256, and the DAC follows the lanes at the
+fixed latency. A register access whose request rises in the first core cycle after
+the reset ends is served normally.
 
 During lane_rst_nN, lane N sends zeros to the combiner, its STATUS bits read as
 released 0, and the other lanes and the pipeline run on. After it, the lane aligns
-again through the handshake at the same fixed latency as before. The registers are
-not touched by a lane reset.
+again through the handshake at the same fixed latency as before. A lane reset
+clears the lane's PRBS checker, so PRBS_ERRORS N reads 0 and the checker seeds and
+locks again if its enable is set. The writable registers and the sticky bits of
+STATUS are not touched by a lane reset.
 
 Modes
 =====

@@ -7,11 +7,13 @@ create_generated_clock -name dac_fclk -source [get_ports core_clk] -divide_by 1 
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Capture holds test_mode high and scan_en low. The lane trees hang on core_clk
-# behind their clock muxes, so the paths between the lane sides and the core side
-# are timed as ordinary paths here, hold included.
+# Capture holds test_mode high. The lane trees hang on core_clk behind their
+# clock muxes, so the paths between the lane sides and the core side are timed as
+# ordinary paths here, hold included.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# scan_en is left free here, since it falls ahead of a capture pulse and rises
+# after it, so its scan-port budget is timed to every scan flop and clock gate.
 
 # derates
 set_timing_derate -early -cell_delay -net_delay 0.95

@@ -262,7 +262,8 @@ scan_in                     10 ns max delay, no hold check 1.0 min, 12.0 max, co
                                                            the mean register arrival
 scan_out                    10 ns max delay from the flop, 12.0 max, 1.0 hold, core_clk at  as shift
                             no hold check                  the mean register arrival
-scan_en                     held 0                         held 1, and timed as scan_in     held 0
+scan_en                     held 0                         held 1                           1.0 min, 12.0 max, core_clk at
+                                                                                             the mean register arrival
 test_mode                   held 0                         held 1                           held 1
 =========================== ============================== ================================ ================================
 
@@ -421,8 +422,10 @@ simulation of run 32 (``make scan-sim`` on the placed netlist) shifted 1,500
 cycles through every chain without a wrong bit. With test_mode set, core_clk
 clocks every flop through the lane clock muxes, so the lane clocks are not needed,
 and the port resets pass around their synchronizers. The tester must hold the
-resets still while the chains shift and around a capture pulse. test_mode and
-scan_en are static within a mode.
+resets still while the chains shift and around a capture pulse. test_mode is
+static within a mode. scan_en falls ahead of a capture pulse and rises after it,
+so the capture constraints leave it free and time it to every scan flop and
+clock gate with the scan_in budget.
 
 The sign-off command times all three modes, capture on its own constraints, and
 gave these slacks in run 32 (ns).

@@ -940,8 +940,9 @@ func                           12.5 ns on every clock, 0.4 ns setup and 0.05 ns 
 shift, capture                 40 ns on core_clk, same uncertainty and derates
 Lane inputs                    0.5 ns min, 5.0 ns max against the lane's own clock at the pin
 rev_sync                       0 ns min, 6.0 ns max on core_clk
-Scan ports, shift              scan_in and scan_en 1.0 ns min, 12.0 ns max; scan_out 12.0 ns max,
-                               1.0 ns hold; all on core_clk at the mean register arrival
+Scan ports, shift, capture     scan_in 1.0 ns min, 12.0 ns max; scan_out 12.0 ns max, 1.0 ns hold;
+                               scan_en as scan_in, timed in capture, where it is free; all on
+                               core_clk at the mean register arrival
 dac_data                       5.0 ns max, 1.0 ns hold, against dac_fclk at its pin
 Gray pointers, handshake bits  10 ns max delay, hold false path; bit-to-bit spread at most 1 ns
 PRBS error count               2.0 ns max delay to the first stage, its setup time included

@@ -128,8 +128,8 @@ if {$fclk_buffer eq ""} {
 $fclk_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 $fclk_buffer setDoNotTouch 1
 
-# scan_en is held by case analysis in this mode but switches in shift mode,
-# so its port net is buffered too
+# scan_en is held by case analysis in this mode but switches around capture
+# pulses, so its port net is buffered too
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -11,7 +11,7 @@ file delete $report_file
 set route_log $::env(LAYOUT_DIR)/reports/10_detail_route.log
 file delete $route_log
 
-# scan_en and test_mode are held by case analysis in every mode, yet sign-off
+# scan_en and test_mode are held by case analysis in func mode, yet sign-off
 # judges the slew of their nets, so the checks here run with them free. Both
 # are 0 in func mode, where setup is judged.
 set ::clock_tree_built 1

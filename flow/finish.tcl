@@ -7,7 +7,7 @@ file delete $report_file
 
 # A few slews came out just over the limit once extracted. The cells that
 # drive them are sized or buffered, and the router joins what changed. The
-# nets of scan_en, which every mode holds constant, go first with scan_en free.
+# nets of scan_en, which func holds constant, go first with scan_en free.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

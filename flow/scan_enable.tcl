@@ -1,9 +1,10 @@
 # Slew and load repair of the nets of scan_en alone, sourced under the
 # functional constraints with the session's parasitics
 
-# scan_en is held by case analysis in every mode, so the repairs under the
-# modes never see the slews of its nets, which sign-off checks all the same.
-# They are repaired here with scan_en free, every other net held as it is.
+# scan_en is held by case analysis in func and shift, and the repairs under the
+# functional constraints never see the slews of its nets, which sign-off checks
+# all the same. They are repaired here with scan_en free, every other net held
+# as it is.
 # With nothing held, this repair went over every net ahead of the modes' own,
 # and the PRBS counts' bits then spread by up to 2.2 ns.
 unset_case_analysis [get_ports scan_en]

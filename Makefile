@@ -163,7 +163,7 @@ sram-slew-final: | $(SRAM_LIBERTY)
 # The whole sign-off and our own scripts; every step runs, and the last line
 # counts them.
 SIGNOFF_STEPS := $(foreach name,$(CONFIGURATIONS),$(name):signoff-run $(name):sram-slew-final $(name):layout-checks \
-  $(name):scan-sim $(name):final-equivalence) xcheck gate-assertions change-faults
+  $(name):scan-sim-final $(name):final-equivalence) xcheck gate-assertions change-faults
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))

@@ -175,10 +175,30 @@ module delay_tracker (
     end
   end
 
-  // The move is decided during turn 2W+2 into offset_next, which delay_target uses, and
-  // becomes the offset in use when turn 0 starts. A drop of enable before then
+  // The move is decided during turn 2W+2 and waits for the turn start that ends it,
+  // where the limit and step in force then apply. A drop of enable before then
   // discards it.
+  logic move_up;
+  logic move_down;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_up <= 1'b0;
+      move_down <= 1'b0;
+    end else if (!enable || rev_pulse) begin
+      move_up <= 1'b0;
+      move_down <= 1'b0;
+    end else if (decide_d1) begin
+      move_up <= a_lower;
+      move_down <= b_lower;
+    end
+  end
+
+  // The offset is held to the limit in every cycle, so a smaller limit moves it at
+  // once. offset_next is the offset that the coming turn start would take, moved if
+  // a move waits, and delay_target uses it.
   logic signed [9:0]  offset_word;
+  logic signed [9:0]  offset_held;
   logic signed [9:0]  offset_next;
   logic signed [10:0] moved;
   logic signed [10:0] upper;
@@ -186,10 +206,20 @@ module delay_tracker (
   assign upper = 11'(signed'({1'b0, limit}));
 
   always_comb begin
-    moved = 11'(offset_word);
-    if (a_lower) begin
+    if (11'(offset_word) > upper) begin
+      offset_held = 10'(upper);
+    end else if (11'(offset_word) < -upper) begin
+      offset_held = 10'(-upper);
+    end else begin
+      offset_held = offset_word;
+    end
+  end
+
+  always_comb begin
+    moved = 11'(offset_held);
+    if (enable && move_up) begin
       moved = moved + 11'(signed'({1'b0, step}));
-    end else if (b_lower) begin
+    end else if (enable && move_down) begin
       moved = moved - 11'(signed'({1'b0, step}));
     end
   end
@@ -197,16 +227,12 @@ module delay_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_next <= '0;
-    end else if (!enable) begin
-      offset_next <= offset_word;
-    end else if (decide_d1) begin
-      if (moved > upper) begin
-        offset_next <= 10'(upper);
-      end else if (moved < -upper) begin
-        offset_next <= 10'(-upper);
-      end else begin
-        offset_next <= 10'(moved);
-      end
+    end else if (moved > upper) begin
+      offset_next <= 10'(upper);
+    end else if (moved < -upper) begin
+      offset_next <= 10'(-upper);
+    end else begin
+      offset_next <= 10'(moved);
     end
   end
 
@@ -215,6 +241,8 @@ module delay_tracker (
       offset_word <= '0;
     end else if (enable && rev_pulse) begin
       offset_word <= offset_next;
+    end else begin
+      offset_word <= offset_held;
     end
   end
 

@@ -32,22 +32,39 @@ module delay_tracker (
   logic [8:0] started_turn;
   logic       started_valid;
 
+  // The step, the move and delay_target come from registers loaded in the cycle
+  // before rev_pulse, so the count takes enable and the window from that cycle too.
+  // Otherwise a change on the edge that registers rev_sync could count turn 0
+  // without its step.
+  logic tracking;
+  logic wrapping;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracking <= 1'b0;
+      wrapping <= 1'b0;
+    end else begin
+      tracking <= enable;
+      wrapping <= next_turn >= last_turn;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_turn <= '0;
       started_turn <= '0;
       started_valid <= 1'b0;
-    end else if (!enable) begin
-      next_turn <= '0;
-      started_valid <= 1'b0;
-    end else if (rev_pulse) begin
+    end else if (rev_pulse && tracking) begin
       started_turn <= next_turn;
       started_valid <= 1'b1;
-      if (next_turn >= last_turn) begin
+      if (wrapping) begin
         next_turn <= '0;
       end else begin
         next_turn <= next_turn + 9'd1;
       end
+    end else if (!enable) begin
+      next_turn <= '0;
+      started_valid <= 1'b0;
     end
   end
 
@@ -239,7 +256,7 @@ module delay_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_word <= '0;
-    end else if (enable && rev_pulse) begin
+    end else if (rev_pulse && tracking) begin
       offset_word <= offset_next;
     end else begin
       offset_word <= offset_held;

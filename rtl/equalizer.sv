@@ -141,6 +141,22 @@ module equalizer
     end
   end
 
+  // Pairs multiplied while a set load is requested or running carry the old
+  // taps. They are marked down the pipeline so that none of them trims the
+  // new set when it leaves, up to four cycles after the switch.
+  logic       load_hold;
+  logic [3:0] old_taps_delay;
+
+  assign load_hold = set_load | loading;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_taps_delay <= '0;
+    end else begin
+      old_taps_delay <= {old_taps_delay[2:0], load_hold};
+    end
+  end
+
   // LMS trim
   logic                     lms_update;
   logic [EQ_TAPS-1:0][15:0] lms_taps;
@@ -152,7 +168,8 @@ module equalizer
     .decimation (decimation),
     .step       (step),
     .main_tap   (main_tap),
-    .hold       (set_load | loading),
+    .hold       (load_hold),
+    .old_taps   (old_taps_delay[3]),
     .turn_out   (turn_delay[4]),
     .y_pair     (y_pair),
     .z_early    (z_pair[15:0]),

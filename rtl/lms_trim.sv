@@ -2,7 +2,8 @@
 // turn start as they leave the equalizer, and every 2^d-th pair moves each tap
 // but the main tap by one step against sgn(z) * sgn(y). The update is delayed
 // by three cycles, so that it reaches the taps just as the pair 8 behind it is
-// multiplied. Nothing is updated while hold is high.
+// multiplied. Nothing is updated while hold is high, and a pair marked by
+// old_taps, multiplied by taps that a set load replaces, gives no update.
 module lms_trim
   import aldan_pkg::*;
 (
@@ -13,6 +14,7 @@ module lms_trim
   input  logic [3:0]               step,
   input  logic [3:0]               main_tap,
   input  logic                     hold,
+  input  logic                     old_taps,
   input  logic                     turn_out,
   input  logic [31:0]              y_pair,
   input  logic [15:0]              z_early,
@@ -63,7 +65,7 @@ module lms_trim
   logic       trigger;
 
   assign pair_index = turn_out ? 10'd0 : pair_count;
-  assign trigger = enable & !hold & ((pair_index & period_mask) == 10'd0);
+  assign trigger = enable & !hold & !old_taps & ((pair_index & period_mask) == 10'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,8 +1,9 @@
 // Gain stage and its schedule. With gain_run clear every sample is scaled by
 // gain_fixed. With gain_run set the unit counts turns from the first turn start
 // and steps through the gain SRAM, one step every turns_per_step + 1 turns. The
-// table is read at rev_pulse, 17 cycles ahead, so that a new step applies
-// exactly from the turn-start pair.
+// word of the coming turn's step is read at every rev_pulse, 17 cycles ahead,
+// and used from the turn-start pair, so a write to the step in use takes
+// effect at the next turn start.
 module gain_schedule (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,7 +34,6 @@ module gain_schedule (
   // plan for the coming turn, made at rev_pulse
   logic [9:0] pending_step;
   logic [9:0] pending_count;
-  logic       pending_change;
   logic [7:0] gain_next;
   logic [7:0] gain_first;
 
@@ -41,11 +41,9 @@ module gain_schedule (
     if (!rst_n) begin
       pending_step <= '0;
       pending_count <= '0;
-      pending_change <= 1'b0;
     end else if (rev_pulse) begin
       if (turn_count >= turns_per_step) begin
         pending_count <= '0;
-        pending_change <= 1'b1;
         if (step_index >= last_step) begin
           pending_step <= '0;
         end else begin
@@ -53,7 +51,6 @@ module gain_schedule (
         end
       end else begin
         pending_count <= turn_count + 10'd1;
-        pending_change <= 1'b0;
         pending_step <= step_index;
       end
     end
@@ -195,9 +192,7 @@ module gain_schedule (
       if (running) begin
         step_index <= pending_step;
         turn_count <= pending_count;
-        if (pending_change) begin
-          gain_scheduled <= gain_next;
-        end
+        gain_scheduled <= gain_next;
       end else begin
         step_index <= '0;
         turn_count <= '0;
@@ -214,7 +209,7 @@ module gain_schedule (
       gain_select = gain_fixed;
     end else if (turn_in && !running) begin
       gain_select = gain_first;
-    end else if (turn_in && pending_change) begin
+    end else if (turn_in) begin
       gain_select = gain_next;
     end else if (running) begin
       gain_select = gain_scheduled;

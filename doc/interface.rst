@@ -212,7 +212,8 @@ Host write while a set loads       Waits until loading ends; loading reads the w
 Host read of the word being        Returns the word being written (forwarded).
 written in the same cycle
 Set load while LMS is enabled      No LMS update is made from the EQ_SET write until the new taps
-                                   are in use; the write-back then writes the new taps.
+                                   are in use, nor from a pair that the old taps multiplied;
+                                   the write-back then writes the new taps.
 ================================== =============================================================
 
 Gain SRAM
@@ -234,7 +235,8 @@ write lands two edges before the one that raises reg_ack. At every turn start th
 schedule reads the word of that turn's step on edge E0 + 3, where E0 is the edge on
 which rev_sync is launched (the block registers it on E0 + 1). A write that lands on
 E0 + 3 or earlier is used by that turn, the one on E0 + 3 through the forward. A
-write that lands on E0 + 4 or later is used from the step's next read.
+write that lands on E0 + 4 or later is used from the next turn start that reads
+that word.
 
 Registers
 ---------

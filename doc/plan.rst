@@ -285,6 +285,11 @@ ends it. The words written before the reset then hold the updated taps and the
 later words keep what they held, each word whole, so the set can mix taps from
 before and after that update.
 
+From the EQ_SET write until the new taps are in use no update is made, and no
+pair that the old taps multiplied gives one. Up to four such pairs leave the
+equalizer after the taps switch, and an update already under way when the write
+lands is dropped.
+
 Gain schedule
 -------------
 
@@ -299,7 +304,9 @@ start, and turn t uses
 
    g = table[ (t / (turns_per_step + 1)) mod (last_step + 1) ]     (integer division)
 
-from the gain SRAM. A gain change applies exactly from the turn-start pair. The
+from the gain SRAM. Every turn start reads the word of its step, so a write to the
+word of the step in use is used from the next turn start. A gain change applies
+exactly from the turn-start pair. The
 gain stage takes 3 cycles and the DAC register 1.
 
 Turn starts

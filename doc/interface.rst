@@ -152,7 +152,8 @@ Address Name                  Type Reset         Fields
 0x011   NOTCH_K               RW   0             15:0 K, k = K / 65536
 0x012   TRACKER_CONTROL       RW   0             2:0 window w, 7:4 step, 15:8 limit
 0x013   TRACKER_OFFSET        RO   0             15:0 offset, two's complement, sign
-                                                 extended to 31:16
+                                                 extended to 31:16, always within
+                                                 -limit..+limit
 0x014   NOTCH_DELAY_APPLIED   RO   0x0005_FA00   15:0 delay in use, 18:16 line read lead
                                                  in words, both from the last turn start
 0x020   EQ_SET                RW   0             5:0 set; a write loads the set

@@ -237,10 +237,15 @@ W+2 .. 2W+1  written delay + offset - step        into S_B
 ============ ==================================== =======================
 
 At the end of turn 2W+2 the offset moves by +step if S_A < S_B and by -step if
-S_B < S_A, and is then held to -limit..+limit. The cycle then starts again. The
-sums saturate at 2^40 - 1. With the tracker disabled, the applied delay is the
-written delay plus the offset, which keeps its last value, and the cycle restarts
-when it is enabled again. A core reset clears the offset. Turns without a turn
+S_B < S_A, with the step and limit that stand at the turn start ending that turn,
+and is then held to -limit..+limit. The cycle then starts again. The offset is
+held to -limit..+limit at all times, so a smaller limit moves it at once and the
+next turn start applies the held offset. A turn start takes tracker_enable and
+TRACKER_CONTROL as they stand after edge E0, which launches rev_sync, for its
+count and its step alike. The sums saturate at 2^40 - 1. With the tracker
+disabled, the applied delay is the written delay plus the offset, which keeps its
+last value unless a smaller limit holds it, and the cycle restarts when it is
+enabled again. A core reset clears the offset. Turns without a turn
 start (missing rev_sync) do not count.
 
 Equalizer and LMS trim

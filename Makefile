@@ -96,7 +96,7 @@ early: $(STAMPS)/early.pass
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 $(STAMPS)/bench.sha256: FORCE
-	$(call content_stamp,$(SIGNOFF_INPUTS) $(RTL) $(wildcard tb/*.sv tb/pending) \
+	$(call content_stamp,$(SIGNOFF_INPUTS) $(RTL) $(wildcard tb/*.sv tb/*.svh tb/pending) \
 	  $(shell find tests/cases -type f 2>/dev/null | sort))
 
 $(STAMPS)/bench.pass: $(STAMPS)/bench.sha256

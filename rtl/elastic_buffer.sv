@@ -131,21 +131,52 @@ module elastic_buffer (
   end
 
   // lane side: fill level
+  // The pointer difference wraps, so a count that stays out of range passes 11 again
+  // every 16 entries. We keep the side on which it left the range until it comes back
+  // the same way, and flip the toggle only for a departure that is not already held.
   logic [3:0] unread_lane;
   logic       overflow_seen;
   logic       overflow_seen_q;
+  logic       unread_high_q;
+  logic       leave_upward;
+  logic       leave_downward;
+  logic       return_downward;
+  logic       return_upward;
+  logic       write_ahead;
+  logic       read_ahead;
 
   assign unread_lane = write_pointer - pointer_from_gray(read_gray_lane);
   assign overflow_seen = running && (unread_lane > 4'd10);
 
+  assign leave_upward = overflow_seen && !overflow_seen_q && unread_high_q;
+  assign leave_downward = overflow_seen && !overflow_seen_q && !unread_high_q;
+  assign return_downward = !overflow_seen && overflow_seen_q && unread_lane[3];
+  assign return_upward = !overflow_seen && overflow_seen_q && !unread_lane[3];
+
   always_ff @(posedge lane_clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
       overflow_seen_q <= 1'b0;
+      unread_high_q <= 1'b0;
+      write_ahead <= 1'b0;
+      read_ahead <= 1'b0;
       overflow_toggle <= 1'b0;
     end else begin
       overflow_seen_q <= overflow_seen;
-      if (overflow_seen && !overflow_seen_q) begin
+      unread_high_q <= unread_lane[3];
+      if ((leave_upward && !write_ahead) || (leave_downward && !read_ahead)) begin
         overflow_toggle <= !overflow_toggle;
+      end
+
+      if (!running || return_downward) begin
+        write_ahead <= 1'b0;
+      end else if (leave_upward) begin
+        write_ahead <= 1'b1;
+      end
+
+      if (!running || return_upward) begin
+        read_ahead <= 1'b0;
+      end else if (leave_downward) begin
+        read_ahead <= 1'b1;
       end
     end
   end
@@ -177,6 +208,7 @@ module elastic_buffer (
   logic [3:0]  next_read_pointer;
   logic [23:0] read_pair;
   logic        read_marker;
+  logic [3:0]  read_gap;
   logic        underflow_seen;
   logic        read_start;
   logic        read_enable;
@@ -186,7 +218,8 @@ module elastic_buffer (
   logic        slip;
   logic        read_stop;
 
-  assign underflow_seen = (pointer_from_gray(write_gray_core) - read_pointer) >= 4'd8;
+  assign read_gap = pointer_from_gray(write_gray_core) - read_pointer;
+  assign underflow_seen = read_gap >= 4'd8;
   assign next_read_pointer = read_pointer + 4'd1;
 
   assign read_start = start_slot && arm && !reading;
@@ -261,20 +294,35 @@ module elastic_buffer (
   assign line_pair = (released || (turn_check && aligned)) ? read_pair : '0;
 
   // core side: events
+  // An underflow starts when the difference steps from 0 to 15 and ends only when the
+  // write pointer passes the read pointer again (15 to 0). With the write side stopped
+  // the difference runs on through 7 and back to 15, and these laps start nothing.
   logic overflow_toggle_seen;
   logic underflow_seen_q;
+  logic read_passed;
+  logic write_passed;
+  logic underflow;
+
+  assign read_passed = !underflow_seen_q && read_gap[3:2] == 2'b11;
+  assign write_passed = underflow_seen_q && read_gap[3:2] == 2'b00;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       overflow_toggle_seen <= 1'b0;
       underflow_seen_q <= 1'b0;
+      underflow <= 1'b0;
       slip_event <= 1'b0;
       fifo_error_event <= 1'b0;
     end else begin
       overflow_toggle_seen <= overflow_toggle_core;
       underflow_seen_q <= underflow_seen;
+      if (!reading || write_passed) begin
+        underflow <= 1'b0;
+      end else if (read_passed) begin
+        underflow <= 1'b1;
+      end
       slip_event <= slip;
-      fifo_error_event <= released && ((underflow_seen && !underflow_seen_q) || (overflow_toggle_core != overflow_toggle_seen));
+      fifo_error_event <= released && ((read_passed && !underflow) || (overflow_toggle_core != overflow_toggle_seen));
     end
   end
 

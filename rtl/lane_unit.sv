@@ -146,6 +146,9 @@ module lane_unit (
   );
 
   // PRBS status to core_clk
+  logic        prbs_echo;
+  logic        prbs_echo_q;
+  logic        prbs_taking;
   logic [15:0] prbs_gray_core;
   logic [15:0] prbs_count_core;
 
@@ -154,6 +157,13 @@ module lane_unit (
     .rst_n (core_side_rst_n),
     .d     (prbs_locked_lane),
     .q     (prbs_locked)
+  );
+
+  sync_cell u_prbs_echo_sync (
+    .clk   (core_clk),
+    .rst_n (core_side_rst_n),
+    .d     (prbs_enable_lane),
+    .q     (prbs_echo)
   );
 
   for (genvar i = 0; i < 16; i++) begin : gen_prbs_count_sync
@@ -167,11 +177,24 @@ module lane_unit (
 
   assign prbs_count_core = count_from_gray(prbs_gray_core);
 
+  // Clearing the checker moves every set bit of its Gray count at once. We stop taking
+  // the count in the cycle after the enable falls here, before the lane side can see
+  // it, and take it again only on the rise of the lane's own enable as u_prbs_echo_sync
+  // returns it. Register writes are at least 8 cycles apart, so by then the cleared
+  // count has long passed its synchronizers.
   always_ff @(posedge core_clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
+      prbs_echo_q <= 1'b0;
+      prbs_taking <= 1'b0;
       prbs_errors <= '0;
     end else begin
-      prbs_errors <= prbs_count_core;
+      prbs_echo_q <= prbs_echo;
+      if (!prbs_enable) begin
+        prbs_taking <= 1'b0;
+      end else if (prbs_echo && !prbs_echo_q) begin
+        prbs_taking <= 1'b1;
+      end
+      prbs_errors <= prbs_taking ? prbs_count_core : '0;
     end
   end
 

@@ -89,12 +89,18 @@ reason = "elastic-buffer words, read only after the lane's acknowledgement has p
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*.u_prbs.error_gray"]
-reason = "PRBS error count in Gray code, one bit a synchronizer"
+reason = "PRBS error count in Gray code, one bit a synchronizer. The checker's clear moves several bits at once, so the core side takes the count only from the rise of the echoed enable until its own enable falls, which is before the lane side clears"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*.u_prbs.locked", "u_regs.prbs_enable"]
 reason = "PRBS lock flag to the core side, and the PRBS enable, which the host changes only with the lane disabled, to the lane side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_prbs_enable_sync.q"]
+to = ["u_lane*.u_prbs_echo_sync.first_stage"]
+reason = "the lane side's PRBS enable echoed back to the core side, which takes the error count again only after this echo has risen"
 
 # Resets are released through their synchronizers in functional mode. With
 # test_mode set they bypass them, and the tester holds them still.

@@ -64,9 +64,10 @@ set elastic_words [get_pins "u_lane*.u_elastic.read_pair*/D u_lane*.u_elastic.re
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins u_lane*.u_elastic.entry*/CLK] -to $elastic_words
 set_false_path -hold -from [get_pins u_lane*.u_elastic.entry*/CLK] -to $elastic_words
 
-# PRBS enable into the lane side, and the lock flag and Gray-coded error count back
-# to core_clk, each bit through its own synchronizer.
-set prbs_sync [get_pins "u_lane*.u_prbs_enable_sync.first_stage*/D u_lane*.u_prbs_locked_sync.first_stage*/D"]
+# PRBS enable into the lane side, and its echo, the lock flag and the Gray-coded
+# error count back to core_clk, each bit through its own synchronizer.
+set prbs_sync [get_pins "u_lane*.u_prbs_enable_sync.first_stage*/D u_lane*.u_prbs_echo_sync.first_stage*/D \
+  u_lane*.u_prbs_locked_sync.first_stage*/D"]
 set_max_delay 10.0 -ignore_clock_latency -to $prbs_sync
 set_false_path -hold -to $prbs_sync
 

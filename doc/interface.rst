@@ -244,11 +244,14 @@ Registers
 
 A write to STATUS_CLEAR in the same cycle as a new sticky event leaves the bit set.
 STATUS.fifo_error of a released lane is set on the core cycle in which the read
-side starts to see the write pointer behind its read pointer, and whenever the
-write side reports an overflow. An underflow that lasts sets the bit once, so a
-clear written while it lasts leaves the bit clear until the next underflow or
-overflow. After a stop that loses a multiple of 8 pairs the lane can stay aligned
-while its read side sees a lasting underflow, so fifo_error reports no further
+side starts to see the write pointer behind its read pointer, and when a report of
+the write side arrives. The read side sees an underflow from the cycle in which
+its read pointer passes the write pointer until the write pointer passes it again.
+The write side reports once when it first sees more than 10 unread entries, and
+again only after its count has come back into range. An underflow or overflow that
+lasts therefore sets the bit once, so a clear written while it lasts leaves the
+bit clear until the next underflow or overflow. After a stop that loses a multiple
+of 8 pairs the lane can stay aligned while its read side sees a lasting underflow, so fifo_error reports no further
 underflow of that lane until it is aligned again.
 
 An EQ_SET write during a load does not stop it. The load in progress completes, and

@@ -108,7 +108,10 @@ own state, so that a single wrong bit costs exactly one errored word, and it cou
 each valid word with at least one wrong bit, saturating at 65,535. Clearing the
 lane's enable bit in PRBS_CONTROL unlocks the checker and clears its count. The
 checker runs on the lane clock, and its lock and count reach the registers through
-synchronizers.
+synchronizers. Its clear moves several bits of the Gray count at once, so the count
+is taken only from the rise of the lane's own enable, returned to core_clk through
+a synchronizer, until the enable bit falls on the core side. PRBS_ERRORS reads 0
+from the cycle after the bit is cleared until the lane has seen it set again.
 
 Combiner
 --------
@@ -422,9 +425,11 @@ so they are asynchronous to core_clk and to each other. Every crossing is one of
 a Gray pointer or handshake bit through a two-flop synchronizer (``sync_cell``),
 elastic-buffer words whose read follows from the lane's synchronized
 acknowledgement, a reset through its synchronizer (``reset_sync``), the PRBS count
-as a Gray code through synchronizers, or a static control that the host changes
+as a Gray code through synchronizers, taken only while the core's enable and the
+lane's echoed enable are both high, or a static control that the host changes
 only with the lane idle (trim and PRBS enable are read on the core side; the PRBS
-enable also reaches the lane side through a synchronizer).
+enable also reaches the lane side through a synchronizer and returns to the core
+side through another).
 
 In shift mode every flop runs on core_clk at 40 ns through a test clock mux
 (``clock_mux``) at the root of each lane tree.

@@ -48,13 +48,22 @@ estimate_parasitics -global_routing
 report_scenes "global route" $report_file
 
 # Slew, load and timing repair on the routed wires. The nets are then routed
-# again in full, which takes seconds and gives the final congestion report.
+# again, in full or only those that the repair changed, which takes seconds and
+# gives the final congestion report.
+set incremental [expr {$::env(ROUTE_REPAIR_INCREMENTAL) == 1}]
+if {$incremental} {
+  global_route -start_incremental
+}
 tighten_slew_limit $::env(ROUTE_MAX_SLEW)
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-tee -file $route_log $route_command
+if {$incremental} {
+  tee -file $route_log [list global_route -end_incremental -congestion_report_file $congestion_file -verbose]
+} else {
+  tee -file $route_log $route_command
+}
 require_no_overflow $route_log $report_file
 estimate_parasitics -global_routing
 report_scenes "timing repair" $report_file

@@ -33,6 +33,13 @@ PDN_STRAP_PITCH := 56
 # the trims and the notch line; at 0.55 the overflow was 4 tracks, at 0.50 107
 PLACE_DENSITY := 0.55
 
+# routing: with the RTL of release 1.5 the full route after timing repair ended
+# with 2 tracks of met1 overflow at the north-west corner of lane 1's trim SRAM
+# (793.5 to 800.4, 1090.2 to 1104.0 um), where the rows meet the macro's corner
+# and two clock gate feeds sit by their tree buffer, though the first route had
+# none. Rerouting only the repaired nets keeps the first route's solution.
+ROUTE_REPAIR_INCREMENTAL := 1
+
 # pictures
 PLACEMENT_PICTURE := runs/aldan_scp_compact_placement.png
 LAYOUT_PICTURE    := runs/aldan_scp_compact_layout.png

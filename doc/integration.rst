@@ -416,10 +416,11 @@ shift       1         1       scan shift, core_clk at 25 MHz
 capture     1         0       capture pulses, core_clk at 25 MHz
 =========== ========= ======= ====================================================
 
-There are eight chains of 717 or 718 flops, from scan_in[0] to scan_out[0] up to
-scan_in[7] to scan_out[7]. A flush takes 718 shift cycles, and the scan shift
-simulation of run 32 (``make scan-sim`` on the placed netlist) shifted 1,500
-cycles through every chain without a wrong bit. With test_mode set, core_clk
+There are eight chains of 722 to 724 flops, from scan_in[0]
+to scan_out[0] up to scan_in[7] to scan_out[7]. A flush takes 724 shift cycles,
+and the scan shift simulation of run 36 (``make scan-sim-final`` on the routed
+netlist of each outline) shifted 1,510 to 1,512 cycles through every chain without
+a wrong bit. With test_mode set, core_clk
 clocks every flop through the lane clock muxes, so the lane clocks are not needed,
 and the port resets pass around their synchronizers. The tester must hold the
 resets still while the chains shift and around a capture pulse. test_mode is

@@ -54,6 +54,9 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 34  same clone, main and compact           GDS, SIGNOFF PASS  +0.447    0        +0.107    0        0         release 1.2's DEFs, own steps 19 of 19
 35  1.4 candidate, clean clone, main       GDS, SIGNOFF PASS  +0.421    0        +0.104    0        0         104.05 mW, spares 40 groups
 35  same commit, compact                   GDS, SIGNOFF PASS  +0.444    0        +0.134    0        0         core_clk 0.660, 3.647 ns over
+36  compact, full reroute after repair     global route       not timed                    2                  met1, lane 1 trim corner
+36  1.5 candidate, clean clone, main       GDS, SIGNOFF PASS  +0.447    0        +0.160    0        0         core_clk 0.728, 3.554 ns over
+36  compact, incremental reroute (862488f) GDS, SIGNOFF PASS  +0.434    0        +0.105    0        0         core_clk 0.404, 3.225 ns
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
@@ -62,13 +65,14 @@ r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst,
 r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15),
 r16_release_1_1.rst (runs 16 to 19), r20_eco_closure.rst (runs 20 to 25),
 r26_compact_outline.rst (runs 26 to 32), r33_functional_change.rst (run 33),
-r34_release_1_3.rst (run 34) and r35_release_1_4.rst (run 35).
+r34_release_1_3.rst (run 34), r35_release_1_4.rst (run 35) and
+r36_release_1_5.rst (run 36).
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
-full runs (run 35 for aldan_scp and aldan_scp_compact, run 34 for
-aldan_scp_eco1). layout.png is the routed main layout of run 35 and placement.png
+full runs (run 36 for aldan_scp and aldan_scp_compact, run 34 for
+aldan_scp_eco1). layout.png is the routed main layout of run 36 and placement.png
 the placed one, both from the flow's own picture steps, and aldan_scp_spares.png
 shows its spare groups by unit (``make spare-picture``). The compact's pictures
 carry its name. aldan_scp_eco1_layout.png shows change 1's cells on release 1.2's
 die, made by release 1.3's commit. The congestion maps of both outlines come
-from ``make congestion-map`` on run 35's layouts, and run 26's from the command
+from ``make congestion-map`` on run 36's layouts, and run 26's from the command
 in its record.

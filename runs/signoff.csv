@@ -6,20 +6,20 @@ aldan_scp,bench_port_latency_best_cycles,20
 aldan_scp,bench_port_latency_cycles,22
 aldan_scp,bench_power_from_ns,22457.5
 aldan_scp,bench_power_to_ns,78982.5
-aldan_scp,cell_area_um2,551737
+aldan_scp,cell_area_um2,554000
 aldan_scp,core_area_um2,4.25188e+06
 aldan_scp,die_area_um2,4.42212e+06
-aldan_scp,excepted_endpoints,9376
-aldan_scp,exceptions,36
-aldan_scp,hold_slack_ns,0.104041
+aldan_scp,excepted_endpoints,9540
+aldan_scp,exceptions,35
+aldan_scp,hold_slack_ns,0.160039
 aldan_scp,latency_run_spread_cycles,0
 aldan_scp,max_delays_ns,12
 aldan_scp,period_ns,12.5
-aldan_scp,power_mw,104.048
-aldan_scp,setup_slack_ns,0.420948
-aldan_scp,synth_cells,31978
-aldan_scp,timed_endpoints,41972
-aldan_scp,wire_length_um,2.50465e+06
+aldan_scp,power_mw,102.761
+aldan_scp,setup_slack_ns,0.446868
+aldan_scp,synth_cells,32416
+aldan_scp,timed_endpoints,48173
+aldan_scp,wire_length_um,2.55005e+06
 aldan_scp_compact,bench_dac_samples_per_cycle,2
 aldan_scp_compact,bench_latency_cycles,22
 aldan_scp_compact,bench_latency_spread_cycles,0
@@ -27,20 +27,20 @@ aldan_scp_compact,bench_port_latency_best_cycles,20
 aldan_scp_compact,bench_port_latency_cycles,22
 aldan_scp_compact,bench_power_from_ns,22457.5
 aldan_scp_compact,bench_power_to_ns,78982.5
-aldan_scp_compact,cell_area_um2,550653
+aldan_scp_compact,cell_area_um2,557477
 aldan_scp_compact,core_area_um2,3.28838e+06
 aldan_scp_compact,die_area_um2,3.43831e+06
-aldan_scp_compact,excepted_endpoints,9384
-aldan_scp_compact,exceptions,36
-aldan_scp_compact,hold_slack_ns,0.134116
+aldan_scp_compact,excepted_endpoints,9550
+aldan_scp_compact,exceptions,35
+aldan_scp_compact,hold_slack_ns,0.10524
 aldan_scp_compact,latency_run_spread_cycles,0
 aldan_scp_compact,max_delays_ns,12
 aldan_scp_compact,period_ns,12.5
-aldan_scp_compact,power_mw,103.339
-aldan_scp_compact,setup_slack_ns,0.443576
-aldan_scp_compact,synth_cells,31978
-aldan_scp_compact,timed_endpoints,41976
-aldan_scp_compact,wire_length_um,2.43267e+06
+aldan_scp_compact,power_mw,103.99
+aldan_scp_compact,setup_slack_ns,0.434437
+aldan_scp_compact,synth_cells,32416
+aldan_scp_compact,timed_endpoints,48178
+aldan_scp_compact,wire_length_um,2.58964e+06
 aldan_scp_eco1,bench_dac_samples_per_cycle,2
 aldan_scp_eco1,bench_latency_cycles,22
 aldan_scp_eco1,bench_latency_spread_cycles,0

@@ -8,14 +8,14 @@ files = ["tb/aldan_tb_pkg.sv", "tb/clock_gating_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=registers", "+test=memories", "+test=lanes", "+test=fifo_events"]
 
-# bench of the control rules: lasting underflows, tracker limit and enable, set loads
-# with LMS on and gain writes to the step in use
+# bench of the control rules: lasting underflows and overflows, tracker limit and enable,
+# set loads with LMS on and gain writes to the step in use
 [[extra_bench]]
 top = "control_rules_tb"
 files = ["tb/aldan_tb_pkg.sv", "tb/control_rules_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=fifo_underflow", "+test=tracker_limit", "+test=lms_set_load", "+test=gain_step_write",
-            "+test=tracker_enable_edge"]
+            "+test=tracker_enable_edge", "+test=fifo_laps"]
 
 [files]
 synth = "build/synth/aldan_scp.v"

@@ -508,13 +508,166 @@ module control_rules_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // fifo_laps run
+
+  // With rev_sync stopped, a released lane is read one entry a core cycle and never checked
+  // against a marker. A lane clock 156 ps (1.25%) short or long a period gains or loses one entry
+  // every 80 core cycles, and the 4-bit pointer difference comes round every 16 entries. Each
+  // lane runs on its own: fast until the write side reports, and on to a multiple of 16 entries
+  // so that the pointers stand as at the start; slow until the read side and then the write side
+  // report, and fast back to where the slow part began; slow again, where both sides must report
+  // anew, and on for two laps after the write side.
+  //
+  // The write side starts at 5 to 9 unread entries and the read side 1 to 5 entries above its
+  // underflow, and the write side's underflow report follows the read side's by about 3 to 6
+  // entries, so the limits below leave at least two entries. A second report one lap on would set
+  // the sticky bit between two reads about 8 cycles apart, so each quiet part ends one entry (80
+  // cycles) past its second lap.
+  localparam real LAPS_ENTRIES = 16.0;
+  localparam real LAPS_HELD = 2.0 * LAPS_ENTRIES + 1.0;
+  localparam real LAPS_OVERFLOW_BY = 11.0;
+  localparam real LAPS_UNDERFLOW_BY = 8.0;
+  localparam real LAPS_WRITE_AFTER = 8.0;
+
+  typedef enum {
+    OVER_WAIT, OVER_HELD, UNDER_READ, UNDER_WRITE, UNDER_BACK, AGAIN_READ, AGAIN_WRITE, AGAIN_HELD
+  } laps_stage_t;
+
+  laps_stage_t laps_stage [4];
+  int          laps_from_ps [4];
+  real         laps_report [4];
+  real         laps_end [4];
+
+  // entries gained by the write side since the stage's start, negative when the lane is slow
+  function automatic real entries_ahead(int lane);
+    return real'(laps_from_ps[lane] - lane_offset_ps[lane]) / real'(period_ps);
+  endfunction
+
+  function automatic void start_stage(int lane, int stretch, laps_stage_t stage);
+    lane_stretch_ps[lane] = stretch;
+    laps_from_ps[lane] = lane_offset_ps[lane];
+    laps_stage[lane] = stage;
+    note($sformatf("lane %0d: %s from offset %0d ps", lane, stage.name(), lane_offset_ps[lane]));
+  endfunction
+
+  // One STATUS read for lane `lane`; returns 1 where the bit is to be cleared.
+  function automatic bit laps_step(int lane, bit error_set, int stretch);
+    real moved;
+    moved = entries_ahead(lane);
+    case (laps_stage[lane])
+      OVER_WAIT: begin
+        if (error_set || moved > LAPS_OVERFLOW_BY) begin
+          if (!error_set) fail($sformatf("lane %0d: no overflow reported after %0.2f entries of a fast clock", lane, moved));
+          laps_report[lane] = moved;
+          laps_end[lane] = LAPS_ENTRIES * $ceil((moved + LAPS_HELD) / LAPS_ENTRIES);
+          note($sformatf("lane %0d: overflow reported at %0.2f entries, fast on to %0.0f", lane, moved, laps_end[lane]));
+          laps_stage[lane] = OVER_HELD;
+          return error_set;
+        end
+      end
+
+      OVER_HELD: begin
+        if (error_set) begin
+          fail($sformatf("lane %0d: fifo_error set again %0.2f entries after the overflow was reported, while it lasts (cleared since)",
+                         lane, moved - laps_report[lane]));
+          return 1'b1;
+        end
+        if (moved >= laps_end[lane]) start_stage(lane, stretch, UNDER_READ);
+      end
+
+      UNDER_READ, AGAIN_READ: begin
+        if (error_set || -moved > LAPS_UNDERFLOW_BY) begin
+          if (!error_set) fail($sformatf("lane %0d: no underflow reported after %0.2f entries of a slow clock", lane, -moved));
+          laps_report[lane] = -moved;
+          note($sformatf("lane %0d: read side's report at %0.2f entries", lane, -moved));
+          laps_stage[lane] = laps_stage[lane] == UNDER_READ ? UNDER_WRITE : AGAIN_WRITE;
+          return error_set;
+        end
+      end
+
+      UNDER_WRITE, AGAIN_WRITE: begin
+        if (error_set || -moved > laps_report[lane] + LAPS_WRITE_AFTER) begin
+          if (!error_set) begin
+            fail($sformatf("lane %0d: the write side reported nothing within %0.2f entries of the read side in %s", lane,
+                           -moved - laps_report[lane], laps_stage[lane].name()));
+          end
+          note($sformatf("lane %0d: write side's report at %0.2f entries", lane, -moved));
+          laps_report[lane] = -moved;
+          if (laps_stage[lane] == UNDER_WRITE) begin
+            lane_stretch_ps[lane] = -stretch;
+            laps_stage[lane] = UNDER_BACK;
+          end else begin
+            laps_end[lane] = laps_report[lane] + LAPS_HELD;
+            laps_stage[lane] = AGAIN_HELD;
+          end
+          return error_set;
+        end
+      end
+
+      UNDER_BACK: begin
+        if (error_set) begin
+          fail($sformatf("lane %0d: fifo_error set %0.2f entries before the slow stretch's start, on the way back into range",
+                         lane, -moved));
+          return 1'b1;
+        end
+        if (moved >= 0.0) start_stage(lane, stretch, AGAIN_READ);
+      end
+
+      AGAIN_HELD: begin
+        if (error_set) begin
+          fail($sformatf("lane %0d: fifo_error set again %0.2f entries after the write side's report, while the read side stays ahead (cleared since)",
+                         lane, -moved - laps_report[lane]));
+          return 1'b1;
+        end
+      end
+    endcase
+    return 1'b0;
+  endfunction
+
+  task automatic run_fifo_laps();
+    int          stretch;
+    bit          done;
+    logic [31:0] result;
+    logic [31:0] clear;
+    logic [31:0] mask;
+    amplitude = 2047;
+    valid_low_permille = 15;
+    dac_checks = 1'b1;
+    note("four lanes from the core reset, turns of 160 cycles");
+    start_lanes(160, 32'hF | (32'h1 << CONTROL_DAC));
+    change_path_control(path_control & ~32'hF);
+    turns_on = 1'b0;
+    wait_cycles(40);
+    note("rev_sync stopped, so the lanes stay released and are never checked against a marker");
+
+    stretch = period_ps / 80;
+    for (int lane = 0; lane < 4; lane++) start_stage(lane, -stretch, OVER_WAIT);
+
+    mask = (STATUS_STICKY | STATUS_RELEASED) & ~32'hF00;
+    forever begin
+      read_register(ADDR_STATUS, result);
+      if ((result & mask) !== 32'hF) fail($sformatf("STATUS reads %08h, expected every lane released and no sticky bit but fifo_error", result));
+      clear = '0;
+      done = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (laps_step(lane, result[8 + lane] === 1'b1, stretch)) clear[8 + lane] = 1'b1;
+        if (laps_stage[lane] != AGAIN_HELD || -entries_ahead(lane) < laps_end[lane]) done = 1'b0;
+      end
+      if (clear != '0) write_register(ADDR_STATUS_CLEAR, clear);
+      if (done) break;
+    end
+    note("every lane held its underflow for two laps");
+    check_status(32'hF, STATUS_STICKY | STATUS_RELEASED, "STATUS at the end");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   initial begin : main
     if (!$value$plusargs("period_ns=%f", period)) period = 12.5;
     if (!$value$plusargs("test=%s", test_name)) test_name = "fifo_underflow";
     period_ps = int'(period * 1000.0);
-    watchdog_ns = 150_000.0;
+    watchdog_ns = test_name == "fifo_laps" ? 250_000.0 : 150_000.0;
     $display("run %s, core_clk period %0.3f ns", test_name, period);
     #1;
     ready = 1'b1;
@@ -524,6 +677,7 @@ module control_rules_tb;
       "lms_set_load":        run_lms_set_load();
       "gain_step_write":     run_gain_step_write();
       "tracker_enable_edge": run_tracker_enable_edge();
+      "fifo_laps":           run_fifo_laps();
       default:               fail($sformatf("unknown run %s", test_name));
     endcase
     if (words_checked == 0) fail("no DAC word was checked");

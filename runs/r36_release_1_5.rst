@@ -49,20 +49,20 @@ Control rules), written from the specification. Every run fails on the RTL of
 5403fe9 and passes on the release RTL (Verilator, built as the sign-off builds
 its benches, seed 1):
 
-=================== ============================================================================ =======
-Run                 5403fe9: first failing check                                                 Release
-=================== ============================================================================ =======
-fifo_underflow      18 errors: STATUS 50 cycles into lane 2's underflow, after a clear written  PASS
+=================== ========================================================================== =======
+Run                 5403fe9: first failing check                                               Release
+=================== ========================================================================== =======
+fifo_underflow      18 errors: STATUS 50 cycles into lane 2's underflow, after a clear written PASS
                     while it lasts, reads 0001040f where 0000000f is due
-tracker_limit       28 errors: TRACKER_OFFSET reads 0x1E just after limit 5 was written with    PASS
+tracker_limit       28 errors: TRACKER_OFFSET reads 0x1E just after limit 5 was written with   PASS
                     the offset at 30, where 5 is due
-lms_set_load        17 errors: a set of zero taps requested at E0 + 43 with LMS on, 120 of 121  PASS
+lms_set_load        17 errors: a set of zero taps requested at E0 + 43 with LMS on, 120 of 121 PASS
                     DAC words after it not zero
-gain_step_write     10 errors: GAIN_STATUS 0x00500000 in turn 2 of the step, where 0x00600000   PASS
+gain_step_write     10 errors: GAIN_STATUS 0x00500000 in turn 2 of the step, where 0x00600000  PASS
                     is due
-tracker_enable_edge 1 error: an enable requested after E0 - 3 gave delays 0, +12, -12/64, where PASS
-                    +12, +12, -12 or 0, +12, +12 are due
-=================== ============================================================================ =======
+tracker_enable_edge 1 error: an enable requested after E0 - 3 gave delays 0, +12, -12/64,      PASS
+                    where +12, +12, -12 or 0, +12, +12 are due
+=================== ========================================================================== =======
 
 The mends, with their causes in the commit messages:
 

@@ -160,12 +160,37 @@ mutants, all and control                      29/30, 20/20   28/30, 18/20   29/3
 synthesized cells, placed cells               31,978, 35,393 32,405, 36,041 31,978, 35,353  32,405, 35,892
 ============================================= ============== ============== =============== ===============
 
+Release tries and the mutants' new test
+=======================================
+
+``signoff run signoff/aldan_scp.toml --release`` and the same for the compact
+outline were tried once on each layout of run 36, in its clone with its own
+output folder::
+
+   SIGNOFF PASS aldan_scp: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS aldan_scp_compact: 32 passed; not applicable: frozen, levels
+
+There the locked bench alone binds and caught 27 of 30 mutants and 17 of 20 in
+control logic. The draw of run 36 left three mutants of the elastic buffer's new
+write-side logic alive: write_ahead never set (draw 23), read_ahead ignored at a
+downward departure (91) and read_ahead never cleared (101). The fifo_laps run of
+control_rules_tb (14b5e71) runs every lane's clock fast over two laps of the
+pointer difference, then slow, back and slow again, and fails on a copy of the
+RTL with each of the three planted (8, 8 and 4 errors). The sign-off's bench,
+coverage and mutant checks on 14b5e71, in a clean clone::
+
+   PASS  mutants      2 of 2 items passed
+         all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+         control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+         survivor 7 (all): rtl/sync_cell.sv:11: u_lane2.u_elastic.u_overflow_sync.q inverted
+
+The one survivor is the overflow synchronizer that ``make elastic-proof`` proves
+to change no output.
+
 Not run or not met
 ==================
 
 * Main core_clk skew and insertion, above.
-* ``signoff run ... --release`` was not tried on either layout, and ``make
-  integration-figures`` was not run on 1.5.
-* The mutation draw left three survivors in the elastic buffer's new write-side
-  logic (write_ahead never set, draw 23; read_ahead ignored at a downward departure, draw 91; read_ahead never cleared, draw 101), besides the overflow synchronizer that ``make
-  elastic-proof`` proves to change no output.
+* ``make integration-figures`` was not run on 1.5, so the build tables of the
+  integration notes are still release 1.2's.
+* The lane reset's synchronous clear is not in the release (above).

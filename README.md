@@ -18,46 +18,67 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-Release 1.4, a candidate, is a new base of both outlines. Functional change 1,
-which release 1.3 carried as an edit of one layout, is now in the RTL of
-aldan_scp and aldan_scp_compact: CONTROL bit 13 selects offset-binary DAC samples
-(reset 1, so the bus carries 0x2000 in each sample during and after every core
-reset), STATUS bit 19 is a sticky clip flag, and the ID is 0x414C_4402
-(interface specification, section DAC format and clip flag). Both outlines are
-synthesized fresh and laid out anew on the floorplans, pins, power grids,
-constraints and limits of release 1.2. The tree stage fixes the clock-tree faults
-that 1.2 listed, and each outline carries 40 spare groups for a later metal-only
-change (plan, sections Clock trees and power and Spare cells; runs/r35_release_1_4.rst).
+Release 1.5, a candidate, mends at their cause six RTL defects that a
+verification pass of the 1.4 candidate found against the interface specification
+and the plan: fifo_error raised again on every lap of a lasting underflow (and of
+a lasting overflow), the tracker offset not held to a smaller limit and held only
+at the cycle's decision, an LMS update from pairs that the old taps formed landing
+on a newly loaded set, a GAIN_DATA write to the step in use waiting for the step's
+next first turn, a turn 0 without its step when tracker_enable changes on E0 + 1,
+and a PRBS count taken while the checker's clear moved several of its Gray bits.
+Each has a run of the new extra bench control_rules_tb (tb/README.rst, Control
+rules) that fails on 5403fe9 and passes on the release RTL, and the plan and the
+interface say what the RTL now does. `make signoff` runs the scan shift
+simulation on each outline's routed netlist, and the capture constraints time
+scan_en (runs/r36_release_1_5.rst).
+
+The seventh defect is not mended: a lane reset clears its lane's core side
+asynchronously while the combiner and the register port sample it on core_clk.
+The mend, [patches/lane_reset_sync_clear.patch](patches/lane_reset_sync_clear.patch)
+(`git apply` at this release's commit), brings the lane reset into core_clk
+through a two-flop synchronizer, and with it the locked top-level bench's resets
+run fails: it waits for a reset lane to leave the DAC only 12 cycles after the
+reset starts, which only the asynchronous clear meets. A failing run also stops
+the sign-off's coverage and mutant checks, so the release keeps the asynchronous
+clear until that bench allows the synchronizer's two or three cycles.
+
+Run 36 is a clean-clone `make signoff RECORD=--record THREADS=8` of 01249f1 (the
+compact outline's steps at 862488f, which adds only its views), its steps split
+over three clones. It gave **SIGNOFF PASS (30 checks)** for aldan_scp and for
+aldan_scp_compact. Twelve of the thirteen own steps passed. The main outline's
+layout check fails on core_clk (skew 0.728 ns, insertion 3.554 ns against 0.6 and
+3.5 ns), so 1.5 stays a candidate. The compact outline now meets its clock-tree
+limits (0.404 and 3.225 ns). `signoff run ... --release`, tried once on each
+layout in its clone with its own output folder, gave **SIGNOFF PASS** with 32
+checks for each (the three hand-off faults refused, 23 of 23 figures held to
+runs/signoff.csv).
+
+| Figure | aldan_scp, run 36 | aldan_scp_compact, run 36 | aldan_scp, run 35 (1.4) | aldan_scp_compact, run 35 (1.4) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Own steps | 4 of 5 (clock trees) | 5 of 5 | 7 of 8 (planted faults unfinished) | 4 of 5 (clock trees) |
+| Setup, worst of every mode and corner | +0.447 ns | +0.434 ns | +0.421 ns | +0.444 ns |
+| Hold, worst | +0.160 ns | +0.105 ns | +0.104 ns | +0.134 ns |
+| Power, workload (estimate) | 102.76 mW | 103.99 mW | 104.05 mW | 103.34 mW |
+| core_clk skew, insertion (own script) | **0.728, 3.554 ns (over)** | 0.404, 3.225 ns | 0.453, 3.117 ns | 0.660, 3.647 ns (over) |
+| Lane skew worst, insertion latest | 0.318 ns (lane 1), 2.078 ns | 0.253 ns (lane 3), 2.108 ns | 0.206 ns, 2.038 ns | 0.328 ns, 2.061 ns |
+| Port skew of core_clk, shift and capture | 0.636 ns | 0.828 ns | 0.725 ns | 0.480 ns |
+| Judged clock-tree pins, worst slew at tt | 0.109 ns | 0.135 ns | 0.119 ns | 0.144 ns |
+| Register clock-pin slew at tt (sign-off) | 121.8 ps | 121.3 ps | 113.5 ps | 115.8 ps |
+| scan_en to every SCE pin in capture, setup and hold | +22.20, +1.225 ns | +21.80, +1.234 ns | not timed | not timed |
+| Scan shift on the routed netlist | 1,512 cycles, 8 of 8 chains | 1,510 cycles, 8 of 8 chains | placed netlist only | placed netlist only |
+| Mutants, all and control | 28 of 30 (1 set aside), 18 of 20; 29 of 30, 20 of 20 with fifo_laps (14b5e71) | 28 of 30 (1 set aside), 18 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Placed utilization (target) | 46.54% (46) | 59.65% (60) | 46.44% | 59.55% |
 
 ![Spare groups on the placed layout](runs/aldan_scp_spares.png)
 
-Run 35 is a clean clone of 71f734b signed off with `make signoff RECORD=--record
-THREADS=8`, its steps split over two clones side by side: the main outline's with
-the four-state, SRAM gate and planted-fault steps in one, the compact's in the
-other (runs/r35_release_1_4.rst). It gave **SIGNOFF PASS (30 checks)** for
-aldan_scp, and seven of its eight own steps passed; the planted-fault step
-was still running when this was written. For aldan_scp_compact it gave
-**SIGNOFF PASS (30 checks)** as well. The main outline holds every figure of release 1.2 and meets
-the new slew target at every register, latch, clock gate, clock mux and SRAM
-clock pin and the dac_fclk buffer. The compact outline misses core_clk skew
-(0.660 ns against 0.6 ns) and insertion (3.647 ns against 3.5 ns, aim 3.3 ns),
-so its clock-tree step fails and 1.4 stays a candidate. `signoff run ...
---release` was not tried on either layout.
+### Release 1.4
 
-| Figure | aldan_scp, run 35 | aldan_scp_compact, run 35 | aldan_scp, release 1.2 | aldan_scp_compact, release 1.2 |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| Setup, worst of every mode and corner | +0.421 ns | +0.444 ns | +0.447 ns | +0.452 ns |
-| Hold, worst | +0.104 ns | +0.134 ns | +0.107 ns | +0.091 ns |
-| Power, workload (estimate) | 104.05 mW | 103.34 mW | 103.06 mW | 102.35 mW |
-| core_clk skew, insertion (own script) | 0.453, 3.117 ns | 0.660, 3.647 ns (over) | 0.485, 3.142 ns | 0.354, 3.421 ns |
-| Lane skew worst, insertion latest | 0.206 ns (lane 1), 2.038 ns | 0.328 ns (lane 3), 2.061 ns | 0.339 ns, 2.089 ns | 0.338 ns, 2.131 ns |
-| Port skew of core_clk, shift and capture | 0.725 ns | 0.480 ns | 0.768 ns | 0.600 ns |
-| Judged clock-tree pins, worst slew at tt | 0.119 ns | 0.144 ns | 0.243 ns (gate CLK) | 0.273 ns (gate CLK) |
-| Register clock-pin slew at tt (sign-off) | 113.5 ps | 115.8 ps | 136.9 ps | 113.7 ps |
-| Spare groups, cells | 40, 520 | 40, 520 | none | none |
-| Placed utilization (target) | 46.44% (46) | 59.55% (60) | 46.34% | 59.39% |
-| ECO clock moves and hand-overs, undo steps | 0, 0; 0, 0, 0 | 0, 0; 0, 0, 1 | 1, 0; 0, 0, 0 | 0, 0; 0, 0, 0 |
+Release 1.4 (candidate 71f734b, run 35) folded functional change 1 into the RTL
+of both outlines, fixed the clock-tree faults of 1.2 at the tree stage and placed
+40 spare groups on each outline (runs/r35_release_1_4.rst). Both outlines gave
+SIGNOFF PASS with 30 checks; the compact outline missed core_clk skew and
+insertion.
 
 ### Release 1.3
 
@@ -155,30 +176,36 @@ cycle.
 
 These hold for every configuration unless one is named.
 
-* aldan_scp_compact misses two clock-tree limits: core_clk skew is 0.660 ns and
-  insertion 3.647 ns at ss (run 35), against the specification's 0.6 ns and
-  3.5 ns and the 3.3 ns aim, where release 1.2 had 0.354 and 3.421 ns. Its own
-  clock-tree step therefore fails. On the compact placement three register port
-  gates have 9 to 16 registers spread over 1 to 2 mm. Left to the builder, they
-  make it balance the whole tree at 8 to 9 levels; hung by hand, their gates
-  drove 0.548 ns at ss into their buffers, over the 0.5 ns limit, or, halved
-  into trees, they came 0.2 ns after the other sinks. Release 1.4 stays a
-  candidate until this is fixed.
+* aldan_scp misses two clock-tree limits: core_clk skew is 0.728 ns and
+  insertion 3.554 ns at ss (run 36), against the specification's 0.6 ns and
+  3.5 ns (aim 3.3 ns), where release 1.4 had 0.453 and 3.117 ns. Its own
+  clock-tree step therefore fails. On the placement of the release 1.5 netlist
+  every clustering trial of the tree stage estimated 3.75 ns or more, and the
+  tree is late as a whole: 863 of 4,560 sinks arrive after 3.5 ns, along seven
+  builder levels of about 0.5 ns below the trunk buffer. The skew comes from one
+  SRAM clock pin (lane 3's trim port 0 at 2.826 ns; the next sink is at
+  2.955 ns). Release 1.5 stays a candidate until this is fixed.
+* The seventh defect of the 1.4 candidate's verification is not mended: a lane
+  reset clears the lane's pair, released bit and event registers on the core side
+  asynchronously, while the combiner and the register port, which only the core
+  reset clears, go on sampling them, so one pair or one STATUS read can catch the
+  clear in mid-change. The mend waits in patches/ because the locked top-level
+  bench's resets run fails on it (Status).
 * The inputs of the trees' own buffers and inverters are not among the pins that
   the slew target names (register, latch, clock gate, clock mux and SRAM clock
-  pins and the dac_fclk buffer, which all meet 150 ps at tt). 622 of them on the
-  main layout and 372 on the compact read over 150 ps at tt, up to 0.230 and
-  0.273 ns, mostly at the builder's upper levels with wires of up to 1 mm.
-  Bounding the builder's spacing to 400 um took core_clk to 12 to 14 levels and
-  4.51 ns.
-* The SRAM clock pins read up to 0.052 ns at tt on the main layout (12 of 14
-  within the 0.04 ns aim) and up to 0.073 ns on the compact (11 of 14), in the
-  views' terms (`make sram-slew-final`, run 35). The ones over are trims' port 1
+  pins and the dac_fclk buffer, which all meet 150 ps at tt). 521 of them on the
+  main layout and 458 on the compact read over 150 ps at tt, up to 0.274 and
+  0.267 ns, mostly at the builder's upper levels and the register port groups'
+  buffers. Bounding the builder's spacing to 400 um took core_clk to 12 to 14
+  levels and 4.51 ns (release 1.4).
+* The SRAM clock pins read up to 0.066 ns at tt on the main layout (11 of 14
+  within the 0.04 ns aim) and up to 0.073 ns on the compact (10 of 14), in the
+  views' terms (`make sram-slew-final`, run 36). The ones over are trims' port 1
   pins, whose feed crosses the trims' channel.
-* On the compact layout the ECO stage still put one delay buffer ahead of a gated
-  group that came early on the routed wires (its undo steps 0, 0 and 1), and on
-  the main layout it sized one clock buffer up. It moved and handed over no
-  clock leaf on either.
+* On the compact layout the ECO stage put one delay buffer ahead of a gated
+  group that came early on the routed wires, and left one clock buffer with a pin
+  over its 0.2 ns aim at ss. On the main layout it repaired hold from +0.098 to
+  +0.162 ns at its own reading. It moved and handed over no clock leaf on either.
 * A spare group is a cluster 15 to 30 um across over 4 to 8 rows, since a whole
   group needs 45 um of free row. The spare xor2_2 takes its B input from the tie
   cell's HI output, because with both inputs on one net the router put two cuts
@@ -209,6 +236,31 @@ These hold for every configuration unless one is named.
   fails `make gate-assertions` (tb/README.rst). The extra bench's fifo_events run
   catches a third that run 24 drew. The bench, coverage and mutant figures that
   bind at a release count the locked bench alone.
+* Run 36's draw left three mutants of the elastic buffer's new write-side logic
+  alive (rtl/elastic_buffer.sv, write_ahead and read_ahead: a lasting departure
+  reported on every lap, or a new one not reported). The fifo_laps run of
+  control_rules_tb, added after run 36 (14b5e71), fails on a copy of the RTL
+  with each of them planted, and the sign-off's bench, coverage and mutant checks
+  on that commit (the same draw) then caught 29 of 30 (1 set aside) and 20 of
+  20, the one survivor being the overflow synchronizer above. At a release the
+  locked bench alone binds, and there it catches 27 of 30 and 17 of 20 (run 36's
+  release tries).
+* The tracker models of the locked bench and of the reference model hold the
+  offset to the limit only at the cycle's decision, so they would disagree with
+  the RTL if a smaller limit were written while the offset is larger; the locked
+  runs keep the limit fixed within a cycle, and control_rules_tb's tracker_limit
+  run checks that case through the ports (with the notch off, so the read restart
+  that such a move can cause is not checked there).
+* The first turn start after gain_run is set reads table word 0 on E0 + 4, one
+  edge later than the other turn starts, so a write of word 0 that lands on
+  E0 + 4 is still used by that turn.
+* A TRACKER_CONTROL or tracker_enable change that lands on E0 + 1 is used from
+  the next turn start, and a NOTCH_DELAY write that lands there by this turn
+  start. The interface allows either for a write whose reg_ack comes after E0.
+* PRBS_ERRORS follows the count again only on a rise of the lane's echoed enable.
+  An enable bit cleared for less than about three cycles, which the register port
+  cannot produce, could leave the lane side unaware of it and the count reading 0
+  until the next clear and set.
 * Change 1's clip flag: six of the 16 faults that `make change-faults` plants are
   seen by the dac_clip run alone, and the campaign runs one seed from a zero
   start.
@@ -222,35 +274,36 @@ These hold for every configuration unless one is named.
 
 ## Targets and results
 
-Figures from run 35 (release 1.4 candidate, 71f734b) for both outlines, with
-release 1.2's from run 32 beside them. Those that depend on the SRAM timing or
+Figures from run 36 (release 1.5 candidate) for both outlines, with run 35's
+(release 1.4 candidate) beside them. Those that depend on the SRAM timing or
 power views, which are typical-only, are estimates.
 
-| Target | Limit | aldan_scp, run 35 | aldan_scp_compact, run 35 | aldan_scp, run 32 (1.2) | aldan_scp_compact, run 32 (1.2) | Source |
+| Target | Limit | aldan_scp, run 36 | aldan_scp_compact, run 36 | aldan_scp, run 35 (1.4) | aldan_scp_compact, run 35 (1.4) | Source |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
-| Power, workload | at most 105 mW (goal) | 104.05 mW (estimate) | 103.34 mW (estimate) | 103.06 mW (estimate) | 102.35 mW (estimate) | sign-off power |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
+| Power, workload | at most 105 mW (goal) | 102.76 mW (estimate) | 103.99 mW (estimate) | 104.05 mW (estimate) | 103.34 mW (estimate) | sign-off power |
 | DAC throughput | 2 samples a cycle | 2.0 | 2.0 | 2.0 | 2.0 | bench, workload run |
 | Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | 22 (20 to 22) | 22 (20 to 22) | bench, every latency run |
 | Latency spread over resets and lane phases | 0 | 0 | 0 | 0 | 0 | bench, every latency run |
-| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.421 ns worst (func ss) | +0.444 ns | +0.447 ns | +0.452 ns | sign-off |
-| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.104 ns worst (ff) | +0.134 ns | +0.107 ns | +0.091 ns | sign-off |
-| Port skew, core_clk in shift and capture | 1.2 ns (1.142 ns kept from 1.0) | 0.725 ns | 0.480 ns | 0.768 ns | 0.600 ns | sign-off clocks |
-| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.656 ns, spread at most 0.172 ns | at most 2.246 ns, spread at most 0.403 ns | at most 2.634 ns, spread at most 0.155 ns | at most 2.327 ns, spread at most 0.412 ns | own script |
-| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns; compact at most 3.3 ns) | 0.453 ns, 3.117 ns | **0.660 ns, 3.647 ns, missed** | 0.485 ns, 3.142 ns | 0.354 ns, 3.421 ns | own script |
-| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.206 ns, 2.038 ns | at most 0.328 ns, 2.061 ns | at most 0.339 ns, 2.089 ns | at most 0.338 ns, 2.131 ns | own script |
-| Clock-tree pin slew at tt (register, latch, gate, mux, SRAM clock pins, dac_fclk buffer) | 150 ps | 119 ps worst, 0 over | 144 ps worst, 0 over | 243 ps worst, 10 over | 273 ps worst, 4 over | own script |
-| Tree buffer inputs over 150 ps at tt | figure | 622 (up to 0.230 ns) | 372 (up to 0.273 ns) | 504 (up to 0.293 ns) | 541 (up to 0.273 ns) | own script |
-| Register clock-pin slew at tt | 150 ps | 113.5 ps | 115.8 ps | 136.9 ps | 113.7 ps | sign-off clocks |
-| Clock gates' enable paths, func ss | met | +2.442 ns worst, 69 gates | +3.316 ns worst, 69 gates (working build of the same layout) | +3.765 ns worst, 69 gates | +4.222 ns worst, 69 gates | own script |
-| SRAM address and mask pin slew at tt | 0.04 ns | 0.0331 ns, 0 of 120 over | 0.0347 ns, 0 of 120 over | 0.0318 ns, 0 of 120 over | 0.0320 ns, 0 of 120 over | own script |
-| SRAM clock pin slew at tt | aim 0.04 ns | 0.052 ns worst, 12 of 14 within | 0.073 ns worst, 11 of 14 within | 0.123 ns worst, 0 of 14 within | 0.123 ns worst | own script |
-| Utilization, placed database with the spares | 46% (main), 60% (compact) | 46.44% | 59.55% | 46.34% | 59.39% | own script |
+| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.447 ns worst | +0.434 ns | +0.421 ns | +0.444 ns | sign-off |
+| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.160 ns worst (ff) | +0.105 ns | +0.104 ns | +0.134 ns | sign-off |
+| scan_en in capture, to every SCE pin | met (1.0 ns min, 12.0 ns max budget) | +22.20 ns setup, +1.225 ns hold | +21.80 ns, +1.234 ns | not timed | not timed | sign-off |
+| Port skew, core_clk in shift and capture | 1.2 ns (1.142 ns kept from 1.0) | 0.636 ns | 0.828 ns | 0.725 ns | 0.480 ns | sign-off clocks |
+| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.619 ns, spread at most 0.355 ns | at most 2.726 ns, spread at most 0.173 ns | at most 2.656 ns, spread at most 0.172 ns | at most 2.246 ns, spread at most 0.403 ns | own script |
+| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns; compact at most 3.3 ns) | **0.728 ns, 3.554 ns, missed** | 0.404 ns, 3.225 ns | 0.453 ns, 3.117 ns | **0.660 ns, 3.647 ns, missed** | own script |
+| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.318 ns, 2.078 ns | at most 0.253 ns, 2.108 ns | at most 0.206 ns, 2.038 ns | at most 0.328 ns, 2.061 ns | own script |
+| Clock-tree pin slew at tt (register, latch, gate, mux, SRAM clock pins, dac_fclk buffer) | 150 ps | 109 ps worst, 0 over | 135 ps worst, 0 over | 119 ps worst, 0 over | 144 ps worst, 0 over | own script |
+| Tree buffer inputs over 150 ps at tt | figure | 521 (up to 0.274 ns) | 458 (up to 0.267 ns) | 622 (up to 0.230 ns) | 372 (up to 0.273 ns) | own script |
+| Register clock-pin slew at tt | 150 ps | 121.8 ps | 121.3 ps | 113.5 ps | 115.8 ps | sign-off clocks |
+| Clock gates' enable paths, func ss | met | +4.853 ns worst, 69 gates | +4.245 ns worst, 69 gates | +2.442 ns worst, 69 gates | +3.316 ns worst, 69 gates | own script |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.0302 ns, 0 of 120 over | 0.0336 ns, 0 of 120 over | 0.0331 ns, 0 of 120 over | 0.0347 ns, 0 of 120 over | own script |
+| SRAM clock pin slew at tt | aim 0.04 ns | 0.066 ns worst, 11 of 14 within | 0.073 ns worst, 10 of 14 within | 0.052 ns worst, 12 of 14 within | 0.073 ns worst, 11 of 14 within | own script |
+| Utilization, placed database with the spares | 46% (main), 60% (compact) | 46.54% | 59.65% | 46.44% | 59.55% | own script |
 | Outline | 2:1, long side east-west; compact die at most 3.44 mm² | 2955.96 by 1496.00 um | 2606.36 by 1319.20 um, 3.438 mm² | same | same | final DEF |
-| Static IR drop, SRAMs at 5 mW | at most 3% | 0.93%, 16.7 mV (estimate) | 1.01%, 18.1 mV (estimate) | 0.91%, 16.5 mV | 0.99%, 17.8 mV | sign-off ir |
-| Cells | planned 37,000 | 31,978 synthesized, 35,393 placed (520 spares) | 31,978 synthesized, 35,353 placed (520 spares) | 31,945, 34,900 | 31,945, 34,833 | sign-off size, flow report |
-| Coverage, lines and branches | 90% | 99.06% and 98.66% | 99.06% and 98.66% | 99.04% and 98.66% | 99.04% and 98.66% | sign-off coverage |
-| Mutants, all and control | 85%, 70% | 29 of 30 (1 set aside), 28 of 30 by the locked bench alone; 20 of 20 | 29 of 30 (1 set aside), 28 of 30 by the locked bench alone; 20 of 20 | 29 of 30, 28 of 30 by the locked bench; 20 of 20 | same | sign-off mutants |
+| Static IR drop, SRAMs at 5 mW | at most 3% | 0.92%, 16.6 mV (estimate) | 0.98%, 17.6 mV (estimate) | 0.93%, 16.7 mV | 1.01%, 18.1 mV | sign-off ir |
+| Cells | planned 37,000 | 32,405 synthesized, 36,041 placed (520 spares) | 32,405 synthesized, 35,892 placed (520 spares) | 31,978, 35,393 | 31,978, 35,353 | sign-off size, flow report |
+| Coverage, lines and branches | 90% | 98.90% and 98.48% | 98.90% and 98.48% | 99.06% and 98.66% | 99.06% and 98.66% | sign-off coverage |
+| Mutants, all and control | 85%, 70% | 28 of 30 (1 set aside), 27 of 30 by the locked bench alone; 18 of 20 (17 by the locked bench); with fifo_laps (14b5e71) 29 of 30 and 20 of 20 | 28 of 30, 27 by the locked bench; 18 of 20, 17 by the locked bench | 29 of 30 (1 set aside), 28 of 30 by the locked bench alone; 20 of 20 | same | sign-off mutants |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
 
 In shift and capture the clock-tree script reports the lane parts of core_clk as
@@ -266,6 +319,7 @@ come from the receivers, which is what the limits protect.
 | 1.2 | db09bbf | run 32, a clean-clone `make signoff` of db09bbf, both configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; own steps 10 of 10; release try 32 checks each |
 | 1.3 | a918ae3 | run 34, a clean-clone `make signoff` of a918ae3, all three configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; aldan_scp_eco1 (change 1) SIGNOFF OPEN, not signed off: 30 checks, equiv open (a listed command fault, the equivalence checker standing in); own steps 19 of 19; release try of aldan_scp_eco1 SIGNOFF FAIL on that item alone, 32 checks passed |
 | 1.4 (candidate) | 71f734b | run 35, a clean-clone `make signoff` of 71f734b, its steps split over two clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 7 passed and the planted faults still running; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; release tries not run |
+| 1.5 (candidate) | 862488f | run 36, clean-clone `make signoff` of 01249f1 (compact steps at 862488f), its steps split over three clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 5 of 5; third clone 3 of 3; release try 32 checks each |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
@@ -282,8 +336,11 @@ The 1.4 candidate is commit 71f734b, and the commits after it change only
 records, documents and runs/signoff.csv, which run 35 wrote. Its clones were
 checked out at 57a21d9 for their layouts and sign-off runs and moved to
 71f734b, which changes only the clock-tree check, before their layout checks;
-the layouts are byte for byte those that the working build made at 71f734b. Each
-release's commit builds as it is, with the flow of its own commit. Release 1.1's commit 6bbc2ca, checked out beside
+the layouts are byte for byte those that the working build made at 71f734b. The 1.5
+candidate is commit 862488f, which adds only the compact outline's views to
+01249f1, where its layouts were made. The commits after it change only records,
+documents, runs/signoff.csv (merged from run 36's two clones) and the pictures.
+Each release's commit builds as it is, with the flow of its own commit. Release 1.1's commit 6bbc2ca, checked out beside
 1.2's, built again through synthesis and detailed placement, and its floorplan
 check passed 75 of 75.
 
@@ -307,9 +364,12 @@ run 24's identical layout, with the same verdict. For 1.2 the same holds for bot
 configurations of run 32, with all ten own steps, and the release run was tried
 once on each layout in that clone, each with its own output folder:
 **SIGNOFF PASS** with 32 checks for aldan_scp (the three hand-off faults refused,
-23 of 23 figures held) and the same for aldan_scp_compact. The bench,
-coverage and mutant figures of a release run count the locked bench alone, which
-catches 28 of the 30 mutants drawn.
+23 of 23 figures held) and the same for aldan_scp_compact. Release 1.4's layouts
+were not tried. For the 1.5 candidate the release run was tried once on each
+layout of run 36, in its clone with its own output folder, and gave **SIGNOFF
+PASS** with 32 checks for each. The bench, coverage and mutant figures of a
+release run count the locked bench alone, which catches 27 of the 30 mutants
+drawn for 1.5 (28 of 30 for 1.2).
 
 ## Building
 
@@ -319,14 +379,16 @@ The test command, run by CI from a clean clone, is
 
 It runs the reference model's tests, synthesis, the four-state reset check, the
 elastic buffer proof, the layout to detailed placement, the floorplan check, the
-equivalence of the placed netlist with the RTL, the scan shift simulation, early
+equivalence of the placed netlist with the RTL, the scan shift simulation on the
+placed netlist, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks,
 then places the compact outline, checks its floorplan and runs early sign-off on
 it, and parses every .rst file, 14 steps in one chain whose last line counts
-them. `.ci/run` in a clean clone of 57a21d9 with an empty HOME passed 14 of 14 steps in 27 minutes beside the two sign-off runs of run 35 (23 minutes for d30e1ae beside two others); alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+them. `.ci/run` in a clean clone of 862488f with an empty HOME passed 14 of 14 steps in 27 minutes beside run 36's sign-off runs; alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
-the project's own scripts. Each stage is redone only when the content of its
+the project's own scripts, the scan shift simulation on each routed netlist
+among them. Each stage is redone only when the content of its
 inputs changes. THREADS sets the thread count (4 by default); a layout repeats
 exactly at a fixed count. `CONFIGURATION=aldan_scp_compact` selects the compact
 outline for any target (settings in flow/config, results under
@@ -335,12 +397,13 @@ build/aldan_scp_compact); `make signoff` builds and signs off both.
 | Target | What it does |
 |---|---|
 | `make ci` | the CI steps above, counted on its last line |
-| `make signoff` | the whole flow and sign-off of both outlines, with the SRAM pin slews, layout checks, scan shift and routed-netlist equivalence of each, and the four-state, SRAM gate and planted-fault steps; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | the whole flow and sign-off of both outlines, with the SRAM pin slews, layout checks, routed scan shift and routed-netlist equivalence of each, and the four-state, SRAM gate and planted-fault steps; `RECORD=--record` renews runs/signoff.csv |
 | `make bench` | the sign-off bench, coverage and mutant checks on the RTL |
 | `make bench-run RUN=name` | one bench run, built as the sign-off builds it (`BENCH_RTL`, `ARGS` for a changed copy) |
 | `make model` | the reference model's tests and a check of the committed cases |
 | `make elastic-proof` | the proof that the overflow synchronizer's surviving mutant changes no output |
 | `make synth`, `make equivalence`, `make xcheck`, `make scan-sim`, `make early` | single steps of CI |
+| `make scan-sim-final` | the scan shift simulation through every chain of the routed netlist (an own step of `make signoff`) |
 | `make final`, `make gds`, `make layout-checks` | the routed layout, its GDS, and the clock-tree, Gray-crossing, utilization, gate-enable and spare-cell scripts |
 | `make final-equivalence` | the routed netlist, clock trees, repairs and spare cells in, proved equal to the RTL |
 | `make check-spares`, `make spare-picture` | every spare group complete, fixed, tied and unconnected on the routed layout; runs/CONFIGURATION_spares.png |
@@ -365,7 +428,8 @@ to `build/`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, four-state reset check, scan shift bench |
+| tb/ | top-level testbench, extra benches (clock-gated groups, control rules), four-state reset check, scan shift bench |
+| patches/ | an RTL mend that the release does not apply, with its reason |
 | model/ | bit-exact reference model and case generator |
 | tests/cases/ | cases generated by the model |
 | constraints/ | SDC for func, shift and capture |

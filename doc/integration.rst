@@ -3,23 +3,23 @@ Aldan-SCP integration
 =========================
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
-sky130hd layout of 34,900 placed cells by the flow's count (54,171 by the
-sign-off command's, run 32) and seven SRAM macros, routed on met1 to met4, with its
+sky130hd layout of 36,041 placed cells by the flow's count (58,447 by the
+sign-off command's, run 36) and seven SRAM macros, routed on met1 to met4, with its
 own grid inside a met4 and met5 ring. The chip places it as a macro and joins it on
 all four edges. Its function, clocks and budgets are set out in the plan
 (*Aldan-SCP block plan*), and its ports and registers in the interface
 specification (*Aldan-SCP interface*).
 
-The views in views/ are those of release 1.4's layouts (run 35, a fresh-clone
-``make signoff`` of commit 71f734b), which fold functional change 1 into the RTL,
-carry the spare cells below and have the clock trees of that release. The pins,
-outline, grid and constraints are those of release 1.2. The tables of this
-document that a build prints still come from run 32 (``make signoff`` of
-commit db09bbf in a fresh clone, release 1.2), unless a table names another run,
-since ``make integration-figures`` has not yet been run on release 1.4's
-layouts. They describe a layout whose views are replaced. The main figures of
-both outlines of 1.4 are in the README and in *Run 35: release 1.4 candidate,
-change 1 in the RTL of both outlines*. Every table that a build gives is printed by
+The views in views/ are those of release 1.5's layouts (run 36, fresh clones of
+commits 01249f1 and 862488f), whose RTL mends six defects of release 1.4 and whose
+capture constraints time scan_en. The pins, outline, grid and constraints of the
+other modes are those of release 1.2. The tables of this document that a build
+prints still come from run 32 (``make signoff`` of commit db09bbf in a fresh
+clone, release 1.2), unless a table names another run, since ``make
+integration-figures`` has not yet been run on the layouts of releases 1.4 and
+1.5. They describe a layout whose views are replaced. The main figures of both
+outlines of 1.5 are in the README and in *Run 36: release 1.5 candidate, six RTL
+defects mended, routed scan shift*. Every table that a build gives is printed by
 ``make integration-figures`` in the form used here, together with the files it was
 read from, and the tables here were printed in that clone. Sign-off figures come
 from the sign-off command's report of the same run, whose verdict was PASS with

@@ -332,8 +332,8 @@ change only records, documents, the pictures, runs/signoff.csv, which run 32
 wrote, and the congestion map's script and make target, which no build or
 sign-off step calls. Release 1.3 is commit a918ae3, and the commits after it, up to the work
 on 1.4, change only records, documents and runs/signoff.csv, which run 34 wrote.
-The 1.4 candidate is commit 71f734b, and the commits after it change only
-records, documents and runs/signoff.csv, which run 35 wrote. Its clones were
+The 1.4 candidate is commit 71f734b, and the commits after it, up to the work
+on 1.5, change only records, documents and runs/signoff.csv, which run 35 wrote. Its clones were
 checked out at 57a21d9 for their layouts and sign-off runs and moved to
 71f734b, which changes only the clock-tree check, before their layout checks;
 the layouts are byte for byte those that the working build made at 71f734b. The 1.5

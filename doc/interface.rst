@@ -233,11 +233,11 @@ Host write to the step in use      The gain in use does not change until the nex
 A GAIN_DATA write never waits. Counting the first core_clk edge at which reg_req is
 high as edge 1, the word is written on edge 5 and reg_ack rises on edge 7, so the
 write lands two edges before the one that raises reg_ack. At every turn start the
-schedule reads the word of that turn's step on edge E0 + 3, where E0 is the edge on
-which rev_sync is launched (the block registers it on E0 + 1). A write that lands on
-E0 + 3 or earlier is used by that turn, the one on E0 + 3 through the forward. A
-write that lands on E0 + 4 or later is used from the next turn start that reads
-that word.
+schedule reads the word of that turn's step on edge E0 + 3 (E0 + 4 at the first
+turn start seen with gain_run set), where E0 is the edge on which rev_sync is
+launched (the block registers it on E0 + 1). A write that lands on that edge or
+earlier is used by that turn, one on that edge through the forward. A later write
+is used from the next turn start that reads that word.
 
 Registers
 ---------

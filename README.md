@@ -251,9 +251,6 @@ These hold for every configuration unless one is named.
   runs keep the limit fixed within a cycle, and control_rules_tb's tracker_limit
   run checks that case through the ports (with the notch off, so the read restart
   that such a move can cause is not checked there).
-* The first turn start after gain_run is set reads table word 0 on E0 + 4, one
-  edge later than the other turn starts, so a write of word 0 that lands on
-  E0 + 4 is still used by that turn.
 * A TRACKER_CONTROL or tracker_enable change that lands on E0 + 1 is used from
   the next turn start, and a NOTCH_DELAY write that lands there by this turn
   start. The interface allows either for a write whose reg_ack comes after E0.

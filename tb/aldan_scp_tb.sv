@@ -2037,9 +2037,15 @@ module aldan_scp_tb;
     wait_cycles(2 * turn_length);
   endtask
 
+  // An enabled lane whose zero window has not yet begun (a reset that has not yet reached the
+  // DAC) still shows its old words: it counts as back only after that window has begun.
   task automatic wait_lanes_active(logic [3:0] lanes, int limit, string what);
     int deadline;
     deadline = cycle + limit;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane] && tag_enabled[lane] && tag_zero_from[lane] != FAR && tag_zero_from[lane] >= cycle)
+        wait_until_cycle(tag_zero_from[lane] + 1);
+    end
     while (cycle < deadline) begin
       @(posedge core_clk);
       if ((!lanes[0] || tag_active[0]) && (!lanes[1] || tag_active[1]) &&

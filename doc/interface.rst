@@ -54,7 +54,13 @@ Lane resets and bring-up
 ------------------------
 
 lane_rst_nN resets lane N on both sides of its elastic buffer while the rest of the
-block runs on. After a lane reset or a core reset the lane is aligned by the
+block runs on. The lane's write side is reset at once. The core side takes
+lane_rst_nN through a two-flop synchronizer and clears its registers on core_clk
+edges: counting the first core_clk edge that finds lane_rst_nN low as edge 1, the
+lane sends zeros to the combiner and STATUS.released N reads 0 from edge 3 on, and
+counting the first edge that finds it high again as edge 1, the core side runs
+again from edge 3. An edge that meets the change of lane_rst_nN too closely may
+take it one edge later. After a lane reset or a core reset the lane is aligned by the
 handshake of the plan (Fixed latency). The core side arms the lane 8 cycles after
 the first turn start that it sees, which is the first whose rev_sync is launched on
 the first core_clk edge after the end of a lane reset or on the second after the end
@@ -265,7 +271,8 @@ The live bits of STATUS change on these edges, with E0 as above:
 Bit           Edge
 ============= ====================================================================
 released      set on E0 + 8 of the turn in which the lane is released, and
-              cleared on E0 + 8 of a turn whose check finds no marker (slip)
+              cleared on E0 + 8 of a turn whose check finds no marker (slip),
+              or on edge 3 of a lane reset (Lane resets and bring-up)
 notch_filled  set on the 514th core_clk edge after the end of a core reset, which
               writes the line's last word
 prbs_locked   set or cleared on the second or third core_clk edge after the

@@ -424,7 +424,8 @@ The lane clocks have the frequency of core_clk but an unknown, drifting phase,
 so they are asynchronous to core_clk and to each other. Every crossing is one of:
 a Gray pointer or handshake bit through a two-flop synchronizer (``sync_cell``),
 elastic-buffer words whose read follows from the lane's synchronized
-acknowledgement, a reset through its synchronizer (``reset_sync``), the PRBS count
+acknowledgement, a reset through its synchronizer (``reset_sync``, or
+``u_core_clear_sync`` for a lane reset's synchronous clear of its core side), the PRBS count
 as a Gray code through synchronizers, taken only while the core's enable and the
 lane's echoed enable are both high, or a static control that the host changes
 only with the lane idle (trim and PRBS enable are read on the core side; the PRBS
@@ -438,7 +439,12 @@ Resets
 ======
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through a ``reset_sync`` in each clock domain that it reaches.
+through a ``reset_sync`` in each clock domain that it reaches. The one exception is
+a lane reset on the core side: the combiner and the register port, which only the
+core reset clears, sample the lane's pair, release and events on every core_clk
+edge, so there the lane reset goes through a two-flop synchronizer
+(``u_core_clear_sync``) whose output clears those registers synchronously, from
+the third core_clk edge after lane_rst_nN falls until the third after it rises.
 
 =========== =================================== ===========================
 Reset       Clears                              Minimum low time

@@ -14,6 +14,7 @@ module elastic_buffer (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_clear,
   input  logic        rev_pulse,
   output logic [23:0] line_pair,
   output logic        released,
@@ -194,6 +195,8 @@ module elastic_buffer (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       turn_delay <= '0;
+    end else if (core_clear) begin
+      turn_delay <= '0;
     end else begin
       turn_delay <= {turn_delay[CHECK_SLOT-1:1], rev_pulse};
     end
@@ -243,7 +246,7 @@ module elastic_buffer (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       arm_window <= 1'b0;
-    end else if (rev_pulse) begin
+    end else if (core_clear || rev_pulse) begin
       arm_window <= 1'b0;
     end else if (check_slot) begin
       arm_window <= 1'b1;
@@ -257,7 +260,7 @@ module elastic_buffer (
       released <= 1'b0;
       read_pointer <= '0;
       read_gray <= '0;
-    end else if (read_stop) begin
+    end else if (core_clear || read_stop) begin
       arm <= 1'b0;
       reading <= 1'b0;
       released <= 1'b0;
@@ -302,6 +305,7 @@ module elastic_buffer (
   logic read_passed;
   logic write_passed;
   logic underflow;
+  logic fifo_error_found;
 
   assign read_passed = !underflow_seen_q && read_gap[3:2] == 2'b11;
   assign write_passed = underflow_seen_q && read_gap[3:2] == 2'b00;
@@ -310,19 +314,35 @@ module elastic_buffer (
     if (!core_rst_n) begin
       overflow_toggle_seen <= 1'b0;
       underflow_seen_q <= 1'b0;
-      underflow <= 1'b0;
-      slip_event <= 1'b0;
-      fifo_error_event <= 1'b0;
     end else begin
       overflow_toggle_seen <= overflow_toggle_core;
       underflow_seen_q <= underflow_seen;
+    end
+  end
+
+  // A lane reset clears the write side at once, and its pointer and toggle reach
+  // fifo_error_found through synchronizers no longer than the one of core_clear. The
+  // extra register lets core_clear arrive before such a change can leave as an event.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      underflow <= 1'b0;
+      fifo_error_found <= 1'b0;
+      slip_event <= 1'b0;
+      fifo_error_event <= 1'b0;
+    end else if (core_clear) begin
+      underflow <= 1'b0;
+      fifo_error_found <= 1'b0;
+      slip_event <= 1'b0;
+      fifo_error_event <= 1'b0;
+    end else begin
       if (!reading || write_passed) begin
         underflow <= 1'b0;
       end else if (read_passed) begin
         underflow <= 1'b1;
       end
+      fifo_error_found <= released && ((read_passed && !underflow) || (overflow_toggle_core != overflow_toggle_seen));
       slip_event <= slip;
-      fifo_error_event <= released && ((read_passed && !underflow) || (overflow_toggle_core != overflow_toggle_seen));
+      fifo_error_event <= fifo_error_found;
     end
   end
 

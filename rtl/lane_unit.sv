@@ -45,9 +45,14 @@ module lane_unit (
   );
 
   // resets
+  // The lane reset reaches the core side only through u_core_clear_sync, as a
+  // synchronous clear, so that the pair, the status and the events that leave the lane
+  // change on core_clk edges alone. The core reset still clears them at once.
   logic reset_request_n;
   logic lane_side_rst_n;
   logic core_side_rst_n;
+  logic core_clear_n;
+  logic core_clear;
 
   assign reset_request_n = core_rst_n & lane_rst_n;
 
@@ -60,10 +65,21 @@ module lane_unit (
 
   reset_sync u_core_reset (
     .clk       (core_clk),
-    .rst_in_n  (reset_request_n),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_side_rst_n)
   );
+
+  // Reset by the port itself, like u_core_reset's stages, so that after a core reset
+  // the clear ends on the same edge as core_side_rst_n.
+  sync_cell u_core_clear_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (lane_rst_n),
+    .q     (core_clear_n)
+  );
+
+  assign core_clear = !core_clear_n;
 
   // capture
   logic [23:0] capture_pair;
@@ -96,6 +112,7 @@ module lane_unit (
     .word_marker      (capture_marker),
     .core_clk         (core_clk),
     .core_rst_n       (core_side_rst_n),
+    .core_clear       (core_clear),
     .rev_pulse        (rev_pulse),
     .line_pair        (line_pair),
     .released         (released),
@@ -149,6 +166,7 @@ module lane_unit (
   logic        prbs_echo;
   logic        prbs_echo_q;
   logic        prbs_taking;
+  logic [15:0] prbs_gray_sync;
   logic [15:0] prbs_gray_core;
   logic [15:0] prbs_count_core;
 
@@ -166,13 +184,24 @@ module lane_unit (
     .q     (prbs_echo)
   );
 
+  // The count has a third stage (prbs_gray_core), one more than core_clear and the
+  // echo, so that a change caused by a lane reset never reaches prbs_errors ahead of
+  // the clear.
   for (genvar i = 0; i < 16; i++) begin : gen_prbs_count_sync
     sync_cell u_sync (
       .clk   (core_clk),
       .rst_n (core_side_rst_n),
       .d     (prbs_gray_lane[i]),
-      .q     (prbs_gray_core[i])
+      .q     (prbs_gray_sync[i])
     );
+  end
+
+  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      prbs_gray_core <= '0;
+    end else begin
+      prbs_gray_core <= prbs_gray_sync;
+    end
   end
 
   assign prbs_count_core = count_from_gray(prbs_gray_core);
@@ -184,6 +213,10 @@ module lane_unit (
   // count has long passed its synchronizers.
   always_ff @(posedge core_clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
+      prbs_echo_q <= 1'b0;
+      prbs_taking <= 1'b0;
+      prbs_errors <= '0;
+    end else if (core_clear) begin
       prbs_echo_q <= 1'b0;
       prbs_taking <= 1'b0;
       prbs_errors <= '0;
@@ -212,6 +245,9 @@ module lane_unit (
     if (!core_side_rst_n) begin
       trim_setting <= '0;
       read_step <= '0;
+    end else if (core_clear) begin
+      trim_setting <= '0;
+      read_step <= '0;
     end else begin
       trim_setting <= trim;
       read_step <= trim_short ? 8'd0 : 8'd1 - trim_setting[8:1];
@@ -224,6 +260,9 @@ module lane_unit (
 
   always_ff @(posedge core_clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
+      write_address <= '0;
+      read_address <= 8'hFF;
+    end else if (core_clear) begin
       write_address <= '0;
       read_address <= 8'hFF;
     end else begin
@@ -278,6 +317,9 @@ module lane_unit (
     if (!core_side_rst_n) begin
       line_written <= 1'b0;
       fill_delay <= '0;
+    end else if (core_clear) begin
+      line_written <= 1'b0;
+      fill_delay <= '0;
     end else begin
       if (write_address == 8'hFF) begin
         line_written <= 1'b1;
@@ -289,6 +331,8 @@ module lane_unit (
   // output
   always_ff @(posedge core_clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
+      pair <= '0;
+    end else if (core_clear) begin
       pair <= '0;
     end else if (fill_delay[1]) begin
       pair <= trimmed_pair;

@@ -89,7 +89,8 @@ reason = "elastic-buffer words, read only after the lane's acknowledgement has p
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*.u_prbs.error_gray"]
-reason = "PRBS error count in Gray code, one bit a synchronizer. The checker's clear moves several bits at once, so the core side takes the count only from the rise of the echoed enable until its own enable falls, which is before the lane side clears"
+stages = 3
+reason = "PRBS error count in Gray code, one bit a synchronizer of three stages (u_sync, then prbs_gray_core). The checker's clear moves several bits at once, so the core side takes the count only from the rise of the echoed enable until its own enable falls, which is before the lane side clears, and a lane reset's clear, which is one stage shorter, reaches prbs_errors no later than the count it caused"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,15 +107,21 @@ reason = "the lane side's PRBS enable echoed back to the core side, which takes 
 # test_mode set they bypass them, and the tester holds them still.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "lane_rst_n*"]
+from = ["core_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n*"]
+modes = ["func"]
+reason = "on the lane side asserted asynchronously and released through a reset synchronizer. On the core side it only enters u_lane*.u_core_clear_sync, whose output clears the lane's core-side registers synchronously, so the combiner and the register port see them change on core_clk edges alone"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "lane_rst_n*"]
 modes = ["shift", "capture"]
-reason = "test_mode passes the port resets around their synchronizers, and they do not change while the chains shift"
+reason = "test_mode passes the port resets around their reset synchronizers, u_lane*.u_core_clear_sync samples the lane resets on core_clk like any scan flop, and they do not change while the chains shift"
 
 # coverage
 [[coverage.exclude]]

@@ -32,15 +32,10 @@ interface say what the RTL now does. `make signoff` runs the scan shift
 simulation on each outline's routed netlist, and the capture constraints time
 scan_en (runs/r36_release_1_5.rst).
 
-The seventh defect is not mended: a lane reset clears its lane's core side
+The seventh defect is not mended in 1.5: a lane reset clears its lane's core side
 asynchronously while the combiner and the register port sample it on core_clk.
-The mend, [patches/lane_reset_sync_clear.patch](patches/lane_reset_sync_clear.patch)
-(`git apply` at this release's commit), brings the lane reset into core_clk
-through a two-flop synchronizer, and with it the locked top-level bench's resets
-run fails: it waits for a reset lane to leave the DAC only 12 cycles after the
-reset starts, which only the asynchronous clear meets. A failing run also stops
-the sign-off's coverage and mutant checks, so the release keeps the asynchronous
-clear until that bench allows the synchronizer's two or three cycles.
+The RTL after 1.5 takes the lane reset into core_clk through a two-flop
+synchronizer.
 
 Run 36 is a clean-clone `make signoff RECORD=--record THREADS=8` of 01249f1 (the
 compact outline's steps at 862488f, which adds only its views), its steps split

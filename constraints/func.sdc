@@ -52,7 +52,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports rev_sync]
 set_output_delay -clock dac_fclk -max 5.0 [get_ports dac_data*]
 set_output_delay -clock dac_fclk -min -1.0 [get_ports dac_data*]
 
-# Gray pointers, handshake bits and the overflow toggle of the elastic buffers,
+# Gray pointers, handshake bits and the overflow and range toggles of the elastic buffers,
 # each into its own synchronizer: bounded to 10 ns, and no hold check.
 set elastic_sync [get_pins u_lane*.u_elastic.*_sync.first_stage*/D]
 set_max_delay 10.0 -ignore_clock_latency -to $elastic_sync

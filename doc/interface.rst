@@ -252,13 +252,19 @@ A write to STATUS_CLEAR in the same cycle as a new sticky event leaves the bit s
 STATUS.fifo_error of a released lane is set on the core cycle in which the read
 side starts to see the write pointer behind its read pointer, and when a report of
 the write side arrives. The read side sees an underflow from the cycle in which
-its read pointer passes the write pointer until the write pointer passes it again.
+its read pointer passes the write pointer until the write pointer passes it again,
+or until a turn start finds the lane's marker with the read side's count in range.
 The write side reports once when it first sees more than 10 unread entries, and
-again only after its count has come back into range. An underflow or overflow that
-lasts therefore sets the bit once, so a clear written while it lasts leaves the
-bit clear until the next underflow or overflow. After a stop that loses a multiple
-of 8 pairs the lane can stay aligned while its read side sees a lasting underflow, so fifo_error reports no further
-underflow of that lane until it is aligned again.
+again only after its count has come back into range: down to 10 again, or, for a
+count that came round through 15 and 0 (a burst that gained or lost 16 entries and
+kept the alignment), at the next turn start that finds the lane's marker with the
+read side's count in range. An underflow or overflow that lasts therefore sets the
+bit once, so a clear written while it lasts leaves the bit clear until the next
+underflow or overflow. With rev_sync stopped no turn start ends a departure, so a
+count that laps and then stays in range is still taken as lasting. After a stop
+that loses a multiple of 8 pairs the lane can stay aligned while its read side sees
+a lasting underflow, so fifo_error reports no further underflow of that lane until
+the lane is aligned again or a turn start finds its read side back in range.
 
 An EQ_SET write during a load does not stop it. The load in progress completes, and
 of the sets written during it only the last is loaded next. A register access

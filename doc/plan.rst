@@ -372,7 +372,13 @@ The Gray pointers drive the fill-level status. A synchronized pointer lags by tw
 to three updates, so the read side flags an error (STATUS.fifo_error) only when it
 sees the write pointer behind its read pointer, and the write side only when it sees
 more than 10 unread entries, which a true occupancy of at most 8 plus the lag
-cannot give. No flag fires inside the normal occupancy of 3 to 6 entries.
+cannot give. No flag fires inside the normal occupancy of 3 to 6 entries. A
+departure from the range is held until the count comes back the same way, so
+that one that lasts and laps the 16-entry pointer space reports once. A burst
+can also lap the pointers by exactly 16 entries and stop, leaving the lane aligned
+with its count in range again. So every turn start that finds the marker with the
+read side's count in range ends both sides' held departures: the core side clears
+its own and flips a toggle that reaches the write side through a synchronizer.
 
 Latency budget
 --------------

@@ -44,6 +44,8 @@ module elastic_buffer (
   logic [3:0] read_gray_lane;
   logic       overflow_toggle;
   logic       overflow_toggle_core;
+  logic       range_toggle;
+  logic       range_toggle_lane;
 
   sync_cell u_arm_sync (
     .clk   (lane_clk),
@@ -80,6 +82,13 @@ module elastic_buffer (
     .rst_n (core_rst_n),
     .d     (overflow_toggle),
     .q     (overflow_toggle_core)
+  );
+
+  sync_cell u_range_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_rst_n),
+    .d     (range_toggle),
+    .q     (range_toggle_lane)
   );
 
   // lane side: entry contents
@@ -134,7 +143,9 @@ module elastic_buffer (
   // lane side: fill level
   // The pointer difference wraps, so a count that stays out of range passes 11 again
   // every 16 entries. We keep the side on which it left the range until it comes back
-  // the same way, and flip the toggle only for a departure that is not already held.
+  // the same way, or until a turn start finds the lane aligned with the core's count
+  // in range (range_toggle), which ends a departure that came back through the wrap.
+  // The toggle flips only for a departure that is not already held.
   logic [3:0] unread_lane;
   logic       overflow_seen;
   logic       overflow_seen_q;
@@ -145,6 +156,10 @@ module elastic_buffer (
   logic       return_upward;
   logic       write_ahead;
   logic       read_ahead;
+  logic       range_toggle_seen;
+  logic       range_found;
+  logic       write_held;
+  logic       read_held;
 
   assign unread_lane = write_pointer - pointer_from_gray(read_gray_lane);
   assign overflow_seen = running && (unread_lane > 4'd10);
@@ -153,6 +168,9 @@ module elastic_buffer (
   assign leave_downward = overflow_seen && !overflow_seen_q && !unread_high_q;
   assign return_downward = !overflow_seen && overflow_seen_q && unread_lane[3];
   assign return_upward = !overflow_seen && overflow_seen_q && !unread_lane[3];
+  assign range_found = range_toggle_lane != range_toggle_seen;
+  assign write_held = write_ahead && !range_found;
+  assign read_held = read_ahead && !range_found;
 
   always_ff @(posedge lane_clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
@@ -161,10 +179,12 @@ module elastic_buffer (
       write_ahead <= 1'b0;
       read_ahead <= 1'b0;
       overflow_toggle <= 1'b0;
+      range_toggle_seen <= 1'b0;
     end else begin
       overflow_seen_q <= overflow_seen;
       unread_high_q <= unread_lane[3];
-      if ((leave_upward && !write_ahead) || (leave_downward && !read_ahead)) begin
+      range_toggle_seen <= range_toggle_lane;
+      if ((leave_upward && !write_held) || (leave_downward && !read_held)) begin
         overflow_toggle <= !overflow_toggle;
       end
 
@@ -172,12 +192,16 @@ module elastic_buffer (
         write_ahead <= 1'b0;
       end else if (leave_upward) begin
         write_ahead <= 1'b1;
+      end else if (range_found) begin
+        write_ahead <= 1'b0;
       end
 
       if (!running || return_upward) begin
         read_ahead <= 1'b0;
       end else if (leave_downward) begin
         read_ahead <= 1'b1;
+      end else if (range_found) begin
+        read_ahead <= 1'b0;
       end
     end
   end
@@ -297,8 +321,9 @@ module elastic_buffer (
   assign line_pair = (released || (turn_check && aligned)) ? read_pair : '0;
 
   // core side: events
-  // An underflow starts when the difference steps from 0 to 15 and ends only when the
-  // write pointer passes the read pointer again (15 to 0). With the write side stopped
+  // An underflow starts when the difference steps from 0 to 15 and ends when the
+  // write pointer passes the read pointer again (15 to 0), or at a turn start that
+  // finds the lane aligned with the difference in range. With the write side stopped
   // the difference runs on through 7 and back to 15, and these laps start nothing.
   logic overflow_toggle_seen;
   logic underflow_seen_q;
@@ -306,6 +331,18 @@ module elastic_buffer (
   logic write_passed;
   logic underflow;
   logic fifo_error_found;
+  logic range_check;
+
+  // A released lane whose marker is found with the difference in range
+  assign range_check = turn_check && released && aligned;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      range_toggle <= 1'b0;
+    end else if (range_check) begin
+      range_toggle <= !range_toggle;
+    end
+  end
 
   assign read_passed = !underflow_seen_q && read_gap[3:2] == 2'b11;
   assign write_passed = underflow_seen_q && read_gap[3:2] == 2'b00;
@@ -335,7 +372,7 @@ module elastic_buffer (
       slip_event <= 1'b0;
       fifo_error_event <= 1'b0;
     end else begin
-      if (!reading || write_passed) begin
+      if (!reading || write_passed || range_check) begin
         underflow <= 1'b0;
       end else if (read_passed) begin
         underflow <= 1'b1;

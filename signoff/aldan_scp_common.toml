@@ -81,6 +81,11 @@ from = ["u_lane*.u_elastic.overflow_toggle"]
 reason = "a write-side overflow flips this bit, and the core side flags the change"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_elastic.range_toggle"]
+reason = "a turn start that finds the lane aligned with its fill in range flips this bit, and the write side ends a held overflow or underflow on the change"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_lane*.u_elastic.entry"]
 to = ["u_lane*.u_elastic.read_pair", "u_lane*.u_elastic.read_marker"]

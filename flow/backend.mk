@@ -8,6 +8,11 @@ CAPTURE_SDC       ?= constraints/capture.sdc
 CLOCK_TRUNK_CELL   := sky130_fd_sc_hd__clkbuf_16
 CLOCK_TRUNK_STAGES := 1
 CLOCK_TRUNK_LAYERS := met3-met4
+# Builder branches far to one side of the trunk's top: "stage", a buffer of
+# their own halfway out, fed by the top buffer, for two branches or more; or
+# "parallel", a buffer beside the top buffer, fed from the same net, for one
+# branch or more (flow/cts.tcl)
+CLOCK_TRUNK_SIDE   ?= stage
 # With clkbuf_4 in the list, the builder used it for single-load repeaters near
 # the trunk (0.45 ns each at ss) and for leaves of 8 registers, and core_clk took
 # 9 levels and 3.45 ns. Without it the same depth costs 3.22 ns.
@@ -140,7 +145,7 @@ GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 # our own figures: the placed utilization against the floorplan's, in points
 UTILIZATION_TOLERANCE := 2
 
-BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_BUFFERS CLOCK_SRAM_STAGE CLOCK_SRAM_FEED CLOCK_SRAM_TOLERANCE \
+BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_TRUNK_SIDE CLOCK_BUFFERS CLOCK_SRAM_STAGE CLOCK_SRAM_FEED CLOCK_SRAM_TOLERANCE \
   CLOCK_LANE_BUFFER CLOCK_GATE_GROUP_BUFFER CLOCK_TRUNK_REACH CLOCK_LEAF_SPAN CLOCK_NET_SLEW \
   CLOCK_GATE_HAND_LOADS CLOCK_GATE_HAND_SPAN CLOCK_GATE_BUFFER CLOCK_GATE_CLUSTER CLOCK_GATE_REACH CLOCK_GATE_SPREAD CLOCK_GATE_LEVELS CLOCK_GATE_AIM CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
   CLOCK_WEST_STAGES \

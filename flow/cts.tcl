@@ -330,15 +330,33 @@ foreach iterm [$trunk_net getITerms] {
     dict lappend side_loads [expr {$offset < 0 ? "west" : "east"}] $iterm
   }
 }
+# With CLOCK_TRUNK_SIDE parallel, a side's buffer stands beside the trunk's top
+# buffer and is fed from the same net, for one far branch or more, so that the
+# side keeps its depth and the top buffer no longer drives the long wire.
 set side_buffers {}
+set trunk_top_net [$trunk_net getName]
+set trunk_feed [[[lindex $trunk_buffers end] findITerm A] getNet]
 dict for {side loads} $side_loads {
-  if {[llength $loads] < 2} {
-    continue
+  if {$::env(CLOCK_TRUNK_SIDE) eq "parallel"} {
+    if {[llength $loads] < 1} {
+      continue
+    }
+    set location [list $trunk_x $trunk_top]
+  } else {
+    if {[llength $loads] < 2} {
+      continue
+    }
+    lassign [pin_centre $loads] x y
+    set location [list [expr {($trunk_x + $x) / 2}] $trunk_top]
   }
-  lassign [pin_centre $loads] x y
-  set location [list [expr {($trunk_x + $x) / 2}] $trunk_top]
-  set buffer [insert_buffer -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/A}] \
+  set load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/A}]
+  set buffer [insert_buffer -load_pins $load_pins \
     -buffer_cell $trunk_cell -location $location -buffer_name core_clk_$side -net_name core_clk_$side]
+  if {$::env(CLOCK_TRUNK_SIDE) eq "parallel"} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $trunk_feed
+  }
   $buffer rename core_clk_trunk_${side}_buffer
   [[$buffer findITerm X] getNet] rename core_clk_trunk_$side
   lappend side_buffers $buffer
@@ -581,6 +599,10 @@ proc on_tree {inst root} {
   while {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
     if {[regexp {^core_clk_(dac|west)_buffer} [$inst getName]]} {
       return 0
+    }
+    # a side buffer beside the trunk's top stands for the top itself
+    if {[regexp {^core_clk_trunk_(west|east)_buffer$} [$inst getName]]} {
+      return [expr {$root eq $::trunk_top_net}]
     }
     set net [[$inst findITerm A] getNet]
     if {[$net getName] eq $root} {

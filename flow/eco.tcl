@@ -615,11 +615,12 @@ proc gated_sinks {gate} {
   }
   return $sinks
 }
-# the first buffer of the chain that feeds a hand-hung gate
-proc feed_head {gate} {
+# the first cell of the chain that feeds a hand-hung gate or an SRAM clock pin's
+# inverter pair, from the net that the chain drives
+proc feed_head {net} {
   set head NULL
-  set driver [net_driver [[$gate findITerm CLK] getNet]]
-  while {$driver ne "NULL" && [regexp {^gate_(feed|delay)} [[$driver getInst] getName]]} {
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [regexp {^(gate_(feed|delay)|clock_pin_feed)} [[$driver getInst] getName]]} {
     set head [$driver getInst]
     set driver [net_driver [[$head findITerm A] getNet]]
   }
@@ -631,13 +632,25 @@ for {set group_round 1} {$group_round <= $::env(ECO_GROUP_ROUNDS)} {incr group_r
   set_case_analysis 0 $test_ports
   set latest [latest_sinks]
   set early {}
+  # The SRAM clock pins' pairs were balanced against their leaves alone, and on
+  # run 36's main layout lane 3's trim clk0 came 0.728 ns ahead of core_clk's
+  # latest register, so they are judged here as the gated groups are.
   foreach gate [$block getInsts] {
-    if {![regexp {__sdlclkp_} [[$gate getMaster] getName]] || [set head [feed_head $gate]] eq "NULL"} {
+    if {[regexp {__sdlclkp_} [[$gate getMaster] getName]]} {
+      set head [feed_head [[$gate findITerm CLK] getNet]]
+      set sinks [gated_sinks $gate]
+    } elseif {[string match clock_pin_stage_* [$gate getName]]} {
+      set head [feed_head [[$gate findITerm A] getNet]]
+      set sinks [get_pins -of_objects [get_nets [[[$gate findITerm Y] getNet] getName]] -filter "direction == input"]
+    } else {
+      continue
+    }
+    if {$head eq "NULL"} {
       continue
     }
     set times {}
     set clocks {}
-    foreach pin [gated_sinks $gate] {
+    foreach pin $sinks {
       set arrival [midway_arrival $pin]
       if {$arrival ne ""} {
         lappend times $arrival
@@ -661,7 +674,7 @@ for {set group_round 1} {$group_round <= $::env(ECO_GROUP_ROUNDS)} {incr group_r
   }
   unset_case_analysis $test_ports
   note "group round $group_round: latest sinks [lmap {clock time} $latest {format {%s %.3f} $clock $time}] ns,\
-    [llength $early] gated groups early"
+    [llength $early] gated groups or SRAM pins early"
   if {![llength $early]} {
     break
   }

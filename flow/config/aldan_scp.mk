@@ -15,6 +15,13 @@ LINE_ORIENT := MX
 CHANNEL_BLOCKAGES :=
 MIDDLE_BAND := 540
 
+# clock trees: on release 1.5's placement the builder hung its one western
+# branch, 700 um out, on the trunk's top buffer, which then drove 0.183 pF and
+# took 0.464 ns at ss before every eastern sink. Fed beside the top buffer, the
+# branch keeps its time and the latest register came 0.15 ns earlier by the
+# tree stage's estimate (3.870 to 3.721 ns).
+CLOCK_TRUNK_SIDE := parallel
+
 # power grid
 PDN_STRAP_PITCH := 56
 

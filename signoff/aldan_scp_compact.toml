@@ -15,7 +15,8 @@ top = "control_rules_tb"
 files = ["tb/aldan_tb_pkg.sv", "tb/control_rules_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=fifo_underflow", "+test=tracker_limit", "+test=lms_set_load", "+test=gain_step_write",
-            "+test=tracker_enable_edge", "+test=fifo_laps"]
+            "+test=tracker_enable_edge", "+test=fifo_laps", "+test=fifo_overflow_lap",
+            "+test=fifo_underflow_lap"]
 
 [files]
 synth = "build/synth/aldan_scp.v"

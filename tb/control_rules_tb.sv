@@ -661,6 +661,169 @@ module control_rules_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // fifo_overflow_lap and fifo_underflow_lap runs
+
+  // Lane 1's clock runs a fifth of a core period short (overflow) or long (underflow) for a
+  // burst of edges. A burst of N edges spans N - 1 such periods, each 2.5 ns off the core's
+  // 12.5 ns, so the 80 periods between 81 edges gain or lose 200 ns, exactly 16 entries. Both
+  // sides' 4-bit counts then stand where they were, so the next turn start finds the marker and
+  // must end the departure that the burst reported. A second burst of 97 edges moves the
+  // pointers by 19.2 entries, and its departure must set fifo_error again.
+  localparam int  LAP_LANE = 1;
+  localparam real LAP_ENTRIES = 16.0;
+  localparam real LAP_SECOND_ENTRIES = 19.2;
+  localparam real LAP_READ_ENTRIES = 10.0;
+  localparam int  LAP_START = 20;
+  localparam int  LAP_TURNS = 16;
+
+  bit lap_hold = 1'b0;
+  bit lap_follow = 1'b0;
+  bit lap_bursting = 1'b0;
+  int lap_reference_ps;
+
+  // entries gained by lane 1's write side since the first burst, negative when it has lost some
+  function automatic int lap_gained();
+    return int'($floor(real'(lap_reference_ps - lane_offset_ps[LAP_LANE]) / real'(period_ps)));
+  endfunction
+
+  // edges of a burst that moves the pointers by `entries`
+  function automatic int lap_edges(real entries, int stretch);
+    return int'(entries * real'(period_ps) / real'(stretch < 0 ? -stretch : stretch)) + 1;
+  endfunction
+
+  // core cycles for a burst to move the pointers by `entries`
+  function automatic int lap_cycles(real entries, int stretch);
+    return int'($ceil(entries * real'(period_ps + stretch) / real'(stretch < 0 ? -stretch : stretch)));
+  endfunction
+
+  // The lane's target is taken on each rising edge, half a period ahead of the drift step, so
+  // that its phase stays where the bursts leave it.
+  always @(posedge lane_clk[LAP_LANE]) begin
+    if (lap_hold) lane_target_ps[LAP_LANE] = lane_offset_ps[LAP_LANE];
+  end
+
+  // The bench's lanes present launch i at their edge i, so a lane clock that laps would take
+  // its marked pair along and never find the marker. Lane 1's source keeps to the core's
+  // launches instead, as a capture register does when its clock runs ahead (it takes pairs
+  // twice) or behind (it misses some): after a gain of G entries its edge i presents launch
+  // i - G, copied into slot i before the lane reaches it. port_marker is shared, so a slot's
+  // marker is replaced only ahead of its own launch or once the other lanes have read it.
+  function automatic void lap_copy(int launch, int gained);
+    int slot;
+    int source;
+    slot = launch % HISTORY;
+    source = (launch - gained) % HISTORY;
+    port_data[LAP_LANE][slot] = port_data[LAP_LANE][source];
+    port_valid[LAP_LANE][slot] = port_valid[LAP_LANE][source];
+    if (gained > 0 || gained <= -5) port_marker[slot] = port_marker[source];
+  endfunction
+
+  always @(negedge core_clk) begin
+    int gained;
+    if (ready && lap_follow) begin
+      gained = lap_gained();
+      if (gained > 0) begin
+        for (int launch = cycle + 4; launch <= cycle + 3 + gained; launch++) lap_copy(launch, gained);
+      end else if (gained < 0 && cycle + 3 + gained >= 0) begin
+        lap_copy(cycle + 3 + gained, gained);
+      end
+    end
+  end
+
+  // The stretch is set on the burst's first edge, ahead of the drift step that applies it, and
+  // taken off on its last.
+  task automatic lap_burst(int stretch, int edges);
+    @(posedge lane_clk[LAP_LANE]);
+    lane_stretch_ps[LAP_LANE] = stretch;
+    repeat (edges - 1) @(posedge lane_clk[LAP_LANE]);
+    lane_stretch_ps[LAP_LANE] = 0;
+    lap_bursting = 1'b0;
+  endtask
+
+  task automatic run_fifo_lap(bit fast);
+    int          stretch;
+    int          edges;
+    int          mark;
+    int          start;
+    int          words;
+    string       burst;
+    logic [31:0] error_bit;
+    logic [31:0] slip_bit;
+    error_bit = 32'h100 << LAP_LANE;
+    slip_bit = 32'h10 << LAP_LANE;
+    stretch = fast ? -period_ps / 5 : period_ps / 5;
+    burst = fast ? "fast" : "slow";
+    amplitude = 2047;
+    valid_low_permille = 10;
+    dac_checks = 1'b1;
+    note("four lanes from the core reset, turns of 300 cycles");
+    start_lanes(300, 32'hF | (32'h1 << CONTROL_DAC));
+    lap_hold = 1'b1;
+
+    // first burst, one lap
+    mark = next_mark_from(cycle + 10);
+    wait_until_cycle(mark - 5);
+    quiet_from = mark + 1;
+    quiet_to = FAR;
+    wait_until_cycle(mark + LAP_START);
+    lap_reference_ps = lane_offset_ps[LAP_LANE];
+    lap_follow = 1'b1;
+    edges = lap_edges(LAP_ENTRIES, stretch);
+    note($sformatf("lane 1's clock at %0.1f ns for %0d edges", real'(period_ps + stretch) / 1000.0, edges));
+    lap_bursting = 1'b1;
+    lap_burst(stretch, edges);
+    note($sformatf("end of lane 1's first %s burst, %0d entries gained", burst, lap_gained()));
+    if (lap_gained() != int'(fast ? LAP_ENTRIES : -LAP_ENTRIES)) begin
+      fail($sformatf("bench: lane 1 gained %0d entries in its first burst", lap_gained()));
+    end
+    wait_cycles(30);
+    quiet_to = cycle + 3;
+    check_status(32'hF | error_bit, STATUS_STICKY | STATUS_RELEASED, $sformatf("STATUS after lane 1's first %s burst", burst));
+    write_register(ADDR_STATUS_CLEAR, error_bit);
+    check_status(32'hF, STATUS_STICKY | STATUS_RELEASED, "STATUS after STATUS_CLEAR of fifo_error[1]");
+
+    // lane 1 stays aligned, and its pairs reach the DAC as before
+    words = lane_words[LAP_LANE];
+    for (int turn = 1; turn < LAP_TURNS; turn++) begin
+      wait_until_cycle(mark + turn * turn_length + 40);
+      check_status(32'hF, STATUS_STICKY | STATUS_RELEASED, $sformatf("STATUS %0d turns after lane 1's first burst", turn));
+    end
+    note($sformatf("%0d words of lane 1 checked at the DAC after its first burst", lane_words[LAP_LANE] - words));
+    if (lane_words[LAP_LANE] == words) fail("bench: no word of lane 1 checked at the DAC after its first burst");
+
+    note("lane 1 leaves the combiner");
+    change_path_control(path_control & ~(32'h1 << LAP_LANE));
+
+    // second burst, off the lap
+    mark += LAP_TURNS * turn_length;
+    wait_until_cycle(mark + LAP_START);
+    start = cycle;
+    edges = lap_edges(LAP_SECOND_ENTRIES, stretch);
+    note($sformatf("lane 1's clock at %0.1f ns for %0d edges", real'(period_ps + stretch) / 1000.0, edges));
+    lap_bursting = 1'b1;
+    fork
+      lap_burst(stretch, edges);
+    join_none
+    wait_until_cycle(start + lap_cycles(LAP_READ_ENTRIES, stretch));
+    check_status(32'hF | error_bit, STATUS_STICKY | STATUS_RELEASED,
+                 $sformatf("STATUS %0d cycles into lane 1's second %s burst", cycle - start, burst));
+    while (lap_bursting) @(posedge core_clk);
+    note($sformatf("end of lane 1's second %s burst, %0d entries gained", burst, lap_gained()));
+    wait_cycles(10);
+    check_status(32'hF | error_bit, STATUS_STICKY | STATUS_RELEASED, $sformatf("STATUS after lane 1's second %s burst", burst));
+
+    // the next turn start finds no marker, and the lane aligns again
+    mark += turn_length;
+    wait_until_cycle(mark + 40);
+    check_status((32'hF & ~(32'h1 << LAP_LANE)) | slip_bit | error_bit, STATUS_STICKY | STATUS_RELEASED,
+                 "STATUS after the turn start that follows lane 1's second burst");
+    wait_until_cycle(mark + turn_length + 40);
+    check_status(32'hF | slip_bit | error_bit, STATUS_STICKY | STATUS_RELEASED, "STATUS after lane 1 aligned again");
+    write_register(ADDR_STATUS_CLEAR, STATUS_STICKY);
+    check_status(32'hF, STATUS_STICKY | STATUS_RELEASED, "STATUS after STATUS_CLEAR of every sticky bit");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   initial begin : main
@@ -678,6 +841,8 @@ module control_rules_tb;
       "gain_step_write":     run_gain_step_write();
       "tracker_enable_edge": run_tracker_enable_edge();
       "fifo_laps":           run_fifo_laps();
+      "fifo_overflow_lap":   run_fifo_lap(1'b1);
+      "fifo_underflow_lap":  run_fifo_lap(1'b0);
       default:               fail($sformatf("unknown run %s", test_name));
     endcase
     if (words_checked == 0) fail("no DAC word was checked");

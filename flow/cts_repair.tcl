@@ -109,6 +109,8 @@ file delete $report_file
 report_scenes "clock trees" $report_file
 
 # slew and load first, then setup and hold
+source $::env(FLOW_DIR)/clock_cells.tcl
+set clock_cells [hold_clock_cells]
 tighten_slew_limit $::env(ROUTE_MAX_SLEW)
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -128,6 +130,7 @@ foreach net $crossing_nets {
 
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
+release_clock_cells $clock_cells
 check_placement -verbose
 estimate_parasitics -placement
 report_scenes "repaired" $report_file

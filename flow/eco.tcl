@@ -20,6 +20,7 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
+source $::env(FLOW_DIR)/clock_cells.tcl
 proc note {line} {
   puts $line
   set report [open $::env(LAYOUT_DIR)/reports/10_eco.txt a]
@@ -134,7 +135,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # that no scan or test-clock path counts. The floor keeps the margin that
   # earlier releases signed off with.
   if {$setup_repair} {
+    set clock_cells [hold_clock_cells]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    release_clock_cells $clock_cells
     place_changes $before
     route_changes
     unset_case_analysis $test_ports
@@ -720,7 +723,9 @@ if {$hold_slack < $::env(ECO_HOLD_FLOOR)} {
       lappend pin_nets $net
     }
   }
+  set clock_cells [hold_clock_cells]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  release_clock_cells $clock_cells
   foreach net $pin_nets {
     $net setDoNotTouch 0
   }

@@ -54,11 +54,14 @@ set incremental [expr {$::env(ROUTE_REPAIR_INCREMENTAL) == 1}]
 if {$incremental} {
   global_route -start_incremental
 }
+source $::env(FLOW_DIR)/clock_cells.tcl
+set clock_cells [hold_clock_cells]
 tighten_slew_limit $::env(ROUTE_MAX_SLEW)
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+release_clock_cells $clock_cells
 if {$incremental} {
   tee -file $route_log [list global_route -end_incremental -congestion_report_file $congestion_file -verbose]
 } else {

@@ -40,7 +40,10 @@ CLOCK_LEAF_SPAN    := 300
 # many registers spanning at most so many um.
 CLOCK_GATE_HAND_LOADS := 40
 CLOCK_GATE_HAND_SPAN  ?= 1500
-CLOCK_GATE_BUFFER     := sky130_fd_sc_hd__clkbuf_16
+# The notch cache gates drove seven clkbuf_16 each (0.052 pF of pins, 0.09 pF
+# in all), whose inputs read 0.261 ns at tt; a clkbuf_8 has half the input
+# capacitance and drives 16 registers within 150 um well inside the pin limit.
+CLOCK_GATE_BUFFER     := sky130_fd_sc_hd__clkbuf_8
 CLOCK_GATE_CLUSTER    := 16 150
 CLOCK_GATE_REACH      := 0.3
 # a group's buffers are reached through a tree of halves that each span at
@@ -72,6 +75,13 @@ CLOCK_MAX_SKEW     := 0.3
 # at most 400 um apart took core_clk from 8 or 9 levels to 12 to 14, and 4.51 ns.
 # At 0.2 ns two leaves still read over the ECO stage's 0.2 ns once routed.
 CLOCK_NET_SLEW     := 0.17
+# A builder's clkbuf_16 whose forecast slew at its loads is over this (ns, ss)
+# gets a twin for its farther loads. The forecast read 0.465 ns where the routed
+# layout read 0.467 ns at ss and 0.303 ns at tt, so 0.30 ns stands for about
+# 0.2 ns at tt.
+CLOCK_TWIN_SLEW    ?= 0.30
+# where the twin stands: beside its driver, or at the middle of its loads (far)
+CLOCK_TWIN_PLACE   ?= beside
 # The clock pins' slew is judged at tt against 150 ps. Built for 0.2 ns at ss,
 # a long lane 0 leaf read 151 ps at tt once routed. An aim of 0.15 ns for the
 # whole tree raised core_clk's insertion delay from 3.05 to 4.15 ns, and a pin
@@ -145,7 +155,7 @@ GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 # our own figures: the placed utilization against the floorplan's, in points
 UTILIZATION_TOLERANCE := 2
 
-BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_TRUNK_SIDE CLOCK_BUFFERS CLOCK_SRAM_STAGE CLOCK_SRAM_FEED CLOCK_SRAM_TOLERANCE \
+BACKEND_SETTINGS := CLOCK_CLUSTERING CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TRUNK_LAYERS CLOCK_TRUNK_SIDE CLOCK_TWIN_SLEW CLOCK_TWIN_PLACE CLOCK_BUFFERS CLOCK_SRAM_STAGE CLOCK_SRAM_FEED CLOCK_SRAM_TOLERANCE \
   CLOCK_LANE_BUFFER CLOCK_GATE_GROUP_BUFFER CLOCK_TRUNK_REACH CLOCK_LEAF_SPAN CLOCK_NET_SLEW \
   CLOCK_GATE_HAND_LOADS CLOCK_GATE_HAND_SPAN CLOCK_GATE_BUFFER CLOCK_GATE_CLUSTER CLOCK_GATE_REACH CLOCK_GATE_SPREAD CLOCK_GATE_LEVELS CLOCK_GATE_AIM CLOCK_GATE_TOLERANCE CLOCK_GATE_DELAY CLOCK_GATE_FEED \
   CLOCK_WEST_STAGES \

@@ -886,7 +886,8 @@ set balanced {}
 # the groups had been balanced, which brought those groups 0.1 to 0.2 ns
 # earlier. So each feed is sized here, and one that the largest cell cannot
 # carry gets a second feed midway to its gate. The level is then chosen again
-# with the feed as it stands, until it stays.
+# with the feed as it stands, until it stays. The forecast misses wires that
+# detour round the macros, which the ECO stage mends with a second feed.
 set gate_clock_slew [expr {0.9 * $::env(CLOCK_PIN_SLEW)}]
 set feed_cells $::env(CLOCK_GATE_FEED)
 
@@ -1104,6 +1105,64 @@ foreach net [$block getNets] {
   }
 }
 puts "tree buffers sized up for a pin over $::env(CLOCK_NET_SLEW) ns: $sized"
+
+# A builder's buffer already at clkbuf_16 whose loads the forecast wires put
+# over CLOCK_TWIN_SLEW gets a twin on its own input net, which takes the half of
+# its loads farther from it. On the main outline with the RTL after release 1.5
+# one drove twelve leaves and four SRAM pin feeds over 580 um (0.30 pF), and
+# their inputs read 0.303 ns at tt once routed. The twin stands beside it
+# (CLOCK_TWIN_PLACE beside) or at the far loads' middle (far): on the main
+# outline a twin at the far loads' middle moved the long wire onto the parent's
+# net, whose loads then read 0.288 ns.
+estimate_parasitics -placement
+set twin_drivers {}
+set twins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [$driver isDoNotTouch] || ![string match clkbuf_* [$driver getName]]
+      || [[$driver getMaster] getName] ne $::env(CLOCK_TRUNK_CELL)} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [pin_slew $pin])}]
+  }
+  if {$worst > $::env(CLOCK_TWIN_SLEW)} {
+    lappend twin_drivers [list $driver $worst]
+  }
+}
+foreach entry $twin_drivers {
+  lassign $entry driver worst
+  set net [[$driver findITerm X] getNet]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+  }
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set far [lmap entry [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end] {lindex $entry 0}]
+  if {$::env(CLOCK_TWIN_PLACE) eq "far"} {
+    lassign [pin_centre $far] x y
+    set twin [insert_stage $far $::env(CLOCK_TRUNK_CELL) clock_twin [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+  } else {
+    set twin [insert_stage $far $::env(CLOCK_TRUNK_CELL) clock_twin $driver_x $driver_y]
+  }
+  set input [$twin findITerm A]
+  $input disconnect
+  $input connect [[$driver findITerm A] getNet]
+  incr twins
+  puts [format "%s: %d loads, %.3f ns forecast, the farther %d on a twin beside it" [$driver getName] \
+    [llength $loads] $worst [llength $far]]
+}
+puts "tree buffers given a twin: $twins"
 detailed_placement
 
 # core_clk's latest rising arrival at a register or SRAM clock pin, on wires

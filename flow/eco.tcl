@@ -111,7 +111,6 @@ proc extract_slow {} {
   read_spef $::env(LAYOUT_DIR)/10_eco_ss.spef
 }
 
-set last_setup 0.0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract_slow
   set pins [slew_violators $check_slew]
@@ -122,9 +121,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   note [format "round %d: %d pins over %s ns, %d clock buffers with pins over %s ns, %d antenna violations,\
     setup slack %.3f ns" $round [llength $pins] $check_slew [llength $clock_drivers] $::env(CLOCK_PIN_SLEW) \
     $antenna_count $setup_slack]
-  # Setup is repaired while it is under the floor and the last repair gained.
-  set setup_repair [expr {$setup_slack < $::env(ECO_SETUP_FLOOR) && ($round == 1 || $setup_slack > $last_setup + 0.005)}]
-  set last_setup $setup_slack
+  # Setup is repaired in every round while it is under the floor. Stopped once
+  # a repair had not gained, the main outline with the RTL after release 1.5
+  # kept +0.167 ns, where the reroute after the third repair had lost 0.1 ns.
+  set setup_repair [expr {$setup_slack < $::env(ECO_SETUP_FLOOR)}]
   if {[llength $pins] == 0 && [llength $clock_drivers] == 0 && $antenna_count == 0 && !$setup_repair
       && $setup_slack >= 0} {
     break
@@ -307,12 +307,36 @@ extract_slow
 set before [masters]
 set moved_nets {}
 set moved_leaves {}
+set feed_repeaters 0
 global_route -start_incremental
 foreach driver [slow_clock_drivers $::env(CLOCK_PIN_SLEW)] {
   if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
     continue
   }
   set net [[$driver findITerm X] getNet]
+
+  # A gate's feed at clkbuf_16 whose gate's clock pin is still over the limit
+  # gets a repeater of the same cell midway to the gate. On the compact outline
+  # with the RTL after release 1.5 a register port gate's feed, beside a tree
+  # buffer 820 um away, read 0.265 ns at ss at the gate once routed round the
+  # trims' block. The delay it adds is judged with the groups below.
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[string match gate_feed* [$driver getName]] && [llength $loads] == 1
+      && [regexp {__sdlclkp_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set gate [[lindex $loads 0] getInst]
+    lassign [$driver getLocation] feed_x feed_y
+    lassign [$gate getLocation] gate_x gate_y
+    set held [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    set repeater [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location [list [ord::dbu_to_microns [expr {($feed_x + $gate_x) / 2}]] [ord::dbu_to_microns [expr {($feed_y + $gate_y) / 2}]]] \
+      -buffer_name gate_feed -net_name gate_feed]
+    $gate setDoNotTouch $held
+    lappend moved_nets $net [[$repeater findITerm X] getNet]
+    incr feed_repeaters
+    note "[$gate getName]/CLK: a repeater midway from [$driver getName]"
+    continue
+  }
   set xs {}
   set ys {}
   set leaf 1
@@ -376,7 +400,8 @@ foreach driver [slow_clock_drivers $::env(CLOCK_PIN_SLEW)] {
   lappend moved_nets $net $parent
   lappend moved_leaves [$driver getName]
 }
-note "leaves at clkbuf_16 with pins over $::env(CLOCK_PIN_SLEW) ns: [llength $moved_leaves] moved to the middle of their loads"
+note "leaves at clkbuf_16 with pins over $::env(CLOCK_PIN_SLEW) ns: [llength $moved_leaves] moved to the middle of their loads,\
+  $feed_repeaters gate feeds repeated"
 if {[llength $moved_nets]} {
   place_changes $before
   drop_wires $moved_nets
@@ -554,8 +579,9 @@ proc midway_arrival {pin} {
   }
   return [expr {([$late arrival] + [$early arrival]) / 2 * 1e9}]
 }
-# the latest midway arrival at a register or SRAM clock pin, by clock
-proc latest_sinks {} {
+# the latest midway arrival at a register or SRAM clock pin, by clock, or the
+# earliest with the argument early
+proc latest_sinks {{side late}} {
   set latest {}
   foreach inst [get_cells *] {
     if {[$inst liberty_cell] eq "NULL"} {
@@ -578,7 +604,8 @@ proc latest_sinks {} {
       set clock [sink_clock $pin]
       if {$clock ne ""} {
         set arrival [midway_arrival $pin]
-        if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+        if {![dict exists $latest $clock] || ($side eq "late" ? $arrival > [dict get $latest $clock]
+            : $arrival < [dict get $latest $clock])} {
           dict set latest $clock $arrival
         }
       }
@@ -620,6 +647,18 @@ proc gated_sinks {gate} {
 }
 # the first cell of the chain that feeds a hand-hung gate or an SRAM clock pin's
 # inverter pair, from the net that the chain drives
+# the delay buffers of that chain
+proc feed_delays {net} {
+  set delays {}
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [regexp {^(gate_(feed|delay)|clock_pin_feed)} [[$driver getInst] getName]]} {
+    if {[string match gate_delay* [[$driver getInst] getName]]} {
+      lappend delays [$driver getInst]
+    }
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $delays
+}
 proc feed_head {net} {
   set head NULL
   set driver [net_driver $net]
@@ -634,20 +673,23 @@ for {set group_round 1} {$group_round <= $::env(ECO_GROUP_ROUNDS)} {incr group_r
   extract_slow
   set_case_analysis 0 $test_ports
   set latest [latest_sinks]
+  set earliest [latest_sinks early]
   set early {}
+  set late {}
   # The SRAM clock pins' pairs were balanced against their leaves alone, and on
   # run 36's main layout lane 3's trim clk0 came 0.728 ns ahead of core_clk's
   # latest register, so they are judged here as the gated groups are.
   foreach gate [$block getInsts] {
     if {[regexp {__sdlclkp_} [[$gate getMaster] getName]]} {
-      set head [feed_head [[$gate findITerm CLK] getNet]]
+      set chain [[$gate findITerm CLK] getNet]
       set sinks [gated_sinks $gate]
     } elseif {[string match clock_pin_stage_* [$gate getName]]} {
-      set head [feed_head [[$gate findITerm A] getNet]]
+      set chain [[$gate findITerm A] getNet]
       set sinks [get_pins -of_objects [get_nets [[[$gate findITerm Y] getNet] getName]] -filter "direction == input"]
     } else {
       continue
     }
+    set head [feed_head $chain]
     if {$head eq "NULL"} {
       continue
     }
@@ -673,16 +715,51 @@ for {set group_round 1} {$group_round <= $::env(ECO_GROUP_ROUNDS)} {incr group_r
       set room [expr {int(($clock_latest - $high) / $::env(ECO_GROUP_STEP))}]
       set count [expr {min($count, max(1, $room), 3)}]
       lappend early [list $gate $head $count $low $high $clocks $floor]
+      continue
+    }
+    # A group that comes later than the aim after its clock's earliest sink
+    # loses one of the delay buffers that the tree stage put ahead of its feed,
+    # while its earliest sink stays a step clear of the clock's earliest. With the
+    # RTL after release 1.5 the main outline's register port groups came 0.3 ns
+    # after core_clk's other registers and made its skew 0.611 ns.
+    set clock_earliest [dict get $earliest $clocks]
+    set delays [feed_delays $chain]
+    if {$high > $clock_earliest + [dict get $::env(ECO_GROUP_AIM) $clocks] && [llength $delays]
+        && $low - $::env(ECO_GROUP_STEP) > $clock_earliest} {
+      lappend late [list $gate [lindex $delays 0] $low $high $clocks $clock_earliest]
     }
   }
   unset_case_analysis $test_ports
-  note "group round $group_round: latest sinks [lmap {clock time} $latest {format {%s %.3f} $clock $time}] ns,\
-    [llength $early] gated groups or SRAM pins early"
-  if {![llength $early]} {
+  note "group round $group_round: sinks from [lmap {clock time} $earliest {format {%s %.3f} $clock $time}] ns\
+    to [lmap {clock time} $latest {format {%s %.3f} $clock $time}] ns, [llength $early] gated groups or SRAM\
+    pins early, [llength $late] gated groups late"
+  if {![llength $early] && ![llength $late]} {
     break
   }
   set before [masters]
   global_route -start_incremental
+  foreach entry $late {
+    lassign $entry gate delay low high clock clock_earliest
+    set input_net [[$delay findITerm A] getNet]
+    set output_net [[$delay findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $load setDoNotTouch $held
+      }
+    }
+    set name [$delay getName]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output_net
+    drop_wires [list $input_net]
+    incr group_delays -1
+    note [format "  %s: %s sinks at %.3f to %.3f ns against %.3f, delay buffer %s taken out of its feed" \
+      [$gate getName] $clock $low $high $clock_earliest $name]
+  }
   foreach entry $early {
     lassign $entry gate head count low high clock floor
     set touched [list [[$head findITerm A] getNet]]

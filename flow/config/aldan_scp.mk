@@ -21,6 +21,10 @@ MIDDLE_BAND := 540
 # branch keeps its time and the latest register came 0.15 ns earlier by the
 # tree stage's estimate (3.870 to 3.721 ns).
 CLOCK_TRUNK_SIDE := parallel
+# With the twins beside their drivers, the parents of two of them read 0.231 ns
+# at tt at their loads once routed, where the forecast had put them just under
+# the default 0.30 ns at ss.
+CLOCK_TWIN_SLEW := 0.28
 
 # power grid
 PDN_STRAP_PITCH := 56

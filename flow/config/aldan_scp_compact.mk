@@ -50,3 +50,9 @@ LAYOUT_PICTURE    := runs/aldan_scp_compact_layout.png
 # them core_clk's latest sinks (3.85 ns), so groups spread over 500 um stay with
 # the builder here (flow/backend.mk).
 CLOCK_GATE_HAND_SPAN := 500
+
+# clock trees: with the twins beside their drivers, and the feeds aimed at 75%
+# of the pin limit, global route overflowed 8 tracks of met1 at the east end of
+# the trims' central channel, where the repairs' buffers crowd; with the twins at
+# their loads' middle it routed clean (flow/cts.tcl)
+CLOCK_TWIN_PLACE := far

@@ -806,7 +806,7 @@ From release 1.4 the tree stage builds the parts that the builder left slow in
   of their own at their centre, fed from the same parent net, so they keep their
   depth.
 * A gate that is hung by hand (at most 40 registers, spread over at most
-  1.5 mm) drives its registers through one clkbuf_16 for each cluster of at
+  1.5 mm) drives its registers through one clkbuf_8 for each cluster of at
   most 16 registers within 150 um. The buffers stand 0.3 of the way from the
   group's middle to their clusters, and a group whose buffers spread over more
   than 300 um reaches them through a tree of halves.
@@ -818,9 +818,28 @@ From release 1.4 the tree stage builds the parts that the builder left slow in
   one buffer for each pair of lanes.
 * Builder branches more than 400 um from the trunk on one side get a trunk
   buffer of their own, and a register leaf wider than 300 um hands registers to
-  nearer sibling leaves.
+  nearer sibling leaves. On the main outline that side buffer stands beside the
+  trunk's top buffer and is fed from the same net, for one such branch or more,
+  so the top buffer no longer drives the long wire ahead of every other sink; on
+  the compact outline it stands halfway out, for two branches or more.
 * A tree buffer whose pins the forecast wires put over 0.17 ns at ss goes up a
-  size, and the stage keeps the shallowest of the builder's trials.
+  size, and a builder's clkbuf_16 over 0.30 ns (0.28 ns on the main outline)
+  gets a twin on its own input net for the farther half of its loads, beside it
+  on the main outline and at those loads' middle on the compact one. The stage
+  keeps the shallowest of the builder's trials.
+
+Timing repair moves cells along late paths and off sagging supply rails, and
+with the RTL after release 1.5 it moved 39 of the main outline's tree cells by
+up to 270 um, among them the inverter beside an SRAM clock pin and two leaves
+whose parent then read 0.61 ns at ss. The trees' cells are therefore held in
+place through every repair after the tree stage. On the routed layout the ECO
+stage gives each SRAM clock pin that comes more than 0.5 ns ahead of core_clk's
+latest sink delay buffers ahead of its inverter pair, as it does for the gated
+register groups, and takes one of the tree stage's delay buffers out of a gated
+group's feed while that group comes more than 0.5 ns after core_clk's earliest
+sink. A gate's feed at clkbuf_16 whose gate's clock pin still reads over
+0.2 ns at ss gets a repeater midway to the gate, since the forecast wires do not
+see a route round the macros.
 
 Spare cells
 ===========

@@ -3,27 +3,25 @@ Aldan-SCP integration
 =========================
 
 Aldan-SCP comes to the chip as one hardened block, ``aldan_scp``. It is a flat
-sky130hd layout of 36,041 placed cells by the flow's count (58,447 by the
-sign-off command's, run 36) and seven SRAM macros, routed on met1 to met4, with its
+sky130hd layout of 36,218 placed cells by the flow's count (56,478 by the
+sign-off command's, run 38) and seven SRAM macros, routed on met1 to met4, with its
 own grid inside a met4 and met5 ring. The chip places it as a macro and joins it on
 all four edges. Its function, clocks and budgets are set out in the plan
 (*Aldan-SCP block plan*), and its ports and registers in the interface
 specification (*Aldan-SCP interface*).
 
-The views in views/ are those of release 1.5's layouts (run 36, fresh clones of
-commits 01249f1 and 862488f), whose RTL mends six defects of release 1.4 and whose
-capture constraints time scan_en. The pins, outline, grid and constraints of the
-other modes are those of release 1.2. The tables of this document that a build
-prints still come from run 32 (``make signoff`` of commit db09bbf in a fresh
-clone, release 1.2), unless a table names another run, since ``make
-integration-figures`` has not yet been run on the layouts of releases 1.4 and
-1.5. They describe a layout whose views are replaced. The main figures of both
-outlines of 1.5 are in the README and in *Run 36: release 1.5 candidate, six RTL
-defects mended, routed scan shift*. Every table that a build gives is printed by
-``make integration-figures`` in the form used here, together with the files it was
-read from, and the tables here were printed in that clone. Sign-off figures come
-from the sign-off command's report of the same run, whose verdict was PASS with
-30 checks passed. The same netlist also comes on a smaller outline,
+The views in views/ are those of run 38's layouts, the release 1.6 candidate. Its
+RTL takes the lane reset into core_clk through a synchronizer and ends the elastic
+buffer's held overflow at an aligned turn start, and both outlines have new clock
+trees. The pins, outline and grid are still those of release 1.2. The tables of
+this document that a build prints come from run 38 (``make signoff`` of commit
+de88a94 in a fresh clone; the compact outline at 8500a0b). ``make
+integration-figures`` prints each of them in the form used here, together with
+the files it was read from, and the tables here were printed in run 38's clones.
+Sign-off figures come from the sign-off command's report of the same run. Its
+verdict was FAIL with 29 checks passed, because the gate-level simulation of the
+synthesized netlist failed the resets run at one of its seeds. The same runs
+passed on the routed netlist. The same netlist also comes on a smaller outline,
 aldan_scp_compact, described at the end.
 
 Views
@@ -107,30 +105,30 @@ test            south met2  18   0.14 x 0.49 x 1440.49 to 1511.33
 ========= ===== ================= ====================
 Clock pin Layer Centre (um)       Capacitance, ss (fF)
 ========= ===== ================= ====================
-core_clk  met2  (1477.75, 0.24)   10.5
-lane_clk0 met3  (0.40, 1312.74)   10.2
+core_clk  met2  (1477.75, 0.24)   15.8
+lane_clk0 met3  (0.40, 1312.74)   13.1
 lane_clk1 met3  (0.40, 938.74)    10.3
-lane_clk2 met3  (0.40, 564.74)    10.5
-lane_clk3 met3  (0.40, 190.74)    10.4
+lane_clk2 met3  (0.40, 564.74)    10.8
+lane_clk3 met3  (0.40, 190.74)    10.3
 dac_fclk  met3  (2955.56, 747.66) output
 ========= ===== ================= ====================
 
 The other inputs load the top as follows in the ss model. The lane data inputs are
 the heaviest, mostly through the wire from the pin to the port buffer. In the
-test group test_mode and scan_en stand out (up to 16.5 fF), and the scan inputs
-are lighter.
+test group scan_en stands out (11.4 fF), and test_mode and the scan inputs are
+lighter.
 
 =============== ==== ============
 Group           Pins Capacitance
 =============== ==== ============
-lane 0          27   4.8 to 43.1
-lane 1          27   4.9 to 37.6
-lane 2          27   26.5 to 47.3
-lane 3          27   9.4 to 42.4
-register port   44   4.1 to 16.0
-rev_sync        1    5.8 to 5.8
-clock and reset 1    8.3 to 8.3
-test            10   4.4 to 16.5
+lane 0          27   24.7 to 49.2
+lane 1          27   7.3 to 43.5
+lane 2          27   17.8 to 42.5
+lane 3          27   7.3 to 50.0
+register port   44   3.8 to 15.2
+rev_sync        1    5.3 to 5.3
+clock and reset 1    11.5 to 11.5
+test            10   4.5 to 11.4
 =============== ==== ============
 
 Supplies and the ring
@@ -176,35 +174,36 @@ the models' own clock tree figures, without the 5% derate.
 ========= ===== ============ ============ ============
 Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ===== ============ ============ ============
-core_clk  4529  2.58 to 3.07 1.44 to 1.68 0.95 to 1.12
-lane_clk0 307   1.68 to 1.89 0.89 to 0.99 0.59 to 0.65
-lane_clk1 307   1.65 to 1.99 0.89 to 1.05 0.59 to 0.69
-lane_clk2 307   1.82 to 2.01 0.96 to 1.06 0.63 to 0.69
-lane_clk3 307   1.84 to 1.97 0.96 to 1.06 0.63 to 0.71
-dac_fclk  port  3.43         1.93         1.29
+core_clk  4639  2.37 to 2.87 1.33 to 1.59 0.89 to 1.06
+lane_clk0 313   1.74 to 1.88 0.91 to 1.01 0.60 to 0.68
+lane_clk1 313   1.65 to 1.84 0.90 to 0.97 0.60 to 0.64
+lane_clk2 313   1.60 to 1.82 0.87 to 0.96 0.58 to 0.64
+lane_clk3 313   1.74 to 1.91 0.91 to 1.04 0.60 to 0.70
+dac_fclk  port  3.28         1.83         1.23
 ========= ===== ============ ============ ============
 
 With the block's 5% early and late derate the extremes widen as follows. The
-clock-tree script of run 32, which also counts the buf_4 that the constraints put
-on the port (0.08 ns at ss), gives 3.142 ns for core_clk's latest register against
-the 3.5 ns target, and a skew of 0.485 ns against the specification's 0.6 ns.
+clock-tree script of run 38, which also counts the buf_4 that the constraints put
+on the port (0.10 ns at ss), gives 2.971 ns for core_clk's latest sink (an SRAM
+clock pin) against the 3.5 ns target, and a skew of 0.499 ns against the
+specification's 0.6 ns.
 
 ========= ===== ============ ============ ============
 Clock     Sinks ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ========= ===== ============ ============ ============
-core_clk  4529  2.45 to 3.22 1.37 to 1.77 0.91 to 1.18
-lane_clk0 307   1.59 to 1.99 0.84 to 1.04 0.56 to 0.68
-lane_clk1 307   1.57 to 2.09 0.84 to 1.11 0.56 to 0.73
-lane_clk2 307   1.73 to 2.11 0.91 to 1.11 0.60 to 0.73
-lane_clk3 307   1.75 to 2.07 0.91 to 1.11 0.60 to 0.74
-dac_fclk  port  3.26 to 3.60 1.83 to 2.02 1.23 to 1.36
+core_clk  4639  2.25 to 3.01 1.26 to 1.67 0.85 to 1.12
+lane_clk0 313   1.66 to 1.97 0.87 to 1.06 0.57 to 0.72
+lane_clk1 313   1.56 to 1.93 0.85 to 1.02 0.57 to 0.67
+lane_clk2 313   1.52 to 1.91 0.83 to 1.01 0.56 to 0.67
+lane_clk3 313   1.65 to 2.00 0.86 to 1.09 0.57 to 0.73
+dac_fclk  port  3.12 to 3.44 1.74 to 1.92 1.17 to 1.29
 ========= ===== ============ ============ ============
 
-The core_clk tree is built with twelve sink clustering bounds, and the flow keeps the
-one whose latest register or SRAM clock pin is earliest. The builder's depth moves
-with small changes of placement (by 0.56 ns in one case, *Run 09: core_clk
-insertion on the notch RTL*), so the chip must take the figures of the layout that
-it receives.
+The core_clk tree is built with twelve sink clustering bounds, and the flow keeps
+the shallowest of these trees and, among those, the one whose latest register or
+SRAM clock pin is earliest. The builder's depth moves with small changes of
+placement (by 0.56 ns in one case, *Run 09: core_clk insertion on the notch RTL*),
+so the chip must take the figures of the layout that it receives.
 
 Three things follow for the chip. The lane receivers send each lane's clock with its
 data, so the lane budgets hold at the block's pins whatever the chip's own tree
@@ -217,17 +216,17 @@ dac_data, and the chip must route the two to the DAC with matched delay.
 In shift and capture the lane trees hang on core_clk through a branch of three
 clock buffer stages along the west edge and the lane clock muxes, so the lane
 registers then see core_clk later than the core side does. The clock-tree script
-of run 32 gives these arrivals at ss_100C_1v60, without derate.
+of run 38 gives these arrivals at ss_100C_1v60, without derate.
 
 ================= ===== ============ =========
 Part of core_clk  Sinks Arrival (ns) Skew (ns)
 ================= ===== ============ =========
-core side         4529  2.66 to 3.14 0.485
-lane 0            307   3.48 to 3.69 0.212
-lane 1            307   3.44 to 3.78 0.339
-lane 2            307   3.62 to 3.81 0.194
-lane 3            307   3.64 to 3.77 0.128
-every sink        5757  2.66 to 3.81 1.152
+core side         4639  2.47 to 2.97 0.499
+lane 0            313   3.58 to 3.71 0.131
+lane 1            313   3.50 to 3.69 0.190
+lane 2            313   3.45 to 3.66 0.216
+lane 3            313   3.59 to 3.75 0.169
+every sink        5891  2.47 to 3.75 1.282
 ================= ===== ============ =========
 
 The block is timed with this tree in both modes, so the tester only has to deliver
@@ -268,9 +267,9 @@ test_mode                   held 0                         held 1               
 =========================== ============================== ================================ ================================
 
 The register pins that stand for the mean arrival of core_clk are named in the
-written constraint files. In run 32's layout they are
-``u_notch.x_d1[1][10]$_DFF_P_/CLK`` in func mode and
-``u_regs.command_data[26]$_DFF_P_/CLK`` in shift and capture mode, and a top
+written constraint files. In run 38's layout they are
+``u_lane1.u_elastic.read_pair[20]$_DFF_PP0_/CLK`` in func mode and
+``u_eq.staged[114]$_DFF_P_/CLK`` in shift and capture mode, and a top
 prefixes them with the block's instance name.
 
 Reading the timing models
@@ -289,41 +288,42 @@ early and 1.05 late on the block's instance, and no check derate, because the se
 and hold arcs already carry theirs. The model has no common clock path to credit, so
 the DAC check at the top is then pessimistic by the derate of the tree that dac_data
 and dac_fclk share. The checks of ``make handoff`` compare exactly these readings
-with the block's own timing, and in run 32 found the models within 8.7 ps
+with the block's own timing, and in run 38 found the models within 8.4 ps
 everywhere.
 
 The worst setup and hold times at the pins, in ns and without the uncertainty, are
 these. A negative setup time means the data may arrive after the clock edge at the
-pin, and a negative hold time that it may change before it. Lane 1's inputs
-carry the most delay from the hold repair of shift mode, where the lane registers
-take core_clk later than the mean arrival that the budget counts from, so its
-setup time is the largest.
+pin, and a negative hold time that it may change before it. The inputs of lanes
+0 and 3 carry the most delay from the hold repair of shift mode, where the lane
+registers take core_clk later than the mean arrival that the budget counts from,
+so their setup times are the largest and their hold times are negative.
 
 ======== ============ ============ ============
 Inputs   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ======== ============ ============ ============
-lane 0   1.75 / 0.19  0.75 / 0.15  0.47 / 0.10
-lane 1   2.44 / 0.20  1.07 / 0.15  0.68 / 0.10
-lane 2   1.75 / 0.24  0.76 / 0.17  0.48 / 0.11
-lane 3   1.99 / 0.23  0.86 / 0.17  0.53 / 0.11
-rev_sync -0.92 / 1.79 -0.59 / 1.03 -0.42 / 0.71
+lane 0   2.10 / -0.79 0.91 / -0.37 0.56 / -0.26
+lane 1   2.02 / 0.19  0.88 / 0.16  0.53 / 0.11
+lane 2   1.99 / 0.14  0.86 / 0.13  0.53 / 0.09
+lane 3   2.10 / -0.80 0.99 / -0.40 0.65 / -0.26
+rev_sync -0.67 / 1.44 -0.43 / 0.80 -0.33 / 0.55
 ======== ============ ============ ============
 
 At the DAC pins, dac_fclk and dac_data arrive as follows after core_clk at its pin,
 derated, with the slack against the 5.0 ns and 1.0 ns budget counted without
 common-path credit.
 
-============ ============ ============= =========== ==========
-Corner       dac_fclk     dac_data      Setup slack Hold slack
-============ ============ ============= =========== ==========
-ss_100C_1v60 3.26 to 3.60 8.18 to 10.11 +0.24       +3.53
-tt_025C_1v80 1.83 to 2.02 4.41 to 5.21  +3.72       +1.33
-ff_n40C_1v95 1.23 to 1.36 2.93 to 3.50  +4.83       +0.52
-============ ============ ============= =========== ==========
+============ ============ ============ =========== ==========
+Corner       dac_fclk     dac_data     Setup slack Hold slack
+============ ============ ============ =========== ==========
+ss_100C_1v60 3.12 to 3.44 8.04 to 9.95 +0.26       +3.55
+tt_025C_1v80 1.74 to 1.92 4.32 to 5.11 +3.73       +1.34
+ff_n40C_1v95 1.17 to 1.29 2.87 to 3.43 +4.84       +0.53
+============ ============ ============ =========== ==========
 
-The setup slack at ss is 0.28 ns smaller than in release 1.1 (+0.52 ns), because
-the latest dac_data bit reaches its pin 0.28 ns later. The sign-off command's
-timing of the same budget, which credits the common clock path, passes.
+The setup slack at ss is 0.26 ns smaller than in release 1.1 (+0.52 ns), because
+the latest dac_data bit reaches its pin 0.12 ns later and dac_fclk's earliest edge
+0.13 ns sooner. The sign-off command's timing of the same budget, which credits
+the common clock path, passes.
 
 Asynchronous ports
 ------------------
@@ -339,16 +339,16 @@ within what is left of the 10 ns.
 ================================================= ============ ============ ============
 Ports                                             ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ================================================= ============ ============ ============
-register port inputs to their first flop          1.29         0.64         0.36
-reg_ack and reg_rdata from their flop's clock pin 2.83         1.45         0.93
-resets to their synchronizers                     3.54         1.90         1.25
-scan_in in func mode                              2.88         1.50         0.94
-scan_out in func mode                             6.60         3.52         2.28
+register port inputs to their first flop          2.04         1.04         0.64
+reg_ack and reg_rdata from their flop's clock pin 2.36         1.22         0.79
+resets to their synchronizers                     3.74         2.02         1.32
+scan_in in func mode                              2.74         1.46         0.94
+scan_out in func mode                             6.57         3.44         2.27
 ================================================= ============ ============ ============
 
 reg_rdata changes a core cycle (12.5 ns) or more before reg_ack rises. At the pins
-the data is therefore valid at least 9.1 ns before the acknowledge at ss, which is
-12.5 ns less the 2.83 ns of reg_rdata and the 0.49 ns of core_clk skew, with no
+the data is therefore valid at least 9.6 ns before the acknowledge at ss, which is
+12.5 ns less the 2.36 ns of reg_rdata and the 0.50 ns of core_clk skew, with no
 delay counted for reg_ack. The chip's wiring to the host may skew the two by less
 than that. The host must hold reg_write, reg_addr and reg_wdata stable from before
 it raises reg_req, as the interface specification requires.
@@ -362,7 +362,7 @@ the limit of 24. It was the same on every lane word of the bench's latency and
 resets runs, so the spread over resets and lane phases is 0 cycles. Counted from the
 first core_clk edge at or after the lane_clk edge that presents the pair at the pin,
 it is 20 to 22 cycles, depending on the lane phase within the receive window. These
-figures come from the bench check of the sign-off command in run 32 (19 of 19
+figures come from the bench check of the sign-off command in run 38 (19 of 19
 items passed, the twelve bench runs among them). A trim of T samples adds T
 samples.
 
@@ -370,40 +370,41 @@ Gray crossings
 ==============
 
 Every Gray pointer and count crosses between a lane clock and core_clk through a
-two-flop synchronizer on each bit. The delay runs from the launching register's
-clock pin to the first stage, and the spread adds each launching register's own
-clock arrival. The limits are 10 ns and 1.0 ns. The figures are those of
-``make gray-crossings`` in run 32, at ss in func mode.
+two-flop synchronizer on each bit, and the PRBS count has a third register after
+it on the core side. The delay runs from the launching register's clock pin to
+the first stage, and the spread adds each launching register's own clock arrival.
+The limits are 10 ns and 1.0 ns. The figures are those of ``make gray-crossings``
+in run 38, at ss in func mode.
 
 ======= ============= ==== ========= ====== ======
 Lane    Bus           Bits Max delay Spread Result
 ======= ============= ==== ========= ====== ======
-u_lane0 write pointer 4    0.805     0.048  PASS
-u_lane0 read pointer  4    2.365     0.077  PASS
-u_lane0 PRBS count    16   0.881     0.140  PASS
-u_lane1 write pointer 4    0.854     0.058  PASS
-u_lane1 read pointer  4    2.285     0.111  PASS
-u_lane1 PRBS count    16   0.892     0.120  PASS
-u_lane2 write pointer 4    0.804     0.034  PASS
-u_lane2 read pointer  4    2.634     0.105  PASS
-u_lane2 PRBS count    16   0.881     0.134  PASS
-u_lane3 write pointer 4    0.802     0.023  PASS
-u_lane3 read pointer  4    2.412     0.029  PASS
-u_lane3 PRBS count    16   0.879     0.155  PASS
+u_lane0 write pointer 4    0.801     0.043  PASS
+u_lane0 read pointer  4    2.444     0.104  PASS
+u_lane0 PRBS count    16   0.873     0.114  PASS
+u_lane1 write pointer 4    0.873     0.101  PASS
+u_lane1 read pointer  4    2.976     0.187  PASS
+u_lane1 PRBS count    16   0.881     0.118  PASS
+u_lane2 write pointer 4    0.813     0.060  PASS
+u_lane2 read pointer  4    2.444     0.170  PASS
+u_lane2 PRBS count    16   0.868     0.127  PASS
+u_lane3 write pointer 4    0.851     0.072  PASS
+u_lane3 read pointer  4    2.825     0.582  PASS
+u_lane3 PRBS count    16   0.858     0.129  PASS
 ======= ============= ==== ========= ====== ======
 
 Power and IR drop
 =================
 
-The power estimate is 103.06 mW at tt_025C_1v80 (sign-off power, run 32; 102.37 mW
-in run 25 and 114.9 mW in run 10, before the clock gates). Its
+The power estimate is 104.80 mW at tt_025C_1v80 (sign-off power, run 38; 103.06 mW
+in run 32, 102.37 mW in run 25 and 114.9 mW in run 10, before the clock gates). Its
 workload is the bench's workload case from 22.46 to 78.98 us of simulated time, in
 which all four lanes carry a beam signal with noise at their own delays, the trims
 line them up, and the notch, delay tracker, LMS trim and gain schedule all run. The
-static drop is 16.5 mV, 0.91% of 1.80 V, on the worse rail, vccd1 (sign-off ir,
-run 32), with each SRAM counted at 5 mW. The drops of the block and of the chip
+static drop is 16.9 mV, 0.94% of 1.80 V, on the worse rail, vccd1 (sign-off ir,
+run 38), with each SRAM counted at 5 mW. The drops of the block and of the chip
 add, and the chip's budget is 3% per rail, so the chip's grid may drop at most
-2.09% (37.5 mV) from its supply to the block's pins.
+2.06% (37.1 mV) from its supply to the block's pins.
 
 Scan and test mode
 ==================
@@ -416,37 +417,40 @@ shift       1         1       scan shift, core_clk at 25 MHz
 capture     1         0       capture pulses, core_clk at 25 MHz
 =========== ========= ======= ====================================================
 
-There are eight chains of 722 to 724 flops, from scan_in[0]
-to scan_out[0] up to scan_in[7] to scan_out[7]. A flush takes 724 shift cycles,
-and the scan shift simulation of run 36 (``make scan-sim-final`` on the routed
-netlist of each outline) shifted 1,510 to 1,512 cycles through every chain without
-a wrong bit. With test_mode set, core_clk
-clocks every flop through the lane clock muxes, so the lane clocks are not needed,
-and the port resets pass around their synchronizers. The tester must hold the
-resets still while the chains shift and around a capture pulse. test_mode is
-static within a mode. scan_en falls ahead of a capture pulse and rises after it,
-so the capture constraints leave it free and time it to every scan flop and
-clock gate with the scan_in budget.
+There are eight chains of 734 or 735 flops, from scan_in[0] to scan_out[0] up to
+scan_in[7] to scan_out[7]. A flush takes 735 shift cycles, and the scan shift
+simulation of run 38 (``make scan-sim-final`` on the routed netlist of each
+outline) shifted 1,534 cycles through every chain without a wrong bit. With
+test_mode set, core_clk clocks every flop through the lane clock muxes, so the
+lane clocks are not needed, and the port resets pass around their reset
+synchronizers. A lane reset still clears its lane's core side through its
+two-flop synchronizer, on the third core_clk edge after lane_rst_nN falls. The
+tester must hold the resets still while the chains shift and around a capture
+pulse. test_mode is static within a mode. scan_en falls ahead of a capture pulse
+and rises after it, so the capture constraints leave it free and time it to every
+scan flop and clock gate with the scan_in budget.
 
 The sign-off command times all three modes, capture on its own constraints, and
-gave these slacks in run 32 (ns).
+gave these slacks in run 38 (ns).
 
 ============== ============ ============ ============
 Mode and check ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ============== ============ ============ ============
-func setup     +0.447       +1.267       +1.554
-func hold      +0.273       +0.203       +0.107
-shift setup    +3.585       +6.462       +7.662
-shift hold     +0.472       +0.210       +0.107
-capture setup  +3.585       +6.462       +7.662
-capture hold   +0.472       +0.210       +0.107
+func setup     +0.444       +1.266       +1.557
+func hold      +0.356       +0.186       +0.092
+shift setup    +3.639       +6.504       +7.712
+shift hold     +0.495       +0.186       +0.092
+capture setup  +3.639       +6.504       +7.712
+capture hold   +0.495       +0.186       +0.092
 ============== ============ ============ ============
 
-Shift and capture give the same worst slacks. In both modes the sign-off's port
-skew on core_clk is 0.768 ns at ss against the specification's 1.2 ns, from
-lane 2's elastic entry 16 at 3.903 ns to the mean arrival of 3.135 ns. The timing
-models cover func mode only. A top times shift and capture with the netlist, the
-parasitics and the written constraints of that mode.
+Shift and capture give the same worst slacks. The sign-off's port skew on core_clk
+at ss is 0.871 ns in shift, from lane 3's capture_pair[15] at 3.862 ns to the mean
+arrival of 2.991 ns. In capture, where scan_en is timed to every register, it is
+0.896 ns, from the first stage of lane 3's lane-side reset synchronizer at
+3.887 ns. Both are within the specification's 1.2 ns. The timing models cover
+func mode only. A top times shift and capture with the netlist, the parasitics and
+the written constraints of that mode.
 
 Rules for the host
 ==================
@@ -476,6 +480,14 @@ changes that the lead can cover                 read, passes 8 pairs without sup
 Clear STATUS.notch_restart (STATUS_CLEAR bit    the bit is sticky
 18) before a change that is to be watched
 =============================================== ==============================================
+
+A lane reset clears the lane's write side at once, and its core side on core_clk
+edges through a two-flop synchronizer (the interface specification, section Lane
+resets and bring-up). Counting the first core_clk edge that finds lane_rst_nN low
+as edge 1, the lane sends zeros to the combiner and STATUS.released N reads 0 from
+edge 3 on. Counting the first edge that finds it high again as edge 1, the core
+side runs again from edge 3. An edge that meets the change of lane_rst_nN too
+closely may take it one edge later.
 
 A new NOTCH_DELAY or tracker offset applies exactly from the next turn start. For
 a NOTCH_DELAY write, that is the first turn start whose rev_sync is launched on or
@@ -514,12 +526,12 @@ insertion delays rest on it too.
 
 The SRAM views are characterized for input slews from 0.00125 to 0.04 ns, and
 their setup, hold and clock-to-output tables are flat across that range. The
-address pins stay inside it (0.0318 ns at worst at tt in run 32, 0.0307 ns in
-run 25). ``make sram-slew-final`` reports every input pin class of every SRAM, and
-in run 32 read the clock pins at up to 0.123 ns, the data inputs at
-0.173 ns and the chip selects at 0.135 ns at tt, so the timer takes the view's
-figures well outside the slews they were characterized for. The SRAM input and
-output timing is an estimate on that count as well.
+address pins stay inside it (0.0334 ns at worst at tt in run 38, 0.0318 ns in
+run 32). ``make sram-slew-final`` reports every input pin class of every SRAM. In
+run 38 it read the clock pins at up to 0.035 ns at tt, inside the range, but the
+data inputs at 0.192 ns and the chip selects at 0.111 ns, so for those the timer
+takes the view's figures well outside the slews they were characterized for. The
+SRAM input and output timing is an estimate on that count as well.
 
 Some things are not checked by ``make handoff``. The models are compared with the
 block at zero input slew and at the constraints' 20 fF load only, and their slew
@@ -541,9 +553,11 @@ less room. It is built by the same flow with its own settings
 ``views/aldan_scp_compact.lef`` and ``views/aldan_scp_compact_<corner>.lib``. The
 cell in both is still named ``aldan_scp``, so a chip takes one of the two
 outlines, never both. Everything above holds for it except the figures in this
-section, which come from the same run 32 (sign-off verdict PASS with 30 checks
-passed) and were printed by ``make integration-figures
-CONFIGURATION=aldan_scp_compact``.
+section, which come from the same run 38 (the compact outline at 8500a0b) and were
+printed by ``make integration-figures CONFIGURATION=aldan_scp_compact``. Its
+sign-off verdict was FAIL with 28 checks passed. The gate-level simulation of the
+synthesized netlist failed as on the main outline, and the power of 105.68 mW is
+over the 105 mW goal.
 
 The outline is 2606.36 by 1319.20 um (3.438 mm²), with the core at 19.78 um from
 the west and east edges and 19.04 um from the north and south ones. The pin groups
@@ -567,40 +581,40 @@ test            south met2  18   0.14 x 0.49 x 1265.69 to 1336.53
 ========= ===== ================= ====================
 Clock pin Layer Centre (um)       Capacitance, ss (fF)
 ========= ===== ================= ====================
-core_clk  met2  (1302.95, 0.24)   28.9
-lane_clk0 met3  (0.40, 1158.38)   10.2
-lane_clk1 met3  (0.40, 828.58)    10.7
-lane_clk2 met3  (0.40, 498.78)    10.2
-lane_clk3 met3  (0.40, 168.98)    10.7
+core_clk  met2  (1302.95, 0.24)   17.0
+lane_clk0 met3  (0.40, 1158.38)   10.5
+lane_clk1 met3  (0.40, 828.58)    10.1
+lane_clk2 met3  (0.40, 498.78)    10.7
+lane_clk3 met3  (0.40, 168.98)    10.2
 dac_fclk  met3  (2605.96, 659.26) output
 ========= ===== ================= ====================
 
-core_clk loads the top with almost three times the main outline's capacitance,
-because the tree's first buffer stands 106 um west of the pin and 76 um north of
-the edge, at the end of about 180 um of met3 and met4. The other inputs load the
-top with 4.0 to 8.9 fF on the register port and up to 50.1 fF on the lane data
-inputs. The supply ring is the main outline's, cut to the new size: vccd1 on the
-centre lines y = 14.54 and 1304.66 um from x = 12.78 to 2593.58 um, and vssd1 on
-y = 7.54 and 1311.66 um from x = 5.78 to 2600.58 um, each 5 um wide on met5.
+core_clk loads the top with 17.0 fF, a little more than the main outline's
+15.8 fF. The other inputs load the top with 3.9 to 10.9 fF on the register port
+and up to 56.7 fF on the lane data inputs. The supply ring is the main outline's,
+cut to the new size: vccd1 on the centre lines y = 14.54 and 1304.66 um from
+x = 12.78 to 2593.58 um, and vssd1 on y = 7.54 and 1311.66 um from x = 5.78 to
+2600.58 um, each 5 um wide on met5.
 
 Insertion delays from the models, without and with the 5% derate (ns):
 
 ========= ===== ============ ============ ============ ============ ============ ============
 Clock     Sinks ss           tt           ff           ss, derated  tt, derated  ff, derated
 ========= ===== ============ ============ ============ ============ ============ ============
-core_clk  4529  2.90 to 3.25 1.59 to 1.81 1.05 to 1.20 2.75 to 3.41 1.51 to 1.90 1.00 to 1.26
-lane_clk0 307   1.71 to 2.02 0.90 to 1.05 0.59 to 0.68 1.62 to 2.12 0.86 to 1.10 0.56 to 0.72
-lane_clk1 307   1.70 to 1.89 0.90 to 0.98 0.59 to 0.64 1.62 to 1.99 0.85 to 1.03 0.56 to 0.67
-lane_clk2 307   1.69 to 2.03 0.89 to 1.07 0.59 to 0.70 1.61 to 2.14 0.85 to 1.13 0.56 to 0.74
-lane_clk3 307   1.83 to 2.06 0.96 to 1.08 0.63 to 0.71 1.73 to 2.16 0.91 to 1.14 0.60 to 0.74
-dac_fclk  port  3.71         2.06         1.37         3.52 to 3.89 1.95 to 2.16 1.30 to 1.44
+core_clk  4639  2.74 to 3.21 1.49 to 1.80 0.98 to 1.19 2.61 to 3.37 1.42 to 1.89 0.93 to 1.25
+lane_clk0 313   1.65 to 1.79 0.89 to 0.95 0.58 to 0.63 1.57 to 1.88 0.84 to 1.00 0.55 to 0.66
+lane_clk1 313   1.62 to 1.82 0.88 to 0.96 0.59 to 0.63 1.53 to 1.91 0.84 to 1.01 0.56 to 0.66
+lane_clk2 313   1.73 to 1.94 0.91 to 1.02 0.60 to 0.67 1.64 to 2.04 0.87 to 1.07 0.57 to 0.71
+lane_clk3 313   1.70 to 1.84 0.92 to 0.97 0.61 to 0.64 1.61 to 1.93 0.87 to 1.02 0.58 to 0.67
+dac_fclk  port  3.67         2.04         1.36         3.49 to 3.85 1.94 to 2.14 1.29 to 1.43
 ========= ===== ============ ============ ============ ============ ============ ============
 
-core_clk comes 0.2 to 0.3 ns later than in the main outline at ss. The clock-tree
-script gives 3.421 ns for its latest sink against the 3.5 ns target and 0.354 ns
-of skew, and the lane trees at most 2.131 ns and 0.338 ns. In shift and capture the
-lane parts of core_clk arrive at 3.76 to 4.12 ns, against 3.07 to 3.42 ns for the
-core side. A chip that was balanced to the main outline must be balanced again.
+core_clk comes 0.34 to 0.37 ns later than in the main outline at ss. The
+clock-tree script gives 3.322 ns for its latest sink against the 3.5 ns target and
+0.470 ns of skew, and the lane trees at most 2.017 ns and 0.207 ns. In shift and
+capture the lane parts of core_clk arrive at 3.625 to 3.947 ns, against 2.853 to
+3.322 ns for the core side. A chip that was balanced to the main outline must be
+balanced again.
 
 Setup and hold at the pins, worst of each group, without the clock uncertainty
 (ns):
@@ -608,11 +622,11 @@ Setup and hold at the pins, worst of each group, without the clock uncertainty
 ======== ============ ============ ============
 Inputs   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ======== ============ ============ ============
-lane 0   1.73 / 0.23  0.75 / 0.17  0.47 / 0.11
-lane 1   1.70 / 0.25  0.74 / 0.17  0.47 / 0.11
-lane 2   1.94 / 0.23  0.90 / 0.17  0.56 / 0.11
-lane 3   1.78 / 0.19  0.77 / 0.15  0.47 / 0.10
-rev_sync -1.04 / 1.97 -0.69 / 1.15 -0.50 / 0.79
+lane 0   1.96 / 0.18  0.88 / 0.15  0.55 / 0.09
+lane 1   1.98 / 0.15  0.87 / 0.13  0.53 / 0.09
+lane 2   1.93 / -0.59 0.93 / -0.31 0.57 / -0.22
+lane 3   1.87 / 0.20  0.86 / 0.16  0.54 / 0.11
+rev_sync -0.91 / 1.72 -0.56 / 0.95 -0.41 / 0.65
 ======== ============ ============ ============
 
 The DAC window at the pins, derated and without common-path credit:
@@ -620,39 +634,39 @@ The DAC window at the pins, derated and without common-path credit:
 ============ ============ ============= =========== ==========
 Corner       dac_fclk     dac_data      Setup slack Hold slack
 ============ ============ ============= =========== ==========
-ss_100C_1v60 3.52 to 3.89 8.51 to 10.23 +0.39       +3.57
-tt_025C_1v80 1.95 to 2.16 4.55 to 5.37  +3.69       +1.34
-ff_n40C_1v95 1.30 to 1.44 3.02 to 3.58  +4.82       +0.53
+ss_100C_1v60 3.49 to 3.85 8.45 to 10.17 +0.42       +3.54
+tt_025C_1v80 1.94 to 2.14 4.55 to 5.34  +3.70       +1.36
+ff_n40C_1v95 1.29 to 1.43 2.99 to 3.57  +4.82       +0.52
 ============ ============ ============= =========== ==========
 
-The delays inside the block on the bounded ports, worst at ss, are 1.99 ns from
-the register port inputs to their first flop, 2.42 ns from the reg_ack and
-reg_rdata flops, 3.43 ns from the resets to their synchronizers, and 2.73 and
-6.72 ns on scan_in and scan_out in func mode. The Gray crossings are at most
-2.327 ns with a spread of at most 0.412 ns (``make gray-crossings``). The
+The delays inside the block on the bounded ports, worst at ss, are 2.45 ns from
+the register port inputs to their first flop, 2.29 ns from the reg_ack and
+reg_rdata flops, 2.96 ns from the resets to their synchronizers, and 3.01 and
+6.78 ns on scan_in and scan_out in func mode. The Gray crossings are at most
+2.317 ns with a spread of at most 0.136 ns (``make gray-crossings``). The
 reference pins of the budgets at the mean arrival are
-``u_eq.group_sum[1][0][11]$_DFF_P_/CLK`` in func mode and
-``u_regs.lms_main_tap[1]$_DFF_PP0_/CLK`` in shift and capture.
+``u_notch.feedback_high[0][21]$_DFF_P_/CLK`` in func mode and
+``u_regs.prbs_enable[0]$_DFF_PP0_/CLK`` in shift and capture.
 
-The sign-off command's slacks in run 32 (ns):
+The sign-off command's slacks in run 38 (ns):
 
 ============== ============ ============ ============
 Mode and check ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ============== ============ ============ ============
-func setup     +0.452       +1.271       +1.555
-func hold      +0.306       +0.172       +0.091
-shift setup    +2.812       +6.057       +7.422
-shift hold     +0.532       +0.193       +0.091
-capture setup  +2.812       +6.057       +7.422
-capture hold   +0.532       +0.193       +0.091
+func setup     +0.431       +1.260       +1.551
+func hold      +0.394       +0.230       +0.116
+shift setup    +2.607       +5.941       +7.337
+shift hold     +0.564       +0.230       +0.116
+capture setup  +2.607       +5.941       +7.337
+capture hold   +0.564       +0.230       +0.116
 ============== ============ ============ ============
 
-The port skew of core_clk in shift and capture is 0.600 ns at ss against 1.2 ns.
-Power is 102.35 mW on the same workload, and the static drop 17.8 mV (0.99%) on
-the worse rail, so the chip's grid may drop at most 2.01% (36.2 mV) to this
-outline's pins. Both are estimates, as above. The scan chains are those of the
-main outline in length (717 or 718 flops each), with a different order, which is
-in the netlist.
+The port skew of core_clk at ss is 0.670 ns in shift and 0.810 ns in capture,
+against 1.2 ns. Power is 105.68 mW on the same workload, and the static drop
+18.1 mV (1.00%) on the worse rail, vssd1, so the chip's grid may drop at most
+2.00% (35.9 mV) to this outline's pins. Both are estimates, as above. The scan
+chains are those of the main outline in length (734 or 735 flops each), with a
+different order, which is in the netlist.
 
 DAC format
 ==========
@@ -680,14 +694,16 @@ From release 1.4 each outline carries 40 spare groups for a later change in the
 metal layers alone. A group is two inv_2, two nand2_2, two nor2_2, one mux2_2,
 one xor2_2, one a21oi_2, one o21ai_2, one buf_4 and one sdfrtp_1, with the conb_1
 that ties their inputs, 13 cells. Every input of a group, the flop's CLK, D,
-SCD, SCE and RESET_B included, is on its conb_1's LO output, and every output is
-open, so the groups switch nothing and draw only leakage. The instances are
-named ``spare_<unit>_<group>_<index>_<cell>`` (for example ``spare_u_regs_3_12_sdfrtp_1``)
-and the tie nets ``spare_<unit>_<group>_tie``. They stand FIXED among the cells of
-their unit: 12 groups in u_eq, 7 in the main outline's u_notch (8 in the
-compact's), 4 in u_regs, 3 beside the DAC register, 2 in each lane (the first in
-its quarter of the west strip), u_gain and u_tracker, and 2 in the main
-outline's u_combiner (1 in the compact's). They belong to no scan chain and no
+SCD, SCE and RESET_B included, is on its conb_1's LO output, except the xor2_2's
+B input, which is on HI. Every output is open, so the groups switch nothing and
+draw only leakage. The instances are named
+``spare_<unit>_<group>_<index>_<cell>`` (for example ``spare_u_regs_3_12_sdfrtp_1``)
+and the tie nets ``spare_<unit>_<group>_tie`` and ``spare_<unit>_<group>_tie_high``.
+They stand FIXED among the cells of their unit: 12 groups in u_eq, 7 in the main
+outline's u_notch (8 in the compact's), 4 in u_regs, 3 beside the DAC register,
+2 in each lane (3 in the main outline's u_lane1), 2 each in u_gain and
+u_tracker, and 1 in u_combiner. A lane's first group stands in its quarter of the
+west strip. They belong to no scan chain and no
 clock tree, so a flop taken into use needs a clock and, for test, a place in a
 chain. The netlists in the views carry them; a chip's own checks should expect
 520 cells with open outputs.

@@ -20,8 +20,10 @@ integration-figures`` prints each of them in the form used here, together with
 the files it was read from, and the tables here were printed in run 38's clones.
 Sign-off figures come from the sign-off command's report of the same run. Its
 verdict was FAIL with 29 checks passed, because the gate-level simulation of the
-synthesized netlist failed the resets run at one of its seeds. The same runs
-passed on the routed netlist. The same netlist also comes on a smaller outline,
+synthesized netlist failed the resets run at one of its seeds, where the locked
+testbench checks the DAC bus in the same instant as it asserts core_rst_n. The same
+runs passed on the routed netlist. With that item listed as open, the run gave
+SIGNOFF OPEN. The same netlist also comes on a smaller outline,
 aldan_scp_compact, described at the end.
 
 Views

@@ -57,6 +57,17 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 36  compact, full reroute after repair     global route       not timed                    2                  met1, lane 1 trim corner
 36  1.5 candidate, clean clone, main       GDS, SIGNOFF PASS  +0.447    0        +0.160    0        0         core_clk 0.728, 3.554 ns over
 36  compact, incremental reroute (862488f) GDS, SIGNOFF PASS  +0.434    0        +0.105    0        0         core_clk 0.404, 3.225 ns
+37  new RTL, side buffer beside the trunk  GDS, layout checks +0.310    0        +0.097    0                  main, tree cells moved, 0.61 ns at ss
+37  tree cells held through the repairs    GDS, layout checks +0.350    0        +0.107    0                  main, SRAM clock pins 0.038 ns
+37  twins at the far loads' middle         GDS, layout checks +0.321    0        +0.105    0                  main, parent net 0.288 ns at tt
+37  twins beside, late groups, setup rule  GDS, layout checks +0.351    0        +0.114    0                  main, core_clk 0.499, 2.971 ns
+37  compact, tree cells held               global route       not timed                    3                  met1, trims' channel east end
+37  compact, twins beside their drivers    global route       not timed                    8                  met1, trims' channel east end
+37  compact, twins far, feed repeaters     GDS, layout checks +0.356    0        +0.123    0                  core_clk 0.470, 3.322 ns
+37  compact, side buffer beside the trunk  global route       not timed                    8                  estimate 3.443 ns, not kept
+38  1.6 candidate, clean clone, main       GDS, SIGNOFF FAIL  +0.444    0        +0.092    0        0         gatesim race listed, 104.80 mW
+38  same, compact (8500a0b)                GDS, SIGNOFF FAIL  +0.431    0        +0.116    0        0         105.68 mW over goal, listed
+38  both again at f925248, items listed    GDS, SIGNOFF OPEN  +0.444    0        +0.092    0        0         open: gatesim; compact also goals
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
@@ -65,8 +76,8 @@ r07_sram_pin_slew.rst, r08_clock_tree.rst, r09_clock_clustering.rst,
 r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15),
 r16_release_1_1.rst (runs 16 to 19), r20_eco_closure.rst (runs 20 to 25),
 r26_compact_outline.rst (runs 26 to 32), r33_functional_change.rst (run 33),
-r34_release_1_3.rst (run 34), r35_release_1_4.rst (run 35) and
-r36_release_1_5.rst (run 36).
+r34_release_1_3.rst (run 34), r35_release_1_4.rst (run 35),
+r36_release_1_5.rst (run 36) and r37_release_1_6.rst (runs 37 and 38).
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
 full runs (run 36 for aldan_scp and aldan_scp_compact, run 34 for
 aldan_scp_eco1). layout.png is the routed main layout of run 36 and placement.png

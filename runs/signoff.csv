@@ -6,20 +6,20 @@ aldan_scp,bench_port_latency_best_cycles,20
 aldan_scp,bench_port_latency_cycles,22
 aldan_scp,bench_power_from_ns,22457.5
 aldan_scp,bench_power_to_ns,78982.5
-aldan_scp,cell_area_um2,554000
+aldan_scp,cell_area_um2,563021
 aldan_scp,core_area_um2,4.25188e+06
 aldan_scp,die_area_um2,4.42212e+06
-aldan_scp,excepted_endpoints,9540
+aldan_scp,excepted_endpoints,9958
 aldan_scp,exceptions,35
-aldan_scp,hold_slack_ns,0.160039
+aldan_scp,hold_slack_ns,0.091856
 aldan_scp,latency_run_spread_cycles,0
 aldan_scp,max_delays_ns,12
 aldan_scp,period_ns,12.5
-aldan_scp,power_mw,102.761
-aldan_scp,setup_slack_ns,0.446868
-aldan_scp,synth_cells,32416
-aldan_scp,timed_endpoints,48173
-aldan_scp,wire_length_um,2.55005e+06
+aldan_scp,power_mw,104.804
+aldan_scp,setup_slack_ns,0.444049
+aldan_scp,synth_cells,32353
+aldan_scp,timed_endpoints,49094
+aldan_scp,wire_length_um,2.64587e+06
 aldan_scp_compact,bench_dac_samples_per_cycle,2
 aldan_scp_compact,bench_latency_cycles,22
 aldan_scp_compact,bench_latency_spread_cycles,0
@@ -27,20 +27,20 @@ aldan_scp_compact,bench_port_latency_best_cycles,20
 aldan_scp_compact,bench_port_latency_cycles,22
 aldan_scp_compact,bench_power_from_ns,22457.5
 aldan_scp_compact,bench_power_to_ns,78982.5
-aldan_scp_compact,cell_area_um2,557477
+aldan_scp_compact,cell_area_um2,569614
 aldan_scp_compact,core_area_um2,3.28838e+06
 aldan_scp_compact,die_area_um2,3.43831e+06
-aldan_scp_compact,excepted_endpoints,9550
+aldan_scp_compact,excepted_endpoints,9964
 aldan_scp_compact,exceptions,35
-aldan_scp_compact,hold_slack_ns,0.10524
+aldan_scp_compact,hold_slack_ns,0.115756
 aldan_scp_compact,latency_run_spread_cycles,0
 aldan_scp_compact,max_delays_ns,12
 aldan_scp_compact,period_ns,12.5
-aldan_scp_compact,power_mw,103.99
-aldan_scp_compact,setup_slack_ns,0.434437
-aldan_scp_compact,synth_cells,32416
-aldan_scp_compact,timed_endpoints,48178
-aldan_scp_compact,wire_length_um,2.58964e+06
+aldan_scp_compact,power_mw,105.682
+aldan_scp_compact,setup_slack_ns,0.430762
+aldan_scp_compact,synth_cells,32353
+aldan_scp_compact,timed_endpoints,49097
+aldan_scp_compact,wire_length_um,2.71379e+06
 aldan_scp_eco1,bench_dac_samples_per_cycle,2
 aldan_scp_eco1,bench_latency_cycles,22
 aldan_scp_eco1,bench_latency_spread_cycles,0

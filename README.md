@@ -18,54 +18,78 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-Release 1.5, a candidate, mends at their cause six RTL defects that a
-verification pass of the 1.4 candidate found against the interface specification
-and the plan: fifo_error raised again on every lap of a lasting underflow (and of
-a lasting overflow), the tracker offset not held to a smaller limit and held only
-at the cycle's decision, an LMS update from pairs that the old taps formed landing
-on a newly loaded set, a GAIN_DATA write to the step in use waiting for the step's
-next first turn, a turn 0 without its step when tracker_enable changes on E0 + 1,
-and a PRBS count taken while the checker's clear moved several of its Gray bits.
-Each has a run of the new extra bench control_rules_tb (tb/README.rst, Control
-rules) that fails on 5403fe9 and passes on the release RTL, and the plan and the
-interface say what the RTL now does. `make signoff` runs the scan shift
-simulation on each outline's routed netlist, and the capture constraints time
-scan_en (runs/r36_release_1_5.rst).
+Release 1.6, a candidate, mends the two RTL defects that a verification pass of
+the 1.5 candidate (5391f14) found, and closes core_clk on the main outline again
+(runs/r37_release_1_6.rst).
 
-The seventh defect is not mended in 1.5: a lane reset clears its lane's core side
-asynchronously while the combiner and the register port sample it on core_clk.
-The RTL after 1.5 takes the lane reset into core_clk through a two-flop
-synchronizer.
+* A lane reset reaches its lane's core side through a two-flop synchronizer whose
+  output clears the pair, the release and the event registers on core_clk edges,
+  from the third edge after lane_rst_nN falls to the third after it rises, so the
+  combiner and the register port never sample them in mid-clear (interface, Lane
+  resets and bring-up). The locked top-level bench now allows the synchronizer's
+  delay, and its resets run passes on the RTL.
+* A burst that gained or lost exactly 16 entries and kept the lane aligned left
+  the elastic buffer's write side (and its read side) holding that departure, so
+  the next overflow set no fifo_error. Every turn start that finds the lane's
+  marker with the count in range now ends it on both sides. The control_rules_tb
+  runs fifo_overflow_lap and fifo_underflow_lap fail on 5391f14 and pass on the
+  release RTL.
+* The interface states that the first turn start seen with gain_run set reads its
+  gain word on E0 + 4.
 
-Run 36 is a clean-clone `make signoff RECORD=--record THREADS=8` of 01249f1 (the
-compact outline's steps at 862488f, which adds only its views), its steps split
-over three clones. It gave **SIGNOFF PASS (30 checks)** for aldan_scp and for
-aldan_scp_compact. Twelve of the thirteen own steps passed. The main outline's
-layout check fails on core_clk (skew 0.728 ns, insertion 3.554 ns against 0.6 and
-3.5 ns), so 1.5 stays a candidate. The compact outline now meets its clock-tree
-limits (0.404 and 3.225 ns). `signoff run ... --release`, tried once on each
-layout in its clone with its own output folder, gave **SIGNOFF PASS** with 32
-checks for each (the three hand-off faults refused, 23 of 23 figures held to
-runs/signoff.csv).
+Both outlines were laid out anew. The tree stage feeds a far builder branch from a
+buffer beside the trunk's top (main outline), gives overloaded builder buffers a
+twin, and drives the hand-hung register groups through clkbuf_8; the trees' cells
+stay in place through the timing repairs, which had moved 39 of them by up to
+270 um; and the ECO stage balances the SRAM clock pins and the late register groups
+on the routed wires, repeats long gate feeds and repairs setup in every round.
 
-| Figure | aldan_scp, run 36 | aldan_scp_compact, run 36 | aldan_scp, run 35 (1.4) | aldan_scp_compact, run 35 (1.4) |
+Run 38 is a clean-clone sign-off at THREADS=8: the main outline's steps of `make
+signoff RECORD=--record` in a clone of de88a94, the compact outline's in a clone of
+8500a0b (which adds only its views), and the RTL-only steps in a third clone. Both
+final DEFs equal the working builds' byte for byte. All 13 own steps pass: for each
+outline the SRAM pin slews, the layout checks (core_clk 0.499/2.971 ns on the main
+outline and 0.470/3.322 ns on the compact, against 0.6/3.5 ns), the routed scan
+shift and the routed netlist's equivalence, and the four-state check, the SRAM gate
+assertions and the planted faults. The sign-off command gave **SIGNOFF FAIL** with
+29 checks passed for aldan_scp and 28 for aldan_scp_compact. Both fail gate-level
+simulation of the synthesized netlist in one run: the locked bench's resets run at
+seed 3 lowers core_rst_n at the instant of the negedge at which it checks dac_data,
+and reads the bus before the reset reaches it. The RTL of 1.5 fails the same way
+with this bench and seed, and the routed netlists pass. The compact outline also
+misses the 105 mW power goal (105.68 mW, an estimate). Both items are listed in
+signoff/pending, with the compact outline's core_clk insertion 0.022 ns over its
+3.3 ns aim. Run again at f925248 with those rows, the sign-off gives **SIGNOFF
+OPEN** for both (29 and 28 checks passed; open: gatesim, and the power goal on the
+compact outline). 1.6 stays a candidate until the bench's race is gone.
+
+| Figure | aldan_scp, run 38 | aldan_scp_compact, run 38 | aldan_scp, run 36 (1.5) | aldan_scp_compact, run 36 (1.5) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| Own steps | 4 of 5 (clock trees) | 5 of 5 | 7 of 8 (planted faults unfinished) | 4 of 5 (clock trees) |
-| Setup, worst of every mode and corner | +0.447 ns | +0.434 ns | +0.421 ns | +0.444 ns |
-| Hold, worst | +0.160 ns | +0.105 ns | +0.104 ns | +0.134 ns |
-| Power, workload (estimate) | 102.76 mW | 103.99 mW | 104.05 mW | 103.34 mW |
-| core_clk skew, insertion (own script) | **0.728, 3.554 ns (over)** | 0.404, 3.225 ns | 0.453, 3.117 ns | 0.660, 3.647 ns (over) |
-| Lane skew worst, insertion latest | 0.318 ns (lane 1), 2.078 ns | 0.253 ns (lane 3), 2.108 ns | 0.206 ns, 2.038 ns | 0.328 ns, 2.061 ns |
-| Port skew of core_clk, shift and capture | 0.636 ns | 0.828 ns | 0.725 ns | 0.480 ns |
-| Judged clock-tree pins, worst slew at tt | 0.109 ns | 0.135 ns | 0.119 ns | 0.144 ns |
-| Register clock-pin slew at tt (sign-off) | 121.8 ps | 121.3 ps | 113.5 ps | 115.8 ps |
-| scan_en to every SCE pin in capture, setup and hold | +22.20, +1.225 ns | +21.80, +1.234 ns | not timed | not timed |
-| Scan shift on the routed netlist | 1,512 cycles, 8 of 8 chains | 1,510 cycles, 8 of 8 chains | placed netlist only | placed netlist only |
-| Mutants, all and control | 28 of 30 (1 set aside), 18 of 20; 29 of 30, 20 of 20 with fifo_laps (14b5e71) | 28 of 30 (1 set aside), 18 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Placed utilization (target) | 46.54% (46) | 59.65% (60) | 46.44% | 59.55% |
+| Sign-off verdict | SIGNOFF FAIL, 29 checks passed; OPEN with gatesim listed | SIGNOFF FAIL, 28 passed; OPEN with gatesim and the power goal listed | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Own steps | 5 of 5, and 3 of 3 RTL-only | 5 of 5 | 4 of 5 (clock trees) | 5 of 5 |
+| Setup, worst of every mode and corner | +0.444 ns | +0.431 ns | +0.447 ns | +0.434 ns |
+| Hold, worst | +0.092 ns | +0.116 ns | +0.160 ns | +0.105 ns |
+| Power, workload (estimate) | 104.80 mW | **105.68 mW (over 105)** | 102.76 mW | 103.99 mW |
+| core_clk skew, insertion (own script) | 0.499, 2.971 ns | 0.470, 3.322 ns (aim 3.3) | **0.728, 3.554 ns (over)** | 0.404, 3.225 ns |
+| Lane skew worst, insertion latest | 0.216 ns (lane 2), 1.981 ns | 0.207 ns (lane 2), 2.017 ns | 0.318 ns (lane 1), 2.078 ns | 0.253 ns (lane 3), 2.108 ns |
+| Port skew of core_clk, shift and capture | 0.871, 0.896 ns | 0.670, 0.810 ns | 0.636 ns | 0.828 ns |
+| Judged clock-tree pins, worst slew at tt | 0.136 ns | 0.130 ns | 0.109 ns | 0.135 ns |
+| Tree buffer inputs over 150 ps at tt | 166, up to 0.225 ns | 237, up to 0.268 ns | 521, up to 0.274 ns | 458, up to 0.267 ns |
+| SRAM clock pin slew at tt (views' terms) | 0.035 ns, 14 of 14 within 0.04 | 0.044 ns, 12 of 14 within | 0.066 ns, 11 of 14 | 0.073 ns, 10 of 14 |
+| Register clock-pin slew at tt (sign-off) | 149.6 ps | 133.2 ps | 121.8 ps | 121.3 ps |
+| scan_en to every SCE pin in capture, setup and hold | +21.88, +1.309 ns | +20.92, +1.156 ns | +22.20, +1.225 ns | +21.80, +1.234 ns |
+| Mutants, all and control | 29 of 30 (1 set aside), 20 of 20; 27 and 19 by the locked bench alone | same | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Placed utilization (target) | 46.63% (46) | 59.74% (60) | 46.54% (46) | 59.65% (60) |
 
 ![Spare groups on the placed layout](runs/aldan_scp_spares.png)
+
+### Release 1.5
+
+Release 1.5 (candidate 862488f, run 36) mended six RTL defects of the 1.4
+candidate, ran the scan shift simulation on the routed netlists and timed scan_en
+in capture (runs/r36_release_1_5.rst). Both outlines gave SIGNOFF PASS with 30
+checks; the main outline missed core_clk skew and insertion (0.728 and 3.554 ns),
+and the lane reset's synchronous clear waited for the locked bench.
 
 ### Release 1.4
 
@@ -171,36 +195,47 @@ cycle.
 
 These hold for every configuration unless one is named.
 
-* aldan_scp misses two clock-tree limits: core_clk skew is 0.728 ns and
-  insertion 3.554 ns at ss (run 36), against the specification's 0.6 ns and
-  3.5 ns (aim 3.3 ns), where release 1.4 had 0.453 and 3.117 ns. Its own
-  clock-tree step therefore fails. On the placement of the release 1.5 netlist
-  every clustering trial of the tree stage estimated 3.75 ns or more, and the
-  tree is late as a whole: 863 of 4,560 sinks arrive after 3.5 ns, along seven
-  builder levels of about 0.5 ns below the trunk buffer. The skew comes from one
-  SRAM clock pin (lane 3's trim port 0 at 2.826 ns; the next sink is at
-  2.955 ns). Release 1.5 stays a candidate until this is fixed.
-* The seventh defect of the 1.4 candidate's verification is not mended: a lane
-  reset clears the lane's pair, released bit and event registers on the core side
-  asynchronously, while the combiner and the register port, which only the core
-  reset clears, go on sampling them, so one pair or one STATUS read can catch the
-  clear in mid-change. The mend waits in patches/ because the locked top-level
-  bench's resets run fails on it (Status).
+* The locked top-level bench's resets run races with itself at seed 3: it lowers
+  core_rst_n at 99413.750 ns, the time of the negedge at which it checks dac_data
+  and reg_rdata against their reset values, and the check can read the bus before
+  the asynchronous reset reaches it. Verilator reads it first on the RTL (of this
+  release and of 1.5) and on the synthesized netlist, which is how sign-off's gate
+  simulation fails; the routed netlists pass, and the sign-off's RTL bench runs
+  other seeds. The item is listed in signoff/pending until the bench is mended.
+* aldan_scp_compact's workload power is 105.68 mW against the 105 mW goal
+  (estimate, run 38; the main outline 104.80 mW). Against release 1.5 it gained
+  0.83 mW in the clock tree (twins, 92 more clock sinks) and 0.86 mW in registers
+  and logic; the 92 registers are the lane reset's and the PRBS count's new
+  synchronizer stages. Power recovery in the ECO stage's repair changed no cell.
+* aldan_scp_compact's core_clk insertion is 3.322 ns, 0.022 ns over the 3.3 ns aim
+  for the compact outline (limit 3.5 ns met). Its lane core sides hang behind the
+  trunk's halfway side buffer; the side buffer beside the trunk's top, which the
+  main outline uses, estimated 3.443 ns against 3.607 ns but overflowed global
+  route. Listed in signoff/pending.
+* With rev_sync stopped no turn start ends a held elastic-buffer departure, so a
+  burst that laps by 16 entries and then stays in range still counts as lasting,
+  and the next overflow of that lane sets no fifo_error until rev_sync runs or
+  the lane is aligned again (interface, Registers).
 * The inputs of the trees' own buffers and inverters are not among the pins that
   the slew target names (register, latch, clock gate, clock mux and SRAM clock
-  pins and the dac_fclk buffer, which all meet 150 ps at tt). 521 of them on the
-  main layout and 458 on the compact read over 150 ps at tt, up to 0.274 and
-  0.267 ns, mostly at the builder's upper levels and the register port groups'
-  buffers. Bounding the builder's spacing to 400 um took core_clk to 12 to 14
-  levels and 4.51 ns (release 1.4).
-* The SRAM clock pins read up to 0.066 ns at tt on the main layout (11 of 14
-  within the 0.04 ns aim) and up to 0.073 ns on the compact (10 of 14), in the
-  views' terms (`make sram-slew-final`, run 36). The ones over are trims' port 1
-  pins, whose feed crosses the trims' channel.
-* On the compact layout the ECO stage put one delay buffer ahead of a gated
-  group that came early on the routed wires, and left one clock buffer with a pin
-  over its 0.2 ns aim at ss. On the main layout it repaired hold from +0.098 to
-  +0.162 ns at its own reading. It moved and handed over no clock leaf on either.
+  pins and the dac_fclk buffer, which all meet 150 ps at tt). 166 of them on the
+  main layout and 237 on the compact read over 150 ps at tt, up to 0.225 and
+  0.268 ns (run 38), at the builder's upper levels. Bounding the builder's spacing
+  to 400 um took core_clk to 12 to 14 levels and 4.51 ns (release 1.4).
+* The SRAM clock pins read up to 0.035 ns at tt on the main layout (14 of 14
+  within the 0.04 ns aim) and up to 0.044 ns on the compact (12 of 14), in the
+  views' terms (`make sram-slew-final`, run 38). The two over are trims' port 1
+  pins.
+* The main outline's register clock pins read up to 149.6 ps at tt at sign-off,
+  against 150 ps (our own script, which reads the pins on its own extraction, gives
+  0.134 ns).
+* The ECO stage balances on the routed wires (run 38): on the main layout it took
+  seven of the tree stage's delay buffers out of late register port, notch cache
+  and tracker groups, put one ahead of an early group, moved one leaf and repaired
+  setup from +0.074 to +0.351 ns at its own reading; on the compact it gave two
+  register port gates' feeds a repeater, took two delay buffers out and put six
+  ahead of early groups and SRAM pins. The tree stage's balance rests on forecast
+  wires, so such edits come back with every new placement.
 * A spare group is a cluster 15 to 30 um across over 4 to 8 rows, since a whole
   group needs 45 um of free row. The spare xor2_2 takes its B input from the tie
   cell's HI output, because with both inputs on one net the router put two cuts
@@ -231,15 +266,10 @@ These hold for every configuration unless one is named.
   fails `make gate-assertions` (tb/README.rst). The extra bench's fifo_events run
   catches a third that run 24 drew. The bench, coverage and mutant figures that
   bind at a release count the locked bench alone.
-* Run 36's draw left three mutants of the elastic buffer's new write-side logic
-  alive (rtl/elastic_buffer.sv, write_ahead and read_ahead: a lasting departure
-  reported on every lap, or a new one not reported). The fifo_laps run of
-  control_rules_tb, added after run 36 (14b5e71), fails on a copy of the RTL
-  with each of them planted, and the sign-off's bench, coverage and mutant checks
-  on that commit (the same draw) then caught 29 of 30 (1 set aside) and 20 of
-  20, the one survivor being the overflow synchronizer above. At a release the
-  locked bench alone binds, and there it catches 27 of 30 and 17 of 20 (run 36's
-  release tries).
+* At a release the locked bench alone binds: in run 38 it catches 27 of 30
+  mutants and 19 of 20 in control logic, where the extra benches bring that to
+  29 of 30 (1 set aside) and 20 of 20, the one survivor being the overflow
+  synchronizer above.
 * The tracker models of the locked bench and of the reference model hold the
   offset to the limit only at the cycle's decision, so they would disagree with
   the RTL if a smaller limit were written while the offset is larger; the locked
@@ -266,36 +296,36 @@ These hold for every configuration unless one is named.
 
 ## Targets and results
 
-Figures from run 36 (release 1.5 candidate) for both outlines, with run 35's
-(release 1.4 candidate) beside them. Those that depend on the SRAM timing or
+Figures from run 38 (release 1.6 candidate) for both outlines, with run 36's
+(release 1.5 candidate) beside them. Those that depend on the SRAM timing or
 power views, which are typical-only, are estimates.
 
-| Target | Limit | aldan_scp, run 36 | aldan_scp_compact, run 36 | aldan_scp, run 35 (1.4) | aldan_scp_compact, run 35 (1.4) | Source |
+| Target | Limit | aldan_scp, run 38 | aldan_scp_compact, run 38 | aldan_scp, run 36 (1.5) | aldan_scp_compact, run 36 (1.5) | Source |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
-| Power, workload | at most 105 mW (goal) | 102.76 mW (estimate) | 103.99 mW (estimate) | 104.05 mW (estimate) | 103.34 mW (estimate) | sign-off power |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 29 passed; gatesim listed (locked bench race) | **SIGNOFF OPEN**, 28 passed; gatesim and power goal listed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
+| Power, workload | at most 105 mW (goal) | 104.80 mW (estimate) | **105.68 mW (estimate), missed** | 102.76 mW (estimate) | 103.99 mW (estimate) | sign-off power |
 | DAC throughput | 2 samples a cycle | 2.0 | 2.0 | 2.0 | 2.0 | bench, workload run |
 | Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | 22 (20 to 22) | 22 (20 to 22) | bench, every latency run |
 | Latency spread over resets and lane phases | 0 | 0 | 0 | 0 | 0 | bench, every latency run |
-| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.447 ns worst | +0.434 ns | +0.421 ns | +0.444 ns | sign-off |
-| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.160 ns worst (ff) | +0.105 ns | +0.104 ns | +0.134 ns | sign-off |
-| scan_en in capture, to every SCE pin | met (1.0 ns min, 12.0 ns max budget) | +22.20 ns setup, +1.225 ns hold | +21.80 ns, +1.234 ns | not timed | not timed | sign-off |
-| Port skew, core_clk in shift and capture | 1.2 ns (1.142 ns kept from 1.0) | 0.636 ns | 0.828 ns | 0.725 ns | 0.480 ns | sign-off clocks |
-| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.619 ns, spread at most 0.355 ns | at most 2.726 ns, spread at most 0.173 ns | at most 2.656 ns, spread at most 0.172 ns | at most 2.246 ns, spread at most 0.403 ns | own script |
-| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns; compact at most 3.3 ns) | **0.728 ns, 3.554 ns, missed** | 0.404 ns, 3.225 ns | 0.453 ns, 3.117 ns | **0.660 ns, 3.647 ns, missed** | own script |
-| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.318 ns, 2.078 ns | at most 0.253 ns, 2.108 ns | at most 0.206 ns, 2.038 ns | at most 0.328 ns, 2.061 ns | own script |
-| Clock-tree pin slew at tt (register, latch, gate, mux, SRAM clock pins, dac_fclk buffer) | 150 ps | 109 ps worst, 0 over | 135 ps worst, 0 over | 119 ps worst, 0 over | 144 ps worst, 0 over | own script |
-| Tree buffer inputs over 150 ps at tt | figure | 521 (up to 0.274 ns) | 458 (up to 0.267 ns) | 622 (up to 0.230 ns) | 372 (up to 0.273 ns) | own script |
-| Register clock-pin slew at tt | 150 ps | 121.8 ps | 121.3 ps | 113.5 ps | 115.8 ps | sign-off clocks |
-| Clock gates' enable paths, func ss | met | +4.853 ns worst, 69 gates | +4.245 ns worst, 69 gates | +2.442 ns worst, 69 gates | +3.316 ns worst, 69 gates | own script |
-| SRAM address and mask pin slew at tt | 0.04 ns | 0.0302 ns, 0 of 120 over | 0.0336 ns, 0 of 120 over | 0.0331 ns, 0 of 120 over | 0.0347 ns, 0 of 120 over | own script |
-| SRAM clock pin slew at tt | aim 0.04 ns | 0.066 ns worst, 11 of 14 within | 0.073 ns worst, 10 of 14 within | 0.052 ns worst, 12 of 14 within | 0.073 ns worst, 11 of 14 within | own script |
-| Utilization, placed database with the spares | 46% (main), 60% (compact) | 46.54% | 59.65% | 46.44% | 59.55% | own script |
+| Setup, func, shift and capture, ss/tt/ff with 5% OCV | met, +0.30 ns kept from 1.0 | +0.444 ns worst | +0.431 ns | +0.447 ns | +0.434 ns | sign-off |
+| Hold, func, shift and capture, ss/tt/ff | met, +0.05 ns kept from 1.0 | +0.092 ns worst (ff) | +0.116 ns | +0.160 ns | +0.105 ns | sign-off |
+| scan_en in capture, to every SCE pin | met (1.0 ns min, 12.0 ns max budget) | +21.88 ns setup, +1.309 ns hold (5,942 paths) | +20.92 ns, +1.156 ns | +22.20 ns, +1.225 ns | +21.80 ns, +1.234 ns | sign-off |
+| Port skew, core_clk in shift and capture | 1.2 ns (1.142 ns kept from 1.0) | 0.871 and 0.896 ns | 0.670 and 0.810 ns | 0.636 ns | 0.828 ns | sign-off clocks |
+| Gray pointer crossings | at most 10 ns, spread at most 1.0 ns | at most 2.976 ns, spread at most 0.582 ns | at most 2.317 ns, spread at most 0.136 ns | at most 2.619 ns, spread at most 0.355 ns | at most 2.726 ns, spread at most 0.173 ns | own script |
+| core_clk skew, insertion (func) | 0.6 ns, 3.5 ns (aim 3.3 ns; compact at most 3.3 ns) | 0.499 ns, 2.971 ns | 0.470 ns, **3.322 ns, over the aim** | **0.728 ns, 3.554 ns, missed** | 0.404 ns, 3.225 ns | own script |
+| Lane clock skew, insertion (func) | 0.5 ns, 3.0 ns | at most 0.216 ns, 1.981 ns | at most 0.207 ns, 2.017 ns | at most 0.318 ns, 2.078 ns | at most 0.253 ns, 2.108 ns | own script |
+| Clock-tree pin slew at tt (register, latch, gate, mux, SRAM clock pins, dac_fclk buffer) | 150 ps | 136 ps worst, 0 over | 130 ps worst, 0 over | 109 ps worst, 0 over | 135 ps worst, 0 over | own script |
+| Tree buffer inputs over 150 ps at tt | figure | 166 (up to 0.225 ns) | 237 (up to 0.268 ns) | 521 (up to 0.274 ns) | 458 (up to 0.267 ns) | own script |
+| Register clock-pin slew at tt | 150 ps | 149.6 ps | 133.2 ps | 121.8 ps | 121.3 ps | sign-off clocks |
+| Clock gates' enable paths, func ss | met | +2.844 ns worst, 69 gates | +4.773 ns worst, 69 gates | +4.853 ns worst, 69 gates | +4.245 ns worst, 69 gates | own script |
+| SRAM address and mask pin slew at tt | 0.04 ns | 0.0334 ns, 0 of 120 over | 0.0323 ns, 0 of 120 over | 0.0302 ns, 0 of 120 over | 0.0336 ns, 0 of 120 over | own script |
+| SRAM clock pin slew at tt | aim 0.04 ns | 0.035 ns worst, 14 of 14 within | 0.044 ns worst, 12 of 14 within | 0.066 ns worst, 11 of 14 within | 0.073 ns worst, 10 of 14 within | own script |
+| Utilization, placed database with the spares | 46% (main), 60% (compact) | 46.63% | 59.74% | 46.54% | 59.65% | own script |
 | Outline | 2:1, long side east-west; compact die at most 3.44 mm² | 2955.96 by 1496.00 um | 2606.36 by 1319.20 um, 3.438 mm² | same | same | final DEF |
-| Static IR drop, SRAMs at 5 mW | at most 3% | 0.92%, 16.6 mV (estimate) | 0.98%, 17.6 mV (estimate) | 0.93%, 16.7 mV | 1.01%, 18.1 mV | sign-off ir |
-| Cells | planned 37,000 | 32,405 synthesized, 36,041 placed (520 spares) | 32,405 synthesized, 35,892 placed (520 spares) | 31,978, 35,393 | 31,978, 35,353 | sign-off size, flow report |
-| Coverage, lines and branches | 90% | 98.90% and 98.48% | 98.90% and 98.48% | 99.06% and 98.66% | 99.06% and 98.66% | sign-off coverage |
-| Mutants, all and control | 85%, 70% | 28 of 30 (1 set aside), 27 of 30 by the locked bench alone; 18 of 20 (17 by the locked bench); with fifo_laps (14b5e71) 29 of 30 and 20 of 20 | 28 of 30, 27 by the locked bench; 18 of 20, 17 by the locked bench | 29 of 30 (1 set aside), 28 of 30 by the locked bench alone; 20 of 20 | same | sign-off mutants |
+| Static IR drop, SRAMs at 5 mW | at most 3% | 0.94%, 16.9 mV (estimate) | 1.00%, 18.1 mV (estimate) | 0.92%, 16.6 mV | 0.98%, 17.6 mV | sign-off ir |
+| Cells | planned 37,000 | 32,353 synthesized, 36,218 placed (520 spares) | 32,353 synthesized, 35,936 placed (520 spares) | 32,405, 36,041 | 32,405, 35,892 | sign-off size, flow report |
+| Coverage, lines and branches | 90% | 98.95% and 98.54% | 98.95% and 98.54% | 98.90% and 98.48% | 98.90% and 98.48% | sign-off coverage |
+| Mutants, all and control | 85%, 70% | 29 of 30 (1 set aside), 27 of 30 by the locked bench alone; 20 of 20 (19 by the locked bench) | same | 28 of 30, 27 by the locked bench; 18 of 20, 17 by the locked bench | same | sign-off mutants |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
 
 In shift and capture the clock-tree script reports the lane parts of core_clk as
@@ -312,6 +342,7 @@ come from the receivers, which is what the limits protect.
 | 1.3 | a918ae3 | run 34, a clean-clone `make signoff` of a918ae3, all three configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; aldan_scp_eco1 (change 1) SIGNOFF OPEN, not signed off: 30 checks, equiv open (a listed command fault, the equivalence checker standing in); own steps 19 of 19; release try of aldan_scp_eco1 SIGNOFF FAIL on that item alone, 32 checks passed |
 | 1.4 (candidate) | 71f734b | run 35, a clean-clone `make signoff` of 71f734b, its steps split over two clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 7 passed and the planted faults still running; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; release tries not run |
 | 1.5 (candidate) | 862488f | run 36, clean-clone `make signoff` of 01249f1 (compact steps at 862488f), its steps split over three clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 5 of 5; third clone 3 of 3; release try 32 checks each |
+| 1.6 (candidate) | f925248 | run 38, clean-clone `make signoff` of de88a94 (compact steps at 8500a0b), its steps split over three clones, and the sign-off runs again at f925248 with the listed items | aldan_scp SIGNOFF FAIL, 29 checks passed, gatesim failing on the locked bench's race; aldan_scp_compact SIGNOFF FAIL, 28 passed, gatesim and the power goal; run again at f925248 with the rows listed, SIGNOFF OPEN for both; own steps 5 of 5 each, third clone 3 of 3; release tries not run |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
@@ -332,6 +363,11 @@ the layouts are byte for byte those that the working build made at 71f734b. The 
 candidate is commit 862488f, which adds only the compact outline's views to
 01249f1, where its layouts were made. The commits after it change only records,
 documents, runs/signoff.csv (merged from run 36's two clones) and the pictures.
+The 1.6 candidate is commit f925248. Its layouts were made at de88a94 and
+8500a0b, whose RTL, flow and constraints are f925248's; f925248 adds the
+pending rows and the integration notes' tables. The commits after it change only
+records, documents, runs/signoff.csv (merged from run 38's two clones) and the
+pictures.
 Each release's commit builds as it is, with the flow of its own commit. Release 1.1's commit 6bbc2ca, checked out beside
 1.2's, built again through synthesis and detailed placement, and its floorplan
 check passed 75 of 75.
@@ -361,7 +397,8 @@ were not tried. For the 1.5 candidate the release run was tried once on each
 layout of run 36, in its clone with its own output folder, and gave **SIGNOFF
 PASS** with 32 checks for each. The bench, coverage and mutant figures of a
 release run count the locked bench alone, which catches 27 of the 30 mutants
-drawn for 1.5 (28 of 30 for 1.2).
+drawn for 1.5 (28 of 30 for 1.2). For the 1.6 candidate the release run was not
+tried, since neither sign-off run of run 38 passes.
 
 ## Building
 
@@ -376,7 +413,7 @@ placed netlist, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks,
 then places the compact outline, checks its floorplan and runs early sign-off on
 it, and parses every .rst file, 14 steps in one chain whose last line counts
-them. `.ci/run` in a clean clone of 862488f with an empty HOME passed 14 of 14 steps in 27 minutes beside run 36's sign-off runs, and in one of b77e105, with the fifo_laps run, in 23 minutes; alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+them. `.ci/run` in a clean clone of eaa3cd8 with an empty HOME passed 14 of 14 steps in 24 minutes beside run 38's sign-off runs; alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts, the scan shift simulation on each routed netlist
@@ -421,7 +458,6 @@ to `build/`.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, extra benches (clock-gated groups, control rules), four-state reset check, scan shift bench |
-| patches/ | an RTL mend that the release does not apply, with its reason |
 | model/ | bit-exact reference model and case generator |
 | tests/cases/ | cases generated by the model |
 | constraints/ | SDC for func, shift and capture |

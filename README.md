@@ -47,11 +47,12 @@ on the routed wires, repeats long gate feeds and repairs setup in every round.
 Run 38 is a clean-clone sign-off at THREADS=8: the main outline's steps of `make
 signoff RECORD=--record` in a clone of de88a94, the compact outline's in a clone of
 8500a0b (which adds only its views), and the RTL-only steps in a third clone. Both
-final DEFs equal the working builds' byte for byte. All 13 own steps pass: for each
-outline the SRAM pin slews, the layout checks (core_clk 0.499/2.971 ns on the main
+final DEFs equal the working builds' byte for byte. The 11 own scripts of `make
+signoff` pass: for each outline the SRAM pin slews, the layout checks (core_clk 0.499/2.971 ns on the main
 outline and 0.470/3.322 ns on the compact, against 0.6/3.5 ns), the routed scan
 shift and the routed netlist's equivalence, and the four-state check, the SRAM gate
-assertions and the planted faults. The sign-off command gave **SIGNOFF FAIL** with
+assertions and the planted faults. Its two sign-off run steps fail: the sign-off
+command gave **SIGNOFF FAIL** with
 29 checks passed for aldan_scp and 28 for aldan_scp_compact. Both fail gate-level
 simulation of the synthesized netlist in one run: the locked bench's resets run at
 seed 3 lowers core_rst_n at the instant of the negedge at which it checks dac_data,
@@ -66,7 +67,7 @@ compact outline). 1.6 stays a candidate until the bench's race is gone.
 | Figure | aldan_scp, run 38 | aldan_scp_compact, run 38 | aldan_scp, run 36 (1.5) | aldan_scp_compact, run 36 (1.5) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF FAIL, 29 checks passed; OPEN with gatesim listed | SIGNOFF FAIL, 28 passed; OPEN with gatesim and the power goal listed | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| Own steps | 5 of 5, and 3 of 3 RTL-only | 5 of 5 | 4 of 5 (clock trees) | 5 of 5 |
+| Own steps | 4 of 4 scripts, 3 of 3 RTL-only; the sign-off run step fails | 4 of 4 scripts; the sign-off run step fails | 4 of 5 (clock trees) | 5 of 5 |
 | Setup, worst of every mode and corner | +0.444 ns | +0.431 ns | +0.447 ns | +0.434 ns |
 | Hold, worst | +0.092 ns | +0.116 ns | +0.160 ns | +0.105 ns |
 | Power, workload (estimate) | 104.80 mW | **105.68 mW (over 105)** | 102.76 mW | 103.99 mW |
@@ -342,7 +343,7 @@ come from the receivers, which is what the limits protect.
 | 1.3 | a918ae3 | run 34, a clean-clone `make signoff` of a918ae3, all three configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; aldan_scp_eco1 (change 1) SIGNOFF OPEN, not signed off: 30 checks, equiv open (a listed command fault, the equivalence checker standing in); own steps 19 of 19; release try of aldan_scp_eco1 SIGNOFF FAIL on that item alone, 32 checks passed |
 | 1.4 (candidate) | 71f734b | run 35, a clean-clone `make signoff` of 71f734b, its steps split over two clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 7 passed and the planted faults still running; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; release tries not run |
 | 1.5 (candidate) | 862488f | run 36, clean-clone `make signoff` of 01249f1 (compact steps at 862488f), its steps split over three clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 5 of 5; third clone 3 of 3; release try 32 checks each |
-| 1.6 (candidate) | f925248 | run 38, clean-clone `make signoff` of de88a94 (compact steps at 8500a0b), its steps split over three clones, and the sign-off runs again at f925248 with the listed items | aldan_scp SIGNOFF FAIL, 29 checks passed, gatesim failing on the locked bench's race; aldan_scp_compact SIGNOFF FAIL, 28 passed, gatesim and the power goal; run again at f925248 with the rows listed, SIGNOFF OPEN for both; own steps 5 of 5 each, third clone 3 of 3; release tries not run |
+| 1.6 (candidate) | f925248 | run 38, clean-clone `make signoff` of de88a94 (compact steps at 8500a0b), its steps split over three clones, and the sign-off runs again at f925248 with the listed items | aldan_scp SIGNOFF FAIL, 29 checks passed, gatesim failing on the locked bench's race; aldan_scp_compact SIGNOFF FAIL, 28 passed, gatesim and the power goal; run again at f925248 with the rows listed, SIGNOFF OPEN for both; own scripts 4 of 4 each, third clone 3 of 3; release tries not run |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.

@@ -414,7 +414,7 @@ placed netlist, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks,
 then places the compact outline, checks its floorplan and runs early sign-off on
 it, and parses every .rst file, 14 steps in one chain whose last line counts
-them. `.ci/run` in a clean clone of eaa3cd8 with an empty HOME passed 14 of 14 steps in 24 minutes beside run 38's sign-off runs; alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+them. `.ci/run` in a clean clone with an empty HOME passed 14 of 14 steps on eaa3cd8 in 24 minutes and on a2e3bd4 in 27 minutes, each beside run 38's sign-off runs (the later commits change only documents and records); alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts, the scan shift simulation on each routed netlist

@@ -68,6 +68,7 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 38  1.6 candidate, clean clone, main       GDS, SIGNOFF FAIL  +0.444    0        +0.092    0        0         gatesim race listed, 104.80 mW
 38  same, compact (8500a0b)                GDS, SIGNOFF FAIL  +0.431    0        +0.116    0        0         105.68 mW over goal, listed
 38  both again at f925248, items listed    GDS, SIGNOFF OPEN  +0.444    0        +0.092    0        0         open: gatesim; compact also goals
+38  compact without twins, for power       global route       not timed                    1                  not kept
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,

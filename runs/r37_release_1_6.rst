@@ -189,7 +189,9 @@ total                           102.76       104.80       103.99       105.68
 The new RTL has 92 more registers (5,873 against 5,781), most of them the PRBS
 count's third synchronizer stage, and the trees 23 twins each. The ECO stage's
 power recovery (``repair_timing -recover_power`` at 50 and 100%, with the setup
-margin held) changed no cell on the compact layout. The item stands in
+margin held) changed no cell on the compact layout, and the compact outline built
+without twins (about 0.3 mW of their own, 12 uW each at their inputs and inside)
+went 1 track over in its first global route, so it was not finished. The item stands in
 signoff/pending with the compact outline's core_clk insertion (3.322 ns against
 its 3.3 ns aim).
 

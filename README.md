@@ -207,7 +207,8 @@ These hold for every configuration unless one is named.
   (estimate, run 38; the main outline 104.80 mW). Against release 1.5 it gained
   0.83 mW in the clock tree (twins, 92 more clock sinks) and 0.86 mW in registers
   and logic; the 92 registers are the lane reset's and the PRBS count's new
-  synchronizer stages. Power recovery in the ECO stage's repair changed no cell.
+  synchronizer stages. Power recovery in the ECO stage's repair changed no cell,
+  and the compact outline built without twins went 1 track over in global route.
 * aldan_scp_compact's core_clk insertion is 3.322 ns, 0.022 ns over the 3.3 ns aim
   for the compact outline (limit 3.5 ns met). Its lane core sides hang behind the
   trunk's halfway side buffer; the side buffer beside the trunk's top, which the

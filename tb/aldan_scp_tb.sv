@@ -157,6 +157,13 @@ module aldan_scp_tb;
     return START_NS + real'(index) * period;
   endfunction
 
+  // whether a time lies in the instant of a falling edge of core_clk
+  function automatic bit at_negedge(real time_ns);
+    real phase;
+    phase = time_ns - START_NS - period * $floor((time_ns - START_NS) / period);
+    return phase > period / 2.0 - 0.0005 && phase < period / 2.0 + 0.0005;
+  endfunction
+
   initial begin : core_clock
     core_clk = 1'b0;
     cycle = -1;
@@ -1954,6 +1961,8 @@ module aldan_scp_tb;
   task automatic full_reset(real length_ns);
     real assert_time;
     #(real'($urandom_range(0, 12000)) / 1000.0);
+    // a reset that falls in the instant of a falling edge races with the bus checks made there
+    if (at_negedge($realtime)) #0.002;
     reg_req = 1'b0;
     core_rst_n = 1'b0;
     lane_rst_n = 4'h0;
@@ -2204,6 +2213,10 @@ module aldan_scp_tb;
     bit  request_across;
     real assert_time;
     assert_time = release_time - length_ns;
+    // The reset falls 2 ps before a falling edge of core_clk rather than in its instant, where
+    // the checks of dac_data and reg_rdata made on that edge would read them before the reset
+    // has reached them.
+    if (at_negedge(assert_time)) assert_time = assert_time - 0.002;
 
     if (!first_cycle) begin
       wait_until_time(assert_time - real'(straddle) * period);
@@ -2213,6 +2226,7 @@ module aldan_scp_tb;
     end
 
     wait_until_time(assert_time);
+    if (at_negedge($realtime)) #0.002;
     core_rst_n = 1'b0;
     assert_cycle = cycle;
     for (int lane = 0; lane < 4; lane++) tag_disturb(lane, assert_cycle, assert_cycle + 1, FAR, NONE);

@@ -10,20 +10,17 @@ all four edges. Its function, clocks and budgets are set out in the plan
 (*Aldan-SCP block plan*), and its ports and registers in the interface
 specification (*Aldan-SCP interface*).
 
-The views in views/ are those of run 38's layouts, the release 1.6 candidate. Its
+The views in views/ are those of the release 1.6 candidate's layouts. Its
 RTL takes the lane reset into core_clk through a synchronizer and ends the elastic
 buffer's held overflow at an aligned turn start, and both outlines have new clock
 trees. The pins, outline and grid are still those of release 1.2. The tables of
 this document that a build prints come from run 38 (``make signoff`` of commit
-de88a94 in a fresh clone; the compact outline at 8500a0b). ``make
+de88a94 in a fresh clone; the compact outline at 8500a0b), and run 39 (``make
+signoff`` of c5ca6ac in fresh clones) rebuilt both layouts byte for byte. ``make
 integration-figures`` prints each of them in the form used here, together with
-the files it was read from, and the tables here were printed in run 38's clones.
-Sign-off figures come from the sign-off command's report of the same run. Its
-verdict was FAIL with 29 checks passed, because the gate-level simulation of the
-synthesized netlist failed the resets run at one of its seeds, where the locked
-testbench checks the DAC bus in the same instant as it asserts core_rst_n. The same
-runs passed on the routed netlist. With that item listed as open, the run gave
-SIGNOFF OPEN. The same netlist also comes on a smaller outline,
+the files it was read from. Sign-off figures come from the sign-off command's
+report of run 38. Run 39 gave the same figures and SIGNOFF PASS with 30 checks
+for aldan_scp. The same netlist also comes on a smaller outline,
 aldan_scp_compact, described at the end.
 
 Views
@@ -541,10 +538,10 @@ and load tables are taken as the writer gives them. The bounds of the asynchrono
 ports are not in the models at all. No chip-level DRC or LVS has been run with the
 abstract or the GDS, and the tt parasitics come from our own extraction with the
 kit's nominal rules, which sign-off does not read. The sign-off command's check of
-the committed views against the built ones passed in run 25. Its release run,
+the committed views against the built ones passed in runs 25 and 39. Its release run,
 which plants the three view faults, was tried on the layouts of runs 10, 19, 24 and
-25 (the last two identical), and gave SIGNOFF PASS with 32 checks passed each time,
-each fault refused by the view checks.
+25 (the last two identical) and on run 39's layout, and gave SIGNOFF PASS with 32
+checks passed each time, each fault refused by the view checks.
 
 Compact outline
 ===============
@@ -557,9 +554,8 @@ cell in both is still named ``aldan_scp``, so a chip takes one of the two
 outlines, never both. Everything above holds for it except the figures in this
 section, which come from the same run 38 (the compact outline at 8500a0b) and were
 printed by ``make integration-figures CONFIGURATION=aldan_scp_compact``. Its
-sign-off verdict was FAIL with 28 checks passed. The gate-level simulation of the
-synthesized netlist failed as on the main outline, and the power of 105.68 mW is
-over the 105 mW goal.
+sign-off verdict in run 39 was SIGNOFF OPEN with 29 checks passed, because its
+power of 105.68 mW (an estimate) is over the 105 mW goal, so it is not signed off.
 
 The outline is 2606.36 by 1319.20 um (3.438 mm²), with the core at 19.78 um from
 the west and east edges and 19.04 um from the north and south ones. The pin groups

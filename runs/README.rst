@@ -69,6 +69,8 @@ Run Change                                 Stage reached      WNS (ns)  TNS (ns)
 38  same, compact (8500a0b)                GDS, SIGNOFF FAIL  +0.431    0        +0.116    0        0         105.68 mW over goal, listed
 38  both again at f925248, items listed    GDS, SIGNOFF OPEN  +0.444    0        +0.092    0        0         open: gatesim; compact also goals
 38  compact without twins, for power       global route       not timed                    1                  not kept
+39  1.6 candidate, mended bench, main       GDS, SIGNOFF PASS  +0.444    0        +0.092    0        0         DEF as run 38, 104.80 mW
+39  same, compact                           GDS, SIGNOFF OPEN  +0.431    0        +0.116    0        0         open: goals, 105.68 mW
 === ====================================== ================== ========= ======== ========= ======== ========= ==========================
 
 Records: r01_sizing.rst, r02_placement.rst, r03_first_signoff.rst,
@@ -78,13 +80,15 @@ r10_final_signoff.rst, r11_clock_gating.rst (runs 11 to 15),
 r16_release_1_1.rst (runs 16 to 19), r20_eco_closure.rst (runs 20 to 25),
 r26_compact_outline.rst (runs 26 to 32), r33_functional_change.rst (run 33),
 r34_release_1_3.rst (run 34), r35_release_1_4.rst (run 35),
-r36_release_1_5.rst (run 36) and r37_release_1_6.rst (runs 37 and 38).
+r36_release_1_5.rst (run 36), r37_release_1_6.rst (runs 37 and 38) and
+r39_release_1_6_signoff.rst (run 39).
 runs/signoff.csv holds the figures that the sign-off command recorded on its last
-full runs (run 36 for aldan_scp and aldan_scp_compact, run 34 for
-aldan_scp_eco1). layout.png is the routed main layout of run 36 and placement.png
+full runs (run 39 for aldan_scp and aldan_scp_compact, the same figures as run
+38, and run 34 for aldan_scp_eco1). layout.png is the routed main layout of run 38
+(which run 39 rebuilt byte for byte) and placement.png
 the placed one, both from the flow's own picture steps, and aldan_scp_spares.png
 shows its spare groups by unit (``make spare-picture``). The compact's pictures
 carry its name. aldan_scp_eco1_layout.png shows change 1's cells on release 1.2's
 die, made by release 1.3's commit. The congestion maps of both outlines come
-from ``make congestion-map`` on run 36's layouts, and run 26's from the command
+from ``make congestion-map`` on run 38's layouts, and run 26's from the command
 in its record.

@@ -18,9 +18,11 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-Release 1.6, a candidate, mends the two RTL defects that a verification pass of
-the 1.5 candidate (5391f14) found, and closes core_clk on the main outline again
-(runs/r37_release_1_6.rst).
+Release 1.6, a candidate (c5ca6ac, run 39), mends the two RTL defects that a
+verification pass of the 1.5 candidate (5391f14) found, and closes core_clk on the
+main outline again (runs/r37_release_1_6.rst, runs/r39_release_1_6_signoff.rst).
+aldan_scp is signed off. **aldan_scp_compact is not signed off**, because its
+workload power is over the 105 mW goal.
 
 * A lane reset reaches its lane's core side through a two-flop synchronizer whose
   output clears the pair, the release and the event registers on core_clk edges,
@@ -44,30 +46,24 @@ stay in place through the timing repairs, which had moved 39 of them by up to
 270 um; and the ECO stage balances the SRAM clock pins and the late register groups
 on the routed wires, repeats long gate feeds and repairs setup in every round.
 
-Run 38 is a clean-clone sign-off at THREADS=8: the main outline's steps of `make
-signoff RECORD=--record` in a clone of de88a94, the compact outline's in a clone of
-8500a0b (which adds only its views), and the RTL-only steps in a third clone. Both
-final DEFs equal the working builds' byte for byte. The 11 own scripts of `make
-signoff` pass: for each outline the SRAM pin slews, the layout checks (core_clk 0.499/2.971 ns on the main
-outline and 0.470/3.322 ns on the compact, against 0.6/3.5 ns), the routed scan
-shift and the routed netlist's equivalence, and the four-state check, the SRAM gate
-assertions and the planted faults. Its two sign-off run steps fail: the sign-off
-command gave **SIGNOFF FAIL** with
-29 checks passed for aldan_scp and 28 for aldan_scp_compact. Both fail gate-level
-simulation of the synthesized netlist in one run: the locked bench's resets run at
-seed 3 lowers core_rst_n at the instant of the negedge at which it checks dac_data,
-and reads the bus before the reset reaches it. The RTL of 1.5 fails the same way
-with this bench and seed, and the routed netlists pass. The compact outline also
-misses the 105 mW power goal (105.68 mW, an estimate). Both items are listed in
+Run 39 is a clean-clone sign-off of c5ca6ac at THREADS=8: the main outline's
+steps of `make signoff RECORD=--record` in one clone, the compact outline's in
+another and the RTL-only steps in a third. Both final DEFs equal those of run 38,
+made from the same RTL, constraints and flow, byte for byte. All 13 steps of `make
+signoff` pass: for each outline the sign-off run, the SRAM pin slews, the layout
+checks (core_clk 0.499/2.971 ns on the main outline and 0.470/3.322 ns on the
+compact, against 0.6/3.5 ns), the routed scan shift and the routed netlist's
+equivalence, and the four-state check, the SRAM gate assertions and the planted
+faults. The sign-off command gave **SIGNOFF PASS** with 30 checks for aldan_scp
+and **SIGNOFF OPEN** with 29 checks passed for aldan_scp_compact, whose workload
+power of 105.68 mW (an estimate) is over the 105 mW goal. That item is listed in
 signoff/pending, with the compact outline's core_clk insertion 0.022 ns over its
-3.3 ns aim. Run again at f925248 with those rows, the sign-off gives **SIGNOFF
-OPEN** for both (29 and 28 checks passed; open: gatesim, and the power goal on the
-compact outline). 1.6 stays a candidate until the bench's race is gone.
+3.3 ns aim.
 
-| Figure | aldan_scp, run 38 | aldan_scp_compact, run 38 | aldan_scp, run 36 (1.5) | aldan_scp_compact, run 36 (1.5) |
+| Figure | aldan_scp, run 39 | aldan_scp_compact, run 39 | aldan_scp, run 36 (1.5) | aldan_scp_compact, run 36 (1.5) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF FAIL, 29 checks passed; OPEN with gatesim listed | SIGNOFF FAIL, 28 passed; OPEN with gatesim and the power goal listed | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| Own steps | 4 of 4 scripts, 3 of 3 RTL-only; the sign-off run step fails | 4 of 4 scripts; the sign-off run step fails | 4 of 5 (clock trees) | 5 of 5 |
+| Sign-off verdict | SIGNOFF PASS, 30 checks | **SIGNOFF OPEN**, 29 passed; the power goal listed | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Own steps | 5 of 5, 3 of 3 RTL-only | 5 of 5 | 4 of 5 (clock trees) | 5 of 5 |
 | Setup, worst of every mode and corner | +0.444 ns | +0.431 ns | +0.447 ns | +0.434 ns |
 | Hold, worst | +0.092 ns | +0.116 ns | +0.160 ns | +0.105 ns |
 | Power, workload (estimate) | 104.80 mW | **105.68 mW (over 105)** | 102.76 mW | 103.99 mW |
@@ -196,15 +192,8 @@ cycle.
 
 These hold for every configuration unless one is named.
 
-* The locked top-level bench's resets run races with itself at seed 3: it lowers
-  core_rst_n at 99413.750 ns, the time of the negedge at which it checks dac_data
-  and reg_rdata against their reset values, and the check can read the bus before
-  the asynchronous reset reaches it. Verilator reads it first on the RTL (of this
-  release and of 1.5) and on the synthesized netlist, which is how sign-off's gate
-  simulation fails; the routed netlists pass, and the sign-off's RTL bench runs
-  other seeds. The item is listed in signoff/pending until the bench is mended.
 * aldan_scp_compact's workload power is 105.68 mW against the 105 mW goal
-  (estimate, run 38; the main outline 104.80 mW). Against release 1.5 it gained
+  (estimate, runs 38 and 39; the main outline 104.80 mW). Against release 1.5 it gained
   0.83 mW in the clock tree (twins, 92 more clock sinks) and 0.86 mW in registers
   and logic; the 92 registers are the lane reset's and the PRBS count's new
   synchronizer stages. Power recovery in the ECO stage's repair changed no cell,
@@ -294,17 +283,18 @@ These hold for every configuration unless one is named.
 * Every SRAM timing and power figure is an estimate, because the views are typical
   only. The SRAM data and select pins take slews outside the views'
   characterized range (up to 0.04 ns), and the clock pins come near it
-  (clock pins up to 0.073 ns at tt, `make sram-slew-final`).
+  (clock pins up to 0.035 ns at tt on aldan_scp and 0.044 ns on
+  aldan_scp_compact, `make sram-slew-final`, run 39).
 
 ## Targets and results
 
-Figures from run 38 (release 1.6 candidate) for both outlines, with run 36's
+Figures from run 39 (release 1.6 candidate) for both outlines, with run 36's
 (release 1.5 candidate) beside them. Those that depend on the SRAM timing or
 power views, which are typical-only, are estimates.
 
-| Target | Limit | aldan_scp, run 38 | aldan_scp_compact, run 38 | aldan_scp, run 36 (1.5) | aldan_scp_compact, run 36 (1.5) | Source |
+| Target | Limit | aldan_scp, run 39 | aldan_scp_compact, run 39 | aldan_scp, run 36 (1.5) | aldan_scp_compact, run 36 (1.5) | Source |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 29 passed; gatesim listed (locked bench race) | **SIGNOFF OPEN**, 28 passed; gatesim and power goal listed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | **SIGNOFF OPEN**, 29 passed; power goal listed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off |
 | Power, workload | at most 105 mW (goal) | 104.80 mW (estimate) | **105.68 mW (estimate), missed** | 102.76 mW (estimate) | 103.99 mW (estimate) | sign-off power |
 | DAC throughput | 2 samples a cycle | 2.0 | 2.0 | 2.0 | 2.0 | bench, workload run |
 | Latency, lane launch to DAC, minimum trim | at most 24 cycles | 22 (port-referenced 20 to 22) | 22 (20 to 22) | 22 (20 to 22) | 22 (20 to 22) | bench, every latency run |
@@ -344,7 +334,7 @@ come from the receivers, which is what the limits protect.
 | 1.3 | a918ae3 | run 34, a clean-clone `make signoff` of a918ae3, all three configurations | aldan_scp and aldan_scp_compact each SIGNOFF PASS, 30 checks; aldan_scp_eco1 (change 1) SIGNOFF OPEN, not signed off: 30 checks, equiv open (a listed command fault, the equivalence checker standing in); own steps 19 of 19; release try of aldan_scp_eco1 SIGNOFF FAIL on that item alone, 32 checks passed |
 | 1.4 (candidate) | 71f734b | run 35, a clean-clone `make signoff` of 71f734b, its steps split over two clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 7 passed and the planted faults still running; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; release tries not run |
 | 1.5 (candidate) | 862488f | run 36, clean-clone `make signoff` of 01249f1 (compact steps at 862488f), its steps split over three clones | aldan_scp SIGNOFF PASS, 30 checks, own steps 4 of 5, its clock-tree step failing on core_clk skew and insertion; aldan_scp_compact SIGNOFF PASS, 30 checks, own steps 5 of 5; third clone 3 of 3; release try 32 checks each |
-| 1.6 (candidate) | f925248 | run 38, clean-clone `make signoff` of de88a94 (compact steps at 8500a0b), its steps split over three clones, and the sign-off runs again at f925248 with the listed items | aldan_scp SIGNOFF FAIL, 29 checks passed, gatesim failing on the locked bench's race; aldan_scp_compact SIGNOFF FAIL, 28 passed, gatesim and the power goal; run again at f925248 with the rows listed, SIGNOFF OPEN for both; own scripts 4 of 4 each, third clone 3 of 3; release tries not run |
+| 1.6 (candidate) | c5ca6ac | run 39, clean-clone `make signoff` of c5ca6ac, its steps split over three clones | aldan_scp SIGNOFF PASS, 30 checks; aldan_scp_compact SIGNOFF OPEN, not signed off: 29 checks, the power goal open; own steps 13 of 13; release try 32 checks for aldan_scp, SIGNOFF FAIL for aldan_scp_compact on the power goal alone (31 passed) |
 
 Release 1.0 is commit 8934205. The commits between 66140c4 and it change only
 records, documents, the pictures and runs/signoff.csv, which run 10 wrote.
@@ -399,8 +389,11 @@ were not tried. For the 1.5 candidate the release run was tried once on each
 layout of run 36, in its clone with its own output folder, and gave **SIGNOFF
 PASS** with 32 checks for each. The bench, coverage and mutant figures of a
 release run count the locked bench alone, which catches 27 of the 30 mutants
-drawn for 1.5 (28 of 30 for 1.2). For the 1.6 candidate the release run was not
-tried, since neither sign-off run of run 38 passes.
+drawn for 1.5 (28 of 30 for 1.2). For the 1.6 candidate the release run was
+tried once on each layout of run 39, in its clone with its own output folder: it
+gave **SIGNOFF PASS** with 32 checks for aldan_scp (the three hand-off faults
+refused, 23 of 23 figures held) and SIGNOFF FAIL for aldan_scp_compact on the
+power goal alone, with 31 checks passed.
 
 ## Building
 
@@ -415,7 +408,7 @@ placed netlist, early
 sign-off on the placed layout and the sign-off bench, mutant and coverage checks,
 then places the compact outline, checks its floorplan and runs early sign-off on
 it, and parses every .rst file, 14 steps in one chain whose last line counts
-them. `.ci/run` in a clean clone with an empty HOME passed 14 of 14 steps on eaa3cd8 in 24 minutes and on a2e3bd4 in 27 minutes, each beside run 38's sign-off runs (the later commits change only documents and records); alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
+them. `.ci/run` in a clean clone with an empty HOME passed 14 of 14 steps on c5ca6ac in 35 minutes, beside run 39's two release tries (the later commits change only documents and records); alone it took 12 minutes at release 1.2. CI runs it on 8 threads, as the release layouts are made, so that its placed layout is theirs. `make signoff`
 continues through the clock trees, routing, the last repairs on the routed
 database (flow/eco.tcl), GDS and the hand-off views, and runs the whole sign-off in func, shift and capture mode with
 the project's own scripts, the scan shift simulation on each routed netlist
